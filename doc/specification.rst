@@ -451,10 +451,10 @@ Each integration has a 32-bit sequence number, which counts up by one per
 integration and is kept in a register that only power-up clears, so the host
 and the readout can see every integration that a DSP reset cut off. The first
 integration after a reset therefore carries a higher number than any before
-it. A boundary in the last nine cycles before a DSP reset uses up a number
-without opening an integration, because the opening record leaves eight cycles
-after the boundary's next frame starts (section 4.2), and the readout closes
-that number as aborted too. At N = 122 the sequence number wraps after 2^32
+it. A boundary in the last ten cycles before a DSP reset uses up a number
+without opening an integration, because the opening record reaches the readout
+nine cycles after the boundary's next frame starts (section 4.2), and the
+readout closes that number as aborted too. At N = 122 the sequence number wraps after 2^32
 integrations, 49.7 days.
 
 4.2 Boundaries
@@ -473,9 +473,10 @@ and at the first sample of the next frame it takes the fields of the opening
 record: the sequence number, the time (section 4.3), the active coefficient
 set ID, the four input delays and the accumulator bank. The closing record
 (sequence number, frame count and flag bits 0 to 10, with bits 11 to 15 zero)
-reaches the readout in the first cycle of the next frame. The opening record
-reaches it eight cycles later, once its time stamp has been formed, so a
-closing record always comes before the next opening record.
+leaves the sequencer in the first cycle of the next frame and the opening
+record eight cycles later, once its time stamp has been formed. Both pass one
+register on their way to the readout, so a closing record always reaches the
+readout before the next opening record.
 
 4.3 Time stamps
 ^^^^^^^^^^^^^^^
@@ -665,10 +666,11 @@ rules below, which the protocol models (section 10) check.
    truncates a packet on the link.
 3. When integration k+2 starts to write its bank, a readout of k that is
    still running or waiting is ended as overrun. The science correlator
-   announces the first write of k+2 four cycles before the cycle at whose end
-   it writes the EBR, so a read presented at its read port in the cycle of the
-   announcement or earlier samples the EBR before that write. The readout
-   issues no read of the bank from the cycle of the announcement on, and it
+   announces the first write of k+2 five cycles before the cycle at whose end
+   it writes the EBR, and the readout registers the announcement once on
+   arrival, so a read presented at the correlator's read port in the cycle the
+   read engine sees the announcement or earlier samples the EBR before that
+   write. The readout issues no read of the bank from that cycle on, and it
    discards every read return that is not yet part of a committed packet, so
    the packet in progress is discarded and no data written by k+2 reaches a
    packet of k. The data packets already committed still go out. The closing
@@ -685,7 +687,7 @@ rules below, which the protocol models (section 10) check.
    opened before the reset, before it takes any new record. This range
    includes an integration whose last frame was still in the pipeline. A
    number that the sequencer consumed without opening it (a boundary in the
-   last nine cycles before the reset) is closed by rule 6. The limit of the
+   last ten cycles before the reset) is closed by rule 6. The limit of the
    range is taken 3 to 4 dsp_clk cycles after the reset is asserted and
    crosses to sys_clk in logic that only power-up clears. The first
    integration after the reset opens no earlier than 4 cycles after the

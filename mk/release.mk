@@ -43,26 +43,22 @@ release-rate: $(RATE_DIR)/Vtb_top $(RELEASE)/b10/stimulus/stimulus.json ## 1 ms 
 	    --tps 125000 --consecutive 10 --scenario-exit $$scenario --wall $$wall --record $(RATE_DIR)/record.txt
 
 # ----------------------------------------------------------------------------
-# Primary bitstream
+# Bitstreams
 # ----------------------------------------------------------------------------
-# The pnr step writes routed netlists but no configuration, and nextpnr 0.11
-# stops when it packs a routed netlist again. The committed seed is therefore
-# placed and routed once more with --textcfg, and that run's own timing is
-# checked before it is packed.
+# Every pnr seed also writes its routed configuration (--textcfg), so the
+# primary image is packed from the committed seed's own routing once that
+# seed's timing has passed; nothing is placed or routed again here.
 RELEASE_FULL := $(RELEASE)/full
 RELEASE_BITS := $(RELEASE)/bitstreams
 
 .PHONY: release-pack
-release-pack: ## place, route and pack the primary image on the committed seed, and pack the golden image
+release-pack: ## pack the primary image from the committed seed's routing, and the golden image
 	mkdir -p $(RELEASE_BITS)
-	test -f $(RELEASE_FULL)/synth/$(TOP).json || \
-	    { echo "release-pack: no synthesized netlist; run the synth step first"; exit 1; }
-	$(NEXTPNR) --seed $(SEED) --json $(RELEASE_FULL)/synth/$(TOP).json --lpf $(LPF) \
-	    --textcfg $(RELEASE_BITS)/primary.config --report $(RELEASE_BITS)/primary.report.json \
-	    --log $(RELEASE_BITS)/primary.nextpnr.log > /dev/null
-	$(PYTHON) scripts/check_timing.py $(RELEASE_BITS)/primary.nextpnr.log
+	test -f $(RELEASE_FULL)/pnr/seed$(SEED)/routed.config || \
+	    { echo "release-pack: no routed configuration of seed $(SEED); run the pnr step first"; exit 1; }
+	$(PYTHON) scripts/check_timing.py $(RELEASE_FULL)/pnr/seed$(SEED)/nextpnr.log
 	ecppack --compress --spimode fast-read --freq 38.8 --bootaddr 0x000000 \
-	    $(RELEASE_BITS)/primary.config $(RELEASE_BITS)/primary.bit
+	    $(RELEASE_FULL)/pnr/seed$(SEED)/routed.config $(RELEASE_BITS)/primary.bit
 	test -f $(RELEASE_FULL)/golden/golden.config || \
 	    { echo "release-pack: no golden configuration; run the golden step first"; exit 1; }
 	ecppack --compress --spimode fast-read --freq 38.8 --bootaddr 0x300000 \
@@ -72,28 +68,47 @@ release-pack: ## place, route and pack the primary image on the committed seed, 
 # ============================================================================
 # Release sequence
 # ============================================================================
-# Every step runs even when an earlier one fails, writes a record whose first
-# line is "name: PASS|FAIL figures", and build/release/summary.txt collects
-# them in order. The full-size steps of other makefiles run with
-# BUILD=$(RELEASE_FULL), so that nothing of theirs is shared with build/.
+# Every step runs even when another fails, writes a record whose first line
+# is "name: PASS|FAIL figures", and build/release/summary.txt collects them in
+# order. The full-size steps of other makefiles run with BUILD=$(RELEASE_FULL),
+# so that nothing of theirs is shared with build/. The steps run side by side
+# in five lanes: synthesis, place and route and packing; the golden build; the
+# rate run; the calibration sweep; and the coverage, netlist and four-state
+# checks one after another. The sweep (about two hours) sets the wall time.
 RELEASE_STEPS    := $(RELEASE)/steps
 RELEASE_PNR_JOBS := 4
+RELEASE_LANES    := 5
 RELEASE_RECORD    = $(PYTHON) scripts/release_record.py step --name $(1) --record $(RELEASE_STEPS)/$(1).txt
 RELEASE_RECORDS  := synth pnr golden release-rate sim-top-cal-full coverage netlist-models netlist-smoke \
                     netlist-smoke-fault four-state four-state-fault release-pack
 RELEASE_SUB       = $(MAKE) --no-print-directory
+RELEASE_LANE_NAMES := release-lane-pnr release-lane-golden release-lane-rate release-lane-cal release-lane-checks
 
-.PHONY: release
-release: ## every full-size sign-off step in order, summary in build/release/summary.txt
+.PHONY: release $(RELEASE_LANE_NAMES) release-step-synth release-step-pnr release-step-pack
+
+release: ## every full-size sign-off step, five lanes side by side, summary in build/release/summary.txt
 	rm -rf $(RELEASE_STEPS) $(RELEASE)/summary.txt
 	mkdir -p $(RELEASE_STEPS)
 	git rev-parse HEAD > $(RELEASE_STEPS)/commit.txt; git status --porcelain >> $(RELEASE_STEPS)/commit.txt
+	date -u +%s > $(RELEASE_STEPS)/start.txt
+	$(RELEASE_SUB) -j$(RELEASE_LANES) $(RELEASE_LANE_NAMES) || true
+	echo "release wall $$(( $$(date -u +%s) - $$(cat $(RELEASE_STEPS)/start.txt) )) s" > $(RELEASE_STEPS)/wall.txt
+	$(PYTHON) scripts/release_record.py summary --out $(RELEASE)/summary.txt \
+	    $(addprefix $(RELEASE_STEPS)/,$(addsuffix .txt,$(RELEASE_RECORDS)))
 
+# Lane 1: synthesis, place and route on four seeds, packing
+release-lane-pnr:
+	$(RELEASE_SUB) release-step-synth
+	$(RELEASE_SUB) release-step-pnr
+	$(RELEASE_SUB) release-step-pack
+
+release-step-synth:
 	@echo "=== synth"
 	start=$$(date +%s); $(RELEASE_SUB) BUILD=$(RELEASE_FULL) synth > $(RELEASE_STEPS)/synth.log 2>&1; \
 	status=$$?; $(call RELEASE_RECORD,synth) --exit $$status --wall $$(( $$(date +%s) - start )) \
 	    --log $(RELEASE_STEPS)/synth.log --grep 'LUT4|TRELLIS_FF|DP16KD|MULT18X18D' || true
 
+release-step-pnr:
 	@echo "=== pnr, seeds $(SEEDS), timing by scripts/check_timing.py"
 	start=$$(date +%s); $(RELEASE_SUB) -j$(RELEASE_PNR_JOBS) BUILD=$(RELEASE_FULL) pnr > $(RELEASE_STEPS)/pnr.log 2>&1; \
 	status=$$?; wall=$$(( $$(date +%s) - start )); met=""; missed=""; \
@@ -108,16 +123,33 @@ release: ## every full-size sign-off step in order, summary in build/release/sum
 	    --extra "every clock met on seeds:$${met:- none}; missed on seeds:$${missed:- none}; the release rule needs seed $(SEED) and one other" \
 	    --log $(RELEASE_STEPS)/timing_seed$(SEED).txt --grep '^clock|ERROR' --lines 16 || true
 
+# The golden lane writes golden.config, which the pack step needs, so the
+# pack step waits for the golden record.
+release-step-pack:
+	@echo "=== bitstreams"
+	waited=0; while [ ! -f $(RELEASE_STEPS)/golden.txt ] && [ $$waited -lt 7200 ]; do sleep 30; waited=$$((waited + 30)); done
+	$(RELEASE_SUB) release-pack > $(RELEASE_STEPS)/release-pack.log 2>&1; \
+	status=$$?; $(call RELEASE_RECORD,release-pack) --exit $$status \
+	    --log $(RELEASE_STEPS)/release-pack.log --grep '\.bit$$|^clock|ERROR' || true
+
+# Lane 2: golden image
+release-lane-golden:
 	@echo "=== golden"
 	start=$$(date +%s); $(RELEASE_SUB) BUILD=$(RELEASE_FULL) golden > $(RELEASE_STEPS)/golden.log 2>&1 && \
 	$(PYTHON) scripts/check_timing.py --golden $(RELEASE_FULL)/golden/nextpnr.log > $(RELEASE_STEPS)/timing_golden.txt 2>&1; \
 	status=$$?; $(call RELEASE_RECORD,golden) --exit $$status --wall $$(( $$(date +%s) - start )) \
 	    --log $(RELEASE_STEPS)/timing_golden.txt --grep '^clock|ERROR' || true
 
-	@echo "=== full-length simulations"
+# Lane 3: full-length rate run
+release-lane-rate:
+	@echo "=== full-length rate run"
 	$(RELEASE_SUB) release-rate > $(RELEASE_STEPS)/release-rate.log 2>&1; \
 	test -f $(RATE_DIR)/record.txt && cp $(RATE_DIR)/record.txt $(RELEASE_STEPS)/release-rate.txt || \
 	    $(call RELEASE_RECORD,release-rate) --exit 1 --extra "no record: see $(RELEASE_STEPS)/release-rate.log" || true
+
+# Lane 4: full calibration sweep
+release-lane-cal:
+	@echo "=== full calibration sweep"
 	if $(RELEASE_SUB) -n BUILD=$(RELEASE_FULL) sim-top-cal-full > /dev/null 2>&1; then \
 	    start=$$(date +%s); $(RELEASE_SUB) BUILD=$(RELEASE_FULL) sim-top-cal-full > $(RELEASE_STEPS)/sim-top-cal-full.log 2>&1; \
 	    status=$$?; $(call RELEASE_RECORD,sim-top-cal-full) --exit $$status --wall $$(( $$(date +%s) - start )) \
@@ -126,6 +158,8 @@ release: ## every full-size sign-off step in order, summary in build/release/sum
 	    $(call RELEASE_RECORD,sim-top-cal-full) --exit 1 --extra "no make target sim-top-cal-full" || true; \
 	fi
 
+# Lane 5: coverage, netlist smoke test, four-state run, and their planted faults
+release-lane-checks:
 	@echo "=== coverage, netlist smoke test, four-state run, and their planted faults"
 	for check in coverage:$(COVERAGE_DIR) netlist-models:$(NETLIST_MODELS) netlist-smoke:$(NETLIST_DIR) \
 	             netlist-smoke-fault:$(NETLIST_DIR)/fault \
@@ -136,11 +170,3 @@ release: ## every full-size sign-off step in order, summary in build/release/sum
 	    test -f $$folder/record.txt && cp $$folder/record.txt $(RELEASE_STEPS)/$$name.txt || \
 	        $(call RELEASE_RECORD,$$name) --exit 1 --extra "no record: see $(RELEASE_STEPS)/$$name.log" || true; \
 	done
-
-	@echo "=== bitstreams"
-	$(RELEASE_SUB) release-pack > $(RELEASE_STEPS)/release-pack.log 2>&1; \
-	status=$$?; $(call RELEASE_RECORD,release-pack) --exit $$status \
-	    --log $(RELEASE_STEPS)/release-pack.log --grep '\.bit$$|^clock|ERROR' || true
-
-	$(PYTHON) scripts/release_record.py summary --out $(RELEASE)/summary.txt \
-	    $(addprefix $(RELEASE_STEPS)/,$(addsuffix .txt,$(RELEASE_RECORDS)))

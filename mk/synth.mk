@@ -49,7 +49,7 @@ $(PNR_DIR)/seed%/stamp: synth
 	mkdir -p $(@D)
 	if ! $(PYTHON) scripts/stamp.py check $@ --extra "seed $*" $(SYNTH_DIR)/$(TOP).json $(LPF) $(FLOORPLAN); then \
 	    $(NEXTPNR) --seed $* --json $(SYNTH_DIR)/$(TOP).json --lpf $(LPF) --pre-place $(FLOORPLAN) \
-	        --report $(@D)/report.json --write $(@D)/routed.json \
+	        --report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/routed.config \
 	        --log $(@D)/nextpnr.log > /dev/null 2>&1; \
 	    status=$$?; \
 	    if [ -f $(@D)/routed.json ]; then \

@@ -158,10 +158,15 @@ module science_correlator
   // --------------------------------------------------------------------------
   // The first write of an integration reaches its EBR at the end of stage
   // WRITE_STAGE, and a read presented at the read port samples the EBR three
-  // cycles later. The pulse is taken from a stage early enough that every read
-  // presented up to the pulse cycle samples the EBR before that write edge,
-  // so a readout that stops issuing at the pulse never meets the new sum.
-  localparam int START_STAGE = WRITE_STAGE - 5;
+  // cycles later. The readout registers both events once on arrival, so they
+  // leave here one stage early: bank_write_start five cycles before the cycle
+  // at whose end the first write reaches the EBR, and bank_retired in the
+  // cycle at whose end the last write does. At the readout's register every
+  // read presented up to the pulse cycle then samples the EBR before that
+  // write edge, so a readout that stops issuing at the pulse never meets the
+  // new sum.
+  localparam int START_STAGE  = WRITE_STAGE - 6;
+  localparam int RETIRE_STAGE = WRITE_STAGE - 1;
 
   always_ff @(posedge dsp_clk or posedge dsp_rst)
     if (dsp_rst) begin
@@ -169,12 +174,12 @@ module science_correlator
       bank_retired     <= 1'b0;
     end else begin
       bank_write_start <= valid[START_STAGE] && tag[START_STAGE].first && tag[START_STAGE].sof;
-      bank_retired     <= valid[WRITE_STAGE] && tag[WRITE_STAGE].last && tag[WRITE_STAGE].eof;
+      bank_retired     <= valid[RETIRE_STAGE] && tag[RETIRE_STAGE].last && tag[RETIRE_STAGE].eof;
     end
 
   always_ff @(posedge dsp_clk) begin
     bank_write_start_bank <= tag[START_STAGE].acc_bank;
-    bank_retired_bank     <= tag[WRITE_STAGE].acc_bank;
+    bank_retired_bank     <= tag[RETIRE_STAGE].acc_bank;
   end
 
   // --------------------------------------------------------------------------

@@ -24,11 +24,11 @@ module readout_engine
   input  logic [31:0]                close_frames,
   input  logic [15:0]                close_flags,
 
-  // Science correlator
-  input  logic                       bank_retired,
-  input  logic                       bank_retired_bank,
-  input  logic                       bank_write_start,
-  input  logic                       bank_write_start_bank,
+  // Science correlator, bank events registered here on arrival
+  input  logic                       bank_retired_in,
+  input  logic                       bank_retired_bank_in,
+  input  logic                       bank_write_start_in,
+  input  logic                       bank_write_start_bank_in,
   output logic                       read_en,
   output logic                       read_bank,
   output logic [2:0]                 read_spectrum,
@@ -56,6 +56,32 @@ module readout_engine
   localparam int INDEX_W        = LOG2_BINS + 3;
   localparam int PACKET_W       = $clog2(PACKETS + 1);
   localparam int BIN_COUNT_W    = $clog2(PACKET_BINS + 1);
+
+  // --------------------------------------------------------------------------
+  // Bank events
+  // --------------------------------------------------------------------------
+  // The science correlator sits over its EBR columns, away from the engine,
+  // so its events are registered once here and the engine's decisions start
+  // from local flip-flops. The correlator sends them one cycle early for
+  // this (science_correlator.sv, bank events). The bank bits carry a reset so
+  // that synthesis does not merge them with the correlator's tag pipeline.
+  logic bank_retired;
+  logic bank_retired_bank;
+  logic bank_write_start;
+  logic bank_write_start_bank;
+
+  always_ff @(posedge dsp_clk or posedge dsp_rst)
+    if (dsp_rst) begin
+      bank_retired          <= 1'b0;
+      bank_retired_bank     <= 1'b0;
+      bank_write_start      <= 1'b0;
+      bank_write_start_bank <= 1'b0;
+    end else begin
+      bank_retired          <= bank_retired_in;
+      bank_retired_bank     <= bank_retired_bank_in;
+      bank_write_start      <= bank_write_start_in;
+      bank_write_start_bank <= bank_write_start_bank_in;
+    end
 
   // --------------------------------------------------------------------------
   // Abort limit

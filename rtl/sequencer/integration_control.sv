@@ -174,17 +174,46 @@ module integration_control
   localparam int SUM_W           = TICK_W + 2 > 12 ? TICK_W + 2 : 12;
 
   logic       open_take;
-  logic [7:0] delay_now;
+  logic [8:0] input_latency [INPUTS];
+  logic [8:0] latency_now;
   logic [5:0] phase_difference;
   logic [4:0] phase_now;
 
   assign open_take = frame_start && current_first;
 
+  // The latency of each input is registered here from its delay, so the
+  // choice at the first sample is a multiplexer of local flip-flops. The
+  // aligner sets a delay only in the cycle after its input is placed, and the
+  // input's samples turn valid a cycle later at the earliest, so at a first
+  // sample the registered latency of every valid input is that of its live
+  // delay (asserted below, in every testbench that holds this unit).
+  always_ff @(posedge clk)
+    for (int i = 0; i < INPUTS; i++)
+      input_latency[i] <= 9'(CAPTURE_LATENCY) + 9'(input_delays[8 * i +: 8]);
+
   always_comb begin
-    delay_now = 8'(DEFAULT_DELAY);
+    latency_now = 9'(CAPTURE_LATENCY + DEFAULT_DELAY);
     for (int i = INPUTS - 1; i >= 0; i--)
-      if (sample_valid[i]) delay_now = input_delays[8 * i +: 8];
+      if (sample_valid[i]) latency_now = input_latency[i];
   end
+
+`ifndef SYNTHESIS
+  // Checked only after a reset has been seen, as the registers start random
+  // verilator lint_off SYNCASYNCNET
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst) reset_seen <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!rst && reset_seen && open_take)
+      for (int i = 0; i < INPUTS; i++)
+        assert (!sample_valid[i] || input_latency[i] == 9'(CAPTURE_LATENCY) + 9'(input_delays[8 * i +: 8]))
+          else $error("integration_control: input %0d delay changed in the cycle before a first sample", i);
+  // verilator lint_on PROCASSINIT
+  // verilator lint_on SYNCASYNCNET
+`endif
 
   assign phase_difference = {1'b0, sample_phase} - {1'b0, placement_phase};
   assign phase_now        = phase_difference[5] ? 5'(phase_difference + 6'(MARKER_CYCLES)) : phase_difference[4:0];
@@ -275,8 +304,8 @@ module integration_control
         stamp_residue <= tick_residue;
         stamp_phase   <= phase_now;
         stamp_offset  <= pps_offset;
-        stamp_latency <= 9'(CAPTURE_LATENCY) + 9'(delay_now);
-        latency_left  <= 9'(CAPTURE_LATENCY) + 9'(delay_now);
+        stamp_latency <= latency_now;
+        latency_left  <= latency_now;
         held_sequence <= current_sequence;
         held_set_id   <= active_set_id;
         held_delays   <= input_delays;

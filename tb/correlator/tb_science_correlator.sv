@@ -168,9 +168,10 @@ module tb_science_correlator;
   int   write_margin = -1000;
 
   // Probe reads by the cycle they were presented, counted from the
-  // bank_write_start cycle. The first write is at the end of the fourth
-  // cycle after the pulse, so a read presented up to the pulse returns the
-  // finished sum and one presented five or more cycles after it the new sum.
+  // bank_write_start cycle. The first write is at the end of the fifth
+  // cycle after the pulse, so a read presented up to the cycle after the
+  // pulse returns the finished sum and one presented six or more cycles
+  // after it the new sum.
   localparam int PROBE_SPAN = 8;
 
   int   probe_offsets [2*PROBE_SPAN+1] = '{default: 0};
@@ -205,13 +206,13 @@ module tb_science_correlator;
     offset = read.cycle - probe_start;
     fresh  = read_data !== read.value;
     if (offset >= -PROBE_SPAN && offset <= PROBE_SPAN) probe_offsets[offset + PROBE_SPAN]++;
-    if (fresh && offset <= 0)
-      error($sformatf("bank %0d spectrum %0d bin %0d: read presented %0d cycles before bank_write_start returned new data",
-                      read.bank, read.spectrum, read.bin, -offset));
+    if (fresh && offset <= 1)
+      error($sformatf("bank %0d spectrum %0d bin %0d: read presented %0d cycles from bank_write_start returned new data",
+                      read.bank, read.spectrum, read.bin, offset));
     else if (!fresh && probe_new_seen)
       error($sformatf("bank %0d spectrum %0d bin %0d: read presented %0d cycles after bank_write_start returned the finished sum after new data",
                       read.bank, read.spectrum, read.bin, offset));
-    else if (!fresh && offset >= 5)
+    else if (!fresh && offset >= 6)
       error($sformatf("bank %0d spectrum %0d bin %0d: read presented %0d cycles after bank_write_start returned the finished sum",
                       read.bank, read.spectrum, read.bin, offset));
     if (fresh) probe_new_seen = 1'b1;
