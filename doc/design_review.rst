@@ -323,8 +323,9 @@ the interface. The findings are listed below.
        so a PPS on a dsp_clk sampling edge set a false alarm.
      - Lesser
      - PLACEMENT_STATUS bit 11 allows one cycle either way, as the time base does.
-     - No testbench case yet drives a PPS edge one cycle from the counter's phase; listed in the
-       README's known issues.
+     - Capture testbench (make sim-capture), case C9 PPS off phase: edges on phase and one cycle
+       either way leave bit 11 clear, edges 2 to 12 cycles off set it, and it holds through later
+       edges on phase and a control reset until the next DSP reset.
    * - C10
      - With the minimum power fixed at zero, a tone table entry whose bin is wrong, or a synthesizer
        that loses lock, yields a noise peak stored as a valid point and interpolated into the set.

@@ -429,6 +429,94 @@ module tb_capture;
     cases++;
   endtask
 
+  // C9: the first PPS edge after a DSP reset sets the counter, so a later
+  // edge is on phase when it is detected a whole number of marker periods
+  // after that one. PLACEMENT_STATUS bit 11 lets an edge one cycle either way
+  // pass, as the time base does, and holds an edge further off until the
+  // next DSP reset. No edge moves the counter, so the inputs stay placed.
+  int    phasing_cycle;
+  string pps_flags_seen;
+
+  // PPS pulse seen by the aligner in a given dsp cycle
+  task automatic pps_in_cycle(int detect);
+    do @(negedge dsp_clk);
+    while (cycle < detect - 1);
+    check(cycle == detect - 1, $sformatf("PPS due in dsp cycle %0d, already at %0d", detect, cycle));
+    pps = 1'b1;
+    @(negedge dsp_clk);
+    pps = 1'b0;
+  endtask
+
+  // DSP reset, phasing edge and placement
+  task automatic pps_phasing(string what);
+    logic [31:0] value;
+    dsp_reset();
+    dsp_cycles(200);
+    read_reg(16'h0334, value);
+    check(!value[9] && !value[11], $sformatf("%s: PLACEMENT_STATUS %03h after a DSP reset, before the first PPS",
+                                             what, value[11:0]));
+    pps_at_marker_phase(7);
+    phasing_cycle  = cycle;
+    pps_flags_seen = {pps_flags_seen, " |"};
+    wait_all_valid(what);
+    read_reg(16'h0334, value);
+    check(value[9] && !value[10] && !value[11], $sformatf("%s: PLACEMENT_STATUS %03h after the phasing edge", what,
+                                                          value[11:0]));
+  endtask
+
+  // One edge offset cycles from the counter's phase, at least a period ahead
+  task automatic pps_off_by(int offset, bit flagged, string what);
+    logic [31:0] value;
+    int          losses_before [INPUTS];
+    losses_before = losses;
+    pps_in_cycle(phasing_cycle + 25 * ((cycle - phasing_cycle) / 25 + 2) + offset);
+    dsp_cycles(200);
+    read_reg(16'h0334, value);
+    pps_flags_seen = {pps_flags_seen, $sformatf(" %0d:%0b", offset, value[11])};
+    check(value[9] && !value[10] && value[11] == flagged,
+          $sformatf("%s: PPS %0d cycles from the counter's phase, PLACEMENT_STATUS %03h, bit 11 expected %0b", what,
+                    offset, value[11:0], flagged));
+    for (int i = 0; i < INPUTS; i++)
+      check(losses[i] == losses_before[i], $sformatf("%s: input %0d lost its placement at a PPS %0d cycles off",
+                                                     what, i, offset));
+    check_placement_register($sformatf("%s, PPS %0d cycles off", what, offset));
+  endtask
+
+  task automatic pps_off_phase_case();
+    logic [31:0] value;
+    string       what;
+    int          near [6] = '{0, -1, 1, 0, 1, -1};
+
+    // Within one cycle
+    what = "edges within a cycle";
+    pps_phasing(what);
+    foreach (near[k]) pps_off_by(near[k], 1'b0, what);
+
+    // Further off, then held through edges on phase
+    for (int offset = -12; offset <= 12; offset++) begin
+      if (offset >= -1 && offset <= 1) continue;
+      what = $sformatf("edge %0d cycles off", offset);
+      pps_phasing(what);
+      pps_off_by(offset, 1'b1, what);
+      pps_off_by(0, 1'b1, what);
+      pps_off_by(offset < 0 ? 1 : -1, 1'b1, what);
+    end
+
+    // A control reset is not a DSP reset
+    @(negedge ctrl_clk) ctrl_rst = 1'b1;
+    repeat (70) @(negedge ctrl_clk);
+    ctrl_rst = 1'b0;
+    repeat (100) @(negedge ctrl_clk);
+    read_reg(16'h0334, value);
+    check(value[11], $sformatf("PLACEMENT_STATUS %03h after a control reset, bit 11 expected held", value[11:0]));
+
+    what = "after the flagged edges";
+    pps_phasing(what);
+    pps_off_by(0, 1'b0, what);
+    $display("C9 PPS off phase, offset:bit 11 per edge, | at each DSP reset:%s", pps_flags_seen);
+    cases++;
+  endtask
+
   task automatic lock_order_case(int order [INPUTS]);
     string text;
     int    placed [INPUTS];
@@ -818,6 +906,8 @@ module tb_capture;
     start_phase_case();
     next_case("R2 PPS phases");
     pps_phase_case();
+    next_case("C9 PPS off phase");
+    pps_off_phase_case();
     next_case("R2 lock orders");
     lock_order_case('{3, 2, 1, 0});
     lock_order_case('{1, 3, 0, 2});

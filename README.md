@@ -167,11 +167,12 @@ from. This text was brought up to date at the commit that last changed it.
 10. A host that restarts must wait the network's longest packet hold before SYNC; the device cannot
     enforce it.
 11. Without any PPS the aligner's counter starts free after 2^27 cycles; with a host placement phase
-    in that state an input whose marker has no room for its stall is refused every period (C8).
+    in that state an input whose marker has no room for its stall is refused every period (C8). A PPS
+    that arrives after such a free start is checked against the free-running phase, so it sets
+    PLACEMENT_STATUS bit 11 unless it lands within a cycle of it.
 12. The solver's minimum power has no register and its status cannot be read, so a tone table entry
     with a wrong bin, or a synthesizer that loses lock, gives a noise peak stored as a valid point
-    (C10). The PLACEMENT_STATUS phase check now allows a PPS edge one cycle either way (C9), and no
-    testbench case drives such an edge.
+    (C10).
 13. SPI_HALF_PERIOD values 1 to 3 break the synthesizer MISO budget with the assumed figures; the
     register accepts them.
 14. A sequence number that the sequencer consumed without opening an integration still gets zero

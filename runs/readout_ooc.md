@@ -100,7 +100,19 @@ comparison, shared descriptor word) and of the final run.
 | Second                  | 133.64 MHz | 169.12 MHz | 1,492 | 851 | 1   |
 | Final                   | 178.70 MHz | 190.91 MHz | 1,448 | 857 | 1   |
 
-## 6 Not checked
+## 6 Rerun on 146ec0e
+
+`make readout-ooc` was run again on the RTL of 146ec0e, in which the engine registers the science
+correlator's bank events on arrival. Every seed still meets 167 MHz on both clocks.
+
+| Seed | sys_clk    | dsp_clk    |
+|------|------------|------------|
+| 1    | 185.87 MHz | 178.86 MHz |
+| 2    | 181.19 MHz | 196.39 MHz |
+| 3    | 179.12 MHz | 193.01 MHz |
+| 4    | 184.64 MHz | 196.43 MHz |
+
+## 7 Not checked
 
 Hold time is not reported separately by nextpnr 0.11 and was not checked. The input and output ports are
 unconstrained in an out-of-context run, so the paths to the MAC, the sequencer and the correlator are only

@@ -56,7 +56,18 @@ Area was also taken out by narrowing the table to 16 bits with a common 8-bit pr
 both register blocks through one port, and by replacing carry-chain range compares with bitwise
 constant compares. Yosys results moved by up to about 100 LUTs between runs after small RTL changes.
 
-## 4 Not checked
+## 4 Rerun on 146ec0e
+
+The unit was run again with `make sequencer-ooc` (LUT RAM table, seed 1) on the RTL of 146ec0e, which
+adds the marker-anchored stamp pipeline of cd50f81 and registers each input's latency in front of
+the first-sample choice. The stamp pipeline has roughly doubled the unit's logic since the table
+above, and dsp_clk still clears 167 MHz.
+
+| RTL | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | dsp_clk | solver_clk | ctrl_clk |
+|---|---|---|---|---|---|---|---|
+| 146ec0e | 1,524 | 335 | 112 | 1,973 | 174.52 MHz | 449.64 MHz | 239.58 MHz |
+
+## 5 Not checked
 
 The nextpnr logs of these runs hold no hold figures, so hold was not checked. Paths between clocks
 are not constrained by nextpnr, and the routed maxima above are reported only. The figures are for
