@@ -100,6 +100,8 @@ release: ## every full-size sign-off step, five lanes side by side, summary in b
 release-lane-pnr:
 	$(RELEASE_SUB) release-step-synth
 	$(RELEASE_SUB) release-step-pnr
+	-$(PYTHON) scripts/placement_png.py $(RELEASE_FULL)/pnr/seed$(SEED)/routed.json $(RELEASE)/placement_seed$(SEED).png \
+	    --legend $(RELEASE)/placement_seed$(SEED).txt
 	$(RELEASE_SUB) release-step-pack
 
 release-step-synth:

@@ -378,32 +378,35 @@ module net_reg_service (
   assign out_count  = sending_answer ? {7'd0, answer_sync}  : {1'b0, cache_count};
   assign out_addr   = sending_answer ? answer_addr          : cache_addr;
 
-  assign payload_last  = (out_position == out_final);
   assign payload_done  = sending && payload_take && payload_last;
 
+  // out_data is set exactly when out_position passes 11, so the header byte
+  // is chosen by the low four bits and the last byte flag is registered, to
+  // keep the byte path to the transmitter short (both asserted below).
   always_comb
-    case (out_position)
-      9'd0:    payload_data = REG_MAGIC[15:8];
-      9'd1:    payload_data = REG_MAGIC[7:0];
-      9'd2:    payload_data = out_seq[15:8];
-      9'd3:    payload_data = out_seq[7:0];
-      9'd4:    payload_data = out_op;
-      9'd5:    payload_data = out_status;
-      9'd6:    payload_data = out_count;
-      9'd7:    payload_data = 8'd0;
-      9'd8:    payload_data = out_addr[31:24];
-      9'd9:    payload_data = out_addr[23:16];
-      9'd10:   payload_data = out_addr[15:8];
-      9'd11:   payload_data = out_addr[7:0];
+    if (!out_data)
+      case (out_position[3:0])
+        4'd0:    payload_data = REG_MAGIC[15:8];
+        4'd1:    payload_data = REG_MAGIC[7:0];
+        4'd2:    payload_data = out_seq[15:8];
+        4'd3:    payload_data = out_seq[7:0];
+        4'd4:    payload_data = out_op;
+        4'd5:    payload_data = out_status;
+        4'd6:    payload_data = out_count;
+        4'd7:    payload_data = 8'd0;
+        4'd8:    payload_data = out_addr[31:24];
+        4'd9:    payload_data = out_addr[23:16];
+        4'd10:   payload_data = out_addr[15:8];
+        default: payload_data = out_addr[7:0];
+      endcase
+    else
       // Only a SYNC answer among the answers carries a data word
-      default:
-        case (out_byte)
-          2'd0:    payload_data = sending_answer ? 8'd0                : current_word[31:24];
-          2'd1:    payload_data = sending_answer ? {7'd0, cache_valid} : current_word[23:16];
-          2'd2:    payload_data = sending_answer ? cache_seq[15:8]     : current_word[15:8];
-          default: payload_data = sending_answer ? cache_seq[7:0]      : current_word[7:0];
-        endcase
-    endcase
+      case (out_byte)
+        2'd0:    payload_data = sending_answer ? 8'd0                : current_word[31:24];
+        2'd1:    payload_data = sending_answer ? {7'd0, cache_valid} : current_word[23:16];
+        2'd2:    payload_data = sending_answer ? cache_seq[15:8]     : current_word[15:8];
+        default: payload_data = sending_answer ? cache_seq[7:0]      : current_word[7:0];
+      endcase
 
   logic word_boundary;
 
@@ -416,6 +419,7 @@ module net_reg_service (
       sending_answer <= 1'b0;
       out_position   <= '0;
       out_final      <= '0;
+      payload_last   <= 1'b1;
       out_data       <= 1'b0;
       out_byte       <= '0;
       current_word   <= '0;
@@ -431,12 +435,14 @@ module net_reg_service (
         sending_answer <= present_answer;
         out_position   <= '0;
         out_final      <= present_answer ? (answer_sync ? 9'd15 : 9'd11) : response_length - 1'b1;
+        payload_last   <= 1'b0;
         out_data       <= 1'b0;
         out_byte       <= '0;
         fetch_word     <= 6'd0;
         fetch_zero     <= !present_answer;
       end else if (sending && payload_take) begin
         out_position <= out_position + 1'b1;
+        payload_last <= out_position + 1'b1 == out_final;
         if (out_position == 9'd11) out_data <= 1'b1;
         if (out_data)              out_byte <= out_byte + 1'b1;
         if (payload_last)          sending  <= 1'b0;
@@ -447,6 +453,23 @@ module net_reg_service (
         fetch_word   <= fetch_word + 1'b1;
       end
     end
+
+`ifndef SYNTHESIS
+  // Checked only after a reset has been seen, as the registers start random
+  // verilator lint_off SYNCASYNCNET
+  // verilator lint_off PROCASSINIT
+  logic exec_reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (exec_rst) exec_reset_seen <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!exec_rst && exec_reset_seen)
+      assert (payload_last == (out_position == out_final) && out_data == (out_position >= 9'd12))
+        else $error("net_reg_service: registered byte position flags out of step");
+  // verilator lint_on PROCASSINIT
+  // verilator lint_on SYNCASYNCNET
+`endif
 
   // --------------------------------------------------------------------------
   // Buffer ports

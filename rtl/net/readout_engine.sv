@@ -12,17 +12,17 @@ module readout_engine
   input  logic                       dsp_rst,
   input  logic                       power_rst,
 
-  // Sequencer
-  input  logic                       integration_open,
-  input  logic [31:0]                open_sequence,
-  input  logic [31:0]                open_seconds,
-  input  logic [31:0]                open_ticks,
-  input  logic [15:0]                open_set_id,
-  input  logic [31:0]                open_delays,
-  input  logic                       integration_close,
-  input  logic [31:0]                close_sequence,
-  input  logic [31:0]                close_frames,
-  input  logic [15:0]                close_flags,
+  // Sequencer, records registered here on arrival
+  input  logic                       integration_open_in,
+  input  logic [31:0]                open_sequence_in,
+  input  logic [31:0]                open_seconds_in,
+  input  logic [31:0]                open_ticks_in,
+  input  logic [15:0]                open_set_id_in,
+  input  logic [31:0]                open_delays_in,
+  input  logic                       integration_close_in,
+  input  logic [31:0]                close_sequence_in,
+  input  logic [31:0]                close_frames_in,
+  input  logic [15:0]                close_flags_in,
 
   // Science correlator, bank events registered here on arrival
   input  logic                       bank_retired_in,
@@ -56,6 +56,36 @@ module readout_engine
   localparam int INDEX_W        = LOG2_BINS + 3;
   localparam int PACKET_W       = $clog2(PACKETS + 1);
   localparam int BIN_COUNT_W    = $clog2(PACKET_BINS + 1);
+
+  // --------------------------------------------------------------------------
+  // Records
+  // --------------------------------------------------------------------------
+  // The sequencer sits beside the aligner, so its records are registered once
+  // here. Both kinds pass the same register, so their order is kept. No reset
+  // is needed: the sequencer sends no record while in reset.
+  logic        integration_open;
+  logic [31:0] open_sequence;
+  logic [31:0] open_seconds;
+  logic [31:0] open_ticks;
+  logic [15:0] open_set_id;
+  logic [31:0] open_delays;
+  logic        integration_close;
+  logic [31:0] close_sequence;
+  logic [31:0] close_frames;
+  logic [15:0] close_flags;
+
+  always_ff @(posedge dsp_clk) begin
+    integration_open  <= integration_open_in;
+    open_sequence     <= open_sequence_in;
+    open_seconds      <= open_seconds_in;
+    open_ticks        <= open_ticks_in;
+    open_set_id       <= open_set_id_in;
+    open_delays       <= open_delays_in;
+    integration_close <= integration_close_in;
+    close_sequence    <= close_sequence_in;
+    close_frames      <= close_frames_in;
+    close_flags       <= close_flags_in;
+  end
 
   // --------------------------------------------------------------------------
   // Bank events
@@ -356,8 +386,6 @@ module readout_engine
 
   assign overrun_event  = bank_write_start && current_active && current_ending == ENDING_NONE
                        && current_bank == bank_write_start_bank;
-  assign current_reused = integration_open && open_sequence[1:0] == current_slot;
-  assign last_reused    = integration_open && open_sequence[1:0] == last_slot;
 
   // --------------------------------------------------------------------------
   // Bank reads and returns
@@ -477,6 +505,44 @@ module readout_engine
   // Engine sequence
   // --------------------------------------------------------------------------
   assign take_ready = state == E_IDLE && !reabort_last && !fifo_reset_event && ready_count != '0;
+
+  // Slot reuse
+  // An opening record reuses the table slot of the integration four before
+  // it. The match is formed from the record as it arrives, against the slots
+  // the engine will hold in the next cycle, so that the engine sees it with
+  // the registered record and its write decisions start from flip-flops.
+  logic [1:0] current_slot_next;
+  logic [1:0] last_slot_next;
+
+  assign current_slot_next = take_ready ? ready_slot : current_slot;
+  assign last_slot_next    = (state == E_CLOSE && fifo_write) ? current_slot : last_slot;
+
+  always_ff @(posedge dsp_clk or posedge dsp_rst)
+    if (dsp_rst) begin
+      current_reused <= 1'b0;
+      last_reused    <= 1'b0;
+    end else begin
+      current_reused <= integration_open_in && open_sequence_in[1:0] == current_slot_next;
+      last_reused    <= integration_open_in && open_sequence_in[1:0] == last_slot_next;
+    end
+
+`ifndef SYNTHESIS
+  // Checked only after a reset has been seen, as the registers start random
+  // verilator lint_off SYNCASYNCNET
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge dsp_clk)
+    if (dsp_rst) reset_seen <= 1'b1;
+
+  always_ff @(posedge dsp_clk)
+    if (!dsp_rst && reset_seen)
+      assert (current_reused == (integration_open && open_sequence[1:0] == current_slot)
+              && last_reused == (integration_open && open_sequence[1:0] == last_slot))
+        else $error("readout_engine: registered slot reuse differs from the record's slot match");
+  // verilator lint_on PROCASSINIT
+  // verilator lint_on SYNCASYNCNET
+`endif
 
   always_ff @(posedge dsp_clk or posedge dsp_rst)
     if (dsp_rst) begin

@@ -544,51 +544,22 @@ module ssb_top
   logic        event_dropped;
   logic        stream_done;
 
-  // Records into the readout
-  // The sequencer sits beside the aligner and the readout beside the
-  // accumulators, so the records are registered once on the way. Both kinds
-  // pass the same register, so their order is kept. No reset is needed: the
-  // sequencer sends no record while in reset, and the readout takes none.
-  logic        record_open;
-  logic [31:0] record_open_sequence;
-  logic [31:0] record_open_seconds;
-  logic [31:0] record_open_ticks;
-  logic [15:0] record_open_set_id;
-  logic [31:0] record_open_delays;
-  logic        record_close;
-  logic [31:0] record_close_sequence;
-  logic [31:0] record_close_frames;
-  logic [15:0] record_close_flags;
-
-  always_ff @(posedge dsp_clk) begin
-    record_open           <= integration_open;
-    record_open_sequence  <= open_sequence;
-    record_open_seconds   <= open_seconds;
-    record_open_ticks     <= open_ticks;
-    record_open_set_id    <= open_set_id;
-    record_open_delays    <= open_delays;
-    record_close          <= integration_close;
-    record_close_sequence <= close_sequence;
-    record_close_frames   <= close_frames;
-    record_close_flags    <= close_flags;
-  end
-
   readout_unit #(
     .LOG2_BINS (LOG2_BINS)
   ) u_readout (
     .power_on_rst          (power_on_rst),
     .dsp_clk               (dsp_clk),
     .dsp_rst               (dsp_rst_local[DSP_READOUT]),
-    .integration_open      (record_open),
-    .open_sequence         (record_open_sequence),
-    .open_seconds          (record_open_seconds),
-    .open_ticks            (record_open_ticks),
-    .open_set_id           (record_open_set_id),
-    .open_delays           (record_open_delays),
-    .integration_close     (record_close),
-    .close_sequence        (record_close_sequence),
-    .close_frames          (record_close_frames),
-    .close_flags           (record_close_flags),
+    .integration_open      (integration_open),
+    .open_sequence         (open_sequence),
+    .open_seconds          (open_seconds),
+    .open_ticks            (open_ticks),
+    .open_set_id           (open_set_id),
+    .open_delays           (open_delays),
+    .integration_close     (integration_close),
+    .close_sequence        (close_sequence),
+    .close_frames          (close_frames),
+    .close_flags           (close_flags),
     .bank_retired          (bank_retired),
     .bank_retired_bank     (bank_retired_bank),
     .bank_write_start      (bank_write_start),
