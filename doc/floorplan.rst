@@ -67,3 +67,14 @@ fill.
 The script checks that every region holds enough sites of each type for the cells constrained to
 it and stops otherwise, because a region without a site type its cells need leaves the placer
 searching without end.
+
+5 Results with the region
+-------------------------
+
+In the release run (run record "Full-size place and route", run 11) two of four seeds met every
+clock with the region, with sys_clk at 136.9 and 132.1 MHz. On the committed seed the register
+master's request logic was spread across the region, one of its LUTs 34 columns from the rest, and
+sys_clk missed. The region holds more than the host link needs, so the placer is free to spread a
+small unit inside it. A smaller region for the register master, beside the register service, was
+not tried. Seeds with the region routed in 55 to 150 minutes, against about 75 minutes without it
+in run 9.

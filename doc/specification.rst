@@ -1185,16 +1185,16 @@ configurations of the I/O skeleton and of the golden image (run records "I/O
 skeleton place and route" and "Golden image build") again without
 --compress. The skeleton, which uses no EBR, is 99 bytes longer than its
 frames (preamble, commands and trailer), and the golden image is longer than
-the skeleton by exactly its two EBR initializations. The primary image has not
-been packed, so its size is derived from the 138 EBRs of the full-size run
-(run record "Full-size place and route", run 1).
+the skeleton by exactly its two EBR initializations. The primary image was
+packed compressed only (run record "Release 1.0 sign-off run"), so its
+uncompressed size is derived from its 138 EBRs.
 
 ========================  ====  ==================  ===============  ================
 Image                     EBR   Uncompressed        Compressed       Source
 ========================  ====  ==================  ===============  ================
 I/O skeleton              0     1,927,729 bytes     not used         packed
 Golden                    2     1,932,365 bytes     348,849 bytes    packed
-Primary                   138   2,247,613 bytes     not packed       derived
+Primary                   138   2,247,613 bytes     1,298,845 bytes  derived, packed
 Largest image, all EBRs   208   2,409,873 bytes     not applicable   derived
 ========================  ====  ==================  ===============  ================
 
@@ -1219,15 +1219,15 @@ Content    Command                                                    Make targe
 =========  =========================================================  ===============
 golden     ecppack --compress --spimode fast-read --freq 38.8         make golden
            --bootaddr 0x300000 golden.config golden.bit
-primary    ecppack --compress --spimode fast-read --freq 38.8         none
+primary    ecppack --compress --spimode fast-read --freq 38.8         make release-pack
            --bootaddr 0x000000 primary.config primary.bit
 jump       written by Python, not by ecppack, as the 64 KiB sector    make golden-jump
            0xFF0000 with the jump at sector offset 0xFF00
 =========  =========================================================  ===============
 
-No make target packs the primary image yet. The full-size place and route
-writes a routed netlist and no textual configuration, so the primary command
-above has not been run. Fast-read at 38.8 MHz is chosen because the quad modes
+Every seed of the full-size place and route also writes its routed
+configuration, and make release-pack packs the committed seed's once that
+seed's own timing has passed. Fast-read at 38.8 MHz is chosen because the quad modes
 need the flash's WP and HOLD pins, which the design drives as outputs and the
 board pulls up, and because 38.8 MHz leaves margin on the flash's read timing
 (assumed part). The largest image, 2,409,873 bytes, takes 0.50 s to read at

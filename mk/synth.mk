@@ -42,13 +42,18 @@ pack: synth ## pack the synthesized design for the device
 	    --log $(SYNTH_DIR)/$(TOP).pack.log
 	grep -E "TRELLIS_(COMB|FF)|DP16KD|MULT18X18D|EHXPLLL" $(SYNTH_DIR)/$(TOP).pack.log | head -20
 
-# Place and route, one seed a target so that make -j runs them side by side
+# Place and route, one seed a target so that make -j runs them side by side.
+# A seed still routing after PNR_TIME_LIMIT seconds is stopped and counts as
+# not finished (no routed netlist, exit 124).
+PNR_TIME_LIMIT ?= 10800
+
 pnr: $(foreach seed,$(SEEDS),$(PNR_DIR)/seed$(seed)/stamp) ## full-size place and route on every seed
 
 $(PNR_DIR)/seed%/stamp: synth
 	mkdir -p $(@D)
 	if ! $(PYTHON) scripts/stamp.py check $@ --extra "seed $*" $(SYNTH_DIR)/$(TOP).json $(LPF) $(FLOORPLAN); then \
-	    $(NEXTPNR) --seed $* --json $(SYNTH_DIR)/$(TOP).json --lpf $(LPF) --pre-place $(FLOORPLAN) \
+	    rm -f $(@D)/routed.json $(@D)/routed.config; \
+	    timeout $(PNR_TIME_LIMIT) $(NEXTPNR) --seed $* --json $(SYNTH_DIR)/$(TOP).json --lpf $(LPF) --pre-place $(FLOORPLAN) \
 	        --report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/routed.config \
 	        --log $(@D)/nextpnr.log > /dev/null 2>&1; \
 	    status=$$?; \

@@ -40,8 +40,10 @@ packing and the boot testbench, and the planted faults run last.
 | make sim-boot | golden and primary images on one flash, switched on PROGRAMN, seen from the host |
 | make faults | planted faults of tests/faults.csv, each of which must be caught |
 
-Full-size and long runs are outside CI. `make release` runs every full-size sign-off step in order
-and writes build/release/summary.txt.
+Full-size and long runs are outside CI. `make release` runs every full-size sign-off step in five
+lanes side by side (place and route with packing, the golden image, the rate run, the calibration
+sweep, and the coverage, netlist and four-state checks) and writes build/release/summary.txt. The
+calibration sweep, about 100 minutes, sets its wall time.
 
 | Target | What it runs |
 |---|---|
@@ -52,7 +54,7 @@ and writes build/release/summary.txt.
 | make coverage | line coverage of the RTL from every sim-top scenario, at least 90% |
 | make netlist-smoke | basic top-level scenario on the synthesized netlist |
 | make four-state | Icarus run of Yosys-written Verilog, no unknown on a control output after reset |
-| make release-pack | production and golden bitstreams |
+| make release-pack | production bitstream from the committed seed's routing, and the golden bitstream |
 | make skeleton | I/O skeleton place and route of the pin plan |
 | make model | Murphi protocol models (Debian package rumur) |
 | make rejection | calibration sweep and per-bin sideband rejection of the model at full size |
@@ -66,6 +68,17 @@ kept there survive a fresh checkout.
 
 Figures name the run record under runs/ that holds them and the commit of the RTL they were made
 from. This text was brought up to date at the commit that last changed it.
+
+### Release 1.0
+
+Release 1.0 is commit 798c3d8. `make release` ran from a clean clone of it (run record "Release 1.0
+sign-off run"). Synthesis, the golden image, the full-length rate run, the full calibration sweep,
+line coverage, the netlist model check and smoke test, the four-state run and their planted faults
+pass. Place and route meets every clock, with hold clean and every crossing in bound, on seeds 3
+and 4; the committed seed 1 meets every clock but sys_clk (118.2 MHz), so the release rule for
+timing is not met and the release step that packs the primary image from the committed seed
+refused to pack it. The routed configurations of seeds 1, 3 and 4 and the golden image were packed
+by hand. The later commits change documents, run records and the flow's time limit only.
 
 ### Met
 
@@ -89,12 +102,11 @@ from. This text was brought up to date at the commit that last changed it.
   rejection computed from the RTL's own spectra after the sweep is at least 35 dB in 99.9% of bins
   for every polarization and sideband (5th percentile 47.3 to 52.4 dB).
 - Top-level testbench: 18 scenarios and 5 checks of the checker, `23 passed, 0 failed` in the CI
-  run of 1cff609 from a clean clone. Every unflagged integration equals the model bit for bit at the
+  run of 798c3d8 from a clean clone. Every unflagged integration equals the model bit for bit at the
   pin slot the marker-anchored time-stamp rule gives, also across a reference loss, and the status
   lamps agree with the interface in basic, clock_loss and ref_absent.
-- CI: `make test` from a clean clone of 1cff609 with an empty HOME, `10 passed, 0 failed` in 32
-  minutes on a machine shared with five place-and-route runs and other simulations (the checks of
-  two lanes took 30 and 25 minutes, the planted faults 2 minutes after them).
+- CI: `make test` from a clean clone of 798c3d8 with an empty HOME, `10 passed, 0 failed` in 17.7
+  minutes while two release runs shared the machine (load average 10 to 23).
 - Resets: every domain reset alone and in mid-traffic at the top level, and a transfer at every
   crossing and register port during each reset and in the first cycle after it in unit testbenches
   (run record "Reset ports at the domain reset edges"). A control reset leaves capture alignment and
@@ -110,40 +122,46 @@ from. This text was brought up to date at the commit that last changed it.
   164.7 before the frame-restart compares were registered; combiner 186.4 (dsp_clk) and 183.5
   (solver_clk); science correlator 182.1; calibration correlator 194.9; capture with four inputs
   172.4 on dsp_clk (117.8 before the FIFO and aligner changes of cd50f81) and 180.6 to 218.8 on
-  cap_clk; readout 176.6 to 180.5 (sys_clk) and 182.9 to 189.3 (dsp_clk); sequencer 184.6, before
-  the stamp snap change of cd50f81; solver 94.7 to 98.5 against 84 MHz (run records of each unit).
-- Golden image: every clock met, sys_clk 140.6, ctrl_clk 126.9 MHz on the working tree of cfb5216
-  (run record "Golden image build").
+  cap_clk; sequencer 174.5 on dsp_clk (146ec0e, with the stamp pipeline); solver 94.7 to 98.5
+  against 84 MHz (run records of each unit). The readout and the host link miss the aim alone, see
+  the known issues.
+- Release checks of 798c3d8 (run record "Release 1.0 sign-off run"): line coverage 91.0% with every
+  line not hit given its reason; 24 of 24 unflagged integrations bit for bit on the synthesized
+  netlist; the four-state run clean with its planted fault caught; 16 back-to-back 1 ms
+  integrations with the readout at 578 us mean of the 999 us; the full calibration sweep with 256
+  windows, 128 points and 4,096 coefficient writes equal to the model and at least 35 dB rejection
+  in 99.9% of bins (5th percentile 47.3 to 52.4 dB).
+- Golden image: every clock met, sys_clk 162.0, ctrl_clk 144.9 MHz, hold clean and every crossing
+  in bound on 798c3d8 (run record "Release 1.0 sign-off run").
 - Planted faults: five faults drawn from a fixed operator list, one of them in the pin file, each
   caught by its check (tests/faults.csv, `make faults`).
 
 ### Open
 
-- Timing closure at full size under the release rule (the committed seed and one of three others)
-  is not met. Run 7 (cd50f81) met every clock but dsp_clk and sys_clk on every finished seed (dsp_clk
-  106.0 to 122.2 MHz, sys_clk 113.5 to 124.0 MHz), limited by the readout. Run 9 (6ef2225) on seed 1
-  without the floorplan region met sys_clk at 139.8 MHz and every other clock but dsp_clk (117.1
-  MHz), now limited by the stamp pipeline's choice of input delay across the die; hold and every
-  crossing were within bound. With the region, the flow `make pnr` runs, seed 3 met every
-  clock but dsp_clk (122.4 MHz, the readout FIFO's write side into its engine) with sys_clk at 128.1
-  MHz; seeds 1, 2 and 4 had not finished routing when this was written. Run record "Full-size place and route", runs 6 to 9.
-- Release checks, run one by one (run records runs/coverage.md, runs/netlist_smoke.md,
-  runs/four_state.md, runs/full_rate.md): on the RTL of 6ef2225, which the later commits keep, line
-  coverage passes at 90.9% of counted lines with every line not hit given its reason, the netlist
-  smoke test passes (24 of 24 unflagged integrations of the basic scenario bit for bit on the
-  synthesized netlist), the four-state run passes, and the full-rate run passes: 16 back-to-back
-  integrations of 122 frames (1 ms), every frame in one integration, 64 data packets and a closing
-  header each on the link, no overrun, readout 578 us mean of the 999 us. `make release` has not
-  been run from a clean checkout.
+- Timing closure under the release rule (every clock on the committed seed and on one of three
+  others) is not met. In the release run (798c3d8, run 11 of the run record "Full-size place and
+  route") seeds 3 and 4 meet every clock (dsp_clk 128.2 and 125.9 MHz, sys_clk 136.9 and 132.1 MHz)
+  with hold clean and every crossing in bound, and seed 1 meets every clock but sys_clk, 118.2 MHz,
+  on the register master's request load. Seed 2 was still routing when this was written. Runs 7, 9, 10 and 11 each removed the
+  limiting paths of the run before (the aligner's first placement, the global DSP reset, the register
+  decode, the stamp's input-delay choice, the bank events, the readout engine's slot-reuse decision
+  and the register service's byte multiplexer), and each left a miss on the committed seed.
 
 ## Known issues
 
-1. Full-size timing closure, as described under Open. The next fix is to register the input delays at
-   the sequencer's input; the readout engine's record handling (12 LUT levels) limited dsp_clk on
-   every seed of run 7 and may return on other seeds.
-2. The host link alone reaches 153.4 MHz on sys_clk against its aim of 167 MHz (125 MHz is met at
-   full size on the seeds that met sys_clk). Capture with one input alone reaches 166.5 MHz on
-   dsp_clk.
+1. Full-size timing closure, as described under Open. Best figure: every clock met on two of four
+   seeds of the committed flow; the committed seed misses sys_clk by 5.4% on the register master's
+   request load, which enables the held word of its crossing and fans out across the host-link
+   region. The next fix, not made, is to load the held word whenever the crossing is ready, so that
+   its enable comes from two flip-flops. dsp_clk on the seeds that meet it is limited by block RAM
+   outputs (4.26 ns clock-to-output) routed to their fabric registers, within 0.2 ns of the period.
+   Seeds of the flow with the host-link region route in 55 to 150 minutes, and `make pnr` stops a
+   seed after three hours (PNR_TIME_LIMIT).
+2. Units alone below the 167 MHz aim (125 MHz is met alone): the host link reaches 156.0 MHz on
+   sys_clk and 160.5 MHz on rgmii_rxc (798c3d8, run record "Host link out-of-context timing and utilization"); the
+   readout reaches 164.5 to 171.8 MHz on dsp_clk over four seeds, two of them below the aim, where
+   the RTL of 146ec0e reached 178.9 to 196.4 before the engine took the record register and the
+   registered slot-reuse match; capture with one input alone reaches 166.5 MHz on dsp_clk.
 3. Resource estimates exceeded: capture 4,153 LUT4 for four inputs against 2,800; the sequencer
    2,079 LUT4 against 1,500, mostly the stamp pipeline, and one EBR for the tone table; host link
    and readout about 4,990 LUT4 against 4,500.
@@ -193,12 +211,13 @@ from. This text was brought up to date at the commit that last changed it.
     in the reset-port benches, and their release-latency bounds are the benches' own.
 21. Not mended: the unit testbenches repeat their clock and reset scaffolding (duplicates lists about
     a hundred such pairs since ae6a91e; a shared clock module was tried, passed every bench and
-    removed no pair, and was left out), and the netlist shell repeats the top-level port list on
-    purpose (it stands in for ssb_top).
+    removed no pair, and was left out), the netlist shell repeats the top-level port list on
+    purpose (it stands in for ssb_top), and four RTL files repeat the same few lines that hold their
+    simulation assertions back until a reset has been seen.
 22. Coverage gaps: 126 lines are not exercised by any top-level scenario and 30 only by unit or boot
     testbenches, among them watchdog confirm and expiry, reboot, flash read and erase, bridge and bus
     time-outs, solver cancels and a host-set placement (run record "Line coverage"). Branch coverage
     is not measured. The block RAM and multiplier models of the netlist run are the project's own,
     checked against RTL only.
-23. CI takes about 32 minutes on the shared machine, over its aim of 20; the boot testbench and the
-    top-level scenarios are the longest checks.
+23. CI time depends on the load of the machine: 17.7 minutes from a clean clone of 798c3d8 beside two
+    release runs, 32 minutes for 1cff609 beside five place-and-route runs; the aim is 20 minutes.

@@ -332,3 +332,98 @@ The placement of seed 1 without the region is in full_pnr_run9_seed1.png (FFTs 0
 and blue, capture orange, science correlator purple, host link cyan, readout magenta, sequencer lime, cells
 without a unit name pink, solver teal, calibration correlators 0 and 1 brown and lavender, window reader
 maroon, combiners mint and olive, the rest grey).
+
+## Run 10
+
+RTL of 146ec0e, which registers each input's latency at the stamp pipeline, registers the science
+correlator's bank events at the readout engine and passes the records through one register between
+sequencer and readout. `make release` ran from a clean clone of that commit, so the four seeds
+below are the committed flow with the host-link region, and the same netlist was also run by hand
+from a working tree (seeds 1 and 4 gave identical figures there). 37,121 TRELLIS_COMB, 38,399
+TRELLIS_FF, 451 TRELLIS_RAMW, 138 DP16KD and 108 MULT18X18D. Routing took about 75 minutes a seed
+with eight runs and three long simulations on the machine.
+
+| Seed | dsp_clk | sys_clk | Other clocks | Hold | Crossings |
+|---|---|---|---|---|---|
+| 1 | 107.49 (fail) | 118.34 (fail) | met (rgmii_rxc 150.47, solver_clk 76.62, ctrl_clk 84.70, cap_clk 162.7 to 182.0) | no violation | all within bound, largest ctrl_clk to dsp_clk 5.32 ns of 8.0 |
+| 2 | 124.72 (fail) | 119.22 (fail) | met (rgmii_rxc 155.57, solver_clk 83.73, ctrl_clk 82.74, cap_clk 167.5 to 175.7) | no violation | all within bound |
+| 3 | 118.46 (fail) | 129.97 | met (rgmii_rxc 169.98, solver_clk 80.32, ctrl_clk 84.91, cap_clk 155.6 to 167.0) | no violation | all within bound, largest solver_clk to dsp_clk 6.62 ns of 8.0 |
+| 4 | 119.65 (fail) | 121.36 (fail) | met (rgmii_rxc 170.62, solver_clk 74.45, ctrl_clk 82.05, cap_clk 160.3 to 163.6) | no violation | all within bound |
+
+Seeds 1 and 4 routed in about 75 minutes, seeds 2 and 3 in 150 minutes, with a few thousand arcs
+overused for most of the second hour.
+
+The stamp path and the bank-event path of run 9 are gone from the reports. dsp_clk is now limited on
+both seeds by one path inside the readout engine, which starts at the registered opening record:
+
+```
+seed 4, dsp_clk, 8.36 ns, 1.98 ns logic, 10 LUT levels
+  clk-to-q  0.40  0.40 Source record_open_sequence ... Q
+  routing   1.27        Net record_open_sequence[0] (39,16) -> (46,16)
+  logic     0.18        u_readout.u_engine.current_slot ... (slot reuse compare)
+  ...                   table read, FIFO write decision, engine next state
+  setup     0.00  8.36
+```
+
+The engine compares the arriving sequence number with the slots it holds, and the outcome gates every
+FIFO write and the next state in the same cycle. The same path limits seed 3. Seed 2 misses by 0.2% on
+a block RAM output of the science accumulator, 4.26 ns clock-to-output and 3.76 ns of route from
+(19,22) to its output register at (71,21), a route from the accumulator EBRs across the die as in
+runs 2 to 5. sys_clk is limited by the register service's payload
+byte: the byte position drives a 13-way multiplexer over all nine position bits straight into the
+transmitter's byte register (nine LUT levels, 8.24 to 8.45 ns). Both were fixed for run 11: the engine
+forms the reuse match from the record as it arrives, against the slots of the next cycle, and
+registers it, and the register service picks the header byte by four position bits under a flag that
+is set exactly when the position passes 11, with the last-byte flag registered. Simulation
+assertions check each registered form against its original expression; copies of the RTL with a
+wrong registered form (the reuse match without its slot compare, the last-byte flag one byte late)
+fail them in the readout and host-link testbenches.
+
+The placement of seed 1 is in full_pnr_run10_seed1.png (FFTs 0 to 3 red, blue, green and yellow,
+capture orange, science correlator purple, host link cyan, sequencer magenta, readout pink, solver
+teal, cells at the top level lime, calibration correlators brown and lavender, the rest as listed by
+scripts/placement_png.py --legend).
+
+## Run 11, release 1.0
+
+RTL of 798c3d8, in which the readout engine registers the records itself and forms the slot-reuse
+match from the arriving record, and the register service chooses its header byte by four position
+bits and registers its last-byte flag. The seeds are those of the release run (`make release` from a
+clean clone, run record "Release 1.0 sign-off run"). 37,096 TRELLIS_COMB, 38,402 TRELLIS_FF, 451
+TRELLIS_RAMW, 138 DP16KD and 108 MULT18X18D. Routing took 55 to 87 minutes on seeds 1, 3 and 4.
+
+| Seed | dsp_clk | sys_clk | Other clocks | Hold | Crossings |
+|---|---|---|---|---|---|
+| 1 | 126.25 | 118.19 (fail) | met (rgmii_rxc 158.28, solver_clk 89.78, ctrl_clk 67.47, cap_clk 148.7 to 180.5) | no violation | all within bound, largest dsp_clk to solver_clk 5.13 ns of 16.0 |
+| 2 | still routing | | | | 38,000 arcs left after 87 minutes of routing when this was written |
+| 3 | 128.16 | 136.86 | met (rgmii_rxc 145.48, solver_clk 86.10, ctrl_clk 69.20, cap_clk 165.7 to 181.3) | no violation | all within bound, largest dsp_clk to solver_clk 5.57 ns of 16.0 |
+| 4 | 125.85 | 132.10 | met (rgmii_rxc 160.31, solver_clk 88.94, ctrl_clk 69.08, cap_clk 160.6 to 196.0) | no violation | all within bound, largest dsp_clk to solver_clk 8.82 ns of 16.0 |
+
+Seeds 3 and 4 meet every clock with hold clean and every crossing in bound, the first seeds of the
+committed flow to do so. The readout engine's path is gone from every report. dsp_clk is now limited
+by block RAM outputs (4.26 ns clock-to-output) routed to their output registers: a coefficient bank
+of combiner 1 on seed 3 (7.80 ns) and an accumulator bank of the science correlator on seed 4
+(7.95 ns). The release rule is not met, because the committed seed 1 misses sys_clk by 5.4% on a path
+inside the register master:
+
+```
+seed 1, sys_clk, 8.46 ns, 1.26 ns logic, 7 LUT levels
+  clk-to-q  0.40  0.40 Source u_net.u_master.u_ctrl_reset_level ... Q        (59,25)
+  ...
+  logic     0.18  4.27 Source u_net.u_master.u_request.u_ack_sync ... F      (55,25)
+  routing   1.87  6.13 Net ... (55,25) -> (89,27)
+  logic     0.18  6.31 Source u_net.u_master.u_request.request ... F         (89,27)
+  routing   1.85  8.16 Net ... (89,27) -> (58,24)
+  setup     0.00  8.46
+```
+
+The register master's request load combines the synchronized control-reset level, the crossing's
+acknowledge, the guard and the access state, and enables the crossing's held word of every request
+bit, so the enable fans out across the region; one of its LUTs was placed 34 columns away, at the far
+side of the host-link region, where the transmitter and the packetizer sit. The next fix is to load
+the held word in every cycle in which the crossing is ready (nothing is in flight then, and the far
+side samples the word only after a request toggles), so that its enable comes from two flip-flops;
+it has not been made or run. The placement of seed 1 is in
+release_1_0_seed1.png (FFTs 0 to 3 red, blue, green and yellow, capture orange, science correlator
+purple, host link cyan, readout magenta, sequencer lime, cells at the top level pink, solver teal,
+calibration correlators brown and lavender).

@@ -99,6 +99,12 @@ were registered. The table below compares the first and the final runs (seed 1, 
 | first place, route  | 85.16 MHz  | 156.10 MHz | 2,938        |
 | final               | 152.93 MHz | 216.64 MHz | 2,981        |
 
+On the RTL of 798c3d8, where the register service picks its header byte by four position bits and
+registers its last-byte flag, `make net-ooc` (seed 1, --freq 167) gave sys_clk 156.01 MHz and rx_clk
+160.54 MHz, both below the 167 MHz aim. The slowest sys_clk path now runs from the register block's read
+index into the register master's reset level, and the rx_clk path through the receive FIFO's pointer
+compare into its write pointer enable.
+
 ## 6 Not checked
 
 Hold timing is not reported by nextpnr-ecp5 for these runs and was not checked. The out-of-context mode routes

@@ -112,6 +112,18 @@ correlator's bank events on arrival. Every seed still meets 167 MHz on both cloc
 | 3    | 179.12 MHz | 193.01 MHz |
 | 4    | 184.64 MHz | 196.43 MHz |
 
+On the RTL of 798c3d8, where the engine also registers the records and forms the slot-reuse match
+from the record as it arrives, `make -k readout-ooc` gave the following. Two seeds miss the 167 MHz aim
+on dsp_clk, by up to 1.5%, on paths from the record register through the read-return multiplexer into
+the engine's state register.
+
+| Seed | sys_clk    | dsp_clk    |
+|------|------------|------------|
+| 1    | 184.06 MHz | 171.76 MHz |
+| 2    | 171.64 MHz | 170.07 MHz |
+| 3    | 180.31 MHz | 164.47 MHz |
+| 4    | 184.26 MHz | 165.70 MHz |
+
 ## 7 Not checked
 
 Hold time is not reported separately by nextpnr 0.11 and was not checked. The input and output ports are
