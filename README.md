@@ -142,7 +142,7 @@ by hand. The later commits change documents, run records and the flow's time lim
   others) is not met. In the release run (798c3d8, run 11 of the run record "Full-size place and
   route") seeds 3 and 4 meet every clock (dsp_clk 128.2 and 125.9 MHz, sys_clk 136.9 and 132.1 MHz)
   with hold clean and every crossing in bound, and seed 1 meets every clock but sys_clk, 118.2 MHz,
-  on the register master's request load. Seed 2 was still routing when this was written. Runs 7, 9, 10 and 11 each removed the
+  on the register master's request load. Seed 2 did not finish routing within 3 hours. Runs 7, 9, 10 and 11 each removed the
   limiting paths of the run before (the aligner's first placement, the global DSP reset, the register
   decode, the stamp's input-delay choice, the bank events, the readout engine's slot-reuse decision
   and the register service's byte multiplexer), and each left a miss on the committed seed.

@@ -395,7 +395,7 @@ TRELLIS_RAMW, 138 DP16KD and 108 MULT18X18D. Routing took 55 to 87 minutes on se
 | Seed | dsp_clk | sys_clk | Other clocks | Hold | Crossings |
 |---|---|---|---|---|---|
 | 1 | 126.25 | 118.19 (fail) | met (rgmii_rxc 158.28, solver_clk 89.78, ctrl_clk 67.47, cap_clk 148.7 to 180.5) | no violation | all within bound, largest dsp_clk to solver_clk 5.13 ns of 16.0 |
-| 2 | still routing | | | | 38,000 arcs left after 87 minutes of routing when this was written |
+| 2 | not finished | | | | stopped after 3 h of run time, about 20,800 arcs still to route |
 | 3 | 128.16 | 136.86 | met (rgmii_rxc 145.48, solver_clk 86.10, ctrl_clk 69.20, cap_clk 165.7 to 181.3) | no violation | all within bound, largest dsp_clk to solver_clk 5.57 ns of 16.0 |
 | 4 | 125.85 | 132.10 | met (rgmii_rxc 160.31, solver_clk 88.94, ctrl_clk 69.08, cap_clk 160.6 to 196.0) | no violation | all within bound, largest dsp_clk to solver_clk 8.82 ns of 16.0 |
 

@@ -8,10 +8,36 @@ of a shared machine (load average 7 to 23).
 
 ## 1 Summary
 
-The place-and-route lane was still routing seed 2 when this was written, so the summary file does
-not exist yet. Every other lane had finished, each with its record passing: synthesis, golden image,
-rate run, calibration sweep, coverage, netlist model check, netlist smoke test and its planted fault,
-four-state run and its planted fault.
+build/release/summary.txt of the run reads as follows (long lines wrapped, detail lines other than
+those of place and route left out). The run took 11,176 s, set by place and route.
+
+```
+synth: PASS exit 0, wall 6 min 2 s
+pnr: FAIL exit 1, wall 180 min 6 s
+  ERROR clock sys_clk: 118.19 MHz, below 125.0 MHz
+  every clock met on seeds: 3 4; missed on seeds: 1 2; the release rule needs seed 1 and one other
+golden: PASS exit 0, wall 2 min 29 s
+release-rate: PASS 16 back-to-back integrations of 122 frames (seq 3 to 18), 19 closed, 0 overruns,
+              readout 577.9 us mean, 581.7 us max, wall 43 min 48 s
+sim-top-cal-full: PASS exit 0, wall 108 min 59 s
+coverage: PASS 91.0% of 2482 RTL lines hit, 100.0% hit or with a reason (needs 90.0%), 0 lines
+          without a reason, 2612 lines of tables and constant functions not counted
+netlist-models: PASS exit 0
+netlist-smoke: PASS basic scenario: 3 passed, 0 failed, 24 of 24 unflagged integrations equal the
+               model bit for bit, wall 6 min 29 s
+netlist-smoke-fault: PASS planted fault refused by the checker
+four-state: PASS every control output known from 40 us to 240 us after power-up (181819 samples),
+            data outputs known while valid
+four-state-fault: PASS planted missing reset caught
+release-pack: FAIL exit 2
+10 passed, 2 failed
+```
+
+Every step passes but place and route, where seeds 3 and 4 meet every clock and the committed seed 1
+misses sys_clk, and the packing step, which refuses to pack a primary image whose own timing fails.
+Seed 2 was stopped after 3 hours with about 20,800 arcs still to route, the time limit that `make
+pnr` now applies to every seed (PNR_TIME_LIMIT); the run itself was started before the limit was
+added to the flow, and the seed was stopped by hand at 3 hours 0 minutes of its run time.
 
 ## 2 Place and route
 
@@ -25,7 +51,7 @@ The following table gives the figures of each seed in MHz.
 | Seed | dsp_clk | sys_clk | solver_clk | ctrl_clk | rgmii_rxc | cap_clk | Hold | Crossings |
 |---|---|---|---|---|---|---|---|---|
 | 1 (committed) | 126.25 | 118.19 (fail) | 89.78 | 67.47 | 158.28 | 148.7 to 180.5 | no violation | all in bound |
-| 2 | still routing | | | | | | | |
+| 2 | not finished | | | | | | | stopped after 3 h |
 | 3 | 128.16 | 136.86 | 86.10 | 69.20 | 145.48 | 165.7 to 181.3 | no violation | all in bound |
 | 4 | 125.85 | 132.10 | 88.94 | 69.08 | 160.31 | 160.6 to 196.0 | no violation | all in bound |
 
