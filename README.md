@@ -212,8 +212,10 @@ by hand. The later commits change documents, run records and the flow's time lim
 21. Not mended: the unit testbenches repeat their clock and reset scaffolding (duplicates lists about
     a hundred such pairs since ae6a91e; a shared clock module was tried, passed every bench and
     removed no pair, and was left out), the netlist shell repeats the top-level port list on
-    purpose (it stands in for ssb_top), and four RTL files repeat the same few lines that hold their
-    simulation assertions back until a reset has been seen.
+    purpose (it stands in for ssb_top), and five RTL files (input_aligner, fft_real,
+    integration_control, readout_engine, net_reg_service) repeat the same few lines that hold their
+    simulation assertions back until a reset has been seen; one shared check module would serve
+    them all, at the cost of adding it to every testbench's source list.
 22. Coverage gaps: 126 lines are not exercised by any top-level scenario and 30 only by unit or boot
     testbenches, among them watchdog confirm and expiry, reboot, flash read and erase, bridge and bus
     time-outs, solver cancels and a host-set placement (run record "Line coverage"). Branch coverage
