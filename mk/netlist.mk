@@ -13,12 +13,17 @@ NETLIST_CELLS      := $$(yosys-config --datdir)/ecp5
 # ----------------------------------------------------------------------------
 NETLIST_DIR := $(BUILD)/release/netlist
 
-# Synthesis as in mk/synth.mk, then written as Verilog under another name
-# so that tb/netlist/ssb_top_shell.sv can stand in for ssb_top
-$(NETLIST_DIR)/ssb_top_netlist.v: $(NETLIST_RTL_FILES) mk/netlist.mk
+# Synthesis and the output-register rewrite as in mk/synth.mk, then written
+# as Verilog under another name so that tb/netlist/ssb_top_shell.sv can stand
+# in for ssb_top
+$(NETLIST_DIR)/ssb_top_netlist.v: $(NETLIST_RTL_FILES) scripts/ebr_outreg.py mk/netlist.mk
 	mkdir -p $(@D)
 	yosys -q -l $(NETLIST_DIR)/yosys.log -p "$(YOSYS_READ) $(NETLIST_SLANG); \
 	    synth_ecp5 -top $(TOP) -nowidelut; tee -q -o $(NETLIST_DIR)/ssb_top.stat stat; \
+	    write_json $(NETLIST_DIR)/ssb_top.mapped.json"
+	$(PYTHON) scripts/ebr_outreg.py $(NETLIST_DIR)/ssb_top.mapped.json $(NETLIST_DIR)/ssb_top.json \
+	    --report $(NETLIST_DIR)/ssb_top.outreg --require 1
+	yosys -q -l $(NETLIST_DIR)/yosys_write.log -p "read_json $(NETLIST_DIR)/ssb_top.json; \
 	    rename $(TOP) ssb_top_netlist; write_verilog -noattr $@.partial"
 	mv $@.partial $@
 
@@ -41,12 +46,14 @@ $(NETLIST_DIR)/%/Vtb_top: $(NETLIST_DIR)/%/ssb_top_netlist.v $(NETLIST_BENCH_SOU
 # Models of tb/netlist against plain RTL, mapped by the same synth_ecp5
 NETLIST_MODELS := $(NETLIST_DIR)/models
 
-$(NETLIST_MODELS)/mapped.v: tb/netlist/model_check.sv rtl/common/pipelined_multiplier.sv mk/netlist.mk
+$(NETLIST_MODELS)/mapped.v: tb/netlist/model_check.sv rtl/common/pipelined_multiplier.sv scripts/ebr_outreg.py mk/netlist.mk
 	mkdir -p $(@D)
 	for top in model_memories model_multipliers; do \
 	    yosys -q -l $(@D)/$$top.log -p "read_slang -v $(NETLIST_CELLS)/cells_bb.v --empty-blackboxes \
 	        rtl/common/pipelined_multiplier.sv tb/netlist/model_check.sv --top $$top; synth_ecp5 -top $$top -nowidelut; \
-	        rename $$top $${top}_net; write_verilog -noattr $(@D)/$$top.v" || exit 1; \
+	        write_json $(@D)/$$top.mapped.json" || exit 1; \
+	    $(PYTHON) scripts/ebr_outreg.py $(@D)/$$top.mapped.json $(@D)/$$top.json --report $(@D)/$$top.outreg || exit 1; \
+	    yosys -q -p "read_json $(@D)/$$top.json; rename $$top $${top}_net; write_verilog -noattr $(@D)/$$top.v" || exit 1; \
 	done
 	cat $(@D)/model_memories.v $(@D)/model_multipliers.v > $@
 

@@ -108,7 +108,7 @@ release-step-synth:
 	@echo "=== synth"
 	start=$$(date +%s); $(RELEASE_SUB) BUILD=$(RELEASE_FULL) synth > $(RELEASE_STEPS)/synth.log 2>&1; \
 	status=$$?; $(call RELEASE_RECORD,synth) --exit $$status --wall $$(( $$(date +%s) - start )) \
-	    --log $(RELEASE_STEPS)/synth.log --grep 'LUT4|TRELLIS_FF|DP16KD|MULT18X18D' || true
+	    --log $(RELEASE_STEPS)/synth.log --grep 'LUT4|TRELLIS_FF|DP16KD|MULT18X18D|output register' || true
 
 release-step-pnr:
 	@echo "=== pnr, seeds $(SEEDS), timing by scripts/check_timing.py"

@@ -20,9 +20,12 @@ NEXTPNR     = nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static
 # Synthesis
 # The stamp covers the sources and the commands, and is taken before the run
 # so that an edit made during synthesis forces the next run.
-SYNTH_CMD   = $(YOSYS_READ); synth_ecp5 -top $(TOP) -nowidelut -json $(SYNTH_DIR)/$(TOP).json
+# After synthesis, scripts/ebr_outreg.py moves each flip-flop stage that
+# follows a block RAM port into that RAM's output register; the rewritten
+# netlist is the one placed and routed. The list of ports is $(TOP).outreg.
+SYNTH_CMD   = $(YOSYS_READ); synth_ecp5 -top $(TOP) -nowidelut -json $(SYNTH_DIR)/$(TOP).mapped.json
 SYNTH_STAMP = $(PYTHON) scripts/stamp.py write $(SYNTH_DIR)/$(TOP).pending --extra "$(SYNTH_CMD)" \
-              $(DESIGN_RTL) $(DESIGN_INC)
+              $(DESIGN_RTL) $(DESIGN_INC) scripts/ebr_outreg.py
 
 synth: ## full-size synthesis of the top level with Yosys
 	mkdir -p $(SYNTH_DIR)
@@ -30,10 +33,13 @@ synth: ## full-size synthesis of the top level with Yosys
 	if ! cmp -s $(SYNTH_DIR)/$(TOP).pending $(SYNTH_DIR)/$(TOP).stamp; then \
 	    rm -f $(SYNTH_DIR)/$(TOP).stamp; \
 	    yosys -q -l $(SYNTH_DIR)/$(TOP).log -p "$(SYNTH_CMD); tee -o $(SYNTH_DIR)/$(TOP).stat stat" && \
+	    $(PYTHON) scripts/ebr_outreg.py $(SYNTH_DIR)/$(TOP).mapped.json $(SYNTH_DIR)/$(TOP).json \
+	        --report $(SYNTH_DIR)/$(TOP).outreg --require 1 && \
 	    mv $(SYNTH_DIR)/$(TOP).pending $(SYNTH_DIR)/$(TOP).stamp; \
 	fi
 	test -f $(SYNTH_DIR)/$(TOP).stamp
 	grep -E "cells|LUT4|CCU2C|TRELLIS_FF|DPR16X4|DP16KD|MULT18X18D" $(SYNTH_DIR)/$(TOP).stat
+	tail -n 1 $(SYNTH_DIR)/$(TOP).outreg
 
 # Packing only, for CI
 pack: synth ## pack the synthesized design for the device

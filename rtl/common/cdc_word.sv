@@ -37,13 +37,17 @@ module cdc_word #(
   // --------------------------------------------------------------------------
   assign src_ready = (request == acknowledge_sync) && !src_rst_joint;
 
+  // The held word follows src_data in every ready cycle, so its enable is
+  // src_ready alone, formed from flip-flops, and src_load reaches only the
+  // request bit. The destination reads held only after the request toggles
+  // and has taken it before the acknowledge makes the source ready again.
   always_ff @(posedge src_clk or posedge src_rst_joint)
     if (src_rst_joint) begin
       request <= 1'b0;
       held    <= '0;
-    end else if (src_load && src_ready) begin
-      request <= ~request;
-      held    <= src_data;
+    end else begin
+      if (src_load && src_ready) request <= ~request;
+      if (src_ready)             held    <= src_data;
     end
 
   sync_bit u_ack_sync (.clk(src_clk), .rst(src_rst_joint), .d(acknowledge), .q(acknowledge_sync));

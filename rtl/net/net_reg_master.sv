@@ -100,11 +100,15 @@ module net_reg_master #(
   logic [1:0]            tag;
   logic [GUARD_LOG2-1:0] guard;
   logic                  guard_expired;
+
+  // guard_expired is registered and equals &guard (asserted below): it is
+  // set as guard steps to all ones, so the request load is formed from
+  // flip-flops only.
+  localparam logic [GUARD_LOG2-1:0] GUARD_NEXT_LAST = {{(GUARD_LOG2-1){1'b1}}, 1'b0};
   logic                  response_seen;
   logic                  response_match;
 
   assign access_ready   = (access_state == A_IDLE);
-  assign guard_expired  = &guard;
   assign request_load   = (access_state == A_SEND) && request_ready && !ctrl_reset_seen && !guard_expired;
 
   // The crossing updates dst_data as it raises dst_strobe, so the response
@@ -120,6 +124,7 @@ module net_reg_master #(
       access_state  <= A_IDLE;
       tag           <= '0;
       guard         <= '0;
+      guard_expired <= 1'b0;
       request_word  <= '0;
       access_done   <= 1'b0;
       access_result <= BUS_OK;
@@ -130,8 +135,9 @@ module net_reg_master #(
         // The word is taken in every idle cycle, which keeps access_valid
         // off the enable of its flip-flops
         A_IDLE: begin
-          request_word <= {tag + 1'b1, access_we, access_addr, access_wdata};
-          guard        <= '0;
+          request_word  <= {tag + 1'b1, access_we, access_addr, access_wdata};
+          guard         <= '0;
+          guard_expired <= 1'b0;
           if (access_valid) begin
             tag          <= tag + 1'b1;
             access_state <= A_SEND;
@@ -139,7 +145,8 @@ module net_reg_master #(
         end
 
         A_SEND: begin
-          guard <= guard + 1'b1;
+          guard         <= guard + 1'b1;
+          guard_expired <= guard == GUARD_NEXT_LAST;
           if (ctrl_reset_seen || guard_expired) begin
             access_done   <= 1'b1;
             access_result <= BUS_LOST;
@@ -150,7 +157,8 @@ module net_reg_master #(
         end
 
         A_WAIT: begin
-          guard <= guard + 1'b1;
+          guard         <= guard + 1'b1;
+          guard_expired <= guard == GUARD_NEXT_LAST;
           if (response_match) begin
             access_done   <= 1'b1;
             access_result <= response_at_sys[RESPONSE_W-3 -: 2];
@@ -167,6 +175,23 @@ module net_reg_master #(
           access_state <= A_IDLE;
       endcase
     end
+
+`ifndef SYNTHESIS
+  // Checked only after a reset has been seen, as the registers start random
+  // verilator lint_off SYNCASYNCNET
+  // verilator lint_off PROCASSINIT
+  logic sys_reset_checked = 1'b0;
+
+  always_ff @(posedge sys_clk)
+    if (sys_rst) sys_reset_checked <= 1'b1;
+
+  always_ff @(posedge sys_clk)
+    if (!sys_rst && sys_reset_checked)
+      assert (guard_expired == &guard)
+        else $error("net_reg_master: registered guard expiry out of step");
+  // verilator lint_on PROCASSINIT
+  // verilator lint_on SYNCASYNCNET
+`endif
 
   // --------------------------------------------------------------------------
   // ctrl_clk side

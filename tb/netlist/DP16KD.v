@@ -15,8 +15,10 @@
 // a port of 9 bits a half word by AD[13:3]. Both ports at 36 bits form the
 // pseudo dual-port RAM: port A writes word pairs by AD[13:5] with byte
 // enables on AD[3:0] and data on DIA and DIB, port B reads them onto DOA and
-// DOB. Outputs are unregistered (NOREG), the reset clears them, and any
-// other setting stops the simulation at time zero.
+// DOB. Outputs are unregistered (NOREG) or, in true dual-port mode, taken
+// once more by the output register (OUTREG) at the next edge of the port's
+// clock while OCE is high. The reset clears the read latch and the output
+// register. Any other setting stops the simulation at time zero.
 module DP16KD (
   input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6,
   input  DIA5, DIA4, DIA3, DIA2, DIA1, DIA0, ADA13, ADA12, ADA11, ADA10, ADA9, ADA8,
@@ -116,8 +118,9 @@ module DP16KD (
     if (!((DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 9) ||
         !(DATA_WIDTH_B == 36 || DATA_WIDTH_B == 18 || DATA_WIDTH_B == 9) || (DATA_WIDTH_B == 36 && !PSEUDO))
       $fatal(1, "DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-      $fatal(1, "DP16KD %m: output registers are not modelled");
+    if (!(REGMODE_A == "NOREG" || REGMODE_A == "OUTREG") || !(REGMODE_B == "NOREG" || REGMODE_B == "OUTREG") ||
+        (PSEUDO && (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")))
+      $fatal(1, "DP16KD %m: output register modes %0s and %0s are not modelled", REGMODE_A, REGMODE_B);
     if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
       $fatal(1, "DP16KD %m: chip select decoding is not modelled");
   end
@@ -270,8 +273,25 @@ module DP16KD (
       end
     end
 
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = PSEUDO ? out_a_pseudo : out_a;
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
+  // Output registers, true dual-port mode only
+  reg [17:0] registered_a = 18'd0;
+  reg [17:0] registered_b = 18'd0;
+
+  wire reset_async_a = RSTA && RESETMODE == "ASYNC";
+  wire reset_async_b = RSTB && RESETMODE == "ASYNC";
+
+  always @(posedge clock_a or posedge reset_async_a)
+    if (RSTA) registered_a <= 18'd0;
+    else if (OCEA) registered_a <= out_a;
+
+  always @(posedge clock_b or posedge reset_async_b)
+    if (RSTB) registered_b <= 18'd0;
+    else if (OCEB) registered_b <= out_b;
+
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} =
+    PSEUDO ? out_a_pseudo : REGMODE_A == "OUTREG" ? registered_a : out_a;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} =
+    REGMODE_B == "OUTREG" ? registered_b : out_b;
 
 endmodule
 
