@@ -170,6 +170,16 @@ on an asynchronous reset pin (X20) appear in the report as paths into cap_clk[i]
 and are held to the same 8.0 ns, which they meet easily. The gear_reset pulse
 lasts one ctrl_clk period (20 ns).
 
+A toggle crossing built on cdc_word (the crossings above synchronized by a
+toggle on 2 flops, and the window request of X4) holds its bus in the source
+domain. The held bus follows the source word in every cycle in which the
+crossing is ready and stays still from the cycle in which the request
+toggles until the acknowledge returns. The destination takes the bus once,
+at the edge where the synchronized toggle first differs from its last value,
+and toggles its acknowledge at that same edge, so the bus can change only
+after it has been taken. The enable of the held bus is the ready flag alone, formed from
+flip-flops, and the source's load strobe reaches only the request bit.
+
 The EBR of X5 has one clock per port, so no fabric path joins the two domains
 through the memory. The ownership rules of the coefficient banks keep port A
 from reading a bank while port B writes it.

@@ -1383,6 +1383,23 @@ Total                                      142 of 208      108 of 156
 The device has 83,640 LUTs, 208 EBRs and 156 MULT18X18D. The budget is
 46,500 LUTs (56%), 142 EBRs (68%) and 108 multipliers (69%).
 
+Yosys maps every memory with the EBR output register off (REGMODE NOREG), so
+the EBR's clock-to-output, 4.1 ns at speed grade 8, and the route to the
+first fabric register share one cycle. The RTL registers each EBR read once
+more in fabric wherever the read data travels. After synthesis,
+scripts/ebr_outreg.py moves that register into the EBR: a port in true
+dual-port mode whose every used output bit drives exactly one flip-flop, on
+the port's clock, with the enable tied high, no set or reset and a reset
+value of 0, is switched to REGMODE OUTREG and the flip-flops are removed.
+The cycle behaviour is unchanged and the clock-to-output becomes 0.7 ns. Ports
+in 36-bit pseudo dual-port mode, with a read reset or with an output-register
+enable are left as mapped. The list of rewritten ports is written beside the
+netlist; at full size the accumulators of the science and calibration
+correlators, the combiners' coefficient RAMs, and the FFTs' split buffers and
+twiddle ROMs are rewritten. Place and route, the netlist smoke test and the
+block RAM model check all use the rewritten netlist; the golden image is
+built without the rewrite.
+
 10 Protocol models
 ------------------
 

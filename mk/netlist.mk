@@ -62,11 +62,24 @@ $(NETLIST_MODELS)/Vtb_models: $(NETLIST_MODELS)/mapped.v tb/netlist/DP16KD.v tb/
 	    $(NETLIST_CELLS)/common_sim.vh $(NETLIST_CELLS)/ccu2c_sim.vh tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v \
 	    rtl/common/pipelined_multiplier.sv tb/netlist/model_check.sv $<
 
+# DP16KD cells of model_memories, which Yosys names after their memories
+# (dual_clock.0.0), and how many of their ports must move into the output
+# register
+NETLIST_OUTREG_EXPECT := --rewrite 'dual_clock\..*=1' --rewrite 'dual_narrow\..*=1' --rewrite 'both_ports\..*=2' \
+                         --rewrite 'read_enabled\..*=1' --keep 'held\..*' --keep 'tapped\..*' --keep 'checked\..*' \
+                         --keep 'crossed\..*' --keep 'cleared\..*' --keep 'preset\..*' --keep 'ram_reset\..*' \
+                         --keep 'falling\..*' --keep 'wide_registered\..*' --keep 'wide\..*' --keep 'middle\..*' \
+                         --keep 'narrow\..*'
+
 .PHONY: netlist-models
 netlist-models: $(NETLIST_MODELS)/Vtb_models ## block RAM and multiplier models of the netlist run against RTL
-	$< > $(NETLIST_MODELS)/run.log 2>&1; status=$$?; cat $(NETLIST_MODELS)/run.log; \
+	$(PYTHON) scripts/check_outreg.py --report $(NETLIST_MODELS)/model_memories.outreg --module model_memories \
+	    --before $(NETLIST_MODELS)/model_memories.mapped.json --after $(NETLIST_MODELS)/model_memories.json \
+	    $(NETLIST_OUTREG_EXPECT) > $(NETLIST_MODELS)/run.log 2>&1; check=$$?; \
+	$< >> $(NETLIST_MODELS)/run.log 2>&1; status=$$?; cat $(NETLIST_MODELS)/run.log; \
+	if [ $$check -ne 0 ]; then status=$$check; fi; \
 	$(PYTHON) scripts/release_record.py step --name netlist-models --exit $$status --log $(NETLIST_MODELS)/run.log \
-	    --grep 'tb_models' --record $(NETLIST_MODELS)/record.txt
+	    --grep 'tb_models|check_outreg' --record $(NETLIST_MODELS)/record.txt
 
 $(NETLIST_DIR)/good/ssb_top_netlist.v: $(NETLIST_DIR)/ssb_top_netlist.v
 	mkdir -p $(@D)

@@ -20,14 +20,16 @@ these hold, else it is left alone:
   - every used output bit drives exactly one load, the DI of a TRELLIS_FF,
     and no module port;
   - each such flip-flop is clocked by the port's clock on the rising edge,
-    has its enable tied high (CEMUX 1), no set or reset (LSR tied low) and
-    resets to 0 (REGSET RESET), the value the output register starts with.
+    has its enable tied high (CEMUX 1, or CEMUX CE with CE tied high), no
+    set or reset (LSRMUX LSR with LSR unconnected or tied low) and resets to
+    0 (REGSET RESET), the value the output register starts with.
 Every port rewritten is listed in the report, one line each.
 """
 
 import argparse
 import collections
 import json
+import os
 import re
 import sys
 
@@ -101,8 +103,13 @@ def rewrite_module(module):
                 fc = flop["connections"]
                 if fc.get("CLK") != clock or text(fp.get("CLKMUX", "CLK")) != "CLK":
                     break
-                enable_tied = text(fp.get("CEMUX", "CE")) == "1" or constant(fc.get("CE", ["1"]), "1")
-                reset_tied = text(fp.get("LSRMUX", "LSR")) == "0" or constant(fc.get("LSR", ["0"]), "0")
+                # The enable counts as tied high only through CEMUX 1 or a CE
+                # pin tied high under CEMUX CE; the reset as tied low only
+                # through an unconnected or low LSR pin under LSRMUX LSR.
+                cemux = text(fp.get("CEMUX", "CE"))
+                lsrmux = text(fp.get("LSRMUX", "LSR"))
+                enable_tied = cemux == "1" or (cemux == "CE" and constant(fc.get("CE", []), "1"))
+                reset_tied = lsrmux == "LSR" and constant(fc.get("LSR", ["0"]), "0")
                 if not (enable_tied and reset_tied) or text(fp.get("REGSET", "RESET")) != "RESET":
                     break
                 registers.append((pin, flop_name, fc["Q"][0]))
@@ -148,6 +155,8 @@ def main():
         handle.write("\n".join(lines) + "\n")
     print(lines[-1])
     if ports < args.require:
+        if os.path.exists(args.output):
+            os.remove(args.output)
         sys.exit("ebr_outreg: %d ports rewritten, at least %d required" % (ports, args.require))
 
     with open(args.output, "w") as handle:
