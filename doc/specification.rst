@@ -1395,8 +1395,11 @@ The cycle behaviour is unchanged and the clock-to-output becomes 0.7 ns. Ports
 in 36-bit pseudo dual-port mode, with a read reset or with an output-register
 enable are left as mapped. The list of rewritten ports is written beside the
 netlist; at full size the accumulators of the science and calibration
-correlators, the combiners' coefficient RAMs, and the FFTs' split buffers and
-twiddle ROMs are rewritten. Place and route, the netlist smoke test and the
+correlators, the combiners' coefficient RAMs, and in each FFT the split
+stage's buffer and twiddle ROM and the twiddle ROM of one complex stage are
+rewritten (112 ports); the FFTs' delay lines and other twiddle ROMs, the
+readout FIFO, the register service's buffer and the solver's point store are
+in 36-bit mode or feed logic and are left as mapped. Place and route, the netlist smoke test and the
 block RAM model check all use the rewritten netlist; the golden image is
 built without the rewrite.
 

@@ -38,12 +38,17 @@ capture-ooc: $(CAPTURE_OOC)/inputs1/report.json $(CAPTURE_OOC)/inputs4/report.js
 
 # Synthesis, one input and four
 # slang is allowed a use before declaration, which rtl/common/async_fifo.sv has.
-$(CAPTURE_OOC)/inputs%/capture.json: $(CAPTURE_RTL)
+$(CAPTURE_OOC)/inputs%/capture.mapped.json: $(CAPTURE_RTL)
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p " \
 	    read_slang --allow-use-before-declare -G INPUTS=$* $(CAPTURE_RTL) --top capture_unit; \
 	    synth_ecp5 -nowidelut -top capture_unit -json $@; \
 	    tee -o $(@D)/utilization.txt stat"
+
+# Block RAM output registers, as in the full-size flow. The unit holds no
+# block RAM, so no port is required to move.
+$(CAPTURE_OOC)/inputs%/capture.json: $(CAPTURE_OOC)/inputs%/capture.mapped.json scripts/ebr_outreg.py
+	$(PYTHON) scripts/ebr_outreg.py $< $@ --report $(@D)/capture.outreg
 
 # Clock targets, a third above the rates: cap_clk and dsp_clk 167 MHz, ctrl_clk 67 MHz
 $(CAPTURE_OOC)/clocks.py:
@@ -58,4 +63,5 @@ $(CAPTURE_OOC)/inputs%/report.json: $(CAPTURE_OOC)/inputs%/capture.json $(CAPTUR
 	    { grep "Max frequency" $(@D)/nextpnr.log | tail -6; exit 1; }
 	mv $@.partial $@
 
-.SECONDARY: $(CAPTURE_OOC)/inputs1/capture.json $(CAPTURE_OOC)/inputs4/capture.json
+.SECONDARY: $(CAPTURE_OOC)/inputs1/capture.json $(CAPTURE_OOC)/inputs4/capture.json \
+            $(CAPTURE_OOC)/inputs1/capture.mapped.json $(CAPTURE_OOC)/inputs4/capture.mapped.json

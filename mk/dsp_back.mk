@@ -16,7 +16,8 @@ DSPBACK_SOURCES := rtl/common/ssb_pkg.sv rtl/common/reset_sync.sv rtl/common/syn
 DSPBACK_CELLS    = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: dspback-ooc
-.SECONDARY: $(DSPBACK_UNITS:%=$(DSPBACK_BUILD)/%.netlist.json) $(DSPBACK_UNITS:%=$(DSPBACK_BUILD)/%.report.json)
+.SECONDARY: $(DSPBACK_UNITS:%=$(DSPBACK_BUILD)/%.netlist.json) $(DSPBACK_UNITS:%=$(DSPBACK_BUILD)/%.report.json) \
+            $(DSPBACK_UNITS:%=$(DSPBACK_BUILD)/%.mapped.json)
 dspback-ooc: $(DSPBACK_UNITS:%=$(DSPBACK_BUILD)/%.summary)  ## out-of-context timing of combiner and correlators
 	@cat $^
 
@@ -24,12 +25,20 @@ $(DSPBACK_BUILD)/clocks.py:
 	mkdir -p $(@D)
 	printf 'for name, mhz in (("dsp_clk", 167.0), ("solver_clk", 83.3), ("ctrl_clk", 66.7)):\n    if name in ctx.nets:\n        ctx.addClock(name, mhz)\n' > $@
 
-$(DSPBACK_BUILD)/%.netlist.json: $(DSPBACK_SOURCES)
+$(DSPBACK_BUILD)/%.mapped.json: $(DSPBACK_SOURCES)
 	mkdir -p $(@D)
 	yosys -q -l $(DSPBACK_BUILD)/$*.yosys.log \
 	  -p "read_slang -v $(DSPBACK_CELLS) $(DSPBACK_SOURCES) --top $*" \
 	  -p "synth_ecp5 -top $* -json $@" \
 	  -p "tee -q -o $(DSPBACK_BUILD)/$*.stat stat"
+
+# Block RAM output registers, as in the full-size flow. The bank manager and
+# the window reader hold no block RAM.
+DSPBACK_OUTREG := sideband_combiner science_correlator calibration_correlator
+
+$(DSPBACK_BUILD)/%.netlist.json: $(DSPBACK_BUILD)/%.mapped.json scripts/ebr_outreg.py
+	$(PYTHON) scripts/ebr_outreg.py $< $@ --report $(DSPBACK_BUILD)/$*.outreg \
+	  --require $(if $(filter $*,$(DSPBACK_OUTREG)),1,0)
 
 $(DSPBACK_BUILD)/%.report.json: $(DSPBACK_BUILD)/%.netlist.json $(DSPBACK_BUILD)/clocks.py
 	nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --placer static \

@@ -37,13 +37,17 @@ fft-ooc: $(foreach seed,$(FFT_SEEDS),$(FFT_OOC)/seed$(seed)/report.json) ## FFT 
 
 # Synthesis
 # The vendor cells are read as a slang library so that MULT18X18D elaborates.
-$(FFT_OOC)/fft_real.json: $(FFT_RTL) $(FFT_INC)
+$(FFT_OOC)/fft_real.mapped.json: $(FFT_RTL) $(FFT_INC)
 	mkdir -p $(FFT_OOC)
 	yosys -q -l $(FFT_OOC)/yosys.log -p " \
 	    read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v --empty-blackboxes \
 	        -I rtl/fft -G LOG2_BINS=10 $(FFT_RTL) --top fft_real; \
 	    synth_ecp5 -top fft_real -json $@; \
 	    tee -o $(FFT_OOC)/utilization.txt stat"
+
+# Block RAM output registers, as in the full-size flow
+$(FFT_OOC)/fft_real.json: $(FFT_OOC)/fft_real.mapped.json scripts/ebr_outreg.py
+	$(PYTHON) scripts/ebr_outreg.py $< $@ --report $(FFT_OOC)/fft_real.outreg --require 1
 
 # Place and route, one seed a target so that make -j runs them side by side
 $(FFT_OOC)/seed%/report.json: $(FFT_OOC)/fft_real.json

@@ -35,12 +35,18 @@ net-ooc: $(NET_RUN)/report.json ## host link alone, nextpnr out of context
 
 # Synthesis
 # -nowidelut maps to LUT4 only, which takes fewer LUTs for this mux-heavy logic.
-$(NET_OOC)/net_link.json: $(NET_RTL) mk/net.mk
+$(NET_OOC)/net_link.mapped.json: $(NET_RTL) mk/net.mk
 	mkdir -p $(NET_OOC)
 	yosys -q -l $(NET_OOC)/yosys.log -p " \
 	    read_slang $(NET_RTL) --top net_link; \
 	    synth_ecp5 -top net_link -nowidelut -json $@; \
 	    tee -o $(NET_OOC)/utilization.txt stat"
+
+# Block RAM output registers, as in the full-size flow. No port is required
+# to move: the receive FIFO's read register has an enable and a reset, and
+# the service buffer is in 36-bit mode.
+$(NET_OOC)/net_link.json: $(NET_OOC)/net_link.mapped.json scripts/ebr_outreg.py
+	$(PYTHON) scripts/ebr_outreg.py $< $@ --report $(NET_OOC)/net_link.outreg
 
 # Place and route
 # --freq applies to all three clocks; ctrl_clk runs at 50 MHz and is
@@ -49,4 +55,5 @@ $(NET_RUN)/report.json: $(NET_OOC)/net_link.json
 	mkdir -p $(@D)
 	nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --placer static \
 	    --freq $(NET_FREQ) --seed $(NET_SEED) --json $< \
-	    --report $@ --log $(@D)/nextpnr.log > /dev/null
+	    --report $@.partial --log $(@D)/nextpnr.log > /dev/null
+	mv $@.partial $@

@@ -32,12 +32,17 @@ readout-ooc: $(foreach seed,$(READOUT_SEEDS),$(READOUT_OOC)/seed$(seed)/report.j
 	done
 
 # Synthesis
-$(READOUT_OOC)/readout_unit.json: $(READOUT_RTL) mk/readout.mk
+$(READOUT_OOC)/readout_unit.mapped.json: $(READOUT_RTL) mk/readout.mk
 	mkdir -p $(READOUT_OOC)
 	yosys -q -l $(READOUT_OOC)/yosys.log -p " \
 	    read_slang $(READOUT_RTL) --top readout_unit; \
 	    synth_ecp5 -top readout_unit -json $@; \
 	    tee -o $(READOUT_OOC)/utilization.txt stat"
+
+# Block RAM output registers, as in the full-size flow. The FIFO's block RAM
+# is in 36-bit mode, which the rewrite leaves, so no port is required to move.
+$(READOUT_OOC)/readout_unit.json: $(READOUT_OOC)/readout_unit.mapped.json scripts/ebr_outreg.py
+	$(PYTHON) scripts/ebr_outreg.py $< $@ --report $(READOUT_OOC)/readout_unit.outreg
 
 # Place and route, one seed a target so that make -j runs them side by side.
 # --freq applies to dsp_clk and sys_clk alike, and the detailed report holds

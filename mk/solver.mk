@@ -38,13 +38,18 @@ solver-ooc: $(foreach seed,$(SOLVER_SEEDS),$(SOLVER_DIR)/seed$(seed)/report.json
 
 # Synthesis
 # The vendor cells are read as a slang library so that MULT18X18D elaborates.
-$(SOLVER_DIR)/coefficient_solver.json: $(SOLVER_RTL) mk/solver.mk
+$(SOLVER_DIR)/coefficient_solver.mapped.json: $(SOLVER_RTL) mk/solver.mk
 	mkdir -p $(SOLVER_DIR)
 	yosys -q -l $(SOLVER_DIR)/yosys.log -p " \
 	    read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v --empty-blackboxes \
 	        $(SOLVER_RTL) -G LOG2_BINS=10 --top coefficient_solver; \
 	    synth_ecp5 -top coefficient_solver -json $@; \
 	    tee -o $(SOLVER_DIR)/utilization.txt stat"
+
+# Block RAM output registers, as in the full-size flow. The point store is in
+# 36-bit mode, which the rewrite leaves, so no port is required to move.
+$(SOLVER_DIR)/coefficient_solver.json: $(SOLVER_DIR)/coefficient_solver.mapped.json scripts/ebr_outreg.py
+	$(PYTHON) scripts/ebr_outreg.py $< $@ --report $(SOLVER_DIR)/coefficient_solver.outreg
 
 # Place and route
 # --freq sets solver_clk, the only clock of the unit, to 84 MHz, a third above 62.5 MHz.

@@ -101,3 +101,40 @@ decision into eight LUT levels of the FIFO's pointer logic.
 With four inputs the slowest dsp_clk path now runs from an aligner head register through the read
 decision to the FIFO's registered empty outcome, 1.48 ns of logic and 4.33 ns of routing. The
 one-input build misses its aim by 0.5 MHz; the production top has four.
+
+## 7 Rerun with the output-register rewrite
+
+`make capture-ooc` now passes each synthesized netlist (capture.mapped.json) through scripts/ebr_outreg.py
+before nextpnr, as the full-size flow does. The unit holds no block RAM, so the rewrite moved no port and
+the placed netlist holds the same content as the synthesized one:
+
+    total: 0 block RAM ports moved to the output register, 0 flip-flops removed
+
+The figures below were made on the RTL of f8044c0 with the rewrite script of ee64f77, by
+`make -k -j3 capture-ooc BUILD=build/ooc_outreg`, seed 1. Since the run of section 6 the aligner and the
+crossing word (cdc_word, held word loaded in every ready cycle) have changed. The table below compares the
+two runs.
+
+| Build, clock          | cd50f81 working tree | f8044c0              | Aim      |
+|-----------------------|----------------------|----------------------|----------|
+| one input, dsp_clk    | 166.47 MHz (fail)    | 180.51 MHz           | 167 MHz  |
+| one input, cap_clk    | 179.73 MHz           | 212.81 MHz           | 167 MHz  |
+| one input, ctrl_clk   | 76.77 MHz            | 87.08 MHz            | 66.7 MHz |
+| four inputs, dsp_clk  | 172.35 MHz           | 167.48 MHz           | 167 MHz  |
+| four inputs, cap_clk  | 180.57 to 218.82 MHz | 193.57 to 210.08 MHz | 167 MHz  |
+| four inputs, ctrl_clk | 83.31 MHz            | 89.37 MHz            | 66.7 MHz |
+
+    Max frequency for clock 'cap_clk[3]': 193.57 MHz (PASS at 167.00 MHz)
+    Max frequency for clock    'dsp_clk': 167.48 MHz (PASS at 167.00 MHz)
+    Max frequency for clock   'ctrl_clk': 89.37 MHz (PASS at 66.70 MHz)
+
+Every clock of both builds meets its aim. The four-input dsp_clk clears 167 MHz by 0.48 MHz only, on the
+path of section 6, from the aligner's placement flag through the read request into the FIFO's registered
+empty-after-read compare (5.97 ns, 1.48 ns logic and 4.50 ns routing). With one input dsp_clk is limited by
+the aligner's FIFO level subtraction into its level register (5.54 ns). The slowest cap_clk paths run
+through the capture's marker tracking into its position and request registers (4.70 to 5.17 ns), and
+ctrl_clk through the lock decision's label arithmetic into the decision register (11.19 to 11.48 ns).
+
+The four-input build takes 4,669 TRELLIS_COMB, 2,856 TRELLIS_FF and 120 TRELLIS_RAMW (Yosys: 2,717 LUT4,
+401 CCU2C, 120 TRELLIS_DPR16X4). The one-input build takes 1,565 TRELLIS_COMB, 913 TRELLIS_FF and 32
+TRELLIS_RAMW. Seeds other than 1 were not run, and the crossing delays were not read.

@@ -105,3 +105,59 @@ vendor's model, and not kept in the repository). For each width pair in use (18x
 the product of the operands two cycles earlier, and a copy of the wrapper with one A bit miswired fails 29,782
 of the comparisons. The stand-in embodies the reading of the primitive that the wrapper is built on, so it
 checks the wiring and the sign extension, not the silicon.
+
+## 7 Output-register rewrite
+
+`make dspback-ooc` now passes each synthesized netlist (X.mapped.json) through scripts/ebr_outreg.py before
+nextpnr, as the full-size flow does, and requires at least one port to move in the combiner and the two
+correlators. The figures below were made on the RTL of f8044c0 with the rewrite script of ee64f77, by
+`make -k -j3 dspback-ooc BUILD=build/ooc_outreg`, seed 1. The rewrite moved the following ports.
+
+| Unit                      | Ports moved                                      | Flip-flops removed |
+|---------------------------|--------------------------------------------------|--------------------|
+| sideband_combiner         | 8, port B (dsp_clk read) of each coefficient RAM | 68                 |
+| science_correlator        | 48, port B of each accumulator RAM               | 864                |
+| calibration_correlator    | 12, port B of each accumulator RAM               | 216                |
+| coef_bank_manager         | 0, no block RAM                                  | 0                  |
+| calibration_window_reader | 0, no block RAM                                  | 0                  |
+
+To separate the rewrite from the RTL changes, the synthesized netlists of the same run were also placed and
+routed by hand with the options of the target (seed 1, the same clock script). For the bank manager and the
+window reader the rewritten netlist holds the same content as the synthesized one. The table below gives
+the results after routing.
+
+| Unit, clock                           | ae6a91e or earlier     | f8044c0, no rewrite | f8044c0, rewrite |
+|---------------------------------------|------------------------|---------------------|------------------|
+| sideband_combiner, dsp_clk            | 186.39 MHz (section 6) | 186.39 MHz          | 185.39 MHz       |
+| sideband_combiner, solver_clk         | 183.52 MHz (section 6) | 183.52 MHz          | 182.98 MHz       |
+| science_correlator, dsp_clk           | 187.37 MHz (section 6) | 186.25 MHz          | 217.58 MHz       |
+| calibration_correlator, dsp_clk       | 194.93 MHz (section 6) | 194.93 MHz          | 233.43 MHz       |
+| coef_bank_manager, dsp_clk            | 496.77 MHz (section 2) | same netlist        | 517.60 MHz       |
+| coef_bank_manager, solver_clk         | 200.04 MHz (section 2) | same netlist        | 200.48 MHz       |
+| coef_bank_manager, ctrl_clk           | 267.67 MHz (section 2) | same netlist        | 239.12 MHz       |
+| calibration_window_reader, dsp_clk    | 268.17 MHz (section 2) | same netlist        | 258.20 MHz       |
+| calibration_window_reader, solver_clk | 292.40 MHz (section 2) | same netlist        | 312.11 MHz       |
+
+Every unit meets its targets. In both correlators the accumulator read of section 3 no longer limits. The
+science correlator is now limited by the accumulator add, from the bank flag through the operand select and
+the 54-bit carry chain into the sum register, and the calibration correlator by the same add from its
+first-frame flag:
+
+    clk-to-q  0.40  0.40 Source u_accumulator.spectrum[2].bank_5_TRELLIS_FF_Q.Q
+    setup     0.00  4.60 Source u_accumulator.spectrum[2].sum_6_TRELLIS_FF_Q.DI
+    2.57 ns logic, 2.03 ns routing
+    Max frequency for clock 'dsp_clk': 217.58 MHz (PASS at 167.00 MHz)
+
+Without the rewrite the same science netlist is limited by the read of spectrum 2, bank 0 into its held
+register (4.26 ns clock-to-output and 1.11 ns routing, 186.25 MHz).
+
+The combiner loses 1.0 MHz on dsp_clk and 0.5 MHz on solver_clk with the rewrite. Its dsp_clk limit is the
+saturation compare of section 3 in both placements (5.39 ns against 5.37 ns, 0.02 ns more routing), which
+the rewrite does not touch. Its solver_clk limit is the coefficient read-back on port A, from the block RAM
+through the sideband select LUT into coef_rd_data (5.46 ns, 4.28 ns of it cell delay). Port A stays as
+mapped because its data passes through that LUT, and the path has more than 6 ns in hand against 83.3 MHz.
+
+The LUT counts do not change with the rewrite (735, 2,062 and 682 TRELLIS_COMB). The flip-flops fall from
+869 to 801 in the combiner, from 4,128 to 3,264 in the science correlator and from 1,526 to 1,310 in the
+calibration correlator. The bank manager takes 584 TRELLIS_COMB and 605 TRELLIS_FF, and the window reader
+589 TRELLIS_COMB, 390 TRELLIS_FF and 17 TRELLIS_RAMW. Only seed 1 was run, and hold was not checked.

@@ -122,3 +122,45 @@ The first invocation stopped at this failure, and a second `make fft-ooc` then l
 seeds, because nextpnr had written its report before it failed. The target now writes the report under a
 temporary name and renames it only when nextpnr succeeds, as the other out-of-context targets do, so a failed
 seed is run again and fails the target again (`make -n` lists seed 2 again after the change).
+
+## 6 Output-register rewrite
+
+`make fft-ooc` now passes the synthesized netlist (fft_real.mapped.json) through scripts/ebr_outreg.py before
+nextpnr, as the full-size flow does, and fails unless at least one port moves. The figures below were made
+on the RTL of f8044c0 with the rewrite script of ee64f77, by `make -k -j3 fft-ooc BUILD=build/ooc_outreg`,
+seeds 1 to 4. The rewrite moved 6 of the 11 block RAMs' read ports:
+
+    fft_real: u_complex.g_unit[2].g_twiddle.u_twiddle.rom_word_DP16KD_DOA9 port A: 18 output bits, output register
+    fft_real: u_split.buffer.0.0 port B: 18 output bits, output register
+    total: 6 block RAM ports moved to the output register, 106 flip-flops removed
+
+These are the twiddle table of the 1024-point block (two EBRs), the reorder buffer (two) and the real split
+stage's table (two). The delay lines of 512, 256 and 128 words and the twiddle tables of the 256- and
+64-point blocks (units 5 and 8) are left as mapped. Every output bit of these five feeds a plain flip-flop,
+but Yosys maps them in 36-bit mode, which the rewrite does not handle.
+
+The synthesized netlist of the same run was also placed and routed by hand with the options of the target,
+to separate the rewrite from the RTL changes since section 5. The table below gives the results.
+
+| Seed | After the merge (section 5) | f8044c0, no rewrite | f8044c0, rewrite | Limiting path with the rewrite        |
+|------|-----------------------------|---------------------|------------------|---------------------------------------|
+| 1    | 194.06 MHz                  | 189.75 MHz          | 192.42 MHz       | twiddle ROM EBR (unit 5) to flip-flop |
+| 2    | 164.66 MHz (fail)           | 190.48 MHz          | 194.93 MHz       | twiddle ROM EBR (unit 8) to flip-flop |
+| 3    | 190.37 MHz                  | 191.28 MHz          | 194.36 MHz       | twiddle ROM EBR (unit 8) to flip-flop |
+| 4    | 189.79 MHz                  | 195.50 MHz          | 192.53 MHz       | twiddle ROM EBR (unit 5) to flip-flop |
+
+Every seed meets 167 MHz. With and without the rewrite, the slowest path of every seed is a block RAM read
+without the output register into the flip-flop beside it:
+
+    clk-to-q  4.26  4.26 Source u_complex.g_unit[5].g_twiddle.u_twiddle.rom_word_DP16KD_DOB9.DOB17
+    routing   0.93  5.20 Net u_complex.g_unit[5].g_twiddle.u_twiddle.rom_word[35] (73,46) -> (73,47)
+    Max frequency for clock 'clk': 192.42 MHz (PASS at 167.00 MHz)
+
+With the rewrite only the 36-bit tables and delay lines keep this 4.26 ns, and the placer put their
+registers 0.87 to 0.93 ns away, so the unit sits at 192 to 195 MHz. Seed 4 loses 3.0 MHz with the rewrite.
+Its limit without the rewrite was a reorder buffer read (0.85 ns of routing), which the rewrite moves, and
+the twiddle table read that limits it now was placed with 0.93 ns. The 4.26 ns floor goes only when the
+36-bit ports use the output register as well.
+
+The utilization is 4,238 TRELLIS_COMB, 4,575 TRELLIS_FF (4,681 without the rewrite), 63 TRELLIS_RAMW, 11
+DP16KD and 16 MULT18X18D, the same on every seed. Hold was not checked.

@@ -111,3 +111,63 @@ Hold timing is not reported by nextpnr-ecp5 for these runs and was not checked. 
 the clocks on general routing, so the figures will move when the unit is placed in the full design with its
 clocks on the global network. The I/O timing of the RGMII pins belongs to the top level and is not part of
 these runs.
+
+## 7 Rerun with the output-register rewrite
+
+`make net-ooc` now passes the synthesized netlist (net_link.mapped.json) through scripts/ebr_outreg.py
+before nextpnr, as the full-size flow does, and places the rewritten net_link.json. The figures below were
+made on the RTL of f8044c0 (registered guard expiry in the register master, the crossing's held word loaded
+in every ready cycle) with the rewrite script of ee64f77, by
+`make net-ooc BUILD=build/ooc_outreg NET_SEED=N` for seeds 1 to 4 at --freq 167. The rewrite moved no port:
+
+    total: 0 block RAM ports moved to the output register, 0 flip-flops removed
+
+Neither block RAM qualifies. The receive FIFO's read register has an enable and a reset, and the register
+service's buffer is mapped in 36-bit mode, with its read data passing through the multiplexer that Yosys
+adds for a read of the word being written. The rewritten netlist holds the same content as the synthesized
+one, so these figures are those of the f8044c0 RTL alone.
+
+The table below gives the maximum frequency after routing, with the seed 1 figures of the 798c3d8 run of
+section 5 for comparison. No seed reaches 167 MHz on sys_clk. ctrl_clk runs at 50 MHz and meets its own
+aim of 66.7 MHz on every seed.
+
+| Run             | sys_clk           | rx_clk            | ctrl_clk   |
+|-----------------|-------------------|-------------------|------------|
+| 798c3d8, seed 1 | 156.01 MHz (fail) | 160.54 MHz (fail) | 173.31 MHz |
+| f8044c0, seed 1 | 155.26 MHz (fail) | 186.60 MHz        | 187.37 MHz |
+| f8044c0, seed 2 | 157.21 MHz (fail) | 162.00 MHz (fail) | 183.49 MHz |
+| f8044c0, seed 3 | 158.58 MHz (fail) | 172.98 MHz        | 150.76 MHz |
+| f8044c0, seed 4 | 156.59 MHz (fail) | 182.55 MHz        | 171.14 MHz |
+
+    Info: Max frequency for clock   'rx_clk': 186.60 MHz (PASS at 167.00 MHz)
+    Info: Max frequency for clock 'ctrl_clk': 187.37 MHz (PASS at 167.00 MHz)
+    ERROR: Max frequency for clock  'sys_clk': 155.26 MHz (FAIL at 167.00 MHz)
+
+The host link still misses the 167 MHz aim on sys_clk on every seed, by 8.4 to 11.7 MHz (5.0 to 7.0%), and
+on rx_clk on seed 2 by 5.0 MHz. On seeds 1 to 3 the sys_clk limit is a read of the register service's buffer
+into the register master's request word (seeds 1 and 2) or the register block's write data (seed 3). The
+block RAM is read without its output register, so 4.44 ns of the path is cell delay before any routing:
+
+    clk-to-q  4.26  4.26 Source u_service.buffer.0.0.DOB11
+    routing   0.95  5.21 Net u_service.buffer.0.0_DOB11[1] (60,46) -> (63,47)
+    logic     0.18  5.39 Source u_service.ram_q_LUT4_Z_27.F
+    routing   1.05  6.44 Net bus_wdata[29] (63,47) -> (52,49)
+    setup     0.00  6.44 Source u_master.request_word_TRELLIS_FF_Q_41.M
+
+This leaves 1.55 ns of the 5.99 ns period for routing, which the placer did not find on any seed. The path
+existed at 798c3d8 as well, where the register block's read index into the register master limited seed 1
+at 6.41 ns. That path now limits seed 4 (6.39 ns, 4.91 ns of it routing). The rewrite cannot take the
+buffer path, because the port is in 36-bit mode and its data reaches the registers through a LUT. Closing
+it needs the buffer's read data registered once more in the fabric, or the buffer mapped so that its output
+register can be used. Neither was done here.
+
+The rx_clk limit is the same path as at 798c3d8, from the FIFO's synchronized read pointer through the
+space compare into the write pointer enable, 1.66 ns of logic and 3.70 to 4.52 ns of routing. The ctrl_clk
+limit runs through the register master's result logic into the result register enables.
+
+The utilization of seed 1 is 3,045 TRELLIS_COMB (3,027 at 798c3d8), 2,335 TRELLIS_FF (2,334), 24
+TRELLIS_RAMW and 2 DP16KD.
+
+The target now writes the report under a temporary name and renames it only when nextpnr succeeds, as the
+other out-of-context targets do. Each of the four seeds above stopped the target and left no report.json,
+so the next `make net-ooc` runs it again. Hold and the crossing delays were not read in these runs.

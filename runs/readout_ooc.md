@@ -129,3 +129,42 @@ the engine's state register.
 Hold time is not reported separately by nextpnr 0.11 and was not checked. The input and output ports are
 unconstrained in an out-of-context run, so the paths to the MAC, the sequencer and the correlator are only
 bounded by the registers on this side, and must be checked again in the full design.
+
+## 8 Rerun with the output-register rewrite
+
+`make readout-ooc` now passes the synthesized netlist (readout_unit.mapped.json) through
+scripts/ebr_outreg.py before nextpnr, as the full-size flow does. The figures below were made on the RTL of
+f8044c0 (the abort limit's crossing loads its held word in every ready cycle) with the rewrite script of
+ee64f77, by `make -k -j3 readout-ooc BUILD=build/ooc_outreg`, seeds 1 to 4 at --freq 167. The rewrite moved
+no port:
+
+    total: 0 block RAM ports moved to the output register, 0 flip-flops removed
+
+Every output bit of the FIFO's block RAM feeds a plain flip-flop, but the RAM is mapped in 36-bit mode (512
+x 36), which the rewrite leaves as mapped. The rewritten netlist holds the same content as the synthesized
+one, so the differences from 798c3d8 come from the crossing change and the placement that follows from it.
+
+The table below compares the 798c3d8 run of section 6 with this run. Every seed now meets 167 MHz on both
+clocks, with 3.2 to 7.3 MHz in hand on dsp_clk.
+
+| Seed | sys_clk, 798c3d8 | sys_clk, f8044c0 | dsp_clk, 798c3d8  | dsp_clk, f8044c0 |
+|------|------------------|------------------|-------------------|------------------|
+| 1    | 184.06 MHz       | 175.28 MHz       | 171.76 MHz        | 174.28 MHz       |
+| 2    | 171.64 MHz       | 182.55 MHz       | 170.07 MHz        | 171.17 MHz       |
+| 3    | 180.31 MHz       | 182.38 MHz       | 164.47 MHz (fail) | 170.24 MHz       |
+| 4    | 184.26 MHz       | 179.57 MHz       | 165.70 MHz (fail) | 172.71 MHz       |
+
+    seed 3: Max frequency for clock 'sys_clk': 182.38 MHz (PASS at 167.00 MHz)
+    seed 3: Max frequency for clock 'dsp_clk': 170.24 MHz (PASS at 167.00 MHz)
+
+On seeds 1, 2 and 4 the dsp_clk limit runs from the engine's registered integration_open through the
+descriptor table's write-data select into the LUT RAM write port (5.74 to 5.84 ns, 4.4 to 4.5 ns of it
+routing). On seed 3 it runs from the engine state through the descriptor table read into the FIFO's write
+data register (5.87 ns). The path of the 798c3d8 misses, from the record register through the read-return
+multiplexer into the engine state, is no longer the slowest on any seed. The sys_clk limit is the
+packetizer's 32-bit sequence difference into its target compare registers on seeds 1 to 3 (5.48 to 5.71 ns)
+and the FIFO's read accept into the block RAM read enable on seed 4 (5.57 ns).
+
+The utilization is 1,988 TRELLIS_COMB (1,986 at 798c3d8), 2,428 TRELLIS_FF, 24 TRELLIS_RAMW and 1 DP16KD.
+Yosys reports 1,516 LUT4, 125 CCU2C and 24 TRELLIS_DPR16X4. The crossing delays and hold were not read in
+this run.

@@ -72,3 +72,35 @@ above, and dsp_clk still clears 167 MHz.
 The nextpnr logs of these runs hold no hold figures, so hold was not checked. Paths between clocks
 are not constrained by nextpnr, and the routed maxima above are reported only. The figures are for
 the unit alone, and the full design will place it differently.
+
+## 6 Rerun with the output-register rewrite
+
+`make sequencer-ooc` now passes the synthesized netlist (sequencer.mapped.json) through scripts/ebr_outreg.py
+before nextpnr, as the full-size flow does. The figures below were made on the RTL of f8044c0, where the
+crossings load their held word in every ready cycle, with the rewrite script of ee64f77, by
+`make sequencer-ooc BUILD=build/ooc_outreg` (LUT RAM table, seed 1, --freq 167). The unit holds no block
+RAM, so the rewrite moved no port and the placed netlist holds the same content as the synthesized one:
+
+    total: 0 block RAM ports moved to the output register, 0 flip-flops removed
+
+The table below compares the run of section 4 with this one.
+
+| RTL     | LUT4  | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | dsp_clk    | solver_clk | ctrl_clk   |
+|---------|-------|-------|-----------------|------------|------------|------------|------------|
+| 146ec0e | 1,524 | 335   | 112             | 1,973      | 174.52 MHz | 449.64 MHz | 239.58 MHz |
+| f8044c0 | 1,522 | 335   | 112             | 1,973      | 172.35 MHz | 429.18 MHz | 261.51 MHz |
+
+    Info: Max frequency for clock   'ctrl_clk': 261.51 MHz (PASS at 167.00 MHz)
+    Info: Max frequency for clock 'solver_clk': 429.18 MHz (PASS at 167.00 MHz)
+    Info: Max frequency for clock    'dsp_clk': 172.35 MHz (PASS at 167.00 MHz)
+
+Every clock meets 167 MHz, dsp_clk with 5.35 MHz in hand. The dsp_clk limit lies in the integration
+control's time-stamp pipeline, through a modulo-25 phase step (two carry chains and a select) between two of
+its registers (5.80 ns, 2.32 ns logic and 3.48 ns routing). The ctrl_clk limit runs from the register
+bridge's request flag into its error answer register (3.82 ns), and the solver_clk limit from the tone
+point crossing's reset through the release crossing's ready into its request enable (2.33 ns). nextpnr
+reports 3,084 TRELLIS_COMB, 1,973 TRELLIS_FF and 112 TRELLIS_RAMW.
+
+The DP16KD placement of the table (`SEQUENCER_TABLE_IN_EBR=1`) was synthesized and rewritten but not placed.
+Its one block RAM is in 36-bit mode with its read data into LUTs, so no port moved there either. Hold was
+not checked.

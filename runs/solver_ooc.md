@@ -114,3 +114,34 @@ and interpolation units away from the point store. That was not examined further
 stays inside the margin. There is no solver unit testbench and `make sim-top` runs no sweep, so the solver's
 results were not simulated after the merge, and the primitive branch of the wrapper is checked only by the stand-in model described in the combiner
 and correlator record.
+
+## 7 Rerun with the output-register rewrite
+
+`make solver-ooc` now passes the synthesized netlist (coefficient_solver.mapped.json) through
+scripts/ebr_outreg.py before nextpnr, as the full-size flow does. The figures below were made on the RTL of
+f8044c0 with the rewrite script of ee64f77, by `make -k -j3 solver-ooc BUILD=build/ooc_outreg`, seeds 1 to 4
+at --freq 84. The rewrite moved no port:
+
+    total: 0 block RAM ports moved to the output register, 0 flip-flops removed
+
+The two point store EBRs are mapped in 36-bit mode (512 x 72 bits in all), which the rewrite leaves, and
+their read data feeds LUTs. The placed netlist holds the same content as the synthesized one. The solver RTL
+has changed since the run of section 6 (8c10361), so the differences below come from the RTL, not from the
+rewrite.
+
+| Seed or resource   | After the merge (section 6) | f8044c0   | Limiting path on f8044c0                     |
+|--------------------|-----------------------------|-----------|----------------------------------------------|
+| seed 1, solver_clk | 96.59 MHz                   | 95.21 MHz | segment counter to the store's read register |
+| seed 2, solver_clk | 101.55 MHz                  | 98.49 MHz | segment counter to the divisor register      |
+| seed 3, solver_clk | 93.41 MHz                   | 94.71 MHz | segment counter to the store's read register |
+| seed 4, solver_clk | 91.74 MHz                   | 98.41 MHz | segment counter to the divisor register      |
+| TRELLIS_COMB       | 2,452                       | 2,351     |                                              |
+| TRELLIS_FF         | 1,123                       | 1,115     |                                              |
+| DP16KD             | 2                           | 2         |                                              |
+| MULT18X18D         | 4                           | 4         |                                              |
+
+Every seed meets 84 MHz, with 10.7 to 14.5 MHz in hand, and the budget check passes on every seed
+(TRELLIS_COMB 2,351 of 3,500, DP16KD 2 of 2, MULT18X18D 4 of 4). On seeds 1 and 3 the limit runs from the
+interpolation's segment counter through the point store's read address into the register behind the
+store's read port (10.50 and 10.56 ns, about two thirds routing), and on seeds 2 and 4 from the same counter
+into the divide unit's divisor register (10.15 and 10.16 ns). Hold was not checked.
