@@ -398,6 +398,7 @@ module readout_engine
   logic [3:0]             outstanding;
   logic                   ignoring;
   logic                   issue;
+  logic                   issue_open;
   logic                   start_packet;
   logic                   returned;
   logic                   low_pending;
@@ -425,7 +426,12 @@ module readout_engine
                      || (fifo_reset_event && current_active);
   assign start_packet = state == E_READ && !packet_open && !cancel && !ignoring && outstanding == '0
                      && current_ending == ENDING_NONE && room_packet;
-  assign issue        = packet_open && !cancel && !issue_phase && bins_issued != BIN_COUNT_W'(PACKET_BINS);
+  // read_index steps on issue_open, which leaves out the cancel: a cancel
+  // ends the integration's readout, and read_index is cleared before the next
+  // one, so the step it may take in the cancel cycle is never read (asserted
+  // below). Its enable then comes from flip-flops alone.
+  assign issue_open   = packet_open && !issue_phase && bins_issued != BIN_COUNT_W'(PACKET_BINS);
+  assign issue        = issue_open && !cancel;
   assign returned     = read_valid && outstanding != '0 && !ignoring;
 
   always_ff @(posedge dsp_clk or posedge dsp_rst)
@@ -540,6 +546,20 @@ module readout_engine
       assert (current_reused == (integration_open && open_sequence[1:0] == current_slot)
               && last_reused == (integration_open && open_sequence[1:0] == last_slot))
         else $error("readout_engine: registered slot reuse differs from the record's slot match");
+
+  // read_index against the index stepped only on issue, equal whenever a
+  // read is issued
+  logic [INDEX_W-1:0] read_index_issued;
+
+  always_ff @(posedge dsp_clk)
+    if (dsp_rst)         read_index_issued <= '0;
+    else if (take_ready) read_index_issued <= '0;
+    else if (issue)      read_index_issued <= read_index_issued + 1'b1;
+
+  always_ff @(posedge dsp_clk)
+    if (!dsp_rst && reset_seen && issue)
+      assert (read_index == read_index_issued)
+        else $error("readout_engine: read index stepped in a cancelled cycle is read");
   // verilator lint_on PROCASSINIT
   // verilator lint_on SYNCASYNCNET
 `endif
@@ -576,10 +596,10 @@ module readout_engine
       end else if (issue) begin
         bins_issued <= bins_issued + 1'b1;
         issue_phase <= 1'b1;
-        read_index  <= read_index + 1'b1;
       end else begin
         issue_phase <= 1'b0;
       end
+      if (issue_open) read_index <= read_index + 1'b1;
 
       low_pending <= 1'b0;
       if (returned && state == E_READ && !cancel) begin
