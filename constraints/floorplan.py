@@ -98,6 +98,61 @@ for cell_name, cell in ctx.cells:
         ctx.constrainCellToRegion(cell_name, region)
         used[region][cell.type] = used[region].get(cell.type, 0) + 1
 
+# Multipliers by clock. The four MULT18X18D of a DSP block (nine tiles,
+# MULT18_0 and _1 at its first two tiles, MULT18_4 and _5 at its fifth and
+# sixth) share four clock lines, and nextpnr times every register of a
+# MULT18X18D on the clock of its CLK0. A block holding multipliers of two
+# clocks would have one of them timed on the other's clock (run record
+# "Full-size place and route", run 12). Each clock but dsp_clk therefore gets
+# blocks of its own, next to where its unit is placed, and no dsp_clk
+# multiplier may use them. The regions are built from bels: a rectangle on a
+# tile without multipliers, with the blocks' multiplier sites added.
+MULT_OFFSET = {"MULT18_0": 0, "MULT18_1": 1, "MULT18_4": 4, "MULT18_5": 5}
+MULT_BLOCKS = {"solver_clk": [(87, 34)]}
+MULT_DEFAULT = "dsp_clk"
+
+mult_bels = []
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "MULT18X18D":
+        loc = ctx.getBelLocation(bel)
+        site = str(bel).split("/")[-1]
+        mult_bels.append((bel, (loc.x - MULT_OFFSET[site], loc.y)))
+
+mult_region = {}
+mult_sites = {}
+for clock in list(MULT_BLOCKS) + [MULT_DEFAULT]:
+    mult_region[clock] = "mult_" + clock
+    mult_sites[clock] = 0
+    ctx.createRectangularRegion(mult_region[clock], 0, 0, 0, 0)
+reserved = {block for blocks in MULT_BLOCKS.values() for block in blocks}
+for bel, block in mult_bels:
+    owner = next((clock for clock, blocks in MULT_BLOCKS.items() if block in blocks), MULT_DEFAULT)
+    ctx.addBelToRegion(mult_region[owner], bel)
+    mult_sites[owner] += 1
+for clock, blocks in MULT_BLOCKS.items():
+    if mult_sites[clock] != 4 * len(blocks):
+        raise RuntimeError(f"floorplan: blocks of {clock} hold {mult_sites[clock]} multiplier sites")
+
+mult_used = {clock: 0 for clock in mult_region}
+for cell_name, cell in ctx.cells:
+    if cell.type != "MULT18X18D":
+        continue
+    clocks = set()
+    for port in ("CLK0", "CLK1", "CLK2", "CLK3"):
+        net = cell.ports[port].net if port in cell.ports else None
+        if net is not None and "PACKER" not in net.name:
+            clocks.add(net.name)
+    owners = {clock for clock in mult_region for net in clocks if net.endswith(clock)}
+    if len(clocks) != 1 or len(owners) != 1:
+        raise RuntimeError(f"floorplan: multiplier {cell_name} has clocks {sorted(clocks)}")
+    owner = owners.pop()
+    ctx.constrainCellToRegion(cell_name, mult_region[owner])
+    mult_used[owner] += 1
+for clock in mult_region:
+    print(f"floorplan: {mult_region[clock]:14s} MULT18X18D    {mult_used[clock]:6d} of {mult_sites[clock]:6d}")
+    if mult_used[clock] > mult_sites[clock]:
+        raise RuntimeError(f"floorplan: {mult_region[clock]} MULT18X18D {mult_used[clock]} > {mult_sites[clock]}")
+
 # A region short of a site type leaves the placer searching without end, so
 # stop here instead
 short = []

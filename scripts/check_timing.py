@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -31,6 +32,44 @@ CROSSING_BOUND = {
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 CROSS = re.compile(r"Max delay (?:posedge|negedge) (\S+)\s+-> (?:posedge|negedge) (\S+)\s*: ([\d.]+) ns")
 HOLD = re.compile(r"(hold|min) time violation", re.IGNORECASE)
+MULTS = re.compile(r"MULT18X18D:\s+(\d+)/\s*\d+")
+REGISTERS = ("REG_INPUTA_CLK", "REG_INPUTB_CLK", "REG_INPUTC_CLK", "REG_PIPELINE_CLK", "REG_OUTPUT_CLK")
+
+
+def multiplier_clocks(netlist):
+    """MULT18X18D whose registers use a clock line other than CLK0's net.
+
+    nextpnr times every register of a MULT18X18D on the clock of its CLK0,
+    and the four multipliers of a DSP block share their clock lines, so a
+    register on another line is timed on the wrong clock. Returns the number
+    of multipliers and one line per register that is."""
+    design = json.loads(Path(netlist).read_text())
+    module = next(iter(design["modules"].values()))
+    names = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            if isinstance(bit, int) and (bit not in names or len(name) < len(names[bit])):
+                names[bit] = name
+    count = 0
+    problems = []
+    for cell_name, cell in sorted(module["cells"].items()):
+        if cell["type"] != "MULT18X18D":
+            continue
+        count += 1
+
+        def net_of(pin):
+            bits = cell["connections"].get(pin, [])
+            return names.get(bits[0], str(bits[0])) if bits else None
+        clock0 = net_of("CLK0")
+        for register in REGISTERS:
+            line = str(cell["parameters"].get(register, "NONE")).strip()
+            if line == "NONE":
+                continue
+            net = net_of(line)
+            if net != clock0:
+                problems.append(f"multiplier {cell_name}: {register} on {line} ({clock_name(str(net), False)}), "
+                                f"timed on CLK0 ({clock_name(str(clock0), False)})")
+    return count, problems
 
 
 def clock_name(raw, golden):
@@ -47,6 +86,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log")
     parser.add_argument("--golden", action="store_true", help="the golden image has no DSP clocks")
+    parser.add_argument("--netlist", help="routed netlist (nextpnr --write), routed.json beside the log by default")
     arguments = parser.parse_args()
 
     text = Path(arguments.log).read_text(errors="replace")
@@ -87,6 +127,24 @@ def main():
             errors.append(f"hold: {line.strip()}")
     if not any(HOLD.search(line) for line in routed.splitlines()):
         print("hold: no violation reported (nextpnr lists hold/min violations only when there are some)")
+
+    # Multipliers: the log gives their count, the routed netlist beside it
+    # their clock lines
+    mults = MULTS.findall(text)
+    if not mults:
+        errors.append("multipliers: no MULT18X18D line in the log's utilization")
+    elif int(mults[-1]) == 0:
+        print("multipliers: none placed")
+    else:
+        netlist = Path(arguments.netlist) if arguments.netlist else Path(arguments.log).with_name("routed.json")
+        if not netlist.is_file():
+            errors.append(f"multipliers: {int(mults[-1])} placed and no routed netlist {netlist} to check their clocks")
+        else:
+            count, problems = multiplier_clocks(netlist)
+            if count != int(mults[-1]):
+                errors.append(f"multipliers: {count} in {netlist}, the log places {mults[-1]}")
+            errors.extend(problems)
+            print(f"multipliers: {count} MULT18X18D, {len(problems)} registers on a clock other than CLK0's")
 
     crossings = CROSS.findall(routed)
     for source, destination, delay in crossings:
