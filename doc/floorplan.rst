@@ -25,13 +25,15 @@ so the FFTs, correlators and combiners spread along the rows wherever sites rema
 2 Regions
 ---------
 
-The script defines the single region below.
+The script defines the two regions below and the two multiplier regions of section 2.1.
 
 ==========  ========================  ==============================================================
 Region      Tiles (X, Y)              Units
 ==========  ========================  ==============================================================
 host_link   50 to 112, 2 to 30        host link (u_net), readout packetizer, readout FIFO block RAM,
                                       the MAC-side stream slice
+capture_    44 to 84, 47 to 60        capture aligner (u_capture.u_aligner) and the four crossing
+core                                  FIFOs of the capture inputs
 ==========  ========================  ==============================================================
 
 The readout reads the science accumulators at the bottom of the die in dsp_clk and hands its packets
@@ -41,6 +43,30 @@ the stream directly. In run 7 the placer put the FIFO's block RAM at X 10 with t
 X 73, or the stream slice 26 rows from the packetizer, and sys_clk missed by up to 10%. The region
 keeps the packetizer, its block RAM and the MAC together, and the stream crosses the die through two
 register slices, one at each end.
+
+The aligner reads the four crossing FIFOs in one cycle, and each FIFO's read request and registered
+empty flag form a loop with the aligner's head register of that input: the head's marker bits
+decide the request, and the request enables the head register and reads the FIFO. Without a region
+the FIFOs sat by their pins on both sides of the die and the aligner between them, spread from X 13
+to X 116, and in run 13 the loop of an input crossed the die two or three times (up to 9.5 ns of
+route against 1.1 ns of logic; dsp_clk 94.4 to 123.7 MHz on three seeds). The region keeps the
+aligner and the FIFOs together in the middle of the die, where the 1,701 LUTs, 876 flip-flops and
+112 LUT RAM cells fill 40%, 21% and 21% of its sites; the FIFOs' write sides reach it from the pins
+in cap_clk, a route of about 40 columns between registers.
+
+2.1 Multipliers by clock
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A DSP block spans nine tiles of a multiplier row and holds four MULT18X18D sites (MULT18_0 and
+MULT18_1 at its first two tiles, MULT18_4 and MULT18_5 at its fifth and sixth). The four share four
+clock lines, CLK0 to CLK3, and nextpnr times every register of a MULT18X18D on the clock of its CLK0.
+When the placer puts multipliers of two clocks into one block, one of them has its registers on
+CLK2 and is timed on the other's clock. In runs 11 and 12 this happened on every seed (run record
+"Full-size place and route", run 12). The script therefore gives the four solver_clk multipliers the
+DSP block whose first tile is X 87, Y 34, beside the solver, and every dsp_clk multiplier the other
+152 sites. The regions are built from the multiplier sites themselves, and the script stops if a
+multiplier has other than one clock or a region is short of sites. scripts/check_timing.py reads the
+routed netlist and fails for every multiplier register on a clock line other than CLK0's.
 
 3 Groups of cells
 -----------------
@@ -72,9 +98,16 @@ searching without end.
 -------------------------
 
 In the release run (run record "Full-size place and route", run 11) two of four seeds met every
-clock with the region, with sys_clk at 136.9 and 132.1 MHz. On the committed seed the register
+clock with the region as nextpnr reports them, with sys_clk at 136.9 and 132.1 MHz; neither
+passes the multiplier clock check of section 2.1, which was added later. On the committed seed the register
 master's request logic was spread across the region, one of its LUTs 34 columns from the rest, and
 sys_clk missed. The region holds more than the host link needs, so the placer is free to spread a
 small unit inside it. A smaller region for the register master, beside the register service, was
 not tried. Seeds with the region routed in 55 to 150 minutes, against about 75 minutes without it
 in run 9.
+
+In run 12 (f8044c0), with the register master's request load formed from flip-flops, sys_clk passed
+on every finished seed, 129.0 to 133.3 MHz. The two dsp_clk paths that limited it, the readout
+engine's read index and the capture aligner's read request of an input on the far side of the die,
+are paths between units that the region does not place. The multiplier blocks of section 2.1 were
+added after that run.

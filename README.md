@@ -71,14 +71,15 @@ from. This text was brought up to date at the commit that last changed it.
 
 ### Release 1.0
 
-Release 1.0 is commit 798c3d8. `make release` ran from a clean clone of it (run record "Release 1.0
-sign-off run"). Synthesis, the golden image, the full-length rate run, the full calibration sweep,
-line coverage, the netlist model check and smoke test, the four-state run and their planted faults
-pass. Place and route meets every clock, with hold clean and every crossing in bound, on seeds 3
-and 4; the committed seed 1 meets every clock but sys_clk (118.2 MHz), so the release rule for
-timing is not met and the release step that packs the primary image from the committed seed
-refused to pack it. The routed configurations of seeds 1, 3 and 4 and the golden image were packed
-by hand. The later commits change documents, run records and the flow's time limit only.
+Release 1.0 is commit e33f56a; its sign-off run, `make release` from a clean clone, was still running
+when this was written. Place and route of e33f56a (`make -j4 pnr`, run 14 of the run record
+"Full-size place and route") meets the release rule: all four seeds, the committed seed 1 among
+them, pass scripts/check_timing.py with no error (every clock, hold, every crossing and every
+multiplier register on its own clock), with dsp_clk at 141.0 to 143.4 MHz and sys_clk at 139.9 to
+147.0 MHz. The sign-off runs of 798c3d8 and f8044c0 (run record "Release 1.0 sign-off run") passed
+every step but place and route and the packing that depends on it. e33f56a differs from f8044c0 in
+the readout engine's read index (2b5ad5b, checked by an assertion, `make sim-top` 23 passed) and in
+the floorplan (multipliers of each clock in DSP blocks of their own, and the capture region).
 
 ### Met
 
@@ -102,11 +103,12 @@ by hand. The later commits change documents, run records and the flow's time lim
   rejection computed from the RTL's own spectra after the sweep is at least 35 dB in 99.9% of bins
   for every polarization and sideband (5th percentile 47.3 to 52.4 dB).
 - Top-level testbench: 18 scenarios and 5 checks of the checker, `23 passed, 0 failed` in the CI
-  run of 798c3d8 from a clean clone. Every unflagged integration equals the model bit for bit at the
-  pin slot the marker-anchored time-stamp rule gives, also across a reference loss, and the status
-  lamps agree with the interface in basic, clock_loss and ref_absent.
-- CI: `make test` from a clean clone of 798c3d8 with an empty HOME, `10 passed, 0 failed` in 17.7
-  minutes while two release runs shared the machine (load average 10 to 23).
+  run of f8044c0 from a clean clone, and on 2b5ad5b (`make sim-top`). Every unflagged integration
+  equals the model bit for bit at the pin slot the marker-anchored time-stamp rule gives, also
+  across a reference loss, and the status lamps agree with the interface in basic, clock_loss and
+  ref_absent.
+- CI: `make test` from a clean clone of f8044c0 with an empty HOME, `10 passed, 0 failed` in 19.7
+  minutes while a release run shared the machine.
 - Resets: every domain reset alone and in mid-traffic at the top level, and a transfer at every
   crossing and register port during each reset and in the first cycle after it in unit testbenches
   (run record "Reset ports at the domain reset edges"). A control reset leaves capture alignment and
@@ -117,51 +119,52 @@ by hand. The later commits change documents, run records and the flow's time lim
 - Protocol models: four Murphi models of bank ownership, readout and closing headers, register
   replay with host restarts, and the accumulator pipelines pass, and thirteen planted protocol bugs
   are caught (run record "Murphi protocol models").
-- Units alone, nextpnr --out-of-context, against 125 MHz plus a third (167 MHz): FFT 187.6 to
-  194.8 MHz over six seeds after the multiplier merge, and 190.5 MHz on the seed that had dropped to
-  164.7 before the frame-restart compares were registered; combiner 186.4 (dsp_clk) and 183.5
-  (solver_clk); science correlator 182.1; calibration correlator 194.9; capture with four inputs
-  172.4 on dsp_clk (117.8 before the FIFO and aligner changes of cd50f81) and 180.6 to 218.8 on
-  cap_clk; sequencer 174.5 on dsp_clk (146ec0e, with the stamp pipeline); solver 94.7 to 98.5
-  against 84 MHz (run records of each unit). The readout and the host link miss the aim alone, see
-  the known issues.
-- Release checks of 798c3d8 (run record "Release 1.0 sign-off run"): line coverage 91.0% with every
-  line not hit given its reason; 24 of 24 unflagged integrations bit for bit on the synthesized
-  netlist; the four-state run clean with its planted fault caught; 16 back-to-back 1 ms
+- Units alone, nextpnr --out-of-context, against 125 MHz plus a third (167 MHz), on the RTL of
+  f8044c0 with the block RAM output-register rewrite that the full flow uses (run records of each
+  unit): FFT 192.4 to 194.9 MHz over four seeds; combiner 185.4 (dsp_clk) and 183.0 (solver_clk);
+  science correlator 217.6; calibration correlator 233.4; readout 170.2 to 174.3 on dsp_clk and
+  175.3 to 182.6 on sys_clk over four seeds; capture with four inputs 167.5 on dsp_clk, with one
+  input 180.5; sequencer 172.4; solver 94.7 to 98.5 against 84 MHz. The host link misses the aim
+  alone, see the known issues.
+- Release checks of f8044c0 (run record "Release 1.0 sign-off run"): line coverage 91.0% of 2,486
+  lines with every line not hit given its reason; 24 of 24 unflagged integrations bit for bit on
+  the synthesized netlist; the four-state run clean with its planted fault caught; 16 back-to-back 1 ms
   integrations with the readout at 578 us mean of the 999 us; the full calibration sweep with 256
   windows, 128 points and 4,096 coefficient writes equal to the model and at least 35 dB rejection
   in 99.9% of bins (5th percentile 47.3 to 52.4 dB).
-- Golden image: every clock met, sys_clk 162.0, ctrl_clk 144.9 MHz, hold clean and every crossing
-  in bound on 798c3d8 (run record "Release 1.0 sign-off run").
-- Planted faults: five faults drawn from a fixed operator list, one of them in the pin file, each
-  caught by its check (tests/faults.csv, `make faults`).
+- Full-size timing (run 14 of the run record "Full-size place and route", e33f56a): all four seeds
+  of `make -j4 pnr` pass scripts/check_timing.py with no error, every clock of the specification
+  (dsp_clk 141.0 to 143.4, sys_clk 139.9 to 147.0 MHz), hold, every crossing of the clock plan within
+  its bound and every multiplier register timed on its own clock.
+- Golden image: every clock met, sys_clk 153.8, ctrl_clk 140.4 MHz, hold clean and every crossing
+  in bound on f8044c0 (run record "Release 1.0 sign-off run").
+- Planted faults: six faults drawn from a fixed operator list, one of them in the pin file and one
+  in the flow's output-register rewrite, each caught by its check (tests/faults.csv, `make faults`).
 
 ### Open
 
-- Timing closure under the release rule (every clock on the committed seed and on one of three
-  others) is not met. In the release run (798c3d8, run 11 of the run record "Full-size place and
-  route") seeds 3 and 4 meet every clock (dsp_clk 128.2 and 125.9 MHz, sys_clk 136.9 and 132.1 MHz)
-  with hold clean and every crossing in bound, and seed 1 meets every clock but sys_clk, 118.2 MHz,
-  on the register master's request load. Seed 2 did not finish routing within 3 hours. Runs 7, 9, 10 and 11 each removed the
-  limiting paths of the run before (the aligner's first placement, the global DSP reset, the register
-  decode, the stamp's input-delay choice, the bank events, the readout engine's slot-reuse decision
-  and the register service's byte multiplexer), and each left a miss on the committed seed.
+- The sign-off run of e33f56a: its simulations, coverage, netlist and four-state runs and packing
+  were not finished when this was written. Those steps passed on f8044c0.
+- Units alone: the host link misses the 167 MHz aim on sys_clk (known issue 2).
 
 ## Known issues
 
-1. Full-size timing closure, as described under Open. Best figure: every clock met on two of four
-   seeds of the committed flow; the committed seed misses sys_clk by 5.4% on the register master's
-   request load, which enables the held word of its crossing and fans out across the host-link
-   region. The next fix, not made, is to load the held word whenever the crossing is ready, so that
-   its enable comes from two flip-flops. dsp_clk on the seeds that meet it is limited by block RAM
-   outputs (4.26 ns clock-to-output) routed to their fabric registers, within 0.2 ns of the period.
-   Seeds of the flow with the host-link region route in 55 to 150 minutes, and `make pnr` stops a
-   seed after three hours (PNR_TIME_LIMIT).
-2. Units alone below the 167 MHz aim (125 MHz is met alone): the host link reaches 156.0 MHz on
-   sys_clk and 160.5 MHz on rgmii_rxc (798c3d8, run record "Host link out-of-context timing and utilization"); the
-   readout reaches 164.5 to 171.8 MHz on dsp_clk over four seeds, two of them below the aim, where
-   the RTL of 146ec0e reached 178.9 to 196.4 before the engine took the record register and the
-   registered slot-reuse match; capture with one input alone reaches 166.5 MHz on dsp_clk.
+1. Full-size timing closure took fourteen runs. In run 14 (e33f56a, run record "Full-size place and
+   route") all four seeds pass every check, dsp_clk at 141.0 to 143.4 MHz and sys_clk at 139.9 to
+   147.0 MHz. The margin rests on the floorplan's capture region, without which the capture
+   aligner's read-request loop crossed the die and missed dsp_clk by up to 25% (run 13). The aligner
+   still reads four FIFOs from one module; keeping each input's head register and read request
+   beside its FIFO would make the margin independent of the region. Seeds routed in 11 to 25
+   minutes on a quiet machine in runs 13 and 14 and in 55 to 180 minutes beside the release
+   simulations; `make pnr` stops a seed after three hours (PNR_TIME_LIMIT), which stopped seed 2 in
+   runs 11 and 12.
+2. Units alone below the 167 MHz aim (125 MHz is met alone): the host link reaches 155.3 to 158.6
+   MHz on sys_clk over four seeds and 162.0 MHz on rgmii_rxc on one of them (f8044c0, run record "Host
+   link out-of-context timing and utilization"). The sys_clk limit is the register service's buffer,
+   a block RAM in 36-bit mode read without its output register through the read-during-write
+   multiplexer that Yosys adds, so the output-register rewrite cannot take it; registering the read
+   once more in fabric, or a buffer shape whose output register can be used, is the next step. Capture
+   with four inputs clears the aim by 0.5 MHz.
 3. Resource estimates exceeded: capture 4,153 LUT4 for four inputs against 2,800; the sequencer
    2,079 LUT4 against 1,500, mostly the stamp pipeline, and one EBR for the tone table; host link
    and readout about 4,990 LUT4 against 4,500.
@@ -212,14 +215,23 @@ by hand. The later commits change documents, run records and the flow's time lim
 21. Not mended: the unit testbenches repeat their clock and reset scaffolding (duplicates lists about
     a hundred such pairs since ae6a91e; a shared clock module was tried, passed every bench and
     removed no pair, and was left out), the netlist shell repeats the top-level port list on
-    purpose (it stands in for ssb_top), and five RTL files (input_aligner, fft_real,
-    integration_control, readout_engine, net_reg_service) repeat the same few lines that hold their
-    simulation assertions back until a reset has been seen; one shared check module would serve
-    them all, at the cost of adding it to every testbench's source list.
+    purpose (it stands in for ssb_top), and six RTL files (input_aligner, fft_real,
+    integration_control, readout_engine, net_reg_service, net_reg_master) repeat the same few lines
+    that hold their simulation assertions back until a reset has been seen; one shared check module
+    would serve them all, at the cost of adding it to every testbench's source list. The memories of
+    the block RAM model check (tb/netlist/model_check.sv) repeat one shape on purpose, each breaking
+    one condition of the output-register rewrite.
 22. Coverage gaps: 126 lines are not exercised by any top-level scenario and 30 only by unit or boot
     testbenches, among them watchdog confirm and expiry, reboot, flash read and erase, bridge and bus
     time-outs, solver cancels and a host-set placement (run record "Line coverage"). Branch coverage
     is not measured. The block RAM and multiplier models of the netlist run are the project's own,
     checked against RTL only.
-23. CI time depends on the load of the machine: 17.7 minutes from a clean clone of 798c3d8 beside two
-    release runs, 32 minutes for 1cff609 beside five place-and-route runs; the aim is 20 minutes.
+23. CI time depends on the load of the machine: 19.7 minutes from a clean clone of f8044c0 beside a
+    release run, 17.7 minutes for 798c3d8 beside two release runs, 32 minutes for 1cff609 beside five
+    place-and-route runs; the aim is 20 minutes. The planted fault in the output-register rewrite,
+    added after that run, rebuilds the block RAM model check, a few minutes more.
+24. nextpnr times every register of a MULT18X18D on the clock of its CLK0, and the four multipliers
+    of a DSP block share their clock lines. The floorplan keeps the solver's four multipliers in one
+    DSP block of their own and scripts/check_timing.py fails any multiplier register on a clock line
+    other than CLK0's; the timing figures of runs 1 to 12 did not have that check, and those of runs
+    11 and 12 fail it.

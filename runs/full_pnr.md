@@ -427,3 +427,140 @@ it has not been made or run. The placement of seed 1 is in
 release_1_0_seed1.png (FFTs 0 to 3 red, blue, green and yellow, capture orange, science correlator
 purple, host link cyan, readout magenta, sequencer lime, cells at the top level pink, solver teal,
 calibration correlators brown and lavender).
+
+## Run 12, release run of f8044c0
+
+RTL of f8044c0: the crossing's held word is loaded in every ready cycle, the register master's guard
+expiry is registered, and synthesis is followed by scripts/ebr_outreg.py, which moves 112 block RAM
+ports into their output registers and removes 1,856 flip-flops (Spectrometer Specification, section
+9.3). The seeds are those of the release run (`make release` from a clean clone, run record "Release
+1.0 sign-off run"). 37,095 TRELLIS_COMB, 36,547 TRELLIS_FF, 451 TRELLIS_RAMW, 138 DP16KD and 108
+MULT18X18D. Routing took 55, 94 and 120 minutes on seeds 4, 3 and 1, with a CI run, units alone
+and the release's simulations on the machine for the first hour.
+
+| Seed | dsp_clk | sys_clk | Other clocks | Hold | Crossings |
+|---|---|---|---|---|---|
+| 1 | 122.61 (fail) | 128.97 | met (rgmii_rxc 177.97, solver_clk 82.13, ctrl_clk 71.23, cap_clk 160.3 to 201.9) | no violation | all within bound, largest solver_clk to dsp_clk 6.57 ns of 8.0 |
+| 2 | not finished | | | | stopped after 3 h of run time, about 8,600 arcs still to route |
+| 3 | 132.52 | 132.89 | met (rgmii_rxc 177.24, solver_clk 89.81, ctrl_clk 68.32, cap_clk 177.6 to 187.4) | no violation | all within bound, largest solver_clk to dsp_clk 7.34 ns of 8.0 |
+| 4 | 120.24 (fail) | 133.33 | met (rgmii_rxc 169.58, solver_clk 89.43, ctrl_clk 67.59, cap_clk 160.7 to 202.1) | no violation | all within bound, largest solver_clk to dsp_clk 6.68 ns of 8.0 |
+
+The register master's path is gone: sys_clk passes on every seed that finished, 129.0 to 133.3 MHz,
+where seed 1 gave 118.2 in run 11. No block RAM output limits any clock. dsp_clk is now limited by
+two other paths. On seed 1 it is the readout engine's issue decision: the science correlator's
+bank-write event decides the cancel, the cancel gates the issue, and the issue enables the read
+index, whose register sat 45 columns away beside the accumulator address registers.
+
+```
+seed 1, dsp_clk, 8.16 ns, 1.26 ns logic
+  clk-to-q  0.40  0.40 Source u_science.bank_write_start ... Q                 (49,19)
+  ...                   u_readout.u_engine current bank, cancel, issue          (46,17) to (47,20)
+  routing   2.93  7.86 Net u_readout.u_engine.issue ... (47,20) -> (92,23)
+  logic     0.18  8.04 u_readout.u_engine read index enable                    (92,23)
+  setup     0.00  8.16 u_readout.u_engine.read_index
+```
+
+On seeds 3 and 4 it is the capture aligner's head of input 2: the head's marker bits decide the
+read request of that input's FIFO, and the request decides the FIFO's registered empty flag. The
+aligner sits in the middle of the die and the FIFO of input 2 on the right, by its pins, and the path
+crosses between them twice (seed 4, 8.32 ns, 1.30 ns logic, 1.68, 2.39 and 1.32 ns of route between
+(71,48), (45,45), (76,63) and (74,48)). Captured alone this unit cleared 167 MHz by 0.5 MHz.
+
+The timing of both release runs has a gap, found while reading this run. nextpnr times every
+register of a MULT18X18D on the clock of its CLK0, and the four multipliers of a DSP block share
+their four clock lines. The placer put the four solver_clk multipliers into blocks with dsp_clk
+multipliers on every seed, so some multiplier registers were timed on the other clock: on seed 3 the
+split-stage multipliers of FFTs 1 and 3 and the k2 multiplier of calibration correlator 1 (dsp_clk
+registers timed on solver_clk), and on every seed the solver's multipliers (solver_clk registers
+timed on dsp_clk). A dsp_clk path into such a multiplier was checked against the 16 ns crossing bound
+instead of the 8 ns period, and a solver path into it was treated as a crossing, with no hold check.
+The worst paths the logs list for these pairs are the solver's own (8.83 ns from a solver multiplier
+to the interpolator's output on seed 1), so the reports do not show whether a dsp_clk path into one
+of the other multipliers exceeds 8 ns. The same holds for seeds 1, 3 and 4 of run 11 (6 to 18
+registers a seed). scripts/check_timing.py now reads the routed netlist and fails for every such
+register; on this run it fails seeds 1, 3 and 4 with 12, 18 and 9 registers. So no seed of run 11 or
+run 12 is signed off, seed 3 of this run included, although nextpnr reports every clock met on it.
+
+The fixes, made after this run: the read index steps on the open packet without the cancel, the
+cancel ending the readout of that integration (2b5ad5b, with an assertion), and the floorplan gives
+the solver's four multipliers the DSP block at X 87, Y 34 and every dsp_clk multiplier the other 152
+sites (constraints/floorplan.py). The aligner's path is not yet fixed. The placement of seed 1 is in
+full_pnr_run12_seed1.png (FFTs 0 to 3 red, yellow, green and blue, capture orange, science correlator
+purple, host link cyan, readout magenta, sequencer lime, cells at the top level pink, solver teal,
+calibration correlators brown and lavender).
+
+## Run 13
+
+Commit 19b9d5c: the RTL of 2b5ad5b, in which the readout engine's read index steps on the open
+packet without the cancel, and the floorplan's multiplier blocks: the solver's four
+multipliers in the DSP block at X 87, Y 34 and every dsp_clk multiplier on the other 152 sites.
+`make -j4 pnr` from the working tree, with nothing else on the machine but seed 2 of the release run
+(load about 5). The same synthesized netlist as run 12 but for the readout engine: 112 block RAM
+ports moved into their output registers. Placement took about 10 minutes and routing 11 to 15
+minutes a seed.
+
+| Seed | dsp_clk | sys_clk | Other clocks | Hold | Crossings | Multipliers |
+|---|---|---|---|---|---|---|
+| 1 | 94.38 (fail) | 145.07 | met (rgmii_rxc 164.93, solver_clk 88.75, ctrl_clk 78.02, cap_clk 149.1 to 174.0) | no violation | all within bound, largest ctrl_clk to cap_clk[0] 5.33 ns of 8.0 | every register on CLK0's clock |
+| 2 | 123.69 (fail) | 138.87 | met (rgmii_rxc 154.01, solver_clk 84.95, ctrl_clk 75.99, cap_clk 168.3 to 191.0) | no violation | all within bound, largest 5.66 ns of 8.0 | every register on CLK0's clock |
+| 3 | 136.72 | 144.11 | met (rgmii_rxc 161.42, solver_clk 85.90, ctrl_clk 76.73, cap_clk 151.3 to 211.1) | no violation | all within bound, largest 5.40 ns of 8.0 | every register on CLK0's clock |
+| 4 | 97.67 (fail) | 142.96 | met (rgmii_rxc 160.95, solver_clk 84.38, ctrl_clk 75.29, cap_clk 153.2 to 192.6) | no violation | all within bound, largest 5.29 ns of 8.0 | every register on CLK0's clock |
+
+scripts/check_timing.py passes seed 3 with no error: every clock, hold, every crossing and every
+multiplier register on the clock of its CLK0. It is the first seed of the committed flow to pass
+the full check. The multiplier blocks hold on every seed, and the solver_clk to dsp_clk crossing, which
+the solver's own multipliers had filled in runs 11 and 12 (up to 7.34 ns), is gone from the largest
+crossings. sys_clk passes on every seed with 11% to 16% to spare. The readout engine's path is gone.
+
+dsp_clk misses on seeds 1, 2 and 4, all on one loop of the capture aligner: the head register of an
+input (its marker bits) decides that input's read request, which drives the enables of the head
+register's 27 bits and the read of the input's crossing FIFO, whose registered empty flag it sets.
+1.08 ns of the path is logic; the rest is three routes across the die, because the aligner's
+registers, the request's LUT (at the middle of the head register's enables) and the FIFO sit in
+three places:
+
+```
+seed 1, dsp_clk, 10.60 ns, 1.08 ns logic
+  clk-to-q  0.40        u_capture.u_aligner.g_head[0] ... Q                    (19,49)
+  routing   2.98        -> aligner, input 0 request terms                        (88,48)
+  routing   3.02        -> u_capture.u_aligner.want[0]                           (25,44)
+  routing   2.12        -> u_capture.g_channel[0] ... u_fifo read, empty flag    (53,52)
+```
+
+The aligner reads all four FIFOs, two by each side's pins, and its cells were spread from X 13 to
+X 116. Run 14 gives the aligner and the four FIFOs one region in the middle of the die. The placement
+of seed 1 is in full_pnr_run13_seed1.png (FFTs 0 to 3 red, blue, green and yellow, capture orange,
+science correlator purple, host link cyan, readout magenta, sequencer lime, cells at the top level
+pink, solver teal, calibration correlators brown and lavender).
+
+## Run 14
+
+Commit e33f56a: the RTL and netlist of run 13, and the floorplan's region capture_core (X 44 to 84,
+Y 47 to 60) for the capture aligner and the four crossing FIFOs of the capture inputs (doc
+floorplan.rst, section 2). `make -j4 pnr` from the working tree, with seed 2 of the release run
+and then the release run of e33f56a on the machine. Routing took 13 to 16 minutes on seeds 1, 3 and
+4 and 25 minutes on seed 2.
+
+| Seed | dsp_clk | sys_clk | Other clocks | Hold | Crossings | Multipliers |
+|---|---|---|---|---|---|---|
+| 1 | 143.43 | 146.84 | met (rgmii_rxc 180.67, solver_clk 81.77, ctrl_clk 78.15, cap_clk 172.8 to 197.9) | no violation | all within bound, largest ctrl_clk to cap_clk[0] 4.97 ns of 8.0 | every register on CLK0's clock |
+| 2 | 140.96 | 142.07 | met (rgmii_rxc 190.77, solver_clk 84.11, ctrl_clk 77.46, cap_clk 159.0 to 188.7) | no violation | all within bound, largest 5.16 ns of 8.0 | every register on CLK0's clock |
+| 3 | 141.60 | 146.99 | met (rgmii_rxc 172.68, solver_clk 83.20, ctrl_clk 78.96, cap_clk 169.2 to 184.5) | no violation | all within bound, largest 5.17 ns of 8.0 | every register on CLK0's clock |
+| 4 | 142.07 | 139.86 | met (rgmii_rxc 184.64, solver_clk 86.29, ctrl_clk 74.95, cap_clk 163.6 to 199.6) | no violation | all within bound, largest 5.23 ns of 8.0 | every register on CLK0's clock |
+
+scripts/check_timing.py passes all four seeds with no error: every clock of the specification, hold,
+every crossing of the clock plan and every multiplier register. The committed seed 1 and the three
+others meet the release rule. dsp_clk reaches 141.0 to 143.4 MHz and sys_clk 139.9 to 147.0 MHz. The aligner's
+loop is gone from every report. The slowest paths left are ordinary register-to-register paths:
+
+```
+seed 1, dsp_clk, 6.97 ns: calibration correlator 1, Q register (97,50) to its k3 multiplier (45,10),
+                          4.61 ns of route
+seed 3, dsp_clk, 7.06 ns: sequencer's integration_open to the science correlator's bank-write start
+seed 4, dsp_clk, 7.04 ns: tone sequencer's point count to its sideband register
+seeds 1, 3, 4, sys_clk, 6.80 to 7.15 ns: host link's request parser into its malformed flag
+```
+
+The placement of seed 1 is in full_pnr_run14_seed1.png (FFTs 0 to 3 red, blue, green and yellow,
+capture orange, science correlator purple, host link cyan, readout magenta, sequencer lime, cells at
+the top level pink, solver teal, calibration correlators brown and lavender).

@@ -1,12 +1,102 @@
 # Release 1.0 sign-off run
 
-Release 1.0 is commit 798c3d8. Its sign-off run is `make release` from a clean clone of that commit,
+`make release` runs every full-size sign-off step from a clean checkout in five lanes side by side.
+It was run twice from clean clones, with an empty build folder and an empty HOME, on the 15-core
+machine: on 798c3d8 and on f8044c0. Neither meets the release rule for timing. The run of f8044c0 is
+described first.
+
+## 1 Run of f8044c0
+
+f8044c0 adds, to the RTL of 798c3d8, the crossing's held word loaded in every ready cycle and the
+register master's registered guard expiry, and to the flow the block RAM output-register rewrite
+after synthesis (Spectrometer Specification, section 9.3). The run started at 00:31 UTC, beside a CI
+run and units alone for its first hour (load average up to 28), and took 11,131 s, set by place and
+route: seed 2 was stopped at the three-hour limit with about 8,600 arcs still to route.
+
+### Summary
+
+build/release/summary.txt of the run reads as follows (long lines wrapped, detail lines other than
+those of place and route left out).
+
+```
+synth: PASS exit 0, wall 5 min 22 s
+  total: 112 block RAM ports moved to the output register, 1856 flip-flops removed
+pnr: FAIL exit 1, wall 180 min 1 s
+  ERROR clock dsp_clk: 122.61 MHz, below 125.0 MHz
+  every clock met on seeds: 3; missed on seeds: 1 2 4; the release rule needs seed 1 and one other
+golden: PASS exit 0, wall 1 min 38 s
+release-rate: PASS 16 back-to-back integrations of 122 frames (seq 3 to 18), 19 closed, 0 overruns,
+              readout 577.9 us mean, 581.7 us max, wall 42 min 51 s
+sim-top-cal-full: PASS exit 0, wall 107 min 12 s
+coverage: PASS 91.0% of 2486 RTL lines hit, 100.0% hit or with a reason (needs 90.0%), 0 lines
+          without a reason, 2612 lines of tables and constant functions not counted
+netlist-models: PASS exit 0
+netlist-smoke: PASS basic scenario: 3 passed, 0 failed, 24 of 24 unflagged integrations equal the
+               model bit for bit, wall 4 min 27 s
+netlist-smoke-fault: PASS planted fault refused by the checker
+four-state: PASS every control output known from 40 us to 240 us after power-up (181819 samples),
+            data outputs known while valid
+four-state-fault: PASS planted missing reset caught
+release-pack: FAIL exit 2
+10 passed, 2 failed
+```
+
+### Place and route
+
+Four seeds of the committed flow on one synthesized netlist: 37,095 TRELLIS_COMB, 36,547 TRELLIS_FF,
+451 TRELLIS_RAMW, 138 of 208 DP16KD and 108 of 156 MULT18X18D; the rewrite moved 112 block RAM ports
+into their output registers. Figures in MHz:
+
+| Seed | dsp_clk | sys_clk | solver_clk | ctrl_clk | rgmii_rxc | cap_clk | Hold | Crossings |
+|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 122.61 (fail) | 128.97 | 82.13 | 71.23 | 177.97 | 160.3 to 201.9 | no violation | all in bound |
+| 2 | not finished | | | | | | | stopped after 3 h |
+| 3 | 132.52 | 132.89 | 89.81 | 68.32 | 177.24 | 177.6 to 187.4 | no violation | all in bound |
+| 4 | 120.24 (fail) | 133.33 | 89.43 | 67.59 | 169.58 | 160.7 to 202.1 | no violation | all in bound |
+
+sys_clk now passes on every finished seed. dsp_clk misses on seed 1 on the readout engine's issue
+decision into its read index, and on seed 4 on the capture aligner's read request of input 2, whose
+FIFO sits across the die from the aligner (run 12 of "Full-size place and route" gives both paths).
+nextpnr reports every clock met on seed 3, but that seed is not signed off either: reading this run
+showed that nextpnr times every register of a MULT18X18D on the clock of its CLK0, and on every seed
+the placer had put solver_clk and dsp_clk multipliers into shared DSP blocks. scripts/check_timing.py
+now checks the multipliers' clock lines in the routed netlist and fails seeds 1, 3 and 4 of this run
+(12, 18 and 9 registers) and of the run of 798c3d8 (6, 12 and 18). The readout engine and the
+multiplier blocks were fixed after this run (2b5ad5b and the next commit; run 13 of "Full-size place
+and route").
+
+The placement of seed 1 is in full_pnr_run12_seed1.png.
+
+### Other steps
+
+- Golden image: every clock met, sys_clk 153.75, ctrl_clk 140.43, rgmii_rxc 145.69 MHz, hold clean
+  and every crossing in bound, in 1 min 38 s (it is built without the output-register rewrite and
+  has no multipliers).
+- Rate run: 16 back-to-back integrations of 1 ms (seq 3 to 18), 19 closed, no overrun, readout
+  577.9 us mean and 581.7 us at most of the 999 us, its four planted faults refused, in 42 min 51 s.
+- Full calibration sweep (K = 64, M = 16), 5,437 s of simulation: all 256 windows, 128 points and
+  4,096 coefficient writes equal to the model, 51 of 51 unflagged integrations bit for bit, rejection
+  5th percentile 52.4, 50.2, 47.7 and 47.3 dB (pol A USB, LSB, pol B USB, LSB) with 99.9% of bins at
+  35 dB or more, in 107 min 12 s.
+- Line coverage: 91.0% of 2,486 counted lines, every line not hit with its reason (rtl/net 770 lines,
+  92.7%; the other units as in the table of the earlier run below).
+- Netlist: the block RAM and multiplier models agree with the RTL in 91,995 comparisons; the basic
+  scenario on the rewritten synthesized netlist at LOG2_BINS 6 passes with 24 of 24 unflagged
+  integrations bit for bit, and the planted ROM fault is refused. The model check of the rewrite's
+  thirteen memories was added after this run (ee64f77).
+- Four-state: every control output known from 40 us to 240 us after power-up; the planted missing
+  reset is caught (led[3] unknown from 40.0 us).
+- Packing: refused, as the committed seed's own timing fails.
+
+## 2 Run of 798c3d8
+
+The first sign-off run was `make release` from a clean clone of that commit,
 with an empty build folder and an empty HOME, started at 20:51 UTC on the 15-core machine. The
 five lanes of the target ran side by side, beside a second release run on 146ec0e (run 10 of the
 run record "Full-size place and route"), a CI run and three units alone, so the wall times are those
 of a shared machine (load average 7 to 23).
 
-## 1 Summary
+### Summary
 
 build/release/summary.txt of the run reads as follows (long lines wrapped, detail lines other than
 those of place and route left out). The run took 11,176 s, set by place and route.
@@ -39,7 +129,7 @@ Seed 2 was stopped after 3 hours with about 20,800 arcs still to route, the time
 pnr` now applies to every seed (PNR_TIME_LIMIT); the run itself was started before the limit was
 added to the flow, and the seed was stopped by hand at 3 hours 0 minutes of its run time.
 
-## 2 Place and route
+### Place and route
 
 Four seeds of `make pnr` (nextpnr-ecp5 0.11.1, --placer static, the host-link region of
 constraints/floorplan.py) on one synthesized netlist: 37,096 TRELLIS_COMB, 38,402 TRELLIS_FF, 451
@@ -72,18 +162,20 @@ The release rule (every clock on the committed seed and on one other) is not met
 sys_clk by 5.4% on the register master's request load, which enables the held word of its crossing
 and fans out across the host-link region (run 11 of "Full-size place and route" gives the path and
 the next fix). On seeds 3 and 4 dsp_clk is limited by block RAM outputs routed to their registers
-(7.80 and 7.95 ns of 8.0).
+(7.80 and 7.95 ns of 8.0). Read again with the multiplier clock check that was added after the run of
+f8044c0, seeds 1, 3 and 4 of this run fail it too (6, 12 and 18 multiplier registers timed on the
+other clock), so seeds 3 and 4 are not signed off either.
 
 The placement of seed 1 is in release_1_0_seed1.png (FFTs 0 to 3 red, blue, green and yellow,
 capture orange, science correlator purple, host link cyan, readout magenta, sequencer lime, cells at
 the top level pink, solver teal, calibration correlators brown and lavender).
 
-## 3 Golden image
+### Golden image
 
 The golden image met every clock (sys_clk 162.00, ctrl_clk 144.86, rgmii_rxc 146.16 MHz), with hold
 clean and every one of its crossings in bound, in 2 min 29 s.
 
-## 4 Full-length simulations
+### Full-length simulations
 
 The rate run (basic scenario at LOG2_BINS 10, N = 122, 19 to 20 ms of device time) gave 16
 back-to-back integrations of 1 ms, 19 closed, no overrun, the readout 577.9 us mean and 581.7 us
@@ -101,7 +193,7 @@ rejection pol B USB ... 5th percentile 47.7 dB, median 54.1 dB, 99.9% of bins at
 rejection pol B LSB ... 5th percentile 47.3 dB, median 53.8 dB, 99.9% of bins at 35 dB or more
 ```
 
-## 5 Coverage, netlist and four-state runs
+### Coverage, netlist and four-state runs
 
 Line coverage from the 18 top-level scenarios is 91.0% of 2,482 counted lines, with every line not
 hit given its reason in tb/coverage/waivers.txt. The following table gives the share per unit.
@@ -126,7 +218,7 @@ integrations bit for bit, and a complemented INITVAL word in an FFT ROM was refu
 run found every control output known from 40 us to 240 us after power-up, and a planted missing
 reset was caught (led[3] unknown from 40.0 us).
 
-## 6 Bitstreams
+### Bitstreams
 
 The pack step checks the committed seed's own timing first and stopped there, so the run packed
 no image. The routed configurations of seeds 1, 3 and 4 and the golden configuration were then packed
@@ -135,7 +227,7 @@ addresses 0x000000 and 0x300000): primary images of 1,298,845 (seed 1), 1,297,28
 1,300,933 bytes (seed 4) and a golden image of 348,475 bytes, which fit the flash map of the
 specification. The bitstreams are not committed.
 
-## 7 Not met or not checked
+### Not met or not checked
 
 - The release rule for timing, as above.
 - The I/O cell timing of the 250 MHz edge clocks and the forwarded RGMII transmit clock is not timed
