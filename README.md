@@ -71,15 +71,16 @@ from. This text was brought up to date at the commit that last changed it.
 
 ### Release 1.0
 
-Release 1.0 is commit e33f56a; its sign-off run, `make release` from a clean clone, was still running
-when this was written. Place and route of e33f56a (`make -j4 pnr`, run 14 of the run record
-"Full-size place and route") meets the release rule: all four seeds, the committed seed 1 among
-them, pass scripts/check_timing.py with no error (every clock, hold, every crossing and every
-multiplier register on its own clock), with dsp_clk at 141.0 to 143.4 MHz and sys_clk at 139.9 to
-147.0 MHz. The sign-off runs of 798c3d8 and f8044c0 (run record "Release 1.0 sign-off run") passed
-every step but place and route and the packing that depends on it. e33f56a differs from f8044c0 in
-the readout engine's read index (2b5ad5b, checked by an assertion, `make sim-top` 23 passed) and in
-the floorplan (multipliers of each clock in DSP blocks of their own, and the capture region).
+Release 1.0 is commit e33f56a. `make release` ran from a clean clone of it with an empty HOME and
+passed all 12 of its steps in 6,321 s (run record "Release 1.0 sign-off run", section 1):
+synthesis with the block RAM output-register rewrite; place and route on four seeds, each passing
+scripts/check_timing.py with no error (every clock of the specification, hold, every crossing of
+the clock plan and every multiplier register on its own clock; dsp_clk 141.0 to 143.4 MHz, sys_clk
+139.9 to 147.0 MHz); the golden image; the full-length rate run and the full calibration sweep at
+LOG2_BINS 10; line coverage; the netlist model check and smoke test; the four-state run; their
+planted faults; and packing of the primary image from the committed seed's routing and of the
+golden image. The later commits change documents and run records only. The sign-off runs of 798c3d8
+and f8044c0 met every step but place and route and the packing that depends on it.
 
 ### Met
 
@@ -103,11 +104,11 @@ the floorplan (multipliers of each clock in DSP blocks of their own, and the cap
   rejection computed from the RTL's own spectra after the sweep is at least 35 dB in 99.9% of bins
   for every polarization and sideband (5th percentile 47.3 to 52.4 dB).
 - Top-level testbench: 18 scenarios and 5 checks of the checker, `23 passed, 0 failed` in the CI
-  run of f8044c0 from a clean clone, and on 2b5ad5b (`make sim-top`). Every unflagged integration
+  run of 6a64adc from a clean clone. Every unflagged integration
   equals the model bit for bit at the pin slot the marker-anchored time-stamp rule gives, also
   across a reference loss, and the status lamps agree with the interface in basic, clock_loss and
   ref_absent.
-- CI: `make test` from a clean clone of f8044c0 with an empty HOME, `10 passed, 0 failed` in 19.7
+- CI: `make test` from a clean clone of 6a64adc with an empty HOME, `10 passed, 0 failed` in 18.5
   minutes while a release run shared the machine.
 - Resets: every domain reset alone and in mid-traffic at the top level, and a transfer at every
   crossing and register port during each reset and in the first cycle after it in unit testbenches
@@ -126,7 +127,7 @@ the floorplan (multipliers of each clock in DSP blocks of their own, and the cap
   175.3 to 182.6 on sys_clk over four seeds; capture with four inputs 167.5 on dsp_clk, with one
   input 180.5; sequencer 172.4; solver 94.7 to 98.5 against 84 MHz. The host link misses the aim
   alone, see the known issues.
-- Release checks of f8044c0 (run record "Release 1.0 sign-off run"): line coverage 91.0% of 2,486
+- Release checks of e33f56a (run record "Release 1.0 sign-off run"): line coverage 91.0% of 2,490
   lines with every line not hit given its reason; 24 of 24 unflagged integrations bit for bit on
   the synthesized netlist; the four-state run clean with its planted fault caught; 16 back-to-back 1 ms
   integrations with the readout at 578 us mean of the 999 us; the full calibration sweep with 256
@@ -137,14 +138,16 @@ the floorplan (multipliers of each clock in DSP blocks of their own, and the cap
   (dsp_clk 141.0 to 143.4, sys_clk 139.9 to 147.0 MHz), hold, every crossing of the clock plan within
   its bound and every multiplier register timed on its own clock.
 - Golden image: every clock met, sys_clk 153.8, ctrl_clk 140.4 MHz, hold clean and every crossing
-  in bound on f8044c0 (run record "Release 1.0 sign-off run").
+  in bound on e33f56a (run record "Release 1.0 sign-off run").
+- Bitstreams: the release run packed the primary image from the committed seed's routing (1,278,355
+  bytes) and the golden image (348,075 bytes); they fit the flash map of the specification and are
+  not committed.
 - Planted faults: six faults drawn from a fixed operator list, one of them in the pin file and one
   in the flow's output-register rewrite, each caught by its check (tests/faults.csv, `make faults`).
 
 ### Open
 
-- The sign-off run of e33f56a: its simulations, coverage, netlist and four-state runs and packing
-  were not finished when this was written. Those steps passed on f8044c0.
+- Nothing of release 1.0's sign-off is open. The items below and the known issues remain.
 - Units alone: the host link misses the 167 MHz aim on sys_clk (known issue 2).
 
 ## Known issues
@@ -226,10 +229,10 @@ the floorplan (multipliers of each clock in DSP blocks of their own, and the cap
     time-outs, solver cancels and a host-set placement (run record "Line coverage"). Branch coverage
     is not measured. The block RAM and multiplier models of the netlist run are the project's own,
     checked against RTL only.
-23. CI time depends on the load of the machine: 19.7 minutes from a clean clone of f8044c0 beside a
-    release run, 17.7 minutes for 798c3d8 beside two release runs, 32 minutes for 1cff609 beside five
-    place-and-route runs; the aim is 20 minutes. The planted fault in the output-register rewrite,
-    added after that run, rebuilds the block RAM model check, a few minutes more.
+23. CI time depends on the load of the machine: 18.5 minutes from a clean clone of 6a64adc beside a
+    release run (the planted faults, now six, took 2.1 minutes of it), 19.7 minutes for f8044c0, 17.7
+    minutes for 798c3d8 beside two release runs, 32 minutes for 1cff609 beside five place-and-route
+    runs; the aim is 20 minutes.
 24. nextpnr times every register of a MULT18X18D on the clock of its CLK0, and the four multipliers
     of a DSP block share their clock lines. The floorplan keeps the solver's four multipliers in one
     DSP block of their own and scripts/check_timing.py fails any multiplier register on a clock line

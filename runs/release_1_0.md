@@ -1,11 +1,111 @@
 # Release 1.0 sign-off run
 
 `make release` runs every full-size sign-off step from a clean checkout in five lanes side by side.
-It was run twice from clean clones, with an empty build folder and an empty HOME, on the 15-core
-machine: on 798c3d8 and on f8044c0. Neither meets the release rule for timing. The run of f8044c0 is
-described first.
+It was run three times from clean clones, with an empty build folder and an empty HOME, on the
+15-core machine: on 798c3d8, on f8044c0 and on e33f56a. The run of e33f56a passes every step and is
+the sign-off run of release 1.0; the two earlier runs met every step but place and route and the
+packing that depends on it.
 
-## 1 Run of f8044c0
+## 1 Run of e33f56a, release 1.0
+
+e33f56a adds, to the RTL of f8044c0, the readout engine's read index stepped on the open packet
+without the cancel (2b5ad5b), and to the floorplan the DSP blocks of each multiplier clock and the
+capture region (runs 13 and 14 of "Full-size place and route"). The run started at 03:59 UTC, beside
+the last seed of run 14 and, from its 21st to its 40th minute, a CI run, and took 6,321 s, set by
+the full calibration sweep.
+
+### Summary
+
+build/release/summary.txt of the run reads as follows (long lines wrapped, detail lines other than
+those of place and route left out).
+
+```
+synth: PASS exit 0, wall 4 min 13 s
+  total: 112 block RAM ports moved to the output register, 1856 flip-flops removed
+pnr: PASS exit 0, wall 41 min 34 s
+  clock dsp_clk        143.43 MHz  (needs 125.0 MHz)
+  clock sys_clk        146.84 MHz  (needs 125.0 MHz)
+  every clock met on seeds: 1 2 3 4; missed on seeds: none; the release rule needs seed 1 and one other
+golden: PASS exit 0, wall 1 min 22 s
+release-rate: PASS 16 back-to-back integrations of 122 frames (seq 3 to 18), 19 closed, 0 overruns,
+              readout 577.9 us mean, 581.7 us max, wall 41 min 46 s
+sim-top-cal-full: PASS exit 0, wall 105 min 20 s
+coverage: PASS 91.0% of 2490 RTL lines hit, 100.0% hit or with a reason (needs 90.0%), 0 lines
+          without a reason, 2612 lines of tables and constant functions not counted
+netlist-models: PASS exit 0
+netlist-smoke: PASS basic scenario: 3 passed, 0 failed, 24 of 24 unflagged integrations equal the
+               model bit for bit, wall 3 min 58 s
+netlist-smoke-fault: PASS planted fault refused by the checker
+four-state: PASS every control output known from 40 us to 240 us after power-up (181819 samples),
+            data outputs known while valid
+four-state-fault: PASS planted missing reset caught
+release-pack: PASS exit 0
+12 passed, 0 failed
+```
+
+### Place and route
+
+The synthesized netlist is byte for byte the one of run 14 (112 block RAM ports moved into their
+output registers; 37,095 TRELLIS_COMB, 36,547 TRELLIS_FF, 451 TRELLIS_RAMW, 138 DP16KD and 108
+MULT18X18D placed), and nextpnr placed and routed it as in run 14 on every seed: the router logs of
+both runs agree row by row, and the timing reports are the same. Figures in MHz:
+
+| Seed | dsp_clk | sys_clk | solver_clk | ctrl_clk | rgmii_rxc | cap_clk | Hold | Crossings, largest | Multipliers |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 143.43 | 146.84 | 81.77 | 78.15 | 180.67 | 172.8 to 197.9 | no violation | 4.97 ns of 8.0 | every register on CLK0's clock |
+| 2 | 140.96 | 142.07 | 84.11 | 77.46 | 190.77 | 159.0 to 188.7 | no violation | 5.16 ns of 8.0 | every register on CLK0's clock |
+| 3 | 141.60 | 146.99 | 83.20 | 78.96 | 172.68 | 169.2 to 184.5 | no violation | 5.17 ns of 8.0 | every register on CLK0's clock |
+| 4 | 142.07 | 139.86 | 86.29 | 74.95 | 184.64 | 163.6 to 199.6 | no violation | 5.23 ns of 8.0 | every register on CLK0's clock |
+
+The targets are 125 MHz for dsp_clk, sys_clk, rgmii_rxc and cap_clk, 62.5 MHz for solver_clk and
+50 MHz for ctrl_clk. Every seed passes scripts/check_timing.py with no error, so the release rule
+(every clock on the committed seed and on one of three others) is met on all four. The largest
+crossing on each seed is ctrl_clk into a capture clock. Seed 1 reports, in part:
+
+```
+clock dsp_clk        143.43 MHz  (needs 125.0 MHz)
+clock sys_clk        146.84 MHz  (needs 125.0 MHz)
+hold: no violation reported (nextpnr lists hold/min violations only when there are some)
+multipliers: 108 MULT18X18D, 0 registers on a clock other than CLK0's
+crossing     ctrl_clk -> cap_clk[0]     4.97 ns  bound 8.0 ns  ok
+0 errors
+```
+
+The slowest paths left are register-to-register paths with one long route (run 14 gives them). The
+placement of seed 1 is in full_pnr_run14_seed1.png (the release lane draws the same picture).
+
+### Other steps
+
+- Golden image: every clock met, sys_clk 153.75, ctrl_clk 140.43, rgmii_rxc 145.69 MHz, hold clean
+  and every crossing in bound, in 1 min 22 s.
+- Rate run: 16 back-to-back integrations of 1 ms (seq 3 to 18), 19 closed, no overrun, readout
+  577.9 us mean and 581.7 us at most of the 999 us, its four planted faults refused, in 41 min 46 s.
+- Full calibration sweep (K = 64, M = 16): 5,342 s of simulation and a 98 s check; all 256 windows, 128
+  points and 4,096 coefficient writes equal to the model, 51 of 51 unflagged integrations bit for
+  bit, and rejection from the RTL's own spectra at a 5th percentile of 52.4, 50.2, 47.7 and 47.3 dB
+  (pol A USB, LSB, pol B USB, LSB) with 99.9% of bins at 35 dB or more; its four checker self-tests
+  refuse their corrupted inputs; 105 min 20 s.
+- Line coverage: 91.0% of 2,490 counted lines (the readout engine's change adds four), every line
+  not hit with its reason; rtl/net 774 lines, 92.8%, the other units as in the run of 798c3d8.
+- Netlist: the rewrite's report check passes (5 ports of the model memories rewritten as expected,
+  16 DP16KD checked) and the block RAM and multiplier models agree with the RTL in 359,980
+  comparisons; the basic scenario on the rewritten synthesized netlist at LOG2_BINS 6 passes with 24
+  of 24 unflagged integrations bit for bit, in 3 min 58 s, and the planted ROM fault is refused.
+- Four-state: every control output known from 40 us to 240 us after power-up (181,819 samples);
+  the planted missing reset is caught (led[3] unknown from 40.0 us).
+- Packing: the committed seed's own timing passes, and the step packed the primary image from seed
+  1's routing (1,278,355 bytes) and the golden image (348,075 bytes), which fit the flash map of
+  the specification. The bitstreams are not committed and were not loaded into a device.
+
+### Not met or not checked
+
+- The I/O cell timing of the 250 MHz edge clocks and the forwarded RGMII transmit clock is not timed
+  by nextpnr; the pin plan gives their budgets with assumed figures.
+- The host link alone misses the 167 MHz aim of a unit placed by itself (run record "Host link
+  out-of-context timing and utilization"); in the full design its clocks are met.
+- No image was loaded into a device.
+
+## 2 Run of f8044c0
 
 f8044c0 adds, to the RTL of 798c3d8, the crossing's held word loaded in every ready cycle and the
 register master's registered guard expiry, and to the flow the block RAM output-register rewrite
@@ -88,7 +188,7 @@ The placement of seed 1 is in full_pnr_run12_seed1.png.
   reset is caught (led[3] unknown from 40.0 us).
 - Packing: refused, as the committed seed's own timing fails.
 
-## 2 Run of 798c3d8
+## 3 Run of 798c3d8
 
 The first sign-off run was `make release` from a clean clone of that commit,
 with an empty build folder and an empty HOME, started at 20:51 UTC on the 15-core machine. The
