@@ -130,22 +130,22 @@ for bel in ctx.getBels():
         site = str(bel).split("/")[-1]
         mult_bels.append((bel, (loc.x - MULT_OFFSET[site], loc.y)))
 
+# The multiplier regions join the site and use counts of the rectangular
+# regions, so the shortage check below covers them too
 mult_region = {}
-mult_sites = {}
 for clock in list(MULT_BLOCKS) + [MULT_DEFAULT]:
     mult_region[clock] = "mult_" + clock
-    mult_sites[clock] = 0
+    sites[mult_region[clock]] = {"MULT18X18D": 0}
+    used[mult_region[clock]] = {}
     ctx.createRectangularRegion(mult_region[clock], 0, 0, 0, 0)
-reserved = {block for blocks in MULT_BLOCKS.values() for block in blocks}
 for bel, block in mult_bels:
     owner = next((clock for clock, blocks in MULT_BLOCKS.items() if block in blocks), MULT_DEFAULT)
     ctx.addBelToRegion(mult_region[owner], bel)
-    mult_sites[owner] += 1
+    sites[mult_region[owner]]["MULT18X18D"] += 1
 for clock, blocks in MULT_BLOCKS.items():
-    if mult_sites[clock] != 4 * len(blocks):
-        raise RuntimeError(f"floorplan: blocks of {clock} hold {mult_sites[clock]} multiplier sites")
+    if sites[mult_region[clock]]["MULT18X18D"] != 4 * len(blocks):
+        raise RuntimeError(f"floorplan: blocks of {clock} hold {sites[mult_region[clock]]['MULT18X18D']} multiplier sites")
 
-mult_used = {clock: 0 for clock in mult_region}
 for cell_name, cell in ctx.cells:
     if cell.type != "MULT18X18D":
         continue
@@ -157,18 +157,14 @@ for cell_name, cell in ctx.cells:
     owners = {clock for clock in mult_region for net in clocks if net.endswith(clock)}
     if len(clocks) != 1 or len(owners) != 1:
         raise RuntimeError(f"floorplan: multiplier {cell_name} has clocks {sorted(clocks)}")
-    owner = owners.pop()
-    ctx.constrainCellToRegion(cell_name, mult_region[owner])
-    mult_used[owner] += 1
-for clock in mult_region:
-    print(f"floorplan: {mult_region[clock]:14s} MULT18X18D    {mult_used[clock]:6d} of {mult_sites[clock]:6d}")
-    if mult_used[clock] > mult_sites[clock]:
-        raise RuntimeError(f"floorplan: {mult_region[clock]} MULT18X18D {mult_used[clock]} > {mult_sites[clock]}")
+    region = mult_region[owners.pop()]
+    ctx.constrainCellToRegion(cell_name, region)
+    used[region]["MULT18X18D"] = used[region].get("MULT18X18D", 0) + 1
 
 # A region short of a site type leaves the placer searching without end, so
 # stop here instead
 short = []
-for name in boxes:
+for name in sites:
     for kind, count in sorted(used[name].items()):
         free = sites[name].get(kind, 0)
         print(f"floorplan: {name:14s} {kind:13s} {count:6d} of {free:6d}")
