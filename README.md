@@ -79,7 +79,8 @@ the clock plan and every multiplier register on its own clock; dsp_clk 141.0 to 
 139.9 to 147.0 MHz); the golden image; the full-length rate run and the full calibration sweep at
 LOG2_BINS 10; line coverage; the netlist model check and smoke test; the four-state run; their
 planted faults; and packing of the primary image from the committed seed's routing and of the
-golden image. The later commits change documents and run records only. The sign-off runs of 798c3d8
+golden image. The later commits change documents and run records, and restructure the floorplan
+script's multiplier bookkeeping (969fd25), which makes the same constraint calls. The sign-off runs of 798c3d8
 and f8044c0 met every step but place and route and the packing that depends on it.
 
 ### Met
