@@ -329,8 +329,8 @@ sys reset asserted                          Outcome
 while the request frame is being received   the frame is dropped and counted in RX_DROPPED.
                                             The request is never executed, and its retry is
                                             handled as a new arrival.
-while the whole request frame waits in the  the frame is dropped without being counted in
-receive FIFO                                RX_DROPPED (RX_FRAMES has counted it). Its retry
+while the whole request frame waits in the  the frame is dropped and counted in RX_DROPPED
+receive FIFO                                (RX_FRAMES has counted it as well). Its retry
                                             is handled as a new arrival.
 and released before the request frame's     the frame is received whole and handled as any
 first preamble symbol                       other (Clock and Reset Plan, section 5.2).
@@ -719,8 +719,20 @@ round by a cycle. A read can therefore miss the events of about the last 40
 cycles, which appear at a later read. Each receive counter crosses from
 rgmii_rxc on its own gray-coded count, so it is exact but lags its events by
 a few cycles, and the three receive counters are not one coherent snapshot.
-A frame that ends within two cycles of a reset can be counted both as sent
-(or received) and as dropped. Offsets 0x0168 to 0x01FC have no register. An
+A frame that ends within two cycles of a sys reset can be counted both as sent
+and as dropped.
+
+Every frame on the receive pins that begins after the power-up reset, a run
+of rgmii_rxc cycles with RX_DV sampled high, is counted exactly once in
+RX_FRAMES, RX_CRC_ERRORS or RX_DROPPED, whatever receive and sys resets
+occur. A frame that a receive reset cuts before the MAC has judged it, and a
+frame whose first symbol is sampled while the receive reset is asserted, are
+counted in RX_DROPPED. A frame already counted in RX_FRAMES is counted again in
+RX_DROPPED when a receive or sys reset asserts before the parser is done with
+it, that is while it waits in or is read from the receive FIFO, or while its
+request waits for the register service or its ARP reply for the transmitter.
+Such frames are added to RX_DROPPED one every 8 sys_clk cycles after the reset
+ends, so all of them appear within 3 us of the release. Offsets 0x0168 to 0x01FC have no register. An
 access to them, or a write to a counter, ends the request with status 1.
 
 5.3 Timing block, 0x0200

@@ -66,19 +66,20 @@ module net_link #(
   logic       frame_good;
   logic       frame_crc_error;
   logic       frame_dropped;
-  logic       in_frame;
 
   logic       rx_valid;
   logic [7:0] rx_byte;
   logic       rx_last;
   logic       rx_ready;
 
-  // The MAC takes the receive reset alone. While the FIFO's write side is
-  // held by a sys reset, fifo_full refuses the bytes and drops the frame they
-  // belong to, so a frame whose bytes all come after the hold is kept whole.
+  // The MAC takes the receive reset alone and counts the frames that reset
+  // cuts or skips. While the FIFO's write side is held by a sys reset,
+  // fifo_full refuses the bytes and drops the frame they belong to, so a
+  // frame whose bytes all come after the hold is kept whole.
   net_rgmii_rx u_rx (
     .rx_clk          (rx_clk),
     .rx_rst          (rx_rst),
+    .power_rst       (rx_power_rst),
     .rx_data         (rx_data),
     .rx_ctl          (rx_ctl),
     .fifo_write      (fifo_write),
@@ -89,8 +90,7 @@ module net_link #(
     .fifo_full       (fifo_full),
     .frame_good      (frame_good),
     .frame_crc_error (frame_crc_error),
-    .frame_dropped   (frame_dropped),
-    .in_frame        (in_frame)
+    .frame_dropped   (frame_dropped)
   );
 
   net_rx_fifo u_rx_fifo (
@@ -117,7 +117,6 @@ module net_link #(
   // --------------------------------------------------------------------------
   // Receive events, counted in gray code and carried to sys_clk
   // --------------------------------------------------------------------------
-  logic                 rx_reset_drops;
   logic [2:0]           rx_events;
   logic [2:0][2:0]      rx_event_count;
   logic [2:0][2:0]      rx_event_gray;
@@ -126,22 +125,13 @@ module net_link #(
   logic [2:0][2:0]      rx_count_seen;
   logic [2:0][2:0]      rx_increments;
 
-  net_reset_drops #(.FLAGS(1)) u_rx_reset_drops (
-    .clk        (rx_clk),
-    .rst        (rx_power_rst),
-    .domain_rst (rx_rst),
-    .in_flight  (in_frame),
-    .drops      (rx_reset_drops)
-  );
-
-  // Events are registered once here because the MAC resets on its own
   always_ff @(posedge rx_clk or posedge rx_power_rst)
     if (rx_power_rst) begin
       rx_events      <= '0;
       rx_event_count <= '0;
       rx_event_gray  <= '0;
     end else begin
-      rx_events <= {frame_dropped | rx_reset_drops, frame_crc_error, frame_good};
+      rx_events <= {frame_dropped, frame_crc_error, frame_good};
       for (int index = 0; index < 3; index++)
         if (rx_events[index]) begin
           rx_event_count[index] <= rx_event_count[index] + 1'b1;
@@ -174,9 +164,67 @@ module net_link #(
     end
 
   // --------------------------------------------------------------------------
+  // Frames lost in the receive FIFO and the parser
+  // --------------------------------------------------------------------------
+  // Every frame counted in RX_FRAMES is held until the parser is done with
+  // it. A reset of the FIFO's read side empties the FIFO and the parser, so
+  // the frames held then, and those whose count arrives during the reset,
+  // are lost. Their counts arrive within a few cycles of the reset's
+  // assertion, and a frame's count arrives more than 50 cycles before its
+  // last byte can leave the FIFO, so the held count never goes below zero.
+  logic             parse_rst;
+  logic             parse_done;
+  logic             parse_reset_seen;
+  logic             lost_window;
+  logic [2:0]       arrived;
+  logic signed [3:0] held_change;
+  logic [5:0]       frames_held;
+  logic [7:0]       frames_lost;
+  logic [2:0]       lost_phase;
+  logic             lost_drain;
+  logic             lost_drop;
+
+  sync_bit u_parse_reset (.clk(sys_clk), .rst(sys_power_rst), .d(parse_rst), .q(parse_reset_seen));
+
+  // Lost frames are added after the reset, one every 8 cycles, because a
+  // counter's pending count holds 15 between two of its visits
+  assign lost_drain = !lost_window && (frames_lost != '0) && (lost_phase == '0);
+
+  always_ff @(posedge sys_clk or posedge sys_power_rst)
+    if (sys_power_rst) begin
+      lost_window <= 1'b0;
+      arrived     <= '0;
+      held_change <= '0;
+      frames_held <= '0;
+      frames_lost <= '0;
+      lost_phase  <= '0;
+      lost_drop   <= 1'b0;
+    end else begin
+      lost_window <= parse_reset_seen;
+      arrived     <= rx_increments[0];
+      held_change <= 4'(rx_increments[0]) - 4'(parse_done);
+      lost_phase  <= lost_phase + 1'b1;
+      lost_drop   <= lost_drain;
+
+      if (lost_window) begin
+        frames_held <= 6'(arrived);
+        frames_lost <= frames_lost + 8'(frames_held);
+      end else begin
+        frames_held <= frames_held + 6'(held_change);
+        frames_lost <= frames_lost - 8'(lost_drain);
+      end
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge sys_clk)
+    if (!sys_power_rst && !lost_window)
+      assert (7'(frames_held) + 7'(held_change) < 7'd64)
+        else $error("net_link: a frame left the parser before its RX_FRAMES count arrived");
+`endif
+
+  // --------------------------------------------------------------------------
   // Receive parser
   // --------------------------------------------------------------------------
-  logic        parse_rst;
   logic [47:0] device_mac;
   logic [31:0] device_ip;
   logic [47:0] stream_mac;
@@ -233,6 +281,7 @@ module net_link #(
     .request_answer    (request_answer),
     .request_ready     (request_ready),
     .service_idle      (service_idle),
+    .frame_done        (parse_done),
     .store_en          (store_en),
     .store_index       (store_index),
     .store_data        (store_data),
@@ -440,7 +489,7 @@ module net_link #(
     3'(event_replay),
     3'(event_request),
     3'(event_arp_reply),
-    rx_increments[2],
+    3'(rx_increments[2] + 3'(lost_drop)),
     rx_increments[1],
     rx_increments[0]
   };

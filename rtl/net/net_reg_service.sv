@@ -74,20 +74,25 @@ module net_reg_service (
   // --------------------------------------------------------------------------
   // Buffer, two pages of 64 words
   // --------------------------------------------------------------------------
-  (* ram_style = "block" *) logic [31:0] buffer [128];
+  // A read never meets a write on one address (asserted below), so the
+  // read-during-write bypass is left out and the read data leaves the EBR
+  // into one plain register before it fans out.
+  (* ram_style = "block", no_rw_check *) logic [31:0] buffer [128];
 
   logic        ram_write;
   logic [6:0]  ram_write_address;
   logic [31:0] ram_write_data;
   logic [6:0]  ram_read_address;
   logic [31:0] ram_q;
+  logic [31:0] ram_word;
 
-  // The read port has no enable, so the EBR output feeds the bus word
-  // directly. Every address is held while its word is used.
   always_ff @(posedge clk) begin
     if (ram_write) buffer[ram_write_address] <= ram_write_data;
     ram_q <= buffer[ram_read_address];
   end
+
+  always_ff @(posedge clk)
+    ram_word <= ram_q;
 
   // --------------------------------------------------------------------------
   // sys reset, taken between requests
@@ -130,6 +135,7 @@ module net_reg_service (
   } service_state_t;
 
   service_state_t state;
+  logic           word_loaded;
 
   logic        cache_page;
   logic        cache_valid;
@@ -251,8 +257,9 @@ module net_reg_service (
           end
 
         S_ISSUE:
-          if (address_local)  state <= S_LOCAL;
-          else if (bus_ready) state <= S_BUS;
+          if (word_loaded)
+            if (address_local)  state <= S_LOCAL;
+            else if (bus_ready) state <= S_BUS;
 
         S_LOCAL:
           if (local_done) begin
@@ -333,18 +340,23 @@ module net_reg_service (
   // --------------------------------------------------------------------------
   logic read_data_write;
 
+  // The word read in S_WORD reaches ram_word in the second S_ISSUE cycle
+  always_ff @(posedge clk or posedge exec_rst)
+    if (exec_rst) word_loaded <= 1'b0;
+    else          word_loaded <= (state == S_ISSUE);
+
   assign read_data_write = (exec_op == OP_READ)
                         && ((state == S_LOCAL && local_done && !local_error) || (state == S_BUS && bus_done && bus_result == BUS_OK));
 
-  assign local_en     = (state == S_ISSUE) && address_local;
+  assign local_en     = (state == S_ISSUE) && word_loaded && address_local;
   assign local_we     = (exec_op == OP_WRITE);
   assign local_offset = address[7:0];
-  assign local_wdata  = ram_q;
+  assign local_wdata  = ram_word;
 
-  assign bus_valid = (state == S_ISSUE) && !address_local && bus_ready;
+  assign bus_valid = (state == S_ISSUE) && word_loaded && !address_local && bus_ready;
   assign bus_we    = (exec_op == OP_WRITE);
   assign bus_addr  = address;
-  assign bus_wdata = ram_q;
+  assign bus_wdata = ram_word;
 
   // --------------------------------------------------------------------------
   // Transmit presentation and payload bytes
@@ -362,6 +374,7 @@ module net_reg_service (
   logic [5:0]  fetch_word;
   logic        fetch_zero;
   logic        fetch_first;
+  logic        fetch_second;
   logic        present_answer;
   logic [8:0]  response_length;
 
@@ -426,9 +439,11 @@ module net_reg_service (
       fetch_word     <= '0;
       fetch_zero     <= 1'b0;
       fetch_first    <= 1'b0;
+      fetch_second   <= 1'b0;
     end else begin
-      fetch_zero  <= 1'b0;
-      fetch_first <= fetch_zero;
+      fetch_zero   <= 1'b0;
+      fetch_first  <= fetch_zero;
+      fetch_second <= fetch_first;
 
       if (frame_start && !sending) begin
         sending        <= 1'b1;
@@ -448,8 +463,8 @@ module net_reg_service (
         if (payload_last)          sending  <= 1'b0;
       end
 
-      if (fetch_first || word_boundary) begin
-        current_word <= ram_q;
+      if (fetch_second || word_boundary) begin
+        current_word <= ram_word;
         fetch_word   <= fetch_word + 1'b1;
       end
     end
@@ -476,6 +491,9 @@ module net_reg_service (
   // --------------------------------------------------------------------------
   // Read data is written back one cycle after its word completes. The
   // parser only stores while the service is idle, so the two never meet.
+  // Both write into the work page. The read port stays on the cache page
+  // while idle and responding, and in the work page it reads the word after
+  // the one being written back, so no read meets a write.
   logic        writeback;
   logic [6:0]  writeback_address;
   logic [31:0] writeback_data;
@@ -498,9 +516,16 @@ module net_reg_service (
 
     // A response reads its page on every cycle and the word boundaries move
     // the address on, so no read depends on the byte being taken.
-    if (state == S_RESPOND) ram_read_address = {cache_page, fetch_word};
-    else                    ram_read_address = {!cache_page, word[5:0]};
+    if (state == S_RESPOND || state == S_IDLE) ram_read_address = {cache_page, fetch_word};
+    else                                       ram_read_address = {!cache_page, word[5:0]};
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (exec_reset_seen)
+      assert (!(ram_write && ram_write_address == ram_read_address))
+        else $error("net_reg_service: buffer read and write on one address");
+`endif
 
   // --------------------------------------------------------------------------
   // Statistics

@@ -56,6 +56,7 @@ module net_registers #(
   logic [INDEX_W-1:0] request_index;
   logic        request_we;
   logic [7:0]  request_offset;
+  logic [7:0]  request_setting;
   logic [31:0] request_wdata;
 
   always_ff @(posedge clk or posedge rst)
@@ -65,6 +66,7 @@ module net_registers #(
       request_index   <= '0;
       request_we      <= 1'b0;
       request_offset  <= '0;
+      request_setting <= '0;
       request_wdata   <= '0;
     end else begin
       request_valid <= access_en;
@@ -73,6 +75,8 @@ module net_registers #(
         request_index   <= INDEX_W'(access_offset[7:2] - 6'd8);
         request_we      <= access_we;
         request_offset  <= access_offset;
+        for (int index = 0; index < 8; index++)
+          request_setting[index] <= (access_offset == 8'(4 * index));
         request_wdata   <= access_wdata;
       end
     end
@@ -166,25 +170,22 @@ module net_registers #(
   // --------------------------------------------------------------------------
   // Settings and access
   // --------------------------------------------------------------------------
-  logic        writable;
-  logic        readable;
-  logic [31:0] setting_value;
+  logic              writable;
+  logic              readable;
+  logic [7:0][31:0]  settings;
+  logic [31:0]       setting_value;
+
+  // The setting is picked by the one-hot offset decoded at the access, an
+  // AND-OR rather than a multiplexer on the offset
+  assign settings = '{{31'd0, stream_enable}, {16'd0, stream_port}, stream_ip, stream_mac[31:0],
+                      {16'd0, stream_mac[47:32]}, device_ip, device_mac[31:0], {16'd0, device_mac[47:32]}};
+  assign writable = |request_setting;
+  assign readable = writable || counter_read;
 
   always_comb begin
-    writable      = 1'b1;
-    readable      = 1'b1;
     setting_value = '0;
-    case (request_offset)
-      8'h00:   setting_value = {16'd0, device_mac[47:32]};
-      8'h04:   setting_value = device_mac[31:0];
-      8'h08:   setting_value = device_ip;
-      8'h0C:   setting_value = {16'd0, stream_mac[47:32]};
-      8'h10:   setting_value = stream_mac[31:0];
-      8'h14:   setting_value = stream_ip;
-      8'h18:   setting_value = {16'd0, stream_port};
-      8'h1C:   setting_value = {31'd0, stream_enable};
-      default: begin writable = 1'b0; readable = counter_read; end
-    endcase
+    for (int index = 0; index < 8; index++)
+      setting_value = setting_value | (settings[index] & {32{request_setting[index]}});
   end
 
   always_ff @(posedge clk or posedge rst)

@@ -5,6 +5,7 @@
 module net_rgmii_rx (
   input  logic       rx_clk,
   input  logic       rx_rst,
+  input  logic       power_rst,
 
   // RGMII fabric side, bits [3:0] and rx_ctl[0] from the rising edge
   input  logic [7:0] rx_data,
@@ -21,8 +22,7 @@ module net_rgmii_rx (
   // Frame events
   output logic       frame_good,
   output logic       frame_crc_error,
-  output logic       frame_dropped,
-  output logic       in_frame
+  output logic       frame_dropped
 );
 
   import net_pkg::*;
@@ -67,14 +67,17 @@ module net_rgmii_rx (
   logic        pending_valid;
 
   logic frame_end;
+  logic closing;
+  logic crc_ok;
   logic frame_ok;
   logic length_ok;
-  logic crc_ok;
   logic push_pending;
 
+  // A frame closes in the cycle after its last symbol, with the FCS compare
+  // registered, so the compare stays off the FIFO's write enable. The frame
+  // state is cleared only at the end of that cycle.
   assign frame_end    = (state == DATA) && !dv_in;
   assign length_ok    = reached_min && !over_max;
-  assign crc_ok       = (crc == CRC_RESIDUE);
   assign frame_ok     = !error && !overflow && length_ok && crc_ok && pending_valid && !fifo_full;
   assign push_pending = (state == DATA) && dv_in && (delay_fill == 3'd4) && pending_valid && !overflow;
 
@@ -91,7 +94,12 @@ module net_rgmii_rx (
       delay_fill    <= '0;
       pending       <= '0;
       pending_valid <= 1'b0;
+      closing       <= 1'b0;
+      crc_ok        <= 1'b0;
     end else begin
+      closing <= frame_end;
+      crc_ok  <= (crc == CRC_RESIDUE);
+
       case (state)
         WAIT_IDLE:
           if (!dv_in) state <= IDLE;
@@ -152,32 +160,62 @@ module net_rgmii_rx (
   // --------------------------------------------------------------------------
   // FIFO write, four bytes behind the wire so the FCS is never stored
   // --------------------------------------------------------------------------
-  assign fifo_write   = push_pending || (frame_end && frame_ok);
+  assign fifo_write   = push_pending || (closing && frame_ok);
   assign fifo_data    = pending;
-  assign fifo_last    = frame_end;
-  assign fifo_commit  = frame_end && frame_ok;
-  assign fifo_discard = frame_end && !frame_ok;
+  assign fifo_last    = closing;
+  assign fifo_commit  = closing && frame_ok;
+  assign fifo_discard = closing && !frame_ok;
 
   // --------------------------------------------------------------------------
   // Events
   // --------------------------------------------------------------------------
+  // Every frame gives exactly one event, also across a receive reset, so the
+  // event registers take the power-up reset only. A frame is a run of RX_DV
+  // high. One that the MAC has taken and not closed when the reset asserts
+  // is counted as dropped, and so is one whose RX_DV rises while the MAC is
+  // held in reset or waits for the line to go idle after it.
   logic preamble_fault;
+  logic frame_taken;
+  logic frame_owed;
+  logic dv_previous;
+  logic frame_cut;
+  logic frame_skipped;
+  logic closed_dropped;
+  logic [1:0] drop_backlog;
+  logic [2:0] drop_total;
 
   assign preamble_fault = ((state == IDLE) && dv_in && (er_in || (byte_in != 8'h55 && byte_in != 8'hD5)))
                        || ((state == PREAMBLE) && !dv_in)
                        || ((state == PREAMBLE) && dv_in && (er_in || (byte_in != 8'h55 && byte_in != 8'hD5)));
 
-  always_ff @(posedge rx_clk or posedge rx_rst)
-    if (rx_rst) begin
+  // WAIT_IDLE follows a reset only, so an owed frame found there was cut
+  assign frame_taken    = (state == IDLE) && dv_in && !preamble_fault;
+  assign frame_cut      = frame_owed && (state == WAIT_IDLE);
+  assign frame_skipped  = dv_in && !dv_previous && (state == WAIT_IDLE);
+  assign closed_dropped = (closing && !frame_ok && (error || !length_ok || crc_ok)) || preamble_fault;
+  assign drop_total     = 3'(drop_backlog) + 3'(closed_dropped) + 3'(frame_cut) + 3'(frame_skipped);
+
+  // Drops leave one a cycle for the gray-coded count. Two sources meet in
+  // one cycle only around a reset, so two bits of backlog are enough.
+  always_ff @(posedge rx_clk or posedge power_rst)
+    if (power_rst) begin
       frame_good      <= 1'b0;
       frame_crc_error <= 1'b0;
       frame_dropped   <= 1'b0;
+      frame_owed      <= 1'b0;
+      dv_previous     <= 1'b1;
+      drop_backlog    <= '0;
     end else begin
-      frame_good      <= frame_end && frame_ok;
-      frame_crc_error <= frame_end && !error && length_ok && !crc_ok;
-      frame_dropped   <= (frame_end && !frame_ok && (error || !length_ok || crc_ok)) || preamble_fault;
-    end
+      frame_good      <= closing && frame_ok;
+      frame_crc_error <= closing && !error && length_ok && !crc_ok;
+      frame_dropped   <= drop_total != '0;
+      dv_previous     <= dv_in;
+      drop_backlog    <= (drop_total == '0) ? 2'd0 : (drop_total > 3'd3) ? 2'd3 : 2'(drop_total - 1'b1);
 
-  assign in_frame = (state == PREAMBLE) || (state == DATA) || (state == DISCARD);
+      if (frame_taken)
+        frame_owed <= 1'b1;
+      else if (closing || frame_cut || (state == PREAMBLE && preamble_fault))
+        frame_owed <= 1'b0;
+    end
 
 endmodule

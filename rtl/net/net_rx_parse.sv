@@ -31,6 +31,7 @@ module net_rx_parse (
   output logic        request_answer,
   input  logic        request_ready,
   input  logic        service_idle,
+  output logic        frame_done,
 
   // Write data into the service buffer
   output logic        store_en,
@@ -56,8 +57,10 @@ module net_rx_parse (
   parse_state_t state;
   logic         take;
 
-  assign in_ready = (state == RECEIVE);
-  assign take     = in_valid && in_ready;
+  assign in_ready   = (state == RECEIVE);
+  assign take       = in_valid && in_ready;
+  assign frame_done = (state == EVENT)
+                   && ((arp_valid && arp_ready) || (request_valid && request_ready) || (!arp_valid && !request_valid));
 
   // --------------------------------------------------------------------------
   // Byte position and recent bytes
@@ -220,7 +223,7 @@ module net_rx_parse (
           state <= EVENT;
 
         EVENT:
-          if ((arp_valid && arp_ready) || (request_valid && request_ready) || (!arp_valid && !request_valid)) begin
+          if (frame_done) begin
             state         <= RECEIVE;
             position         <= '0;
             ip_sum           <= '0;
