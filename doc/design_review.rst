@@ -330,8 +330,13 @@ the interface. The findings are listed below.
      - With the minimum power fixed at zero, a tone table entry whose bin is wrong, or a synthesizer
        that loses lock, yields a noise peak stored as a valid point and interpolated into the set.
      - Lesser
-     - Not changed in this release. The minimum power has no register (Interface, section 5.5).
-     - Listed in the README's known issues.
+     - A point whose peak is below MIN_POWER (power-up value 1,024, from the model's levels) or off
+       its table bin is refused, a sweep with a refused point raises no bank-ready and keeps the set
+       in use, and SOLVER_STATUS gives the count, the first refused point and the outcome
+       (Specification, section 6.7).
+     - Model tests (make model-test) and the solver unit testbench (make sim-solver): a missing
+       tone, a tone one bin off, a raised MIN_POWER, an abort, and good sweeps before and after.
+       No top-level scenario covers it yet.
    * - C11
      - A smaller flash than the assumed 128 Mbit aliases user-data writes onto the golden image.
      - Lesser

@@ -482,7 +482,7 @@ ADC input i              0x0300 + 0x40i  ctrl_clk, with     power-up only (count
                                          dsp_clk
 coefficients             0x0400          solver_clk         solver reset, also asserted by a DSP
                                                             reset and a PLL A unlock (bank state
-                                                            power-up only)
+                                                            and MIN_POWER power-up only)
 calibration              0x0500          dsp_clk            power-up only (status with the DSP reset)
 flash                    0x0600          ctrl_clk           control reset
 =======================  ==============  =================  =========================================
@@ -939,6 +939,24 @@ Address    Register        Bits   Reset     Access  Meaning
                            11     0         RW      sideband, 0 USB, 1 LSB
                            12     0         RW      combiner, 0 pol A, 1 pol B
                            16     0         RW      bank for reads
+0x0414     MIN_POWER       31:0   1,024     RW      minimum power of a point's peak, compared with
+                                  power-up          QQ>>>(2 log2 B - 4), 16 at full size
+0x0418     SOLVER_STATUS   9:0    0         RO      points refused in the sweep in progress, or in the last
+                                                    sweep once it has ended, 0 to 512 (each polarization of a
+                                                    point counts once)
+                           10     0         RO      the first refused point's peak was below MIN_POWER
+                           11     0         RO      the first refused point's peak was off its expected bin
+                           18:12  0         RO      index of the first refused point
+                           19     0         RO      sideband of the first refused point's tone, 0 USB, 1 LSB
+                           20     0         RO      polarization of the first refused point, 0 pol A, 1 pol B
+                           21     0         RO      a window of the sweep was read while a calibration
+                                                    correlator accumulated, which the hand-off excludes
+                           24     0         RO      sweep in progress in the solver, from its first point to
+                                                    its last point's release or its early end
+                           25     0         RO      the solver is writing the idle bank, from the last
+                                                    point's release to its bank-ready
+                           29:28  0         RO      outcome of the last sweep that ended: 0 none, 1 set
+                                                    written, 2 refused, 3 ended early
 0x0480 to  DATA            16:0   \-        RW      coefficient part at the pointer, 17-bit two's complement at
 0x04FC                                              scale 2^15, sign-extended on read. A write of the real
                                                     part is held, and a write of the imaginary part stores it
@@ -960,15 +978,31 @@ A solver reset, which a DSP reset and a PLL A unlock also assert, withdraws
 the host's ownership and returns POINTER and LOAD_SET_ID to zero. Taking the
 idle bank does not change its set ID, which keeps the ID of the set it last
 held until bank-ready writes the new one, also when the bank is discarded
-half written. The block answers with status 2 at offsets 0x0414 to 0x047C,
-which have no register, for a write to BANK_STATE or SET_IDS, for a refused
-CONTROL value and for a refused DATA write. A refused access changes nothing
+half written. The block answers with status 2 at offsets 0x041C to 0x047C,
+which have no register, for a write to BANK_STATE, SET_IDS or SOLVER_STATUS,
+for a refused CONTROL value and for a refused DATA write. A refused access changes nothing
 and does not move the pointer.
 
 The solver takes the expected bin of each point from the tone table of the
-calibration block (section 5.6). Its minimum power has no register in this
-release, and its status word cannot be read (Spectrometer Specification,
-section 6.3). The solver's sets carry IDs with bit 15
+calibration block (section 5.6). It refuses a point whose peak is below
+MIN_POWER or off that bin, and a sweep with a refused point raises no
+bank-ready, so the set in use and its ID stay (Spectrometer Specification,
+sections 6.3 and 6.7). The solver copies MIN_POWER when it takes the first
+point of a sweep and uses the copy for the whole sweep. A MIN_POWER write is
+never refused. One answered before the sweep's start write applies to that
+sweep, since the first point reaches the solver a settling time and M frames
+after the start, and one answered after the first point has reached the
+solver applies from the next sweep. MIN_POWER keeps its value through every
+reset but power-up.
+
+Reading SOLVER_STATUS has no side effect, and a write is refused, also during
+a sweep, so the host cannot clear the refusal of a sweep in progress. Bits 21
+to 0 clear when the solver takes the first point of a sweep, bits 29:28 change
+only when a sweep ends, and bits 24 and 25 follow the solver's state. A solver
+reset clears every bit. A read during a sweep returns the count so far, and
+the sweep's figures are final once bits 24 and 25 are both clear after its
+last point has been released (SWEEP_CONTROL bit 6 clear with the sweep engine
+idle). The solver's sets carry IDs with bit 15
 set (0x8001 upward, one per finished set since power-up, wrapping to 0x8000
 after 0xFFFF), so the host gives its own sets IDs with bit 15 clear.
 LOAD_SET_ID accepts any value, and nothing checks this rule.
@@ -1261,6 +1295,18 @@ executes one request at a time and the bus one word at a time.
        the new phase. The integrations in between are flagged.
    * - Calibration setting written during a sweep
      - Refused with status 2, nothing changes.
+   * - Write to MIN_POWER during a sweep
+     - Accepted. The sweep keeps the value that the solver copied at its
+       first point, and the new value applies from the next sweep. A write
+       answered before the start write of a sweep applies to that sweep.
+   * - Write to SOLVER_STATUS during a sweep
+     - Refused with status 2, like any write to it. The sweep's count, first
+       refused point and outcome are unchanged, and a sweep with a refused
+       point raises no bank-ready.
+   * - Abort, solver reset or DSP reset during a sweep with a refused point
+     - An abort ends the sweep with outcome 3 and keeps its count and first
+       refused point. A reset clears SOLVER_STATUS. In every case no
+       bank-ready is raised and the set in use stays.
    * - Write of 3 (start and abort) to SWEEP_CONTROL
      - While idle it is an abort that sends the tone-off word, and no sweep
        starts. While not idle it is refused with status 2 and the abort does

@@ -871,12 +871,11 @@ IQ_im as follows.
    B - 5)) and e the point's expected bin.
 2. Peak. Take the offset o (0 to 4) with the largest QQ, the lowest offset on
    a tie. The point's bin is start + o. II is not used.
-3. Validity. The point is valid when QQ > 0 and QQ>>>16 is at least the
-   minimum power (a 32-bit setting, 0 in this release and in the model's
-   sweeps).
-   An invalid point takes the coefficient of the last valid point of the same
-   polarization and sideband in this sweep, or the ideal coefficient
-   (section 2.4) before any, and is stored with its valid bit low.
+3. Acceptance. The point is taken when QQ > 0, QQ>>>(2 log2 B - 4) is at
+   least the minimum power (MIN_POWER), and the point's bin start + o is
+   e. Otherwise it is refused (section 6.7). A refused point is not divided
+   and is stored with its valid bit low and a zero coefficient, and steps 4
+   to 6 do not apply.
 4. Normalization. sD = bitlen(QQ) - 17 and d = QQ shifted right by sD
    (left by -sD), truncating, so d lies in [2^16, 2^17). sN =
    max(ls(IQ_re), ls(IQ_im)) - 17 and n = IQ shifted the same way (floor), so
@@ -914,13 +913,11 @@ checks.
 
 Each point message carries the point's expected bin from the tone table.
 The solver takes the minimum power at the first point of a sweep and holds it
-for the sweep. In this release the minimum power has no register and is fixed
-in the top level at 0, and the solver's status word cannot be read by the
-host. Points must come
+for the sweep. Points must come
 in order, USB 0 to K-1 and then LSB 0 to K-1, with the sweep's parity. A
 point out of order ends the sweep and is still released, an abort message
 ends the sweep of its parity, and only the last point of a live, in-order
-sweep starts the interpolation. In simulation one point takes 358 solver_clk
+sweep in which no point was refused starts the interpolation. In simulation one point takes 358 solver_clk
 cycles (5.7 us) from its message to its release, and writing a full bank
 takes 27,354 cycles (438 us).
 
@@ -1060,6 +1057,111 @@ sideband and parity, and the next accumulation waits for the release that
 matches the point handed over last. An abort ends the sweep of its parity in
 the solver, and the sequencer sends it only when the aborted sweep had started
 and the solver is not itself in reset.
+
+6.7 Refused points
+^^^^^^^^^^^^^^^^^^
+
+A point is measured from a tone that the sweep assumes is present at the
+table's bin. When the synthesizer has lost lock, or its output is off, the
+window holds noise only, and when a table entry names a bin other than the
+one its word puts the tone in, the window holds the tone off its expected
+bin or not at all. The solver refuses such a point by the rule of section
+6.3, step 3, and a sweep with a refused point never becomes a coefficient
+set.
+
+* Below the minimum power. The peak's QQ is not positive, or
+  QQ>>>(2 log2 B - 4) is below MIN_POWER. A missing tone leaves a noise
+  peak, which fails this test and, four times in five, the bin test as well.
+* Off its bin. The peak lies at start + o other than e. A table entry that
+  is 1 or 2 bins from the tone's bin fails this test alone, and one further
+  off leaves the tone outside the window, as for a missing tone.
+
+A refused point is stored with its valid bit low and released like any
+other, so the sequencer runs the sweep to its end, with every point measured,
+the tone-off word sent, the tone flag held as in section 6.2 and the sweep
+counted as completed in SWEEP_COUNTS. At the sweep's last point the solver
+finds that a point was refused and ends the sweep there. It does not request
+the idle bank, interpolate or raise bank-ready, and the set count does not
+move, so the next set the solver finishes carries the next ID in sequence.
+The bank state is left as it was: the active bank, both set IDs and the
+pending bit keep their values, and the integrations go on with the active
+set and carry its ID in their headers. The idle bank is never taken for a
+refused sweep, so nothing of that sweep is written to either bank, and the
+idle bank keeps its contents and set ID, for example the previous set or a
+host-loaded set whose swap is still pending, which commits at its boundary as
+usual. The next sweep in which every point is taken interpolates into the
+idle bank and swaps at the first boundary after its bank-ready, as in section
+6.5. No header flag marks a refused sweep, so the host learns of it from
+SOLVER_STATUS and from SET_IDS, which still show the old set. The sequencer
+does not watch syn_lock (SWEEP_CONTROL bit 5), so a lock lost in mid-sweep
+shows only as refused points.
+
+The minimum power is compared at the scale of a full-size FFT. A bin-centred
+tone's power in its bin grows with B^2, so the shift, 16 at 1,024 bins, drops
+by 2 for each halving of B, and one MIN_POWER value stands for the same tone
+at the ADC at every FFT length. The noise in a bin grows only with B, so a
+short FFT has less tone to noise. QQ is a sum over M frames, so both the tone
+and the noise scale with M.
+
+The default of MIN_POWER follows from the model's levels, which the table
+below gives in MIN_POWER units (make solver-levels, scripts/solver_levels.py,
+seed 1000, with the receiver of section 6.4 and the 600-count tone of section
+6.1). The tone columns are the
+peaks of the windows over both sidebands and polarizations, and the noise
+peak is the largest QQ more than three bins from the tone.
+
+=====  ====  =======  ========  =========  =====  ==========  ==========
+B      M     Points   Weakest   Strongest  Noise  Weakest     Noise peak
+                      tone      tone       peak   tone per    per frame
+                                                  frame
+=====  ====  =======  ========  =========  =====  ==========  ==========
+1,024  128   40       72,517    214,815    12     566.5       0.094
+1,024  16    88       9,049     28,456     2      565.6       0.125
+64     16    48       9,403     28,511     37     587.7       2.312
+64     8     48       4,916     14,135     22     614.5       2.750
+=====  ====  =======  ========  =========  =====  ==========  ==========
+
+Per frame at full size, the weakest tone lies 37.8 dB above the highest noise
+peak. MIN_POWER powers up at 1,024, which is 8 per frame, close to the
+geometric mean of the two (7.3), at the model's M of 128. It is then 18.5 dB
+under the weakest tone and 19.3 dB over the highest noise peak. For another M
+the host writes about 8 M. The power-up value passes the model's tone for M of
+2 or more and refuses its noise peak at full size for M up to about 10,000,
+and at 64 bins up to about 370. At M = 1, the power-up ACCUMULATE_FRAMES, the
+model's weakest tone (566) is refused. The testbench sweeps (M = 8 at 64
+bins, M = 16 at full size) pass the power-up value by 6.8 dB and 9.5 dB.
+
+The solver reports refusals in SOLVER_STATUS (Interface Specification,
+section 5.5). The count and the first refused point belong to the sweep in
+progress, or to the last sweep once it has ended, and are cleared when the
+solver takes the first point of a sweep. The outcome field describes the last
+sweep that ended, as listed below.
+
+=======  ===============  ========================================================
+Outcome  Name             Set when
+=======  ===============  ========================================================
+0        none             no sweep has ended since the last solver reset
+1        written          the solver raised bank-ready for the sweep's set
+2        refused          the sweep's last point was released with a refused
+                          point in the sweep, and no bank was requested
+3        ended early      the sweep ended without its last point: an abort
+                          message, a point out of order or a cancelled window
+=======  ===============  ========================================================
+
+A sweep's figures are final once SOLVER_STATUS shows neither a sweep in
+progress (bit 24) nor a bank being written (bit 25) after the sweep's last
+point has been released (SWEEP_CONTROL bit 6 clear with the sweep engine
+idle). A refused sweep reaches that state at its last release, and a taken
+sweep when its bank-ready has been raised, about 438 us later at full size.
+A solver reset, which a DSP reset and a PLL A unlock also assert, clears
+SOLVER_STATUS. MIN_POWER keeps its value through every reset but power-up.
+
+The refusal cannot be undone by the host. SOLVER_STATUS is read only, MIN_POWER
+is taken once per sweep at its first point, and no register clears the
+count of a sweep in progress, so a sweep with a refused point never swaps.
+The bit-exact model applies the same rule (model/ssbmodel/solver.py, refusal),
+bit for bit, and its sweep result carries SOLVER_STATUS and no set for a
+refused sweep.
 
 7 Resets and clock loss
 -----------------------

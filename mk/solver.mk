@@ -13,7 +13,22 @@ SOLVER_RTL   := rtl/common/ssb_pkg.sv \
                 rtl/solver/solver_interpolate.sv \
                 rtl/solver/coefficient_solver.sv
 
-.PHONY: solver-lint solver-ooc
+.PHONY: solver-lint solver-ooc sim-solver solver-levels
+
+solver-levels: ## tone and noise peaks of the model in MIN_POWER units, behind its default
+	$(PYTHON) scripts/solver_levels.py
+
+# Unit testbench: model sweeps, refused ones among them
+SIM_SOLVER_SOURCES := $(SOLVER_RTL) tb/solver/tb_coefficient_solver.sv
+
+sim-solver: $(SIM_UNITS)/solver_b6/Vtb_coefficient_solver ## solver sweeps against the model, taken and refused, at LOG2_BINS 6
+	$(SIM_GENERATE) solver --log2-bins 6 --out tests/cases --check
+	$(SIM_UNITS)/solver_b6/Vtb_coefficient_solver $(SIM_RUN_FLAGS) +sweeps=tests/cases/solver_unit_b6_sweeps.hex
+
+$(SIM_UNITS)/solver_b%/Vtb_coefficient_solver: $(SIM_SOLVER_SOURCES) mk/solver.mk
+	mkdir -p $(@D)
+	$(SIM_VERILATOR) -GLOG2_BINS=$* --top-module tb_coefficient_solver \
+	    -Mdir $(@D)/obj -o ../Vtb_coefficient_solver $(SIM_SOLVER_SOURCES)
 
 solver-lint: ## Verilator -Wall lint of the solver at short and full size
 	for bins in 6 10; do \

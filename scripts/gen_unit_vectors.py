@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import dataclasses
 import math
 import os
 import random
@@ -13,10 +14,11 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
-from ssbmodel import fft  # noqa: E402
+from ssbmodel import fft, solver, sweep  # noqa: E402
 from ssbmodel.fixed import to_hex  # noqa: E402
 from ssbmodel.combiner import combine  # noqa: E402
 from ssbmodel.correlator import calibration_products, check_range, science_products  # noqa: E402
+from ssbmodel.receiver import Receiver  # noqa: E402
 from ssbmodel.params import (BIN_LIMIT, COEF_MAX, COEF_MIN, COEF_SCALE, LSB, SAMPLE_MAX, SAMPLE_MIN, USB,  # noqa: E402
                              bins_of, frame_samples)
 
@@ -981,12 +983,86 @@ def write_calibration(directory, log2_bins, seed, check):
 
 
 # ----------------------------------------------------------------------------
+# Solver sweeps
+# ----------------------------------------------------------------------------
+
+def solver_sweep_lines(result, min_power=None, change_after=None, abort_after=None):
+    """Command lines of one sweep: its points, windows, and the expected bank and status."""
+    plan = result.plan
+    bins = bins_of(plan.log2_bins)
+    lines = [f"s {plan.points}"]
+    if min_power is not None:
+        lines.append(f"m {min_power:08x}")
+    windows = iter(result.windows)
+    for tone_sideband in (USB, LSB):
+        for index, expected in enumerate(plan.expected_bins(tone_sideband)):
+            lines.append(f"p {tone_sideband} {index} {expected}")
+            for _ in (0, 1):
+                pol, _, _, _, start, window, point = next(windows)
+                lines.append(f"w {pol} {start} {to_hex(point.word(), 72)}")
+                lines += [f"d {to_hex(value, 54)}" for words in window for value in words]
+            if (tone_sideband, index) == change_after:
+                lines.append("m ffffffff")
+            if (tone_sideband, index) == abort_after:
+                lines.append("a")
+                lines.append(f"e {sweep.OUTCOME_ENDED << 28:08x} 0000")
+                return lines
+    if result.swapped:
+        bank = result.coefficients
+        lines += [f"c {p} {s} {b} {to_hex(int(bank.re[p, s, b]), 17)} {to_hex(int(bank.im[p, s, b]), 17)}"
+                  for p in (0, 1) for s in (USB, LSB) for b in range(bins)]
+    lines.append(f"e {result.status.word():08x} {bank.set_id if result.swapped else 0:04x}")
+    return lines
+
+
+def write_solver(directory, log2_bins, seed, check):
+    plan = sweep.SHORT_PLAN if log2_bins == 6 else sweep.SweepPlan(log2_bins, 16, 8, 16, 2, 16)
+    receiver = Receiver()
+    sets = sweep.SolverSets()
+    lines = []
+
+    def run(comment, number, tones=None, run_plan=plan, **options):
+        result = sweep.run_sweep(receiver, run_plan, seed + number, workers=1, tones=tones)
+        if options.get("abort_after") is None:
+            sets.finish(result)
+        lines.append(f"// sweep: {comment}")
+        lines.extend(solver_sweep_lines(result, **options))
+        return result
+
+    good = run("every point taken, MIN_POWER at its power-up value", 0, min_power=solver.MIN_POWER_DEFAULT)
+    run("no tone at USB point 3", 1, tones={(USB, 3): None})
+    run("the tone at LSB point 5 one bin above the table's", 2, tones={(LSB, 5): plan.expected_bins(LSB)[5] + 1})
+
+    # the median peak of the good sweep, so that about half the points are below it
+    shift = solver.power_shift(log2_bins)
+    levels = sorted(record[5][solver.WINDOW_HALF][1] >> shift for record in good.windows)
+    middle = levels[len(levels) // 2]
+    run(f"MIN_POWER {middle}, above the weaker tones", 3, run_plan=dataclasses.replace(plan, min_power=middle),
+        min_power=middle)
+    run("every point taken, MIN_POWER set to its largest value after USB point 1, which waits for the next sweep", 4,
+        min_power=solver.MIN_POWER_DEFAULT, change_after=(USB, 1))
+    lines.append(f"m {solver.MIN_POWER_DEFAULT:08x}")
+    run("aborted after the release of USB point 2", 5, abort_after=(USB, 2))
+    run("every point taken after the abort", 6)
+
+    command = f"solver --log2-bins {log2_bins} --seed {seed}"
+    outputs = [render(os.path.join(directory, f"solver_unit_b{log2_bins}_sweeps.hex"), command,
+                      ["s K starts a sweep of K points a sideband; m sets MIN_POWER (32 bits);",
+                       "p sideband index bin sends a point message; w pol start word expects a window request and",
+                       "the point store word (72 bits) written from it, its 20 sums (II, QQ, IQ re, IQ im a bin) on",
+                       "the d lines after it; a sends an abort; c pol sideband bin re im is a coefficient of the set;",
+                       "e status set_id waits for the solver to go idle and expects SOLVER_STATUS and the set's ID,",
+                       "0 for no bank-ready; from model/ssbmodel/sweep.py"], lines)]
+    return emit(outputs, check)
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser(description="Write unit testbench vectors from the bit-exact model.")
-    parser.add_argument("unit", choices=["fft", "combiner", "science", "calibration"])
+    parser.add_argument("unit", choices=["fft", "combiner", "science", "calibration", "solver"])
     parser.add_argument("--log2-bins", type=int, default=6)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--passes", type=int, default=1, help="FFT: times through the frame catalogue")
@@ -1004,6 +1080,8 @@ def main():
         return write_science(arguments.out, arguments.log2_bins, arguments.seed, arguments.long, arguments.check)
     if arguments.unit == "combiner":
         return write_combiner(arguments.out, arguments.log2_bins, arguments.seed, arguments.check)
+    if arguments.unit == "solver":
+        return write_solver(arguments.out, arguments.log2_bins, arguments.seed, arguments.check)
     return 1
 
 

@@ -222,8 +222,8 @@ def write_calibration(directory, log2_bins, rng):
 # Solver
 # ----------------------------------------------------------------------------
 
-def point_line(pol, sideband, index, expected, start, window, point, previous_valid):
-    fields = [(pol, 1), (sideband, 1), (index, 7), (expected, 10), (start, 10), (previous_valid, 1)]
+def point_line(pol, sideband, index, expected, start, window, point):
+    fields = [(pol, 1), (sideband, 1), (index, 7), (expected, 10), (start, 10), (point.reason, 2)]
     for words in window:
         fields += [(value, 54) for value in words]
     return hex_fields(*fields) + " " + to_hex(point.word(), 72)
@@ -235,15 +235,15 @@ def corner_points(bins):
     cases = [
         ("ideal USB tone, C_L = -j", [(ii, ii, 0, -ii)]),
         ("ideal LSB tone, C_U = +j", [(ii, ii, 0, ii)]),
-        ("QQ zero in the whole window: invalid", [(5, 0, 0, 0)]),
+        ("QQ zero in the whole window: refused, below the minimum power and off its bin", [(5, 0, 0, 0)]),
         ("QQ = 1, IQ = j: c = -j exactly", [(1, 1, 0, 1)]),
         ("QQ = 1, IQ = 5: saturates to -65536", [(25, 1, 5, 0)]),
         ("QQ = 1, IQ = -5 - 5j: saturates to +65535 both", [(50, 1, -5, -5)]),
         ("largest sums", [((1 << 53) - 1, (1 << 53) - 1, -(1 << 53), (1 << 53) - 1)]),
         ("IQ zero: c = 0", [(7, 1 << 30, 0, 0)]),
         ("QQ = 2^16 exactly", [(1 << 16, 1 << 16, 3 << 15, -(1 << 14))]),
-        ("tie between bins 1 and 3 of the window: bin 1 wins", None),
-        ("peak at the last bin of the window", None),
+        ("tie between bins 1 and 3 of the window: bin 1 wins, refused off its bin", None),
+        ("peak at the last bin of the window: refused off its bin", None),
     ]
     records = []
     for label, base in cases:
@@ -259,19 +259,13 @@ def corner_points(bins):
 
 def write_solver(directory, log2_bins, result):
     bins = bins_of(log2_bins)
-    lines = []
-    valid_seen = set()
-    for pol, sideband, index, expected, start, window, point in result.windows:
-        key = (pol, sideband)
-        lines.append(point_line(pol, sideband, index, expected, start, window, point, int(key in valid_seen)))
-        if point.valid:
-            valid_seen.add(key)
+    lines = [point_line(*record) for record in result.windows]
     description = [
         "one point a line: pol (1 bit), coefficient sideband (1 bit, 0 USB), point index (7 bits),",
-        "expected bin, window start (10 bits), a valid point of this pol and sideband came before (1 bit),",
+        "expected bin, window start (10 bits), refusal reason (2 bits: 1 below the minimum power, 2 off its bin),",
         f"then {solver.WINDOW_BINS} bins of II, QQ, IQ re, IQ im (54-bit two's complement),",
         "then the point store word (72 bits: valid at 44, bin at 43:34, re at 33:17, im at 16:0)",
-        "an invalid point holds the last valid point's coefficient of its pol and sideband",
+        "a refused point is stored with valid low and a zero coefficient",
     ]
     plan = result.plan
     write(directory, f"solver_points_b{log2_bins}.hex", log2_bins,
@@ -288,12 +282,12 @@ def write_solver(directory, log2_bins, result):
 
     corner_lines = []
     for label, start, window in corner_points(bins):
-        point = solver.solve_point(window, start, 0, None)
+        expected = start + solver.WINDOW_HALF
+        point = solver.solve_point(window, start, expected, log2_bins, min_power=0)
         corner_lines.append(f"// {label}")
-        corner_lines.append(point_line(0, 0, 0, start + solver.WINDOW_HALF, start, window, point, 0))
+        corner_lines.append(point_line(0, 0, 0, expected, start, window, point))
     write(directory, f"solver_corners_b{log2_bins}.hex", log2_bins,
-          description[:-1] + ["no valid point before any of these, so an invalid one takes the ideal USB value"],
-          corner_lines)
+          description + ["min power 0, expected bin at the middle of the window"], corner_lines)
 
 
 def write_reciprocal(directory, log2_bins, full):

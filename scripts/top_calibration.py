@@ -77,6 +77,8 @@ class Calibration:
         self.expected_sets = {}
         self.cut_windows = []
         self.cut_sets = []
+        self.refused_sweeps = []
+        self.min_power = solver.MIN_POWER_DEFAULT
 
     def attach(self, checker):
         self.checker = checker
@@ -309,6 +311,14 @@ class Calibration:
                 if point is not None and sweep is not None and point["value"]["last"] and \
                         point["value"]["tone"] == 1 and all(len(v) == points_per_sideband
                                                             for v in sweep["points"].values()):
+                    refused = sum(not p.valid for v in sweep["points"].values() for p in v)
+                    if refused:
+                        # a refused sweep writes no set, so a later write or bank-ready fails below
+                        self.note(f"sweep ending at {time:.0f} ns refused: {refused} points")
+                        self.refused_sweeps.append(time)
+                        sweep = None
+                        point = None
+                        continue
                     re = np.zeros((2, 2, bins), dtype=np.int64)
                     im = np.zeros((2, 2, bins), dtype=np.int64)
                     for (pol, sideband), solved in sweep["points"].items():
@@ -384,10 +394,9 @@ class Calibration:
         for window in point["windows"]:
             if "model" not in window:
                 return 0
-            listed = sweep["points"][window["pol"], sideband]
-            valid = [p for p in listed if p.valid]
-            listed.append(solver.solve_point(window["model"], window["start"], sideband,
-                                             valid[-1] if valid else None, 0))
+            sweep["points"][window["pol"], sideband].append(
+                solver.solve_point(window["model"], window["start"], value["bin"],
+                                   self.checker.model.log2_bins, self.min_power))
             count = 1
         return count
 

@@ -3,8 +3,7 @@
 # ============================================================================
 
 from .fixed import magnitude_bits, round_shift, saturate
-from .params import COEF_MAX, COEF_MIN
-from .combiner import IDENTITY
+from .params import COEF_MAX, COEF_MIN, LOG2_BINS_FULL
 
 MANTISSA_BITS   = 17
 MANTISSA_MIN    = 1 << (MANTISSA_BITS - 1)
@@ -18,6 +17,12 @@ WINDOW_HALF     = 2
 WINDOW_BINS     = 2 * WINDOW_HALF + 1
 STEP_SHIFT      = 10
 WEIGHT_SHIFT    = 16
+
+# Point refusal: MIN_POWER compares with QQ >>> 16 at full size
+POWER_SHIFT       = 16
+MIN_POWER_DEFAULT = 1024
+BELOW_POWER       = 1
+OFF_BIN           = 2
 
 
 # ----------------------------------------------------------------------------
@@ -107,10 +112,10 @@ def opposite_coefficient(qq, iq_re, iq_im):
 
 
 class Point:
-    __slots__ = ("bin", "re", "im", "valid")
+    __slots__ = ("bin", "re", "im", "valid", "reason")
 
-    def __init__(self, bin_index, re, im, valid):
-        self.bin, self.re, self.im, self.valid = bin_index, re, im, valid
+    def __init__(self, bin_index, re, im, valid, reason=0):
+        self.bin, self.re, self.im, self.valid, self.reason = bin_index, re, im, valid, reason
 
     def word(self):
         """72-bit point store word: valid, bin, re, im from bit 44 down."""
@@ -124,7 +129,7 @@ class Point:
         return cls((word >> 34) & 0x3FF, signed17(word >> 17), signed17(word), bool((word >> 44) & 1))
 
     def __repr__(self):
-        return f"Point(bin={self.bin}, re={self.re}, im={self.im}, valid={self.valid})"
+        return f"Point(bin={self.bin}, re={self.re}, im={self.im}, valid={self.valid}, reason={self.reason})"
 
 
 def store_address(pol, sideband, index):
@@ -132,22 +137,40 @@ def store_address(pol, sideband, index):
     return (pol << 8) | (sideband << 7) | index
 
 
-def solve_point(window, start, sideband, previous=None, min_power=0):
+def power_shift(log2_bins):
+    """A bin-centred tone's power in its bin goes with B^2, so the shift drops by 2 per halving of B."""
+    return POWER_SHIFT - 2 * (LOG2_BINS_FULL - log2_bins)
+
+
+def refusal(qq, bin_index, expected_bin, log2_bins, min_power):
+    """Reason code of a refused point, 0 when the point is taken.
+
+    BELOW_POWER: QQ of the peak is not positive or QQ >>> power_shift is below
+    min_power. OFF_BIN: the peak is not at the tone table's expected bin.
+    """
+    reason = 0
+    if not (qq > 0 and qq >> power_shift(log2_bins) >= min_power):
+        reason |= BELOW_POWER
+    if bin_index != expected_bin:
+        reason |= OFF_BIN
+    return reason
+
+
+def solve_point(window, start, expected_bin, log2_bins, min_power=MIN_POWER_DEFAULT):
     """One measured point from a window of calibration sums.
 
     window: sequence of (II, QQ, IQ re, IQ im) for bins start, start + 1, ...
-    sideband: the coefficient's sideband, opposite to the tone's.
-    previous: last valid point of this polarization and sideband, held when
-    this point is invalid; the ideal coefficient stands in before any.
+    A refused point is not divided: it keeps a zero coefficient, its valid
+    bit is low and its reason code says why.
     """
     offset = peak_pick([words[1] for words in window])
     _, qq, iq_re, iq_im = window[offset]
     bin_index = start + offset
-    if qq > 0 and qq >> 16 >= min_power:
-        re, im = opposite_coefficient(qq, iq_re, iq_im)
-        return Point(bin_index, re, im, True)
-    re, im = (previous.re, previous.im) if previous is not None else IDENTITY[sideband]
-    return Point(bin_index, re, im, False)
+    reason = refusal(qq, bin_index, expected_bin, log2_bins, min_power)
+    if reason:
+        return Point(bin_index, 0, 0, False, reason)
+    re, im = opposite_coefficient(qq, iq_re, iq_im)
+    return Point(bin_index, re, im, True)
 
 
 # ----------------------------------------------------------------------------

@@ -113,7 +113,7 @@ class SweepPlan:
     settle_frames: int
     frames: int
     tone_amplitude: float = 600.0
-    min_power: int = 0
+    min_power: int = solver.MIN_POWER_DEFAULT
     table: ToneTable = None
 
     def __post_init__(self):
@@ -145,21 +145,51 @@ FULL_PLAN  = SweepPlan(log2_bins=10, points=64, first_bin=8, step=16, settle_fra
 SHORT_PLAN = SweepPlan(log2_bins=6, points=12, first_bin=4, step=5, settle_frames=2, frames=16)
 
 
+# SOLVER_STATUS outcome of the last sweep that ended
+OUTCOME_NONE    = 0
+OUTCOME_WRITTEN = 1
+OUTCOME_REFUSED = 2
+OUTCOME_ENDED   = 3
+
+
+@dataclass(frozen=True)
+class SolverStatus:
+    """SOLVER_STATUS after a sweep: refused points, the first of them, and the outcome."""
+
+    refused: int = 0
+    first_reason: int = 0
+    first_index: int = 0
+    first_tone: int = 0
+    first_pol: int = 0
+    outcome: int = OUTCOME_NONE
+
+    def word(self):
+        return (self.refused | self.first_reason << 10 | self.first_index << 12 | self.first_tone << 19
+                | self.first_pol << 20 | self.outcome << 28)
+
+
 @dataclass
 class SweepResult:
     plan: SweepPlan
     points: dict
     windows: list
     coefficients: CoefficientSet
+    status: SolverStatus
+
+    @property
+    def swapped(self):
+        return self.coefficients is not None
 
 
-def measure_point(receiver, plan, tone_sideband, expected_bin, seed):
-    """Calibration sums (2, 4, B) after M frames with the tone settled."""
+def measure_point(receiver, plan, tone_sideband, tone_bin, seed):
+    """Calibration sums (2, 4, B) after M frames with the tone settled; no tone when tone_bin is None."""
     rng = np.random.default_rng(seed)
     length = plan.frames * frame_samples(plan.log2_bins)
     phase = rng.uniform(0, 2 * np.pi)
-    analog = receiver.noise(length, rng) + receiver.tone(
-        tone_sideband, bin_frequency(expected_bin, plan.log2_bins), plan.tone_amplitude, phase, length)
+    analog = receiver.noise(length, rng)
+    if tone_bin is not None:
+        analog = analog + receiver.tone(tone_sideband, bin_frequency(tone_bin, plan.log2_bins), plan.tone_amplitude,
+                                        phase, length)
     bins_re, bins_im = transform(quantize(analog), plan.log2_bins)
     return np.stack([integrate(calibration_frames(bins_re, bins_im, pol)) for pol in (0, 1)])
 
@@ -168,10 +198,15 @@ def _measure(arguments):
     return measure_point(*arguments)
 
 
-def measure_sweep(receiver, plan, seed, workers=None):
-    """Calibration sums of every point, USB tones first; each point has its own noise seed."""
+def measure_sweep(receiver, plan, seed, workers=None, tones=None):
+    """Calibration sums of every point, USB tones first; each point has its own noise seed.
+
+    tones maps {(tone sideband, index): bin} for points whose tone is not at
+    the table's bin, None for a tone that is absent.
+    """
+    tones = tones or {}
     seeds = np.random.SeedSequence(seed).spawn(2 * plan.points)
-    jobs = [(receiver, plan, tone_sideband, expected, seeds[k * plan.points + i])
+    jobs = [(receiver, plan, tone_sideband, tones.get((tone_sideband, i), expected), seeds[k * plan.points + i])
             for k, tone_sideband in enumerate((USB, LSB))
             for i, expected in enumerate(plan.expected_bins(tone_sideband))]
     workers = workers or min(8, os.cpu_count() or 1)
@@ -182,10 +217,14 @@ def measure_sweep(receiver, plan, seed, workers=None):
 
 
 def solve_sweep(plan, sums, set_id=1):
-    """Solver over measured sums in sweep order; returns points, windows and the bank."""
+    """Solver over measured sums in sweep order; returns points, windows, status and the bank.
+
+    A sweep with any refused point writes no bank: coefficients is None.
+    """
     bins = bins_of(plan.log2_bins)
     points = {(pol, sideband): [] for pol in (0, 1) for sideband in (USB, LSB)}
     windows = []
+    refused = []
     measured = iter(sums)
     for tone_sideband in (USB, LSB):
         sideband = LSB if tone_sideband == USB else USB
@@ -195,17 +234,45 @@ def solve_sweep(plan, sums, set_id=1):
             for pol in (0, 1):
                 window = [tuple(int(point_sums[pol, spectrum, b]) for spectrum in range(4))
                           for b in range(start, start + solver.WINDOW_BINS)]
-                valid = [p for p in points[pol, sideband] if p.valid]
-                point = solver.solve_point(window, start, sideband, valid[-1] if valid else None,
-                                           plan.min_power)
+                point = solver.solve_point(window, start, expected, plan.log2_bins, plan.min_power)
                 points[pol, sideband].append(point)
                 windows.append((pol, sideband, index, expected, start, window, point))
+                if point.reason:
+                    refused.append((point.reason, index, tone_sideband, pol))
+    if refused:
+        status = SolverStatus(len(refused), *refused[0], outcome=OUTCOME_REFUSED)
+        return SweepResult(plan, points, windows, None, status)
     re = np.zeros((2, 2, bins), dtype=np.int64)
     im = np.zeros((2, 2, bins), dtype=np.int64)
     for (pol, sideband), solved in points.items():
         re[pol, sideband], im[pol, sideband] = solver.interpolate(solved, bins)
-    return SweepResult(plan, points, windows, CoefficientSet(re, im, set_id))
+    return SweepResult(plan, points, windows, CoefficientSet(re, im, set_id), SolverStatus(outcome=OUTCOME_WRITTEN))
 
 
-def run_sweep(receiver, plan, seed, set_id=1, workers=None):
-    return solve_sweep(plan, measure_sweep(receiver, plan, seed, workers), set_id)
+def run_sweep(receiver, plan, seed, set_id=1, workers=None, tones=None):
+    return solve_sweep(plan, measure_sweep(receiver, plan, seed, workers, tones), set_id)
+
+
+class SolverSets:
+    """Set IDs the solver gives out and the set in use, across sweeps.
+
+    A solver set carries ID 0x8000 | count, the count starting at 1 after
+    power-up and moving on only when a sweep writes its set, so a refused
+    sweep leaves the set in use, its ID and the next ID as they were.
+    """
+
+    def __init__(self, active=None):
+        self.count = 1
+        self.active = active
+        self.status = SolverStatus()
+
+    def next_id(self):
+        return 0x8000 | self.count
+
+    def finish(self, result):
+        self.status = result.status
+        if result.swapped:
+            result.coefficients.set_id = self.next_id()
+            self.active = result.coefficients
+            self.count = (self.count + 1) & 0x7FFF
+        return result.swapped

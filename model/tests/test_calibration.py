@@ -5,7 +5,7 @@
 import numpy as np
 import pytest
 
-from ssbmodel import rejection, sweep
+from ssbmodel import rejection, solver, sweep
 from ssbmodel.combiner import CoefficientSet
 from ssbmodel.params import LSB, USB
 from ssbmodel.receiver import STATED_IMBALANCE, Imbalance, Receiver, uncorrected_rejection_db
@@ -63,6 +63,62 @@ def test_short_sweep_runs(receiver):
     result = sweep.run_sweep(receiver, sweep.SHORT_PLAN, seed=2, workers=1)
     values = rejection.rejection_db(receiver, result.coefficients, 6)
     assert np.median(values[:, :, 1:]) > 30
+
+
+def test_default_minimum_power_passes_tones_and_refuses_noise(receiver):
+    # the model's full-size plan, four tones across the band and the same points without them
+    plan = sweep.FULL_PLAN
+    for number, expected in enumerate((8, 328, 664, 1000)):
+        for tone_sideband in (USB, LSB):
+            start = solver.window_start(expected, 1024)
+            for tone in (expected, None):
+                sums = sweep.measure_point(receiver, plan, tone_sideband, tone, 10 * number + tone_sideband)
+                for pol in (0, 1):
+                    window = [tuple(int(sums[pol, s, b]) for s in range(4)) for b in range(start, start + 5)]
+                    point = solver.solve_point(window, start, expected, 10)
+                    if tone is None:
+                        assert point.reason & solver.BELOW_POWER
+                    else:
+                        assert point.valid
+
+
+def test_absent_tone_refuses_the_sweep(receiver):
+    plan = sweep.SHORT_PLAN
+    result = sweep.run_sweep(receiver, plan, seed=5, workers=1, tones={(USB, 3): None})
+    assert not result.swapped and result.coefficients is None
+    refused = [record for record in result.windows if not record[-1].valid]
+    assert [(pol, index) for pol, _, index, *_ in refused] == [(0, 3), (1, 3)]
+    assert all(record[-1].reason & solver.BELOW_POWER for record in refused)
+    status = result.status
+    assert (status.refused, status.first_index, status.first_tone, status.first_pol) == (2, 3, USB, 0)
+    assert status.first_reason & solver.BELOW_POWER and status.outcome == sweep.OUTCOME_REFUSED
+    assert status.word() == 2 | status.first_reason << 10 | 3 << 12 | 2 << 28
+
+
+def test_tone_off_its_bin_refuses_the_sweep(receiver):
+    plan = sweep.SHORT_PLAN
+    expected = plan.expected_bins(LSB)[5]
+    result = sweep.run_sweep(receiver, plan, seed=6, workers=1, tones={(LSB, 5): expected + 1})
+    refused = [record[-1] for record in result.windows if not record[-1].valid]
+    assert [(p.bin, p.reason) for p in refused] == [(expected + 1, solver.OFF_BIN)] * 2
+    assert result.status == sweep.SolverStatus(2, solver.OFF_BIN, 5, LSB, 0, sweep.OUTCOME_REFUSED)
+    assert result.status.word() == 0x20085802
+
+
+def test_refused_sweep_keeps_the_set_in_use(receiver):
+    plan = sweep.SHORT_PLAN
+    sets = sweep.SolverSets(CoefficientSet.identity(6))
+    assert sets.finish(sweep.run_sweep(receiver, plan, seed=7, workers=1))
+    first = sets.active
+    assert first.set_id == 0x8001 and sets.status == sweep.SolverStatus(outcome=sweep.OUTCOME_WRITTEN)
+
+    assert not sets.finish(sweep.run_sweep(receiver, plan, seed=8, workers=1, tones={(USB, 0): None}))
+    assert sets.active is first and first.set_id == 0x8001 and sets.next_id() == 0x8002
+    assert sets.status.outcome == sweep.OUTCOME_REFUSED
+
+    again = sweep.run_sweep(receiver, plan, seed=9, workers=1)
+    assert sets.finish(again) and sets.active is again.coefficients and again.coefficients.set_id == 0x8002
+    assert sets.status.word() == sweep.OUTCOME_WRITTEN << 28
 
 
 def test_plan_limits():

@@ -6,7 +6,6 @@ import numpy as np
 import pytest
 
 from ssbmodel import solver
-from ssbmodel.combiner import IDENTITY
 from ssbmodel.fixed import round_shift
 from ssbmodel.params import COEF_MAX, COEF_MIN, LSB, USB
 
@@ -87,19 +86,36 @@ def test_coefficient_corners(qq, iq, expected):
     assert solver.opposite_coefficient(qq, *iq) == expected
 
 
-def test_zero_power_point_is_invalid_and_holds():
-    window = [(0, 0, 0, 0)] * solver.WINDOW_BINS
-    point = solver.solve_point(window, 10, USB)
-    assert not point.valid and (point.re, point.im) == IDENTITY[USB]
-    previous = solver.Point(7, 1234, -5678, True)
-    point = solver.solve_point(window, 10, LSB, previous)
-    assert not point.valid and (point.re, point.im) == (1234, -5678) and point.bin == 10
+def tone_window(qq, peak=2):
+    window = [(0, 1, 0, 0)] * solver.WINDOW_BINS
+    window[peak] = (1 << 20, qq, 0, qq)
+    return window
+
+
+def test_zero_power_point_is_refused():
+    point = solver.solve_point([(0, 0, 0, 0)] * solver.WINDOW_BINS, 10, 12, 10, min_power=0)
+    assert not point.valid and point.reason == solver.BELOW_POWER | solver.OFF_BIN
+    assert (point.re, point.im, point.bin) == (0, 0, 10)
+    assert point.word() == 10 << 34
 
 
 def test_minimum_power():
-    window = [(0, 0, 0, 0)] * 2 + [(1 << 20, 3 << 16, 0, 3 << 16)] + [(0, 0, 0, 0)] * 2
-    assert solver.solve_point(window, 0, USB, min_power=3).valid
-    assert not solver.solve_point(window, 0, USB, min_power=4).valid
+    # QQ >>> 16 at full size is 3
+    assert solver.solve_point(tone_window(3 << 16), 0, 2, 10, min_power=3).valid
+    point = solver.solve_point(tone_window(3 << 16), 0, 2, 10, min_power=4)
+    assert not point.valid and point.reason == solver.BELOW_POWER and (point.re, point.im) == (0, 0)
+    # at 64 bins the shift is 8
+    assert solver.power_shift(6) == 8
+    assert solver.solve_point(tone_window(3 << 8), 0, 2, 6, min_power=3).valid
+    assert solver.solve_point(tone_window((3 << 8) - 1), 0, 2, 6, min_power=3).reason == solver.BELOW_POWER
+
+
+def test_point_off_its_bin():
+    point = solver.solve_point(tone_window(1 << 40, peak=3), 20, 22, 10)
+    assert not point.valid and point.reason == solver.OFF_BIN and point.bin == 23
+    point = solver.solve_point(tone_window(1 << 10, peak=1), 20, 22, 10)
+    assert point.reason == solver.BELOW_POWER | solver.OFF_BIN
+    assert solver.solve_point(tone_window(1 << 40, peak=2), 20, 22, 10).valid
 
 
 def test_peak_pick_ties_and_edges():

@@ -44,6 +44,8 @@ module coef_bank_manager
   input  logic [2*COEF_W-1:0]   solver_write_data,
   input  logic                  solver_done,
   input  logic [15:0]           solver_set_id,
+  output logic [31:0]           solver_min_power,
+  input  logic [31:0]           solver_status,
 
   input  logic                  ctrl_clk,
   input  logic                  ctrl_rst,
@@ -58,6 +60,8 @@ module coef_bank_manager
   localparam logic [7:0] OFFSET_CONTROL    = 8'h08;
   localparam logic [7:0] OFFSET_LOAD_ID    = 8'h0C;
   localparam logic [7:0] OFFSET_POINTER    = 8'h10;
+  localparam logic [7:0] OFFSET_MIN_POWER  = 8'h14;
+  localparam logic [7:0] OFFSET_STATUS     = 8'h18;
 
   // --------------------------------------------------------------------------
   // Discard reset
@@ -327,6 +331,8 @@ module coef_bank_manager
               case (target_offset)
                 OFFSET_BANK_STATE: target_err <= target_we;
                 OFFSET_SET_IDS:    target_err <= target_we;
+                OFFSET_MIN_POWER:  target_err <= 1'b0;
+                OFFSET_STATUS:     target_err <= target_we;
                 OFFSET_CONTROL:    target_err <= target_we && target_wdata[2:0] != '0 && !command_ok;
                 OFFSET_LOAD_ID:    if (target_we) load_set_id <= target_wdata[15:0];
                 OFFSET_POINTER:    if (target_we) begin
@@ -344,6 +350,8 @@ module coef_bank_manager
                   OFFSET_SET_IDS:    target_rdata <= {set_id_1, set_id_0};
                   OFFSET_LOAD_ID:    target_rdata <= {16'd0, load_set_id};
                   OFFSET_POINTER:    target_rdata <= pointer_word;
+                  OFFSET_MIN_POWER:  target_rdata <= solver_min_power;
+                  OFFSET_STATUS:     target_rdata <= solver_status;
                   default:           target_rdata <= '0;
                 endcase
               end
@@ -383,6 +391,16 @@ module coef_bank_manager
         end
       end
     end
+
+  // Only power-up sets the minimum power, so a solver reset keeps the
+  // host's value. The solver takes it at the first point of each sweep.
+  logic [31:0] min_power = 32'd1024;
+
+  always_ff @(posedge solver_clk)
+    if (engine_state == ENGINE_IDLE && target_strobe && target_we && target_offset == OFFSET_MIN_POWER)
+      min_power <= target_wdata;
+
+  assign solver_min_power = min_power;
 
   // --------------------------------------------------------------------------
   // Port B of both combiners

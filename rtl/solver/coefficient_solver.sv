@@ -49,8 +49,11 @@ module coefficient_solver
   localparam int                 BINS         = 1 << LOG2_BINS;
   localparam int                 WINDOW_BINS  = 5;
   localparam logic [BIN_W-1:0]   START_LIMIT  = BIN_W'(BINS - WINDOW_BINS);
-  localparam logic signed [16:0] IDEAL_USB_IM = 17'sd32768;
-  localparam logic signed [16:0] IDEAL_LSB_IM = -17'sd32768;
+
+  // SOLVER_STATUS outcome of the last sweep that ended
+  localparam logic [1:0] OUTCOME_WRITTEN = 2'd1;
+  localparam logic [1:0] OUTCOME_REFUSED = 2'd2;
+  localparam logic [1:0] OUTCOME_ENDED   = 2'd3;
 
   if (LOG2_BINS < 3 || LOG2_BINS > BIN_W) begin : g_size_check
     $error("LOG2_BINS must be 3..10");
@@ -102,12 +105,13 @@ module coefficient_solver
   logic [17:0]        expected;
   logic [31:0]        min_power_held;
   logic               polarization;
-  logic [3:0]         held_seen;
-  logic [3:0][33:0]   held_value;
-  logic [7:0]         invalid_count;
-  logic               fault_sequence;
+  logic [9:0]         refused_count;
+  logic [1:0]         first_reason;
+  logic [6:0]         first_index;
+  logic               first_tone;
+  logic               first_polarization;
+  logic [1:0]         outcome;
   logic               fault_overlap;
-  logic               fault_cancelled;
   logic               interpolating;
   logic signed [16:0] coef_re;
   logic signed [16:0] coef_im;
@@ -118,7 +122,6 @@ module coefficient_solver
   logic               new_sweep;
   logic               final_point;
   logic               coef_sideband;
-  logic [1:0]         list;
 
   assign in_sweep      = sweep_live && work_parity == sweep_parity;
   assign next_same     = in_sweep && work_tone == point_tone && work_index == point_index + 1'b1;
@@ -127,7 +130,6 @@ module coefficient_solver
   assign final_point   = work_last && !killed && sweep_live && work_tone &&
                          usb_points != '0 && 8'(work_index) + 8'd1 == usb_points;
   assign coef_sideband = !point_tone;
-  assign list          = {polarization, coef_sideband};
 
   // --------------------------------------------------------------------------
   // Window
@@ -135,7 +137,7 @@ module coefficient_solver
   logic               window_clear;
   logic               normalize;
   logic [2:0]         peak_offset;
-  logic               point_valid;
+  logic               power_valid;
   logic               normalized;
   logic [16:0]        mantissa;
   logic signed [17:0] numerator_re;
@@ -150,7 +152,7 @@ module coefficient_solver
 
   assign window_polarization = polarization;
 
-  solver_window u_window (
+  solver_window #(.LOG2_BINS(LOG2_BINS)) u_window (
     .clk           (solver_clk),
     .rst           (solver_rst),
     .clear         (window_clear),
@@ -160,7 +162,7 @@ module coefficient_solver
     .normalize     (normalize),
     .min_power     (min_power_held),
     .peak_offset   (peak_offset),
-    .point_valid   (point_valid),
+    .power_valid   (power_valid),
     .normalized    (normalized),
     .mantissa      (mantissa),
     .numerator_re  (numerator_re),
@@ -179,7 +181,9 @@ module coefficient_solver
   logic signed [16:0] quotient_re;
   logic signed [16:0] quotient_im;
 
-  assign divide_start = state == NORMALIZE && normalized && point_valid;
+  logic refused;
+
+  assign divide_start = state == NORMALIZE && normalized && !refused;
 
   solver_divide u_divide (
     .clk            (solver_clk),
@@ -210,11 +214,15 @@ module coefficient_solver
   logic [71:0] store_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [9:0]  point_bin;
+  logic [1:0]  reason;
 
+  // Refusal: peak below the minimum power (bit 0) or off the table's bin (bit 1)
   assign point_bin           = window_start_bin + BIN_W'(peak_offset);
+  assign reason              = {point_bin != work_bin, !power_valid};
+  assign refused             = reason != '0;
   assign store_write         = state == STORE;
   assign store_write_address = {polarization, coef_sideband, point_index};
-  assign store_word          = {27'd0, point_valid, point_bin, coef_re, coef_im};
+  assign store_word          = {27'd0, !refused, point_bin, coef_re, coef_im};
 
   solver_point_store u_store (
     .clk           (solver_clk),
@@ -264,17 +272,13 @@ module coefficient_solver
   // Solver sets carry bit 15 and a count of finished sets. Only power-up
   // sets the count, so an ID is not given out twice after a reset.
   logic [14:0] set_count = 15'd1;
-  logic [15:0] last_set_id = 16'd0;
 
   assign bank_request = state == BANK || state == DONE;
   assign bank_done    = state == DONE && bank_grant;
   assign bank_set_id  = {1'b1, set_count};
 
   always_ff @(posedge solver_clk)
-    if (bank_done) begin
-      set_count   <= set_count + 1'b1;
-      last_set_id <= bank_set_id;
-    end
+    if (bank_done) set_count <= set_count + 1'b1;
 
   // --------------------------------------------------------------------------
   // Release
@@ -302,16 +306,17 @@ module coefficient_solver
       usb_points       <= '0;
       points           <= '0;
       polarization     <= 1'b0;
-      held_seen        <= '0;
-      invalid_count    <= '0;
-      fault_sequence   <= 1'b0;
+      refused_count    <= '0;
+      first_reason     <= '0;
+      first_index      <= '0;
+      first_tone       <= 1'b0;
+      first_polarization <= 1'b0;
+      outcome          <= '0;
       fault_overlap    <= 1'b0;
-      fault_cancelled  <= 1'b0;
       interpolating    <= 1'b0;
       expected         <= '0;
       min_power_held   <= '0;
       window_start_bin <= '0;
-      held_value       <= '0;
       coef_re          <= '0;
       coef_im          <= '0;
       {work_bin, work_parity, work_last, work_first, work_tone, work_index} <= '0;
@@ -336,25 +341,26 @@ module coefficient_solver
           point_index <= work_index;
           expected    <= 18'(work_bin);
           if (new_sweep) begin
-            sweep_live      <= 1'b1;
-            sweep_parity    <= work_parity;
-            usb_points      <= '0;
-            held_seen       <= '0;
-            invalid_count   <= '0;
-            fault_sequence  <= 1'b0;
-            fault_overlap   <= 1'b0;
-            fault_cancelled <= 1'b0;
-            min_power_held  <= min_power;
-            state           <= PLACE;
+            sweep_live         <= 1'b1;
+            sweep_parity       <= work_parity;
+            usb_points         <= '0;
+            refused_count      <= '0;
+            first_reason       <= '0;
+            first_index        <= '0;
+            first_tone         <= 1'b0;
+            first_polarization <= 1'b0;
+            fault_overlap      <= 1'b0;
+            min_power_held     <= min_power;
+            state              <= PLACE;
           end else if (next_side) begin
             usb_points <= 8'(point_index) + 8'd1;
             state      <= PLACE;
           end else if (next_same) begin
             state <= PLACE;
           end else begin
-            sweep_live     <= 1'b0;
-            fault_sequence <= 1'b1;
-            state          <= RELEASE;
+            if (sweep_live) outcome <= OUTCOME_ENDED;
+            sweep_live <= 1'b0;
+            state      <= RELEASE;
           end
         end
 
@@ -372,9 +378,9 @@ module coefficient_solver
 
         RECEIVE:
           if (window_cancelled) begin
-            sweep_live      <= 1'b0;
-            fault_cancelled <= 1'b1;
-            state           <= IDLE;
+            if (sweep_live) outcome <= OUTCOME_ENDED;
+            sweep_live <= 1'b0;
+            state      <= IDLE;
           end else if (window_pop) begin
             if (window_overlap) fault_overlap <= 1'b1;
             if (window_last)    state <= SCAN;
@@ -383,18 +389,11 @@ module coefficient_solver
         SCAN:
           state <= NORMALIZE;
 
-        // An invalid point holds the last valid coefficient of its list
+        // A refused point is stored invalid with a zero coefficient
         NORMALIZE:
           if (normalized) begin
-            if (point_valid) begin
-              state <= DIVIDE;
-            end else begin
-              if (held_seen[list])
-                {coef_re, coef_im} <= held_value[list];
-              else
-                {coef_re, coef_im} <= {17'sd0, coef_sideband ? IDEAL_LSB_IM : IDEAL_USB_IM};
-              state <= STORE;
-            end
+            if (refused) {coef_re, coef_im} <= '0;
+            state <= refused ? STORE : DIVIDE;
           end
 
         DIVIDE:
@@ -405,11 +404,14 @@ module coefficient_solver
           end
 
         STORE: begin
-          if (point_valid) begin
-            held_seen[list]  <= 1'b1;
-            held_value[list] <= {coef_re, coef_im};
-          end else begin
-            invalid_count <= invalid_count + 1'b1;
+          if (refused) begin
+            refused_count <= refused_count + 1'b1;
+            if (refused_count == '0) begin
+              first_reason       <= reason;
+              first_index        <= point_index;
+              first_tone         <= point_tone;
+              first_polarization <= polarization;
+            end
           end
           if (!polarization) begin
             polarization <= 1'b1;
@@ -419,14 +421,21 @@ module coefficient_solver
           end
         end
 
+        // A sweep with a refused point ends here and never takes the idle bank
         RELEASE:
           if (killed || cal_release_accept) begin
             if (killed) sweep_live <= 1'b0;
             if (final_point) begin
               points     <= usb_points;
               sweep_live <= 1'b0;
-              state      <= BANK;
+              if (refused_count != '0) begin
+                outcome <= OUTCOME_REFUSED;
+                state   <= IDLE;
+              end else begin
+                state <= BANK;
+              end
             end else begin
+              if (work_last && sweep_live) outcome <= OUTCOME_ENDED;
               if (work_last) sweep_live <= 1'b0;
               state <= IDLE;
             end
@@ -445,8 +454,12 @@ module coefficient_solver
           end
 
         DONE:
-          if (bank_grant) state <= IDLE;
-          else            state <= BANK;
+          if (bank_grant) begin
+            outcome <= OUTCOME_WRITTEN;
+            state   <= IDLE;
+          end else begin
+            state <= BANK;
+          end
 
         default:
           state <= IDLE;
@@ -461,6 +474,7 @@ module coefficient_solver
           if (pending[10] == message_parity)                  pending_valid <= 1'b0;
           if (state != IDLE && work_parity == message_parity) killed        <= 1'b1;
           if (sweep_parity == message_parity)                 sweep_live    <= 1'b0;
+          if (sweep_parity == message_parity && sweep_live)   outcome       <= OUTCOME_ENDED;
         end
       end
     end
@@ -468,8 +482,7 @@ module coefficient_solver
   // --------------------------------------------------------------------------
   // Status
   // --------------------------------------------------------------------------
-  assign status = {last_set_id, invalid_count, 1'b0, fault_cancelled, fault_overlap, fault_sequence,
-                   bank_request && bank_grant, bank_request, state != IDLE && !bank_request,
-                   sweep_live};
+  assign status = {2'd0, outcome, 2'd0, bank_request, sweep_live, 2'd0, fault_overlap, first_polarization,
+                   first_tone, first_index, first_reason, refused_count};
 
 endmodule

@@ -6,7 +6,9 @@
 // takes at most 53 cycles and no barrel shifter.
 module solver_window
   import ssb_pkg::*;
-(
+#(
+  parameter int LOG2_BINS = 10
+) (
   input  logic               clk,
   input  logic               rst,
 
@@ -19,7 +21,7 @@ module solver_window
   input  logic [31:0]        min_power,
 
   output logic [2:0]         peak_offset,
-  output logic               point_valid,
+  output logic               power_valid,
   output logic               normalized,
   output logic [16:0]        mantissa,
   output logic signed [17:0] numerator_re,
@@ -28,6 +30,11 @@ module solver_window
 );
 
   localparam int TOP = ACC_W - 1;
+
+  // A bin-centred tone's power in its bin goes with B^2, so the minimum power
+  // is compared at the full-size scale: QQ >>> 16 at 1,024 bins, two bits less
+  // for each halving of B.
+  localparam int POWER_SHIFT = 2 * LOG2_BINS - 4;
 
   logic signed [TOP:0] power;
   logic signed [TOP:0] cross_re;
@@ -111,7 +118,7 @@ module solver_window
 
   always_ff @(posedge clk)
     if (normalize) begin
-      point_valid  <= power > 0 && power[TOP:16] >= (TOP - 15)'(min_power);
+      power_valid  <= power > 0 && power[TOP:POWER_SHIFT] >= (TOP - POWER_SHIFT + 1)'(min_power);
       power_shifts <= '0;
       cross_shifts <= '0;
     end else begin

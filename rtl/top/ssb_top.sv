@@ -448,6 +448,8 @@ module ssb_top
   logic [2*COEF_W-1:0] solver_write_data;
   logic                solver_done;
   logic [15:0]         solver_set_id;
+  logic [31:0]         solver_min_power;
+  logic [31:0]         solver_status;
 
   coef_bank_manager #(
     .LOG2_BINS (LOG2_BINS)
@@ -486,6 +488,8 @@ module ssb_top
     .solver_write_data     (solver_write_data),
     .solver_done           (solver_done),
     .solver_set_id         (solver_set_id),
+    .solver_min_power      (solver_min_power),
+    .solver_status         (solver_status),
     .ctrl_clk              (ctrl_clk),
     .ctrl_rst              (ctrl_rst),
     .reg_request           (reg_request[net_pkg::TARGET_COEF]),
@@ -697,14 +701,12 @@ module ssb_top
   );
 
   // The expected tone bins come with the point messages from the tone table.
-  logic [31:0] solver_status;
-
   coefficient_solver #(
     .LOG2_BINS (LOG2_BINS)
   ) u_solver (
     .solver_clk          (solver_clk),
     .solver_rst          (solver_rst_local[SOLVER_SOLVER]),
-    .min_power           (32'd0),
+    .min_power           (solver_min_power),
     .cal_point_strobe    (cal_point_strobe),
     .cal_point           (cal_point),
     .cal_release         (cal_release),

@@ -234,6 +234,8 @@ module tb_solver_ports;
   logic                     dsp_bank_ready;
   logic                     dsp_bank_ready_bank;
   logic [15:0]              dsp_bank_ready_set_id;
+  logic [31:0]              solver_min_power;
+  logic [31:0]              solver_status = 32'h2345_6789;
 
   reg_bus_driver bus (.clk(ctrl_clk));
 
@@ -272,6 +274,8 @@ module tb_solver_ports;
     .solver_write_data     (solver_write_data),
     .solver_done           (1'b0),
     .solver_set_id         (16'h8001),
+    .solver_min_power      (solver_min_power),
+    .solver_status         (solver_status),
     .ctrl_clk              (ctrl_clk),
     .ctrl_rst              (ctrl_rst),
     .reg_request           (bus.request),
@@ -350,6 +354,8 @@ module tb_solver_ports;
   localparam logic [15:0] BANK_STATE = 16'h0400;
   localparam logic [15:0] CONTROL    = 16'h0408;
   localparam logic [15:0] POINTER    = 16'h0410;
+  localparam logic [15:0] MIN_POWER  = 16'h0414;
+  localparam logic [15:0] STATUS     = 16'h0418;
   localparam logic [15:0] DATA       = 16'h0480;
 
   task automatic access(bit write, logic [15:0] address, logic [31:0] wdata, output reg_bus_pkg::result_t result);
@@ -502,6 +508,29 @@ module tb_solver_ports;
     solver_enabled = 1'b1;
   endtask
 
+  // MIN_POWER powers up at 1,024 and keeps a host value through solver and
+  // DSP resets; SOLVER_STATUS shows the solver's word and refuses a write
+  task automatic solver_registers_case();
+    reg_bus_pkg::result_t result;
+    logic [31:0]          value;
+    expect_ok(1'b0, MIN_POWER, '0, value, "MIN_POWER read");
+    check(value == 32'd1024 && solver_min_power == 32'd1024,
+          $sformatf("MIN_POWER %0d, solver input %0d at power-up, expected 1024", value, solver_min_power));
+    expect_ok(1'b1, MIN_POWER, 32'hC001_0203, value, "MIN_POWER write");
+    solver_reset(10);
+    dsp_reset(10);
+    repeat (8) @(posedge ctrl_clk);
+    expect_ok(1'b0, MIN_POWER, '0, value, "MIN_POWER read after the resets");
+    check(value == 32'hC001_0203 && solver_min_power == 32'hC001_0203,
+          $sformatf("MIN_POWER %08h, solver input %08h after solver and dsp resets, expected c0010203", value,
+                    solver_min_power));
+    expect_ok(1'b0, STATUS, '0, value, "SOLVER_STATUS read");
+    check(value == solver_status, $sformatf("SOLVER_STATUS %08h, the solver shows %08h", value, solver_status));
+    access(1'b1, STATUS, 32'h0, result);
+    check(result.answered && result.failed, "SOLVER_STATUS write not refused");
+    expect_ok(1'b1, MIN_POWER, 32'd1024, value, "MIN_POWER write");
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -532,6 +561,8 @@ module tb_solver_ports;
     withdrawn_case(1'b0);
     next_case("host bank withdrawn by a dsp reset");
     withdrawn_case(1'b1);
+    next_case("minimum power and solver status registers");
+    solver_registers_case();
     next_case("end");
     #2us;
 

@@ -145,3 +145,37 @@ Every seed meets 84 MHz, with 10.7 to 14.5 MHz in hand, and the budget check pas
 interpolation's segment counter through the point store's read address into the register behind the
 store's read port (10.50 and 10.56 ns, about two thirds routing), and on seeds 2 and 4 from the same counter
 into the divide unit's divisor register (10.15 and 10.16 ns). Hold was not checked.
+
+## 8 Refused points
+
+The solver now refuses a point whose peak is below MIN_POWER or off its table bin, and a sweep with a refused
+point ends without a bank request. The held coefficients of invalid points, the ideal stand-ins and the old
+status fields are gone, and a refusal count, the first refused point and the sweep's outcome take their place.
+The figures below were made from the working tree on 0627fab with these changes by `make solver-ooc`, seeds 1
+to 4 at --freq 84, one seed after the other. The rewrite again moved no block RAM port.
+
+| Seed or resource   | f8044c0 (section 7) | Refused points | Limiting path with refused points                 |
+|--------------------|---------------------|----------------|---------------------------------------------------|
+| seed 1, solver_clk | 95.21 MHz           | 97.30 MHz      | peak QQ register to the reciprocal register       |
+| seed 2, solver_clk | 98.49 MHz           | 98.28 MHz      | the same                                          |
+| seed 3, solver_clk | 94.71 MHz           | 103.46 MHz     | the same                                          |
+| seed 4, solver_clk | 98.41 MHz           | 101.72 MHz     | the same                                          |
+| TRELLIS_COMB       | 2,351               | 2,453          |                                                   |
+| TRELLIS_FF         | 1,115               | 972            |                                                   |
+| DP16KD             | 2                   | 2              |                                                   |
+| MULT18X18D         | 4                   | 4              |                                                   |
+
+Every seed meets 84 MHz, with 13.3 to 19.5 MHz in hand, and the budget check passes on every seed
+(TRELLIS_COMB 2,453 of 3,500). Most of the 143 flip-flops saved are the four held coefficients (136 bits).
+The 102 extra LUT4 were not broken down. The limit on every seed now runs from the window unit's peak QQ
+register through a 54-bit carry chain into the divide unit's reciprocal register, 9.7 to 10.3 ns with 55 to
+57% routing:
+
+    clk-to-q  0.40  0.40 Source u_window.power_TRELLIS_FF_Q_3.Q
+    setup     0.00 10.28 Source u_divide.reciprocal_TRELLIS_FF_Q_7_DI_LUT4_Z_C_CCU2C_S0_COUT_CCU2C_CIN_S0
+    4.46 ns logic, 5.82 ns routing
+    Max frequency for clock 'solver_clk': 97.30 MHz (PASS at 84.00 MHz)
+
+The solver now has a unit testbench (make sim-solver), which runs seven model sweeps through the RTL, three of
+them refused, and checks every point store word, SOLVER_STATUS, the bank requests and every coefficient
+written. Hold was not checked.
