@@ -142,25 +142,48 @@ led[3:0]      out  LVCMOS33     see   status lamps, high to light, section 2.5
 The four lamps let a person at the receiver tell, without the host, whether
 the image runs and which one it is, whether the reference is present, whether
 a new image still waits for its confirmation, and whether the data are good.
-Each lamp is driven straight from the signal named below, without stretching,
-so a dark interval shorter than the eye can see (a single invalid input cycle,
-for example) leaves no trace on the lamp. The host reads the same conditions
-from the system block, where short events are kept.
+The lamps are listed below.
 
 ======  ====  ==========================================================  =========================
 Lamp    Pin   Lit in the primary image                                    Golden image
 ======  ====  ==========================================================  =========================
 led[0]  AB24  while PLL A reports lock (STATUS bit 0 before its            as in the primary image
-              synchronizer)
+              synchronizer), and dark for 100 ms after every unlock
 led[1]  AA24  from the cycle in which the watchdog takes the confirm key   dark
               until the device is configured again (IMAGE bit 1)
 led[2]  AB25  in every dsp_clk cycle in which all four inputs are valid    dark
               at the aligner output (STATUS bits 14:11 all set). Dark
-              during a DSP reset and while any input is unplaced.
+              during a DSP reset and while any input is unplaced, and
+              for 100 ms after every cycle with an input not valid and
+              after every DSP reset.
 led[3]  AA25  heartbeat: dark for 2^25 ctrl_clk cycles (0.67 s), then     lit
               lit for 2^25 cycles, and so on, counted from the end of
               configuration and restarted dark by every control reset
 ======  ====  ==========================================================  =========================
+
+Lamps led[0] and led[2] report faults, and each is held dark after a fault so
+that a person sees it however short it was. Such a lamp is lit in a cycle of
+its clock only when its condition held at each of the last H edges of that
+clock, so a fault seen at a single edge keeps it dark for H cycles, 100 ms.
+The lamps and their hold times are listed below.
+
+======  =========  =====================  ==========  =================================
+Lamp    Clock      H                      Hold        Reset that also darkens it
+======  =========  =====================  ==========  =================================
+led[0]  ctrl_clk   LAMP_HOLD_CYCLES       100 ms      power-on reset
+led[2]  dsp_clk    2.5 LAMP_HOLD_CYCLES   100 ms      DSP reset
+======  =========  =====================  ==========  =================================
+
+ctrl_clk runs from the oscillator whether or not the reference is present, so
+led[0] takes PLL A lock through two flops on ctrl_clk, and a loss of lock
+that spans a ctrl_clk edge is held. led[0] follows the lock 3 ctrl_clk
+cycles late and led[2] follows the valid bits 1 dsp_clk cycle late. dsp_clk stops only with PLL A unlocked,
+and the DSP reset then holds led[2] dark, so its 100 ms run from the end of
+that reset. LAMP_HOLD_CYCLES is a parameter of both top levels, 5,000,000 in
+the images. The top-level testbench of the production image sets it to 16,
+which holds led[0] for 16 ctrl_clk cycles (0.32 us) and led[2] for 40 dsp_clk
+cycles. led[1] and led[3] show steady states and are not held. The host reads
+the same conditions from the system block, where short events are kept.
 
 3 Host link protocol
 --------------------
@@ -863,7 +886,7 @@ taken. The shared registers are the following.
 Address  Register            Bits   Reset  Access  Meaning
 =======  ==================  =====  =====  ======  ===============================================================
 0x0330   PLACEMENT_SETTING   4:0    0      RW      placement phase for the host setting, 0 to 24 (a larger value
-                                                   is stored as 0)
+                                                   is refused)
                              8      0      RW      use this phase instead of the one derived from the first lock
 0x0334   PLACEMENT_STATUS    4:0    0      RO      placement phase in use
                              8      0      RO      placement phase set
@@ -883,6 +906,9 @@ The block answers with status 2 in the following cases:
 * a write to COMMAND with bit 0 set while capture is not alive,
 * a read of ALIGNER or PLACEMENT_STATUS while the aligner is not alive,
 * a write to STATUS, EDGE, ALIGNER, a counter or PLACEMENT_STATUS,
+* a write to PLACEMENT_SETTING with a phase above 24,
+* a write to ALIGN_STATE with bit 31 set and a position (bits 7:0) of two
+  bit times (MEASURE bits 14:8) or more, which lies outside the sample,
 * an access to offset 0x3C of input 0 or to offsets 0x30 to 0x3C of inputs 1
   to 3, which have no register.
 
@@ -1026,7 +1052,7 @@ Address  Register           Bits   Reset     Access  Meaning
                                    power-up
 0x051C   POINT_PREFIX       23:16  0         WO      upper 8 bits of every point word, whose lower 16 bits are
                                    power-up          bits 15:0 of the table entry
-0x0520   SPI_HALF_PERIOD    7:0    6         RW      syn_sclk half period in dsp_clk cycles, 1 to 255
+0x0520   SPI_HALF_PERIOD    7:0    6         RW      syn_sclk half period in dsp_clk cycles, 4 to 255
                                    power-up
 0x0524   SPI_WORD           23:0   \-        RW      write: send this raw word, refused unless idle. It sets the
                                                      tone flag. Read: the last 24 bits received on syn_miso.
@@ -1135,6 +1161,46 @@ The block answers with status 2 at offsets 0x0610 to 0x067C, which have no
 register, for a write to FLASH_STATUS or FLASH_ID, for a refused
 FLASH_COMMAND and for a buffer access while busy. FLASH_COMMAND reads as
 zero.
+
+5.8 Limits of the timing settings
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every host-set field that sets a period, a delay, a tap count, a phase or a
+frame count is listed below with the values it accepts and the budget that
+sets the limit. A write outside the range is answered with status 2 and
+changes nothing, except where the table says that the field is not checked.
+
+==================================  ======================  ===============================================
+Field                               Accepted                Limit set by
+==================================  ======================  ===============================================
+INTEGRATION_FRAMES (N)              122 to 1,220,703        integration length of 999.4 us to 9.999999 s
+                                                            and the 54-bit accumulator bound (Spectrometer
+                                                            Specification, sections 2.6 and 4.1)
+PPS_OFFSET                          -12 to +12 cycles       the time-stamp snap to the 25-cycle marker
+                                                            period (Spectrometer Specification, section 4.3)
+SECONDS                             any                     no budget, a count of seconds
+PLACEMENT_SETTING bits 4:0          0 to 24                 the mod-25 placement counter (Spectrometer
+                                                            Specification, section 3.4)
+ALIGN_STATE bits 7:0 with bit 31    below 2 x bit time      the relock rule, which is exact only for a
+                                                            stored position inside the sample (Pin and Bank
+                                                            Plan, section 7.2). Checked against the bit time
+                                                            in force at the write.
+BASE_TAP                            0 to 127, not checked   the DELAYF range. A base tap above 127 less the
+                                                            bit time can leave the measurement no room, and
+                                                            such locks are refused and counted
+                                                            (COUNT_REFUSED), never taken.
+MEASURE bits 5:0 (guard band)       follows the guard       the guard budget of the marker (Pin and Bank
+                                    budget                  Plan, section 7.2)
+MEASURE bits 14:8 (bit time)        follows the guard       the relock margin of the same budget, bit time
+                                    budget                  less guard band
+ACCUMULATE_FRAMES (M)               1 to 65,535             the calibration sums' accumulator bound
+                                                            (Spectrometer Specification, section 2.6)
+SETTLE_FRAMES                       0 to 65,535             no budget. The tone flag covers every settling
+                                                            frame, whatever their number.
+SPI_HALF_PERIOD                     4 to 255                the synthesizer MISO round trip of 30 ns, which
+                                                            needs a half period of 32 ns or more (Pin and
+                                                            Bank Plan, section 7.5)
+==================================  ======================  ===============================================
 
 6 Concurrent requests
 ---------------------

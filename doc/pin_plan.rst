@@ -406,10 +406,13 @@ Synthesizer clock to MISO valid                                 15.0 ns  assumed
 syn_miso pin to the sampling register, with its setup           5.0 ns   assumed
 MISO round trip                                                 30.0 ns  derived
 MISO margin, half period less round trip                        18.0 ns  derived
+Shortest half period accepted by SPI_HALF_PERIOD, 4 cycles      32.0 ns  derived
+MISO margin at the shortest half period                         2.0 ns   derived
 ==============================================================  =======  ========
 
 The round trip fits a half period of 4 cycles (32 ns) with 2 ns to spare, so
-SPI_HALF_PERIOD must not be set below 4 with these figures. MISO holds until
+SPI_HALF_PERIOD must not be set below 4 with these figures. The register
+refuses a smaller value. MISO holds until
 the next falling edge has passed through the synthesizer, a half period after
 the sample, so its hold margin is a half period. syn_cs_n falls one half
 period before the first rising edge, rises one half period after the last

@@ -8,6 +8,7 @@ GOLDEN_RTL := rtl/common/ssb_pkg.sv \
               rtl/system/system_pkg.sv \
               rtl/common/sync_bit.sv \
               rtl/common/reset_sync.sv \
+              rtl/common/lamp_stretch.sv \
               rtl/common/cdc_word.sv \
               rtl/net/net_rgmii_rx.sv \
               rtl/net/net_rx_fifo.sv \

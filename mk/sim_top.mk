@@ -65,6 +65,7 @@ sim-top-cal-full: $(SIM_TOP)/b10/Vtb_top $(SIM_TOP)/b10/stimulus/stimulus.json #
 # ----------------------------------------------------------------------------
 SIM_GOLDEN_RTL := rtl/common/ssb_pkg.sv rtl/net/net_pkg.sv rtl/system/system_pkg.sv \
                   rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/cdc_word.sv \
+                  rtl/common/lamp_stretch.sv \
                   rtl/net/net_rgmii_rx.sv rtl/net/net_rx_fifo.sv rtl/net/net_rx_parse.sv \
                   rtl/net/net_dest_table.sv rtl/net/net_reg_service.sv rtl/net/net_reg_master.sv \
                   rtl/net/net_registers.sv rtl/net/net_reset_drops.sv rtl/net/net_tx.sv \

@@ -51,6 +51,7 @@ module capture_channel
   input  logic [5:0]            counter_taken,
   output logic                  counter_clear,
 
+  input  logic [7:0]            sample_taps,
   input  logic                  reg_access,
   input  logic                  reg_write,
   input  logic [3:0]            reg_index,
@@ -329,9 +330,14 @@ module capture_channel
   logic write_base;
   logic write_command;
   logic command_refused;
+  logic state_refused;
+
+  // A valid stored position outside the sample would let a relock move the
+  // label without the edge having crossed a sample boundary.
+  assign state_refused   = reg_wdata[31] && reg_wdata[7:0] >= sample_taps;
 
   // A COMMAND write refused for its relock bit does nothing at all
-  assign write_state     = reg_access && reg_write && reg_index == INDEX_ALIGN_STATE;
+  assign write_state     = reg_access && reg_write && reg_index == INDEX_ALIGN_STATE && !state_refused;
   assign write_base      = reg_access && reg_write && reg_index == INDEX_BASE_TAP;
   assign command_refused = reg_wdata[0] && !capture_alive;
   assign write_command   = reg_access && reg_write && reg_index == INDEX_COMMAND && !command_refused;
@@ -407,7 +413,7 @@ module capture_channel
         reg_rdata[7:0] = stored_position;
         reg_rdata[9:8] = stored_label;
         reg_rdata[31]  = stored_valid;
-        reg_error      = 1'b0;
+        reg_error      = reg_write && state_refused;
       end
 
       INDEX_EDGE: begin

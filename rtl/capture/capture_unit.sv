@@ -175,6 +175,7 @@ module capture_unit
   logic [5:0][2:0]     counter_pending [INPUTS];
   logic [5:0]          counter_taken   [INPUTS];
   logic [INPUTS-1:0]   counter_clear;
+  logic [7:0]          sample_taps;
 
   logic [1:0]          request_input;
   logic [INDEX_W-1:0]  request_index_input;
@@ -245,6 +246,7 @@ module capture_unit
       .counter_pending   (counter_pending[i]),
       .counter_taken     (counter_taken[i]),
       .counter_clear     (counter_clear[i]),
+      .sample_taps     (sample_taps),
       .reg_access      (channel_access[i]),
       .reg_write       (reg_request.we),
       .reg_index       (request_index),
@@ -427,8 +429,11 @@ module capture_unit
   logic        shared_error;
 
   logic shared_write;
+  logic phase_refused;
 
-  assign shared_write = reg_request.req && bus_live && request_in_block && request_shared && reg_request.we;
+  assign phase_refused = request_index == 4'd12 && reg_request.wdata[4:0] >= 5'(MARKER_CYCLES);
+  assign shared_write  = reg_request.req && bus_live && request_in_block && request_shared && reg_request.we &&
+                         !phase_refused;
 
   always_ff @(posedge ctrl_clk or posedge power_rst)
     if (power_rst) begin
@@ -436,12 +441,14 @@ module capture_unit
       measure.guard_taps    <= 6'd12;
       measure.bit_time_taps <= 7'd80;
     end else if (shared_write && request_index == 4'd12) begin
-      aligner_settings.phase         <= reg_request.wdata[4:0] < 5'(MARKER_CYCLES) ? reg_request.wdata[4:0] : '0;
+      aligner_settings.phase         <= reg_request.wdata[4:0];
       aligner_settings.from_register <= reg_request.wdata[8];
     end else if (shared_write && request_index == 4'd14) begin
       measure.guard_taps    <= reg_request.wdata[5:0];
       measure.bit_time_taps <= reg_request.wdata[14:8];
     end
+
+  assign sample_taps = {measure.bit_time_taps, 1'b0};
 
   always_comb begin
     shared_rdata = '0;
@@ -449,6 +456,7 @@ module capture_unit
     if (request_index == 4'd12) begin
       shared_rdata[4:0] = aligner_settings.phase;
       shared_rdata[8]   = aligner_settings.from_register;
+      shared_error      = reg_request.we && phase_refused;
     end else if (request_index == 4'd14) begin
       shared_rdata[5:0]  = measure.guard_taps;
       shared_rdata[14:8] = measure.bit_time_taps;

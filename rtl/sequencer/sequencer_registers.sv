@@ -10,6 +10,7 @@ module sequencer_registers #(
   parameter int SPI_BITS     = 24,
   parameter int POINT_BITS   = 16,
   parameter int BIN_BITS     = 10,
+  parameter int SPI_HALF_MIN = 4,
   localparam int N_W         = $clog2(N_MAX_FRAMES + 1),
   localparam int PREFIX_BITS = SPI_BITS - POINT_BITS,
   localparam int ENTRY_BITS  = POINT_BITS + BIN_BITS
@@ -126,7 +127,7 @@ module sequencer_registers #(
   logic                 frames_ok;
   logic                 points_ok;
   logic                 short_ok;
-  logic                 byte_ok;
+  logic                 half_ok;
   logic                 upper_zero;
   logic                 offset_ok;
 
@@ -147,7 +148,7 @@ module sequencer_registers #(
       frames_ok  <= 1'b0;
       points_ok  <= 1'b0;
       short_ok   <= 1'b0;
-      byte_ok    <= 1'b0;
+      half_ok    <= 1'b0;
       upper_zero <= 1'b0;
       offset_ok  <= 1'b0;
     end else begin
@@ -159,7 +160,8 @@ module sequencer_registers #(
       points_ok  <= request_data[31:8] == '0 && request_data[7:0] > 8'd1 &&
                     !(request_data[7] && request_data[6:0] != '0);
       short_ok   <= request_data[31:16] == '0 && request_data[15:0] != '0;
-      byte_ok    <= request_data[31:8] == '0 && request_data[7:0] != '0;
+      // A half period below SPI_HALF_MIN is shorter than the MISO round trip
+      half_ok    <= request_data[31:8] == '0 && !below(request_data, SPI_HALF_MIN);
       upper_zero <= request_data[31:16] == '0;
       offset_ok  <= request_data[31:4] == '0 && !below(12, 32'(request_data[3:0])) ||
                     request_data[31:4] == '1 && request_data[3:2] != 2'b00;
@@ -182,7 +184,7 @@ module sequencer_registers #(
                          select[POINTS]             && !points_ok ||
                          select[ACCUMULATE_FRAMES]  && !short_ok ||
                          select[SETTLE_FRAMES]      && !upper_zero ||
-                         select[SPI_HALF_PERIOD]    && !byte_ok ||
+                         select[SPI_HALF_PERIOD]    && !half_ok ||
                          select[TICKS] || select[TIMING_STATUS] || select[PPS_COUNTS] ||
                          select[SEQUENCE] || select[SWEEP_COUNTS];
   assign busy_refused  = select[POINTS] || select[ACCUMULATE_FRAMES] || select[SETTLE_FRAMES] ||

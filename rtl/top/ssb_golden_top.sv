@@ -9,7 +9,8 @@ module ssb_golden_top
     parameter logic [15:0] VERSION_MAJOR = 16'd1,
     parameter logic [15:0] VERSION_MINOR = 16'd0,
     parameter int          POR_LOG2      = 20,
-    parameter int          DELAY_CYCLES  = 50_000
+    parameter int          DELAY_CYCLES  = 50_000,
+    parameter int          LAMP_HOLD_CYCLES = 5_000_000
 ) (
     input  logic [3:0]  adc_dco,
     input  logic [23:0] adc_data,
@@ -252,6 +253,18 @@ module ssb_golden_top
     assign syn_mosi = 1'b0;
     assign syn_cs_n = 1'b1;
 
-    assign led = {1'b1, 1'b0, 1'b0, ref_locked};
+    logic ref_locked_ctrl;
+    logic ref_lamp;
+
+    sync_bit ref_lamp_sync (.clk(ctrl_clk), .rst(power_on_rst), .d(ref_locked), .q(ref_locked_ctrl));
+
+    lamp_stretch #(.HOLD_CYCLES(LAMP_HOLD_CYCLES)) ref_lamp_hold (
+        .clk  (ctrl_clk),
+        .rst  (power_on_rst),
+        .good (ref_locked_ctrl),
+        .lamp (ref_lamp)
+    );
+
+    assign led = {1'b1, 1'b0, 1'b0, ref_lamp};
 
 endmodule

@@ -14,7 +14,8 @@ module ssb_top
   parameter logic [15:0] VERSION_MAJOR    = 16'd1,
   parameter logic [15:0] VERSION_MINOR    = 16'd0,
   parameter logic [31:0] WATCHDOG_CYCLES  = 32'd3_000_000_000,
-  parameter int          DELAY_CYCLES     = 50_000
+  parameter int          DELAY_CYCLES     = 50_000,
+  parameter int          LAMP_HOLD_CYCLES = 5_000_000
 ) (
   input  logic [3:0]  adc_dco,
   input  logic [23:0] adc_data,
@@ -854,12 +855,34 @@ module ssb_top
   // ==========================================================================
   // Status lamps
   // ==========================================================================
+  // The reference lamp counts on ctrl_clk, which runs without the
+  // reference. The data lamp counts on dsp_clk, and while that clock is
+  // absent the DSP reset holds the lamp dark.
   logic [25:0] heartbeat;
+  logic        ref_locked_ctrl;
+  logic        ref_lamp;
+  logic        data_lamp;
 
   always_ff @(posedge ctrl_clk or posedge ctrl_rst)
     if (ctrl_rst) heartbeat <= '0;
     else          heartbeat <= heartbeat + 1'b1;
 
-  assign led = {heartbeat[25], &sample_valid, image_confirmed, ref_locked};
+  sync_bit u_ref_lamp_sync (.clk(ctrl_clk), .rst(power_on_rst), .d(ref_locked), .q(ref_locked_ctrl));
+
+  lamp_stretch #(.HOLD_CYCLES(LAMP_HOLD_CYCLES)) u_ref_lamp (
+    .clk  (ctrl_clk),
+    .rst  (power_on_rst),
+    .good (ref_locked_ctrl),
+    .lamp (ref_lamp)
+  );
+
+  lamp_stretch #(.HOLD_CYCLES(LAMP_HOLD_CYCLES * 5 / 2)) u_data_lamp (
+    .clk  (dsp_clk),
+    .rst  (dsp_rst_local[DSP_TOP]),
+    .good (&sample_valid),
+    .lamp (data_lamp)
+  );
+
+  assign led = {heartbeat[25], data_lamp, image_confirmed, ref_lamp};
 
 endmodule

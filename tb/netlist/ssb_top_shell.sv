@@ -11,7 +11,8 @@ module ssb_top #(
   parameter int N_MIN_FRAMES     = `NETLIST_N_MIN_FRAMES,
   parameter int TICKS_PER_SECOND = `NETLIST_TICKS_PER_SECOND,
   parameter int POR_LOG2         = `NETLIST_POR_LOG2,
-  parameter int LOG2_PPS_WAIT    = `NETLIST_LOG2_PPS_WAIT
+  parameter int LOG2_PPS_WAIT    = `NETLIST_LOG2_PPS_WAIT,
+  parameter int LAMP_HOLD_CYCLES = `NETLIST_LAMP_HOLD_CYCLES
 ) (
   input  logic [3:0]  adc_dco,
   input  logic [23:0] adc_data,
@@ -45,7 +46,7 @@ module ssb_top #(
   initial
     if (LOG2_BINS != `NETLIST_LOG2_BINS || N_MIN_FRAMES != `NETLIST_N_MIN_FRAMES ||
         TICKS_PER_SECOND != `NETLIST_TICKS_PER_SECOND || POR_LOG2 != `NETLIST_POR_LOG2 ||
-        LOG2_PPS_WAIT != `NETLIST_LOG2_PPS_WAIT)
+        LOG2_PPS_WAIT != `NETLIST_LOG2_PPS_WAIT || LAMP_HOLD_CYCLES != `NETLIST_LAMP_HOLD_CYCLES)
       $fatal(1, "ssb_top_shell: tb_top parameters differ from those of the synthesized netlist");
 
   ssb_top_netlist u_netlist (.*);

@@ -15,7 +15,7 @@ module tb_sequencer;
   localparam int SETTLE      = 6;
   localparam int ACCUMULATE  = 2;
   localparam int POINTS      = 2;
-  localparam int HALF_PERIOD = 2;
+  localparam int HALF_PERIOD = 4;
   localparam logic [23:0] TONE_OFF = 24'h0A0B0C;
   localparam logic [7:0]  PREFIX   = 8'h5A;
 
@@ -1234,7 +1234,7 @@ module tb_sequencer;
     write_reg(SPI_WORD, 32'h00C0_FFEE);
     dsp_cycles(30 * FRAME / 4);
     write_reg(SWEEP_CONTROL, 32'h2);
-    dsp_cycles((SETTLE + 3) * FRAME);
+    dsp_cycles((SETTLE + 5) * FRAME);
     read_reg(SWEEP_CONTROL, value);
     check(value[2:0] == 3'd1 && !value[4], $sformatf("SWEEP_CONTROL %02h after the idle abort settled", value[7:0]));
     read_reg(SPI_WORD, value);
@@ -1526,7 +1526,7 @@ module tb_sequencer;
           $sformatf("%0d SPI words after the DSP reset, the first %06h", spi_words.size() - words,
                     spi_words.size() > words ? spi_words[words].word : 24'h0));
     write_reg(SWEEP_CONTROL, 32'h2);
-    dsp_cycles((SETTLE + 3) * FRAME);
+    dsp_cycles((SETTLE + 5) * FRAME);
     read_reg(SWEEP_CONTROL, value);
     check(value[2:0] == 3'd1 && !value[4], $sformatf("SWEEP_CONTROL %02h after the raw word and tone-off", value[7:0]));
     cases++;
@@ -1612,7 +1612,7 @@ module tb_sequencer;
   task automatic miso_case();
     logic [31:0] value;
     int          words;
-    int          halves [3] = '{1, 2, 6};
+    int          halves [3] = '{4, 5, 6};
     int          modes  [3] = '{MISO_WINDOW_ONLY, MISO_JUST_AFTER, MISO_JUST_BEFORE};
     string       names  [3] = '{"only around the sampling edge", "just after the sampling edge",
                                 "just before the sampling edge"};

@@ -27,6 +27,7 @@ module tb_top;
   parameter int POR_LOG2         = 10;
   parameter int LOG2_PPS_WAIT    = 17;
   parameter int SEGMENT_LIMIT    = 1 << 20;
+  parameter int LAMP_HOLD_CYCLES = 16;
 
   localparam int BINS       = 1 << LOG2_BINS;
   localparam int FRAME_NS   = 8 * BINS;
@@ -119,7 +120,8 @@ module tb_top;
     .N_MIN_FRAMES     (N_MIN_FRAMES),
     .TICKS_PER_SECOND (TICKS_PER_SECOND),
     .POR_LOG2         (POR_LOG2),
-    .LOG2_PPS_WAIT    (LOG2_PPS_WAIT)
+    .LOG2_PPS_WAIT    (LOG2_PPS_WAIT),
+    .LAMP_HOLD_CYCLES (LAMP_HOLD_CYCLES)
   ) dut (.*);
 `endif
 
