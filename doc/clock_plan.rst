@@ -263,14 +263,15 @@ first stored byte and its commit. The MAC stores the first byte of a frame 14
 rgmii_rxc cycles after the frame's first preamble symbol is sampled (7 cycles
 when the frame begins with its SFD), so every frame whose first symbol is
 sampled after the sys reset is released is received whole. A frame received
-whole and waiting in the FIFO when a hold begins is lost without being
-counted as dropped.
+whole and waiting in the FIFO when a hold begins is lost, and it is counted
+in RX_DROPPED after the reset by the rule of the Interface Specification,
+section 5.2.
 
 After a receive reset the MAC takes every frame whose first preamble symbol
 is sampled in the first rgmii_rxc cycle after the release or later. A frame
 whose first symbol was sampled while the reset was asserted is ignored up to
-its end, and it is counted in RX_DROPPED only when it was already in flight
-as the reset asserted. The write side of the FIFO leaves reset 3 cycles after
+its end and counted in RX_DROPPED, as is a frame in flight as the reset
+asserted. The write side of the FIFO leaves reset 3 cycles after
 the release, long before that first byte.
 
 A register request to a domain in reset or with its clock absent is answered

@@ -162,13 +162,16 @@ and f8044c0 met every step but place and route and the packing that depends on i
    minutes on a quiet machine in runs 13 and 14 and in 55 to 180 minutes beside the release
    simulations; `make pnr` stops a seed after three hours (PNR_TIME_LIMIT), which stopped seed 2 in
    runs 11 and 12.
-2. Units alone below the 167 MHz aim (125 MHz is met alone): the host link reaches 155.3 to 158.6
-   MHz on sys_clk over four seeds and 162.0 MHz on rgmii_rxc on one of them (f8044c0, run record "Host
-   link out-of-context timing and utilization"). The sys_clk limit is the register service's buffer,
-   a block RAM in 36-bit mode read without its output register through the read-during-write
-   multiplexer that Yosys adds, so the output-register rewrite cannot take it; registering the read
-   once more in fabric, or a buffer shape whose output register can be used, is the next step. Capture
-   with four inputs clears the aim by 0.5 MHz.
+2. Units alone below the 167 MHz aim (125 MHz is met alone): the host link reached 155.3 to 158.6
+   MHz on sys_clk alone at release 1.0. Its register service buffer now has no read-during-write
+   logic (a simulation assertion holds that its read and write never meet on one address; there is
+   no proof) and is read through a fabric register, and the frame check compare is registered: at
+   da2270b the link alone reaches 166.8, 156.1 and 166.3 MHz on sys_clk on seeds 1, 2 and 4 (seed 3
+   not rerun) with rx_clk met on every seed run, so the aim is still missed on seed 2 (run record
+   "Host link out-of-context timing and utilization" holds the 1.0 runs only). The readout alone
+   at 0627fab reaches 165.1 and 165.8 MHz on dsp_clk on seeds 3 and 4, below the aim, since the
+   read index change of 2b5ad5b (176.7 to 183.5 on sys_clk, 177.6 and 180.0 on dsp_clk on seeds 1
+   and 2). Capture with four inputs clears the aim by 0.5 MHz.
 3. Resource estimates exceeded: capture 4,153 LUT4 for four inputs against 2,800; the sequencer
    2,079 LUT4 against 1,500, mostly the stamp pipeline, and one EBR for the tone table; host link
    and readout about 4,990 LUT4 against 4,500.
@@ -195,20 +198,33 @@ and f8044c0 met every step but place and route and the packing that depends on i
     in that state an input whose marker has no room for its stall is refused every period (C8). A PPS
     that arrives after such a free start is checked against the free-running phase, so it sets
     PLACEMENT_STATUS bit 11 unless it lands within a cycle of it.
-12. The solver's minimum power has no register and its status cannot be read, so a tone table entry
-    with a wrong bin, or a synthesizer that loses lock, gives a noise peak stored as a valid point
-    (C10).
-13. SPI_HALF_PERIOD values 1 to 3 break the synthesizer MISO budget with the assumed figures; the
-    register accepts them.
+12. The solver refuses a point below MIN_POWER (power-up 1,024, set for M = 128) or off its table
+    bin, and a sweep with a refused point keeps the set in use (SOLVER_STATUS says which point and
+    why). MIN_POWER is a fixed sum, so the host must set it to about 8 M for its own M; the default
+    refuses the model's tone at M = 1, the power-up ACCUMULATE_FRAMES, and at 64 bins it refuses
+    noise only up to about M = 370. A window read during an accumulation only sets a status bit and
+    does not refuse the point. The refusal is tested by the model and the solver unit testbench;
+    the top-level scenarios of a synthesizer losing lock and a wrong table bin are not yet in.
+13. SPI_HALF_PERIOD accepts 4 to 255 and refuses smaller values, which break the synthesizer MISO
+    budget with the assumed figures (2 ns margin at 4); PLACEMENT_SETTING above 24 and an
+    ALIGN_STATE position outside the sample are refused. Every host-set timing field is listed with
+    its limit in the Interface Specification, section 5.8. The guard band and bit time of MEASURE
+    have no refusal, a MEASURE write that shrinks the bit time does not recheck stored positions,
+    and BASE_TAP is not checked. The new refusals have no testbench case yet.
 14. A sequence number that the sequencer consumed without opening an integration still gets zero
     fields in its aborted header, and the readout's capture on the opening record can tear in the
     same edge as a DSP reset.
-15. The status lamps are not stretched, so a short dropout never shows.
+15. The reference and data lamps are held dark for 100 ms after a fault, counted on ctrl_clk and
+    dsp_clk (LAMP_HOLD_CYCLES, 16 in the top-level testbench). A PLL A unlock shorter than one
+    ctrl_clk period can be missed by the reference lamp. No top-level scenario yet checks a
+    one-cycle fault on a lamp.
 16. The Murphi models do not include the frame-end confirmation of sent packets, the records kept
     across a DSP reset or the deferred sys reset of the register service.
-17. A frame already whole in the receive FIFO when a sys reset hits is lost without being counted, and
-    a frame that begins during a receive reset is counted only if it was in flight when the reset
-    asserted.
+17. Every frame that begins on the receive pins after power-up is counted once in RX_FRAMES,
+    RX_CRC_ERRORS or RX_DROPPED across receive and sys resets (Interface Specification, section
+    5.2). The counting assumes a reset held longer than about six cycles; a receive reset that
+    asserts in the cycle in which a frame closes is sampled without a synchronizer and can count
+    that frame twice or not at all. The rule has no testbench case of its own yet.
 18. The stamp is exact only while the estimate lies within 12 cycles of the true time; with no valid
     input it uses a delay of 12, which holds for a placement from the first lock only; PPS_OFFSET
     steps by two samples, so an odd-sample board offset leaves one sample.
