@@ -34,6 +34,8 @@ SCENARIOS = {
     "cal_abort":  (4000, [], "short"),
     "cal_banks":  (4000, [], "short"),
     "cal_full":   (400000, [], "full"),
+    "lamps":      (3000, []),
+    "limits":     (2000, []),
 }
 # cal_full also runs at LOG2_BINS 6 with --cal-plan short, outside sim-top
 DEFAULT_SCENARIOS = [name for name in SCENARIOS if name != "cal_full"]

@@ -1,0 +1,219 @@
+// ============================================================================
+// scenarios_lamps.svh : fault lamp hold times and refused settings
+// ============================================================================
+
+`ifndef TB_GOLDEN
+`ifndef TB_NETLIST
+// ----------------------------------------------------------------------------
+// Lamp monitors
+// ----------------------------------------------------------------------------
+// Each lamp is checked at every edge of its clock against the history of its
+// condition. The reference lamp sees PLL A lock 3 ctrl_clk cycles late, the
+// data lamp sees the valid bits 1 dsp_clk cycle late, and each must stay dark
+// until its condition held for H edges. Two edges of slack are allowed
+// before a lamp that should have returned is called late.
+localparam int REF_LAMP_HOLD  = 16;
+localparam int DATA_LAMP_HOLD = REF_LAMP_HOLD * 5 / 2;
+
+bit          lamp_watch      = 1'b0;
+logic [63:0] lock_history    = '0;
+logic [63:0] valid_history   = '0;
+int          ref_lamp_errors  = 0;
+int          data_lamp_errors = 0;
+int          ref_lamp_returns  = 0;
+int          data_lamp_returns = 0;
+int          ref_lamp_shows    = 0;
+int          data_lamp_shows   = 0;
+logic        ref_lamp_last  = 1'b0;
+logic        data_lamp_last = 1'b0;
+
+function automatic bit held(input logic [63:0] history, input int first, input int count);
+  for (int edge_index = first; edge_index < first + count; edge_index++)
+    if (!history[edge_index]) return 1'b0;
+  return 1'b1;
+endfunction
+
+always @(posedge dut.ctrl_clk) begin
+  if (lamp_watch) begin
+    if (led[0] && !held(lock_history, 2, REF_LAMP_HOLD)) begin
+      ref_lamp_errors++;
+      if (ref_lamp_errors <= 4)
+        check(1'b0, $sformatf("led[0] lit with PLL A lock held %0d of the %0d ctrl_clk edges ending 3 before",
+                              $countones(lock_history[2 +: REF_LAMP_HOLD]), REF_LAMP_HOLD));
+    end
+    if (!led[0] && held(lock_history, 0, REF_LAMP_HOLD + 4)) begin
+      ref_lamp_errors++;
+      if (ref_lamp_errors <= 4)
+        check(1'b0, $sformatf("led[0] dark with PLL A locked for the last %0d ctrl_clk edges",
+                              REF_LAMP_HOLD + 4));
+    end
+    if (led[0] && !ref_lamp_last) ref_lamp_returns++;
+    if (!led[0] && ref_lamp_last) ref_lamp_shows++;
+  end
+  ref_lamp_last = led[0];
+  lock_history  = {lock_history[62:0], dut.ref_locked};
+end
+
+always @(posedge dut.dsp_clk) begin
+  if (lamp_watch) begin
+    if (led[2] && !held(valid_history, 0, DATA_LAMP_HOLD)) begin
+      data_lamp_errors++;
+      if (data_lamp_errors <= 4)
+        check(1'b0, $sformatf("led[2] lit with every input valid at %0d of the last %0d dsp_clk edges",
+                              $countones(valid_history[0 +: DATA_LAMP_HOLD]), DATA_LAMP_HOLD));
+    end
+    if (!led[2] && !dut.dsp_rst && held(valid_history, 0, DATA_LAMP_HOLD + 2)) begin
+      data_lamp_errors++;
+      if (data_lamp_errors <= 4)
+        check(1'b0, $sformatf("led[2] dark with every input valid for the last %0d dsp_clk edges",
+                              DATA_LAMP_HOLD + 2));
+    end
+    if (led[2] && !data_lamp_last) data_lamp_returns++;
+    if (!led[2] && data_lamp_last) data_lamp_shows++;
+  end
+  data_lamp_last = led[2];
+  valid_history  = {valid_history[62:0], &dut.sample_valid && !dut.dsp_rst};
+end
+
+// Dark time of a lamp after the end of its fault, for the record
+task automatic lamp_dark_time(input int lamp, input string fault);
+  real restored;
+  if (lamp == 0) wait (!dut.ref_locked);
+  else           wait (!(&dut.sample_valid));
+  if (lamp == 0) wait (dut.ref_locked);
+  else           wait (&dut.sample_valid);
+  restored = $realtime;
+  if (lamp == 0) wait (led[0]);
+  else           wait (led[2]);
+  event_line($sformatf("led[%0d] returned %0.0f ns after the %s ended", lamp, $realtime - restored, fault));
+endtask
+`endif
+
+// ----------------------------------------------------------------------------
+// Scenarios
+// ----------------------------------------------------------------------------
+// A fault as short as the bench can make it on each held lamp: one missing DCO
+// period on input 3 for led[2], and the reference stopped for 300 ns, which
+// unlocks PLL A, for led[0] and again led[2] through the DSP reset.
+task automatic scenario_lamps();
+  int data_shows;
+  int ref_shows;
+  event_line("expect matched 2");
+  bring_up(ci_frames);
+  wait_closed(1);
+`ifndef TB_NETLIST
+  lamp_watch = 1'b1;
+  #2000.0;
+  check_lamps(1'b1, 1'b0, 1'b1, "before the faults");
+
+  event_line("disturb 0x408 dropout of 1 DCO period on input 3");
+  data_shows = data_lamp_shows;
+  dropout(3, 1);
+  fork
+    lamp_dark_time(2, "input loss");
+  join_none
+  #5000.0;
+  wait_placed(4'b1000);
+  #2000.0;
+  check(data_lamp_shows > data_shows, "led[2] never went dark for the input loss");
+  check_lamps(1'b1, 1'b0, 1'b1, "after input 3 was placed again");
+  event_line("quiet 0x07FF");
+  wait_clean(1);
+
+  event_line("dsp_reset");
+  event_line("disturb 0x200 reference stopped for 300 ns");
+  ref_shows  = ref_lamp_shows;
+  data_shows = data_lamp_shows;
+  ref_on = 1'b0;
+  #300.0;
+  ref_on = 1'b1;
+  fork
+    lamp_dark_time(0, "PLL A unlock");
+  join_none
+  #20000.0;
+  wait_placed(4'hF);
+  #2000.0;
+  check(ref_lamp_shows > ref_shows, "led[0] never went dark for the PLL A unlock");
+  check(data_lamp_shows > data_shows, "led[2] never went dark for the DSP reset");
+  check_lamps(1'b1, 1'b0, 1'b1, "after the reference returned");
+  set_time();
+  event_line("quiet 0x07FF");
+  wait_clean(1);
+
+  check(ref_lamp_returns >= 1 && data_lamp_returns >= 2,
+        $sformatf("lamps relit %0d (led[0]) and %0d (led[2]) times, expected at least 1 and 2",
+                  ref_lamp_returns, data_lamp_returns));
+  event_line($sformatf("lamp errors %0d (led[0]) %0d (led[2])", ref_lamp_errors, data_lamp_errors));
+  lamp_watch = 1'b0;
+`endif
+endtask
+
+// A refused write must answer 2 and leave the register as it was, and a
+// write at the limit must answer 0 and read back
+task automatic expect_refused(input int address, input logic [31:0] value, input logic [31:0] mask,
+                              input string name);
+  logic [31:0] previous;
+  logic [31:0] current;
+  int          status;
+  host.read(address, previous);
+  host.try_write(address, value, status);
+  host.read(address, current);
+  check(status == 2, $sformatf("%s write %08x answered %0d, expected 2", name, value, status));
+  check((current & mask) == (previous & mask),
+        $sformatf("%s reads %08x after a refused write of %08x, %08x before", name, current, value, previous));
+endtask
+
+task automatic expect_accepted(input int address, input logic [31:0] value, input logic [31:0] mask,
+                               input string name);
+  logic [31:0] current;
+  int          status;
+  host.try_write(address, value, status);
+  host.read(address, current);
+  check(status == 0, $sformatf("%s write %08x answered %0d, expected 0", name, value, status));
+  check((current & mask) == (value & mask), $sformatf("%s reads %08x after a write of %08x", name, current, value));
+endtask
+
+localparam int CAL_SPI_HALF_PERIOD = 'h0520;
+localparam int ADC_MEASURE         = 'h0338;
+
+task automatic scenario_limits();
+  logic [31:0] measure;
+  int          bit_time;
+  event_line("expect matched 1");
+  bring_up(ci_frames);
+  wait_clean(1);
+
+  // synthesizer half period, 4 to 255
+  expect_accepted(CAL_SPI_HALF_PERIOD, 32'd255, 32'hFF, "SPI_HALF_PERIOD");
+  expect_accepted(CAL_SPI_HALF_PERIOD, 32'd4, 32'hFF, "SPI_HALF_PERIOD");
+  for (int value = 0; value <= 3; value++)
+    expect_refused(CAL_SPI_HALF_PERIOD, value, 32'hFF, "SPI_HALF_PERIOD");
+  expect_accepted(CAL_SPI_HALF_PERIOD, 32'd6, 32'hFF, "SPI_HALF_PERIOD");
+
+  // placement phase, 0 to 24, with and without the host setting in use
+  expect_accepted(ADC_PLACEMENT_SETTING, 32'd24, 32'h11F, "PLACEMENT_SETTING");
+  expect_refused(ADC_PLACEMENT_SETTING, 32'd25, 32'h11F, "PLACEMENT_SETTING");
+  expect_refused(ADC_PLACEMENT_SETTING, 32'h119, 32'h11F, "PLACEMENT_SETTING");
+  expect_refused(ADC_PLACEMENT_SETTING, 32'h11F, 32'h11F, "PLACEMENT_SETTING");
+  expect_accepted(ADC_PLACEMENT_SETTING, 32'd0, 32'h11F, "PLACEMENT_SETTING");
+
+  // stored edge position below two bit times, checked only with bit 31 set
+  host.read(ADC_MEASURE, measure);
+  bit_time = measure[14:8];
+  event_line($sformatf("bit time %0d taps", bit_time));
+  for (int adc = 0; adc < 4; adc++) begin
+    string name;
+    name = $sformatf("ALIGN_STATE of input %0d", adc);
+    expect_accepted(adc_register(adc, ADC_ALIGN_STATE), 32'h8000_0000 | (2 * bit_time - 1), 32'h8000_03FF, name);
+    expect_refused(adc_register(adc, ADC_ALIGN_STATE), 32'h8000_0000 | (2 * bit_time), 32'h8000_03FF, name);
+    expect_refused(adc_register(adc, ADC_ALIGN_STATE), 32'h8000_01FF, 32'h8000_03FF, name);
+    expect_accepted(adc_register(adc, ADC_ALIGN_STATE), 2 * bit_time, 32'h8000_03FF, name);
+  end
+
+  // the limit follows the bit time in force
+  host.write(ADC_MEASURE, {measure[31:15], 7'd60, measure[7:0]});
+  expect_refused(ADC_ALIGN_STATE, 32'h8000_0078, 32'h8000_03FF, "ALIGN_STATE at a bit time of 60");
+  expect_accepted(ADC_ALIGN_STATE, 32'h8000_0077, 32'h8000_03FF, "ALIGN_STATE at a bit time of 60");
+  host.write(ADC_MEASURE, measure);
+endtask
+`endif
