@@ -305,10 +305,24 @@ module net_rx_parse (
   // A datagram shorter than its UDP length is ignored, not answered. The
   // request is decoded here, a cycle before it is offered, so the service's
   // accept and the parser's return to RECEIVE see registered fields only.
+  // The decision is registered every cycle. Its last input, the count byte,
+  // arrives at least six bytes before the frame's end, so the registered
+  // value has settled when FINISH takes it (asserted below).
   logic malformed;
+  logic malformed_now;
 
-  assign malformed = (magic != REG_MAGIC) || !(request_op == OP_READ || request_op == OP_WRITE || request_op == OP_SYNC)
-                     || !count_ok || (request_sync && count_byte != 8'd1) || (udp_length != expected_length);
+  assign malformed_now = (magic != REG_MAGIC) || !(request_op == OP_READ || request_op == OP_WRITE || request_op == OP_SYNC)
+                         || !count_ok || (request_sync && count_byte != 8'd1) || (udp_length != expected_length);
+
+  always_ff @(posedge clk)
+    malformed <= malformed_now;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && state == FINISH)
+      assert (malformed == malformed_now)
+        else $error("net_rx_parse: a request field changed in the cycle before FINISH");
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
