@@ -19,6 +19,7 @@ LANES = [
         ("lint",              "lint",         600),
         ("model unit tests",  "model-test",   600),
         ("pin plan",          "pin-check",    120),
+        ("timing checker",    "timing-selftest", 120),
         ("unit testbenches",  "sim-units",   1800),
         ("more unit benches", "sim-units2",  1800),
         ("top testbench",     "sim-top",     1800),

@@ -29,8 +29,12 @@ CROSSING_BOUND = {
     "solver_clk": 16.0, "ctrl_clk": 20.0,
 }
 
-FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
-CROSS = re.compile(r"Max delay (?:posedge|negedge) (\S+)\s+-> (?:posedge|negedge) (\S+)\s*: ([\d.]+) ns")
+FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)[ \t]*$", re.M)
+EVENT = r"(?:(?:posedge|negedge)\s+(\S+?)|(<async>))"
+FMAX_PAIR = re.compile(r"Max frequency for\s+" + EVENT + r"\s+->\s+" + EVENT +
+                       r"\s*: ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)[ \t]*$", re.M)
+CROSS = re.compile(r"Max delay\s+" + EVENT + r"\s+->\s+" + EVENT + r"\s*: ([\d.]+) ns[ \t]*$", re.M)
+REPORT_LINE = re.compile(r"Max (frequency|delay)\b")
 HOLD = re.compile(r"(hold|min) time violation", re.IGNORECASE)
 MULTS = re.compile(r"MULT18X18D:\s+(\d+)/\s*\d+")
 REGISTERS = ("REG_INPUTA_CLK", "REG_INPUTB_CLK", "REG_INPUTC_CLK", "REG_PIPELINE_CLK", "REG_OUTPUT_CLK")
@@ -117,10 +121,23 @@ def main():
         if abs(target - frequency) > 0.01:
             errors.append(f"clock {name}: constrained at {target} MHz, the specification's is {frequency} MHz")
         if achieved < frequency or verdict != "PASS":
-            errors.append(f"clock {name}: {achieved:.2f} MHz, below {frequency} MHz")
+            errors.append(f"clock {name}: {achieved:.2f} MHz ({verdict} at {target} MHz), needs {frequency} MHz")
         print(f"clock {name:<12} {achieved:8.2f} MHz  (needs {frequency} MHz)")
     for name in sorted(set(seen) - set(expected)):
         print(f"clock {name:<12} {seen[name][0]:8.2f} MHz  (not a clock of the specification)")
+
+    # Related clocks and opposite edges of one clock get a line per pair
+    for source, source_async, destination, destination_async, achieved, verdict, target in FMAX_PAIR.findall(routed):
+        source = clock_name(source or source_async, arguments.golden)
+        destination = clock_name(destination or destination_async, arguments.golden)
+        print(f"pair  {source:>12} -> {destination:<12} {float(achieved):8.2f} MHz  ({verdict} at {target} MHz)")
+        if verdict != "PASS" or float(achieved) < float(target):
+            errors.append(f"pair {source} -> {destination}: {achieved} MHz, {verdict} at {target} MHz")
+
+    # A report line none of the patterns reads could hide a failure
+    for line in routed.splitlines():
+        if REPORT_LINE.search(line) and not (FMAX.search(line) or FMAX_PAIR.search(line) or CROSS.search(line)):
+            errors.append(f"unparsed report line: {line.strip()}")
 
     for line in routed.splitlines():
         if HOLD.search(line):
@@ -147,8 +164,9 @@ def main():
             print(f"multipliers: {count} MULT18X18D, {len(problems)} registers on a clock other than CLK0's")
 
     crossings = CROSS.findall(routed)
-    for source, destination, delay in crossings:
-        source, destination = clock_name(source, arguments.golden), clock_name(destination, arguments.golden)
+    for source, source_async, destination, destination_async, delay in crossings:
+        source = clock_name(source or source_async, arguments.golden)
+        destination = clock_name(destination or destination_async, arguments.golden)
         if source == destination or source == "<async>" or destination == "<async>":
             continue
         bound = CROSSING_BOUND.get(destination)

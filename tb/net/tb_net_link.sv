@@ -1180,6 +1180,89 @@ module tb_net_link;
   endtask
 
   // ==========================================================================
+  // Receive counters across receive and sys resets
+  // ==========================================================================
+  // Every frame is counted in RX_FRAMES, RX_CRC_ERRORS or RX_DROPPED, and a
+  // frame that a reset takes from the parser after RX_FRAMES has counted it
+  // is counted again in RX_DROPPED within 3 us of the release.
+  task automatic read_rx_counts(output int counts [3], input string what);
+    response_t response;
+    transact(request_payload(seq, OP_READ, 3, 32'h0000_0120), response);
+    expect_response(response, seq, OP_READ, STATUS_OK, 3, 32'h0000_0120, what);
+    for (int k = 0; k < 3; k++)
+      counts[k] = (response.valid && response.data.size() == 3) ? int'(response.data[k]) : -1;
+    seq++;
+  endtask
+
+  task automatic rx_accounting_cases();
+    int          start [3];
+    int          finish [3];
+    int          rises [3];
+    int          sent;
+    int          earlier;
+    bit          found;
+    frame_t      frame;
+    logic [31:0] data [$];
+    realtime     released;
+    data.push_back(32'h0000_0C5A);
+    repeat (400) @(posedge sys_clk);
+    read_rx_counts(start, "receive counters before the reset cases");
+    rises = '{0, 0, 0};
+    sent = 0;
+
+    // Whole in the receive FIFO when a sys reset asserts
+    earlier = writes_to(16'h0030);
+    send(udp_frame(request_payload(seq, OP_WRITE, 1, 32'h0000_0030, data)));
+    sent++;
+    pulse_reset(1'b0, 20);
+    wait_frame(8us, found, frame);
+    rises[0]++;
+    if (writes_to(16'h0030) == earlier) rises[2]++;
+    $display("frame whole in the receive FIFO at a sys reset: %s",
+             writes_to(16'h0030) == earlier ? "dropped by the parser" : "executed before the reset");
+    if (writes_to(16'h0030) != earlier) seq++;
+
+    // First symbol sampled while the receive reset is asserted, released
+    // mid-frame and after the frame
+    for (int late = 0; late < 2; late++) begin
+      earlier = writes_to(16'h0034);
+      @(posedge rx_clk);
+      #1.1 rx_rst = 1'b1;
+      fork
+        send(udp_frame(request_payload(seq, OP_WRITE, 1, 32'h0000_0034, data)));
+        begin
+          repeat (late ? 200 : 30) @(posedge rx_clk);
+          #0.1 rx_rst = 1'b0;
+        end
+      join
+      sent++;
+      rises[2]++;
+      wait_frame(8us, found, frame);
+      check(!found, $sformatf("frame begun in a receive reset (release %s) was answered", late ? "after it" : "mid-frame"));
+      check(writes_to(16'h0034) == earlier,
+            $sformatf("frame begun in a receive reset (release %s) was executed", late ? "after it" : "mid-frame"));
+    end
+    released = $realtime;
+
+    // Read 3 us after the last release, the read itself in RX_FRAMES
+    while ($realtime < released + 3us) @(posedge sys_clk);
+    read_rx_counts(finish, "receive counters 3 us after the last release");
+    rises[0]++;
+    sent++;
+    check(finish[0] - start[0] == rises[0],
+          $sformatf("RX_FRAMES rose by %0d across the reset cases, expected %0d", finish[0] - start[0], rises[0]));
+    check(finish[1] - start[1] == rises[1],
+          $sformatf("RX_CRC_ERRORS rose by %0d across the reset cases, expected %0d", finish[1] - start[1],
+                    rises[1]));
+    check(finish[2] - start[2] == rises[2],
+          $sformatf("RX_DROPPED rose by %0d across the reset cases, expected %0d", finish[2] - start[2], rises[2]));
+    check((finish[0] + finish[1] + finish[2]) - (start[0] + start[1] + start[2]) >= sent,
+          $sformatf("receive counters rose by %0d in all for %0d frames sent",
+                    (finish[0] + finish[1] + finish[2]) - (start[0] + start[1] + start[2]), sent));
+    cases++;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -1205,6 +1288,7 @@ module tb_net_link;
     reset_edges_case(1'b0, 16'h002C);
     reset_drop_counts(expect_dropped);
     exactly_once_cases();
+    rx_accounting_cases();
 
     if (errors != 0) begin
       $display("FAIL net_link: %0d errors in %0d checks", errors, checks);
