@@ -251,6 +251,11 @@ class Calibration:
                     point = None
                     continue
                 entry = self.entries.get((value["tone"], value["index"]))
+                # a scenario that rewrites a table entry logs it
+                for changed, args in self.checker.events("table_entry"):
+                    address, data = int(args[0], 16), int(args[1], 16)
+                    if changed < time and entry is not None and address == (value["tone"] << 7) | value["index"]:
+                        entry = dict(entry, bin=(data >> 16) & 0x3FF)
                 if value["first"] and value["index"] == 0 and value["tone"] == 0:
                     points_per_sideband = int(([c for t, c in configured if t < time] or
                                                [dict(points=self.plan["points"])])[-1]["points"])
@@ -561,6 +566,10 @@ class Calibration:
                   f"tone flag: {len(wrong)} frames against the rule")
 
         # accumulated frames hold only the settled tone of their point
+        frame_ns = self.checker.model.bins * CYCLE_NS
+        relocks = [t for t, _ in self.checker.events("synthesizer_relock")]
+        unlocked = [(t, min([r for r in relocks if r > t] or [float("inf")]))
+                    for t, _ in self.checker.events("synthesizer_unlock")]
         for point in self.point_runs:
             run = point["run"]
             want = point["entry"]["segment"]
@@ -569,6 +578,10 @@ class Calibration:
             if segments is None:
                 continue
             found = set(np.unique(segments).tolist())
+            # while the scenario holds the synthesizer unlocked, its output is quiet
+            if any(start < run["frames"][-1]["time"] and run["frames"][0]["time"] < end + 20 * frame_ns
+                   for start, end in unlocked):
+                found = (found - {0}) or {want}
             if found != {want}:
                 self.fail(f"{label}: the accumulated frames hold segments {sorted(found)} at the pins, expected only "
                           f"segment {want} (the settled tone of bin {point['entry']['bin']})")

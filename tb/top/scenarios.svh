@@ -1450,6 +1450,8 @@ task automatic scenario_cal_banks();
   wait_clean(2);
 endtask
 
+`include "scenarios_solver.svh"
+
 `endif
 
 // ----------------------------------------------------------------------------
@@ -1498,6 +1500,8 @@ endtask
 `SCENARIO("cal_abort",  scenario_cal_abort())
 `SCENARIO("cal_full",   scenario_cal_full())
 `SCENARIO("cal_banks",  scenario_cal_banks())
+`SCENARIO("cal_wrong_bin",  scenario_cal_wrong_bin())
+`SCENARIO("cal_lock_loss",  scenario_cal_lock_loss())
 `endif
 
 function automatic bit known_scenario(input string name);
@@ -1506,6 +1510,6 @@ function automatic bit known_scenario(input string name);
 `else
   return name inside {"basic", "link", "dropout", "clock_loss", "drift", "r1", "r2", "r3", "r8", "ref_absent",
                       "resets", "tb6", "tb7", "banks", "cal", "cal_max", "cal_abort",
-                      "cal_full", "cal_banks"};
+                      "cal_full", "cal_banks", "cal_wrong_bin", "cal_lock_loss"};
 `endif
 endfunction

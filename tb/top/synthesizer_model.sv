@@ -11,7 +11,9 @@
 // latched word the output keeps its previous state for settle_ns and then
 // takes the new one, with lock low in between. The output is reported as the
 // segment of ADC samples that carries it: 0 without tone, otherwise the
-// segment that segment_of gives for the offset word.
+// segment that segment_of gives for the offset word. While lose_lock holds,
+// lock stays low and the output carries no tone, and regain_lock restores the
+// settled state.
 module synthesizer_model (
   input  logic sclk,
   input  logic mosi,
@@ -32,6 +34,8 @@ module synthesizer_model (
   int          segment = 0;
   int          settling = 0;
   int          unknown_words = 0;
+  bit          unlocked = 1'b0;
+  int          settled_segment = 0;
 
   initial lock = 1'b1;
 
@@ -71,10 +75,24 @@ module synthesizer_model (
       begin
         #(settle_ns);
         settling--;
-        if (settling == 0) lock = 1'b1;
-        segment = target;
+        if (settling == 0 && !unlocked) lock = 1'b1;
+        settled_segment = target;
+        if (!unlocked) segment = target;
       end
     join_none
+  endtask
+
+  // Loss of lock
+  task automatic lose_lock();
+    unlocked = 1'b1;
+    lock = 1'b0;
+    segment = 0;
+  endtask
+
+  task automatic regain_lock();
+    unlocked = 1'b0;
+    if (settling == 0) lock = 1'b1;
+    segment = settled_segment;
   endtask
 
 endmodule
