@@ -13,7 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # Checks: name, make target, time limit in seconds. The lanes run side by
 # side, since synthesis takes one core while the testbenches take the rest;
-# the planted faults run after both.
+# the planted faults run after all of them.
 LANES = [
     [
         ("lint",              "lint",         600),
@@ -22,6 +22,8 @@ LANES = [
         ("timing checker",    "timing-selftest", 120),
         ("unit testbenches",  "sim-units",   1800),
         ("more unit benches", "sim-units2",  1800),
+    ],
+    [
         ("top testbench",     "sim-top",     1800),
     ],
     [

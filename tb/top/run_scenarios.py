@@ -33,6 +33,8 @@ SCENARIOS = {
     "cal_max":    (6000, [], "max"),
     "cal_abort":  (4000, [], "short"),
     "cal_banks":  (4000, [], "short"),
+    "cal_wrong_bin": (4000, [], "short"),
+    "cal_lock_loss": (4000, [], "short"),
     "cal_full":   (400000, [], "full"),
     "lamps":      (3000, []),
     "limits":     (2000, []),
