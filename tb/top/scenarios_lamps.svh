@@ -150,7 +150,7 @@ endtask
 
 // A refused write must answer 2 and leave the register as it was, and a
 // write at the limit must answer 0 and read back
-task automatic expect_refused(input int address, input logic [31:0] value, input logic [31:0] mask,
+task automatic expect_write_refused(input int address, input logic [31:0] value, input logic [31:0] mask,
                               input string name);
   logic [31:0] previous;
   logic [31:0] current;
@@ -163,7 +163,7 @@ task automatic expect_refused(input int address, input logic [31:0] value, input
         $sformatf("%s reads %08x after a refused write of %08x, %08x before", name, current, value, previous));
 endtask
 
-task automatic expect_accepted(input int address, input logic [31:0] value, input logic [31:0] mask,
+task automatic expect_write_accepted(input int address, input logic [31:0] value, input logic [31:0] mask,
                                input string name);
   logic [31:0] current;
   int          status;
@@ -184,18 +184,18 @@ task automatic scenario_limits();
   wait_clean(1);
 
   // synthesizer half period, 4 to 255
-  expect_accepted(CAL_SPI_HALF_PERIOD, 32'd255, 32'hFF, "SPI_HALF_PERIOD");
-  expect_accepted(CAL_SPI_HALF_PERIOD, 32'd4, 32'hFF, "SPI_HALF_PERIOD");
+  expect_write_accepted(CAL_SPI_HALF_PERIOD, 32'd255, 32'hFF, "SPI_HALF_PERIOD");
+  expect_write_accepted(CAL_SPI_HALF_PERIOD, 32'd4, 32'hFF, "SPI_HALF_PERIOD");
   for (int value = 0; value <= 3; value++)
-    expect_refused(CAL_SPI_HALF_PERIOD, value, 32'hFF, "SPI_HALF_PERIOD");
-  expect_accepted(CAL_SPI_HALF_PERIOD, 32'd6, 32'hFF, "SPI_HALF_PERIOD");
+    expect_write_refused(CAL_SPI_HALF_PERIOD, value, 32'hFF, "SPI_HALF_PERIOD");
+  expect_write_accepted(CAL_SPI_HALF_PERIOD, 32'd6, 32'hFF, "SPI_HALF_PERIOD");
 
   // placement phase, 0 to 24, with and without the host setting in use
-  expect_accepted(ADC_PLACEMENT_SETTING, 32'd24, 32'h11F, "PLACEMENT_SETTING");
-  expect_refused(ADC_PLACEMENT_SETTING, 32'd25, 32'h11F, "PLACEMENT_SETTING");
-  expect_refused(ADC_PLACEMENT_SETTING, 32'h119, 32'h11F, "PLACEMENT_SETTING");
-  expect_refused(ADC_PLACEMENT_SETTING, 32'h11F, 32'h11F, "PLACEMENT_SETTING");
-  expect_accepted(ADC_PLACEMENT_SETTING, 32'd0, 32'h11F, "PLACEMENT_SETTING");
+  expect_write_accepted(ADC_PLACEMENT_SETTING, 32'd24, 32'h11F, "PLACEMENT_SETTING");
+  expect_write_refused(ADC_PLACEMENT_SETTING, 32'd25, 32'h11F, "PLACEMENT_SETTING");
+  expect_write_refused(ADC_PLACEMENT_SETTING, 32'h119, 32'h11F, "PLACEMENT_SETTING");
+  expect_write_refused(ADC_PLACEMENT_SETTING, 32'h11F, 32'h11F, "PLACEMENT_SETTING");
+  expect_write_accepted(ADC_PLACEMENT_SETTING, 32'd0, 32'h11F, "PLACEMENT_SETTING");
 
   // stored edge position below two bit times, checked only with bit 31 set
   host.read(ADC_MEASURE, measure);
@@ -204,16 +204,16 @@ task automatic scenario_limits();
   for (int adc = 0; adc < 4; adc++) begin
     string name;
     name = $sformatf("ALIGN_STATE of input %0d", adc);
-    expect_accepted(adc_register(adc, ADC_ALIGN_STATE), 32'h8000_0000 | (2 * bit_time - 1), 32'h8000_03FF, name);
-    expect_refused(adc_register(adc, ADC_ALIGN_STATE), 32'h8000_0000 | (2 * bit_time), 32'h8000_03FF, name);
-    expect_refused(adc_register(adc, ADC_ALIGN_STATE), 32'h8000_01FF, 32'h8000_03FF, name);
-    expect_accepted(adc_register(adc, ADC_ALIGN_STATE), 2 * bit_time, 32'h8000_03FF, name);
+    expect_write_accepted(adc_register(adc, ADC_ALIGN_STATE), 32'h8000_0000 | (2 * bit_time - 1), 32'h8000_03FF, name);
+    expect_write_refused(adc_register(adc, ADC_ALIGN_STATE), 32'h8000_0000 | (2 * bit_time), 32'h8000_03FF, name);
+    expect_write_refused(adc_register(adc, ADC_ALIGN_STATE), 32'h8000_01FF, 32'h8000_03FF, name);
+    expect_write_accepted(adc_register(adc, ADC_ALIGN_STATE), 2 * bit_time, 32'h8000_03FF, name);
   end
 
   // the limit follows the bit time in force
   host.write(ADC_MEASURE, {measure[31:15], 7'd60, measure[7:0]});
-  expect_refused(ADC_ALIGN_STATE, 32'h8000_0078, 32'h8000_03FF, "ALIGN_STATE at a bit time of 60");
-  expect_accepted(ADC_ALIGN_STATE, 32'h8000_0077, 32'h8000_03FF, "ALIGN_STATE at a bit time of 60");
+  expect_write_refused(ADC_ALIGN_STATE, 32'h8000_0078, 32'h8000_03FF, "ALIGN_STATE at a bit time of 60");
+  expect_write_accepted(ADC_ALIGN_STATE, 32'h8000_0077, 32'h8000_03FF, "ALIGN_STATE at a bit time of 60");
   host.write(ADC_MEASURE, measure);
 endtask
 `endif
