@@ -273,11 +273,16 @@ the interface. The findings are listed below.
        and a host that restarts by writing REBOOT sends the device into the half-written image, whose
        CRC fails, so recovery rests on the device following the jump sector.
      - Serious
-     - Not built in this release. A commit record written last, after the host's readback, that the
-       golden image checks before it accepts REBOOT, is the proposed fix. The host procedure in the
-       interface requires a readback of the whole image before REBOOT.
-     - Listed in the README's known issues. Boot testbench (make sim-boot): a truncated image after a
-       REBOOT falls back to golden through the jump sector in the configuration model.
+     - An update record (magic, length, CRC-32, seal) in sector 0x5F0000 is erased before any image
+       sector can be written and programmed last. The golden image checks the image against it at
+       every start and on command, and refuses REBOOT with status 2 unless the check found it valid
+       (FLASH_CHECK).
+     - System unit testbench (make sim-system): records with a wrong magic, seal and length, a short
+       length and a changed bit refused, image writes refused before the record erase, golden REBOOT
+       refused without a valid check. Boot testbench (make sim-boot): REBOOT refused with the record
+       erased and after a truncated update with a record of the whole image. Power cut in mid-update,
+       power-up into golden, REBOOT refused and a good update accepted: boot testbench case, not run
+       yet.
    * - C4
      - A confirm key refused in the last cycle before the watchdog expires lost its answer, because
        PROGRAMN went low at once. The host's retry then reached the golden image, which accepted the
@@ -293,15 +298,19 @@ the interface. The findings are listed below.
      - A primary confirmed at 5 s whose host link fails at 10 minutes can never return to golden
        without a power cycle, since confirmation stops the watchdog.
      - Serious
-     - Not built in this release. A keep-alive watchdog reloaded by each key, with a host-set period,
-       is the proposed fix.
-     - Listed in the README's known issues.
+     - A keep-alive in the primary image, off after power-up, enabled with a time of 1 to 65,535 ms
+       (KEEPALIVE) and reloaded by every word on the ctrl_clk register bus, returns to golden by the
+       watchdog's path when it expires.
+     - System unit testbench (make sim-system): reload by reads, a read at the last edge, expiry at
+       exactly the time, refusal after it and PROGRAMN one delay later. Keep-alive return seen from the
+       host: boot testbench case, not run yet.
    * - C6
      - The watchdog runs inside the image it supervises, so a regression that stops ctrl_clk or
        loses the PROGRAMN constraint kills the host link and the watchdog together.
      - Lesser
-     - None in the FPGA. An external supervisor on PROGRAMN belongs to the board design. The pin check
-       (make pin-check) holds the production and golden tops to one pin file.
+     - None in the FPGA. The keep-alive of C5 runs in the same image and shares the fault. An external
+       supervisor on PROGRAMN belongs to the board design. The pin check (make pin-check) holds the
+       production and golden tops to one pin file.
      - Listed in the README's known issues.
    * - C7
      - A stamp that overflows into the next second while a SECONDS write waits for the wrap carried
@@ -335,8 +344,10 @@ the interface. The findings are listed below.
    * - C11
      - A smaller flash than the assumed 128 Mbit aliases user-data writes onto the golden image.
      - Lesser
-     - Not changed in this release. The flash part is fixed by the board's bill of materials.
-     - Listed in the README's known issues.
+     - The JEDEC ID is read at every start. Program and erase are refused unless the manufacturer
+       byte is neither 0x00 nor 0xFF and the capacity byte is 0x18 to 0x20 (16 MiB or more).
+     - System unit testbench (make sim-system): FLASH_ID and the supported bit after start-up. Small
+       flash refused: boot testbench case with the flash models' capacity setting, not run yet.
 
 The reviewer also worked cases that hold: tone tables at the start check's limits, the reciprocal
 bound, the interpolation end points, K = 12 at 64 bins and K = 128 at full size, the flash map's

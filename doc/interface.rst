@@ -471,8 +471,8 @@ clock domains shown.
 =======================  ==============  =================  =========================================
 Block                    Base            Served in          Reset of its settings
 =======================  ==============  =================  =========================================
-system                   0x0000          ctrl_clk           control reset (watchdog and reboot
-                                                            power-up only)
+system                   0x0000          ctrl_clk           control reset (watchdog, keep-alive
+                                                            and reboot power-up only)
 network                  0x0100          sys_clk            power-up only
 timing and integration   0x0200          dsp_clk            power-up only (status with the DSP reset)
 ADC input i              0x0300 + 0x40i  ctrl_clk, with     power-up only (counters with the control
@@ -530,8 +530,8 @@ with status 1 in the network block and with status 2 in every other block.
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 The system block identifies the image and controls the domain resets, the
-reboot and the watchdog of the boot sequence (Spectrometer Specification,
-section 8.4). It is present in both images.
+reboot, the watchdog and the keep-alive of the boot sequence (Spectrometer
+Specification, section 8.4). It is present in both images.
 
 =======  =============  =======  ==============  ======  ====================================================
 Address  Register       Bits     Reset           Access  Meaning
@@ -544,6 +544,7 @@ Address  Register       Bits     Reset           Access  Meaning
                         2        1 primary,      RO      watchdog running
                                  0 golden,
                                  power-up
+                        3        0 power-up      RO      keep-alive running (primary image)
 0x000C   STATUS         0        \-              RO      PLL A (reference) locked
                         1        \-              RO      PLL B (system) locked
                         5:2      \-              RO      cap_clk[i] running, seen by the monitor of the
@@ -575,13 +576,22 @@ Address  Register       Bits     Reset           Access  Meaning
 0x0018   REBOOT         31:0     \-              WO      0x5245424F reboots 1 ms after the write is
                                                          acknowledged, by pulling PROGRAMN low for 256
                                                          ctrl_clk cycles (5.12 us). The key is refused
-                                                         while FLASH_STATUS bit 0 is set, and any other
-                                                         value is refused.
+                                                         while FLASH_STATUS bit 0 is set and, in the
+                                                         golden image, unless FLASH_CHECK bits 2:0 read 1
+                                                         (primary image valid). Any other value is
+                                                         refused.
 0x001C   WATCHDOG       31:0     3,000,000,000   RW      reads the ctrl_clk cycles left before the watchdog
                                  primary,                expires, 0 once confirmed and in the golden image.
                                  0 golden,               Writing 0x434F4E46 confirms the primary image.
                                  power-up                Any other value is refused, and so is the key in
                                                          the golden image.
+0x0020   KEEPALIVE      15:0     0 power-up      RW      keep-alive time in ms (units of 50,000 ctrl_clk
+                                                         cycles), 1 to 65,535
+                        16       0 power-up      RW      keep-alive enabled. A write with bit 16 set and
+                                                         bits 15:0 zero is refused. Writing 0 to bit 16
+                                                         stops the keep-alive.
+0x0024   ALIVE_LEFT     15:0     0 power-up      RO      whole units left in the cycle before this read's
+                                                         own reload, the time itself while stopped
 =======  =============  =======  ==============  ======  ====================================================
 
 A written 1 in RESETS holds its domain in reset for 64 to 80 ctrl_clk cycles
@@ -622,6 +632,23 @@ status 2 and the image reboots, so the answer always tells whether the key
 took effect. A confirmed primary image answers the key with status 0 and no
 effect. The golden image refuses it with status 2, so that a retry reaching
 the golden image after a reconfiguration cannot read back as a confirm.
+
+The keep-alive of the primary image is reloaded by every word that the
+ctrl_clk register bus issues, to any block but the network block, which is
+served in sys_clk. A KEEPALIVE write sets the time and the enable bit in the
+cycle after it is sampled, with a reload. With time T, the keep-alive expires
+at the clock edge T x 50,000 cycles after the edge that sampled the last word,
+unless a word is sampled at that edge too. From the expiry edge on, every
+request to the system block is answered with status 2 and has no effect, and
+PROGRAMN goes low 50,002 ctrl_clk cycles after it, or 2 cycles after
+FLASH_STATUS bit 0 clears if that is later, exactly as after a watchdog expiry.
+A confirmed image keeps its confirm bit, and the watchdog and the keep-alive
+are independent, so whichever expires first returns the image. Only power-up
+clears the keep-alive, so a control reset neither stops nor reloads it. An
+ALIVE_LEFT read returns the units left before its own reload, so T minus
+the whole units elapsed since the last word, and tells the host how close it
+came to the expiry. In the golden image KEEPALIVE and ALIVE_LEFT read 0
+and a KEEPALIVE write is refused.
 
 The kept seq and response of the register service (section 3.2) do not
 survive a reconfiguration, and a newly configured image executes any request
@@ -664,8 +691,8 @@ than it would be otherwise, and with status 2 only for the causes of section 4.
 In the golden image bits 2 to 5, 7, 8 and 11 to 14 of STATUS and bits 0 to 5
 of RESETS read 0, and a RESETS write with any of bits 0 to 5 set is refused
 and resets nothing. The confirm key is refused there. The block answers with
-status 2 at offsets 0x0020 to 0x00FC and for a write to DEVICE_ID, VERSION,
-IMAGE or STATUS.
+status 2 at offsets 0x0028 to 0x00FC and for a write to DEVICE_ID, VERSION,
+IMAGE, STATUS or ALIVE_LEFT.
 
 5.2 Network block, 0x0100
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1073,11 +1100,14 @@ changes nothing:
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 The flash updater reads, programs and erases the configuration flash through
-USRMCLK. It is present in both images. A command runs in the background and
-the host polls FLASH_STATUS. Program and erase are refused for any address in
-the golden region (0x000000 to 0x2FFFFF) or the jump sector (0xFF0000 to
-0xFFFFFF), and the flash map is given in the Spectrometer Specification,
-section 8.2.
+USRMCLK, and checks the primary image against its update record. It is
+present in both images. A command runs in the background and the host polls
+FLASH_STATUS. Program and erase are refused for any address in the golden
+region (0x000000 to 0x2FFFFF) or the jump sector (0xFF0000 to 0xFFFFFF), in
+the image sectors (0x300000 to 0x5EFFFF) until the record sector has been
+erased, and everywhere while the JEDEC ID does not meet the capacity rule. The
+flash map, the record, the check and the rules are given in the Spectrometer
+Specification, section 8.2.
 
 =============  ===============  =====  ========  ======  ==========================================================
 Address        Register         Bits   Reset     Access  Meaning
@@ -1087,16 +1117,27 @@ Address        Register         Bits   Reset     Access  Meaning
 0x0604         FLASH_COMMAND    2:0    \-        WO      1 read 128 bytes into the buffer, from any address. 2
                                                          program the buffer's 128 bytes, address a multiple of
                                                          128. 3 erase the 64 KiB sector, address a multiple of
-                                                         65,536. 4 read the JEDEC ID. Refused while busy, for
-                                                         another code, for an unaligned program or erase, and for
-                                                         a program or erase inside the protected regions.
+                                                         65,536. 4 read the JEDEC ID. 5 check the primary image,
+                                                         address ignored. Refused while busy, for another code,
+                                                         for an unaligned program or erase, and for a program or
+                                                         erase that the rules above refuse.
 0x0608         FLASH_STATUS     0      0         RO      command in progress
                                 1      0         RO      last command ended with an error, because the flash did
                                                          not set its write enable latch or its busy bit was still
                                                          set 2^28 ctrl_clk cycles (5.37 s) into a wait
                                 15:8   0         RO      flash status register from the last status read of the
                                                          last command
-0x060C         FLASH_ID         23:0   0         RO      JEDEC ID read by command 4, manufacturer in bits 23:16
+0x060C         FLASH_ID         23:0   0         RO      JEDEC ID read at start and by command 4, manufacturer
+                                                         in bits 23:16, capacity in bits 7:0
+0x0610         FLASH_CHECK      2:0    0         RO      result of the last check of the primary image: 0 none
+                                                         since the reset or since a program or erase accepted in
+                                                         0x300000 to 0x5FFFFF, or a check runs. 1 valid, 2 no
+                                                         record, 3 length out of range, 4 CRC mismatch, 5 flash
+                                                         not supported
+                                8      0         RO      record sector erased, image sectors writable
+                                9      0         RO      JEDEC ID meets the capacity rule
+0x0614         FLASH_CRC        31:0   0         RO      CRC-32 of the image computed by the last check, 0 when it
+                                                         ended before the image
 0x0680-0x06FC  FLASH_BUFFER     31:0   not       RW      128-byte buffer, word k holds flash bytes address + 4k to
                                        cleared           address + 4k + 3, the lowest address in bits 31:24.
                                                          Refused while busy.
@@ -1110,13 +1151,21 @@ at least 160 ns between transfers:
    is read. A clear write enable latch ends the command with an error.
 3. The command itself is sent: read (0x03, 3 address bytes, 128 bytes in),
    page program (0x02, 3 address bytes, 128 bytes out), 64 KiB sector erase
-   (0xD8) or JEDEC ID (0x9F, 3 bytes in).
+   (0xD8) or JEDEC ID (0x9F, 3 bytes in). A check reads the 16 record bytes
+   from 0x5F0000 (0x03) and, if the record holds, the image from 0x300000 in
+   a second read, and ends there without step 4.
 4. The status register is read until the busy bit is clear, and its last value
    goes to FLASH_STATUS bits 15:8.
 
+After every reset the updater runs steps 1 and 3 of a JEDEC ID read, and the
+golden image then runs a check, from step 1. FLASH_STATUS bit 0 is set from
+the first cycle after the reset until this start-up sequence ends, and
+FLASH_ID, FLASH_CHECK and FLASH_CRC then hold its results.
+
 The waits of steps 1 and 4 each end at the first status read after 2^28
-ctrl_clk cycles (5.37 s), so every command ends within 2^29 + 5,000 ctrl_clk
-cycles (10.74 s) of its acceptance. FLASH_STATUS bit 0 is set from the cycle
+ctrl_clk cycles (5.37 s). A check reads each byte in 35 cycles, at most
+3,080,208 bytes. Every command and the start-up sequence therefore end within
+2^29 + 5,000 ctrl_clk cycles (10.74 s) of their start. FLASH_STATUS bit 0 is set from the cycle
 the command is accepted until it ends, and a reboot waits for it (section
 5.1).
 
@@ -1125,16 +1174,24 @@ the block is 64 words in all and its registers take the lower half, so a
 256-byte flash page is written by two program commands, at the page start and
 at 128 bytes above it, each after its own buffer load. A control reset during
 a command raises chip select at once. A program or erase that the flash has
-already accepted then completes inside the flash, and the next command waits
-for it in step 1. FLASH_STATUS bit 0 reads 0 meanwhile, so after a control
-reset that cut off a program or erase the host runs a command (a JEDEC ID
-read, for instance) to its end before it writes REBOOT. The buffer is not
-cleared by any reset.
+already accepted then completes inside the flash, and the start-up sequence
+waits for it in step 1, with FLASH_STATUS bit 0 set. The bit therefore stays
+set from the release until the flash is idle, and a REBOOT waits for it as
+for any command. The buffer is not cleared by any reset.
 
-The block answers with status 2 at offsets 0x0610 to 0x067C, which have no
-register, for a write to FLASH_STATUS or FLASH_ID, for a refused
-FLASH_COMMAND and for a buffer access while busy. FLASH_COMMAND reads as
-zero.
+The block answers with status 2 at offsets 0x0618 to 0x067C, which have no
+register, for a write to FLASH_STATUS, FLASH_ID, FLASH_CHECK or FLASH_CRC, for
+a refused FLASH_COMMAND and for a buffer access while busy. FLASH_COMMAND reads
+as zero.
+
+An update of the primary image runs as follows. The host waits for
+FLASH_STATUS bit 0 to clear, erases the record sector 0x5F0000 (FLASH_CHECK
+bit 8 sets), erases the image sectors from 0x300000 and programs the image,
+reads the whole image back and compares it, then programs the 16-byte record
+at 0x5F0000 with the rest of the buffer 0xFF, runs command 5 and reads
+FLASH_CHECK, which must read 1 before a REBOOT is accepted. A power cut before
+the record program leaves the record erased, and the golden image's check at
+the next start reports 2.
 
 6 Concurrent requests
 ---------------------
@@ -1285,6 +1342,20 @@ executes one request at a time and the bus one word at a time.
        delay for all that wait.
    * - REBOOT while a flash command runs (FLASH_STATUS bit 0 set)
      - Refused with status 2, and nothing changes.
+   * - REBOOT in the golden image after a program or erase accepted in the
+       primary region, or while a check runs
+     - Refused with status 2 until a check reports the image valid, since the
+       write or the check start cleared FLASH_CHECK bits 2:0.
+   * - Flash command or buffer access during the start-up sequence
+     - Refused with status 2, as while any command runs. FLASH_ADDRESS
+       accepts writes.
+   * - Control reset while the flash programs or erases
+     - FLASH_STATUS bit 0 reads 1 from the first cycle after the release
+       until a status read finds the flash idle. The check result of the
+       golden image is cleared and found again by the start-up check.
+   * - Register word sampled at the edge where the keep-alive would expire
+     - The word reloads the keep-alive, which does not expire, and a system
+       block request sampled at that edge is served.
    * - Flash command started while a reboot waits its delay, or the watchdog
        expiry while a flash command runs
      - PROGRAMN goes low 2 cycles after FLASH_STATUS bit 0 clears, if that is

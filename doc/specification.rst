@@ -1103,11 +1103,14 @@ control         host command (1 ms after its acknowledge),   the register bus an
                 configuration                                ADC counters and the system block's SCRATCH clear. A
                                                              flash command in progress is cut off with chip select
                                                              raised at once, and a program or erase that the flash
-                                                             has accepted completes inside the flash. The ADC clock
-                                                             monitors, the ADC block settings, the alignment state
-                                                             and lock decisions, the watchdog, the reboot, the
-                                                             delayed resets and the other domains run on, so no
-                                                             input loses its lock or placement.
+                                                             has accepted completes inside the flash. The updater
+                                                             then runs its start-up sequence (section 8.2), whose
+                                                             status polls keep FLASH_STATUS bit 0 set until the
+                                                             flash is idle. The ADC clock monitors, the ADC block
+                                                             settings, the alignment state and lock decisions, the
+                                                             watchdog, the keep-alive, the reboot, the delayed
+                                                             resets and the other domains run on, so no input
+                                                             loses its lock or placement.
 ==============  ===========================================  =============================================================
 
 The clock monitor of an ADC divides cap_clk by 16 and samples the divided
@@ -1122,8 +1125,8 @@ settings of the timing, calibration, network and ADC blocks, the stored
 alignment state of every input with its lock decision, the ADC clock
 monitors, the sticky flags, the tone flag, the packetizer's closing state,
 the register service's kept sequence number and response, the link counters,
-and the watchdog, the confirm bit and the delayed reboot and resets of the
-system block.
+and the watchdog, the confirm bit, the keep-alive and the delayed reboot and
+resets of the system block.
 
 Every register request completes in ctrl_clk. A request to a block whose domain
 is in reset, whose PLL is unlocked or whose clock is absent is answered with an
@@ -1166,7 +1169,9 @@ device, so either image fits whether it is compressed or not.
 Start     End       Size       Contents
 ========  ========  =========  =============================================================
 0x000000  0x2FFFFF  3 MiB      golden image from 0x000000, read at power-up, the rest erased
-0x300000  0x5FFFFF  3 MiB      primary image from 0x300000, the rest erased
+0x300000  0x5EFFFF  2.94 MiB   primary image from 0x300000, the rest erased
+0x5F0000  0x5FFFFF  64 KiB     update record of the primary image in its first 16 bytes,
+                               the rest erased
 0x600000  0xFEFFFF  9.94 MiB   user data (stored coefficient sets and alignment states,
                                written by the host)
 0xFF0000  0xFFFEFF  63.75 KiB  reserved, erased
@@ -1198,8 +1203,69 @@ Primary                   138   2,247,613 bytes     1,298,845 bytes  derived, pa
 Largest image, all EBRs   208   2,409,873 bytes     not applicable   derived
 ========================  ====  ==================  ===============  ================
 
-A 3 MiB region (3,145,728 bytes) therefore holds the largest uncompressed
-image with 735,855 bytes to spare, and the primary image with 898,115 bytes.
+The image part of the primary region, 3,080,192 bytes, therefore holds the
+largest uncompressed image with 670,319 bytes to spare, and the primary image
+with 832,579 bytes.
+
+The last sector of the primary region holds the update record, which gives
+the length and the CRC of the image that was written. It takes the first 16
+bytes of sector 0x5F0000 as four 32-bit words, most significant byte first.
+
+======  ======  ===================================================================
+Offset  Field   Value
+======  ======  ===================================================================
+0       magic   0x53534255 ("SSBU")
+4       length  image length in bytes, 1 to 3,080,192
+8       CRC     CRC-32 of the length bytes from 0x300000 (IEEE 802.3 polynomial,
+                reflected, initial value and final XOR 0xFFFFFFFF, as in zlib)
+12      seal    bitwise complement of length XOR CRC
+======  ======  ===================================================================
+
+The record is erased first when an update starts and programmed last, only
+after the whole image has been programmed and read back and its CRC computed
+by the host. A power cut at any point of an update therefore leaves the record
+erased, or partly programmed, or describing bytes that are no longer in the
+flash. The flash updater enforces the order. It refuses program and erase in
+the image sectors (0x300000 to 0x5EFFFF) until the record sector has been
+erased, since the updater's last reset, by an erase that ended without error,
+and again from the next program in the record sector. An update is
+thereby always preceded by a record erase, in either image.
+
+A check of the primary image reads the 16 record bytes. It fails with "no
+record" unless the magic and the seal hold, and with "length out of range"
+unless the length is 1 to 3,080,192. It then reads the length bytes from
+0x300000 in one read transfer, computes their CRC-32 and compares it with the
+record's, which gives "valid" or "CRC mismatch". Each byte takes 35 ctrl_clk
+cycles (0.7 us), so the compressed primary image of 1,298,845 bytes is
+checked in 0.91 s and the largest length in 2.16 s. The golden image checks
+at every start of its flash updater, after power-up and after each control
+reset, and either image checks on host command. The result lasts until the
+updater's next reset or the next program or erase accepted in the primary
+region (0x300000 to 0x5FFFFF), which clears it. A REBOOT in the golden image
+is accepted only while the result is "valid" (section 8.4). The CRC-32 misses
+a changed image with a probability of 2^-32, and it does not prove that the
+image configures: the bitstream's own checks still apply (section 8.4, step 6).
+
+The flash updater reads the flash's JEDEC ID (opcode 0x9F) at every start,
+before the check. Of its three bytes (manufacturer, memory type, capacity) the
+manufacturer and the capacity byte are used. The flash is supported when the
+manufacturer byte is neither 0x00 nor 0xFF, so that a device answers, and the
+capacity byte lies from 0x18 to 0x20. The capacity byte is log2 of the size in
+bytes in the usual serial NOR parts (0x18 for 16 MiB), so the rule accepts a
+part that holds the whole flash map. A part above 16 MiB is used in its lowest
+16 MiB with 3-byte addresses. With any other ID every program and erase is
+refused and a check ends as "flash not supported", because a smaller part
+wraps its addresses at its size and a write to the primary region or the user
+data would land in the golden image.
+
+The flash updater starts in the same way after power-up and after each
+control reset. It polls the flash status until the busy bit is clear, reads
+the JEDEC ID and, in the golden image only, checks the primary image.
+FLASH_STATUS bit 0 is set from the first cycle after the reset until this
+start-up sequence ends, so a program or erase that a control reset cut off
+inside the flash keeps the bit set until the flash has finished it. The bit
+is kept by the status polls, not by state that survives the reset. A command
+written during the sequence is refused as one written while busy.
 
 8.3 Packing
 ^^^^^^^^^^^
@@ -1255,13 +1321,17 @@ image always leads to the primary image and the primary image always leads
 back to the golden image.
 
 1. At power-up the device reads the golden image from address 0x000000. The
-   golden image answers on Ethernet and never starts the primary image by
-   itself.
-2. To update, the host erases and programs the primary region through the flash
-   updater and reads the whole region back to compare it before it goes on.
-3. The host writes the reboot command in the golden image. The golden image
-   drives programn_out low 1 ms after the acknowledge, and the device
-   reconfigures from the golden image's boot address, 0x300000.
+   golden image answers on Ethernet, reads the flash ID and checks the primary
+   image against its update record (section 8.2), with FLASH_STATUS bit 0 set
+   until the check ends. It never starts the primary image by itself.
+2. To update, the host waits for FLASH_STATUS bit 0 to clear, erases the record
+   sector, erases and programs the image sectors through the flash updater and
+   reads the whole image back to compare it. Only then does it program the
+   record and run a check, which must report the image valid.
+3. The host writes the reboot command in the golden image. The command is
+   refused unless the last check found the primary image valid. Otherwise the
+   golden image drives programn_out low 1 ms after the acknowledge, and the
+   device reconfigures from the golden image's boot address, 0x300000.
 4. The primary image starts its watchdog from configuration. Unless the host
    writes the confirm key within 60 s (system register WATCHDOG), the watchdog
    expires, and from then on the system block refuses every request. It
@@ -1271,17 +1341,35 @@ back to the golden image.
    configures but cannot answer on Ethernet is thereby left within 60 s. Only
    power-up clears the watchdog, so a control reset neither restarts nor
    stops it.
-5. Once confirmed, the primary image runs until a reboot command, which returns
-   to the golden image, or a power cycle, after which the host starts it again.
-6. When the primary image fails to configure (CRC error, wrong ID, an erased or
-   half-written region), the ECP5 dual boot fallback applies. The jump sector at
-   the top of the flash points at 0x000000, so a fallback through it loads the
-   golden image. If the device instead stays unconfigured, it stays so until
-   the next power cycle, which boots the golden image from 0x000000. Step 2 is
-   there to make this case rare.
+5. Once confirmed, the primary image runs until a reboot command or the
+   expiry of its keep-alive, either of which returns to the golden image, or
+   a power cycle, after which the host starts it again.
+6. When the primary image fails to configure (CRC error, wrong ID), the ECP5
+   dual boot fallback applies. The jump sector at the top of the flash points
+   at 0x000000, so a fallback through it loads the golden image. If the device
+   instead stays unconfigured, it stays so until the next power cycle, which
+   boots the golden image from 0x000000. The check of step 3 keeps an erased
+   or half-written region out of this case, so it is left to an image that
+   was written whole and still does not configure.
 
-The watchdog and the reboot command run on ctrl_clk from the oscillator, so
-they work with the reference absent. programn_out is only ever pulled low or
+The watchdog stops once the image is confirmed, so a host link that fails
+later would leave the primary image running until a power cycle. The
+keep-alive covers that case. It is off after power-up, and the host enables it
+with a time T of 1 to 65,535 ms (system register KEEPALIVE). Every word that
+reaches the ctrl_clk register bus reloads it, whatever its block, and
+requests to the network block alone, which is served in sys_clk, do not. When
+T x 50,000 ctrl_clk cycles pass without such a word, it expires and takes the
+watchdog's path: the system block refuses every request from the expiry, and
+programn_out goes low 1 ms later, once the flash updater is idle. The host
+therefore reads a register (IMAGE, for instance) more often than T, with room
+for its own retries and for the 1.1 ms it waits after a control reset. Only
+power-up clears the keep-alive, whether confirmed or not.
+
+The watchdog, the keep-alive and the reboot command run on ctrl_clk from the
+oscillator, so they work with the reference absent. They run inside the
+image they supervise, so a fault that stops ctrl_clk or a build that loses the
+PROGRAMN pin stops them with the host link. Only a supervisor outside the
+FPGA could return such an image to the golden image, and none is built. programn_out is only ever pulled low or
 released, so the board pull-up holds PROGRAMN high while the device
 reconfigures and its pins float.
 
@@ -1311,7 +1399,10 @@ on the board before the first field update.
   top of the flash, or else stays unconfigured until a power cycle. Which of
   the two happens, and the exact jump location, are not confirmed.
 * The flash is a 128 Mbit part with 64 KiB sectors that supports fast-read at
-  38.8 MHz, and the configuration pins select master SPI boot.
+  38.8 MHz, and the configuration pins select master SPI boot. Its JEDEC ID
+  gives the capacity as log2 of the size in bytes in its third byte, as the
+  parts of the usual makers do. A part that codes its capacity otherwise is
+  refused by the rule of section 8.2, and the rule must be changed for it.
 * The minimum low time of PROGRAMN is met by the 256 ctrl_clk cycles (5.12 us)
   for which the design drives programn_out low.
 

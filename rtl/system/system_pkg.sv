@@ -21,14 +21,16 @@ package system_pkg;
   // --------------------------------------------------------------------------
   // System block, word offsets from 0x0000
   // --------------------------------------------------------------------------
-  localparam logic [5:0] SYS_DEVICE_ID = 6'h00;
-  localparam logic [5:0] SYS_VERSION   = 6'h01;
-  localparam logic [5:0] SYS_IMAGE     = 6'h02;
-  localparam logic [5:0] SYS_STATUS    = 6'h03;
-  localparam logic [5:0] SYS_SCRATCH   = 6'h04;
-  localparam logic [5:0] SYS_RESETS    = 6'h05;
-  localparam logic [5:0] SYS_REBOOT    = 6'h06;
-  localparam logic [5:0] SYS_WATCHDOG  = 6'h07;
+  localparam logic [5:0] SYS_DEVICE_ID      = 6'h00;
+  localparam logic [5:0] SYS_VERSION        = 6'h01;
+  localparam logic [5:0] SYS_IMAGE          = 6'h02;
+  localparam logic [5:0] SYS_STATUS         = 6'h03;
+  localparam logic [5:0] SYS_SCRATCH        = 6'h04;
+  localparam logic [5:0] SYS_RESETS         = 6'h05;
+  localparam logic [5:0] SYS_REBOOT         = 6'h06;
+  localparam logic [5:0] SYS_WATCHDOG       = 6'h07;
+  localparam logic [5:0] SYS_KEEPALIVE      = 6'h08;
+  localparam logic [5:0] SYS_ALIVE_LEFT     = 6'h09;
 
   localparam logic [31:0] DEVICE_ID    = 32'h5353_4231;
   localparam logic [31:0] REBOOT_KEY   = 32'h5245_424F;
@@ -44,6 +46,8 @@ package system_pkg;
   localparam logic [5:0] FLASH_COMMAND = 6'h01;
   localparam logic [5:0] FLASH_STATUS  = 6'h02;
   localparam logic [5:0] FLASH_ID      = 6'h03;
+  localparam logic [5:0] FLASH_CHECK   = 6'h04;
+  localparam logic [5:0] FLASH_CRC     = 6'h05;
 
   // FLASH_BUFFER fills the upper half of the block, 0x0680 to 0x06FC
   localparam int FLASH_BUFFER_WORDS = 32;
@@ -53,6 +57,25 @@ package system_pkg;
   localparam logic [2:0] COMMAND_PROGRAM = 3'd2;
   localparam logic [2:0] COMMAND_ERASE   = 3'd3;
   localparam logic [2:0] COMMAND_JEDEC   = 3'd4;
+  localparam logic [2:0] COMMAND_CHECK   = 3'd5;
+
+  // Update record of the primary image, first 16 bytes of its sector:
+  // magic, length, CRC-32 of the image and the complement of length ^ CRC
+  localparam logic [31:0] RECORD_MAGIC      = 32'h5353_4255;
+  localparam int          RECORD_BYTES      = 16;
+
+  // Results of a check of the primary image, FLASH_CHECK bits 2:0
+  localparam logic [2:0] CHECK_NONE        = 3'd0;
+  localparam logic [2:0] CHECK_VALID       = 3'd1;
+  localparam logic [2:0] CHECK_NO_RECORD   = 3'd2;
+  localparam logic [2:0] CHECK_LENGTH      = 3'd3;
+  localparam logic [2:0] CHECK_MISMATCH    = 3'd4;
+  localparam logic [2:0] CHECK_UNSUPPORTED = 3'd5;
+
+  // Smallest and largest capacity byte of the JEDEC ID accepted, 2^24 bytes
+  // (the flash map) to 2^32 bytes
+  localparam logic [7:0] CAPACITY_MIN = 8'h18;
+  localparam logic [7:0] CAPACITY_MAX = 8'h20;
 
   // SPI flash opcodes
   localparam logic [7:0] OPCODE_WRITE_ENABLE = 8'h06;

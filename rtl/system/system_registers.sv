@@ -11,7 +11,8 @@ module system_registers
   parameter logic [15:0] VERSION_MINOR   = 16'd0,
   parameter logic [31:0] WATCHDOG_CYCLES = 32'd3_000_000_000,
   parameter int          DELAY_CYCLES    = 50_000,
-  parameter int          PROGRAMN_CYCLES = 256
+  parameter int          PROGRAMN_CYCLES = 256,
+  parameter int          KEEPALIVE_UNIT  = 50_000
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -19,6 +20,7 @@ module system_registers
 
   input  reg_request_t         reg_request,
   output reg_response_t        reg_response,
+  input  logic                 bus_request,
 
   // Status levels from any domain
   input  logic                 ref_locked,
@@ -34,8 +36,10 @@ module system_registers
   input  logic [DOMAINS-1:0]   clock_present,
   output logic [DOMAINS-1:0]   reset_command,
 
-  // Reboot, held off while FLASH_STATUS bit 0 is set
+  // Reboot, held off while FLASH_STATUS bit 0 is set, and in the golden
+  // image until the primary image has passed its check
   input  logic                 flash_busy,
+  input  logic                 primary_valid,
   output logic                 programn_low,
   output logic                 image_confirmed,
   output logic                 watchdog_running
@@ -102,6 +106,12 @@ module system_registers
   logic        confirm_request;
   logic        delayed_request;
   logic        reboot_request;
+  logic        reboot_allowed;
+  logic        keepalive_running;
+  logic        keepalive_request;
+  logic [15:0] keepalive_time;
+  logic [15:0] keepalive_left;
+  logic [16:0] keepalive_setting;
   logic        sys_request;
   logic        control_request;
   logic [DOMAINS-1:0] bus_command;
@@ -111,12 +121,16 @@ module system_registers
   assign write      = reg_request.we;
   assign misaligned = reg_request.addr[1:0] != 2'b00;
 
+  assign reboot_allowed = !flash_busy && (primary_valid || !GOLDEN);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       reg_response    <= '0;
       scratch         <= '0;
       bus_command     <= '0;
       confirm_request <= 1'b0;
+      keepalive_request <= 1'b0;
+      keepalive_setting <= '0;
       reboot_request  <= 1'b0;
       sys_request     <= 1'b0;
       control_request <= 1'b0;
@@ -124,6 +138,7 @@ module system_registers
       reg_response    <= '0;
       bus_command     <= '0;
       confirm_request <= 1'b0;
+      keepalive_request <= 1'b0;
       reboot_request  <= 1'b0;
       sys_request     <= 1'b0;
       control_request <= 1'b0;
@@ -149,7 +164,7 @@ module system_registers
 
             SYS_IMAGE: begin
               reg_response.err   <= write;
-              reg_response.rdata <= {29'd0, watchdog_running, image_confirmed, GOLDEN};
+              reg_response.rdata <= {28'd0, keepalive_running, watchdog_running, image_confirmed, GOLDEN};
             end
 
             SYS_STATUS: begin
@@ -182,8 +197,8 @@ module system_registers
             // flash, so it is refused until the command has ended.
             SYS_REBOOT: begin
               if (write) begin
-                if (wdata == REBOOT_KEY && !flash_busy) reboot_request   <= 1'b1;
-                else                                    reg_response.err <= 1'b1;
+                if (wdata == REBOOT_KEY && reboot_allowed) reboot_request   <= 1'b1;
+                else                                       reg_response.err <= 1'b1;
               end
             end
 
@@ -197,6 +212,22 @@ module system_registers
               end
             end
 
+            // The setting takes effect in the next cycle, with this
+            // request's own reload.
+            SYS_KEEPALIVE: begin
+              reg_response.rdata <= GOLDEN ? '0 : {15'd0, keepalive_running, keepalive_time};
+              if (write) begin
+                if (GOLDEN || (wdata[16] && wdata[15:0] == '0)) reg_response.err  <= 1'b1;
+                else                                            keepalive_request <= 1'b1;
+                keepalive_setting <= wdata[16:0];
+              end
+            end
+
+            SYS_ALIVE_LEFT: begin
+              reg_response.err   <= write;
+              reg_response.rdata <= GOLDEN ? '0 : {16'd0, keepalive_left};
+            end
+
             default:
               reg_response.err <= 1'b1;
           endcase
@@ -206,8 +237,10 @@ module system_registers
 
   // The confirm reaches the watchdog a cycle after it is sampled, so the
   // block closes with the last cycle of the count, not after it.
+  logic keepalive_expired;
+
   assign expiring = watchdog_running && remaining <= 32'd1;
-  assign closed   = expired || expiring;
+  assign closed   = expired || expiring || keepalive_expired;
 
   // ==========================================================================
   // Watchdog
@@ -234,14 +267,57 @@ module system_registers
       end
     end
 
+  // ==========================================================================
+  // Keep-alive
+  // ==========================================================================
+  // Every word on the register bus reloads it. It counts whole units of
+  // KEEPALIVE_UNIT cycles (1 ms) and expires when the last unit of its time
+  // ends with no word, taking the watchdog's path back to the golden image.
+  // Like the watchdog it is cleared only at power-up.
+  localparam int UNIT_W = $clog2(KEEPALIVE_UNIT);
+
+  logic [UNIT_W-1:0] unit_count;
+  logic              unit_end;
+
+  assign unit_end = unit_count == '0;
+
+  always_ff @(posedge clk or posedge power_on_rst)
+    if (power_on_rst) begin
+      keepalive_time    <= '0;
+      keepalive_running <= 1'b0;
+      keepalive_left    <= '0;
+      keepalive_expired <= 1'b0;
+      unit_count        <= '0;
+    end else if (!GOLDEN) begin
+      if (keepalive_request) begin
+        keepalive_time    <= keepalive_setting[15:0];
+        keepalive_running <= keepalive_setting[16];
+      end
+
+      if (bus_request || keepalive_request) begin
+        keepalive_left <= keepalive_request ? keepalive_setting[15:0] : keepalive_time;
+        unit_count     <= UNIT_W'(KEEPALIVE_UNIT - 1);
+      end else if (keepalive_running && !keepalive_expired) begin
+        unit_count <= unit_end ? UNIT_W'(KEEPALIVE_UNIT - 1) : unit_count - 1'b1;
+        if (unit_end) keepalive_left <= keepalive_left - 1'b1;
+        if (unit_end && keepalive_left == 16'd1) begin
+          keepalive_running <= 1'b0;
+          keepalive_expired <= 1'b1;
+        end
+      end
+    end
+
   logic expire_pulse;
   logic expired_seen;
+  logic any_expired;
+
+  assign any_expired = expired || keepalive_expired;
 
   always_ff @(posedge clk or posedge power_on_rst)
     if (power_on_rst) expired_seen <= 1'b0;
-    else              expired_seen <= expired;
+    else              expired_seen <= any_expired;
 
-  assign expire_pulse    = expired && !expired_seen;
+  assign expire_pulse    = any_expired && !expired_seen;
   assign delayed_request = reboot_request | sys_request | control_request | expire_pulse;
 
   // ==========================================================================

@@ -174,6 +174,7 @@ module ssb_golden_top
     logic programn_low;
     logic flash_clk;
     logic flash_busy;
+    logic primary_valid;
 
     clock_activity #(.DIVIDE_LOG2(1)) reference_activity (
         .clk           (ctrl_clk),
@@ -194,6 +195,7 @@ module ssb_golden_top
         .power_on_rst     (power_on_rst),
         .reg_request      (reg_request[net_pkg::TARGET_SYSTEM]),
         .reg_response     (reg_response[net_pkg::TARGET_SYSTEM]),
+        .bus_request      (1'b0),
         .ref_locked       (ref_locked),
         .sys_locked       (sys_locked),
         .ref_present      (ref_present),
@@ -205,23 +207,29 @@ module ssb_golden_top
         .clock_present    (clock_present),
         .reset_command    (reset_command),
         .flash_busy       (flash_busy),
+        .primary_valid    (primary_valid),
         .programn_low     (programn_low),
         .image_confirmed  (),
         .watchdog_running ()
     );
 
-    flash_updater flash_block (
-        .clk          (ctrl_clk),
-        .rst          (ctrl_rst),
-        .reg_request  (reg_request[net_pkg::TARGET_FLASH]),
-        .reg_response (reg_response[net_pkg::TARGET_FLASH]),
-        .busy         (flash_busy),
-        .flash_clk    (flash_clk),
-        .flash_cs_n   (flash_cs_n),
-        .flash_mosi   (flash_mosi),
-        .flash_miso   (flash_miso),
-        .flash_wp_n   (flash_wp_n),
-        .flash_hold_n (flash_hold_n)
+    // The golden image checks the primary image at every start, so that a
+    // REBOOT after a power-up is refused when an update was cut off.
+    flash_updater #(
+        .CHECK_AT_START (1'b1)
+    ) flash_block (
+        .clk           (ctrl_clk),
+        .rst           (ctrl_rst),
+        .reg_request   (reg_request[net_pkg::TARGET_FLASH]),
+        .reg_response  (reg_response[net_pkg::TARGET_FLASH]),
+        .busy          (flash_busy),
+        .primary_valid (primary_valid),
+        .flash_clk     (flash_clk),
+        .flash_cs_n    (flash_cs_n),
+        .flash_mosi    (flash_mosi),
+        .flash_miso    (flash_miso),
+        .flash_wp_n    (flash_wp_n),
+        .flash_hold_n  (flash_hold_n)
     );
 
     for (genvar target = 0; target < net_pkg::REG_TARGETS; target++) begin : g_absent

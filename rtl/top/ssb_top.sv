@@ -14,7 +14,8 @@ module ssb_top
   parameter logic [15:0] VERSION_MAJOR    = 16'd1,
   parameter logic [15:0] VERSION_MINOR    = 16'd0,
   parameter logic [31:0] WATCHDOG_CYCLES  = 32'd3_000_000_000,
-  parameter int          DELAY_CYCLES     = 50_000
+  parameter int          DELAY_CYCLES     = 50_000,
+  parameter int          KEEPALIVE_UNIT   = 50_000
 ) (
   input  logic [3:0]  adc_dco,
   input  logic [23:0] adc_data,
@@ -800,19 +801,31 @@ module ssb_top
   logic watchdog_running;
   logic flash_clk;
   logic flash_busy;
+  logic primary_valid;
+
+  // Any word on the register bus reloads the keep-alive
+  logic bus_request;
+
+  always_comb begin
+    bus_request = 1'b0;
+    for (int target = 0; target < net_pkg::REG_TARGETS; target++)
+      bus_request |= reg_request[target].req;
+  end
 
   system_registers #(
     .GOLDEN          (1'b0),
     .VERSION_MAJOR   (VERSION_MAJOR),
     .VERSION_MINOR   (VERSION_MINOR),
     .WATCHDOG_CYCLES (WATCHDOG_CYCLES),
-    .DELAY_CYCLES    (DELAY_CYCLES)
+    .DELAY_CYCLES    (DELAY_CYCLES),
+    .KEEPALIVE_UNIT  (KEEPALIVE_UNIT)
   ) u_system (
     .clk              (ctrl_clk),
     .rst              (ctrl_rst),
     .power_on_rst     (power_on_rst),
     .reg_request      (reg_request[net_pkg::TARGET_SYSTEM]),
     .reg_response     (reg_response[net_pkg::TARGET_SYSTEM]),
+    .bus_request      (bus_request),
     .ref_locked       (ref_locked),
     .sys_locked       (sys_locked),
     .ref_present      (clock_present[system_pkg::DOMAIN_DSP]),
@@ -824,23 +837,25 @@ module ssb_top
     .clock_present    (clock_present),
     .reset_command    (reset_command),
     .flash_busy       (flash_busy),
+    .primary_valid    (primary_valid),
     .programn_low     (programn_low),
     .image_confirmed  (image_confirmed),
     .watchdog_running (watchdog_running)
   );
 
   flash_updater u_flash (
-    .clk          (ctrl_clk),
-    .rst          (ctrl_rst),
-    .reg_request  (reg_request[net_pkg::TARGET_FLASH]),
-    .reg_response (reg_response[net_pkg::TARGET_FLASH]),
-    .busy         (flash_busy),
-    .flash_clk    (flash_clk),
-    .flash_cs_n   (flash_cs_n),
-    .flash_mosi   (flash_mosi),
-    .flash_miso   (flash_miso),
-    .flash_wp_n   (flash_wp_n),
-    .flash_hold_n (flash_hold_n)
+    .clk           (ctrl_clk),
+    .rst           (ctrl_rst),
+    .reg_request   (reg_request[net_pkg::TARGET_FLASH]),
+    .reg_response  (reg_response[net_pkg::TARGET_FLASH]),
+    .busy          (flash_busy),
+    .primary_valid (primary_valid),
+    .flash_clk     (flash_clk),
+    .flash_cs_n    (flash_cs_n),
+    .flash_mosi    (flash_mosi),
+    .flash_miso    (flash_miso),
+    .flash_wp_n    (flash_wp_n),
+    .flash_hold_n  (flash_hold_n)
   );
 
   USRMCLK u_flash_clock (

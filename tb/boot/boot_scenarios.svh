@@ -16,6 +16,8 @@ localparam int SYS_WATCHDOG   = 'h001C;
 localparam int FLASH_ADDRESS  = 'h0600;
 localparam int FLASH_COMMAND  = 'h0604;
 localparam int FLASH_STATUS   = 'h0608;
+localparam int FLASH_CHECK    = 'h0610;
+localparam int FLASH_CRC      = 'h0614;
 localparam int FLASH_BUFFER   = 'h0680;
 
 localparam logic [31:0] DEVICE_ID   = 32'h5353_4231;
@@ -25,11 +27,16 @@ localparam logic [31:0] CONFIRM_KEY = 32'h434F_4E46;
 localparam int COMMAND_READ    = 1;
 localparam int COMMAND_PROGRAM = 2;
 localparam int COMMAND_ERASE   = 3;
+localparam int COMMAND_CHECK   = 5;
 
 localparam int FLASH_PRIMARY   = 'h30_0000;
+localparam int FLASH_RECORD    = 'h5F_0000;
 localparam int FLASH_USER_DATA = 'h60_0000;
 localparam int SECTOR_BYTES    = 65536;
 localparam int CHUNK_BYTES     = 128;
+
+localparam logic [31:0] RECORD_MAGIC = 32'h5353_4255;
+localparam int          CHECK_VALID  = 1;
 
 // ----------------------------------------------------------------------------
 // Images
@@ -74,16 +81,21 @@ endtask
 // Texts are chosen with if statements here and below, because the
 // simulator pads the shorter string of a ?: to the longer one's length
 task automatic commission(input bit with_primary, input bit bad_primary);
-  string contents;
+  string        contents;
+  byte unsigned record [$];
   place(FLASH_GOLDEN, golden_image);
   place(FLASH_JUMP_COMMAND, jump_image);
   contents = "";
   if (with_primary && bad_primary) begin
     place(FLASH_PRIMARY, bad_crc_image);
-    contents = ", bad-CRC primary at 300000";
+    record_of(bad_crc_image, record);
+    place(FLASH_RECORD, record);
+    contents = ", bad-CRC primary at 300000 with its record";
   end else if (with_primary) begin
     place(FLASH_PRIMARY, primary_image);
-    contents = ", primary at 300000";
+    record_of(primary_image, record);
+    place(FLASH_RECORD, record);
+    contents = ", primary at 300000 with its record";
   end
   event_line($sformatf("flash commissioned: golden at %06x, jump at %06x%s", FLASH_GOLDEN, FLASH_JUMP_COMMAND,
                        contents));
@@ -92,6 +104,29 @@ endtask
 function automatic bit flash_holds(input int address, ref byte unsigned data [$]);
   foreach (data[index]) if (flash.read_byte(24'(address + index)) != data[index]) return 1'b0;
   return 1'b1;
+endfunction
+
+// Update record of an image (Spectrometer Specification, section 8.2):
+// magic, length, CRC-32 and the complement of length ^ CRC, big-endian
+function automatic logic [31:0] crc32(ref byte unsigned data [$]);
+  logic [31:0] value;
+  value = '1;
+  foreach (data[index]) begin
+    value ^= 32'(data[index]);
+    for (int bit_number = 0; bit_number < 8; bit_number++)
+      value = value[0] ? (value >> 1) ^ 32'hEDB8_8320 : value >> 1;
+  end
+  return ~value;
+endfunction
+
+function automatic void record_of(ref byte unsigned data [$], output byte unsigned record [$]);
+  logic [31:0] words [4];
+  words[0] = RECORD_MAGIC;
+  words[1] = 32'(data.size());
+  words[2] = crc32(data);
+  words[3] = ~(words[1] ^ words[2]);
+  record.delete();
+  foreach (words[word]) for (int shift = 24; shift >= 0; shift -= 8) record.push_back(words[word][shift +: 8]);
 endfunction
 
 // ----------------------------------------------------------------------------
@@ -269,8 +304,10 @@ task automatic flash_command(input int address, input int code, input int expect
   end
 endtask
 
-// Erase, program the first `written` bytes, then read the whole image back
-// and count the bytes that differ (specification section 8.4, step 2)
+// Record erase, image erase, program of the first `written` bytes, then a
+// read-back of the whole image that counts the bytes that differ. Only an
+// image read back whole gets its record and the check (specification
+// section 8.4, step 2).
 task automatic update_primary(ref byte unsigned data [$], input int written, input string what,
                               output int differences);
   logic [31:0] words [64];
@@ -278,7 +315,10 @@ task automatic update_primary(ref byte unsigned data [$], input int written, inp
   int          status;
   byte unsigned expected;
   byte unsigned got;
+  logic [31:0] status_word;
 
+  flash_wait(status_word);
+  flash_command(FLASH_RECORD, COMMAND_ERASE, 0, what);
   for (int address = 0; address < data.size(); address += SECTOR_BYTES)
     flash_command(FLASH_PRIMARY + address, COMMAND_ERASE, 0, what);
 
@@ -304,13 +344,37 @@ task automatic update_primary(ref byte unsigned data [$], input int written, inp
   end
   event_line($sformatf("%s: %0d of %0d bytes written, read back with %0d bytes different", what, written,
                        data.size(), differences));
+  if (differences == 0) write_record(data, CHECK_VALID, what);
 endtask
 
+// Program the record of data, run the check and expect its result
+task automatic write_record(ref byte unsigned data [$], input int expected, input string what);
+  logic [31:0]  words [64];
+  logic [31:0]  rdata [64];
+  logic [31:0]  value;
+  int           status;
+  byte unsigned record [$];
+  record_of(data, record);
+  for (int index = 0; index < CHUNK_BYTES; index++)
+    words[index / 4][8 * (3 - index % 4) +: 8] = index < record.size() ? record[index] : 8'hFF;
+  bus(2, FLASH_BUFFER, 32, words, status, rdata);
+  check(status == 0, $sformatf("%s: FLASH_BUFFER write of the record answered %0d", what, status));
+  flash_command(FLASH_RECORD, COMMAND_PROGRAM, 0, what);
+  flash_command(0, COMMAND_CHECK, 0, what);
+  read(FLASH_CHECK, value);
+  check(value[2:0] == expected, $sformatf("%s: FLASH_CHECK %08x, expected result %0d", what, value, expected));
+  event_line($sformatf("%s: record written, check result %0d", what, value[2:0]));
+endtask
+
+// The golden image checks the primary image at start, with FLASH_STATUS
+// bit 0 set, and the host waits for the end before any flash command
 task automatic power_up_golden(input string what);
-  bit answered;
+  bit          answered;
+  logic [31:0] value;
   fork power_up(); join_none
   wait_answer(2000.0, answered);
   check(answered, $sformatf("%s: no answer within 2 ms of power-up", what));
+  flash_wait(value);
   expect_golden(what);
 endtask
 
@@ -348,6 +412,7 @@ task automatic scenario_power_up();
   logic [31:0] rdata [64];
   int          status;
   int          differences;
+  logic [31:0] value;
 
   commission(1'b0, 1'b0);
   power_up_golden("power-up");
@@ -388,15 +453,26 @@ task automatic scenario_power_up();
                                                    differences));
   event_line("golden region and jump sector refused program and erase");
 
-  // The first primary sector is not protected
+  // The first primary sector is refused until the record sector is erased
+  flash_command(FLASH_PRIMARY, COMMAND_ERASE, 2, "primary region before the record erase");
+  flash_command(FLASH_RECORD, COMMAND_ERASE, 0, "record sector");
   flash_command(FLASH_PRIMARY, COMMAND_ERASE, 0, "primary region");
-  check(flash.erases == erases + 1, "erase of the primary region did not reach the flash");
+  check(flash.erases == erases + 2, "erase of the record and the primary region did not reach the flash");
 
-  // REBOOT with nothing in the primary region
-  reboot("erased primary");
+  // REBOOT with nothing in the primary region is refused
+  try_write(SYS_REBOOT, REBOOT_KEY, status);
+  check(status == 2, $sformatf("REBOOT with an erased primary region answered %0d, expected 2", status));
+  read(FLASH_CHECK, value);
+  check(value[2:0] == 0, $sformatf("FLASH_CHECK %08x after the erases, expected result 0", value));
+  flash_command(0, COMMAND_CHECK, 0, "check with the record erased");
+  read(FLASH_CHECK, value);
+  check(value[2:0] == 2, $sformatf("FLASH_CHECK %08x with the record erased, expected result 2", value));
+  try_write(SYS_REBOOT, REBOOT_KEY, status);
+  check(status == 2, $sformatf("REBOOT after the check found no record answered %0d, expected 2", status));
+  #(20.0 * real'(DELAY_CYCLES) + 20000.0);
   expect_golden("erased primary");
-  check(loads_are(DESIGN_GOLDEN, DESIGN_GOLDEN) && failed_loads == 1 && fallbacks == 1,
-        $sformatf("erased primary: loads %s, %0d failed, %0d fallbacks", load_list(), failed_loads, fallbacks));
+  check(loads_are(DESIGN_GOLDEN) && programn_pulses == 0,
+        $sformatf("erased primary: loads %s, %0d PROGRAMN pulses", load_list(), programn_pulses));
 endtask
 
 // Update with a good image, REBOOT into it, and the watchdog's return to
@@ -596,18 +672,25 @@ task automatic scenario_bad_image();
 endtask
 
 // An update cut off after its first page: the host's read-back finds the
-// difference, and a REBOOT into it anyway returns to golden
+// difference and writes no record, so REBOOT is refused. A record of the
+// whole image written anyway fails the check, and REBOOT is still refused.
 task automatic scenario_truncated();
   int differences;
+  int status;
 
   commission(1'b0, 1'b0);
   power_up_golden("power-up");
   update_primary(primary_image, CHUNK_BYTES, "truncated image", differences);
   check(differences > 0, "truncated image: the read-back found no difference");
-  reboot("REBOOT into the truncated image");
+  try_write(SYS_REBOOT, REBOOT_KEY, status);
+  check(status == 2, $sformatf("REBOOT into the truncated image without a record answered %0d", status));
+  write_record(primary_image, 4, "record of the whole image over the truncated one");
+  try_write(SYS_REBOOT, REBOOT_KEY, status);
+  check(status == 2, $sformatf("REBOOT into the truncated image with a record answered %0d", status));
+  #(20.0 * real'(DELAY_CYCLES) + 20000.0);
   expect_golden("REBOOT into the truncated image");
-  check(failed_loads == 1 && fallbacks == 1 && loads_are(DESIGN_GOLDEN, DESIGN_GOLDEN),
-        $sformatf("truncated image: loads %s, %0d failed, %0d fallbacks", load_list(), failed_loads, fallbacks));
+  check(failed_loads == 0 && programn_pulses == 0 && loads_are(DESIGN_GOLDEN),
+        $sformatf("truncated image: loads %s, %0d PROGRAMN pulses", load_list(), programn_pulses));
 endtask
 
 // The other branch of the boot assumptions: no fallback, so the device

@@ -7,6 +7,7 @@
 // hold WIP for their busy time. Protocol faults are counted, never ignored.
 module flash_model #(
   parameter logic [23:0] JEDEC_ID      = 24'hEF4018,
+  parameter int          CAPACITY_LOG2 = 24,
   parameter int          PROGRAM_NS    = 8_000,
   parameter int          ERASE_NS      = 30_000
 ) (
@@ -50,8 +51,13 @@ module flash_model #(
     return $realtime < busy_until;
   endfunction
 
+  // A smaller part wraps its address at its own size
+  function automatic int unsigned wrap(int unsigned byte_address);
+    return byte_address & ((32'd1 << CAPACITY_LOG2) - 1);
+  endfunction
+
   function automatic logic [7:0] peek(int unsigned byte_address);
-    byte_address &= 32'h00FF_FFFF;
+    byte_address = wrap(byte_address);
     return memory.exists(byte_address) ? memory[byte_address] : 8'hFF;
   endfunction
 
@@ -154,7 +160,7 @@ module flash_model #(
           fault($sformatf("page program of %0d bytes at %06h wraps in its page", page_data.size(), address));
         foreach (page_data[i]) begin
           int unsigned target;
-          target = {address[23:8], 8'(address[7:0] + i)};
+          target = wrap({address[23:8], 8'(address[7:0] + i)});
           memory[target] = peek(target) & page_data[i];
         end
         written_addresses.push_back(address);
@@ -167,7 +173,7 @@ module flash_model #(
         if (!write_enable) fault("sector erase without write enable");
         if (bytes_in != 4) fault($sformatf("sector erase of %0d bytes", bytes_in));
         for (int unsigned offset = 0; offset < 65536; offset++)
-          if (memory.exists({address[23:16], 16'(offset)})) memory.delete({address[23:16], 16'(offset)});
+          if (memory.exists(wrap({address[23:16], 16'(offset)}))) memory.delete(wrap({address[23:16], 16'(offset)}));
         written_addresses.push_back(address);
         erases++;
         write_enable = 1'b0;

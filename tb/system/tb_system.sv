@@ -10,6 +10,7 @@ module tb_system;
   parameter int DELAY_CYCLES    = 200;
   parameter int PROGRAMN_CYCLES = 256;
   parameter int POR_LOG2        = 6;
+  parameter int KEEPALIVE_UNIT  = 100;
 
   localparam int PRIMARY    = 0;
   localparam int UNCONFIRMED = 1;
@@ -104,13 +105,15 @@ module tb_system;
     .VERSION_MINOR   (16'd7),
     .WATCHDOG_CYCLES (32'(WATCHDOG_CYCLES)),
     .DELAY_CYCLES    (DELAY_CYCLES),
-    .PROGRAMN_CYCLES (PROGRAMN_CYCLES)
+    .PROGRAMN_CYCLES (PROGRAMN_CYCLES),
+    .KEEPALIVE_UNIT  (KEEPALIVE_UNIT)
   ) u_primary (
     .clk              (ctrl_clk),
     .rst              (ctrl_rst),
     .power_on_rst     (power_on_rst),
     .reg_request      (primary_bus.request),
     .reg_response     (primary_bus.response),
+    .bus_request      (primary_bus.request.req || flash_bus.request.req),
     .ref_locked       (ref_locked),
     .sys_locked       (sys_locked),
     .ref_present      (clock_present[DOMAIN_DSP]),
@@ -121,6 +124,7 @@ module tb_system;
     .in_reset         (in_reset),
     .clock_present    (clock_present),
     .flash_busy       (flash_busy),
+    .primary_valid    (1'b0),
     .reset_command    (reset_command),
     .programn_low     (programn_low[PRIMARY]),
     .image_confirmed  (image_confirmed[PRIMARY]),
@@ -138,13 +142,15 @@ module tb_system;
     .GOLDEN          (1'b0),
     .WATCHDOG_CYCLES (32'(WATCHDOG_CYCLES)),
     .DELAY_CYCLES    (DELAY_CYCLES),
-    .PROGRAMN_CYCLES (PROGRAMN_CYCLES)
+    .PROGRAMN_CYCLES (PROGRAMN_CYCLES),
+    .KEEPALIVE_UNIT  (KEEPALIVE_UNIT)
   ) u_unconfirmed (
     .clk              (ctrl_clk),
     .rst              (unconfirmed_rst),
     .power_on_rst     (unconfirmed_power_rst),
     .reg_request      (unconfirmed_bus.request),
     .reg_response     (unconfirmed_bus.response),
+    .bus_request      (unconfirmed_bus.request.req),
     .ref_locked       (1'b1),
     .sys_locked       (1'b1),
     .ref_present      (1'b1),
@@ -155,6 +161,7 @@ module tb_system;
     .in_reset         ('0),
     .clock_present    ('1),
     .flash_busy       (unconfirmed_flash_busy),
+    .primary_valid    (1'b0),
     .reset_command    (unconfirmed_command),
     .programn_low     (programn_low[UNCONFIRMED]),
     .image_confirmed  (image_confirmed[UNCONFIRMED]),
@@ -174,6 +181,7 @@ module tb_system;
     .power_on_rst     (power_on_rst),
     .reg_request      (golden_bus.request),
     .reg_response     (golden_bus.response),
+    .bus_request      (golden_bus.request.req),
     .ref_locked       (1'b1),
     .sys_locked       (1'b1),
     .ref_present      (1'b1),
@@ -184,6 +192,7 @@ module tb_system;
     .in_reset         ('1),
     .clock_present    ('1),
     .flash_busy       (flash_busy),
+    .primary_valid    (primary_valid),
     .reset_command    (golden_command),
     .programn_low     (programn_low[GOLDEN]),
     .image_confirmed  (image_confirmed[GOLDEN]),
@@ -199,18 +208,21 @@ module tb_system;
   logic flash_wp_n;
   logic flash_hold_n;
 
+  logic primary_valid;
+
   flash_updater u_flash (
-    .clk          (ctrl_clk),
-    .rst          (ctrl_rst),
-    .reg_request  (flash_bus.request),
-    .reg_response (flash_bus.response),
-    .busy         (flash_busy),
-    .flash_clk    (flash_clk),
-    .flash_cs_n   (flash_cs_n),
-    .flash_mosi   (flash_mosi),
-    .flash_miso   (flash_miso),
-    .flash_wp_n   (flash_wp_n),
-    .flash_hold_n (flash_hold_n)
+    .clk           (ctrl_clk),
+    .rst           (ctrl_rst),
+    .reg_request   (flash_bus.request),
+    .reg_response  (flash_bus.response),
+    .busy          (flash_busy),
+    .primary_valid (primary_valid),
+    .flash_clk     (flash_clk),
+    .flash_cs_n    (flash_cs_n),
+    .flash_mosi    (flash_mosi),
+    .flash_miso    (flash_miso),
+    .flash_wp_n    (flash_wp_n),
+    .flash_hold_n  (flash_hold_n)
   );
 
   flash_model u_chip (
@@ -382,7 +394,7 @@ module tb_system;
     write_expect(PRIMARY, 16'h0010, 32'hA5C3_0F96, 1'b0, "write to SCRATCH");
     read_ok(PRIMARY, 16'h0010, value);
     check(value == 32'hA5C3_0F96, $sformatf("SCRATCH %08h", value));
-    write_expect(PRIMARY, 16'h0020, 32'h0, 1'b1, "write to offset 0x20");
+    write_expect(PRIMARY, 16'h0028, 32'h0, 1'b1, "write to offset 0x28");
     write_expect(PRIMARY, 16'h0012, 32'h0, 1'b1, "misaligned write");
     read_ok(PRIMARY, 16'h000C, value);
     check(value[5:2] == 4'b1111 && value[6] && !value[7] && !value[8] && value[1:0] == 2'b11,
@@ -703,7 +715,11 @@ module tb_system;
     int          writes;
     bit          refused;
 
-    // JEDEC ID
+    // Start-up ID read, then the JEDEC ID command
+    read_ok(FLASH, 16'h060C, value);
+    check(value == 32'h00EF_4018, $sformatf("FLASH_ID %08h after the start-up read", value));
+    read_ok(FLASH, 16'h0610, value);
+    check(value == 32'h0000_0200, $sformatf("FLASH_CHECK %08h after start-up, expected supported only", value));
     flash_command(24'h0, COMMAND_JEDEC, 1'b0, "JEDEC ID command");
     flash_wait("JEDEC ID", status);
     read_ok(FLASH, 16'h060C, value);
@@ -719,7 +735,16 @@ module tb_system;
     flash_refused(24'hFF_FF00, COMMAND_PROGRAM, "program of jump page 0xFFFF00");
     flash_refused(24'h30_0040, COMMAND_PROGRAM, "program at an address not a multiple of 128");
     flash_refused(24'h31_0080, COMMAND_ERASE,   "erase at an address not a multiple of 65,536");
-    flash_refused(24'h30_0000, 3'd5,            "command code 5");
+    flash_refused(24'h30_0000, 3'd6,            "command code 6");
+    flash_refused(24'h30_0000, 3'd7,            "command code 7");
+    flash_refused(24'h30_0000, COMMAND_ERASE,   "erase of an image sector before the record erase");
+    flash_refused(24'h5E_FF80, COMMAND_PROGRAM, "program of an image page before the record erase");
+
+    // The record sector first, which opens the image sectors
+    flash_command(24'h5F_0000, COMMAND_ERASE, 1'b0, "erase of the record sector 0x5F0000");
+    flash_wait("erase of the record sector", status);
+    read_ok(FLASH, 16'h0610, value);
+    check(value[8], $sformatf("FLASH_CHECK %08h after the record erase", value));
     flash_refused(24'h30_0000, 3'd0,            "command code 0");
 
     // Erase the first primary sector and program one page
@@ -731,7 +756,8 @@ module tb_system;
     write_expect(FLASH, 16'h0680, 32'h1234_5678, 1'b1, "buffer write while an erase runs");
     flash_wait("erase", status);
     check(!status[1], $sformatf("erase ended with an error, FLASH_STATUS %08h", status));
-    check(u_chip.erases == 1, $sformatf("%0d erases reached the flash", u_chip.erases));
+    check(u_chip.erases == 2, $sformatf("%0d erases reached the flash, expected the record and 0x300000",
+                                        u_chip.erases));
 
     for (int k = 0; k < FLASH_BUFFER_WORDS; k++) begin
       pattern[k] = {8'(4 * k + 8'h11), 8'(4 * k + 8'h22), 8'(8'hC0 ^ k), 8'(8'h0F + 3 * k)};
@@ -765,8 +791,13 @@ module tb_system;
     end
 
     // The edges of the writable range are accepted
+    flash_command(24'h5E_FF80, COMMAND_PROGRAM, 1'b0, "program of the last image page 0x5EFF80");
+    flash_wait("program 0x5EFF80", status);
     flash_command(24'h5F_FF80, COMMAND_PROGRAM, 1'b0, "program of the last primary page 0x5FFF80");
     flash_wait("program 0x5FFF80", status);
+    read_ok(FLASH, 16'h0610, value);
+    check(!value[8], $sformatf("FLASH_CHECK %08h after a program in the record sector", value));
+    flash_refused(24'h31_0000, COMMAND_ERASE, "erase of an image sector after a record program");
     flash_command(24'hFE_0000, COMMAND_ERASE, 1'b0, "erase of the last user sector 0xFE0000");
     flash_wait("erase 0xFE0000", status);
     check(!status[1], "erase of 0xFE0000 ended with an error");
@@ -806,7 +837,7 @@ module tb_system;
     access(PRIMARY, 1'b1, 16'h0014, 32'(1) << DOMAIN_CONTROL, rdata, failed, ack_cycle);
     check(!failed, "control reset command answered err");
     wait_cycles(DELAY_CYCLES - 40);
-    flash_command(24'h30_0000, COMMAND_ERASE, 1'b0, "erase started before the control reset");
+    flash_command(24'h60_0000, COMMAND_ERASE, 1'b0, "erase started before the control reset");
     check(ctrl_rst === 1'b0, "control reset applied before its delay");
 
     // Requests offered in every cycle of the reset
@@ -870,10 +901,10 @@ module tb_system;
     read_ok(FLASH, 16'h0600, value);
     check(value == 32'h0031_0000, $sformatf("FLASH_ADDRESS %08h after the write at the release", value));
     read_ok(FLASH, 16'h0608, status);
-    check(!status[0], "FLASH_STATUS busy after a control reset cut off the erase");
+    check(status[0], "FLASH_STATUS idle while the start-up after a control reset runs");
 
-    // The erase the flash accepted completes inside it, and the next
-    // command waits for it
+    // The start-up polls the flash and reads the ID, then a command runs
+    flash_wait("start-up after the control reset", status);
     write_expect(FLASH, 16'h0604, 32'(COMMAND_JEDEC), 1'b0, "JEDEC ID command after the control reset");
     flash_wait("JEDEC ID after the control reset", status);
     read_ok(FLASH, 16'h060C, value);
@@ -1158,6 +1189,276 @@ module tb_system;
   endtask
 
   // ==========================================================================
+  // Check of the primary image against its update record
+  // ==========================================================================
+  // The reference CRC is computed MSB first with the unreflected polynomial
+  // and reflected bytes, a different form from the updater's.
+  function automatic logic [7:0] reflect8(logic [7:0] value);
+    for (int b = 0; b < 8; b++) reflect8[b] = value[7 - b];
+  endfunction
+
+  function automatic logic [31:0] crc32(byte unsigned data [$]);
+    logic [31:0] value;
+    logic [31:0] result;
+    value = '1;
+    foreach (data[i]) begin
+      value ^= {reflect8(data[i]), 24'd0};
+      for (int b = 0; b < 8; b++) value = value[31] ? (value << 1) ^ 32'h04C1_1DB7 : value << 1;
+    end
+    for (int b = 0; b < 32; b++) result[b] = value[31 - b];
+    return ~result;
+  endfunction
+
+  // Loads 128 bytes from address into the flash through the buffer
+  task automatic program_bytes(logic [23:0] address, byte unsigned data [$], string what);
+    logic [31:0] status;
+    logic [31:0] word;
+    for (int k = 0; k < FLASH_BUFFER_WORDS; k++) begin
+      for (int b = 0; b < 4; b++) word[31 - 8 * b -: 8] = 4 * k + b < data.size() ? data[4 * k + b] : 8'hFF;
+      write_expect(FLASH, 16'(16'h0680 + 4 * k), word, 1'b0, {what, ": buffer write"});
+    end
+    flash_command(address, COMMAND_PROGRAM, 1'b0, what);
+    flash_wait(what, status);
+    check(!status[1], {what, ": ended with an error"});
+  endtask
+
+  task automatic write_record(logic [31:0] magic, logic [31:0] length, logic [31:0] crc, logic [31:0] seal,
+                              string what);
+    logic [31:0] status;
+    byte unsigned record [$];
+    flash_command(24'h5F_0000, COMMAND_ERASE, 1'b0, {what, ": record erase"});
+    flash_wait({what, ": record erase"}, status);
+    for (int b = 3; b >= 0; b--) record.push_back(magic[8 * b +: 8]);
+    for (int b = 3; b >= 0; b--) record.push_back(length[8 * b +: 8]);
+    for (int b = 3; b >= 0; b--) record.push_back(crc[8 * b +: 8]);
+    for (int b = 3; b >= 0; b--) record.push_back(seal[8 * b +: 8]);
+    program_bytes(24'h5F_0000, record, {what, ": record program"});
+  endtask
+
+  task automatic run_check(logic [2:0] expected, logic [31:0] expected_crc, string what);
+    logic [31:0] status;
+    logic [31:0] value;
+    flash_command(24'h0, COMMAND_CHECK, 1'b0, what);
+    read_ok(FLASH, 16'h0610, value);
+    check(value[2:0] == CHECK_NONE, $sformatf("%s: FLASH_CHECK result %0d while the check runs", what, value[2:0]));
+    flash_wait(what, status);
+    check(!status[1], {what, ": ended with an error"});
+    read_ok(FLASH, 16'h0610, value);
+    check(value[2:0] == expected, $sformatf("%s: FLASH_CHECK result %0d, expected %0d", what, value[2:0], expected));
+    check(primary_valid == (expected == CHECK_VALID), $sformatf("%s: primary_valid %0b", what, primary_valid));
+    read_ok(FLASH, 16'h0614, value);
+    check(value == expected_crc, $sformatf("%s: FLASH_CRC %08h, expected %08h", what, value, expected_crc));
+  endtask
+
+  byte unsigned image [$];
+  logic [31:0]  image_crc;
+
+  task automatic primary_check();
+    logic [31:0]  status;
+    logic [31:0]  value;
+    logic [31:0]  length;
+    byte unsigned chunk [$];
+    byte unsigned check_text [$] = '{"1", "2", "3", "4", "5", "6", "7", "8", "9"};
+
+    check(crc32(check_text) == 32'hCBF4_3926, $sformatf("reference CRC-32 check value %08h", crc32(check_text)));
+
+    // An image of 301 bytes over three pages, written after the record erase
+    image.delete();
+    for (int i = 0; i < 301; i++) image.push_back(8'(i * 37 + 11));
+    image_crc = crc32(image);
+    length    = 32'(image.size());
+    flash_command(24'h5F_0000, COMMAND_ERASE, 1'b0, "record erase before the update");
+    flash_wait("record erase before the update", status);
+    run_check(CHECK_NO_RECORD, 32'h0, "check with the record erased");
+    flash_command(24'h30_0000, COMMAND_ERASE, 1'b0, "image sector erase");
+    flash_wait("image sector erase", status);
+    for (int offset = 0; offset < image.size(); offset += 128) begin
+      chunk = image[offset : offset + 127 < image.size() ? offset + 127 : image.size() - 1];
+      program_bytes(24'(24'h30_0000 + offset), chunk, "image page");
+    end
+
+    // Records that must be refused, then the good one
+    write_record(RECORD_MAGIC ^ 32'h1, length, image_crc, ~(length ^ image_crc), "wrong magic");
+    run_check(CHECK_NO_RECORD, 32'h0, "check with a wrong magic");
+    write_record(RECORD_MAGIC, length, image_crc, length ^ image_crc, "wrong seal");
+    run_check(CHECK_NO_RECORD, 32'h0, "check with a wrong seal");
+    write_record(RECORD_MAGIC, 32'h0, image_crc, ~image_crc, "zero length");
+    run_check(CHECK_LENGTH, 32'h0, "check with a zero length");
+    write_record(RECORD_MAGIC, 32'h2F_0001, image_crc, ~(32'h2F_0001 ^ image_crc), "length over the region");
+    run_check(CHECK_LENGTH, 32'h0, "check with a length over the region");
+    write_record(RECORD_MAGIC, length - 1, image_crc, ~((length - 1) ^ image_crc), "short length");
+    image.pop_back();
+    run_check(CHECK_MISMATCH, crc32(image), "check with a length one byte short");
+    image.push_back(8'(300 * 37 + 11));
+    write_record(RECORD_MAGIC, length, image_crc, ~(length ^ image_crc), "good record");
+    run_check(CHECK_VALID, image_crc, "check of the good record");
+
+    // Any write in the primary region voids the result
+    flash_refused(24'h30_0000, COMMAND_ERASE, "image sector erase with a record written");
+    read_ok(FLASH, 16'h0610, value);
+    check(value[2:0] == CHECK_VALID, $sformatf("FLASH_CHECK result %0d after a refused erase", value[2:0]));
+    flash_command(24'h5F_FF00, COMMAND_PROGRAM, 1'b0, "program at the top of the record sector");
+    read_ok(FLASH, 16'h0610, value);
+    check(value[2:0] == CHECK_NONE && !primary_valid,
+          $sformatf("FLASH_CHECK result %0d after a program in the record sector", value[2:0]));
+    flash_wait("program at the top of the record sector", status);
+    run_check(CHECK_VALID, image_crc, "check after the program beside the record");
+
+    // One cleared bit in the image
+    flash_command(24'h5F_0000, COMMAND_ERASE, 1'b0, "record erase before a change");
+    flash_wait("record erase before a change", status);
+    chunk.delete();
+    for (int i = 0; i < 128; i++) chunk.push_back(i == 77 ? image[128 + i] & 8'h7F : 8'hFF);
+    program_bytes(24'h30_0080, chunk, "one bit cleared");
+    write_record(RECORD_MAGIC, length, image_crc, ~(length ^ image_crc), "record of the old image");
+    image[128 + 77] &= 8'h7F;
+    run_check(CHECK_MISMATCH, crc32(image), "check of a changed image");
+    image_crc = crc32(image);
+    write_record(RECORD_MAGIC, length, image_crc, ~(length ^ image_crc), "record of the changed image");
+    run_check(CHECK_VALID, image_crc, "check of the changed image's record");
+    check(u_chip.faults == 0, $sformatf("%0d flash protocol faults", u_chip.faults));
+    case_end("primary image check");
+  endtask
+
+  // ==========================================================================
+  // Control reset while the flash erases
+  // ==========================================================================
+  // The erase is accepted by the flash before the control reset. FLASH_STATUS
+  // bit 0 must stay set from the release until the flash is idle, and the
+  // check result, lost with the reset, comes back with a check command.
+  task automatic control_reset_in_erase();
+    logic [31:0] rdata;
+    logic [31:0] status;
+    bit          failed;
+    int          ack_cycle;
+    int          erases;
+    realtime     flash_done;
+    realtime     released;
+
+    erases = u_chip.erases;
+    flash_command(24'h61_0000, COMMAND_ERASE, 1'b0, "erase of user data at 0x610000");
+    wait (u_chip.erases == erases + 1);
+    flash_done = u_chip.busy_until;
+    access(PRIMARY, 1'b1, 16'h0014, 32'(1) << DOMAIN_CONTROL, rdata, failed, ack_cycle);
+    check(!failed, "control reset command answered err");
+    u_chip.allow_cut_off = 1'b1;
+    wait (ctrl_rst === 1'b1);
+    check(u_chip.busy(), "the erase ended before the control reset");
+    @(negedge ctrl_rst);
+    released = $realtime;
+    u_chip.allow_cut_off = 1'b0;
+    check(flash_busy === 1'b1, "FLASH_STATUS bit 0 clear at the release of the control reset");
+    read_ok(FLASH, 16'h0608, status);
+    check(status[0], "FLASH_STATUS bit 0 clear after a control reset during an erase");
+    wait (flash_busy === 1'b0);
+    check($realtime >= flash_done && !u_chip.busy(),
+          $sformatf("FLASH_STATUS bit 0 cleared at %0t, the erase ends at %0t", $realtime, flash_done));
+    read_ok(FLASH, 16'h0608, status);
+    check(!status[1], $sformatf("FLASH_STATUS %08h after the start-up", status));
+    read_ok(FLASH, 16'h0610, rdata);
+    check(rdata == 32'h0000_0200, $sformatf("FLASH_CHECK %08h after the control reset", rdata));
+    run_check(CHECK_VALID, image_crc, "check after the control reset");
+    check(u_chip.faults == 0, $sformatf("%0d flash protocol faults", u_chip.faults));
+    case_end("control reset during an erase");
+  endtask
+
+  // ==========================================================================
+  // Golden REBOOT against the check
+  // ==========================================================================
+  task automatic golden_reboot_refused();
+    logic [31:0] status;
+    int          pulses;
+    pulses = programn_pulses[GOLDEN];
+    flash_command(24'h5F_0000, COMMAND_ERASE, 1'b0, "record erase");
+    flash_wait("record erase", status);
+    check(!primary_valid, "primary_valid after the record erase");
+    write_expect(GOLDEN, 16'h0018, REBOOT_KEY, 1'b1, "golden REBOOT with no record");
+    wait_cycles(DELAY_CYCLES + 20);
+    check(programn_pulses[GOLDEN] == pulses, "golden PROGRAMN after a REBOOT with no record");
+    write_record(RECORD_MAGIC, 32'(image.size()), image_crc, ~(32'(image.size()) ^ image_crc), "record again");
+    write_expect(GOLDEN, 16'h0018, REBOOT_KEY, 1'b1, "golden REBOOT before the check");
+    run_check(CHECK_VALID, image_crc, "check of the record written again");
+    wait_cycles(DELAY_CYCLES + 20);
+    check(programn_pulses[GOLDEN] == pulses, "golden PROGRAMN after a refused REBOOT");
+    case_end("golden REBOOT refused without a checked primary image");
+  endtask
+
+  // ==========================================================================
+  // Keep-alive
+  // ==========================================================================
+  // Reads at 4 units keep the image, a read sampled in the last cycle of the
+  // time still reloads it, and with no request it expires after exactly
+  // 5 units. From then on every request is refused and PROGRAMN follows by
+  // the reboot delay.
+  task automatic keepalive();
+    reg_bus_pkg::result_t result;
+    logic [31:0]          value;
+    int                   last;
+    int                   expiry;
+    int                   pulses;
+    localparam int        TIME = 5;
+
+    @(negedge ctrl_clk);
+    unconfirmed_power_rst = 1'b1;
+    unconfirmed_rst       = 1'b1;
+    wait_cycles(5);
+    unconfirmed_power_rst = 1'b0;
+    unconfirmed_rst       = 1'b0;
+    pulses = programn_pulses[UNCONFIRMED];
+
+    read_ok(UNCONFIRMED, 16'h0008, value);
+    check(value[3:0] == 4'b0100, $sformatf("IMAGE %04b before the keep-alive", value[3:0]));
+    read_ok(UNCONFIRMED, 16'h0020, value);
+    check(value == 0, $sformatf("KEEPALIVE %08h after power-up", value));
+    write_expect(UNCONFIRMED, 16'h0020, 32'h0001_0000, 1'b1, "keep-alive enabled with time 0");
+    write_expect(UNCONFIRMED, 16'h0024, 32'h0, 1'b1, "write to ALIVE_LEFT");
+    write_expect(UNCONFIRMED, 16'h001C, CONFIRM_KEY, 1'b0, "CONFIRM");
+    write_expect(UNCONFIRMED, 16'h0020, 32'h0001_0000 | TIME, 1'b0, "keep-alive enabled");
+    read_ok(UNCONFIRMED, 16'h0020, value);
+    check(value == (32'h0001_0000 | TIME), $sformatf("KEEPALIVE %08h", value));
+    read_ok(UNCONFIRMED, 16'h0008, value);
+    check(value[3:0] == 4'b1010, $sformatf("IMAGE %04b with the keep-alive running", value[3:0]));
+
+    // ALIVE_LEFT returns the units left in the cycle before the read
+    unconfirmed_bus.access(1'b0, 16'h0024, '0, 64, result);
+    last = result.request_cycle;
+    for (int step = 0; step < 3; step++) begin
+      wait_cycles((TIME - 1) * KEEPALIVE_UNIT - 10);
+      unconfirmed_bus.access(1'b0, 16'h0024, '0, 64, result);
+      check(result.answered && !result.failed && result.rdata == TIME - (result.request_cycle - last - 1) / KEEPALIVE_UNIT,
+            $sformatf("ALIVE_LEFT %0d, %0d cycles after the last request", result.rdata,
+                      result.request_cycle - last));
+      last = result.request_cycle;
+    end
+
+    // A read sampled at the last edge of the time reloads it
+    while (unconfirmed_bus.cycle < last + TIME * KEEPALIVE_UNIT - 1) @(negedge ctrl_clk);
+    unconfirmed_bus.access_now(1'b0, 16'h0024, '0, 64, result);
+    check(result.request_cycle == last + TIME * KEEPALIVE_UNIT && result.answered && !result.failed &&
+          result.rdata == 1, $sformatf("read in the last cycle of the keep-alive: cycle %0d of %0d, err %0b, left %0d",
+                                       result.request_cycle - last, TIME * KEEPALIVE_UNIT, result.failed, result.rdata));
+    last = result.request_cycle;
+
+    // No request: the next request, one edge after the time, is refused
+    while (unconfirmed_bus.cycle < last + TIME * KEEPALIVE_UNIT) @(negedge ctrl_clk);
+    unconfirmed_bus.access_now(1'b0, 16'h0008, '0, 64, result);
+    expiry = last + TIME * KEEPALIVE_UNIT;
+    check(result.request_cycle == expiry + 1 && result.answered && result.failed,
+          $sformatf("IMAGE read %0d cycles after the keep-alive time: err %0b", result.request_cycle - last,
+                    result.failed));
+    write_expect(UNCONFIRMED, 16'h0020, 32'h0001_0100, 1'b1, "KEEPALIVE write after the expiry");
+    wait_cycles(DELAY_CYCLES + PROGRAMN_CYCLES + 20);
+    check(programn_pulses[UNCONFIRMED] == pulses + 1,
+          $sformatf("%0d PROGRAMN pulses after the keep-alive expiry", programn_pulses[UNCONFIRMED] - pulses));
+    if (programn_pulses[UNCONFIRMED] > pulses)
+      check(programn_start[UNCONFIRMED] - expiry >= DELAY_CYCLES && programn_start[UNCONFIRMED] - expiry <= DELAY_CYCLES + 4,
+            $sformatf("PROGRAMN %0d cycles after the keep-alive expiry, expected %0d", programn_start[UNCONFIRMED] - expiry,
+                      DELAY_CYCLES + 2));
+    check(image_confirmed[UNCONFIRMED], "the keep-alive expiry cleared the confirm");
+    case_end("keep-alive");
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -1174,7 +1475,10 @@ module tb_system;
     reference_unlock();
 
     flash_tests();
+    primary_check();
     control_reset_edges();
+    control_reset_in_erase();
+    golden_reboot_refused();
     golden_image();
     reboot(GOLDEN, "golden");
 
@@ -1193,6 +1497,7 @@ module tb_system;
     expiry_while_busy(-3, 3 * DELAY_CYCLES);
     expiry_while_busy(DELAY_CYCLES / 2, DELAY_CYCLES + 300);
     for (int left = 1; left < 3; left++) read_at_expiry(left);
+    keepalive();
 
     if (errors != 0) begin
       $display("FAIL system: %0d errors in %0d checks", errors, checks);
@@ -1204,7 +1509,7 @@ module tb_system;
   end
 
   initial begin
-    #5ms;
+    #10ms;
     $display("ERROR time limit reached");
     $display("FAIL system: time limit, %0d errors in %0d checks", errors, checks);
     $fatal(1, "system testbench timed out");

@@ -263,7 +263,7 @@ task automatic flash_write_once(input bit with_sys_reset);
 
   for (int index = 0; index < 32; index++) words[index] = 32'h1000_0000 + index + (with_sys_reset << 8);
   host.write_words(FLASH_BUFFER, 32, words);
-  host.write(FLASH_ADDRESS, with_sys_reset ? 32'h0030_0100 : 32'h0030_0080);
+  host.write(FLASH_ADDRESS, with_sys_reset ? 32'h0060_0100 : 32'h0060_0080);
   programs = flash.programs;
 
   seq = host.next_seq;
@@ -286,8 +286,8 @@ task automatic flash_write_once(input bit with_sys_reset);
   end
   check(flash.programs == programs + 1, $sformatf("flash programmed %0d times for one command",
                                                   flash.programs - programs));
-  check(flash.read_byte(with_sys_reset ? 24'h300100 : 24'h300080) == 8'h10
-        && flash.read_byte(with_sys_reset ? 24'h30017C : 24'h3000FC) == 8'h10, "flash page content wrong");
+  check(flash.read_byte(with_sys_reset ? 24'h600100 : 24'h600080) == 8'h10
+        && flash.read_byte(with_sys_reset ? 24'h60017C : 24'h6000FC) == 8'h10, "flash page content wrong");
 
   // a late copy after a newer request is dropped and never runs
   host.send_request(seq, 2, FLASH_COMMAND, 1, words);

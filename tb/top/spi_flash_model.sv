@@ -8,6 +8,9 @@
 // (it leaves through USRMCLK), so the testbench connects `clock` to the
 // primitive's CCLK net. A program or erase keeps the busy bit set for
 // busy_ns, and each is counted so that a test can tell how often a write ran.
+// A part smaller than 16 MiB is set by jedec_id and capacity_log2: the
+// address then wraps at 2^capacity_log2 bytes, as in a real part, so an
+// access above its top lands on a lower address.
 module spi_flash_model (
   input  logic clock,
   input  logic cs_n,
@@ -30,11 +33,16 @@ module spi_flash_model (
   int          programs = 0;
   int          erases   = 0;
   logic [23:0] jedec_id = 24'hEF_4018;
+  int          capacity_log2 = 24;
 
   assign miso = cs_n ? 1'b1 : shift_out[7];
 
+  function automatic logic [23:0] wrap(input logic [23:0] at);
+    return capacity_log2 >= 24 ? at : at & ((24'd1 << capacity_log2) - 24'd1);
+  endfunction
+
   function automatic logic [7:0] read_byte(input logic [23:0] at);
-    return memory.exists(int'(at)) ? memory[int'(at)] : 8'hFF;
+    return memory.exists(int'(wrap(at))) ? memory[int'(wrap(at))] : 8'hFF;
   endfunction
 
   always @(negedge cs_n) begin
@@ -67,7 +75,7 @@ module spi_flash_model (
                address++;
              end
       8'h02: if (byte_count >= 4 && write_enabled && !busy) begin
-               memory[int'({address[23:8], 8'(address[7:0])})] = read_byte(address) & value;
+               memory[int'(wrap(address))] = read_byte(address) & value;
                address[7:0]++;
              end
       default: ;
@@ -82,7 +90,8 @@ module spi_flash_model (
     end
     if (opcode == 8'hD8 && byte_count == 4 && write_enabled && !busy) begin
       for (int offset = 0; offset < 65536; offset++)
-        if (memory.exists(int'({address[23:16], 16'(offset)}))) memory.delete(int'({address[23:16], 16'(offset)}));
+        if (memory.exists(int'(wrap({address[23:16], 16'(offset)}))))
+          memory.delete(int'(wrap({address[23:16], 16'(offset)})));
       erases++;
       start_busy();
     end
