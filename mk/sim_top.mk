@@ -11,7 +11,8 @@ SIM_TOP_RUN_FLAGS := +verilator+quiet +verilator+rand+reset+2 +verilator+seed+1
 SIM_TOP_PRIMITIVES := $(sort $(wildcard sim/ecp5/*.v))
 SIM_TOP_BENCH      := tb/top/tb_top_pkg.sv tb/top/adc_driver.sv tb/top/rgmii_host.sv tb/top/spi_flash_model.sv \
                       tb/top/synthesizer_model.sv tb/top/tb_top.sv
-SIM_TOP_DEPENDS    := $(SIM_TOP_BENCH) tb/top/scenarios.svh tb/top/probes.svh mk/sim_top.mk
+SIM_TOP_DEPENDS    := $(SIM_TOP_BENCH) tb/top/scenarios.svh tb/top/scenarios_capture.svh tb/top/probes.svh \
+                      mk/sim_top.mk
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -37,7 +38,7 @@ $(SIM_TOP)/b10/Vtb_top: $(SIM_TOP_RTL) $(SIM_TOP_INC) $(SIM_TOP_PRIMITIVES) $(SI
 # Scenarios
 # ----------------------------------------------------------------------------
 SIM_TOP_SCENARIOS := basic link resets clock_loss dropout drift r1 r2 r3 r8 ref_absent tb6 tb7 banks cal cal_max \
-                     cal_abort cal_banks
+                     cal_abort cal_banks word_loss
 SIM_TOP_RUN       := $(PYTHON) tb/top/run_scenarios.py
 SIM_TOP_B6        := $(SIM_TOP)/b6/Vtb_top $(SIM_TOP)/b6/stimulus/stimulus.json
 

@@ -661,6 +661,47 @@ class Checker:
                           f"{[e.sequence for e in following]} (flags {[hex(e.closing.flags) for e in following]})")
         self.passed += 1
 
+    def check_losses(self):
+        """A lost capture word: every integration that holds a sample pair delivered from the loss up to the
+        marker check that finds it carries the input's flag (Spectrometer Specification, section 3.5)."""
+        losses = self.events("loss")
+        if not losses:
+            return
+        marker = self.expected_marker % 50
+        spans = [(int(round(start / 4.0)), int(round(end / 4.0)), entry) for start, end, entry in self.spans()]
+        for t, args in losses:
+            adc, first, count, place = int(args[0]), int(args[1]), int(args[2]), args[3]
+            # the next marker word arrives early by the lost words, or is itself lost
+            mark = first + (marker - first) % 50
+            found = mark - count if mark >= first + count else mark
+            home = [(s, e, entry) for s, e, entry in spans if s <= first < e]
+            if not home or not any(s <= found < e for s, e, _ in spans):
+                self.fail(f"loss on input {adc} at slot {first}: no integration with a known start holds slots "
+                          f"{first} to {found}")
+                continue
+            start, end, entry = home[0]
+            boundary = start if place == "first" else end
+            placed = {"last": first + count <= end and end - first <= 50,
+                      "across": first < end < first + count,
+                      "first": first - start < 50}.get(place)
+            if not placed:
+                self.fail(f"loss on input {adc} at slot {first} is not placed '{place}': {first - boundary:+d} "
+                          f"samples from the boundary of seq {entry.sequence}")
+            if place in ("last", "across") and found < end:
+                self.fail(f"loss on input {adc} at slot {first} ({place}): the marker check at slot {found} "
+                          f"falls inside seq {entry.sequence}, so the case does not reach the next integration")
+            held = [e for s, en, e in spans if s <= found and en > first]
+            unflagged = [e.sequence for e in held if not e.closing.flags & (1 << adc)]
+            if unflagged:
+                self.fail(f"loss on input {adc} at slot {first} ({place}, {first - boundary:+d} samples from the "
+                          f"boundary): seq {unflagged} hold slots {first} to {found}, before the marker check, "
+                          f"without flag {adc} (flags {[hex(e.closing.flags) for e in held]})")
+            self.note(f"loss on input {adc} ({place}): slots {first} to {first + count - 1}, "
+                      f"{first - boundary:+d} samples from the boundary of seq {entry.sequence}, marker check at "
+                      f"slot {found}, seq {[e.sequence for e in held]} flags "
+                      f"{[hex(e.closing.flags) for e in held]}")
+        self.passed += 1
+
     def check_set_ids(self):
         spans = self.spans()
         readies = [(t, int(args[0], 0), float(args[1])) for t, args in self.events("bank_ready")]
@@ -762,6 +803,7 @@ class Checker:
         self.check_sums()
         self.check_stamp_rule()
         self.check_flags()
+        self.check_losses()
         self.check_set_ids()
         self.check_frames()
         self.check_expectations()

@@ -898,6 +898,132 @@ module tb_capture;
   endtask
 
   // ==========================================================================
+  // Marker drift from the edge of the guard band
+  // ==========================================================================
+  // The input locks with its edge one tap outside the default guard band,
+  // then the edge drifts one tap a step, two marker periods a step, towards
+  // the sample boundary by the Pin and Bank Plan's marker budget (0.300 ns
+  // drift, 0.100 ns peak jitter and one tap, 17 taps of 25 ps), away from
+  // it by the same amount and back. The input must stay placed on the same
+  // sample throughout, without a relock.
+  localparam int DRIFT_TAPS = 17;
+
+  function automatic int marker_shift(int i);
+    unique case (i)
+      0: return u_adc0.shift;
+      1: return u_adc1.shift;
+      2: return u_adc2.shift;
+      default: return u_adc3.shift;
+    endcase
+  endfunction
+
+  task automatic set_marker_shift(int i, int shift);
+    unique case (i)
+      0: u_adc0.shift = shift;
+      1: u_adc1.shift = shift;
+      2: u_adc2.shift = shift;
+      default: u_adc3.shift = shift;
+    endcase
+  endtask
+
+  // Relock at a position within the edge's own bit, which is not seen while locked
+  task automatic lock_at(int i, int position, string what);
+    int waited;
+    set_marker_shift(i, position - POSITION[i]);
+    #450ns;
+    relock(i);
+    waited = 0;
+    while (sample_valid[i] && waited < 1000) begin
+      @(negedge dsp_clk);
+      waited++;
+    end
+    check(!sample_valid[i], $sformatf("%s: input %0d stayed valid after a relock command", what, i));
+    wait_all_valid(what);
+  endtask
+
+  task automatic drift_from_guard(int i, int direction, string what);
+    logic [31:0] measure;
+    logic [31:0] edge_before;
+    logic [31:0] edge_after;
+    logic [31:0] locks_before;
+    logic [31:0] locks_after;
+    logic [31:0] markers_before;
+    logic [31:0] markers_after;
+    int          guard;
+    int          bit_time;
+    int          position;
+    int          start;
+    int          path [$];
+    int          invalid;
+    int          lost_before;
+
+    read_reg(16'h0338, measure);
+    guard    = int'(measure[5:0]);
+    bit_time = int'(measure[14:8]);
+    position = direction < 0 ? guard : 2 * bit_time - 1 - guard;
+    step_name = $sformatf(", %s, guard %0d taps, lock at %0d", what, guard, position);
+
+    // Lock just outside the guard band
+    lock_at(i, position, what);
+    read_reg(input_register(i, 16'h08), edge_before);
+    check(edge_before[7:0] == position && !edge_before[12],
+          $sformatf("input %0d: EDGE position %0d outside %0b after the lock, expected %0d inside", i,
+                    edge_before[7:0], edge_before[12], position));
+    read_reg(input_register(i, 16'h18), locks_before);
+    read_reg(input_register(i, 16'h20), markers_before);
+    lost_before = losses[i];
+
+    // Towards the boundary, away from it, and back
+    start = marker_shift(i);
+    for (int tap = 1; tap <= DRIFT_TAPS; tap++) path.push_back(start + direction * tap);
+    for (int tap = DRIFT_TAPS - 1; tap >= -DRIFT_TAPS; tap--) path.push_back(start + direction * tap);
+    for (int tap = -DRIFT_TAPS + 1; tap <= 0; tap++) path.push_back(start + direction * tap);
+    invalid = 0;
+    foreach (path[k]) begin
+      set_marker_shift(i, path[k]);
+      repeat (50) begin
+        @(negedge dsp_clk);
+        if (!sample_valid[i]) begin
+          if (invalid == 0)
+            error($sformatf("input %0d not valid with its edge %0d taps from the lock position %0d", i,
+                            path[k] - start, position));
+          invalid++;
+        end
+      end
+    end
+    check(invalid == 0, $sformatf("input %0d not valid in %0d cycles of the drift", i, invalid));
+
+    // Same lock, same label
+    read_reg(input_register(i, 16'h08), edge_after);
+    read_reg(input_register(i, 16'h18), locks_after);
+    read_reg(input_register(i, 16'h20), markers_after);
+    check(losses[i] == lost_before, $sformatf("input %0d lost its placement %0d times in the drift", i,
+                                             losses[i] - lost_before));
+    check(locks_after[15:0] == locks_before[15:0],
+          $sformatf("input %0d locked %0d times in the drift", i, locks_after[15:0] - locks_before[15:0]));
+    check(markers_after[15:0] == markers_before[15:0],
+          $sformatf("input %0d: %0d marker errors in the drift", i, markers_after[15:0] - markers_before[15:0]));
+    check(edge_after[9:0] == edge_before[9:0] && !edge_after[12],
+          $sformatf("input %0d: EDGE %03h after the drift, %03h before", i, edge_after[12:0], edge_before[12:0]));
+    $display("guard drift, input %0d: guard %0d taps, locked at %0d, edge moved %0d to %0d taps, %0d cycles not valid",
+             i, guard, position, -DRIFT_TAPS, DRIFT_TAPS, invalid);
+    step_name = "";
+
+    // Back to the board's position
+    lock_at(i, POSITION[i], {what, ", return"});
+    read_reg(input_register(i, 16'h08), edge_after);
+    check(edge_after[7:0] == POSITION[i] && edge_after[9:8] == edge_before[9:8],
+          $sformatf("input %0d: EDGE %03h after the return", i, edge_after[12:0]));
+  endtask
+
+  task automatic guard_drift_case();
+    drift_from_guard(0, -1, "edge after the preceding boundary, drift towards it");
+    drift_from_guard(3, 1, "edge before the following boundary, drift towards it");
+    check_placement_register("guard drift");
+    cases++;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -926,6 +1052,8 @@ module tb_capture;
     capture_reset_edges();
     next_case("COMMAND refused whole while capture is not alive");
     command_not_alive_case();
+    next_case("marker drift from the guard band");
+    guard_drift_case();
     next_case("end");
 
     check(pairs_checked > 100000 && markers_checked > 1000,

@@ -95,6 +95,12 @@ module adc_driver #(
     gap_last  = slot + periods;
   endtask
 
+  // Missing DCO periods from a given slot on
+  task automatic dropout_at(input longint first, input longint periods);
+    gap_first = first;
+    gap_last  = first + periods - 1;
+  endtask
+
   function automatic bit in_gap(input longint index);
     return index >= gap_first && index <= gap_last;
   endfunction

@@ -33,6 +33,7 @@ SCENARIOS = {
     "cal_max":    (6000, [], "max"),
     "cal_abort":  (4000, [], "short"),
     "cal_banks":  (4000, [], "short"),
+    "word_loss":  (3000, []),
     "cal_full":   (400000, [], "full"),
 }
 # cal_full also runs at LOG2_BINS 6 with --cal-plan short, outside sim-top

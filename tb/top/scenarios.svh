@@ -1452,6 +1452,8 @@ endtask
 
 `endif
 
+`include "scenarios_capture.svh"
+
 // ----------------------------------------------------------------------------
 // Scenario dispatch
 // ----------------------------------------------------------------------------
@@ -1498,6 +1500,7 @@ endtask
 `SCENARIO("cal_abort",  scenario_cal_abort())
 `SCENARIO("cal_full",   scenario_cal_full())
 `SCENARIO("cal_banks",  scenario_cal_banks())
+`SCENARIO("word_loss",  scenario_word_loss())
 `endif
 
 function automatic bit known_scenario(input string name);
@@ -1506,6 +1509,6 @@ function automatic bit known_scenario(input string name);
 `else
   return name inside {"basic", "link", "dropout", "clock_loss", "drift", "r1", "r2", "r3", "r8", "ref_absent",
                       "resets", "tb6", "tb7", "banks", "cal", "cal_max", "cal_abort",
-                      "cal_full", "cal_banks"};
+                      "cal_full", "cal_banks", "word_loss"};
 `endif
 endfunction

@@ -1,0 +1,117 @@
+// ============================================================================
+// scenarios_capture.svh : tb_top single lost capture words
+// ============================================================================
+
+`ifndef TB_GOLDEN
+// ----------------------------------------------------------------------------
+// Integration boundaries at the pins
+// ----------------------------------------------------------------------------
+// A closing header's stamp names the pin sample of its integration's first
+// sample (Spectrometer Specification, section 4.3), and the boundaries after
+// it follow every N frames while N and the tick phase stay put. Only a header
+// with the time verified will do, since before that its seconds count from
+// another base. The PPS edges lie on whole seconds of the reference, so the
+// marker sample of the edge nearest second s is s x 2 TPS plus the marker's
+// own offset.
+longint boundary_base   = -1;
+longint boundary_length = 0;
+
+function automatic longint marker_slot();
+  return longint'($floor((g_adc[0].driver.marker_ps / 1000.0 + 1.0) / 4.0));
+endfunction
+
+task automatic take_boundaries();
+  int seen;
+  do begin
+    seen = host.closing_headers;
+    wait (host.closing_headers != seen);
+  end while (host.closing_kind != 1 || host.closing_flags[3:0] == 4'hF || host.closing_flags[9]);
+  boundary_base   = 2 * (longint'(TICKS_PER_SECOND) * longint'(host.closing_seconds) + longint'(host.closing_ticks))
+                    + marker_slot();
+  boundary_length = 2 * longint'(host.closing_frames) * BINS;
+  event_line($sformatf("boundaries from seq %0d: slot %0d, every %0d slots", host.closing_seq, boundary_base,
+                       boundary_length));
+endtask
+
+// ----------------------------------------------------------------------------
+// One lost word
+// ----------------------------------------------------------------------------
+// Two missing DCO periods drop exactly one capture word and keep the word
+// pairing, so only the aligner's marker check at the next marker finds the
+// loss. Each case takes the next boundary, at least two integrations after
+// the previous case, at which the marker lies where the case needs it:
+//   last    the word that ends at the boundary, or with spread the first
+//           word after the last marker before it, the marker check then
+//           falling in the next integration
+//   across  the last sample before the boundary and the first after it
+//   first   the first word after the boundary
+task automatic lose_word(input int adc, input string place, input bit spread, inout longint index);
+  longint boundary;
+  longint residue;
+  longint first;
+  longint reached;
+  bit     fits;
+  logic [31:0] count;
+  logic [31:0] value;
+
+  host.read(adc_register(adc, 'h320), count);
+  do begin
+    index++;
+    boundary = boundary_base + index * boundary_length;
+    residue  = (boundary - marker_slot()) % 50;
+    case (place)
+      "last":   fits = spread ? residue >= 20 : residue >= 4;
+      "across": fits = residue != 0;
+      default:  fits = 1'b1;
+    endcase
+  end while (!fits || boundary * 4.0 < $realtime + 4000.0);
+
+  case (place)
+    "last":   first = spread ? boundary - residue + 2 : boundary - 2;
+    "across": first = boundary - 1;
+    default:  first = boundary;
+  endcase
+
+  #(first * 4.0 - 40.0 - $realtime);
+  case (adc)
+    0: reached = g_adc[0].driver.slot;
+    1: reached = g_adc[1].driver.slot;
+    2: reached = g_adc[2].driver.slot;
+    default: reached = g_adc[3].driver.slot;
+  endcase
+  check(reached < first, $sformatf("ADC %0d already at slot %0d for a loss at %0d", adc, reached, first));
+  event_line($sformatf("disturb 0x%03x one word lost on input %0d, %s", 11'h400 | (1 << adc), adc, place));
+  event_line($sformatf("loss %0d %0d 2 %s", adc, first, place));
+  case (adc)
+    0: g_adc[0].driver.dropout_at(first, 2);
+    1: g_adc[1].driver.dropout_at(first, 2);
+    2: g_adc[2].driver.dropout_at(first, 2);
+    default: g_adc[3].driver.dropout_at(first, 2);
+  endcase
+
+  // the loss must be seen, and the input placed again
+  #2000.0;
+  wait_placed(4'(1 << adc));
+  host.read(adc_register(adc, 'h320), value);
+  check(value[15:0] != count[15:0], $sformatf("COUNT_MARKER of ADC %0d did not move for a lost word (%s)", adc,
+                                               place));
+endtask
+
+task automatic scenario_word_loss();
+  longint index;
+  event_line("expect matched 4");
+  bring_up(ci_frames);
+  take_boundaries();
+  index = 0;
+  for (int adc = 0; adc < 4; adc++) begin
+    lose_word(adc, "last", adc % 2 == 1, index);
+    index++;
+    lose_word(adc, "across", 1'b0, index);
+    index++;
+    lose_word(adc, "first", 1'b0, index);
+    index++;
+  end
+  event_line("quiet 0x07FF");
+  wait_clean(1);
+endtask
+`endif
