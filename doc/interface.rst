@@ -142,25 +142,48 @@ led[3:0]      out  LVCMOS33     see   status lamps, high to light, section 2.5
 The four lamps let a person at the receiver tell, without the host, whether
 the image runs and which one it is, whether the reference is present, whether
 a new image still waits for its confirmation, and whether the data are good.
-Each lamp is driven straight from the signal named below, without stretching,
-so a dark interval shorter than the eye can see (a single invalid input cycle,
-for example) leaves no trace on the lamp. The host reads the same conditions
-from the system block, where short events are kept.
+The lamps are listed below.
 
 ======  ====  ==========================================================  =========================
 Lamp    Pin   Lit in the primary image                                    Golden image
 ======  ====  ==========================================================  =========================
 led[0]  AB24  while PLL A reports lock (STATUS bit 0 before its            as in the primary image
-              synchronizer)
+              synchronizer), and dark for 100 ms after every unlock
 led[1]  AA24  from the cycle in which the watchdog takes the confirm key   dark
               until the device is configured again (IMAGE bit 1)
 led[2]  AB25  in every dsp_clk cycle in which all four inputs are valid    dark
               at the aligner output (STATUS bits 14:11 all set). Dark
-              during a DSP reset and while any input is unplaced.
+              during a DSP reset and while any input is unplaced, and
+              for 100 ms after every cycle with an input not valid and
+              after every DSP reset.
 led[3]  AA25  heartbeat: dark for 2^25 ctrl_clk cycles (0.67 s), then     lit
               lit for 2^25 cycles, and so on, counted from the end of
               configuration and restarted dark by every control reset
 ======  ====  ==========================================================  =========================
+
+Lamps led[0] and led[2] report faults, and each is held dark after a fault so
+that a person sees it however short it was. Such a lamp is lit in a cycle of
+its clock only when its condition held at each of the last H edges of that
+clock, so a fault seen at a single edge keeps it dark for H cycles, 100 ms.
+The lamps and their hold times are listed below.
+
+======  =========  =====================  ==========  =================================
+Lamp    Clock      H                      Hold        Reset that also darkens it
+======  =========  =====================  ==========  =================================
+led[0]  ctrl_clk   LAMP_HOLD_CYCLES       100 ms      power-on reset
+led[2]  dsp_clk    2.5 LAMP_HOLD_CYCLES   100 ms      DSP reset
+======  =========  =====================  ==========  =================================
+
+ctrl_clk runs from the oscillator whether or not the reference is present, so
+led[0] takes PLL A lock through two flops on ctrl_clk, and a loss of lock
+that spans a ctrl_clk edge is held. led[0] follows the lock 3 ctrl_clk
+cycles late and led[2] follows the valid bits 1 dsp_clk cycle late. dsp_clk stops only with PLL A unlocked,
+and the DSP reset then holds led[2] dark, so its 100 ms run from the end of
+that reset. LAMP_HOLD_CYCLES is a parameter of both top levels, 5,000,000 in
+the images. The top-level testbench of the production image sets it to 16,
+which holds led[0] for 16 ctrl_clk cycles (0.32 us) and led[2] for 40 dsp_clk
+cycles. led[1] and led[3] show steady states and are not held. The host reads
+the same conditions from the system block, where short events are kept.
 
 3 Host link protocol
 --------------------
@@ -329,8 +352,8 @@ sys reset asserted                          Outcome
 while the request frame is being received   the frame is dropped and counted in RX_DROPPED.
                                             The request is never executed, and its retry is
                                             handled as a new arrival.
-while the whole request frame waits in the  the frame is dropped without being counted in
-receive FIFO                                RX_DROPPED (RX_FRAMES has counted it). Its retry
+while the whole request frame waits in the  the frame is dropped and counted in RX_DROPPED
+receive FIFO                                (RX_FRAMES has counted it as well). Its retry
                                             is handled as a new arrival.
 and released before the request frame's     the frame is received whole and handled as any
 first preamble symbol                       other (Clock and Reset Plan, section 5.2).
@@ -482,7 +505,7 @@ ADC input i              0x0300 + 0x40i  ctrl_clk, with     power-up only (count
                                          dsp_clk
 coefficients             0x0400          solver_clk         solver reset, also asserted by a DSP
                                                             reset and a PLL A unlock (bank state
-                                                            power-up only)
+                                                            and MIN_POWER power-up only)
 calibration              0x0500          dsp_clk            power-up only (status with the DSP reset)
 flash                    0x0600          ctrl_clk           control reset
 =======================  ==============  =================  =========================================
@@ -719,8 +742,20 @@ round by a cycle. A read can therefore miss the events of about the last 40
 cycles, which appear at a later read. Each receive counter crosses from
 rgmii_rxc on its own gray-coded count, so it is exact but lags its events by
 a few cycles, and the three receive counters are not one coherent snapshot.
-A frame that ends within two cycles of a reset can be counted both as sent
-(or received) and as dropped. Offsets 0x0168 to 0x01FC have no register. An
+A frame that ends within two cycles of a sys reset can be counted both as sent
+and as dropped.
+
+Every frame on the receive pins that begins after the power-up reset, a run
+of rgmii_rxc cycles with RX_DV sampled high, is counted exactly once in
+RX_FRAMES, RX_CRC_ERRORS or RX_DROPPED, whatever receive and sys resets
+occur. A frame that a receive reset cuts before the MAC has judged it, and a
+frame whose first symbol is sampled while the receive reset is asserted, are
+counted in RX_DROPPED. A frame already counted in RX_FRAMES is counted again in
+RX_DROPPED when a receive or sys reset asserts before the parser is done with
+it, that is while it waits in or is read from the receive FIFO, or while its
+request waits for the register service or its ARP reply for the transmitter.
+Such frames are added to RX_DROPPED one every 8 sys_clk cycles after the reset
+ends, so all of them appear within 3 us of the release. Offsets 0x0168 to 0x01FC have no register. An
 access to them, or a write to a counter, ends the request with status 1.
 
 5.3 Timing block, 0x0200
@@ -863,7 +898,7 @@ taken. The shared registers are the following.
 Address  Register            Bits   Reset  Access  Meaning
 =======  ==================  =====  =====  ======  ===============================================================
 0x0330   PLACEMENT_SETTING   4:0    0      RW      placement phase for the host setting, 0 to 24 (a larger value
-                                                   is stored as 0)
+                                                   is refused)
                              8      0      RW      use this phase instead of the one derived from the first lock
 0x0334   PLACEMENT_STATUS    4:0    0      RO      placement phase in use
                              8      0      RO      placement phase set
@@ -883,6 +918,9 @@ The block answers with status 2 in the following cases:
 * a write to COMMAND with bit 0 set while capture is not alive,
 * a read of ALIGNER or PLACEMENT_STATUS while the aligner is not alive,
 * a write to STATUS, EDGE, ALIGNER, a counter or PLACEMENT_STATUS,
+* a write to PLACEMENT_SETTING with a phase above 24,
+* a write to ALIGN_STATE with bit 31 set and a position (bits 7:0) of two
+  bit times (MEASURE bits 14:8) or more, which lies outside the sample,
 * an access to offset 0x3C of input 0 or to offsets 0x30 to 0x3C of inputs 1
   to 3, which have no register.
 
@@ -939,6 +977,24 @@ Address    Register        Bits   Reset     Access  Meaning
                            11     0         RW      sideband, 0 USB, 1 LSB
                            12     0         RW      combiner, 0 pol A, 1 pol B
                            16     0         RW      bank for reads
+0x0414     MIN_POWER       31:0   1,024     RW      minimum power of a point's peak, compared with
+                                  power-up          QQ>>>(2 log2 B - 4), 16 at full size
+0x0418     SOLVER_STATUS   9:0    0         RO      points refused in the sweep in progress, or in the last
+                                                    sweep once it has ended, 0 to 512 (each polarization of a
+                                                    point counts once)
+                           10     0         RO      the first refused point's peak was below MIN_POWER
+                           11     0         RO      the first refused point's peak was off its expected bin
+                           18:12  0         RO      index of the first refused point
+                           19     0         RO      sideband of the first refused point's tone, 0 USB, 1 LSB
+                           20     0         RO      polarization of the first refused point, 0 pol A, 1 pol B
+                           21     0         RO      a window of the sweep was read while a calibration
+                                                    correlator accumulated, which the hand-off excludes
+                           24     0         RO      sweep in progress in the solver, from its first point to
+                                                    its last point's release or its early end
+                           25     0         RO      the solver is writing the idle bank, from the last
+                                                    point's release to its bank-ready
+                           29:28  0         RO      outcome of the last sweep that ended: 0 none, 1 set
+                                                    written, 2 refused, 3 ended early
 0x0480 to  DATA            16:0   \-        RW      coefficient part at the pointer, 17-bit two's complement at
 0x04FC                                              scale 2^15, sign-extended on read. A write of the real
                                                     part is held, and a write of the imaginary part stores it
@@ -960,15 +1016,31 @@ A solver reset, which a DSP reset and a PLL A unlock also assert, withdraws
 the host's ownership and returns POINTER and LOAD_SET_ID to zero. Taking the
 idle bank does not change its set ID, which keeps the ID of the set it last
 held until bank-ready writes the new one, also when the bank is discarded
-half written. The block answers with status 2 at offsets 0x0414 to 0x047C,
-which have no register, for a write to BANK_STATE or SET_IDS, for a refused
-CONTROL value and for a refused DATA write. A refused access changes nothing
+half written. The block answers with status 2 at offsets 0x041C to 0x047C,
+which have no register, for a write to BANK_STATE, SET_IDS or SOLVER_STATUS,
+for a refused CONTROL value and for a refused DATA write. A refused access changes nothing
 and does not move the pointer.
 
 The solver takes the expected bin of each point from the tone table of the
-calibration block (section 5.6). Its minimum power has no register in this
-release, and its status word cannot be read (Spectrometer Specification,
-section 6.3). The solver's sets carry IDs with bit 15
+calibration block (section 5.6). It refuses a point whose peak is below
+MIN_POWER or off that bin, and a sweep with a refused point raises no
+bank-ready, so the set in use and its ID stay (Spectrometer Specification,
+sections 6.3 and 6.7). The solver copies MIN_POWER when it takes the first
+point of a sweep and uses the copy for the whole sweep. A MIN_POWER write is
+never refused. One answered before the sweep's start write applies to that
+sweep, since the first point reaches the solver a settling time and M frames
+after the start, and one answered after the first point has reached the
+solver applies from the next sweep. MIN_POWER keeps its value through every
+reset but power-up.
+
+Reading SOLVER_STATUS has no side effect, and a write is refused, also during
+a sweep, so the host cannot clear the refusal of a sweep in progress. Bits 21
+to 0 clear when the solver takes the first point of a sweep, bits 29:28 change
+only when a sweep ends, and bits 24 and 25 follow the solver's state. A solver
+reset clears every bit. A read during a sweep returns the count so far, and
+the sweep's figures are final once bits 24 and 25 are both clear after its
+last point has been released (SWEEP_CONTROL bit 6 clear with the sweep engine
+idle). The solver's sets carry IDs with bit 15
 set (0x8001 upward, one per finished set since power-up, wrapping to 0x8000
 after 0xFFFF), so the host gives its own sets IDs with bit 15 clear.
 LOAD_SET_ID accepts any value, and nothing checks this rule.
@@ -1026,7 +1098,7 @@ Address  Register           Bits   Reset     Access  Meaning
                                    power-up
 0x051C   POINT_PREFIX       23:16  0         WO      upper 8 bits of every point word, whose lower 16 bits are
                                    power-up          bits 15:0 of the table entry
-0x0520   SPI_HALF_PERIOD    7:0    6         RW      syn_sclk half period in dsp_clk cycles, 1 to 255
+0x0520   SPI_HALF_PERIOD    7:0    6         RW      syn_sclk half period in dsp_clk cycles, 4 to 255
                                    power-up
 0x0524   SPI_WORD           23:0   \-        RW      write: send this raw word, refused unless idle. It sets the
                                                      tone flag. Read: the last 24 bits received on syn_miso.
@@ -1135,6 +1207,46 @@ The block answers with status 2 at offsets 0x0610 to 0x067C, which have no
 register, for a write to FLASH_STATUS or FLASH_ID, for a refused
 FLASH_COMMAND and for a buffer access while busy. FLASH_COMMAND reads as
 zero.
+
+5.8 Limits of the timing settings
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every host-set field that sets a period, a delay, a tap count, a phase or a
+frame count is listed below with the values it accepts and the budget that
+sets the limit. A write outside the range is answered with status 2 and
+changes nothing, except where the table says that the field is not checked.
+
+==================================  ======================  ===============================================
+Field                               Accepted                Limit set by
+==================================  ======================  ===============================================
+INTEGRATION_FRAMES (N)              122 to 1,220,703        integration length of 999.4 us to 9.999999 s
+                                                            and the 54-bit accumulator bound (Spectrometer
+                                                            Specification, sections 2.6 and 4.1)
+PPS_OFFSET                          -12 to +12 cycles       the time-stamp snap to the 25-cycle marker
+                                                            period (Spectrometer Specification, section 4.3)
+SECONDS                             any                     no budget, a count of seconds
+PLACEMENT_SETTING bits 4:0          0 to 24                 the mod-25 placement counter (Spectrometer
+                                                            Specification, section 3.4)
+ALIGN_STATE bits 7:0 with bit 31    below 2 x bit time      the relock rule, which is exact only for a
+                                                            stored position inside the sample (Pin and Bank
+                                                            Plan, section 7.2). Checked against the bit time
+                                                            in force at the write.
+BASE_TAP                            0 to 127, not checked   the DELAYF range. A base tap above 127 less the
+                                                            bit time can leave the measurement no room, and
+                                                            such locks are refused and counted
+                                                            (COUNT_REFUSED), never taken.
+MEASURE bits 5:0 (guard band)       follows the guard       the guard budget of the marker (Pin and Bank
+                                    budget                  Plan, section 7.2)
+MEASURE bits 14:8 (bit time)        follows the guard       the relock margin of the same budget, bit time
+                                    budget                  less guard band
+ACCUMULATE_FRAMES (M)               1 to 65,535             the calibration sums' accumulator bound
+                                                            (Spectrometer Specification, section 2.6)
+SETTLE_FRAMES                       0 to 65,535             no budget. The tone flag covers every settling
+                                                            frame, whatever their number.
+SPI_HALF_PERIOD                     4 to 255                the synthesizer MISO round trip of 30 ns, which
+                                                            needs a half period of 32 ns or more (Pin and
+                                                            Bank Plan, section 7.5)
+==================================  ======================  ===============================================
 
 6 Concurrent requests
 ---------------------
@@ -1261,6 +1373,18 @@ executes one request at a time and the bus one word at a time.
        the new phase. The integrations in between are flagged.
    * - Calibration setting written during a sweep
      - Refused with status 2, nothing changes.
+   * - Write to MIN_POWER during a sweep
+     - Accepted. The sweep keeps the value that the solver copied at its
+       first point, and the new value applies from the next sweep. A write
+       answered before the start write of a sweep applies to that sweep.
+   * - Write to SOLVER_STATUS during a sweep
+     - Refused with status 2, like any write to it. The sweep's count, first
+       refused point and outcome are unchanged, and a sweep with a refused
+       point raises no bank-ready.
+   * - Abort, solver reset or DSP reset during a sweep with a refused point
+     - An abort ends the sweep with outcome 3 and keeps its count and first
+       refused point. A reset clears SOLVER_STATUS. In every case no
+       bank-ready is raised and the set in use stays.
    * - Write of 3 (start and abort) to SWEEP_CONTROL
      - While idle it is an abort that sends the tone-off word, and no sweep
        starts. While not idle it is refused with status 2 and the abort does

@@ -14,7 +14,8 @@ module ssb_top
   parameter logic [15:0] VERSION_MAJOR    = 16'd1,
   parameter logic [15:0] VERSION_MINOR    = 16'd0,
   parameter logic [31:0] WATCHDOG_CYCLES  = 32'd3_000_000_000,
-  parameter int          DELAY_CYCLES     = 50_000
+  parameter int          DELAY_CYCLES     = 50_000,
+  parameter int          LAMP_HOLD_CYCLES = 5_000_000
 ) (
   input  logic [3:0]  adc_dco,
   input  logic [23:0] adc_data,
@@ -448,6 +449,8 @@ module ssb_top
   logic [2*COEF_W-1:0] solver_write_data;
   logic                solver_done;
   logic [15:0]         solver_set_id;
+  logic [31:0]         solver_min_power;
+  logic [31:0]         solver_status;
 
   coef_bank_manager #(
     .LOG2_BINS (LOG2_BINS)
@@ -486,6 +489,8 @@ module ssb_top
     .solver_write_data     (solver_write_data),
     .solver_done           (solver_done),
     .solver_set_id         (solver_set_id),
+    .solver_min_power      (solver_min_power),
+    .solver_status         (solver_status),
     .ctrl_clk              (ctrl_clk),
     .ctrl_rst              (ctrl_rst),
     .reg_request           (reg_request[net_pkg::TARGET_COEF]),
@@ -697,14 +702,12 @@ module ssb_top
   );
 
   // The expected tone bins come with the point messages from the tone table.
-  logic [31:0] solver_status;
-
   coefficient_solver #(
     .LOG2_BINS (LOG2_BINS)
   ) u_solver (
     .solver_clk          (solver_clk),
     .solver_rst          (solver_rst_local[SOLVER_SOLVER]),
-    .min_power           (32'd0),
+    .min_power           (solver_min_power),
     .cal_point_strobe    (cal_point_strobe),
     .cal_point           (cal_point),
     .cal_release         (cal_release),
@@ -854,12 +857,34 @@ module ssb_top
   // ==========================================================================
   // Status lamps
   // ==========================================================================
+  // The reference lamp counts on ctrl_clk, which runs without the
+  // reference. The data lamp counts on dsp_clk, and while that clock is
+  // absent the DSP reset holds the lamp dark.
   logic [25:0] heartbeat;
+  logic        ref_locked_ctrl;
+  logic        ref_lamp;
+  logic        data_lamp;
 
   always_ff @(posedge ctrl_clk or posedge ctrl_rst)
     if (ctrl_rst) heartbeat <= '0;
     else          heartbeat <= heartbeat + 1'b1;
 
-  assign led = {heartbeat[25], &sample_valid, image_confirmed, ref_locked};
+  sync_bit u_ref_lamp_sync (.clk(ctrl_clk), .rst(power_on_rst), .d(ref_locked), .q(ref_locked_ctrl));
+
+  lamp_stretch #(.HOLD_CYCLES(LAMP_HOLD_CYCLES)) u_ref_lamp (
+    .clk  (ctrl_clk),
+    .rst  (power_on_rst),
+    .good (ref_locked_ctrl),
+    .lamp (ref_lamp)
+  );
+
+  lamp_stretch #(.HOLD_CYCLES(LAMP_HOLD_CYCLES * 5 / 2)) u_data_lamp (
+    .clk  (dsp_clk),
+    .rst  (dsp_rst_local[DSP_TOP]),
+    .good (&sample_valid),
+    .lamp (data_lamp)
+  );
+
+  assign led = {heartbeat[25], data_lamp, image_confirmed, ref_lamp};
 
 endmodule
