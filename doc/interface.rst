@@ -907,7 +907,7 @@ Address  Register            Bits   Reset  Access  Meaning
                                                    (1.07 s) after the DSP reset
                              11     0      RO      a PPS edge found the counter more than one cycle from its
                                                    phase, held until the next DSP reset
-0x0338   MEASURE             5:0    12     RW      guard band, taps, for every input
+0x0338   MEASURE             5:0    19     RW      guard band, taps, for every input
                              14:8   80     RW      bit time, taps, for every input (2 ns at an assumed 25 ps a
                                                    tap)
 =======  ==================  =====  =====  ======  ===============================================================

@@ -310,29 +310,29 @@ less the guard band (Spectrometer Specification, sections 3.2 and 3.3). The
 board must keep the four marker copies within 0.100 ns of each other at the
 pins (fanout skew plus trace match, assumed), far inside the 4 ns sample
 period. The budget below holds at the default settings of 80 taps a bit time
-and 12 taps of guard band.
+and 19 taps of guard band.
 
 ==========================================================  =========  ======================
 Item                                                        Value      Source
 ==========================================================  =========  ======================
 Bit time, 80 taps                                           2.000 ns   default, tap assumed
-Guard band, 12 taps                                         0.300 ns   default, tap assumed
+Guard band, 19 taps                                         0.475 ns   default, tap assumed
 DELAYF tap, the resolution of a position                    0.025 ns   assumed
 Drift of the marker edge against the data between locks     0.300 ns   assumed
 DCO and marker jitter, peak                                 0.100 ns   assumed
-Movement the relock accepts, bit time less guard band       1.700 ns   derived
-Relock margin, less drift, jitter and one tap               1.275 ns   derived
+Movement the relock accepts, bit time less guard band       1.525 ns   derived
+Relock margin, less drift, jitter and one tap               1.100 ns   derived
 Guard band that keeps a lock through the drift              0.425 ns   derived
-Guard band margin at the default                            -0.125 ns  derived
+Guard band margin at the default                            0.050 ns   derived
 ==========================================================  =========  ======================
 
-The relock rule keeps the label through the assumed drift with 1.275 ns to
-spare, so a relock after that drift keeps the input on its sample. The default
-guard band is 0.125 ns short of keeping every lock through the same drift. An
-input locked just outside the guard band can lose its lock as its edge drifts
-towards the sample boundary, and it stays unlocked, with its frames flagged,
-while the edge lies inside the guard band. A guard band of 17 taps or more
-closes that gap for a continuous lock.
+The relock rule keeps the label through the assumed drift with 1.100 ns to
+spare, so a relock after that drift keeps the input on its sample. The guard
+band that keeps every lock through the same drift is the drift, the jitter and
+one tap, 0.425 ns or 17 taps, and the default of 19 taps leaves 0.050 ns over
+it. A lock is accepted in 122 of the 160 taps of a sample. Both margins rest on
+the assumed tap of 25 ps; a smaller tap shrinks the guard band in time and a
+larger one shrinks the relock margin.
 
 7.3 RGMII receive
 ^^^^^^^^^^^^^^^^^

@@ -304,9 +304,11 @@ expects it, or no edge for 27 cycles, counts as a marker error and restarts
 the sequence. While locked, an edge outside its slot, an edge less or more than
 25 cycles after the previous one, or a missing edge ends the lock in the same
 way. The bit time and the guard band are set in taps by the host, by default
-80 taps and 12 taps. With a DELAYF step of about 25 ps (assumed) this is
-2.0 ns and 0.3 ns, and the guard covers the 0.3 ns of marker drift that the
-Pin and Bank Plan, section 7.2, allows for.
+80 taps and 19 taps. With a DELAYF step of about 25 ps (assumed) this is
+2.0 ns and 0.475 ns. The guard must cover the marker budget of the Pin and
+Bank Plan, section 7.2, which is 0.3 ns of drift, 0.1 ns of peak jitter and one
+tap, 0.425 ns or 17 taps, and it leaves 2 taps (0.05 ns) of margin. A lock is
+then accepted in 122 of the 160 taps of a sample.
 
 3.3 Alignment state and relock rule
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -408,10 +410,25 @@ without emptying the FIFO. Reads and writes run at one rate, so the level only
 moves by one as the clock phases wander across the pointer synchronizer. A
 loss of two words or more is therefore caught by the level check within a few
 cycles, and a single lost word by the marker check at the next placement
-phase, within 25 cycles. Without this check the input would run on valid but
-shifted by the lost samples. A lost input empties its FIFO, which is reset as
-a whole through its read side, because with equal read and write rates a
-backlog would never drain.
+phase. Without this check the input would run on valid but shifted by the lost
+samples. A lost input empties its FIFO, which is reset as a whole through its
+read side, because with equal read and write rates a backlog would never drain.
+
+A marker word that passes the check at cycle g is checked again at g + 25, so
+a lost word, an empty FIFO or an entry that is not valid is seen at g + 25 at
+the latest. The words read from g to the cycle before the loss may be shifted,
+the marker word included, as a loss that starts at its second sample leaves
+the marker sample in place. A loss at g + 25 leaves the words of g + 1 to
+g + 24 in doubt, and an earlier one fewer, so at most 24 words are in doubt.
+The aligner therefore holds every sample pair, its valid bit, outside bit and
+counter phase for 24 cycles beyond the check, and a pair leaves the aligner
+26 cycles after it was read. A loss of any cause except a change of the
+placement phase clears the valid bits of the pairs in doubt that are still
+held, so no shifted sample leaves the aligner valid. The alignment-lost flag
+(10) is raised two cycles after the loss, before the first cleared pair
+leaves. A loss of exactly 25 words, or a multiple, passes the marker check and
+is caught only by the level check, after the pairs before that check have
+left.
 
 A sample pair at the aligner output is valid only when it was read from a
 valid entry while the input was placed (or in the cycle in which a stalled
@@ -519,7 +536,7 @@ cycles from every PPS edge. The aligner places every input's marker word at
 the placement phase P (section 3.4), so a sample pair that leaves the aligner
 at counter phase p was at the pins exactly (p - P) mod 25 cycles after a
 marker sample, the first sample after a marker edge. The ticks of that cycle,
-less a nominal capture latency of 6 cycles and the input delay, give the same
+less a nominal capture latency of 30 cycles and the input delay, give the same
 time only to within a few cycles. The stamp is the value with the exact
 residue that lies nearest this estimate.
 
@@ -538,7 +555,7 @@ D       input delay of the lowest-numbered input whose sample pair is valid,
 O       PPS_OFFSET, -12 to +12 cycles
 ======  ====================================================================
 
-The estimate is E = T - 6 - D. With r the value of (p - P + O - E) mod 25
+The estimate is E = T - 30 - D. With r the value of (p - P + O - E) mod 25
 taken in -12 to +12, the stamp's ticks are E + r, and its seconds are S. The
 offset enters the residue rather than the sum, so the snap is centred on the
 estimate whatever the offset. When E + r is negative, 125,000,000 is added to
@@ -569,8 +586,10 @@ that PPS edge is 2 x ticks. The rule holds whenever the estimate E lies within
 PPS_OFFSET from -12 to +12. For an input valid in the first
 sample pair, E misses by the variation of the capture latency, the detection
 of the PPS edge within one cycle and the phase of dsp_clk against the ADC
-clocks, a few cycles in all (the run record "Top-level testbench runs" found
-the capture latency at 6 cycles, and at 7 after a PLL A relock). The rule
+clocks, a few cycles in all. The run record "Top-level testbench runs" found
+the capture latency at 6 cycles, and at 7 after a PLL A relock, before the
+aligner's output delay of 24 cycles (section 3.5) was added, so the nominal
+figure is now 30 cycles. The rule
 therefore holds for every integration whose first sample pair has a valid
 input, which every integration with one of flags 0 to 3 clear has. Two such
 integrations with no DSP reset, no new tick phase, no change of placement and

@@ -438,7 +438,7 @@ module capture_unit
   always_ff @(posedge ctrl_clk or posedge power_rst)
     if (power_rst) begin
       aligner_settings      <= '0;
-      measure.guard_taps    <= 6'd12;
+      measure.guard_taps    <= 6'd19;
       measure.bit_time_taps <= 7'd80;
     end else if (shared_write && request_index == 4'd12) begin
       aligner_settings.phase         <= reg_request.wdata[4:0];

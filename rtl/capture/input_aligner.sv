@@ -430,6 +430,39 @@ module input_aligner
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Output delay
+  // --------------------------------------------------------------------------
+  // The mask marks the delay line positions read since the last placement
+  // match, the checked marker word included, as a loss that starts at its
+  // second sample leaves the marker in place. Position k holds the word read
+  // k + 1 cycles ago.
+  localparam int DELAY      = MARKER_CYCLES - 1;
+  localparam int LATE_DEPTH = DELAY - 17;
+
+  typedef struct packed {
+    logic [11:0] even;
+    logic [11:0] odd;
+  } capture_pair_t;
+
+  logic             placement_seen;
+  logic [DELAY-1:0] read_since_check;
+  logic [3:0]       early_address;
+  logic [2:0]       late_address;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      placement_seen   <= 1'b0;
+      read_since_check <= '1;
+      early_address    <= '0;
+      late_address     <= '0;
+    end else begin
+      placement_seen   <= at_placement;
+      read_since_check <= placement_seen ? DELAY'(1) : {read_since_check[DELAY-2:0], 1'b1};
+      early_address    <= early_address + 1'b1;
+      late_address     <= 32'(late_address) == LATE_DEPTH - 1 ? '0 : late_address + 1'b1;
+    end
+
   for (genvar i = 0; i < INPUTS; i++) begin : g_input
     logic                refused;
     logic                lost_now;
@@ -510,54 +543,85 @@ module input_aligner
       if (rst) level_step[i] <= 1'b0;
       else     level_step[i] <= level_armed && !within_one(level[i] - level_ref);
 
-    // Output stages, the same for every input. The samples are taken every
-    // cycle and cleared in the next stage by the flip-flops' own synchronous
-    // reset, so the valid decision drives no wide fan-out.
-    logic [11:0] taken_even;
-    logic [11:0] taken_odd;
-    logic        taken_valid;
-    logic        taken_outside;
+    // Output delay, the same for every input
+    // A lost word is seen at the next marker check at the latest, 25 cycles
+    // after the last good one, so every word is held 24 cycles longer than
+    // the checks need and the words read since the last good check are
+    // withdrawn on a loss. A placement changed by the host loses nothing.
+    logic              purge;
+    logic [DELAY:0]    delayed_valid;
+    logic [DELAY:0]    delayed_outside;
+    logic              leaving;
+    capture_pair_t     early_pair;
+    capture_pair_t     late_pair;
 
-    always_ff @(posedge clk) begin
-      taken_even <= head[i].even;
-      taken_odd  <= head[i].odd;
-    end
+    always_ff @(posedge clk or posedge rst)
+      if (rst) purge <= 1'b0;
+      else     purge <= lose[i] && cause[i] != LOSS_PLACEMENT;
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        taken_valid       <= 1'b0;
-        taken_outside     <= 1'b0;
+        delayed_valid   <= '0;
+        delayed_outside <= '0;
+      end else begin
+        delayed_valid[0]   <= deliver[i];
+        delayed_outside[0] <= deliver[i] && head[i].outside;
+        delayed_valid[1]   <= delayed_valid[0];
+        delayed_outside[1] <= delayed_outside[0];
+        for (int k = 1; k < DELAY; k++) begin
+          delayed_valid[k + 1]   <= delayed_valid[k] && !(purge && read_since_check[k - 1]);
+          delayed_outside[k + 1] <= delayed_outside[k];
+        end
+      end
+
+    assign leaving = delayed_valid[DELAY] && !(purge && read_since_check[DELAY - 1]);
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
         sample_valid[i]   <= 1'b0;
         sample_outside[i] <= 1'b0;
       end else begin
-        taken_valid       <= deliver[i];
-        taken_outside     <= deliver[i] && head[i].outside;
-        sample_valid[i]   <= taken_valid;
-        sample_outside[i] <= taken_outside;
+        sample_valid[i]   <= leaving;
+        sample_outside[i] <= leaving && delayed_outside[DELAY];
       end
 
+    // Sample pairs in LUT RAM, 16 cycles then 7, each read registered. The
+    // RAM is never reset, which the valid gate at the output covers.
+    (* ram_style = "distributed" *) capture_pair_t early_line [16];
+    (* ram_style = "distributed" *) capture_pair_t late_line  [LATE_DEPTH];
+
+    always_ff @(posedge clk) begin
+      early_line[early_address] <= '{even: head[i].even, odd: head[i].odd};
+      early_pair                <= early_line[early_address];
+      late_line[late_address]   <= early_pair;
+      late_pair                 <= late_line[late_address];
+    end
+
     always_ff @(posedge clk)
-      if (!taken_valid) begin
+      if (!leaving) begin
         sample_even[i] <= '0;
         sample_odd[i]  <= '0;
       end else begin
-        sample_even[i] <= taken_even;
-        sample_odd[i]  <= taken_odd;
+        sample_even[i] <= late_pair.even;
+        sample_odd[i]  <= late_pair.odd;
       end
 
     assign input_status[i] = {state[i] == RUN, refused, offset[i] - 5'd12, input_delay[i], last_cause,
                               marker_losses, empties, refusals};
   end
 
-  logic [4:0] taken_phase;
+  // Phase of each read, delayed with the samples
+  logic [4:0] phase_line [DELAY + 1];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      taken_phase  <= '0;
+      phase_line   <= '{default: '0};
       sample_phase <= '0;
     end else begin
-      taken_phase  <= phase;
-      sample_phase <= taken_phase;
+      phase_line[0] <= phase;
+      for (int k = 0; k < DELAY; k++)
+        phase_line[k + 1] <= phase_line[k];
+      sample_phase <= phase_line[DELAY];
     end
 
   always_comb begin

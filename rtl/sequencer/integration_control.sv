@@ -168,7 +168,7 @@ module integration_control
   // after the bank state has committed any swap for this integration, and
   // the record leaves once the stamp is complete, in the eighth cycle after.
   localparam int MARKER_CYCLES   = 25;
-  localparam int CAPTURE_LATENCY = 6;
+  localparam int CAPTURE_LATENCY = 30;
   localparam int DEFAULT_DELAY   = 12;
   localparam int TICK_W          = $clog2(TICKS_PER_SECOND);
   localparam int SUM_W           = TICK_W + 2 > 12 ? TICK_W + 2 : 12;

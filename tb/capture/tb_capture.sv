@@ -551,7 +551,7 @@ module tb_capture;
     others = losses;
     start  = cycle;
     u_adc1.dropped = 10;
-    while (sample_valid[1] && cycle < start + 60) @(negedge dsp_clk);
+    while (sample_valid[1] && cycle < start + 84) @(negedge dsp_clk);
     check(!sample_valid[1], "input 1 stayed valid after ten missing DCO periods");
     dsp_cycles(4);
     check(losses[1] > lost, "alignment lost not raised for input 1 after the dropout");
@@ -575,7 +575,7 @@ module tb_capture;
     u_adc3.stopped = 1'b1;
     stop_cycle = cycle;
     while (sample_valid[3]) @(negedge dsp_clk);
-    check(cycle - stop_cycle <= int'(input_delay[3]) + 12,
+    check(cycle - stop_cycle <= int'(input_delay[3]) + 36,
           $sformatf("input 3 stayed valid %0d cycles after its clock stopped", cycle - stop_cycle));
     set_start_phase(3, 1 - g_input[3].u_io.word_divider.start_phase);
     #2us;

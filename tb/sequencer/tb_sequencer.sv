@@ -586,7 +586,7 @@ module tb_sequencer;
   endfunction
 
   function automatic int pin_latency();
-    return 6 + int'(input_delays[7:0]) + latency_shift;
+    return 30 + int'(input_delays[7:0]) + latency_shift;
   endfunction
 
   function automatic logic [4:0] phase_at(int c);
@@ -690,7 +690,7 @@ module tb_sequencer;
     if (offsets.size() == 1) x.offset = offsets[0];
 
     // The estimate misses the pin time, counted from the marker, by the
-    // latency beyond the nominal 6 cycles and the delay used, less the
+    // latency beyond the nominal 30 cycles and the delay used, less the
     // detection delay, plus the board delay. The snap is centred on it, on
     // the residue of that time plus the offset.
     if (phase_cycle < 0 || c < phase_cycle + DETECT_MIN) begin
@@ -701,8 +701,8 @@ module tb_sequencer;
       foreach (offsets[o]) begin
         int total;
         int second;
-        shift_low  = floor_div(pin_latency() - 6 - x.delay - DETECT_MAX + board_delay - offsets[o] + 12, 25);
-        shift_high = floor_div(pin_latency() - 6 - x.delay - DETECT_MIN + board_delay - offsets[o] + 12, 25);
+        shift_low  = floor_div(pin_latency() - 30 - x.delay - DETECT_MAX + board_delay - offsets[o] + 12, 25);
+        shift_high = floor_div(pin_latency() - 30 - x.delay - DETECT_MIN + board_delay - offsets[o] + 12, 25);
         if (o == 0) x.shift = shift_low;
         if (shift_low != shift_high) begin
           error($sformatf("stamp of cycle %0d undecided: delay %0d, latency %0d, offset %0d, board delay %0d", c,
@@ -1970,9 +1970,9 @@ module tb_sequencer;
   endtask
 
   // With PPS_OFFSET 9 and the board's marker on the PPS edge, a first
-  // sample pair one cycle after a PPS edge, before the time base has seen
-  // it, has a stamp 3 ticks into the next second. That second's number is
-  // the SECONDS value waiting for the wrap, and S + 1 when none waits.
+  // sample pair 25 cycles after a PPS edge has a stamp 3 ticks into the
+  // next second. That second's number is the SECONDS value waiting for the
+  // wrap, and S + 1 when none waits.
   task automatic forward_second_case();
     int          second;
     int          target;
@@ -1982,7 +1982,7 @@ module tb_sequencer;
     write_reg(PPS_OFFSET, 32'd9);
     for (int waiting = 1; waiting >= 0; waiting--) begin
       second = floor_div(cycle - edge_origin, T) + 5;
-      target = grid_cycle(second) + 1;
+      target = grid_cycle(second) + 25;
       reset_for_first_sample(target, 2);
       wait_phased();
       if (waiting) begin
@@ -1996,7 +1996,7 @@ module tb_sequencer;
       else         what = "none waiting";
       check(index >= 0 && integrations[index].recorded && integrations[index].seconds == expected &&
             integrations[index].ticks == 3,
-            $sformatf("first pair one cycle after a PPS edge, %s: %s, expected %0d s 3 ticks", what,
+            $sformatf("first pair 25 cycles after a PPS edge, %s: %s, expected %0d s 3 ticks", what,
                       index < 0 ? "not found" : $sformatf("%0d s %0d ticks", integrations[index].seconds,
                                                           integrations[index].ticks), expected));
     end

@@ -674,6 +674,8 @@ task automatic scenario_r3();
   event_line("expect matched 6");
   set_marker(1, 2000.0);
   bring_up(ci_frames);
+  // guard of 12 taps, as the 800 ps steps land at 16 and 144 taps
+  host.write('h0338, {17'd0, 7'd80, 2'd0, 6'd12});
   wait_closed(1);
   host.read(adc_register(1, ADC_ALIGN_STATE), value);
   check(value[31], $sformatf("ALIGN_STATE %08x not valid after the first lock", value));
@@ -887,13 +889,13 @@ task automatic scenario_tb7();
   bring_up(ci_frames);
   wait_clean(1);
   // The next boundary at the aligner is the stamp plus N frames plus the
-  // capture latency of 6 cycles and the input delay, since the stamp is the
+  // capture latency of 30 cycles and the input delay, since the stamp is the
   // time at the ADC pins counted from the PPS edge. PLL A
   // drops its lock two reference periods after the last reference edge, so
   // the last edge is placed 0 to 100 ns before the boundary and the reset
   // comes 19 to 31 cycles after it, while the FFT still holds the last frame.
   second   = host.closing_seconds * SECOND_NS;
-  boundary = second + 8.0 * (host.closing_ticks + 6 + host.closing_delay_0 + host.closing_frames * BINS);
+  boundary = second + 8.0 * (host.closing_ticks + 30 + host.closing_delay_0 + host.closing_frames * BINS);
   while (boundary < $realtime + 5000.0) boundary += 8.0 * ci_frames * BINS;
   #($ceil((boundary - 50.0) / 100.0) * 100.0 + 1.0 - $realtime);
   event_line("dsp_reset");
