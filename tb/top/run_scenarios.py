@@ -35,6 +35,7 @@ SCENARIOS = {
     "cal_banks":  (4000, [], "short"),
     "cal_wrong_bin": (4000, [], "short"),
     "cal_lock_loss": (4000, [], "short"),
+    "word_loss":  (3000, []),
     "cal_full":   (400000, [], "full"),
     "lamps":      (3000, []),
     "limits":     (2000, []),
