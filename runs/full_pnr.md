@@ -564,3 +564,41 @@ seeds 1, 3, 4, sys_clk, 6.80 to 7.15 ns: host link's request parser into its mal
 The placement of seed 1 is in full_pnr_run14_seed1.png (FFTs 0 to 3 red, blue, green and yellow,
 capture orange, science correlator purple, host link cyan, readout magenta, sequencer lime, cells at
 the top level pink, solver teal, calibration correlators brown and lavender).
+
+## Run 15
+
+Commit 2fb2d2b: release 1.0 with the host link's receive drop counting and register buffer change,
+the solver's point checks, the timing-setting refusals and the lamp hold. `make pnr SEEDS=1` on a
+machine shared with testbench runs. Routing took about 30 minutes.
+
+| Seed | dsp_clk | sys_clk | Other clocks |
+|---|---|---|---|
+| 1 | 144.59 | 124.46 (FAIL) | rgmii_rxc 173.94, solver_clk 81.18, ctrl_clk 72.47 |
+
+sys_clk missed by 0.3 ns through the receive parser's malformed-request decision, eight LUT levels
+from the request fields to request_answer, 6.0 ns of it route:
+
+```
+sys_clk, 8.03 ns: u_net.u_parse ip_match register -> 8 x LUT4 (malformed) -> request_answer
+                  2.02 ns logic, 6.02 ns routing
+```
+
+The fields of that decision settle at least six bytes before a frame's end, so 4ec964c registers
+the decision every cycle and takes the registered value in FINISH, with an assertion that it equals
+the live one. check_timing.py was not run on this seed, since its routed netlist was replaced by
+run 16 before the check.
+
+## Run 16
+
+Commit 4ec964c: run 15 with the registered malformed decision. `make -j2 pnr SEEDS="1 2"`.
+Utilization: 34,010 LUT4 (40%), 36,584 FF, 451 LUT RAM, 138 EBR, 108 MULT18X18D.
+
+| Seed | dsp_clk | sys_clk | Other clocks | Hold | Crossings | Multipliers |
+|---|---|---|---|---|---|---|
+| 1 | 137.55 | 132.05 | met (rgmii_rxc 182.65, solver_clk 82.22, ctrl_clk 81.73, cap_clk 160.2 to 204.2) | no violation | all within bound, largest ctrl_clk to cap_clk[1] 5.59 ns of 8.0 | every register on CLK0's clock |
+| 2 | 141.10 | 130.41 | met (rgmii_rxc 176.90, solver_clk 84.05, ctrl_clk 81.18, cap_clk 151.8 to 202.4) | no violation | all within bound, largest ctrl_clk to cap_clk[1] 6.14 ns of 8.0 | every register on CLK0's clock |
+
+scripts/check_timing.py passes both seeds with no error. sys_clk has lost 8 to 15 MHz of the
+margin of run 14 (139.9 to 147.0 MHz). Seeds 3 and 4 were not run. The capture lost-word change,
+the boot safety change and the release 1.1 counts are not in this run. The placement of seed 1 is
+in full_pnr_run16_seed1.png, with the colours of run 14.
