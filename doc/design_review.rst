@@ -345,7 +345,8 @@ the interface. The findings are listed below.
        (Specification, section 6.7).
      - Model tests (make model-test) and the solver unit testbench (make sim-solver): a missing
        tone, a tone one bin off, a raised MIN_POWER, an abort, and good sweeps before and after.
-       No top-level scenario covers it yet.
+       Top-level scenarios cal_wrong_bin and cal_lock_loss (make sim-top): no swap, the status's
+       reason and point, integrations under the old set ID, and a swap after the next good sweep.
    * - C11
      - A smaller flash than the assumed 128 Mbit aliases user-data writes onto the golden image.
      - Lesser
@@ -357,3 +358,79 @@ the interface. The findings are listed below.
 The reviewer also worked cases that hold: tone tables at the start check's limits, the reciprocal
 bound, the interpolation end points, K = 12 at 64 bins and K = 128 at full size, the flash map's
 image sizes and the PROGRAMN pulse.
+
+5 Review of the silent-failure fixes
+------------------------------------
+
+The changed sections of the Spectrometer Specification (6.3 and 6.7) and of the Interface
+Specification (2.5, 5.2, 5.5, 5.8, the flash map and the flash and system registers) were read
+against the requirements by a reviewer with no part in them, who worked cases through the text and
+the RTL. No finding below has been fixed yet, and none has a testbench case of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 47
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix proposed, not yet made
+   * - S1
+     - A 32 MiB flash (capacity byte 0x19) is accepted, but the jump sector written at 0xFF0000 is
+       not at the top of that part, which 3-byte commands cannot reach, so a fallback through the
+       device's top reads erased flash.
+     - Serious
+     - Accept capacity byte 0x18 only until the jump location of larger parts is confirmed.
+   * - S2
+     - Interface section 5.2 says every frame is counted exactly once, then that a frame counted in
+       RX_FRAMES is counted again in RX_DROPPED when a reset takes it from the parser.
+     - Lesser
+     - Say that the MAC counts each frame once in one of the three counters, and RX_DROPPED counts
+       it again when a reset loses it after that.
+   * - S3
+     - MEASURE is not checked: after ALIGN_STATE position 150 is accepted at bit time 80, a MEASURE
+       write of bit time 60 leaves a stored position outside the sample; a bit time of 0 refuses
+       every restore.
+     - Lesser
+     - Give MEASURE numeric limits and refuse a write that puts a stored position outside the new
+       sample.
+   * - S4
+     - A MIN_POWER write stored on solver_clk is answered with status 2 when PLL A unlocks before the
+       acknowledge returns, although the value took effect.
+     - Lesser
+     - List MIN_POWER among the exceptions of section 4 and reword section 5.5.
+   * - S5
+     - MIN_POWER is copied when a point is taken, not when its first point reaches the solver, so a
+       write answered while the previous sweep still interpolates applies to the current sweep.
+     - Lesser
+     - State the copy at the take.
+   * - S6
+     - A fixed MIN_POWER lets a noise peak through once M is above about 8,200 at full size, and
+       MIN_POWER 0 is accepted.
+     - Lesser
+     - Compare per frame (the threshold times M), with a default of 8.
+   * - S7
+     - SOLVER_STATUS bit 21 (window read during an accumulation) does not change the outcome, so
+       such a sweep still becomes a set.
+     - Lesser
+     - Treat it as a refusal.
+   * - S8
+     - Section 6.7 gives the bank-ready about 438 us after the last point, but a pending swap or a
+       host-held bank delays it up to an integration or without bound.
+     - Lesser
+     - State the wait and its bound.
+   * - S9
+     - The first refused point is not defined when both polarizations of a point are refused, and
+       bits 10 and 11 can both be set.
+     - Lesser
+     - State the order (polarization A first) and that both reasons can be set.
+   * - S10
+     - Flash command 4 re-reads the JEDEC ID and re-decides the capacity rule, so a glitched read
+       refuses every program and erase until the next reset.
+     - Lesser
+     - Decide the rule only at start-up.
+   * - S11
+     - KEEPALIVE accepts 1 ms, so every host-commanded control reset, which the host must wait
+       1.1 ms after, expires it and returns the image to golden.
+     - Lesser
+     - A lower limit of about 10 ms, or a reload at the control reset's release.
