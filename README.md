@@ -146,6 +146,21 @@ and f8044c0 met every step but place and route and the packing that depends on i
 - Planted faults: six faults drawn from a fixed operator list, one of them in the pin file and one
   in the flow's output-register rewrite, each caught by its check (tests/faults.csv, `make faults`).
 
+### Since release 1.0
+
+On the integration commit that carries this text: receive drops counted across every reset,
+the register buffer read through a fabric register, the solver's MIN_POWER and SOLVER_STATUS with
+no swap after a refused point, the limits of every host-set timing field, the lamp hold, the
+boot safety changes (update record checked before REBOOT, keep-alive, JEDEC capacity check, busy
+kept across a control reset), the lost-word hold in the aligner with capture latency 30 and a
+19-tap guard band, and a CI self-test of scripts/check_timing.py. `make test` from a clean clone of
+d4a4c61 with an empty HOME gave 10 passed and 1 failed (model unit tests, a folder in tests/cases
+read as a file), fixed by the next commit and rerun alone (95 passed); the full CI was not rerun
+after that fix. New scenarios: word_loss, lamps, limits, cal_wrong_bin, cal_lock_loss. Full-size
+place and route of 4ec964c (run 16) meets every check on seeds 1 and 2; the capture and boot
+changes have not been placed and routed. Release 1.1 (saturation and flag counts) is not in this
+tree and is open.
+
 ### Open
 
 - Nothing of release 1.0's sign-off is open. The items below and the known issues remain.
@@ -178,17 +193,26 @@ and f8044c0 met every step but place and route and the packing that depends on i
 4. nextpnr does not time the 250 MHz edge clocks inside the I/O cells or the forwarded RGMII transmit
    clock, which clocks only an ODDRX1F. Their budgets are in the pin plan, with assumed figures, and
    every ECP5 figure there is assumed until checked against the data sheet.
-5. The boot path is unproven on a device. If a primary fails to configure after PROGRAMN, the
+5. The update record, keep-alive, JEDEC capacity check and busy across a control reset are built
+   (Spectrometer Specification, section 8; system bench cases), but the boot-bench cases of a power
+   cut in mid-update, a keep-alive return and a small flash are not written, and review findings S1,
+   S10 and S11 (design review, section 5) are open. The watchdog and keep-alive run inside the image
+   they supervise (C6). The text below describes release 1.0. The boot path is unproven on a device. If a primary fails to configure after PROGRAMN, the
    fallback relies on the device following the jump sector. A power cut during an update leaves a
    half-written primary that a REBOOT would then try (review finding C3); a confirmed primary whose
    host link later fails needs a power cycle (C5); the watchdog runs inside the image it supervises
    (C6); a smaller flash than 128 Mbit would alias user data onto the golden image (C11). A control
    reset during a flash program or erase clears FLASH_STATUS bit 0 while the flash is still busy.
 6. No MDIO master is built; the PHY runs from its strap settings and is reset only at power-up.
-7. The DELAYF tap size is an assumption (25 ps), and the default guard band of 12 taps is 0.125 ns
+7. The DELAYF tap size is an assumption (25 ps). The default guard band is now 19 taps (0.475 ns),
+   which covers drift, jitter and one tap with 0.05 ns margin at that tap size (capture bench case
+   "marker drift from the guard band"); r3 runs with 12 taps by a MEASURE write. Before, the guard of 12 taps is 0.125 ns
    short of the drift, jitter and one tap it must cover, so an input can lose lock as its edge
    drifts and stay refused inside the guard band.
-8. A single lost capture word is caught only by the marker check, so up to 24 wrong samples can pass
+8. Fixed at the cause (lost words withdraw the valid bits of every word in doubt, capture latency
+   30, scenario word_loss), except that a loss of a multiple of 25 words is caught only by the level
+   check. Capture alone with four inputs falls to 156.7 MHz on dsp_clk against the 167 MHz aim.
+   Before the fix, a single lost capture word was caught only by the marker check, so up to 24 wrong samples can pass
    as valid before the flag rises.
 9. Header flag 4 (reference PLL unlocked) cannot appear in a complete header, because the unlock
    resets the DSP domain first; the affected integrations close as aborted.
