@@ -11,13 +11,15 @@
 # decisions stay local. Wider regions per polarization were tried and left the
 # static placer's legaliser without end (run record "Full-size place and
 # route", run 6).
-# The aligner reads the four crossing FIFOs in one cycle, and each FIFO's
-# read request and empty flag form a loop with the aligner's head of that
-# input. Without a region the FIFOs sit by their pins on both sides of the
-# die and the aligner between them, so the loop of an input on the far side
-# crossed the die twice (run record "Full-size place and route", runs 12 and
-# 13). The aligner and all four FIFOs therefore share a region in the middle
-# of the die; the FIFOs' write sides reach it from the pins in cap_clk.
+# The aligner reads the four crossing FIFOs in one cycle. Without a region
+# the FIFOs sat by their pins on both sides of the die and the aligner between
+# them, so the loop of an input on the far side, from its head register
+# through the read request into the FIFO's pointers, crossed the die twice
+# (run record "Full-size place and route", runs 12 and 13). Each head now sits
+# in its capture channel and closes that loop beside its FIFO, so only
+# registered signals pass between aligner and head. The aligner, the four
+# FIFOs and their heads still share a region in the middle of the die; the
+# FIFOs' write sides reach it from the pins in cap_clk.
 REGIONS = [
     ("host_link", 50, 2, 112, 30),
     ("capture_core", 44, 47, 84, 60),
@@ -32,8 +34,9 @@ PLACEMENT = [
     ("u_capture.u_aligner.",      "capture_core"),
 ]
 
-# The crossing FIFO of each capture input
-PLACEMENT += [(f"u_capture.g_channel[{index}].u_channel.u_fifo.", "capture_core") for index in range(4)]
+# The crossing FIFO and aligner head of each capture input
+PLACEMENT += [(f"u_capture.g_channel[{index}].u_channel.{unit}.", "capture_core")
+              for index in range(4) for unit in ("u_fifo", "u_head")]
 
 PLACEABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 

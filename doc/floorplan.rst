@@ -32,8 +32,8 @@ Region      Tiles (X, Y)              Units
 ==========  ========================  ==============================================================
 host_link   50 to 112, 2 to 30        host link (u_net), readout packetizer, readout FIFO block RAM,
                                       the MAC-side stream slice
-capture_    44 to 84, 47 to 60        capture aligner (u_capture.u_aligner) and the four crossing
-core                                  FIFOs of the capture inputs
+capture_    44 to 84, 47 to 60        capture aligner (u_capture.u_aligner), the four crossing
+core                                  FIFOs of the capture inputs and the aligner head of each
 ==========  ========================  ==============================================================
 
 The readout reads the science accumulators at the bottom of the die in dsp_clk and hands its packets
@@ -45,14 +45,18 @@ keeps the packetizer, its block RAM and the MAC together, and the stream crosses
 register slices, one at each end.
 
 The aligner reads the four crossing FIFOs in one cycle, and each FIFO's read request and registered
-empty flag form a loop with the aligner's head register of that input: the head's marker bits
-decide the request, and the request enables the head register and reads the FIFO. Without a region
-the FIFOs sat by their pins on both sides of the die and the aligner between them, spread from X 13
-to X 116, and in run 13 the loop of an input crossed the die two or three times (up to 9.5 ns of
-route against 1.1 ns of logic; dsp_clk 94.4 to 123.7 MHz on three seeds). The region keeps the
-aligner and the FIFOs together in the middle of the die, where the 1,701 LUTs, 876 flip-flops and
-112 LUT RAM cells fill 40%, 21% and 21% of its sites; the FIFOs' write sides reach it from the pins
-in cap_clk, a route of about 40 columns between registers.
+empty flag form a loop with the head register of that input: the head's marker bits decide the
+request, and the request enables the head register and reads the FIFO. Without a region the FIFOs
+sat by their pins on both sides of the die and the aligner between them, spread from X 13 to X 116,
+and in run 13 the loop of an input crossed the die two or three times (up to 9.5 ns of route
+against 1.1 ns of logic; dsp_clk 94.4 to 123.7 MHz on three seeds). Each head register and its read
+request now sit in the capture channel beside the FIFO (u_head), and the aligner sends the head
+only registers, so the loop itself no longer passes through the aligner. Synthesis flattens the
+unit and may still share the head's request terms with the aligner's logic, so the region stays.
+It keeps the aligner, the FIFOs and the heads together in the middle of the die, where the 1,701
+LUTs, 876 flip-flops and 112 LUT RAM cells of run 13 fill 40%, 21% and 21% of its sites. The FIFOs'
+write sides reach it from the pins in cap_clk, a route of about 40 columns between registers. The
+heads have not yet been placed and routed at full size.
 
 2.1 Multipliers by clock
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -13,6 +13,7 @@ CAPTURE_RTL  := rtl/common/ssb_pkg.sv \
                 rtl/capture/adc_capture.sv \
                 rtl/capture/lock_decide.sv \
                 rtl/capture/clock_monitor.sv \
+                rtl/capture/aligner_head.sv \
                 rtl/capture/input_aligner.sv \
                 rtl/capture/capture_channel.sv \
                 rtl/capture/capture_unit.sv

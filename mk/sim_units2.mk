@@ -99,7 +99,8 @@ SIM2_CAPTURE_SOURCES := $(SIM2_RTL)/common/ssb_pkg.sv $(SIM2_RTL)/capture/captur
                         $(SIM2_RTL)/common/sync_bit.sv $(SIM2_RTL)/common/reset_sync.sv \
                         $(SIM2_RTL)/common/cdc_word.sv $(SIM2_RTL)/common/async_fifo.sv \
                         $(addprefix $(SIM2_RTL)/capture/,adc_capture.sv lock_decide.sv clock_monitor.sv \
-                                                         input_aligner.sv capture_channel.sv capture_unit.sv) \
+                                                         aligner_head.sv input_aligner.sv capture_channel.sv \
+                                                         capture_unit.sv) \
                         $(SIM2_RTL)/top/adc_io.sv \
                         $(addprefix sim/ecp5/,ECLKSYNCB.v CLKDIVF.v DELAYF.v DELAYG.v IDDRX2F.v) \
                         tb/common/reg_bus_driver.sv tb/capture/adc_model.sv tb/capture/tb_capture.sv

@@ -113,9 +113,18 @@ module adc_capture
   logic       period_other;
   logic [4:0] since_next;
   logic [1:0] last_bit_next;
+  logic       one_period;
+  logic       one_period_late;
+  logic       overdue;
 
   assign since_next    = edge_found ? 5'd1 : (since != '1) ? since + 1'b1 : since;
   assign last_bit_next = edge_found ? edge_bit : last_bit;
+
+  // since_next of 25, 26 and 27, decoded from since, so no carry chain lies
+  // in front of the edge tests
+  assign one_period      = !edge_found && since == 5'd24;
+  assign one_period_late = !edge_found && since == 5'd25;
+  assign overdue         = !edge_found && since == 5'd26;
 
   // Counters take the reset synchronously, which leaves the flip-flops' own
   // reset input free for their clear or load.
@@ -129,11 +138,11 @@ module adc_capture
       slot_other    <= 1'b0;
     end else begin
       since         <= since_next;
-      same_position <= |rising && since_next == 5'd25 && rising_bit == last_bit_next;
-      next_position <= |rising && ((since_next == 5'd25 && last_bit_next != 2'd3 && rising_bit == last_bit_next + 1'b1) ||
-                                   (since_next == 5'd26 && last_bit_next == 2'd3 && rising_bit == 2'd0));
-      missing       <= !(|rising) && since_next == 5'd27;
-      period_other  <= |rising && since_next != 5'd25;
+      same_position <= |rising && one_period && rising_bit == last_bit;
+      next_position <= |rising && ((one_period && last_bit != 2'd3 && rising_bit == last_bit + 1'b1) ||
+                                   (one_period_late && last_bit == 2'd3 && rising_bit == 2'd0));
+      missing       <= !(|rising) && overdue;
+      period_other  <= |rising && !one_period;
       slot_other    <= |rising && rising_bit[1] != first_bit[1];
     end
 

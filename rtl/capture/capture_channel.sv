@@ -26,11 +26,17 @@ module capture_channel
 
   input  logic                  dsp_clk,
   input  logic                  dsp_rst,
-  input  logic                  fifo_read,
   input  logic                  fifo_flush,
-  output capture_entry_t        fifo_data,
-  output logic                  fifo_empty,
-  output logic [LOG2_DEPTH:0]   fifo_level,
+  input  logic                  head_acquire,
+  input  logic                  head_stall,
+  input  logic                  head_discard,
+  input  logic                  at_placement,
+  output capture_entry_t        head,
+  output logic                  head_valid,
+  output logic [LOG2_DEPTH:0]   head_level,
+  output logic [4:0]            head_level_clip,
+  output logic [4:0]            head_level_clip_next,
+  output logic                  head_level_high,
 
   input  logic                  aligner_strobe,
   input  logic                  aligner_first,
@@ -129,13 +135,17 @@ module capture_channel
   assign relock = cap_settings_update && cap_settings_valid && cap_settings.relock_toggle != relock_seen;
 
   // ==========================================================================
-  // Capture and crossing FIFO
+  // Capture, crossing FIFO and aligner head
   // ==========================================================================
-  capture_entry_t  write_data;
-  logic            write;
-  logic            fifo_full;
-  logic            fifo_write_reset;
-  capture_status_t cap_status;
+  capture_entry_t      write_data;
+  logic                write;
+  logic                fifo_full;
+  logic                fifo_write_reset;
+  capture_status_t     cap_status;
+  logic                fifo_read;
+  capture_entry_t      fifo_data;
+  logic                fifo_empty;
+  logic [LOG2_DEPTH:0] fifo_level;
 
   adc_capture u_capture (
     .clk             (cap_clk),
@@ -173,6 +183,26 @@ module capture_channel
     .rd_empty    (fifo_empty),
     .rd_level    (fifo_level),
     .rd_in_reset ()
+  );
+
+  aligner_head #(.LOG2_DEPTH(LOG2_DEPTH)) u_head (
+    .clk             (dsp_clk),
+    .rst             (dsp_rst),
+    .fifo_read       (fifo_read),
+    .fifo_data       (fifo_data),
+    .fifo_empty      (fifo_empty),
+    .fifo_level      (fifo_level),
+    .flush           (fifo_flush),
+    .acquire         (head_acquire),
+    .stall           (head_stall),
+    .discard         (head_discard),
+    .at_placement    (at_placement),
+    .head            (head),
+    .head_valid      (head_valid),
+    .level           (head_level),
+    .level_clip      (head_level_clip),
+    .level_clip_next (head_level_clip_next),
+    .level_high      (head_level_high)
   );
 
   // ==========================================================================

@@ -154,11 +154,17 @@ module capture_unit
   // ==========================================================================
   // Inputs
   // ==========================================================================
-  logic [INPUTS-1:0]   fifo_read;
   logic [INPUTS-1:0]   fifo_flush;
-  capture_entry_t      fifo_data  [INPUTS];
-  logic [INPUTS-1:0]   fifo_empty;
-  logic [LOG2_DEPTH:0] fifo_level [INPUTS];
+  logic [INPUTS-1:0]   head_acquire;
+  logic [INPUTS-1:0]   head_stall;
+  logic [INPUTS-1:0]   head_discard;
+  logic                at_placement;
+  capture_entry_t      head            [INPUTS];
+  logic [INPUTS-1:0]   head_valid;
+  logic [LOG2_DEPTH:0] head_level      [INPUTS];
+  logic [4:0]          head_level_clip [INPUTS];
+  logic [4:0]          head_level_clip_next [INPUTS];
+  logic [INPUTS-1:0]   head_level_high;
   logic [INPUTS-1:0]   channel_access;
   logic [31:0]         channel_rdata [INPUTS];
   logic [INPUTS-1:0]   channel_error;
@@ -225,11 +231,17 @@ module capture_unit
       .mark_bits       (mark_bits[i]),
       .dsp_clk         (dsp_clk),
       .dsp_rst         (dsp_rst),
-      .fifo_read       (fifo_read[i]),
       .fifo_flush      (fifo_flush[i]),
-      .fifo_data       (fifo_data[i]),
-      .fifo_empty      (fifo_empty[i]),
-      .fifo_level      (fifo_level[i]),
+      .head_acquire    (head_acquire[i]),
+      .head_stall      (head_stall[i]),
+      .head_discard    (head_discard[i]),
+      .at_placement    (at_placement),
+      .head            (head[i]),
+      .head_valid      (head_valid[i]),
+      .head_level      (head_level[i]),
+      .head_level_clip (head_level_clip[i]),
+      .head_level_clip_next (head_level_clip_next[i]),
+      .head_level_high (head_level_high[i]),
       .aligner_strobe  (status_update),
       .aligner_first   (status_first),
       .aligner_alive   (aligner_alive),
@@ -401,11 +413,17 @@ module capture_unit
     .pps               (pps),
     .settings_valid    (dsp_settings_valid),
     .settings          (dsp_settings),
-    .fifo_read         (fifo_read),
     .fifo_flush        (fifo_flush),
-    .fifo_data         (fifo_data),
-    .fifo_empty        (fifo_empty),
-    .fifo_level        (fifo_level),
+    .head_acquire      (head_acquire),
+    .head_stall        (head_stall),
+    .head_discard      (head_discard),
+    .at_placement      (at_placement),
+    .head              (head),
+    .head_valid        (head_valid),
+    .level             (head_level),
+    .level_clip        (head_level_clip),
+    .level_clip_next   (head_level_clip_next),
+    .level_high        (head_level_high),
     .sample_even       (sample_even),
     .sample_odd        (sample_odd),
     .sample_valid      (sample_valid),

@@ -17,11 +17,18 @@ module input_aligner
   input  logic                  settings_valid,
   input  aligner_settings_t     settings,
 
-  output logic [INPUTS-1:0]     fifo_read,
+  // Heads, held beside each FIFO
   output logic [INPUTS-1:0]     fifo_flush,
-  input  capture_entry_t        fifo_data  [INPUTS],
-  input  logic [INPUTS-1:0]     fifo_empty,
-  input  logic [LOG2_DEPTH:0]   fifo_level [INPUTS],
+  output logic [INPUTS-1:0]     head_acquire,
+  output logic [INPUTS-1:0]     head_stall,
+  output logic [INPUTS-1:0]     head_discard,
+  output logic                  at_placement,
+  input  capture_entry_t        head       [INPUTS],
+  input  logic [INPUTS-1:0]     head_valid,
+  input  logic [LOG2_DEPTH:0]   level      [INPUTS],
+  input  logic [4:0]            level_clip [INPUTS],
+  input  logic [4:0]            level_clip_next [INPUTS],
+  input  logic [INPUTS-1:0]     level_high,
 
   output logic [11:0]           sample_even    [INPUTS],
   output logic [11:0]           sample_odd     [INPUTS],
@@ -44,11 +51,6 @@ module input_aligner
 
   function automatic logic within_one(input logic [LOG2_DEPTH:0] value);
     return value[LOG2_DEPTH:1] == '0 || value == '1;
-  endfunction
-
-  // A level of 24 or more is clipped to 24, which no stall can absorb
-  function automatic logic [4:0] clip_level(input logic [LOG2_DEPTH:0] value);
-    return value >= (LOG2_DEPTH + 1)'(MARKER_CYCLES - 1) ? 5'(MARKER_CYCLES - 1) : 5'(value);
   endfunction
 
   function automatic logic [4:0] wrap_add(input logic [4:0] value, input logic [4:0] step);
@@ -163,7 +165,6 @@ module input_aligner
   logic [2:0]        settling;
   logic              first_lock;
   logic [4:0]        first_placement;
-  logic              at_placement;
   logic [4:0]        accepted_level;
   logic              placing;
   logic signed [6:0] first_sum;
@@ -206,49 +207,11 @@ module input_aligner
   // --------------------------------------------------------------------------
   // Head of each FIFO
   // --------------------------------------------------------------------------
-  // One entry is read ahead into a register, so the checks below start from
-  // flip-flops rather than from the FIFO's LUT RAM and level arithmetic.
-  capture_entry_t [INPUTS-1:0] head;
-  logic [INPUTS-1:0]   head_valid;
-  logic [LOG2_DEPTH:0] level      [INPUTS];
-  logic [4:0]          level_clip [INPUTS];
-  logic [INPUTS-1:0]   level_high;
-  logic [INPUTS-1:0]   consume;
-
-  // The head register is loaded whenever a read is asked for, so only its
-  // valid flag waits for the FIFO's empty flag.
-  logic [INPUTS-1:0] want;
-
-  for (genvar i = 0; i < INPUTS; i++) begin : g_head
-    assign want[i]      = !head_valid[i] || consume[i];
-    assign fifo_read[i] = want[i] && !fifo_empty[i];
-
-    // The gate on the valid bit keeps synthesis from folding this register
-    // into the FIFO's read port, which would turn its LUT RAM into an EBR.
-    capture_entry_t entry;
-
-    always_comb begin
-      entry       = fifo_data[i];
-      entry.valid = entry.valid && !fifo_flush[i];
-    end
-
-    always_ff @(posedge clk or posedge rst)
-      if (rst)          head[i] <= '0;
-      else if (want[i]) head[i] <= entry;
-
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        head_valid[i] <= 1'b0;
-        level[i]      <= '0;
-        level_clip[i] <= '0;
-        level_high[i] <= 1'b0;
-      end else begin
-        head_valid[i] <= !fifo_flush[i] && (fifo_read[i] || (head_valid[i] && !consume[i]));
-        level[i]      <= fifo_level[i];
-        level_clip[i] <= clip_level(level[i]);
-        level_high[i] <= level[i] >= (LOG2_DEPTH + 1)'(MARKER_CYCLES);
-      end
-  end
+  // One entry is read ahead into a register beside each FIFO, so the checks
+  // below start from flip-flops rather than from the FIFO's LUT RAM and
+  // level arithmetic. The head takes its read request from the state,
+  // discard and placement registers below.
+  logic [INPUTS-1:0] consume;
 
   // --------------------------------------------------------------------------
   // Lock, refusal and checks
@@ -366,7 +329,7 @@ module input_aligner
   // registered here for every slot in turn.
   always_ff @(posedge clk or posedge rst)
     if (rst) accepted_level <= '0;
-    else     accepted_level <= clip_level(level[slot]);
+    else     accepted_level <= level_clip_next[slot];
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
@@ -427,8 +390,13 @@ module input_aligner
       end
 
       deliver[i] = consume[i] && !lose[i] && (state[i] != ACQUIRE || accept[i]);
+
+      head_acquire[i] = state[i] == ACQUIRE;
+      head_stall[i]   = state[i] == STALL;
     end
   end
+
+  assign head_discard = discard;
 
   // --------------------------------------------------------------------------
   // Output delay

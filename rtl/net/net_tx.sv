@@ -415,9 +415,24 @@ module net_tx (
       default: stream_byte = field_dst_port[7:0];
     endcase
 
+  // Both candidates are registered and chosen after the registers, so the
+  // table read and its slot choice have the whole cycle.
+  logic [7:0] stream_byte_q;
+  logic [7:0] table_byte_q;
+  logic       stream_byte_use;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) dst_byte <= '0;
-    else     dst_byte <= (source == SOURCE_STREAM) ? stream_byte : table_data;
+    if (rst) begin
+      stream_byte_q   <= '0;
+      table_byte_q    <= '0;
+      stream_byte_use <= 1'b0;
+    end else begin
+      stream_byte_q   <= stream_byte;
+      table_byte_q    <= table_data;
+      stream_byte_use <= source == SOURCE_STREAM;
+    end
+
+  assign dst_byte = stream_byte_use ? stream_byte_q : table_byte_q;
 
   // Destination IP bytes first, then the fields computed at preamble byte 0
   always_comb
@@ -443,26 +458,32 @@ module net_tx (
   logic       slot_crc_init;
   logic       slot_fcs;
 
-  // The header byte is looked up one slot ahead and registered. Destination
-  // bytes are registered on their own path and chosen in the slot itself.
-  logic [5:0] header_position;
-  logic [7:0] header_static;
-  logic       header_dst;
-  logic [7:0] header_q;
-  logic       header_dst_q;
+  // The header byte is looked up in two registered steps, eight bytes by the
+  // low position bits two slots ahead, then one of those groups a slot ahead.
+  // Destination bytes are registered on their own path and chosen in the
+  // slot itself. header_position trails header_ahead by one cycle.
+  logic [5:0]      header_ahead;
+  logic [5:0]      header_position;
+  logic [0:5][7:0] header_group;
+  logic [7:0]      header_static;
+  logic            header_dst;
+  logic [7:0]      header_q;
+  logic            header_dst_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      header_ahead    <= '0;
       header_position <= '0;
       header_q        <= '0;
       header_dst_q    <= 1'b0;
     end else begin
-      header_q     <= header_static;
-      header_dst_q <= header_dst;
-      if (phase == T_PREAMBLE && count == 6'd6)
-        header_position <= 6'd0;
-      else if ((phase == T_PREAMBLE && count == 6'd7) || phase == T_HEADER)
-        header_position <= header_position + 1'b1;
+      header_position <= header_ahead;
+      header_q        <= header_static;
+      header_dst_q    <= header_dst;
+      if (phase == T_PREAMBLE && count == 6'd5)
+        header_ahead <= 6'd0;
+      else if ((phase == T_PREAMBLE && count[5:1] == 5'd3) || phase == T_HEADER)
+        header_ahead <= header_ahead + 1'b1;
     end
 
   assign header_byte = header_dst_q ? dst_byte : header_q;
@@ -480,7 +501,20 @@ module net_tx (
                        16'h0001, ETHERTYPE_IPV4, 16'h0604, 16'h0002,
                        field_src_mac, field_src_ip, 48'd0, 32'd0};
 
-  assign header_static = is_arp ? arp_header[header_position] : udp_header[header_position];
+  // Positions past byte 41 read as zero
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      header_group <= '0;
+    else
+      for (int group = 0; group < 6; group++) begin
+        int position;
+        position = 8 * group + int'(header_ahead[2:0]);
+        if (position > 41)  header_group[group] <= 8'd0;
+        else if (is_arp)    header_group[group] <= arp_header[position];
+        else                header_group[group] <= udp_header[position];
+      end
+
+  assign header_static = header_position[5:3] < 3'd6 ? header_group[header_position[5:3]] : 8'd0;
 
   always_comb
     case (header_position)

@@ -164,29 +164,33 @@ tree and is open.
 ### Open
 
 - Nothing of release 1.0's sign-off is open. The items below and the known issues remain.
-- Units alone: the host link misses the 167 MHz aim on sys_clk (known issue 2).
+- Units alone: capture with four inputs misses the 167 MHz aim on dsp_clk (known issue 8), and the
+  readout on dsp_clk on seeds 3 and 4 (known issue 2).
 
 ## Known issues
 
 1. Full-size timing closure took fourteen runs. In run 14 (e33f56a, run record "Full-size place and
    route") all four seeds pass every check, dsp_clk at 141.0 to 143.4 MHz and sys_clk at 139.9 to
    147.0 MHz. The margin rests on the floorplan's capture region, without which the capture
-   aligner's read-request loop crossed the die and missed dsp_clk by up to 25% (run 13). The aligner
-   still reads four FIFOs from one module; keeping each input's head register and read request
-   beside its FIFO would make the margin independent of the region. Seeds routed in 11 to 25
+   aligner's read-request loop crossed the die and missed dsp_clk by up to 25% (run 13). Each input's
+   head register and read request now sit beside its FIFO in the capture channel, and the aligner
+   sends them only registers, but synthesis can still share the head's request terms with the
+   aligner's logic, so the region is kept; the moved heads have not been placed and routed at full
+   size. Seeds routed in 11 to 25
    minutes on a quiet machine in runs 13 and 14 and in 55 to 180 minutes beside the release
    simulations; `make pnr` stops a seed after three hours (PNR_TIME_LIMIT), which stopped seed 2 in
    runs 11 and 12.
 2. Units alone below the 167 MHz aim (125 MHz is met alone): the host link reached 155.3 to 158.6
    MHz on sys_clk alone at release 1.0. Its register service buffer now has no read-during-write
    logic (a simulation assertion holds that its read and write never meet on one address; there is
-   no proof) and is read through a fabric register, and the frame check compare is registered: at
-   da2270b the link alone reaches 166.8, 156.1 and 166.3 MHz on sys_clk on seeds 1, 2 and 4 (seed 3
-   not rerun) with rx_clk met on every seed run, so the aim is still missed on seed 2 (run record
-   "Host link out-of-context timing and utilization" holds the 1.0 runs only). The readout alone
+   no proof) and is read through a fabric register, and the frame check compare is registered. With
+   the transmitter's header and destination bytes registered in two steps, the link alone reaches
+   171.0, 171.6, 167.2 and 172.2 MHz on sys_clk on seeds 1 to 4, every clock met (run record "Host
+   link out-of-context timing and utilization", section 8); seed 3 clears the aim by 0.2 MHz. The
+   readout alone
    at 0627fab reaches 165.1 and 165.8 MHz on dsp_clk on seeds 3 and 4, below the aim, since the
    read index change of 2b5ad5b (176.7 to 183.5 on sys_clk, 177.6 and 180.0 on dsp_clk on seeds 1
-   and 2). Capture with four inputs clears the aim by 0.5 MHz.
+   and 2). Capture with four inputs misses the aim on dsp_clk, see known issue 8.
 3. Resource estimates exceeded: capture 4,153 LUT4 for four inputs against 2,800; the sequencer
    2,079 LUT4 against 1,500, mostly the stamp pipeline, and one EBR for the tone table; host link
    and readout about 4,990 LUT4 against 4,500.
@@ -211,7 +215,11 @@ tree and is open.
    drifts and stay refused inside the guard band.
 8. Fixed at the cause (lost words withdraw the valid bits of every word in doubt, capture latency
    30, scenario word_loss), except that a loss of a multiple of 25 words is caught only by the level
-   check. Capture alone with four inputs falls to 156.7 MHz on dsp_clk against the 167 MHz aim.
+   check. Capture alone with four inputs fell to 156.7 MHz on dsp_clk against the 167 MHz aim; with
+   the marker period tests decoded from the count and the heads beside the FIFOs it reaches 163.1
+   and 160.2 MHz on seeds 1 and 2, with every cap_clk met (run record "Capture and aligner
+   out-of-context timing", section 8). The remaining limits are the aligner's accept decision and
+   the request logic that synthesis shares between aligner and head.
    Before the fix, a single lost capture word was caught only by the marker check, so up to 24 wrong samples can pass
    as valid before the flag rises.
 9. Header flag 4 (reference PLL unlocked) cannot appear in a complete header, because the unlock

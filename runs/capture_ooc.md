@@ -138,3 +138,54 @@ ctrl_clk through the lock decision's label arithmetic into the decision register
 The four-input build takes 4,669 TRELLIS_COMB, 2,856 TRELLIS_FF and 120 TRELLIS_RAMW (Yosys: 2,717 LUT4,
 401 CCU2C, 120 TRELLIS_DPR16X4). The one-input build takes 1,565 TRELLIS_COMB, 913 TRELLIS_FF and 32
 TRELLIS_RAMW. Seeds other than 1 were not run, and the crossing delays were not read.
+
+## 8 Lost-word hold, edge tests and heads beside the FIFOs
+
+The lost-word hold of 094c72c (capture latency 30) brought the four-input build below its aim on
+seed 1. The unit was run by hand with the commands of `make capture-ooc` (four inputs, pre-pack
+clock script of that target), seeds 1 and 2 side by side, on the RTL of 5a6ce0d and on its working
+tree with the changes below.
+
+    ERROR: Max frequency for clock 'cap_clk[0]': 153.30 MHz (FAIL at 167.00 MHz)
+    ERROR: Max frequency for clock    'dsp_clk': 156.74 MHz (FAIL at 167.00 MHz)
+
+The cap_clk[0] limit of seed 1 was the capture's marker period test: the cycle count since the last
+edge passed through its increment carry chain, then through the compare with 25 and 26 into the
+next-position register (6.52 ns, 2.18 ns logic). The tests now decode the three counts they need
+(25, 26 and 27 after the increment) from the count register itself, so no carry chain lies in
+front of them. A Yosys equivalence run of the old and new adc_capture (equiv_simple and
+equiv_induct, 255 of 255 cells proven) shows the same behaviour.
+
+The dsp_clk limit of seed 1 was the read-request loop, from the aligner's placement-match register
+through the head's request logic into the FIFO's registered empty outcome (6.38 ns, 1.48 ns logic
+and 4.91 ns routing). Each input's head register, level registers and read request now sit in a
+module of their own (aligner_head) inside the capture channel, beside its FIFO. The aligner sends
+the head only registers (its state decode, discard, placement match and flush) and takes the head
+and levels back as registers. The capture bench passes unchanged.
+
+The table below compares the two runs.
+
+| Clock      | 5a6ce0d, seed 1 | 5a6ce0d, seed 2 | changed, seed 1 | changed, seed 2 | Aim      |
+|------------|-----------------|-----------------|-----------------|-----------------|----------|
+| dsp_clk    | 156.74 MHz      | 177.46 MHz      | 163.13 MHz      | 160.18 MHz      | 167 MHz  |
+| cap_clk[0] | 153.30 MHz      | 171.14 MHz      | 204.79 MHz      | 172.92 MHz      | 167 MHz  |
+| cap_clk[1] | 183.45 MHz      | 186.43 MHz      | 234.19 MHz      | 210.61 MHz      | 167 MHz  |
+| cap_clk[2] | 185.63 MHz      | 184.64 MHz      | 214.18 MHz      | 222.22 MHz      | 167 MHz  |
+| cap_clk[3] | 192.83 MHz      | 188.71 MHz      | 221.93 MHz      | 219.59 MHz      | 167 MHz  |
+| ctrl_clk   | 82.93 MHz       | 86.28 MHz       | 84.65 MHz       | 83.69 MHz       | 66.7 MHz |
+
+Every cap_clk now meets its aim on both seeds. dsp_clk does not: it misses by 3.9 and 6.8 MHz
+(2.3% and 4.1%), and seed 2 is slower than before. The head move leaves the loop to synthesis,
+which flattens the unit and shares the head's consume logic with the aligner's own copy, so on
+seed 1 the path still runs from an aligner register through three shared LUTs in the aligner and
+a 1.46 ns route into the head's request (6.13 ns, 4.66 ns routing). On seed 2 the limit lies
+inside the aligner, from the slot and discard registers through the accept decision into the
+input state (6.24 ns, seven LUTs, 4.77 ns routing). Registered copies of the aligner's state,
+discard and placement match inside each head (taken from their next values, with a synchronous
+reset so that synthesis keeps them apart) were tried and left out: ABC then built the aligner's
+delivery decision through the copies' next-state logic, eleven LUTs deep, and dsp_clk fell to
+143.64 and 148.46 MHz.
+
+The build takes 5,084 TRELLIS_COMB (5,122 before), 3,299 TRELLIS_FF and 168 TRELLIS_RAMW, and no
+block RAM. Seeds 3 and 4 were not run, the one-input build was not rerun and the crossing delays
+were not read.

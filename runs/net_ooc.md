@@ -171,3 +171,49 @@ TRELLIS_RAMW and 2 DP16KD.
 The target now writes the report under a temporary name and renames it only when nextpnr succeeds, as the
 other out-of-context targets do. Each of the four seeds above stopped the target and left no report.json,
 so the next `make net-ooc` runs it again. Hold and the crossing delays were not read in these runs.
+
+## 8 Header lookup and destination byte registered in two steps
+
+On the RTL of 5a6ce0d (register buffer read through a fabric register, receive drops counted across
+resets, registered malformed decision) `make net-ooc` misses 167 MHz on sys_clk on seeds 1 and 2.
+The buffer read no longer limits any seed. Both limits end in the transmitter's registered header
+and destination bytes:
+
+- seed 1 (157.88 MHz): from the table index register through the address table's LUT RAM and the
+  choice of its slot by frame role into the registered destination byte, six LUTs, 6.33 ns with
+  4.68 ns routing;
+- seed 2 (156.94 MHz): from a frame field register through the 42-byte header lookup into the
+  registered header byte, seven LUTs, 6.37 ns with 4.72 ns routing.
+
+The destination byte now registers the table byte and the stream settings byte separately, each
+from the table index, and picks one after the registers by a registered source flag. The header
+byte is looked up in two registered steps: a position counter one cycle ahead of the old one
+selects one byte of each group of eight by its low bits into six group registers, and the old
+position picks a group a cycle later. Every field of the header is written at least two cycles
+before the lookup reads it (the checksum at header byte 3, read at byte 22), so the bytes on the
+wire are the same. The host link bench passes unchanged.
+
+The figures below were made by the commands of `make net-ooc` (NET_FREQ 167), run by hand, two
+seeds side by side, on 5a6ce0d and on its working tree with the change. Seeds 3 and 4 were run on
+the change only.
+
+| Run              | sys_clk           | rx_clk     | ctrl_clk   |
+|------------------|-------------------|------------|------------|
+| 5a6ce0d, seed 1  | 157.88 MHz (fail) | 185.60 MHz | 180.96 MHz |
+| 5a6ce0d, seed 2  | 156.94 MHz (fail) | 208.51 MHz | 181.00 MHz |
+| changed, seed 1  | 171.00 MHz        | 203.25 MHz | 184.74 MHz |
+| changed, seed 2  | 171.61 MHz        | 216.36 MHz | 181.13 MHz |
+| changed, seed 3  | 167.17 MHz        | 203.33 MHz | 176.40 MHz |
+| changed, seed 4  | 172.21 MHz        | 217.01 MHz | 185.53 MHz |
+
+    Info: Max frequency for clock   'rx_clk': 203.33 MHz (PASS at 167.00 MHz)
+    Info: Max frequency for clock 'ctrl_clk': 176.40 MHz (PASS at 167.00 MHz)
+    Info: Max frequency for clock  'sys_clk': 167.17 MHz (PASS at 167.00 MHz)
+
+Every clock meets 167 MHz on all four seeds. Seed 3 clears sys_clk by 0.17 MHz only, on a path from
+the transmitter's source register through the service's byte take into the enable of its buffer
+fetch registers (5.98 ns, 4.51 ns routing). Seed 1 is limited by the service's payload byte choice
+into the transmitter's service byte register (5.85 ns).
+
+The change adds 55 flip-flops and 24 LUTs: seed 1 takes 3,080 TRELLIS_COMB (3,056 before), 2,383
+TRELLIS_FF (2,328), 24 TRELLIS_RAMW and 2 DP16KD. Hold and the crossing delays were not read.
