@@ -7,7 +7,8 @@ Design Review Record
 The architecture was reviewed against the customer's requirements before design work began. The
 reviewers worked concrete cases through the plan (rates, buffer depths, clock crossings, resources and
 pins) and reported only faults that they could show with a failing case. A second reading of the
-plan added four cases (D1 to D4). Every finding is listed below with its failing case, its severity,
+plan added four cases (D1 to D4), and the plan of the saturation and flag counts added four more
+(P1 to P4). Every finding is listed below with its failing case, its severity,
 the fix now in the design and the test or run that covers it. A cover that says a case has not
 been run names a test that is part of the test plan but does not exist in the repository yet.
 
@@ -434,3 +435,55 @@ the RTL. No finding below has been fixed yet, and none has a testbench case of i
        1.1 ms after, expires it and returns the image to golden.
      - Lesser
      - A lower limit of about 10 ms, or a reload at the control reset's release.
+
+6 Review of the saturation and flag counts
+------------------------------------------
+
+The first plan of the saturation and flag counts kept them in a banked block RAM of the science
+correlator, fed by one record a frame queued from the sequencer behind the FFTs. That plan was read
+against the requirements, the specification and the readout rules, and the four faults below were
+found. The counts are now kept in the sequencer beside the flags and close with the closing record
+(Spectrometer Specification, section 4.5). The covers are a unit testbench of the count logic and
+top-level scenarios that are still being written, so every cover below is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - At N = 122 the readout reads the count fields of integration k while k+1 adds its frame
+       records through the same pseudo-dual-port EBR, and a read in one of those cycles returns the
+       field of k+1.
+     - Serious
+     - No count memory is shared between integrations. The fields of k close at its boundary and
+       travel in k's closing record and descriptor.
+     - Open.
+   * - P2
+     - The short frame that ends just after a DSP reset never leaves the FFTs, so records queued in
+       frame order run one frame ahead, and the last frame of every later integration is counted in
+       the next.
+     - Serious
+     - The counts are formed at the aligner output over exactly the frames inside an integration,
+       as the flags are, and a frame outside any integration is counted nowhere.
+     - Open.
+   * - P3
+     - A DSP reset 100 cycles after the boundary from k to k+1 leaves k's last frame in the FFT, so
+       its record never reaches the correlator, while k's aborted header already shows that frame's
+       flags. A flag raised only in that frame shows with a count of zero.
+     - Serious
+     - Counts and flags close in the same cycle and travel together in the closing record, the
+       descriptor table and both reset records of the readout. Count words that no closing record
+       follows are discarded, and the aborted header then carries zero frames, flags and counts.
+     - Open.
+   * - P4
+     - With the link stalled for three integrations at N = 122, the first frames of k+2 and k+3 write
+       into the count banks of k and k+1 before their overrun headers are built.
+     - Serious
+     - As P3. The counts are copied out at the boundary and never wait in a bank that a later
+       integration writes.
+     - Open.

@@ -401,7 +401,8 @@ device port 0x5353. A data packet is a 32-byte header followed by 128 words of
 p/8 (numbering in the Spectrometer Specification, section 2.5) from bin
 128 (p mod 8), in natural bin order. Each word is the bin's 54-bit signed sum,
 sign-extended to a 64-bit big-endian two's complement number. The closing
-header is the 32-byte header alone. The header has the layout below.
+header is the 32-byte header followed by 15 count fields, 92 bytes of UDP
+payload. The header has the layout below.
 
 ======  ====  ===========  ====================================================================
 Offset  Size  Field        Meaning
@@ -425,6 +426,30 @@ Offset  Size  Field        Meaning
 31      1     delay_3      aligner delay of input 3, cycles
 ======  ====  ===========  ====================================================================
 
+The count fields follow the header in a closing header only. Each is a 32-bit
+unsigned number, and field k lies at offset 32 + 4k. Their definitions are in
+the Spectrometer Specification, section 4.5.
+
+======  ====  ===============  =============================================================
+Offset  Size  Field            Meaning
+======  ====  ===============  =============================================================
+32      4     saturated_0      valid samples of input 0 at code +2047 or -2048
+36      4     saturated_1      the same for input 1
+40      4     saturated_2      the same for input 2
+44      4     saturated_3      the same for input 3
+48      4     frames_flag_0    frames of the integration whose flag vector has bit 0 set
+52      4     frames_flag_1    the same for bit 1
+...     ...   ...              ...
+88      4     frames_flag_10   the same for bit 10
+======  ====  ===============  =============================================================
+
+Data packets have the same 1,056 bytes in both layouts. A host tells the
+closing header of this layout from the 32-byte closing header of release 1.0
+by its UDP payload length, 92 bytes against 32, and every field of the first
+32 bytes keeps its offset and meaning. A complete or overrun closing header
+carries the counts of its integration's closing record. For every flag j of 0
+to 10, frames_flag_j is zero exactly when flag j is clear in the same header.
+
 A packet counts as sent when the MAC has put the last byte of its frame check
 sequence on the RGMII pins, or when it has discarded the packet whole while
 the stream is disabled. The packetizer starts the next packet only then. A
@@ -439,15 +464,16 @@ An aborted closing header carries the fields of its integration as follows.
 =========================================  =============================================
 Integration                                Fields of its aborted closing header
 =========================================  =============================================
-its descriptor is held by the packetizer   every field, as in its data packets
-(its readout had begun)
+its descriptor is held by the packetizer   every field, as in its data packets, and the
+(its readout had begun)                    counts of its closing record
 the last one opened before a DSP reset,    sequence, seconds, ticks, set_id and the four
-and the one opened before it when its      delays from its opening record. frames and
-number is one less, without a held         the flags of section 3.3 from its closing
-descriptor                                 record when it closed before the reset, and
-                                           otherwise frames zero and no flag but 11.
-any other                                  sequence, and zero in every other field but
-                                           flag 11
+and the one opened before it when its      delays from its opening record. frames, the
+number is one less, without a held         flags of section 3.3 and the counts from its
+descriptor                                 closing record when it closed before the
+                                           reset, and otherwise frames zero, no flag but
+                                           11 and every count zero.
+any other                                  sequence, and zero in every other field and
+                                           count but flag 11
 =========================================  =============================================
 
 The flags are the same in every packet of an
@@ -1406,6 +1432,12 @@ executes one request at a time and the bus one word at a time.
      - The readout stops. Every integration opened and not closed, the one
        being read included, gets an aborted closing header in sequence order,
        with the count of its data packets already sent.
+   * - DSP reset between a boundary and the closing record of the integration
+       it ends, the count words included
+     - The closing record never leaves, and the count words already sent are
+       discarded. The integration's aborted closing header has frames zero, no
+       flag but 11 and every count zero. The next sequence number is not used
+       up, so the first integration after the reset carries it.
    * - sys reset during a readout
      - The readout FIFO is reset and the integration being sent is closed as
        aborted. The next integration is sent normally.

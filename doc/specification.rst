@@ -12,11 +12,11 @@ I and Q spectra are combined into an upper (USB) and a lower (LSB) sideband
 spectrum with per-bin complex coefficients. The science correlator then sums
 XX, YY and complex XY of each sideband into eight 54-bit spectra over an
 integration of N whole frames, and the finished integration leaves over UDP on
-the RGMII host link together with its time stamp, its flags and the ID of the
-coefficient set that produced it. A calibration path measures the receiver's
-I/Q imbalance with a swept tone, solves for new coefficients and writes them
-into the idle coefficient bank, which becomes active at an integration
-boundary.
+the RGMII host link together with its time stamp, its flags, its counts of
+saturated samples and flagged frames, and the ID of the coefficient set that
+produced it. A calibration path measures the receiver's I/Q imbalance with a
+swept tone, solves for new coefficients and writes them into the idle
+coefficient bank, which becomes active at an integration boundary.
 
 The inputs are numbered as follows.
 
@@ -468,10 +468,10 @@ Each integration has a 32-bit sequence number, which counts up by one per
 integration and is kept in a register that only power-up clears, so the host
 and the readout can see every integration that a DSP reset cut off. The first
 integration after a reset therefore carries a higher number than any before
-it. A boundary in the last ten cycles before a DSP reset uses up a number
-without opening an integration, because the opening record reaches the readout
-nine cycles after the boundary's next frame starts (section 4.2), and the
-readout closes that number as aborted too. At N = 122 the sequence number wraps after 2^32
+it. A number is used up when the opening record of its integration leaves the
+sequencer (section 4.2), so a DSP reset between a boundary and the next
+opening record uses up no number, and every number the readout sees belongs
+to an integration that opened. At N = 122 the sequence number wraps after 2^32
 integrations, 49.7 days.
 
 4.2 Boundaries
@@ -483,17 +483,28 @@ aligner output. At the boundary the sequencer
 * samples N for the next integration,
 * commits a pending coefficient bank swap (section 6.5), so the next frame is
   tagged with the new bank,
-* closes the integration's flags and passes its sequence number, frame count
-  and flags to the readout,
+* closes the integration's flags and counts (section 4.5) and passes its
+  sequence number, frame count, flags and counts to the readout,
 
 and at the first sample of the next frame it takes the fields of the opening
 record: the sequence number, the time (section 4.3), the active coefficient
-set ID, the four input delays and the accumulator bank. The closing record
-(sequence number, frame count and flag bits 0 to 10, with bits 11 to 15 zero)
-leaves the sequencer in the first cycle of the next frame and the opening
-record eight cycles later, once its time stamp has been formed. Both pass one
-register on their way to the readout, so a closing record always reaches the
-readout before the next opening record.
+set ID, the four input delays and the accumulator bank. The records of a
+boundary leave the sequencer in the order below, each in a later cycle than
+the one before.
+
+1. The 15 count words of the closing integration, one a cycle in index order
+   0 to 14 (close_count_valid with close_count_index and close_count).
+2. The closing record (integration_close with the sequence number, the frame
+   count and flag bits 0 to 10, bits 11 to 15 zero).
+3. The opening record of the next integration (integration_open), which also
+   waits until its time stamp has been formed eight cycles after the first
+   sample pair.
+
+The first opening record after a DSP reset follows no closing record. Every record passes one register on its way to the
+readout, so the readout sees the same order. The record fields carry no reset
+and only the strobes do, so a DSP reset can withhold a record but never
+change one that the readout is taking. Count words that no closing record
+follows, because a DSP reset came first, are discarded by the readout.
 
 4.3 Time stamps
 ^^^^^^^^^^^^^^^
@@ -565,9 +576,9 @@ carry, which is S + 1 or a SECONDS value waiting for the next wrap. S is the
 count in force in that cycle, so a stamp that falls back into the second
 before a newly set value carries that value less one, and the seconds wrap
 modulo 2^32, so a stamp before second 0 (the integration opened by the first
-frame after a DSP reset, for instance) carries 4,294,967,295. The opening
-record carries the stamp eight cycles after the first sample pair (section
-4.2).
+frame after a DSP reset, for instance) carries 4,294,967,295. The stamp is
+complete eight cycles after the first sample pair, and the opening record
+carries it (section 4.2).
 
 PPS_OFFSET (timing block) is the board's delay from the PPS edge to the
 nearest marker edge at the ADC pins, in dsp_clk cycles, positive when the
@@ -621,7 +632,8 @@ collected over every cycle of every frame of the integration at the aligner
 output and are final at the boundary. A flag set in any cycle stays set for
 the integration. Bits 11 and 12 are set by the readout in the closing header
 only. The host also reads the OR of bits 0 to 10 over all closed integrations
-in the timing register STICKY_FLAGS.
+in the timing register STICKY_FLAGS. The number of frames in which each of bits
+0 to 10 was raised is counted as well (section 4.5).
 
 ===  ======================  ==============================================================================
 Bit  Name                    Set when, in some cycle of the integration
@@ -645,6 +657,81 @@ synchronized lock output can reach the flag logic. The integration in which
 it happens is therefore cut off and closed as aborted, and flag 4 is not seen
 in the headers of this release.
 
+4.5 Saturation and flag counts
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every integration carries 15 counts in its closing header: the saturated
+samples of each input, and for each of flags 0 to 10 the number of frames in
+which that flag was raised. They are taken at the aligner output over exactly
+the frames and cycles over which the integration's flags are collected
+(section 4.4), so a frame is counted in the integration that holds it and in
+no other. Cycles outside any integration, which
+occur only after a DSP reset and before the first frame that opens an
+integration, are counted nowhere, as they are flagged nowhere.
+
+A sample is saturated when it is valid and at code +2047 (12'h7FF) or -2048
+(12'h800). Both samples of a pair are counted, so an input delivers 2,048
+samples a frame at full size. A sample of input i that is not valid is zero at
+the aligner output and already raises flag i, so it is not counted.
+
+The flag vector of a frame has bit i (0 to 3) set when input i delivered a
+sample pair that was not valid in some cycle of the frame, and bits 4 to 10
+set when the flag was raised in some cycle of the frame. The integration's
+flag bits 0 to 10 are the OR of its frames' vectors, so a flag count is zero
+exactly when its flag is clear. The counts and the flags of a closing header
+always come from one closing record, or are zero together (Interface
+Specification, section 3.3), so this identity holds in every closing header.
+
+The count fields are listed below, with k the field's index in the closing
+header (Interface Specification, section 3.3).
+
+=======  ===============  ==============================================  =============
+k        Field            Value                                           Largest value
+=======  ===============  ==============================================  =============
+0 to 3   saturated_i      saturated samples of input i = k                2,499,999,744
+4 to 14  frames_flag_j    frames whose flag vector has bit j = k - 4 set  1,220,703
+=======  ===============  ==============================================  =============
+
+The largest values are those of the longest integration, 1,220,703 frames.
+Every sample of an input saturated gives 1,220,703 x 2,048 = 2,499,999,744,
+below 2^32 = 4,294,967,296, so every field is 32 bits unsigned and never
+wraps. The bit-exact model computes the counts from the same samples and
+flags (model/ssbmodel/counts.py), and refuses a count beyond 32 bits.
+
+The sequencer keeps the counts beside the flags. It adds each frame's
+saturated samples and flag vector into the 15 fields of the open integration
+and closes the fields at the boundary together with the flags. The fields
+leave as the 15 count words ahead of the closing record (section 4.2), and no
+frame of the next integration is added to them once they have closed. The
+readout stores them with the closing record, as words 6 to 20 of the
+integration's descriptor, and copies them with the frame count and the flags
+into the records of the last and previous integrations that it keeps across a
+DSP reset (section 5.2). Every closing header takes its counts from the same
+place as its frame count and flags: a complete or overrun header from the
+integration's closing record, and an aborted header by the table in the
+Interface Specification, section 3.3, which gives zero counts wherever it
+gives zero frames.
+
+No count waits in a memory that another integration or a DSP reset could
+change, which rules out the failures below.
+
+* A count read while the next integration adds to it. The fields of an
+  integration close at its boundary and are copied out before the next
+  integration adds any frame, and the readout reads them only from the
+  integration's own descriptor, so no port is shared between two
+  integrations, even at N = 122.
+* Counts one frame out of step after a DSP reset. The counts are formed at the
+  aligner output over the frames inside the integration, not from records
+  queued behind the FFT, so a frame cut short by a reset is counted nowhere and
+  cannot shift later frames into the next integration.
+* Counts that lag the flags at a DSP reset. Counts and flags close in the same
+  cycle from the same frames and travel in one closing record, descriptor and
+  reset record, so an aborted header can never show a flag without its count.
+* Counts overwritten before an overrun header is built. The counts of k are
+  held with k's frame count and flags in k's descriptor until k's closing
+  header is built, and the frames of k+2 and k+3 add only to their own fields
+  in the sequencer.
+
 5 Readout
 ---------
 
@@ -663,8 +750,9 @@ packet after that report. The sys_clk packetizer sends, per integration,
 64 data packets in order of their index p, each carrying spectrum p/8 from bin
 128 (p mod 8) on, 128 bins, and then one closing header. A data packet is a
 32-byte header followed by 128 big-endian 64-bit words, 1,056 bytes of UDP
-payload. The closing header is a 32-byte packet of type complete, aborted or
-overrun whose index field gives the number of data packets sent for the
+payload. The closing header is a 92-byte packet of type complete, aborted or
+overrun, the 32-byte header followed by the 15 count fields (section 4.5),
+whose index field gives the number of data packets sent for the
 integration. The host therefore receives a closing header for every sequence
 number, in sequence order, each after its own data packets. The byte layout is
 in the Interface Specification, section 3.3.
@@ -704,9 +792,8 @@ rules below, which the protocol models (section 10) check.
 5. On a DSP reset or a PLL A unlock the packetizer closes as aborted (type 2,
    flag 11) every integration from the last closed one up to the last one
    opened before the reset, before it takes any new record. This range
-   includes an integration whose last frame was still in the pipeline. A
-   number that the sequencer consumed without opening it (a boundary in the
-   last ten cycles before the reset) is closed by rule 6. The limit of the
+   includes an integration whose last frame was still in the pipeline. The
+   sequencer uses up no number without opening it (section 4.1). The limit of the
    range is taken 3 to 4 dsp_clk cycles after the reset is asserted and
    crosses to sys_clk in logic that only power-up clears. The first
    integration after the reset opens no earlier than 4 cycles after the
@@ -714,7 +801,7 @@ rules below, which the protocol models (section 10) check.
    limit crosses together with the records of the last integration opened
    before the reset and of the one opened before it, the latter only when its
    number is one less. Each record holds the opening fields and, when the
-   integration closed before the reset, its frames and flags. An aborted
+   integration closed before the reset, its frames, flags and counts. An aborted
    closing header of either integration takes its fields from its record
    unless the packetizer holds the descriptor of that integration. The reset
    waits on the read side of the FIFO until the packetizer has finished the
@@ -761,22 +848,24 @@ Ethernet header                     14           14
 IPv4 header                         20           20
 UDP header                          8            8
 Packet header                       32           32
+Count fields, 15 x 4 bytes          0            60
 Sums, 128 x 8 bytes                 1,024        0
 Frame check sequence                4            4
 Inter-frame gap                     12           12
-Bytes on the wire                   1,122        98
+Bytes on the wire                   1,122        158
 Packets per integration             64           1
-Bytes per integration               71,808       98
+Bytes per integration               71,808       158
 ==================================  ===========  ==============
 
-One integration therefore takes 71,906 bytes, 575 us of link time, against an
+One integration therefore takes 71,966 bytes, 576 us of link time, against an
 integration of 122 x 8.192 us = 999 us, of which about 986 us remain after
 the pipeline latency (section 5.2). The link is busy 58% of the time,
-575.6 Mb/s on the wire for 524 Mb/s of sums, and the readout has about 410 us
-to spare before it would overrun. The transmitter alternates between control
-frames and stream packets when both wait, so even a register response of the
-largest size (334 bytes on the wire) after every stream packet adds at most
-65 x 2.7 us = 174 us, and the readout still finishes within 749 us.
+576.1 Mb/s on the wire for 524 Mb/s of sums, and the readout has about 410 us
+to spare before it would overrun. The count fields cost 60 bytes (0.48 us) an
+integration. The transmitter alternates between control frames and stream
+packets when both wait, so even a register response of the largest size (334
+bytes on the wire) after every stream packet adds at most 65 x 2.7 us =
+174 us, and the readout still finishes within 750 us.
 
 6 Calibration
 -------------
@@ -1541,6 +1630,8 @@ Counter                    Largest value        Bits    Note
 seconds                    2^32 - 1             32      136 years
 ticks                      124,999,999          27      2^27 = 134,217,728
 frames of an integration   1,220,703            21      2^21 = 2,097,152
+saturated samples          2,499,999,744        32      2^32 = 4,294,967,296 (section 4.5)
+frames with a flag         1,220,703            32      the width of the header field
 integration sequence       2^32 - 1             32      wraps after 49.7 days at N = 122
 frame number in the tag    255                  8       low bits only, for checking
 register request sequence  65,535               16      compared for equality only
@@ -1645,8 +1736,8 @@ out are as follows.
      - 2 frames an integration, 2 frames in flight, 2 data packets, a readout
        FIFO of 2 records, sequence numbers modulo 16
      - time (two rules stand for the rates), header contents other than type,
-       sequence number and count, the packet bytes and the register traffic
-       on the link. Resets apply while at most 4 integrations are open.
+       sequence number and data packet count (the saturation and flag counts
+       among them), the packet bytes and the register traffic on the link. Resets apply while at most 4 integrations are open.
    * - messages_register
      - sequence numbers modulo 4, 2 packets held each way by a network that
        loses, duplicates and reorders them

@@ -11,7 +11,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
-from ssbmodel import chain, fft, packets, register_service, solver, sweep  # noqa: E402
+from ssbmodel import chain, counts, fft, packets, register_service, solver, sweep  # noqa: E402
 from ssbmodel.combiner import CoefficientSet, combine  # noqa: E402
 from ssbmodel.correlator import calibration_products, integrate, science_products  # noqa: E402
 from ssbmodel.fixed import to_hex  # noqa: E402
@@ -359,12 +359,26 @@ def write_packets(directory, log2_bins, rng):
     lines += [" ".join(to_hex(v, 54) for v in sums[s]) for s in range(8)]
     lines.append("// data packets, one a line, UDP payload bytes")
     lines += [p.hex() for p in packets.data_packets(sums, meta)]
+
+    # saturation and flag counts of four frames whose flags give meta.flags
+    records = []
+    for frame in range(meta.frames):
+        codes = rng.integers(SAMPLE_MIN, SAMPLE_MAX + 1, (2, 4, bins))
+        hits = rng.random((2, 4, bins)) < 0.1 * np.arange(1, 5)[:, None]
+        codes[hits] = rng.choice([SAMPLE_MAX, SAMPLE_MIN], hits.sum())
+        cycle_flags = np.full(bins, 1 << 9, dtype=np.int64)
+        cycle_flags[bins // 2] |= (1 << 7) if frame != 1 else 0
+        records.append(counts.frame_record(codes[0], codes[1], np.ones((4, bins), dtype=bool), cycle_flags))
+    assert counts.flags_of(records) == meta.flags
+    values = counts.integration_counts(records)
+
     lines.append("// closing headers: complete after 8 packets, aborted after 3, overrun after 0")
     for kind, sent in ((packets.TYPE_COMPLETE, 8), (packets.TYPE_ABORTED, 3), (packets.TYPE_OVERRUN, 0)):
-        lines.append(packets.closing_header(kind, sent, meta).hex())
+        lines.append(packets.closing_header(kind, sent, meta, values).hex())
     write(directory, f"packets_b{log2_bins}.hex", log2_bins,
           [f"sequence {meta.sequence:#x}, seconds {meta.seconds:#x}, ticks {meta.ticks:#x}, frames {meta.frames},",
-           f"set ID {meta.set_id:#x}, flags {meta.flags:#x}, input delays {meta.delays}"], lines)
+           f"set ID {meta.set_id:#x}, flags {meta.flags:#x}, input delays {meta.delays},",
+           f"counts {values} (saturated 0 to 3, frames with flag 0 to 10)"], lines)
 
 
 def write_register_service(directory, log2_bins):

@@ -129,6 +129,8 @@ def corrupted(capture, kind, bins):
         flags = int.from_bytes(payload[22:24], "big") | FLAG_OVERRUN
         payload[22:24] = flags.to_bytes(2, "big")
         packets[middle] = (time, bytes(payload))
+    elif kind == "release 1.0 closing header":
+        packets[middle] = (time, bytes(payload[:32]))
     elif kind == "readout late":
         shift = 8.0 * 122 * bins
         packets = [(t + shift if i >= middle else t, p) for i, (t, p) in enumerate(packets)]
@@ -168,7 +170,8 @@ def main():
 
         # each planted fault must be refused
         if not found:
-            for kind in ("lost data packet", "frame gap", "overrun header", "readout late"):
+            for kind in ("lost data packet", "frame gap", "overrun header", "release 1.0 closing header",
+                         "readout late"):
                 refused, _, _ = check(corrupted(capture, kind, 1 << args.log2_bins), args)
                 lines.append(f"planted {kind}: {'refused' if refused else 'NOT refused'}"
                              + (f" ({refused[0]})" if refused else ""))

@@ -16,7 +16,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), 
 sys.path.insert(0, os.path.join(ROOT, "model"))
 sys.path.insert(0, os.path.join(ROOT, "tb", "top"))
 
-from ssbmodel import fft  # noqa: E402
+from ssbmodel import fft, packets  # noqa: E402
 from ssbmodel.combiner import CoefficientSet  # noqa: E402
 from ssbmodel.correlator import science_products  # noqa: E402
 from ssbmodel.params import ACC_MAX, ACC_MIN, I_INPUT, LSB, Q_INPUT, USB, bins_of  # noqa: E402
@@ -26,6 +26,8 @@ import top_calibration  # noqa: E402
 
 MAGIC = 0x5353
 HEADER = struct.Struct(">HBBIIIIHHHH4B")
+COUNTS = struct.Struct(">15I")
+CLOSING_BYTES = HEADER.size + COUNTS.size
 TYPE_DATA, TYPE_COMPLETE, TYPE_ABORTED, TYPE_OVERRUN = range(4)
 TYPE_NAMES = {0: "data", 1: "complete", 2: "aborted", 3: "overrun"}
 
@@ -62,6 +64,7 @@ class Packet:
     bin_count: int
     delays: tuple
     words: list
+    counts: list = None
 
 
 @dataclass
@@ -155,8 +158,11 @@ def parse_packet(time, payload, bins, problems):
                                 "is not a sign-extended 54-bit sum")
                 break
     elif packet.kind in (TYPE_COMPLETE, TYPE_ABORTED, TYPE_OVERRUN):
-        if body:
-            problems.append(f"{time:.1f} ns: closing header seq {packet.sequence} followed by {len(body)} bytes")
+        if len(payload) != CLOSING_BYTES:
+            problems.append(f"{time:.1f} ns: closing header seq {packet.sequence} of {len(payload)} bytes, "
+                            f"expected {CLOSING_BYTES}")
+        else:
+            packet.counts = list(COUNTS.unpack(body))
     else:
         problems.append(f"{time:.1f} ns: packet type {packet.kind}")
         return None
@@ -290,6 +296,9 @@ class Checker:
         packets = [parse_packet(t, p, self.model.bins, problems) for t, p in self.capture.packets]
         for problem in problems:
             self.fail(problem)
+        for t, length, sequence, kind, index in self.capture.ignored:
+            if kind in (TYPE_COMPLETE, TYPE_ABORTED, TYPE_OVERRUN) and length != CLOSING_BYTES:
+                self.fail(f"{t:.1f} ns: closing header seq {sequence} of {length} bytes, expected {CLOSING_BYTES}")
         # packets the host ignored while stalled still count as sent, in time order
         stream = [(p.time, p, False) for p in packets if p is not None]
         stream += [(t, Packet(t, kind, index, sequence, 0, 0, 0, 0, 0, 0, 0, (0, 0, 0, 0), []), True)
@@ -779,7 +788,8 @@ class Checker:
         overrun_expected = any(a and a[0] == "overrun" for _, a in self.events("expect"))
         # wire time of one integration's readout, preamble to gap
         per_packet = min(self.model.bins, 128)
-        readout_ns = 8.0 * (self.packets_per_integration * (8 + 14 + 20 + 8 + 32 + 8 * per_packet + 4 + 12) + 98)
+        readout_ns = 8.0 * (self.packets_per_integration * (8 + 14 + 20 + 8 + 32 + 8 * per_packet + 4 + 12)
+                            + 8 + 14 + 20 + 8 + CLOSING_BYTES + 4 + 12)
         for entry in self.integrations:
             c = entry.closing
             if c.kind == TYPE_ABORTED and not allowed_aborts:
@@ -835,6 +845,24 @@ def self_test():
         print(f"top_check self-test: FAIL integration 0 matched at slots {found}, expected [0]")
         return 1
     print("top_check self-test: sums of tests/cases/top_b6_* reproduced, unique match at slot 0")
+
+    # closing headers of the release 1.0 length and one byte long are refused
+    meta = packets.Integration(sequence=9, seconds=1, ticks=2, frames=4, set_id=257, flags=0x0280)
+    values = list(range(15, 0, -1))
+    closing = packets.closing_header(packets.TYPE_OVERRUN, 5, meta, values)
+    problems = []
+    parsed = parse_packet(0.0, closing, 64, problems)
+    if problems or parsed is None or parsed.counts != values or parsed.index != 5:
+        print(f"top_check self-test: FAIL a {len(closing)}-byte closing header parsed as {parsed}, {problems}")
+        return 1
+    for length in (HEADER.size, CLOSING_BYTES + 1):
+        problems = []
+        parse_packet(0.0, (closing + bytes(1))[:length], 64, problems)
+        if not problems:
+            print(f"top_check self-test: FAIL a closing header of {length} bytes was accepted")
+            return 1
+    print(f"top_check self-test: {CLOSING_BYTES}-byte closing header and its counts parsed, "
+          f"{HEADER.size} and {CLOSING_BYTES + 1} bytes refused")
     return 0
 
 

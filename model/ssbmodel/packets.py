@@ -7,6 +7,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
+from .counts import COUNT_FIELDS, COUNT_LIMIT
 from .params import ACC_MAX, ACC_MIN, SPECTRA
 
 STREAM_MAGIC   = 0x5353
@@ -14,6 +15,9 @@ HEADER_FORMAT  = ">HBBIIIIHHHH4B"
 HEADER_BYTES   = struct.calcsize(HEADER_FORMAT)
 WORD_BYTES     = 8
 PACKET_BINS    = 128
+
+COUNT_FORMAT         = f">{COUNT_FIELDS}I"
+CLOSING_HEADER_BYTES = HEADER_BYTES + struct.calcsize(COUNT_FORMAT)
 
 TYPE_DATA     = 0
 TYPE_COMPLETE = 1
@@ -75,10 +79,13 @@ def data_packets(sums, integration):
     return packets
 
 
-def closing_header(packet_type, packets_sent, integration):
-    """Closing header; aborted and overrun set their own flag bit."""
+def closing_header(packet_type, packets_sent, integration, counts):
+    """Closing header with the 15 count fields; aborted and overrun set their own flag bit."""
     if packet_type not in (TYPE_COMPLETE, TYPE_ABORTED, TYPE_OVERRUN):
         raise ValueError("not a closing type")
+    counts = [int(c) for c in counts]
+    if len(counts) != COUNT_FIELDS or min(counts) < 0 or max(counts) > COUNT_LIMIT:
+        raise ValueError(f"a closing header needs {COUNT_FIELDS} unsigned 32-bit counts")
     flags = integration.flags
     if packet_type == TYPE_ABORTED:
         flags |= 1 << FLAG_ABORTED
@@ -86,7 +93,21 @@ def closing_header(packet_type, packets_sent, integration):
         flags |= 1 << FLAG_OVERRUN
     meta = Integration(integration.sequence, integration.seconds, integration.ticks,
                        integration.frames, integration.set_id, flags, integration.delays)
-    return header(packet_type, packets_sent, meta)
+    return header(packet_type, packets_sent, meta) + struct.pack(COUNT_FORMAT, *counts)
+
+
+def parse_closing(data):
+    """Closing header fields; counts is None in the 32-byte layout of release 1.0."""
+    if len(data) not in (HEADER_BYTES, CLOSING_HEADER_BYTES):
+        raise ValueError(f"closing header of {len(data)} bytes, expected {CLOSING_HEADER_BYTES} "
+                         f"(or {HEADER_BYTES} before the counts)")
+    parsed = parse_header(data)
+    if parsed["type"] not in (TYPE_COMPLETE, TYPE_ABORTED, TYPE_OVERRUN):
+        raise ValueError(f"packet type {parsed['type']} is not a closing type")
+    parsed["counts"] = None
+    if len(data) == CLOSING_HEADER_BYTES:
+        parsed["counts"] = list(struct.unpack(COUNT_FORMAT, data[HEADER_BYTES:]))
+    return parsed
 
 
 def parse_data(packet):

@@ -46,20 +46,59 @@ def test_data_packets_refuse_wide_sums():
         packets.data_packets(sums, META)
 
 
+COUNTS = [2_499_999_744, 0, 0x01020304, 17] + [1_220_703, 0, 5, 0, 0, 0, 0, 122, 0, 3, 0]
+
+
 @pytest.mark.parametrize("kind, sent, flags", [
     (packets.TYPE_COMPLETE, 64, 0x0281),
     (packets.TYPE_ABORTED, 17, 0x0281 | 1 << 11),
     (packets.TYPE_OVERRUN, 0, 0x0281 | 1 << 12),
 ])
 def test_closing_header(kind, sent, flags):
-    data = packets.closing_header(kind, sent, META)
-    fields = packets.parse_header(data)
-    assert len(data) == 32
+    data = packets.closing_header(kind, sent, META, COUNTS)
+    fields = packets.parse_closing(data)
+    assert len(data) == packets.CLOSING_HEADER_BYTES == 92
     assert (fields["type"], fields["index"], fields["flags"]) == (kind, sent, flags)
     assert (fields["first_bin"], fields["bin_count"]) == (0, 0)
     assert fields["sequence"] == META.sequence and fields["delays"] == META.delays
+    assert fields["counts"] == COUNTS
+
+
+def test_closing_header_layout():
+    data = packets.closing_header(packets.TYPE_COMPLETE, 64, META, COUNTS)
+    assert data[:32].hex() == ("5353" "01" "40" "0a0b0c0d" "01020304" "05060708" "000a2b3c"
+                               "1234" "0281" "0000" "0000" "010203fa")
+    assert data[32:48].hex() == "9502f800" "00000000" "01020304" "00000011"
+    for k, value in enumerate(COUNTS):
+        assert int.from_bytes(data[32 + 4 * k:36 + 4 * k], "big") == value
+    assert packets.parse_header(data) == {k: v for k, v in packets.parse_closing(data).items() if k != "counts"}
+
+
+def test_release_one_closing_header_parses_without_counts():
+    data = packets.closing_header(packets.TYPE_ABORTED, 3, META, COUNTS)[:32]
+    fields = packets.parse_closing(data)
+    assert fields["counts"] is None and fields["index"] == 3
+
+
+@pytest.mark.parametrize("length", [0, 31, 33, 91, 93, 1056])
+def test_closing_header_of_other_length_refused(length):
+    data = packets.closing_header(packets.TYPE_COMPLETE, 64, META, COUNTS)
+    data = (data + bytes(length))[:length]
+    with pytest.raises(ValueError):
+        packets.parse_closing(data)
+
+
+def test_data_packet_is_not_a_closing_header():
+    with pytest.raises(ValueError):
+        packets.parse_closing(packets.header(packets.TYPE_DATA, 0, META))
+
+
+@pytest.mark.parametrize("values", [COUNTS[:14], COUNTS + [0], COUNTS[:14] + [1 << 32], COUNTS[:14] + [-1]])
+def test_closing_header_refuses_bad_counts(values):
+    with pytest.raises(ValueError):
+        packets.closing_header(packets.TYPE_COMPLETE, 64, META, values)
 
 
 def test_closing_header_refuses_data_type():
     with pytest.raises(ValueError):
-        packets.closing_header(packets.TYPE_DATA, 3, META)
+        packets.closing_header(packets.TYPE_DATA, 3, META, COUNTS)
