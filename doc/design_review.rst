@@ -298,7 +298,7 @@ the interface. The findings are listed below.
      - A primary confirmed at 5 s whose host link fails at 10 minutes can never return to golden
        without a power cycle, since confirmation stops the watchdog.
      - Serious
-     - A keep-alive in the primary image, off after power-up, enabled with a time of 1 to 65,535 ms
+     - A keep-alive in the primary image, off after power-up, enabled with a time of 10 to 65,535 ms
        (KEEPALIVE) and reloaded by every word on the ctrl_clk register bus, returns to golden by the
        watchdog's path when it expires.
      - System unit testbench (make sim-system): reload by reads, a read at the last edge, expiry at
@@ -339,8 +339,8 @@ the interface. The findings are listed below.
      - With the minimum power fixed at zero, a tone table entry whose bin is wrong, or a synthesizer
        that loses lock, yields a noise peak stored as a valid point and interpolated into the set.
      - Lesser
-     - A point whose peak is below MIN_POWER (power-up value 1,024, from the model's levels) or off
-       its table bin is refused, a sweep with a refused point raises no bank-ready and keeps the set
+     - A point whose peak is below MIN_POWER times M (power-up value 8 per frame, from the model's
+       levels) or off its table bin is refused, a sweep with a refused point raises no bank-ready and keeps the set
        in use, and SOLVER_STATUS gives the count, the first refused point and the outcome
        (Specification, section 6.7).
      - Model tests (make model-test) and the solver unit testbench (make sim-solver): a missing
@@ -351,7 +351,7 @@ the interface. The findings are listed below.
      - A smaller flash than the assumed 128 Mbit aliases user-data writes onto the golden image.
      - Lesser
      - The JEDEC ID is read at every start. Program and erase are refused unless the manufacturer
-       byte is neither 0x00 nor 0xFF and the capacity byte is 0x18 to 0x20 (16 MiB or more).
+       byte is neither 0x00 nor 0xFF and the capacity byte is 0x18 (16 MiB, finding S1).
      - System unit testbench (make sim-system): FLASH_ID and the supported bit after start-up. Small
        flash refused: boot testbench case with the flash models' capacity setting, not run yet.
 
@@ -365,7 +365,7 @@ image sizes and the PROGRAMN pulse.
 The changed sections of the Spectrometer Specification (6.3 and 6.7) and of the Interface
 Specification (2.5, 5.2, 5.5, 5.8, the flash map and the flash and system registers) were read
 against the requirements by a reviewer with no part in them, who worked cases through the text and
-the RTL. No finding below has been fixed yet, and none has a testbench case of its own.
+the RTL. Every finding below is fixed as its last column states.
 
 .. list-table::
    :header-rows: 1
@@ -374,63 +374,75 @@ the RTL. No finding below has been fixed yet, and none has a testbench case of i
    * - Case
      - Failing case
      - Severity
-     - Fix proposed, not yet made
+     - Fix
    * - S1
      - A 32 MiB flash (capacity byte 0x19) is accepted, but the jump sector written at 0xFF0000 is
        not at the top of that part, which 3-byte commands cannot reach, so a fallback through the
        device's top reads erased flash.
      - Serious
-     - Accept capacity byte 0x18 only until the jump location of larger parts is confirmed.
+     - Only capacity byte 0x18 is accepted, larger parts being refused like smaller ones until the
+       jump location on them is confirmed (Specification, sections 8.2 and 8.5; Interface, FLASH_CHECK
+       bit 9).
    * - S2
      - Interface section 5.2 says every frame is counted exactly once, then that a frame counted in
        RX_FRAMES is counted again in RX_DROPPED when a reset takes it from the parser.
      - Lesser
-     - Say that the MAC counts each frame once in one of the three counters, and RX_DROPPED counts
-       it again when a reset loses it after that.
+     - Interface section 5.2 says that the MAC counts each frame once in one of the three
+       counters, and that RX_DROPPED counts it a second time when a reset loses it after that.
    * - S3
      - MEASURE is not checked: after ALIGN_STATE position 150 is accepted at bit time 80, a MEASURE
        write of bit time 60 leaves a stored position outside the sample; a bit time of 0 refuses
        every restore.
      - Lesser
-     - Give MEASURE numeric limits and refuse a write that puts a stored position outside the new
-       sample.
+     - MEASURE refuses a guard band of 0 or not below the bit time, a bit time whose sample does not
+       contain every valid stored position, and a write during a lock decision (Interface, sections
+       5.4 and 5.8).
    * - S4
      - A MIN_POWER write stored on solver_clk is answered with status 2 when PLL A unlocks before the
        acknowledge returns, although the value took effect.
      - Lesser
-     - List MIN_POWER among the exceptions of section 4 and reword section 5.5.
+     - MIN_POWER is listed with the writes that can take effect under status 2 (Interface, section
+       3.2), and section 5.5 tells the host to read it back.
    * - S5
      - MIN_POWER is copied when a point is taken, not when its first point reaches the solver, so a
        write answered while the previous sweep still interpolates applies to the current sweep.
      - Lesser
-     - State the copy at the take.
+     - Interface section 5.5 and Specification section 6.3 state the copy at the take, which waits
+       while the solver still writes the previous sweep's bank.
    * - S6
      - A fixed MIN_POWER lets a noise peak through once M is above about 8,200 at full size, and
        MIN_POWER 0 is accepted.
      - Lesser
-     - Compare per frame (the threshold times M), with a default of 8.
+     - The point message carries M, the solver compares QQ>>>(2 log2 B - 4) with MIN_POWER times
+       M, MIN_POWER powers up at 8 (1,024 at the model's M of 128) and a write of 0 is refused
+       (Specification, sections 6.3, 6.6 and 6.7; Interface, sections 5.5 and 5.8).
    * - S7
      - SOLVER_STATUS bit 21 (window read during an accumulation) does not change the outcome, so
        such a sweep still becomes a set.
      - Lesser
-     - Treat it as a refusal.
+     - A sweep with bit 21 set ends as refused at its last point and takes no bank (Specification,
+       section 6.7).
    * - S8
      - Section 6.7 gives the bank-ready about 438 us after the last point, but a pending swap or a
        host-held bank delays it up to an integration or without bound.
      - Lesser
-     - State the wait and its bound.
+     - Specification section 6.7 states the wait for a free idle bank: up to one integration for a
+       pending swap, without bound while the host owns the bank.
    * - S9
      - The first refused point is not defined when both polarizations of a point are refused, and
        bits 10 and 11 can both be set.
      - Lesser
-     - State the order (polarization A first) and that both reasons can be set.
+     - Specification section 6.7 and the SOLVER_STATUS table give the order, polarization A first,
+       and say that both reason bits can be set.
    * - S10
      - Flash command 4 re-reads the JEDEC ID and re-decides the capacity rule, so a glitched read
        refuses every program and erase until the next reset.
      - Lesser
-     - Decide the rule only at start-up.
+     - The rule is decided from the start-up read only. Command 4 shows the ID in FLASH_ID and leaves
+       FLASH_CHECK bit 9 alone (Specification, section 8.2).
    * - S11
      - KEEPALIVE accepts 1 ms, so every host-commanded control reset, which the host must wait
        1.1 ms after, expires it and returns the image to golden.
      - Lesser
-     - A lower limit of about 10 ms, or a reload at the control reset's release.
+     - KEEPALIVE refuses a time below 10 ms with the enable bit set (Interface, sections 5.1 and 5.8;
+       Specification, section 8.4).

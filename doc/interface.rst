@@ -298,11 +298,12 @@ and, in count, the number of words completed before it. The writes of the
 completed words have taken effect. A word answered with status 2 has not
 taken effect, or its effect was undone by the reset of the unit's domain, with
 three exceptions. A write to a setting of the timing or calibration block, which
-only power-up clears, and a bank-ready write to the coefficient block can take
-effect and still be answered with status 2 when the domain enters reset before
-the acknowledge returns, and so can a word of any block that is cut off by a
-control reset (section 5.1). After such an answer the host reads the
-register, or the bank state, back. Every other answer tells exactly what the
+only power-up clears, and a MIN_POWER or bank-ready write to the coefficient
+block can take effect and still be answered with status 2 when the domain
+enters reset before the acknowledge returns (for the coefficient block a
+solver reset, which a DSP reset and a PLL A unlock also assert), and so can a
+word of any block that is cut off by a control reset (section 5.1). After such
+an answer the host reads the register, or the bank state, back. Every other answer tells exactly what the
 request did. A read returns one data word per completed word.
 
 The service executes one request at a time. It keeps the sequence number and
@@ -609,10 +610,10 @@ Address  Register       Bits     Reset           Access  Meaning
                                  power-up                Any other value is refused, and so is the key in
                                                          the golden image.
 0x0020   KEEPALIVE      15:0     0 power-up      RW      keep-alive time in ms (units of 50,000 ctrl_clk
-                                                         cycles), 1 to 65,535
+                                                         cycles), 10 to 65,535
                         16       0 power-up      RW      keep-alive enabled. A write with bit 16 set and
-                                                         bits 15:0 zero is refused. Writing 0 to bit 16
-                                                         stops the keep-alive.
+                                                         bits 15:0 below 10 is refused. Writing 0 to bit
+                                                         16 stops the keep-alive.
 0x0024   ALIVE_LEFT     15:0     0 power-up      RO      whole units left in the cycle before this read's
                                                          own reload, the time itself while stopped
 =======  =============  =======  ==============  ======  ====================================================
@@ -772,15 +773,17 @@ a few cycles, and the three receive counters are not one coherent snapshot.
 A frame that ends within two cycles of a sys reset can be counted both as sent
 and as dropped.
 
-Every frame on the receive pins that begins after the power-up reset, a run
-of rgmii_rxc cycles with RX_DV sampled high, is counted exactly once in
-RX_FRAMES, RX_CRC_ERRORS or RX_DROPPED, whatever receive and sys resets
-occur. A frame that a receive reset cuts before the MAC has judged it, and a
-frame whose first symbol is sampled while the receive reset is asserted, are
-counted in RX_DROPPED. A frame already counted in RX_FRAMES is counted again in
-RX_DROPPED when a receive or sys reset asserts before the parser is done with
-it, that is while it waits in or is read from the receive FIFO, or while its
-request waits for the register service or its ARP reply for the transmitter.
+The MAC counts every frame on the receive pins that begins after the
+power-up reset, a run of rgmii_rxc cycles with RX_DV sampled high, exactly
+once, in one of RX_FRAMES, RX_CRC_ERRORS and RX_DROPPED, whatever receive and
+sys resets occur. A frame that a receive reset cuts before the MAC has judged
+it, and a frame whose first symbol is sampled while the receive reset is
+asserted, are counted in RX_DROPPED. A frame that the MAC has counted in
+RX_FRAMES can still be lost to a receive or sys reset that asserts before the
+parser is done with it, that is while it waits in or is read from the receive
+FIFO, or while its request waits for the register service or its ARP reply
+for the transmitter. RX_DROPPED then counts it a second time, so the three
+counters together exceed the frames received by the frames lost in this way.
 Such frames are added to RX_DROPPED one every 8 sys_clk cycles after the reset
 ends, so all of them appear within 3 us of the release. Offsets 0x0168 to 0x01FC have no register. An
 access to them, or a write to a counter, ends the request with status 1.
@@ -948,6 +951,14 @@ The block answers with status 2 in the following cases:
 * a write to PLACEMENT_SETTING with a phase above 24,
 * a write to ALIGN_STATE with bit 31 set and a position (bits 7:0) of two
   bit times (MEASURE bits 14:8) or more, which lies outside the sample,
+* a write to MEASURE with a guard band (bits 5:0) of 0 or not below the bit
+  time (bits 14:8), which leaves no position at which a lock is accepted and
+  kept,
+* a write to MEASURE with a bit time of which two bit times do not exceed the
+  stored position of an input whose stored state is valid (ALIGN_STATE bit
+  31), which would leave that position outside the sample,
+* a write to MEASURE in the 3 ctrl_clk cycles of a lock decision, which would
+  mix the old and new settings. The host writes it again.
 * an access to offset 0x3C of input 0 or to offsets 0x30 to 0x3C of inputs 1
   to 3, which have no register.
 
@@ -1004,24 +1015,31 @@ Address    Register        Bits   Reset     Access  Meaning
                            11     0         RW      sideband, 0 USB, 1 LSB
                            12     0         RW      combiner, 0 pol A, 1 pol B
                            16     0         RW      bank for reads
-0x0414     MIN_POWER       31:0   1,024     RW      minimum power of a point's peak, compared with
-                                  power-up          QQ>>>(2 log2 B - 4), 16 at full size
+0x0414     MIN_POWER       31:0   8         RW      minimum power of a point's peak per accumulated
+                                  power-up          frame. QQ>>>(2 log2 B - 4) (shift 16 at full size) is
+                                                    compared with MIN_POWER times M. 1 to 2^32 - 1,
+                                                    a write of 0 is refused.
 0x0418     SOLVER_STATUS   9:0    0         RO      points refused in the sweep in progress, or in the last
                                                     sweep once it has ended, 0 to 512 (each polarization of a
                                                     point counts once)
                            10     0         RO      the first refused point's peak was below MIN_POWER
-                           11     0         RO      the first refused point's peak was off its expected bin
-                           18:12  0         RO      index of the first refused point
+                                                    times M
+                           11     0         RO      the first refused point's peak was off its expected
+                                                    bin. Bits 10 and 11 can both be set.
+                           18:12  0         RO      index of the first refused point, the first in sweep
+                                                    order with polarization A before B
                            19     0         RO      sideband of the first refused point's tone, 0 USB, 1 LSB
                            20     0         RO      polarization of the first refused point, 0 pol A, 1 pol B
                            21     0         RO      a window of the sweep was read while a calibration
-                                                    correlator accumulated, which the hand-off excludes
+                                                    correlator accumulated, which the hand-off excludes.
+                                                    The sweep is refused.
                            24     0         RO      sweep in progress in the solver, from its first point to
                                                     its last point's release or its early end
                            25     0         RO      the solver is writing the idle bank, from the last
                                                     point's release to its bank-ready
                            29:28  0         RO      outcome of the last sweep that ended: 0 none, 1 set
-                                                    written, 2 refused, 3 ended early
+                                                    written, 2 refused (a refused point or bit 21),
+                                                    3 ended early
 0x0480 to  DATA            16:0   \-        RW      coefficient part at the pointer, 17-bit two's complement at
 0x04FC                                              scale 2^15, sign-extended on read. A write of the real
                                                     part is held, and a write of the imaginary part stores it
@@ -1045,20 +1063,25 @@ idle bank does not change its set ID, which keeps the ID of the set it last
 held until bank-ready writes the new one, also when the bank is discarded
 half written. The block answers with status 2 at offsets 0x041C to 0x047C,
 which have no register, for a write to BANK_STATE, SET_IDS or SOLVER_STATUS,
-for a refused CONTROL value and for a refused DATA write. A refused access changes nothing
+for a refused CONTROL value, for a refused DATA write and for a MIN_POWER
+write of 0. A refused access changes nothing
 and does not move the pointer.
 
 The solver takes the expected bin of each point from the tone table of the
-calibration block (section 5.6). It refuses a point whose peak is below
-MIN_POWER or off that bin, and a sweep with a refused point raises no
-bank-ready, so the set in use and its ID stay (Spectrometer Specification,
-sections 6.3 and 6.7). The solver copies MIN_POWER when it takes the first
-point of a sweep and uses the copy for the whole sweep. A MIN_POWER write is
-never refused. One answered before the sweep's start write applies to that
-sweep, since the first point reaches the solver a settling time and M frames
-after the start, and one answered after the first point has reached the
-solver applies from the next sweep. MIN_POWER keeps its value through every
-reset but power-up.
+calibration block (section 5.6) and M from the point message. It refuses a
+point whose peak is below MIN_POWER times M or off that bin, and a sweep with
+a refused point, or with bit 21 set, raises no bank-ready, so the set in use
+and its ID stay (Spectrometer Specification, sections 6.3 and 6.7). The
+solver copies MIN_POWER and M when it takes the first point of a sweep out of
+its message register, and uses them for the whole sweep. The take follows the
+point's arrival at once while the solver is idle, but waits while the solver
+is still writing the idle bank for the previous sweep (bit 25), so a
+MIN_POWER write applies to a sweep when it is answered before that sweep's
+first point is taken. One answered before the sweep's start write always
+applies to it, and one answered after bit 24 has been read set for the sweep
+applies from the next sweep. A MIN_POWER write answered with status 2 for a
+solver reset can still have taken effect (section 3.2), so the host reads it
+back. MIN_POWER keeps its value through every reset but power-up.
 
 Reading SOLVER_STATUS has no side effect, and a write is refused, also during
 a sweep, so the host cannot clear the refusal of a sweep in progress. Bits 21
@@ -1177,9 +1200,9 @@ present in both images. A command runs in the background and the host polls
 FLASH_STATUS. Program and erase are refused for any address in the golden
 region (0x000000 to 0x2FFFFF) or the jump sector (0xFF0000 to 0xFFFFFF), in
 the image sectors (0x300000 to 0x5EFFFF) until the record sector has been
-erased, and everywhere while the JEDEC ID does not meet the capacity rule. The
-flash map, the record, the check and the rules are given in the Spectrometer
-Specification, section 8.2.
+erased, and everywhere when the JEDEC ID read at start-up did not meet the
+capacity rule. The flash map, the record, the check and the rules are given
+in the Spectrometer Specification, section 8.2.
 
 =============  ===============  =====  ========  ======  ==========================================================
 Address        Register         Bits   Reset     Access  Meaning
@@ -1200,14 +1223,17 @@ Address        Register         Bits   Reset     Access  Meaning
                                 15:8   0         RO      flash status register from the last status read of the
                                                          last command
 0x060C         FLASH_ID         23:0   0         RO      JEDEC ID read at start and by command 4, manufacturer
-                                                         in bits 23:16, capacity in bits 7:0
+                                                         in bits 23:16, capacity in bits 7:0. Command 4 does
+                                                         not change FLASH_CHECK bit 9.
 0x0610         FLASH_CHECK      2:0    0         RO      result of the last check of the primary image: 0 none
                                                          since the reset or since a program or erase accepted in
                                                          0x300000 to 0x5FFFFF, or a check runs. 1 valid, 2 no
                                                          record, 3 length out of range, 4 CRC mismatch, 5 flash
                                                          not supported
                                 8      0         RO      record sector erased, image sectors writable
-                                9      0         RO      JEDEC ID meets the capacity rule
+                                9      0         RO      the JEDEC ID read at start-up met the capacity rule,
+                                                         manufacturer neither 0x00 nor 0xFF and capacity
+                                                         0x18
 0x0614         FLASH_CRC        31:0   0         RO      CRC-32 of the image computed by the last check, 0 when it
                                                          ended before the image
 0x0680-0x06FC  FLASH_BUFFER     31:0   not       RW      128-byte buffer, word k holds flash bytes address + 4k to
@@ -1268,10 +1294,11 @@ the next start reports 2.
 5.8 Limits of the timing settings
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Every host-set field that sets a period, a delay, a tap count, a phase or a
-frame count is listed below with the values it accepts and the budget that
-sets the limit. A write outside the range is answered with status 2 and
-changes nothing, except where the table says that the field is not checked.
+Every host-set field that sets a period, a delay, a tap count, a phase, a
+frame count or a threshold is listed below with the values it accepts and the
+budget that sets the limit. A write outside the range is answered with status
+2 and changes nothing, except where the table says that the field is not
+checked.
 
 ==================================  ======================  ===============================================
 Field                               Accepted                Limit set by
@@ -1292,10 +1319,18 @@ BASE_TAP                            0 to 127, not checked   the DELAYF range. A 
                                                             bit time can leave the measurement no room, and
                                                             such locks are refused and counted
                                                             (COUNT_REFUSED), never taken.
-MEASURE bits 5:0 (guard band)       follows the guard       the guard budget of the marker (Pin and Bank
-                                    budget                  Plan, section 7.2)
-MEASURE bits 14:8 (bit time)        follows the guard       the relock margin of the same budget, bit time
-                                    budget                  less guard band
+MEASURE bits 5:0 (guard band)       1 to 63 taps, below     a lock window that is not empty. A guard band
+                                    the bit time            of 0 accepts an edge on the sample boundary,
+                                                            and one of a bit time or more leaves no
+                                                            position at which a lock is accepted and kept
+                                                            (Spectrometer Specification, section 3.2).
+                                                            The value for the board follows the guard
+                                                            budget (Pin and Bank Plan, section 7.2).
+MEASURE bits 14:8 (bit time)        2 to 127 taps, above    the stored positions, which must stay inside
+                                    the guard band and      the sample of two bit times, and the DELAYF
+                                    above half of every     range. The value for the board is the bit
+                                    valid stored position   period in taps (Pin and Bank Plan, section
+                                                            7.2).
 ACCUMULATE_FRAMES (M)               1 to 65,535             the calibration sums' accumulator bound
                                                             (Spectrometer Specification, section 2.6)
 SETTLE_FRAMES                       0 to 65,535             no budget. The tone flag covers every settling
@@ -1303,6 +1338,12 @@ SETTLE_FRAMES                       0 to 65,535             no budget. The tone 
 SPI_HALF_PERIOD                     4 to 255                the synthesizer MISO round trip of 30 ns, which
                                                             needs a half period of 32 ns or more (Pin and
                                                             Bank Plan, section 7.5)
+MIN_POWER                           1 to 2^32 - 1           a threshold above zero. At 0 a noise peak
+                                                            passes whenever the bin test does
+                                                            (Spectrometer Specification, section 6.7).
+KEEPALIVE bits 15:0 with bit 16     10 to 65,535 ms         the 1.1 ms that the host waits after a control
+                                                            reset (section 5.1), which a shorter time
+                                                            would not outlast with room for retries
 ==================================  ======================  ===============================================
 
 6 Concurrent requests
@@ -1425,15 +1466,20 @@ executes one request at a time and the bus one word at a time.
    * - Relock command in the cycle of a lock decision
      - The lock restarts. The stored state holds the decided values, and the
        new lock is compared with them.
+   * - Write to MEASURE during a lock decision
+     - Refused with status 2, nothing changes, and the decision ends under
+       the settings it started with. A write sampled before the decision is
+       taken applies to it.
    * - Write to PLACEMENT_SETTING with a new phase while inputs are placed
      - Every placed input loses its placement (cause 5) and is placed again at
        the new phase. The integrations in between are flagged.
    * - Calibration setting written during a sweep
      - Refused with status 2, nothing changes.
    * - Write to MIN_POWER during a sweep
-     - Accepted. The sweep keeps the value that the solver copied at its
-       first point, and the new value applies from the next sweep. A write
-       answered before the start write of a sweep applies to that sweep.
+     - Accepted unless the value is 0. The sweep keeps the threshold that
+       the solver formed when it took its first point, and the new value
+       applies from the next sweep. A write answered before the start write
+       of a sweep applies to that sweep.
    * - Write to SOLVER_STATUS during a sweep
      - Refused with status 2, like any write to it. The sweep's count, first
        refused point and outcome are unchanged, and a sweep with a refused

@@ -891,8 +891,9 @@ IQ_im as follows.
 2. Peak. Take the offset o (0 to 4) with the largest QQ, the lowest offset on
    a tie. The point's bin is start + o. II is not used.
 3. Acceptance. The point is taken when QQ > 0, QQ>>>(2 log2 B - 4) is at
-   least the minimum power (MIN_POWER), and the point's bin start + o is
-   e. Otherwise it is refused (section 6.7). A refused point is not divided
+   least the minimum power per frame (MIN_POWER) times M, the frames
+   accumulated for the point, and the point's bin start + o is e.
+   Otherwise it is refused (section 6.7). A refused point is not divided
    and is stored with its valid bit low and a zero coefficient, and steps 4
    to 6 do not apply.
 4. Normalization. sD = bitlen(QQ) - 17 and d = QQ shifted right by sD
@@ -930,15 +931,18 @@ count, so no ID is given out twice after a reset until the count wraps after
 32,767 sets. Host-loaded sets use IDs with bit 15 clear, which nothing
 checks.
 
-Each point message carries the point's expected bin from the tone table.
-The solver takes the minimum power at the first point of a sweep and holds it
-for the sweep. Points must come
-in order, USB 0 to K-1 and then LSB 0 to K-1, with the sweep's parity. A
-point out of order ends the sweep and is still released, an abort message
-ends the sweep of its parity, and only the last point of a live, in-order
-sweep in which no point was refused starts the interpolation. In simulation one point takes 358 solver_clk
-cycles (5.7 us) from its message to its release, and writing a full bank
-takes 27,354 cycles (438 us).
+Each point message carries the point's expected bin from the tone table and
+M. The solver takes MIN_POWER and M when it takes the first point of a sweep
+from its message register, and holds the threshold, MIN_POWER times M, for
+the sweep. Points must come in order, USB 0 to K-1 and then LSB 0 to K-1,
+with the sweep's parity. A point out of order ends the sweep and is still
+released, an abort message ends the sweep of its parity, and only the last
+point of a live, in-order sweep in which no point was refused and no window
+was read during an accumulation starts the interpolation. In simulation one
+point takes 358 solver_clk cycles (5.7 us) from its message to its release,
+and writing a full bank takes 27,354 cycles (438 us). The first point of a
+sweep waits up to 16 cycles more while the threshold is formed, one bit of M
+a cycle.
 
 6.4 Sideband rejection
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1066,6 +1070,7 @@ point      6:0    point index
            11     abort. Every other bit is zero except the parity, and no release
                   follows.
            21:12  expected bin of the point, e(s, i) from the tone table
+           37:22  M, the frames accumulated for the point (ACCUMULATE_FRAMES)
 release    6:0    point index
            7      sideband of the tone
            8      sweep parity
@@ -1089,8 +1094,9 @@ bin or not at all. The solver refuses such a point by the rule of section
 set.
 
 * Below the minimum power. The peak's QQ is not positive, or
-  QQ>>>(2 log2 B - 4) is below MIN_POWER. A missing tone leaves a noise
-  peak, which fails this test and, four times in five, the bin test as well.
+  QQ>>>(2 log2 B - 4) is below MIN_POWER times M. A missing tone leaves a
+  noise peak, which fails this test and, four times in five, the bin test as
+  well.
 * Off its bin. The peak lies at start + o other than e. A table entry that
   is 1 or 2 bins from the tone's bin fails this test alone, and one further
   off leaves the tone outside the window, as for a missing tone.
@@ -1120,12 +1126,13 @@ tone's power in its bin grows with B^2, so the shift, 16 at 1,024 bins, drops
 by 2 for each halving of B, and one MIN_POWER value stands for the same tone
 at the ADC at every FFT length. The noise in a bin grows only with B, so a
 short FFT has less tone to noise. QQ is a sum over M frames, so both the tone
-and the noise scale with M.
+and the noise grow with M. The threshold is therefore MIN_POWER times M, and
+one MIN_POWER value, a power per frame, serves every M.
 
 The default of MIN_POWER follows from the model's levels, which the table
-below gives in MIN_POWER units (make solver-levels, scripts/solver_levels.py,
-seed 1000, with the receiver of section 6.4 and the 600-count tone of section
-6.1). The tone columns are the
+below gives as QQ>>>(2 log2 B - 4) and, per frame, in MIN_POWER units (make
+solver-levels, scripts/solver_levels.py, seed 1000, with the receiver of
+section 6.4 and the 600-count tone of section 6.1). The tone columns are the
 peaks of the windows over both sidebands and polarizations, and the noise
 peak is the largest QQ more than three bins from the tone.
 
@@ -1136,19 +1143,24 @@ B      M     Points   Weakest   Strongest  Noise  Weakest     Noise peak
 =====  ====  =======  ========  =========  =====  ==========  ==========
 1,024  128   40       72,517    214,815    12     566.5       0.094
 1,024  16    88       9,049     28,456     2      565.6       0.125
+1,024  1     88       564       1,788      0      564.0       0.000
 64     16    48       9,403     28,511     37     587.7       2.312
 64     8     48       4,916     14,135     22     614.5       2.750
+64     1     48       555       1,729      7      555.0       7.000
 =====  ====  =======  ========  =========  =====  ==========  ==========
 
 Per frame at full size, the weakest tone lies 37.8 dB above the highest noise
-peak. MIN_POWER powers up at 1,024, which is 8 per frame, close to the
-geometric mean of the two (7.3), at the model's M of 128. It is then 18.5 dB
-under the weakest tone and 19.3 dB over the highest noise peak. For another M
-the host writes about 8 M. The power-up value passes the model's tone for M of
-2 or more and refuses its noise peak at full size for M up to about 10,000,
-and at 64 bins up to about 370. At M = 1, the power-up ACCUMULATE_FRAMES, the
-model's weakest tone (566) is refused. The testbench sweeps (M = 8 at 64
-bins, M = 16 at full size) pass the power-up value by 6.8 dB and 9.5 dB.
+peak at M = 128. MIN_POWER powers up at 8, close to the geometric mean of the
+two (7.3), so the threshold at the model's M of 128 is 1,024. It is then 18.5
+dB under the weakest tone and 19.3 dB over the highest noise peak. At full
+size the power-up value passes the model's tone by 18.5 dB or more and refuses
+its noise peak by 18.1 dB or more at every M in the table, M = 1 (the power-up
+ACCUMULATE_FRAMES) included, and the host need not change it with M. At 64
+bins the noise per frame is higher: the power-up value refuses the noise peak
+by 4.6 to 5.4 dB at M of 8 and 16 but by only 0.6 dB at M = 1, so a short FFT
+at M = 1 can let a missing tone through on another seed. The testbench sweeps
+(M = 8 at 64 bins, M = 16 at full size) pass the power-up value by 18.9 dB and
+18.5 dB.
 
 The solver reports refusals in SOLVER_STATUS (Interface Specification,
 section 5.5). The count and the first refused point belong to the sweep in
@@ -1162,7 +1174,8 @@ Outcome  Name             Set when
 0        none             no sweep has ended since the last solver reset
 1        written          the solver raised bank-ready for the sweep's set
 2        refused          the sweep's last point was released with a refused
-                          point in the sweep, and no bank was requested
+                          point in the sweep, or after a window read during an
+                          accumulation, and no bank was requested
 3        ended early      the sweep ended without its last point: an abort
                           message, a point out of order or a cancelled window
 =======  ===============  ========================================================
@@ -1171,9 +1184,25 @@ A sweep's figures are final once SOLVER_STATUS shows neither a sweep in
 progress (bit 24) nor a bank being written (bit 25) after the sweep's last
 point has been released (SWEEP_CONTROL bit 6 clear with the sweep engine
 idle). A refused sweep reaches that state at its last release, and a taken
-sweep when its bank-ready has been raised, about 438 us later at full size.
-A solver reset, which a DSP reset and a PLL A unlock also assert, clears
-SOLVER_STATUS. MIN_POWER keeps its value through every reset but power-up.
+sweep when its bank-ready has been raised. The solver first waits for the idle
+bank to be free (section 6.5). A pending swap holds it until the next
+integration boundary, at most one integration (10 s at the largest N) and the
+pipeline latency, and a bank that the host owns holds it until the host
+finishes or releases it, which has no bound. Writing the bank then takes
+27,354 solver_clk cycles (438 us at full size). A solver reset, which a DSP
+reset and a PLL A unlock also assert, clears SOLVER_STATUS. MIN_POWER keeps
+its value through every reset but power-up.
+
+A sweep in which a window was read while a calibration correlator
+accumulated, which the hand-off of section 6.6 excludes, is refused in the
+same way at its last point, even when every point was taken. SOLVER_STATUS
+bit 21 shows it, with the outcome refused and possibly no refused point
+counted.
+
+The first refused point is the first in sweep order: USB tones before LSB
+tones, indices rising, and polarization A before polarization B of the same
+point. Both reasons of that point are reported, so bits 10 and 11 of
+SOLVER_STATUS can both be set.
 
 The refusal cannot be undone by the host. SOLVER_STATUS is read only, MIN_POWER
 is taken once per sweep at its first point, and no register clears the
@@ -1371,13 +1400,22 @@ The flash updater reads the flash's JEDEC ID (opcode 0x9F) at every start,
 before the check. Of its three bytes (manufacturer, memory type, capacity) the
 manufacturer and the capacity byte are used. The flash is supported when the
 manufacturer byte is neither 0x00 nor 0xFF, so that a device answers, and the
-capacity byte lies from 0x18 to 0x20. The capacity byte is log2 of the size in
-bytes in the usual serial NOR parts (0x18 for 16 MiB), so the rule accepts a
-part that holds the whole flash map. A part above 16 MiB is used in its lowest
-16 MiB with 3-byte addresses. With any other ID every program and erase is
-refused and a check ends as "flash not supported", because a smaller part
-wraps its addresses at its size and a write to the primary region or the user
-data would land in the golden image.
+capacity byte is 0x18. The capacity byte is log2 of the size in bytes in the
+usual serial NOR parts, so the rule accepts exactly the 16 MiB part of the
+flash map. With any other ID every program and erase is refused and a check
+ends as "flash not supported". A smaller part wraps its addresses at its size,
+so a write to the primary region or the user data would land in the golden
+image. A larger part cannot be reached above 16 MiB with 3-byte addresses, so
+the jump written at 0xFF0000 would not lie in the top sector of the part,
+where a failed configuration looks for it (section 8.4, step 6), and a
+fallback would read erased flash. Larger parts stay refused until the jump
+location on them is confirmed (section 8.5).
+
+The capacity rule is decided once, from the ID read in the start-up sequence,
+and holds until the updater's next reset. FLASH_COMMAND 4 reads the ID again
+and shows it in FLASH_ID, but does not change the rule, so a read disturbed by
+noise cannot refuse every program and erase until the next reset, nor open a
+flash that the start-up read refused.
 
 The flash updater starts in the same way after power-up and after each
 control reset. It polls the flash status until the busy bit is clear, reads
@@ -1476,15 +1514,17 @@ back to the golden image.
 The watchdog stops once the image is confirmed, so a host link that fails
 later would leave the primary image running until a power cycle. The
 keep-alive covers that case. It is off after power-up, and the host enables it
-with a time T of 1 to 65,535 ms (system register KEEPALIVE). Every word that
-reaches the ctrl_clk register bus reloads it, whatever its block, and
-requests to the network block alone, which is served in sys_clk, do not. When
-T x 50,000 ctrl_clk cycles pass without such a word, it expires and takes the
-watchdog's path: the system block refuses every request from the expiry, and
-programn_out goes low 1 ms later, once the flash updater is idle. The host
-therefore reads a register (IMAGE, for instance) more often than T, with room
-for its own retries and for the 1.1 ms it waits after a control reset. Only
-power-up clears the keep-alive, whether confirmed or not.
+with a time T of 10 to 65,535 ms (system register KEEPALIVE). A shorter time
+is refused, because it would expire in the 1.1 ms that the host waits after a
+control reset. Every word that reaches the ctrl_clk register bus reloads it,
+whatever its block, and requests to the network block alone, which is served
+in sys_clk, do not. When T x 50,000 ctrl_clk cycles pass without such a word,
+it expires and takes the watchdog's path: the system block refuses every
+request from the expiry, and programn_out goes low 1 ms later, once the flash
+updater is idle. The host therefore reads a register (IMAGE, for instance)
+more often than T, with room for its own retries and for the 1.1 ms it waits
+after a control reset. Only power-up clears the keep-alive, whether confirmed
+or not.
 
 The watchdog, the keep-alive and the reboot command run on ctrl_clk from the
 oscillator, so they work with the reference absent. They run inside the
@@ -1522,8 +1562,9 @@ on the board before the first field update.
 * The flash is a 128 Mbit part with 64 KiB sectors that supports fast-read at
   38.8 MHz, and the configuration pins select master SPI boot. Its JEDEC ID
   gives the capacity as log2 of the size in bytes in its third byte, as the
-  parts of the usual makers do. A part that codes its capacity otherwise is
-  refused by the rule of section 8.2, and the rule must be changed for it.
+  parts of the usual makers do. A part that codes its capacity otherwise, or
+  a larger part, is refused by the rule of section 8.2, and the rule must be
+  changed for it.
 * The minimum low time of PROGRAMN is met by the 256 ctrl_clk cycles (5.12 us)
   for which the design drives programn_out low.
 

@@ -986,17 +986,19 @@ def write_calibration(directory, log2_bins, seed, check):
 # Solver sweeps
 # ----------------------------------------------------------------------------
 
-def solver_sweep_lines(result, min_power=None, change_after=None, abort_after=None):
+def solver_sweep_lines(result, min_power=None, change_after=None, abort_after=None, overlap_at=None):
     """Command lines of one sweep: its points, windows, and the expected bank and status."""
     plan = result.plan
     bins = bins_of(plan.log2_bins)
-    lines = [f"s {plan.points}"]
+    lines = [f"s {plan.points} {plan.frames}"]
     if min_power is not None:
         lines.append(f"m {min_power:08x}")
     windows = iter(result.windows)
     for tone_sideband in (USB, LSB):
         for index, expected in enumerate(plan.expected_bins(tone_sideband)):
             lines.append(f"p {tone_sideband} {index} {expected}")
+            if (tone_sideband, index) == overlap_at:
+                lines.append("o")
             for _ in (0, 1):
                 pol, _, _, _, start, window, point = next(windows)
                 lines.append(f"w {pol} {start} {to_hex(point.word(), 72)}")
@@ -1022,7 +1024,8 @@ def write_solver(directory, log2_bins, seed, check):
     lines = []
 
     def run(comment, number, tones=None, run_plan=plan, **options):
-        result = sweep.run_sweep(receiver, run_plan, seed + number, workers=1, tones=tones)
+        result = sweep.run_sweep(receiver, run_plan, seed + number, workers=1, tones=tones,
+                                 overlap=options.get("overlap_at") is not None)
         if options.get("abort_after") is None:
             sets.finish(result)
         lines.append(f"// sweep: {comment}")
@@ -1033,10 +1036,10 @@ def write_solver(directory, log2_bins, seed, check):
     run("no tone at USB point 3", 1, tones={(USB, 3): None})
     run("the tone at LSB point 5 one bin above the table's", 2, tones={(LSB, 5): plan.expected_bins(LSB)[5] + 1})
 
-    # the median peak of the good sweep, so that about half the points are below it
+    # the median peak per frame of the good sweep, so that about half the points are below it
     shift = solver.power_shift(log2_bins)
     levels = sorted(record[5][solver.WINDOW_HALF][1] >> shift for record in good.windows)
-    middle = levels[len(levels) // 2]
+    middle = levels[len(levels) // 2] // plan.frames
     run(f"MIN_POWER {middle}, above the weaker tones", 3, run_plan=dataclasses.replace(plan, min_power=middle),
         min_power=middle)
     run("every point taken, MIN_POWER set to its largest value after USB point 1, which waits for the next sweep", 4,
@@ -1045,10 +1048,22 @@ def write_solver(directory, log2_bins, seed, check):
     run("aborted after the release of USB point 2", 5, abort_after=(USB, 2))
     run("every point taken after the abort", 6)
 
+    # M of 5 frames, which is not a power of two, with the threshold between the peaks again
+    odd = dataclasses.replace(plan, frames=5)
+    odd_levels = sorted(record[5][solver.WINDOW_HALF][1] >> shift
+                        for record in sweep.run_sweep(receiver, odd, seed + 7, workers=1).windows)
+    odd_middle = odd_levels[len(odd_levels) // 2] // odd.frames
+    run(f"M 5 and MIN_POWER {odd_middle}, above the weaker tones", 7,
+        run_plan=dataclasses.replace(odd, min_power=odd_middle), min_power=odd_middle)
+    lines.append(f"m {solver.MIN_POWER_DEFAULT:08x}")
+    run("every point taken, one window read during an accumulation", 8, overlap_at=(LSB, 2))
+    run("every point taken after the overlap", 9)
+
     command = f"solver --log2-bins {log2_bins} --seed {seed}"
     outputs = [render(os.path.join(directory, f"solver_unit_b{log2_bins}_sweeps.hex"), command,
-                      ["s K starts a sweep of K points a sideband; m sets MIN_POWER (32 bits);",
-                       "p sideband index bin sends a point message; w pol start word expects a window request and",
+                      ["s K M starts a sweep of K points a sideband and M frames a point; m sets MIN_POWER (32 bits);",
+                       "p sideband index bin sends a point message; o marks both windows of the point as read during",
+                       "an accumulation; w pol start word expects a window request and",
                        "the point store word (72 bits) written from it, its 20 sums (II, QQ, IQ re, IQ im a bin) on",
                        "the d lines after it; a sends an abort; c pol sideband bin re im is a coefficient of the set;",
                        "e status set_id waits for the solver to go idle and expects SOLVER_STATUS and the set's ID,",

@@ -283,7 +283,7 @@ def write_solver(directory, log2_bins, result):
     corner_lines = []
     for label, start, window in corner_points(bins):
         expected = start + solver.WINDOW_HALF
-        point = solver.solve_point(window, start, expected, log2_bins, min_power=0)
+        point = solver.solve_point(window, start, expected, log2_bins, 1, min_power=0)
         corner_lines.append(f"// {label}")
         corner_lines.append(point_line(0, 0, 0, expected, start, window, point))
     write(directory, f"solver_corners_b{log2_bins}.hex", log2_bins,

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# solver_levels.py : tone and noise peaks in MIN_POWER units
+# solver_levels.py : tone and noise peaks against MIN_POWER
 # ============================================================================
 
 import argparse
@@ -17,8 +17,10 @@ from ssbmodel.receiver import Receiver  # noqa: E402
 CASES = (
     (10, 128, [8 + 16 * i for i in range(0, 64, 7)]),
     (10, 16, [8 + 16 * i for i in range(0, 64, 3)]),
+    (10, 1, [8 + 16 * i for i in range(0, 64, 3)]),
     (6, 16, [4 + 5 * i for i in range(12)]),
     (6, 8, [2 + 5 * i for i in range(12)]),
+    (6, 1, [2 + 5 * i for i in range(12)]),
 )
 
 
@@ -40,7 +42,7 @@ def levels(receiver, log2_bins, frames, tone_bins, seed):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Tone and noise peaks of the model in MIN_POWER units.")
+    parser = argparse.ArgumentParser(description="Tone and noise peaks of the model, as QQ >>> shift and per frame.")
     parser.add_argument("--seed", type=int, default=1000)
     arguments = parser.parse_args()
     receiver = Receiver()
@@ -50,7 +52,7 @@ def main():
         weakest, strongest, noise, count = levels(receiver, log2_bins, frames, tone_bins, arguments.seed)
         print(f"{bins_of(log2_bins):>5} {frames:>4} {count:>6} {weakest:>13} {strongest:>15} {noise:>11}"
               f" {weakest / frames:>11.1f} {noise / frames:>12.3f}")
-    print(f"default MIN_POWER {solver.MIN_POWER_DEFAULT}")
+    print(f"default MIN_POWER {solver.MIN_POWER_DEFAULT} per frame")
     return 0
 
 

@@ -149,7 +149,7 @@ class Calibration:
             items.append((float(f[0]), "point", dict(index=value & 0x7F, tone=(value >> 7) & 1,
                                                       first=(value >> 8) & 1, last=(value >> 9) & 1,
                                                       parity=(value >> 10) & 1, abort=(value >> 11) & 1,
-                                                      bin=(value >> 12) & 0x3FF)))
+                                                      bin=(value >> 12) & 0x3FF, frames=(value >> 22) & 0xFFFF)))
         for _, f in self.capture.records.get("PR", []):
             items.append((float(f[0]), "release", int(f[1], 16)))
         for _, f in self.capture.records.get("WR", []):
@@ -292,6 +292,9 @@ class Calibration:
                 if value["bin"] != entry["bin"]:
                     self.fail(f"point {value['tone']}/{value['index']}: the point message carries bin {value['bin']}, "
                               f"the tone table {entry['bin']}")
+                if value["frames"] != accumulate:
+                    self.fail(f"point {value['tone']}/{value['index']}: the point message carries M = "
+                              f"{value['frames']}, ACCUMULATE_FRAMES is {accumulate}")
                 point = dict(value=value, entry=entry, sums=sums, windows=[], run=run, time=time)
                 self.point_runs.append(point)
             elif kind == "window":
@@ -401,7 +404,7 @@ class Calibration:
                 return 0
             sweep["points"][window["pol"], sideband].append(
                 solver.solve_point(window["model"], window["start"], value["bin"],
-                                   self.checker.model.log2_bins, self.min_power))
+                                   self.checker.model.log2_bins, value["frames"], self.min_power))
             count = 1
         return count
 

@@ -18,9 +18,10 @@ WINDOW_BINS     = 2 * WINDOW_HALF + 1
 STEP_SHIFT      = 10
 WEIGHT_SHIFT    = 16
 
-# Point refusal: MIN_POWER compares with QQ >>> 16 at full size
+# Point refusal: QQ >>> 16 at full size against MIN_POWER times M, the
+# frames accumulated per point
 POWER_SHIFT       = 16
-MIN_POWER_DEFAULT = 1024
+MIN_POWER_DEFAULT = 8
 BELOW_POWER       = 1
 OFF_BIN           = 2
 
@@ -142,22 +143,22 @@ def power_shift(log2_bins):
     return POWER_SHIFT - 2 * (LOG2_BINS_FULL - log2_bins)
 
 
-def refusal(qq, bin_index, expected_bin, log2_bins, min_power):
+def refusal(qq, bin_index, expected_bin, log2_bins, min_power, frames):
     """Reason code of a refused point, 0 when the point is taken.
 
     BELOW_POWER: QQ of the peak is not positive or QQ >>> power_shift is below
-    min_power. OFF_BIN: the peak is not at the tone table's expected bin.
+    min_power * frames. OFF_BIN: the peak is not at the tone table's expected bin.
     """
     reason = 0
-    if not (qq > 0 and qq >> power_shift(log2_bins) >= min_power):
+    if not (qq > 0 and qq >> power_shift(log2_bins) >= min_power * frames):
         reason |= BELOW_POWER
     if bin_index != expected_bin:
         reason |= OFF_BIN
     return reason
 
 
-def solve_point(window, start, expected_bin, log2_bins, min_power=MIN_POWER_DEFAULT):
-    """One measured point from a window of calibration sums.
+def solve_point(window, start, expected_bin, log2_bins, frames, min_power=MIN_POWER_DEFAULT):
+    """One measured point from a window of calibration sums over `frames` frames.
 
     window: sequence of (II, QQ, IQ re, IQ im) for bins start, start + 1, ...
     A refused point is not divided: it keeps a zero coefficient, its valid
@@ -166,7 +167,7 @@ def solve_point(window, start, expected_bin, log2_bins, min_power=MIN_POWER_DEFA
     offset = peak_pick([words[1] for words in window])
     _, qq, iq_re, iq_im = window[offset]
     bin_index = start + offset
-    reason = refusal(qq, bin_index, expected_bin, log2_bins, min_power)
+    reason = refusal(qq, bin_index, expected_bin, log2_bins, min_power, frames)
     if reason:
         return Point(bin_index, 0, 0, False, reason)
     re, im = opposite_coefficient(qq, iq_re, iq_im)

@@ -119,6 +119,8 @@ class SweepPlan:
     def __post_init__(self):
         if not 2 <= self.points <= MAX_POINTS:
             raise ValueError("K must be 2..128")
+        if not 1 <= self.min_power < 1 << 32:
+            raise ValueError("MIN_POWER must be 1..2^32 - 1")
         if self.table is None:
             uniform = [self.first_bin + i * self.step for i in range(self.points)]
             if any(not 0 <= b < 1 << BIN_BITS for b in uniform):
@@ -154,7 +156,7 @@ OUTCOME_ENDED   = 3
 
 @dataclass(frozen=True)
 class SolverStatus:
-    """SOLVER_STATUS after a sweep: refused points, the first of them, and the outcome."""
+    """SOLVER_STATUS after a sweep: refused points, the first of them, a window overlap and the outcome."""
 
     refused: int = 0
     first_reason: int = 0
@@ -162,10 +164,11 @@ class SolverStatus:
     first_tone: int = 0
     first_pol: int = 0
     outcome: int = OUTCOME_NONE
+    overlap: int = 0
 
     def word(self):
         return (self.refused | self.first_reason << 10 | self.first_index << 12 | self.first_tone << 19
-                | self.first_pol << 20 | self.outcome << 28)
+                | self.first_pol << 20 | self.overlap << 21 | self.outcome << 28)
 
 
 @dataclass
@@ -216,10 +219,11 @@ def measure_sweep(receiver, plan, seed, workers=None, tones=None):
         return list(pool.map(_measure, jobs))
 
 
-def solve_sweep(plan, sums, set_id=1):
+def solve_sweep(plan, sums, set_id=1, overlap=False):
     """Solver over measured sums in sweep order; returns points, windows, status and the bank.
 
-    A sweep with any refused point writes no bank: coefficients is None.
+    A sweep with any refused point, or with a window read during an
+    accumulation (overlap), writes no bank: coefficients is None.
     """
     bins = bins_of(plan.log2_bins)
     points = {(pol, sideband): [] for pol in (0, 1) for sideband in (USB, LSB)}
@@ -234,13 +238,14 @@ def solve_sweep(plan, sums, set_id=1):
             for pol in (0, 1):
                 window = [tuple(int(point_sums[pol, spectrum, b]) for spectrum in range(4))
                           for b in range(start, start + solver.WINDOW_BINS)]
-                point = solver.solve_point(window, start, expected, plan.log2_bins, plan.min_power)
+                point = solver.solve_point(window, start, expected, plan.log2_bins, plan.frames, plan.min_power)
                 points[pol, sideband].append(point)
                 windows.append((pol, sideband, index, expected, start, window, point))
                 if point.reason:
                     refused.append((point.reason, index, tone_sideband, pol))
-    if refused:
-        status = SolverStatus(len(refused), *refused[0], outcome=OUTCOME_REFUSED)
+    if refused or overlap:
+        first = refused[0] if refused else (0, 0, 0, 0)
+        status = SolverStatus(len(refused), *first, outcome=OUTCOME_REFUSED, overlap=int(overlap))
         return SweepResult(plan, points, windows, None, status)
     re = np.zeros((2, 2, bins), dtype=np.int64)
     im = np.zeros((2, 2, bins), dtype=np.int64)
@@ -249,8 +254,8 @@ def solve_sweep(plan, sums, set_id=1):
     return SweepResult(plan, points, windows, CoefficientSet(re, im, set_id), SolverStatus(outcome=OUTCOME_WRITTEN))
 
 
-def run_sweep(receiver, plan, seed, set_id=1, workers=None, tones=None):
-    return solve_sweep(plan, measure_sweep(receiver, plan, seed, workers, tones), set_id)
+def run_sweep(receiver, plan, seed, set_id=1, workers=None, tones=None, overlap=False):
+    return solve_sweep(plan, measure_sweep(receiver, plan, seed, workers, tones), set_id, overlap)
 
 
 class SolverSets:

@@ -75,7 +75,7 @@ def test_default_minimum_power_passes_tones_and_refuses_noise(receiver):
                 sums = sweep.measure_point(receiver, plan, tone_sideband, tone, 10 * number + tone_sideband)
                 for pol in (0, 1):
                     window = [tuple(int(sums[pol, s, b]) for s in range(4)) for b in range(start, start + 5)]
-                    point = solver.solve_point(window, start, expected, 10)
+                    point = solver.solve_point(window, start, expected, 10, plan.frames)
                     if tone is None:
                         assert point.reason & solver.BELOW_POWER
                     else:
@@ -131,3 +131,13 @@ def test_plan_limits():
     with pytest.raises(ValueError):
         sweep.SweepPlan(10, 2, 2, 1020, 16, 128)
     assert sweep.SweepPlan(10, 2, 2, 1019, 16, 128).expected_bins() == [2, 1021]
+
+
+def test_window_overlap_refuses_the_sweep(receiver):
+    plan = sweep.SHORT_PLAN
+    sets = sweep.SolverSets(CoefficientSet.identity(6))
+    result = sweep.run_sweep(receiver, plan, seed=7, workers=1, overlap=True)
+    assert all(record[-1].valid for record in result.windows)
+    assert not result.swapped and result.status == sweep.SolverStatus(outcome=sweep.OUTCOME_REFUSED, overlap=1)
+    assert result.status.word() == 0x2020_0000
+    assert not sets.finish(result) and sets.next_id() == 0x8001

@@ -93,7 +93,7 @@ def tone_window(qq, peak=2):
 
 
 def test_zero_power_point_is_refused():
-    point = solver.solve_point([(0, 0, 0, 0)] * solver.WINDOW_BINS, 10, 12, 10, min_power=0)
+    point = solver.solve_point([(0, 0, 0, 0)] * solver.WINDOW_BINS, 10, 12, 10, 1, min_power=0)
     assert not point.valid and point.reason == solver.BELOW_POWER | solver.OFF_BIN
     assert (point.re, point.im, point.bin) == (0, 0, 10)
     assert point.word() == 10 << 34
@@ -101,21 +101,32 @@ def test_zero_power_point_is_refused():
 
 def test_minimum_power():
     # QQ >>> 16 at full size is 3
-    assert solver.solve_point(tone_window(3 << 16), 0, 2, 10, min_power=3).valid
-    point = solver.solve_point(tone_window(3 << 16), 0, 2, 10, min_power=4)
+    assert solver.solve_point(tone_window(3 << 16), 0, 2, 10, 1, min_power=3).valid
+    point = solver.solve_point(tone_window(3 << 16), 0, 2, 10, 1, min_power=4)
     assert not point.valid and point.reason == solver.BELOW_POWER and (point.re, point.im) == (0, 0)
     # at 64 bins the shift is 8
     assert solver.power_shift(6) == 8
-    assert solver.solve_point(tone_window(3 << 8), 0, 2, 6, min_power=3).valid
-    assert solver.solve_point(tone_window((3 << 8) - 1), 0, 2, 6, min_power=3).reason == solver.BELOW_POWER
+    assert solver.solve_point(tone_window(3 << 8), 0, 2, 6, 1, min_power=3).valid
+    assert solver.solve_point(tone_window((3 << 8) - 1), 0, 2, 6, 1, min_power=3).reason == solver.BELOW_POWER
+
+
+def test_minimum_power_is_per_frame():
+    # the threshold is MIN_POWER times M: 3 x 128 at full size, 8 x 128 = 1,024 by default
+    assert solver.solve_point(tone_window(384 << 16), 0, 2, 10, 128, min_power=3).valid
+    assert solver.solve_point(tone_window((384 << 16) - 1), 0, 2, 10, 128, min_power=3).reason == solver.BELOW_POWER
+    assert solver.solve_point(tone_window(1024 << 16), 0, 2, 10, 128).valid
+    assert not solver.solve_point(tone_window((1024 << 16) - 1), 0, 2, 10, 128).valid
+    # the largest threshold, 2^32 - 1 times 65,535, lies above any 54-bit sum
+    assert not solver.solve_point(tone_window((1 << 53) - 1), 0, 2, 10, 65535, min_power=(1 << 32) - 1).valid
+    assert solver.solve_point(tone_window((1 << 53) - 1), 0, 2, 10, 65535, min_power=(1 << 21) - 1).valid
 
 
 def test_point_off_its_bin():
-    point = solver.solve_point(tone_window(1 << 40, peak=3), 20, 22, 10)
+    point = solver.solve_point(tone_window(1 << 40, peak=3), 20, 22, 10, 1)
     assert not point.valid and point.reason == solver.OFF_BIN and point.bin == 23
-    point = solver.solve_point(tone_window(1 << 10, peak=1), 20, 22, 10)
+    point = solver.solve_point(tone_window(1 << 10, peak=1), 20, 22, 10, 1)
     assert point.reason == solver.BELOW_POWER | solver.OFF_BIN
-    assert solver.solve_point(tone_window(1 << 40, peak=2), 20, 22, 10).valid
+    assert solver.solve_point(tone_window(1 << 40, peak=2), 20, 22, 10, 1).valid
 
 
 def test_peak_pick_ties_and_edges():

@@ -430,10 +430,26 @@ module capture_unit
 
   logic shared_write;
   logic phase_refused;
+  logic measure_refused;
+  logic position_outside;
 
-  assign phase_refused = request_index == 4'd12 && reg_request.wdata[4:0] >= 5'(MARKER_CYCLES);
-  assign shared_write  = reg_request.req && bus_live && request_in_block && request_shared && reg_request.we &&
-                         !phase_refused;
+  // MEASURE must leave a lock window, a guard band of 1 tap or more and
+  // below the bit time, and keep every stored position inside the new
+  // sample. A write during a lock decision is refused, since the decision
+  // would mix the old and new settings.
+  always_comb begin
+    position_outside = 1'b0;
+    for (int i = 0; i < INPUTS; i++)
+      if (stored_valid[i] && stored_position[i] >= {reg_request.wdata[14:8], 1'b0})
+        position_outside = 1'b1;
+  end
+
+  assign phase_refused   = request_index == 4'd12 && reg_request.wdata[4:0] >= 5'(MARKER_CYCLES);
+  assign measure_refused = request_index == 4'd14 &&
+                           (reg_request.wdata[5:0] == '0 || {1'b0, reg_request.wdata[5:0]} >= reg_request.wdata[14:8] ||
+                            position_outside || engine != IDLE);
+  assign shared_write    = reg_request.req && bus_live && request_in_block && request_shared && reg_request.we &&
+                           !phase_refused && !measure_refused;
 
   always_ff @(posedge ctrl_clk or posedge power_rst)
     if (power_rst) begin
@@ -460,6 +476,7 @@ module capture_unit
     end else if (request_index == 4'd14) begin
       shared_rdata[5:0]  = measure.guard_taps;
       shared_rdata[14:8] = measure.bit_time_taps;
+      shared_error       = reg_request.we && measure_refused;
     end else begin
       shared_rdata[4:0] = aligner_status.placement_phase;
       shared_rdata[8]   = aligner_status.placement_set;

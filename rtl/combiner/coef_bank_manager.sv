@@ -331,7 +331,7 @@ module coef_bank_manager
               case (target_offset)
                 OFFSET_BANK_STATE: target_err <= target_we;
                 OFFSET_SET_IDS:    target_err <= target_we;
-                OFFSET_MIN_POWER:  target_err <= 1'b0;
+                OFFSET_MIN_POWER:  target_err <= target_we && target_wdata == '0;
                 OFFSET_STATUS:     target_err <= target_we;
                 OFFSET_CONTROL:    target_err <= target_we && target_wdata[2:0] != '0 && !command_ok;
                 OFFSET_LOAD_ID:    if (target_we) load_set_id <= target_wdata[15:0];
@@ -392,12 +392,13 @@ module coef_bank_manager
       end
     end
 
-  // Only power-up sets the minimum power, so a solver reset keeps the
-  // host's value. The solver takes it at the first point of each sweep.
-  logic [31:0] min_power = 32'd1024;
+  // Only power-up sets the minimum power per frame, so a solver reset keeps
+  // the host's value. The solver takes it at the first point of each sweep.
+  logic [31:0] min_power = 32'd8;
 
   always_ff @(posedge solver_clk)
-    if (engine_state == ENGINE_IDLE && target_strobe && target_we && target_offset == OFFSET_MIN_POWER)
+    if (engine_state == ENGINE_IDLE && target_strobe && target_we && target_offset == OFFSET_MIN_POWER &&
+        target_wdata != '0)
       min_power <= target_wdata;
 
   assign solver_min_power = min_power;

@@ -13,7 +13,7 @@ module sequencer
   parameter int POINT_BITS       = 16,
   parameter bit TABLE_IN_EBR     = 1'b0,
   parameter int HANDOFF_FRAMES   = 4,
-  localparam int MESSAGE_BITS    = 12 + BIN_W
+  localparam int MESSAGE_BITS    = 28 + BIN_W
 ) (
   // dsp_clk
   input  logic                dsp_clk,

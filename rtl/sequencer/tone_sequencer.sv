@@ -11,7 +11,7 @@ module tone_sequencer #(
   parameter int HANDOFF_FRAMES = 4,
   localparam int PREFIX_BITS   = SPI_BITS - POINT_BITS,
   localparam int ENTRY_BITS    = POINT_BITS + BIN_BITS,
-  localparam int MESSAGE_BITS  = 12 + BIN_BITS
+  localparam int MESSAGE_BITS  = 28 + BIN_BITS
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -229,7 +229,7 @@ module tone_sequencer #(
   logic        handoff_pending;
   logic [2:0]  handoff_wait;
   logic [8:0]  outstanding;
-  logic [BIN_BITS+10:0] handoff_message;
+  logic [BIN_BITS+26:0] handoff_message;
   logic                 abort_message;
   logic                 message_ready;
   logic                 message_load;
@@ -399,8 +399,8 @@ module tone_sequencer #(
             end else begin
               handoff_pending <= 1'b1;
               handoff_wait    <= 3'(HANDOFF_FRAMES - 1);
-              handoff_message <= {point_bin, sweep_parity, last_point, first_point, point_sideband,
-                                  point_index};
+              handoff_message <= {accumulate_frames, point_bin, sweep_parity, last_point, first_point,
+                                  point_sideband, point_index};
               outstanding     <= {sweep_parity, point_sideband, point_index};
               solver_busy     <= 1'b1;
               first_point     <= 1'b0;
@@ -453,8 +453,8 @@ module tone_sequencer #(
 
   assign handoff_due  = handoff_pending && handoff_wait == '0 && frame_end;
   assign message_load = message_ready && (abort_message || (handoff_due && !abort_pending));
-  assign message      = abort_message ? {BIN_BITS'(0), 1'b1, sweep_parity, 10'd0}
-                                      : {handoff_message[BIN_BITS+10:11], 1'b0, handoff_message[10:0]};
+  assign message      = abort_message ? {(BIN_BITS+16)'(0), 1'b1, sweep_parity, 10'd0}
+                                      : {handoff_message[BIN_BITS+26:11], 1'b0, handoff_message[10:0]};
 
   cdc_word #(.WIDTH(MESSAGE_BITS)) u_point (
     .src_clk    (clk),

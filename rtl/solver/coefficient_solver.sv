@@ -6,7 +6,7 @@ module coefficient_solver
   import ssb_pkg::*;
 #(
   parameter int LOG2_BINS     = 10,
-  localparam int MESSAGE_BITS = 12 + BIN_W
+  localparam int MESSAGE_BITS = 28 + BIN_W
 ) (
   input  logic                      solver_clk,
   input  logic                      solver_rst,
@@ -63,13 +63,14 @@ module coefficient_solver
   // Point messages
   // --------------------------------------------------------------------------
   // cal_point: [6:0] index, [7] tone sideband, [8] first, [9] last,
-  // [10] sweep parity, [11] abort, [21:12] expected bin. Point messages wait
-  // in one register while a point or an interpolation is in progress,
-  // because the sequencer sends the next point only after its release.
+  // [10] sweep parity, [11] abort, [21:12] expected bin, [37:22] frames
+  // accumulated per point. Point messages wait in one register while a
+  // point or an interpolation is in progress, because the sequencer sends
+  // the next point only after its release.
   logic                  message_abort;
   logic                  message_parity;
   logic                  pending_valid;
-  logic [BIN_W+10:0]     pending;
+  logic [BIN_W+26:0]     pending;
   logic                  take;
 
   assign message_abort  = cal_point[11];
@@ -90,6 +91,7 @@ module coefficient_solver
   // --------------------------------------------------------------------------
   logic [6:0]         work_index;
   logic [BIN_W-1:0]   work_bin;
+  logic [15:0]        work_frames;
   logic               work_tone;
   logic               work_first;
   logic               work_last;
@@ -104,6 +106,8 @@ module coefficient_solver
   logic [7:0]         points;
   logic [17:0]        expected;
   logic [31:0]        min_power_held;
+  logic [47:0]        threshold;
+  logic [4:0]         threshold_steps;
   logic               polarization;
   logic [9:0]         refused_count;
   logic [1:0]         first_reason;
@@ -160,7 +164,7 @@ module coefficient_solver
     .word_data     (window_data),
     .word_spectrum (window_spectrum),
     .normalize     (normalize),
-    .min_power     (min_power_held),
+    .threshold     (threshold),
     .peak_offset   (peak_offset),
     .power_valid   (power_valid),
     .normalized    (normalized),
@@ -319,12 +323,22 @@ module coefficient_solver
       window_start_bin <= '0;
       coef_re          <= '0;
       coef_im          <= '0;
-      {work_bin, work_parity, work_last, work_first, work_tone, work_index} <= '0;
+      threshold        <= '0;
+      threshold_steps  <= '0;
+      {work_frames, work_bin, work_parity, work_last, work_first, work_tone, work_index} <= '0;
     end else begin
       if (take) begin
         pending_valid <= 1'b0;
         killed        <= 1'b0;
-        {work_bin, work_parity, work_last, work_first, work_tone, work_index} <= pending;
+        {work_frames, work_bin, work_parity, work_last, work_first, work_tone, work_index} <= pending;
+      end
+
+      // Power threshold, MIN_POWER times the frames per point, one bit of
+      // the frame count a cycle from the top
+      if (threshold_steps != '0) begin
+        threshold       <= {threshold[46:0], 1'b0} + (work_frames[15] ? 48'(min_power_held) : 48'd0);
+        work_frames     <= {work_frames[14:0], 1'b0};
+        threshold_steps <= threshold_steps - 1'b1;
       end
 
       case (state)
@@ -351,6 +365,8 @@ module coefficient_solver
             first_polarization <= 1'b0;
             fault_overlap      <= 1'b0;
             min_power_held     <= min_power;
+            threshold          <= '0;
+            threshold_steps    <= 5'd16;
             state              <= PLACE;
           end else if (next_side) begin
             usb_points <= 8'(point_index) + 8'd1;
@@ -364,13 +380,13 @@ module coefficient_solver
           end
         end
 
-        // Window start, clamped to 0..B-5
+        // Window start, clamped to 0..B-5, once the threshold is ready
         PLACE: begin
           polarization <= 1'b0;
           if (expected < 18'd2)                  window_start_bin <= '0;
           else if (start_low > 18'(START_LIMIT)) window_start_bin <= START_LIMIT;
           else                                   window_start_bin <= BIN_W'(start_low);
-          state <= REQUEST;
+          if (threshold_steps == '0) state <= REQUEST;
         end
 
         REQUEST:
@@ -421,14 +437,15 @@ module coefficient_solver
           end
         end
 
-        // A sweep with a refused point ends here and never takes the idle bank
+        // A sweep with a refused point, or with a window read during an
+        // accumulation, ends here and never takes the idle bank
         RELEASE:
           if (killed || cal_release_accept) begin
             if (killed) sweep_live <= 1'b0;
             if (final_point) begin
               points     <= usb_points;
               sweep_live <= 1'b0;
-              if (refused_count != '0) begin
+              if (refused_count != '0 || fault_overlap) begin
                 outcome <= OUTCOME_REFUSED;
                 state   <= IDLE;
               end else begin

@@ -18,7 +18,7 @@ module solver_window
   input  logic [1:0]         word_spectrum,
 
   input  logic               normalize,
-  input  logic [31:0]        min_power,
+  input  logic [47:0]        threshold,
 
   output logic [2:0]         peak_offset,
   output logic               power_valid,
@@ -31,10 +31,11 @@ module solver_window
 
   localparam int TOP = ACC_W - 1;
 
-  // A bin-centred tone's power in its bin goes with B^2, so the minimum power
+  // A bin-centred tone's power in its bin goes with B^2, so the threshold
   // is compared at the full-size scale: QQ >>> 16 at 1,024 bins, two bits less
   // for each halving of B.
   localparam int POWER_SHIFT = 2 * LOG2_BINS - 4;
+  localparam int COMPARE_W   = ACC_W - POWER_SHIFT > 48 ? ACC_W - POWER_SHIFT : 48;
 
   logic signed [TOP:0] power;
   logic signed [TOP:0] cross_re;
@@ -118,7 +119,7 @@ module solver_window
 
   always_ff @(posedge clk)
     if (normalize) begin
-      power_valid  <= power > 0 && power[TOP:POWER_SHIFT] >= (TOP - POWER_SHIFT + 1)'(min_power);
+      power_valid  <= power > 0 && COMPARE_W'(power[TOP:POWER_SHIFT]) >= COMPARE_W'(threshold);
       power_shifts <= '0;
       cross_shifts <= '0;
     end else begin

@@ -283,9 +283,12 @@ module flash_updater
   assign length_ok = record_length != '0 && record_length <= IMAGE_LIMIT;
 
   // Manufacturer byte neither 0x00 nor 0xFF, so a device answers, and a
-  // capacity byte (log2 of the size in bytes) that covers the flash map
-  assign flash_supported = jedec_id[23:16] != 8'h00 && jedec_id[23:16] != 8'hFF &&
-                           jedec_id[7:0] >= CAPACITY_MIN && jedec_id[7:0] <= CAPACITY_MAX;
+  // capacity byte (log2 of the size in bytes) of exactly the flash map. A
+  // larger part keeps its top sector, where a fallback looks for the jump,
+  // beyond 3-byte addresses.
+  logic id_supported;
+
+  assign id_supported = jedec_id[23:16] != 8'h00 && jedec_id[23:16] != 8'hFF && jedec_id[7:0] == FLASH_CAPACITY;
 
   assign primary_valid = check_result == CHECK_VALID;
 
@@ -308,6 +311,7 @@ module flash_updater
       stream_length   <= '0;
       check_result    <= CHECK_NONE;
       record_erased   <= 1'b0;
+      flash_supported <= 1'b0;
     end else begin
       xfer_start <= 1'b0;
       if (step == STEP_WAIT_IDLE || step == STEP_WAIT_DONE) wait_count <= wait_count + 1'b1;
@@ -386,17 +390,20 @@ module flash_updater
           end
 
         // The start-up ID read goes on to the check in the golden image,
-        // through one more status read, and ends here otherwise.
+        // through one more status read, and ends here otherwise. The
+        // capacity rule is decided here only, so a glitched read by command
+        // 4 cannot close the flash until the next reset.
         STEP_MAIN:
           if (xfer_done) begin
             wait_count <= '0;
             xfer       <= XFER_STATUS;
             if (startup) begin
-              startup    <= 1'b0;
-              command    <= COMMAND_CHECK;
-              xfer_start <= CHECK_AT_START;
-              running    <= CHECK_AT_START;
-              step       <= CHECK_AT_START ? STEP_WAIT_IDLE : STEP_IDLE;
+              startup         <= 1'b0;
+              flash_supported <= id_supported;
+              command         <= COMMAND_CHECK;
+              xfer_start      <= CHECK_AT_START;
+              running         <= CHECK_AT_START;
+              step            <= CHECK_AT_START ? STEP_WAIT_IDLE : STEP_IDLE;
             end else begin
               xfer_start <= 1'b1;
               step       <= STEP_WAIT_DONE;

@@ -36,6 +36,10 @@ package system_pkg;
   localparam logic [31:0] REBOOT_KEY   = 32'h5245_424F;
   localparam logic [31:0] CONFIRM_KEY  = 32'h434F_4E46;
 
+  // Shortest keep-alive time in units of 1 ms, which leaves room for the
+  // 1.1 ms a host waits after a control reset and for its retries
+  localparam logic [15:0] KEEPALIVE_MIN = 16'd10;
+
   // STATUS bits that read 0 in the golden image
   localparam logic [31:0] STATUS_PRIMARY_ONLY = 32'h0000_79BC;
 
@@ -72,10 +76,8 @@ package system_pkg;
   localparam logic [2:0] CHECK_MISMATCH    = 3'd4;
   localparam logic [2:0] CHECK_UNSUPPORTED = 3'd5;
 
-  // Smallest and largest capacity byte of the JEDEC ID accepted, 2^24 bytes
-  // (the flash map) to 2^32 bytes
-  localparam logic [7:0] CAPACITY_MIN = 8'h18;
-  localparam logic [7:0] CAPACITY_MAX = 8'h20;
+  // Only capacity byte of the JEDEC ID accepted, 2^24 bytes (the flash map)
+  localparam logic [7:0] FLASH_CAPACITY = 8'h18;
 
   // SPI flash opcodes
   localparam logic [7:0] OPCODE_WRITE_ENABLE = 8'h06;

@@ -217,8 +217,8 @@ module system_registers
             SYS_KEEPALIVE: begin
               reg_response.rdata <= GOLDEN ? '0 : {15'd0, keepalive_running, keepalive_time};
               if (write) begin
-                if (GOLDEN || (wdata[16] && wdata[15:0] == '0)) reg_response.err  <= 1'b1;
-                else                                            keepalive_request <= 1'b1;
+                if (GOLDEN || (wdata[16] && wdata[15:0] < KEEPALIVE_MIN)) reg_response.err  <= 1'b1;
+                else                                                      keepalive_request <= 1'b1;
                 keepalive_setting <= wdata[16:0];
               end
             end

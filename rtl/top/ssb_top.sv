@@ -287,7 +287,7 @@ module ssb_top
   logic [31:0] next_sequence;
 
   logic        cal_point_strobe;
-  logic [BIN_W+11:0] cal_point;
+  logic [BIN_W+27:0] cal_point;
   logic        cal_release;
   logic [8:0]  cal_release_point;
   logic        cal_release_accept;

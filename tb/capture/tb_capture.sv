@@ -1024,6 +1024,54 @@ module tb_capture;
   endtask
 
   // ==========================================================================
+  // MEASURE limits
+  // ==========================================================================
+  // A refused write leaves MEASURE as it was. The bit time must keep every
+  // valid stored position inside its sample of two bit times.
+  task automatic measure_write(logic [31:0] value, bit refused, logic [31:0] expected, string what);
+    logic [31:0] rdata;
+    bit          failed;
+    access(1'b1, 16'h0338, value, rdata, failed);
+    check(failed == refused, $sformatf("MEASURE write %04h (%s) answered err %0b, expected %0b", value[15:0], what,
+                                       failed, refused));
+    read_reg(16'h0338, rdata);
+    check(rdata == expected, $sformatf("MEASURE reads %04h after the write %04h (%s), expected %04h", rdata[15:0],
+                                       value[15:0], what, expected[15:0]));
+  endtask
+
+  function automatic logic [31:0] measure_word(int bit_time, int guard);
+    return {17'd0, 7'(bit_time), 2'd0, 6'(guard)};
+  endfunction
+
+  task automatic measure_limits_case();
+    logic [31:0] measure;
+    logic [31:0] value;
+    int          highest;
+    int          bit_time;
+    read_reg(16'h0338, measure);
+    highest = -1;
+    for (int i = 0; i < INPUTS; i++) begin
+      read_reg(input_register(i, 16'h04), value);
+      if (value[31] && int'(value[7:0]) > highest) highest = int'(value[7:0]);
+    end
+    check(highest >= 2, $sformatf("highest valid stored position %0d, the case needs one of 2 or more", highest));
+
+    measure_write(measure_word(80, 0), 1'b1, measure, "guard band 0");
+    measure_write(measure_word(20, 20), 1'b1, measure, "guard band equal to the bit time");
+    measure_write(measure_word(20, 33), 1'b1, measure, "guard band above the bit time");
+    measure_write(measure_word(0, 0), 1'b1, measure, "bit time 0");
+    bit_time = highest / 2;
+    measure_write(measure_word(bit_time, 1), 1'b1, measure,
+                  $sformatf("bit time %0d, stored position %0d", bit_time, highest));
+    bit_time = highest / 2 + 1;
+    measure_write(measure_word(bit_time, bit_time - 1), 1'b0, measure_word(bit_time, bit_time - 1),
+                  $sformatf("bit time %0d, stored position %0d", bit_time, highest));
+    measure_write(measure_word(127, 1), 1'b0, measure_word(127, 1), "bit time 127, guard band 1");
+    measure_write(measure, 1'b0, measure, "the setting before the case");
+    cases++;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -1054,6 +1102,8 @@ module tb_capture;
     command_not_alive_case();
     next_case("marker drift from the guard band");
     guard_drift_case();
+    next_case("MEASURE limits");
+    measure_limits_case();
     next_case("end");
 
     check(pairs_checked > 100000 && markers_checked > 1000,

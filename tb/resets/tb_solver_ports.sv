@@ -508,14 +508,20 @@ module tb_solver_ports;
     solver_enabled = 1'b1;
   endtask
 
-  // MIN_POWER powers up at 1,024 and keeps a host value through solver and
-  // DSP resets; SOLVER_STATUS shows the solver's word and refuses a write
+  // MIN_POWER powers up at 8, refuses 0 and keeps a host value through
+  // solver and DSP resets; SOLVER_STATUS shows the solver's word and refuses
+  // a write
   task automatic solver_registers_case();
     reg_bus_pkg::result_t result;
     logic [31:0]          value;
     expect_ok(1'b0, MIN_POWER, '0, value, "MIN_POWER read");
-    check(value == 32'd1024 && solver_min_power == 32'd1024,
-          $sformatf("MIN_POWER %0d, solver input %0d at power-up, expected 1024", value, solver_min_power));
+    check(value == 32'd8 && solver_min_power == 32'd8,
+          $sformatf("MIN_POWER %0d, solver input %0d at power-up, expected 8", value, solver_min_power));
+    access(1'b1, MIN_POWER, 32'h0, result);
+    check(result.answered && result.failed, "MIN_POWER write of 0 not refused");
+    expect_ok(1'b0, MIN_POWER, '0, value, "MIN_POWER read after the refused write");
+    check(value == 32'd8 && solver_min_power == 32'd8,
+          $sformatf("MIN_POWER %0d, solver input %0d after a refused write of 0, expected 8", value, solver_min_power));
     expect_ok(1'b1, MIN_POWER, 32'hC001_0203, value, "MIN_POWER write");
     solver_reset(10);
     dsp_reset(10);
@@ -528,7 +534,7 @@ module tb_solver_ports;
     check(value == solver_status, $sformatf("SOLVER_STATUS %08h, the solver shows %08h", value, solver_status));
     access(1'b1, STATUS, 32'h0, result);
     check(result.answered && result.failed, "SOLVER_STATUS write not refused");
-    expect_ok(1'b1, MIN_POWER, 32'd1024, value, "MIN_POWER write");
+    expect_ok(1'b1, MIN_POWER, 32'd8, value, "MIN_POWER write");
   endtask
 
   // ==========================================================================

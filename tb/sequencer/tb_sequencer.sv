@@ -90,7 +90,7 @@ module tb_sequencer;
   logic              syn_mosi;
   logic              syn_cs_n;
   logic              cal_point_strobe;
-  logic [21:0]       cal_point;
+  logic [37:0]       cal_point;
   logic              cal_release_accept;
 
   reg_bus_driver bus (.clk(ctrl_clk));
@@ -903,7 +903,7 @@ module tb_sequencer;
   // Each point message is released a few solver_clk cycles later, and the
   // messages are checked for order, marks and sweep parity.
   typedef struct {
-    logic [21:0] message;
+    logic [37:0] message;
     int          cycle;
   } message_t;
 
@@ -1270,13 +1270,13 @@ module tb_sequencer;
                                                                      messages.size() - messages_before));
     if (messages.size() == messages_before + 2 * POINTS)
       for (int p = 0; p < 2 * POINTS; p++) begin
-        logic [21:0] message;
+        logic [37:0] message;
         message = messages[messages_before + p].message;
         check(!message[11] && message[6:0] == 7'(p % POINTS) && message[7] == (p >= POINTS) &&
               message[8] == (p == 0) && message[9] == (p == 2 * POINTS - 1) &&
               message[10] == messages[messages_before].message[10] &&
-              int'(message[21:12]) == sweep_bins[p / POINTS][p % POINTS],
-              $sformatf("point message %0d is %06h, expected bin %0d", p, message, sweep_bins[p / POINTS][p % POINTS]));
+              int'(message[21:12]) == sweep_bins[p / POINTS][p % POINTS] && int'(message[37:22]) == ACCUMULATE,
+              $sformatf("point message %0d is %010h, expected bin %0d", p, message, sweep_bins[p / POINTS][p % POINTS]));
       end
     check(accumulated_frames.size() == accumulated_before + 2 * POINTS * ACCUMULATE,
           $sformatf("%0d frames accumulated for %0d points of %0d", accumulated_frames.size() - accumulated_before,
@@ -1857,7 +1857,7 @@ module tb_sequencer;
                                                                      messages.size() - messages_before, 2 * points));
     if (spi_words.size() == words + 2 * points + 1 && messages.size() == messages_before + 2 * points)
       for (int p = 0; p < 2 * points; p++) begin
-        logic [21:0] message;
+        logic [37:0] message;
         int          bin;
         message = messages[messages_before + p].message;
         bin     = p < points ? usb_bins[p] : lsb_bins[p - points];
@@ -1865,8 +1865,9 @@ module tb_sequencer;
               $sformatf("sweep word %0d is %06h", p, spi_words[words + p].word));
         check(!message[11] && message[6:0] == 7'(p % points) && message[7] == (p >= points) &&
               message[8] == (p == 0) && message[9] == (p == 2 * points - 1) &&
-              message[10] == messages[messages_before].message[10] && int'(message[21:12]) == bin,
-              $sformatf("point message %0d is %06h, expected bin %0d", p, message, bin));
+              message[10] == messages[messages_before].message[10] && int'(message[21:12]) == bin &&
+              int'(message[37:22]) == ACCUMULATE,
+              $sformatf("point message %0d is %010h, expected bin %0d", p, message, bin));
       end
   endtask
 

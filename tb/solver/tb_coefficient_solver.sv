@@ -21,7 +21,7 @@ module tb_coefficient_solver;
 
   logic [31:0]              min_power = '0;
   logic                     cal_point_strobe = 1'b0;
-  logic [11+BIN_W:0]        cal_point = '0;
+  logic [27+BIN_W:0]        cal_point = '0;
   logic                     cal_release;
   logic [8:0]               cal_release_point;
   logic                     window_request;
@@ -33,6 +33,7 @@ module tb_coefficient_solver;
   logic [ACC_W-1:0]         window_data = '0;
   logic [1:0]               window_spectrum = '0;
   logic                     window_last = 1'b0;
+  logic                     window_overlap = 1'b0;
   logic                     window_pop;
   logic                     bank_request;
   logic                     bank_grant = 1'b0;
@@ -64,7 +65,7 @@ module tb_coefficient_solver;
     .window_data         (window_data),
     .window_spectrum     (window_spectrum),
     .window_last         (window_last),
-    .window_overlap      (1'b0),
+    .window_overlap      (window_overlap),
     .window_pop          (window_pop),
     .bank_request        (bank_request),
     .bank_grant          (bank_grant),
@@ -131,6 +132,8 @@ module tb_coefficient_solver;
   int    line_number;
   bit    parity;
   int    points;
+  int    frames;
+  bit    overlap;
   bit    release_due;
   int    release_point;
 
@@ -186,6 +189,7 @@ module tb_coefficient_solver;
     cal_point[10]    = parity;
     cal_point[11]    = abort;
     cal_point[11+BIN_W:12] = BIN_W'(bin);
+    cal_point[27+BIN_W:12+BIN_W] = abort ? 16'd0 : 16'(frames);
     if (abort) cal_point[9:0] = '0;
     @(posedge solver_clk);
     #1;
@@ -226,6 +230,7 @@ module tb_coefficient_solver;
       window_data     = sums[k];
       window_spectrum = 2'(k % 4);
       window_last     = k == 19;
+      window_overlap  = overlap;
       while (!window_pop) begin
         @(posedge solver_clk);
         #1;
@@ -233,8 +238,9 @@ module tb_coefficient_solver;
       @(posedge solver_clk);
       #1;
     end
-    window_valid = 1'b0;
-    window_last  = 1'b0;
+    window_valid   = 1'b0;
+    window_last    = 1'b0;
+    window_overlap = 1'b0;
 
     cycles = 0;
     while (store_words.size() == 0 && cycles < WINDOW_LIMIT) begin
@@ -316,10 +322,11 @@ module tb_coefficient_solver;
           sweep_name = text.substr(10, text.len() - 2);
         end
         "s": begin
-          int count;
-          if ($sscanf(text, "s %d", count) != 1) $fatal(1, "unparsed line: %s", text);
+          int count, accumulated;
+          if ($sscanf(text, "s %d %d", count, accumulated) != 2) $fatal(1, "unparsed line: %s", text);
           wait_release();
           points          = count;
+          frames          = accumulated;
           parity          = !parity;
           requests_before = requests;
           sets_before     = sets_done;
@@ -334,9 +341,13 @@ module tb_coefficient_solver;
           int tone, index, bin;
           if ($sscanf(text, "p %d %d %d", tone, index, bin) != 3) $fatal(1, "unparsed line: %s", text);
           wait_release();
+          overlap = 1'b0;
           send_point(tone, index, bin, 1'b0);
           release_due   = 1'b1;
           release_point = {parity, tone[0], 7'(index)};
+        end
+        "o": begin
+          overlap = 1'b1;
         end
         "w": begin
           int          polarization, start;
@@ -368,7 +379,7 @@ module tb_coefficient_solver;
       endcase
     end
 
-    check(sweeps == 7 && refused_sweeps == 3, $sformatf("%0d sweeps, %0d refused, in the vector file", sweeps,
+    check(sweeps == 10 && refused_sweeps == 5, $sformatf("%0d sweeps, %0d refused, in the vector file", sweeps,
                                                         refused_sweeps));
     if (errors != 0) begin
       $display("FAIL coefficient_solver: %0d errors in %0d checks", errors, checks);

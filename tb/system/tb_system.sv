@@ -1386,17 +1386,17 @@ module tb_system;
   // ==========================================================================
   // Keep-alive
   // ==========================================================================
-  // Reads at 4 units keep the image, a read sampled in the last cycle of the
+  // Reads at 9 units keep the image, a read sampled in the last cycle of the
   // time still reloads it, and with no request it expires after exactly
-  // 5 units. From then on every request is refused and PROGRAMN follows by
-  // the reboot delay.
+  // 10 units, the shortest time accepted. From then on every request is
+  // refused and PROGRAMN follows by the reboot delay.
   task automatic keepalive();
     reg_bus_pkg::result_t result;
     logic [31:0]          value;
     int                   last;
     int                   expiry;
     int                   pulses;
-    localparam int        TIME = 5;
+    localparam int        TIME = 10;
 
     @(negedge ctrl_clk);
     unconfirmed_power_rst = 1'b1;

@@ -75,7 +75,7 @@ task automatic scenario_cal_wrong_bin();
   event_line("expect matched 4");
   cal_bring_up();
   cal_configure();
-  expect_read(COEF_MIN_POWER, 32'd1024);
+  expect_read(COEF_MIN_POWER, 32'd8);
   host.read(COEF_BANK_STATE, state);
   host.read(COEF_SET_IDS, ids);
 

@@ -195,8 +195,10 @@ tree and is open.
    every ECP5 figure there is assumed until checked against the data sheet.
 5. The update record, keep-alive, JEDEC capacity check and busy across a control reset are built
    (Spectrometer Specification, section 8; system bench cases), but the boot-bench cases of a power
-   cut in mid-update, a keep-alive return and a small flash are not written, and review findings S1,
-   S10 and S11 (design review, section 5) are open. The watchdog and keep-alive run inside the image
+   cut in mid-update, a keep-alive return and a small flash are not written. The capacity rule now
+   accepts only a 16 MiB part and is decided at start-up only, and the keep-alive refuses a time
+   below 10 ms (review findings S1, S10 and S11); none of these three has a testbench case of its
+   own yet. The watchdog and keep-alive run inside the image
    they supervise (C6). The text below describes release 1.0. The boot path is unproven on a device. If a primary fails to configure after PROGRAMN, the
    fallback relies on the device following the jump sector. A power cut during an update leaves a
    half-written primary that a REBOOT would then try (review finding C3); a confirmed primary whose
@@ -222,19 +224,19 @@ tree and is open.
     in that state an input whose marker has no room for its stall is refused every period (C8). A PPS
     that arrives after such a free start is checked against the free-running phase, so it sets
     PLACEMENT_STATUS bit 11 unless it lands within a cycle of it.
-12. The solver refuses a point below MIN_POWER (power-up 1,024, set for M = 128) or off its table
-    bin, and a sweep with a refused point keeps the set in use (SOLVER_STATUS says which point and
-    why). MIN_POWER is a fixed sum, so the host must set it to about 8 M for its own M; the default
-    refuses the model's tone at M = 1, the power-up ACCUMULATE_FRAMES, and at 64 bins it refuses
-    noise only up to about M = 370. A window read during an accumulation only sets a status bit and
-    does not refuse the point. The refusal is tested by the model and the solver unit testbench;
-    the top-level scenarios of a synthesizer losing lock and a wrong table bin are not yet in.
+12. The solver refuses a point below MIN_POWER times M (power-up 8 per frame) or off its table
+    bin, and a sweep with a refused point, or with a window read during an accumulation, keeps the
+    set in use (SOLVER_STATUS says which point and why). At 64 bins and M = 1 the default lies only
+    0.6 dB above the model's noise peak (Spectrometer Specification, section 6.7). The per-frame
+    threshold and the refusal on a window overlap are covered by model tests and solver unit
+    testbench cases written together with the RTL change, not apart from it, and no top-level
+    scenario reads a window during an accumulation.
 13. SPI_HALF_PERIOD accepts 4 to 255 and refuses smaller values, which break the synthesizer MISO
     budget with the assumed figures (2 ns margin at 4); PLACEMENT_SETTING above 24 and an
     ALIGN_STATE position outside the sample are refused. Every host-set timing field is listed with
-    its limit in the Interface Specification, section 5.8. The guard band and bit time of MEASURE
-    have no refusal, a MEASURE write that shrinks the bit time does not recheck stored positions,
-    and BASE_TAP is not checked. The new refusals have no testbench case yet.
+    its limit in the Interface Specification, section 5.8. MEASURE refuses a guard band of 0 or not
+    below the bit time and a bit time that leaves a valid stored position outside the sample, and
+    BASE_TAP is not checked. The new refusals have no testbench case yet.
 14. A sequence number that the sequencer consumed without opening an integration still gets zero
     fields in its aborted header, and the readout's capture on the opening record can tear in the
     same edge as a DSP reset.

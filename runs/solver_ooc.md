@@ -179,3 +179,38 @@ register through a 54-bit carry chain into the divide unit's reciprocal register
 The solver now has a unit testbench (make sim-solver), which runs seven model sweeps through the RTL, three of
 them refused, and checks every point store word, SOLVER_STATUS, the bank requests and every coefficient
 written. Hold was not checked.
+
+## 9 Threshold per frame and window overlap
+
+The point message now carries M, and the solver forms the threshold MIN_POWER times M at the first point of
+each sweep with a shift-and-add over the 16 bits of M, one bit a cycle, into a 48-bit register. The window
+unit compares QQ>>>16 with that register in place of MIN_POWER, so its comparator grows from 38 to 48 bits. A
+sweep with a window read during an accumulation ends as refused. The figures below were made by
+`make -j2 solver-ooc`, seeds 1 to 4 at --freq 84, two seeds side by side, on the working tree of 5a6ce0d with
+these changes. The column before them is the same target on 5a6ce0d itself, which gave the figures of
+section 8 again to the hundredth of a MHz.
+
+| Seed or resource   | 5a6ce0d (section 8) | Threshold per frame | Limiting path with the change                 |
+|--------------------|---------------------|---------------------|-----------------------------------------------|
+| seed 1, solver_clk | 97.30 MHz           | 97.13 MHz           | peak QQ register to the divisor register      |
+| seed 2, solver_clk | 98.28 MHz           | 106.17 MHz          | the same                                      |
+| seed 3, solver_clk | 103.46 MHz          | 99.31 MHz           | the same                                      |
+| seed 4, solver_clk | 101.72 MHz          | 103.58 MHz          | the same                                      |
+| TRELLIS_COMB       | 2,453               | 2,664               |                                               |
+| TRELLIS_FF         | 972                 | 1,057               |                                               |
+| DP16KD             | 2                   | 2                   |                                               |
+| MULT18X18D         | 4                   | 4                   |                                               |
+
+Every seed meets 84 MHz, with 13.1 to 22.2 MHz in hand, and the budget check passes on every seed
+(TRELLIS_COMB 2,664 of 3,500). The slowest seed lost 0.17 MHz, within the spread between seeds, and the
+limit still runs from the window unit's peak QQ register through its carry chain, now into the divide unit's
+divisor register, 9.4 to 10.3 ns with more than half of it routing. The threshold logic is not on it:
+
+    clk-to-q  0.40  0.40 Source u_window.power_TRELLIS_FF_Q_1.Q
+    setup     0.00 10.30 Source u_divide.divisor_TRELLIS_FF_Q_13_DI_LUT4_D_Z_PFUMX_ALUT_Z_L6MUX21_D0_Z_...
+    Max frequency for clock 'solver_clk': 97.13 MHz (PASS at 84.00 MHz)
+
+The 85 extra flip-flops are the 48-bit threshold, M in the message register and in the working point (16
+bits each) and the 5-bit step count. The 211 extra TRELLIS_COMB cells were not broken down. The solver unit testbench now runs ten sweeps, five of them refused,
+among them one at M = 5 with the threshold between the peaks and one with a window read during an
+accumulation. Hold was not checked.
