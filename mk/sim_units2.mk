@@ -79,7 +79,7 @@ $(SIM2)/readout/Vtb_readout: $(SIM2_READOUT_SOURCES) mk/sim_units2.mk
 SIM2_SEQUENCER_SOURCES := $(SIM2_RTL)/common/ssb_pkg.sv $(SIM2_RTL)/common/sync_bit.sv \
                           $(SIM2_RTL)/common/reset_sync.sv $(SIM2_RTL)/common/cdc_word.sv \
                           $(addprefix $(SIM2_RTL)/sequencer/,one_hot_select.sv frame_timing.sv time_base.sv \
-                                                             integration_control.sv coef_bank_state.sv spi_master.sv \
+                                                             integration_counts.sv integration_control.sv coef_bank_state.sv spi_master.sv \
                                                              tone_table.sv tone_sequencer.sv register_bridge.sv \
                                                              sequencer_registers.sv sequencer.sv) \
                           tb/common/reg_bus_driver.sv tb/sequencer/tb_sequencer.sv

@@ -5,6 +5,7 @@
 module integration_control
   import ssb_pkg::*;
 #(
+  parameter int LOG2_BINS        = 10,
   parameter int N_MIN_FRAMES     = 122,
   parameter int N_MAX_FRAMES     = 1_220_703,
   parameter int TICKS_PER_SECOND = 125_000_000,
@@ -16,6 +17,7 @@ module integration_control
   input  logic              frame_end,
   input  logic              frame_start,
   input  logic [INPUTS-1:0] sample_valid,
+  input  logic [2*INPUTS-1:0] sample_saturated,
 
   input  logic [N_W-1:0]    n_request,
 
@@ -54,6 +56,9 @@ module integration_control
   output logic [31:0]       close_sequence,
   output logic [31:0]       close_frames,
   output logic [15:0]       close_flags,
+  output logic              close_count_valid,
+  output logic [3:0]        close_count_index,
+  output logic [31:0]       close_count,
 
   output logic              integrating,
   output logic [31:0]       current_sequence,
@@ -66,11 +71,13 @@ module integration_control
 
   // Sequence number
   // Only power-up clears the next sequence number, so the readout can see
-  // the integrations that a DSP reset cut off.
+  // the integrations that a DSP reset cut off. A number is used up only by
+  // an opening record that leaves, so a DSP reset between a boundary and
+  // its opening record leaves the number to the next integration.
   logic [31:0] sequence_next = '0;
 
   always_ff @(posedge clk)
-    if (boundary) sequence_next <= sequence_next + 1'b1;
+    if (integration_open) sequence_next <= sequence_next + 1'b1;
 
   assign next_sequence = sequence_next;
 
@@ -139,24 +146,67 @@ module integration_control
     else                  valid_run <= valid_run & sample_valid;
 
   always_ff @(posedge clk or posedge rst)
+    if (rst)             flag_run <= '0;
+    else if (boundary)   flag_run <= '0;
+    else if (frame_end)  flag_run <= flag_run | frame_flags;
+    else                 flag_run <= flag_run | cycle_flags;
+
+  // Counts
+  logic counts_done;
+
+  integration_counts #(
+    .LOG2_BINS    (LOG2_BINS),
+    .N_MAX_FRAMES (N_MAX_FRAMES)
+  ) u_counts (
+    .clk              (clk),
+    .rst              (rst),
+    .frame_end        (frame_end),
+    .frame_start      (frame_start),
+    .frame_counted    (integrating),
+    .frame_first      (current_first),
+    .frame_closes     (next_first),
+    .cycle_flags      (cycle_flags[10:0]),
+    .frame_flags      (frame_flags[10:0]),
+    .sample_saturated (sample_saturated),
+    .count_valid      (close_count_valid),
+    .count_index      (close_count_index),
+    .count            (close_count),
+    .counts_done      (counts_done)
+  );
+
+  // Records of a boundary
+  // The closing record follows its last count word, and the opening record
+  // follows the closing record. Record fields carry no reset, so a DSP reset
+  // can only withhold a record, never change one at the readout.
+  logic close_due;
+  logic open_due;
+  logic open_ready;
+
+  always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      flag_run          <= '0;
+      close_due         <= 1'b0;
+      open_due          <= 1'b0;
+      open_ready        <= 1'b0;
       integration_close <= 1'b0;
-      close_sequence    <= '0;
-      close_frames      <= '0;
-      close_flags       <= '0;
+      integration_open  <= 1'b0;
     end else begin
-      integration_close <= boundary && integrating;
       if (boundary) begin
-        close_sequence <= current_sequence;
-        close_frames   <= 32'(current_frames);
-        close_flags    <= flag_run | frame_flags;
-        flag_run       <= '0;
-      end else if (frame_end) begin
-        flag_run       <= flag_run | frame_flags;
-      end else begin
-        flag_run       <= flag_run | cycle_flags;
+        close_due <= integrating;
+        open_due  <= 1'b1;
+      end else if (counts_done) begin
+        close_due <= 1'b0;
+        open_due  <= 1'b0;
       end
+      integration_close <= counts_done && close_due;
+      open_ready        <= counts_done && open_due;
+      integration_open  <= open_ready;
+    end
+
+  always_ff @(posedge clk)
+    if (boundary) begin
+      close_sequence <= current_sequence;
+      close_frames   <= 32'(current_frames);
+      close_flags    <= flag_run | frame_flags;
     end
 
   // Opening record
@@ -165,8 +215,9 @@ module integration_control
   // within a few cycles, and the marker phase of the sample gives it exactly
   // modulo 25 cycles, so the stamp is the value of that residue nearest the
   // estimate. Every field is taken on the first sample of the first frame,
-  // after the bank state has committed any swap for this integration, and
-  // the record leaves once the stamp is complete, in the eighth cycle after.
+  // after the bank state has committed any swap for this integration. The
+  // stamp is complete in the eighth cycle after, and the record then waits
+  // for the closing record of the integration before.
   localparam int MARKER_CYCLES   = 25;
   localparam int CAPTURE_LATENCY = 30;
   localparam int DEFAULT_DELAY   = 12;
@@ -211,6 +262,27 @@ module integration_control
       for (int i = 0; i < INPUTS; i++)
         assert (!sample_valid[i] || input_latency[i] == 9'(CAPTURE_LATENCY) + 9'(input_delays[8 * i +: 8]))
           else $error("integration_control: input %0d delay changed in the cycle before a first sample", i);
+
+  // Frame strobes
+  // The counts take the last saturations of a frame at frame_start and need
+  // 32 cycles between frame ends. The first frame after a reset is exempt.
+  logic frame_end_seen;
+  int   frame_cycles;
+
+  always_ff @(posedge clk) begin
+    frame_end_seen <= frame_end && !rst;
+    if (rst)            frame_cycles <= 0;
+    else if (frame_end) frame_cycles <= 1;
+    else if (frame_cycles != 0) frame_cycles <= frame_cycles + 1;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst && reset_seen) begin
+      assert (frame_start == frame_end_seen)
+        else $error("integration_control: frame_start is not the cycle after frame_end");
+      assert (!frame_end || frame_cycles == 0 || frame_cycles >= 32)
+        else $error("integration_control: frame of %0d cycles, shorter than 32", frame_cycles);
+    end
   // verilator lint_on PROCASSINIT
   // verilator lint_on SYNCASYNCNET
 `endif
@@ -357,25 +429,14 @@ module integration_control
       end
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      integration_open <= 1'b0;
-      open_sequence    <= '0;
-      open_seconds     <= '0;
-      open_ticks       <= '0;
-      open_set_id      <= '0;
-      open_delays      <= '0;
-      open_acc_bank    <= 1'b0;
-    end else begin
-      integration_open <= stamp_valid[6];
-      if (stamp_valid[6]) begin
-        open_sequence <= held_sequence;
-        open_seconds  <= stamp_second;
-        open_ticks    <= 32'(stamp_final);
-        open_set_id   <= held_set_id;
-        open_delays   <= held_delays;
-        open_acc_bank <= held_acc_bank;
-      end
+  always_ff @(posedge clk)
+    if (stamp_valid[6]) begin
+      open_sequence <= held_sequence;
+      open_seconds  <= stamp_second;
+      open_ticks    <= 32'(stamp_final);
+      open_set_id   <= held_set_id;
+      open_delays   <= held_delays;
+      open_acc_bank <= held_acc_bank;
     end
 
 endmodule

@@ -20,6 +20,7 @@ module sequencer
   input  logic                dsp_rst,
 
   input  logic [INPUTS-1:0]   sample_valid,
+  input  logic [2*INPUTS-1:0] sample_saturated,
   input  logic [31:0]         input_delays,
   input  logic [INPUTS-1:0]   relock_outside,
   input  logic                alignment_fault,
@@ -52,6 +53,9 @@ module sequencer
   output logic [31:0]         close_sequence,
   output logic [31:0]         close_frames,
   output logic [15:0]         close_flags,
+  output logic                close_count_valid,
+  output logic [3:0]          close_count_index,
+  output logic [31:0]         close_count,
   output logic                time_unverified,
   output logic [31:0]         next_sequence,
 
@@ -168,6 +172,7 @@ module sequencer
   logic [15:0]    active_set_id;
 
   integration_control #(
+    .LOG2_BINS        (LOG2_BINS),
     .N_MIN_FRAMES     (N_MIN_FRAMES),
     .N_MAX_FRAMES     (N_MAX_FRAMES),
     .TICKS_PER_SECOND (TICKS_PER_SECOND)
@@ -177,6 +182,7 @@ module sequencer
     .frame_end         (frame_end),
     .frame_start       (frame_start),
     .sample_valid      (sample_valid),
+    .sample_saturated  (sample_saturated),
     .n_request         (n_request),
     .ref_unlocked      (!ref_locked),
     .pps_missing       (pps_missing),
@@ -209,6 +215,9 @@ module sequencer
     .close_sequence    (close_sequence),
     .close_frames      (close_frames),
     .close_flags       (close_flags),
+    .close_count_valid (close_count_valid),
+    .close_count_index (close_count_index),
+    .close_count       (close_count),
     .integrating       (integrating),
     .current_sequence  (current_sequence),
     .next_sequence     (next_sequence)

@@ -257,6 +257,17 @@ module ssb_top
     .reg_response      (reg_response[net_pkg::TARGET_ADC])
   );
 
+  // Saturated samples
+  // A valid sample at +2047 or -2048, registered once beside the aligner.
+  // The sequencer takes them one cycle after sample_valid.
+  logic [2*INPUTS-1:0] sample_saturated;
+
+  always_ff @(posedge dsp_clk)
+    for (int i = 0; i < INPUTS; i++) begin
+      sample_saturated[2*i]   <= sample_valid[i] && sample_even[i][10:0] == {11{!sample_even[i][11]}};
+      sample_saturated[2*i+1] <= sample_valid[i] && sample_odd[i][10:0]  == {11{!sample_odd[i][11]}};
+    end
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
@@ -284,6 +295,9 @@ module ssb_top
   logic [31:0] close_sequence;
   logic [31:0] close_frames;
   logic [15:0] close_flags;
+  logic        close_count_valid;
+  logic [3:0]  close_count_index;
+  logic [31:0] close_count;
   logic [31:0] next_sequence;
 
   logic        cal_point_strobe;
@@ -302,6 +316,7 @@ module ssb_top
     .dsp_clk                 (dsp_clk),
     .dsp_rst                 (dsp_rst_local[DSP_SEQUENCER]),
     .sample_valid            (sample_valid),
+    .sample_saturated        (sample_saturated),
     .input_delays            ({input_delay[3], input_delay[2], input_delay[1], input_delay[0]}),
     .relock_outside          (sample_outside),
     .alignment_fault         (|alignment_lost),
@@ -330,6 +345,9 @@ module ssb_top
     .close_sequence          (close_sequence),
     .close_frames            (close_frames),
     .close_flags             (close_flags),
+    .close_count_valid       (close_count_valid),
+    .close_count_index       (close_count_index),
+    .close_count             (close_count),
     .time_unverified         (time_unverified),
     .next_sequence           (next_sequence),
     .syn_sclk                (syn_sclk),

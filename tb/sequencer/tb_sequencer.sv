@@ -85,6 +85,9 @@ module tb_sequencer;
   logic [31:0]       close_sequence;
   logic [31:0]       close_frames;
   logic [15:0]       close_flags;
+  logic              close_count_valid;
+  logic [3:0]        close_count_index;
+  logic [31:0]       close_count;
   logic [31:0]       next_sequence;
   logic              syn_sclk;
   logic              syn_mosi;
@@ -104,6 +107,7 @@ module tb_sequencer;
     .dsp_clk                 (dsp_clk),
     .dsp_rst                 (dsp_rst),
     .sample_valid            (sample_valid),
+    .sample_saturated        ('0),
     .input_delays            (input_delays),
     .relock_outside          (relock_outside),
     .alignment_fault         (alignment_fault),
@@ -132,6 +136,9 @@ module tb_sequencer;
     .close_sequence          (close_sequence),
     .close_frames            (close_frames),
     .close_flags             (close_flags),
+    .close_count_valid       (close_count_valid),
+    .close_count_index       (close_count_index),
+    .close_count             (close_count),
     .next_sequence           (next_sequence),
     .syn_sclk                (syn_sclk),
     .syn_mosi                (syn_mosi),
@@ -251,7 +258,12 @@ module tb_sequencer;
   // ==========================================================================
   // Every frame start is recorded. An integration is opened by a frame with
   // tag.first and closed by integration_close, whose fields are checked
-  // against the frames seen.
+  // against the frames seen. The records of a boundary leave after the 15
+  // count words: the closing record in the 18th cycle after the boundary and
+  // the opening record in the 19th.
+  localparam int CLOSE_AFTER_BOUNDARY = 18;
+  localparam int OPEN_AFTER_BOUNDARY  = 19;
+
   typedef struct {
     int          open_cycle;
     int          boundary;
@@ -275,9 +287,8 @@ module tb_sequencer;
   bin_tag_t     frame_tag;
   bit           first_after_reset;
   logic [31:0]  last_opened_sequence;
-  bit           sequence_skip_allowed;
   bit           any_opened;
-  bit           record_pending;
+  int           closing_index = -1;
   int           release_cycle = -1;
   int           last_reset = -1;
   int           release_to_frame = -1;
@@ -290,9 +301,8 @@ module tb_sequencer;
 
   task automatic observe_frames();
     if (dsp_rst) begin
-      // A boundary whose opening record had not left uses up its number
-      if (record_pending) sequence_skip_allowed = 1'b1;
-      record_pending    = 1'b0;
+      // A reset before its closing record leaves the integration unclosed
+      closing_index     = -1;
       current_open      = 1'b0;
       next_bin          = 0;
       first_after_reset = 1'b1;
@@ -315,11 +325,14 @@ module tb_sequencer;
       frame_starts.push_back(cycle);
       if (first_after_reset) check(in_tag.first, "first frame after a DSP reset does not open an integration");
       if (in_tag.first) begin
+        if (current_open) begin
+          integrations[$].boundary = cycle - 1;
+          closing_index            = integrations.size() - 1;
+        end
         current = '{open_cycle: cycle, boundary: 0, sequence_number: 0, frames: 0, flags: 0,
                     coef_bank: in_tag.coef_bank, set_id: 0, seconds: 0, ticks: 0, delays: input_delays,
                     recorded: 1'b0, closed: 1'b0};
         current_open = 1'b1;
-        record_pending = 1'b1;
         expect_stamp(cycle);
       end else if (current_open) begin
         check(in_tag.coef_bank == current.coef_bank, "coefficient bank changed inside an integration");
@@ -337,30 +350,33 @@ module tb_sequencer;
       next_bin = (next_bin + 1) % FRAME;
     end
 
-    // Closing record, in the first cycle of the next integration
-    if (in_tag.eof && in_tag.last) record_pending = 1'b1;
+    // Closing record
     if (integration_close) begin
-      check(in_sof && in_tag.first, "integration_close not at the next integration's first sample");
-      if (integrations.size() != 0 && !integrations[$].closed) begin
-        check(close_sequence == integrations[$].sequence_number,
-              $sformatf("closed sequence %0d, open %0d", close_sequence, integrations[$].sequence_number));
-        check(close_frames == integrations[$].frames, $sformatf("sequence %0d closed with %0d frames, %0d counted",
-                                                               close_sequence, close_frames, integrations[$].frames));
+      if (closing_index >= 0) begin
+        check(cycle == integrations[closing_index].boundary + CLOSE_AFTER_BOUNDARY,
+              $sformatf("integration_close %0d cycles after its boundary", cycle - integrations[closing_index].boundary));
+        check(close_sequence == integrations[closing_index].sequence_number,
+              $sformatf("closed sequence %0d, open %0d", close_sequence, integrations[closing_index].sequence_number));
+        check(close_frames == integrations[closing_index].frames,
+              $sformatf("sequence %0d closed with %0d frames, %0d counted", close_sequence, close_frames,
+                        integrations[closing_index].frames));
         check(close_flags[15:11] == 0, "close_flags bits 11 to 15 not zero");
-        integrations[$].boundary = cycle - 1;
-        integrations[$].flags    = close_flags;
-        integrations[$].closed   = 1'b1;
+        integrations[closing_index].flags  = close_flags;
+        integrations[closing_index].closed = 1'b1;
+        closing_index = -1;
       end else begin
         error("integration_close without an open integration");
       end
+    end else if (closing_index >= 0 && cycle >= integrations[closing_index].boundary + CLOSE_AFTER_BOUNDARY) begin
+      error($sformatf("no closing record %0d cycles after the boundary", CLOSE_AFTER_BOUNDARY));
+      closing_index = -1;
     end
     if (in_sof && in_tag.first) integrations.push_back(current);
     if (in_sof && current_open) integrations[$].frames++;
 
-    // Opening record, eight cycles after the first sample pair, and after
-    // the closing record of the integration before
+    // Opening record, after the closing record of the integration before
     if (integration_open) begin
-      check(current_open && integrations[$].open_cycle == cycle - 8,
+      check(current_open && integrations[$].open_cycle == cycle - OPEN_AFTER_BOUNDARY + 1,
             $sformatf("integration_open %0d cycles after its first frame",
                       integrations.size() != 0 ? cycle - integrations[$].open_cycle : -1));
       check(integrations.size() < 2 || integrations[$ - 1].closed || integrations[$ - 1].open_cycle < last_reset,
@@ -370,21 +386,17 @@ module tb_sequencer;
       integrations[$].seconds         = open_seconds;
       integrations[$].ticks           = open_ticks;
       integrations[$].recorded        = 1'b1;
-      record_pending                  = 1'b0;
       check_stamp(integrations[$].open_cycle, open_seconds, open_ticks);
       check(open_acc_bank == open_sequence[0] && frame_tag.acc_bank == open_sequence[0],
             "accumulator bank is not the low bit of the sequence number");
       check(open_delays == integrations[$].delays,
             $sformatf("open_delays %08h differ from the input delays %08h at the first sample", open_delays,
                       integrations[$].delays));
-      // A boundary in the last cycles before a DSP reset consumes a number
-      // that is never opened
+      // Only an opening record uses up a number, also across DSP resets
       if (any_opened)
-        check(open_sequence == last_opened_sequence + 1 ||
-              sequence_skip_allowed && open_sequence == last_opened_sequence + 2,
+        check(open_sequence == last_opened_sequence + 1,
               $sformatf("sequence %0d opened after %0d", open_sequence, last_opened_sequence));
-      last_opened_sequence  = open_sequence;
-      sequence_skip_allowed = 1'b0;
+      last_opened_sequence = open_sequence;
       any_opened           = 1'b1;
       check(open_set_id == (integrations[$].coef_bank ? coef_set_id_1 : coef_set_id_0),
             $sformatf("open_set_id %04h is not the ID of bank %0d", open_set_id, integrations[$].coef_bank));
@@ -1989,7 +2001,7 @@ module tb_sequencer;
         while (cycle < grid_cycle(second - 1) + T / 2) @(negedge dsp_clk);
         write_seconds(32'd4242);
       end
-      while (cycle < target + 10) @(negedge dsp_clk);
+      while (cycle < target + OPEN_AFTER_BOUNDARY + 1) @(negedge dsp_clk);
       index    = find_integration(target);
       expected = waiting ? 32'd4242 : 32'(second - phase_index);
       if (waiting) what = "SECONDS waiting";
@@ -2064,7 +2076,7 @@ module tb_sequencer;
         epoch++;
       end
     join
-    while (cycle < grid_cycle(edge_index) + 24 + 10) @(negedge dsp_clk);
+    while (cycle < grid_cycle(edge_index) + 24 + OPEN_AFTER_BOUNDARY + 1) @(negedge dsp_clk);
     index = find_integration(grid_cycle(edge_index) + 24);
     check(index >= 0 && integrations[index].recorded && integrations[index].seconds == 32'hFFFF_FFFF,
           $sformatf("integration starting 24 cycles after the phasing edge: %s",
@@ -2099,7 +2111,7 @@ module tb_sequencer;
       end
       check(stamps.exists(c) && stamps[c].kind == STAMP_REFERRED && stamps[c].shift == shifts[p],
             $sformatf("bench: valid inputs %04b expected %0d marker periods off", patterns[p], shifts[p]));
-      dsp_cycles(12);
+      dsp_cycles(OPEN_AFTER_BOUNDARY + 3);
       index = find_integration(c);
       check(index >= 0 && integrations[index].recorded, "no opening record for a first sample pair");
     end
@@ -2127,7 +2139,7 @@ module tb_sequencer;
     second = floor_div(target - edge_origin, T);
     while (cycle < grid_cycle(second - 1) + T / 2) @(negedge dsp_clk);
     write_seconds(32'd777);
-    while (cycle < target + 10) @(negedge dsp_clk);
+    while (cycle < target + OPEN_AFTER_BOUNDARY + 1) @(negedge dsp_clk);
     index = find_integration(target);
     check(index >= 0 && integrations[index].recorded && integrations[index].seconds == 32'd776,
           $sformatf("integration starting %0d cycles after SECONDS was taken: %s", target - grid_cycle(second),

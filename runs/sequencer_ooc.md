@@ -104,3 +104,28 @@ reports 3,084 TRELLIS_COMB, 1,973 TRELLIS_FF and 112 TRELLIS_RAMW.
 The DP16KD placement of the table (`SEQUENCER_TABLE_IN_EBR=1`) was synthesized and rewritten but not placed.
 Its one block RAM is in 36-bit mode with its read data into LUTs, so no port moved there either. Hold was
 not checked.
+
+## 7 Rerun with the saturation and frame flag counts
+
+The count logic of release 1.1 (integration_counts in integration_control, with the closing record moved
+behind the 15 count words and the opening record behind the closing record) was run with
+`make sequencer-ooc` (LUT RAM table, seed 1, --freq 167) on the working tree of 5a6ce0d with the change,
+and on 5a6ce0d itself as the reference. Seeds 2 and 3 were run on the same two netlists by calling
+nextpnr with `--seed N`. The table below gives the Yosys cell counts and the nextpnr figures after routing.
+
+| RTL             | LUT4  | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | TRELLIS_COMB | TRELLIS_RAMW | DP16KD | dsp_clk seeds 1, 2, 3        |
+|-----------------|-------|-------|-----------------|------------|--------------|--------------|--------|------------------------------|
+| 5a6ce0d         | 1,524 | 335   | 112             | 1,973      | 3,086        | 112          | 0      | 171.91, 179.50, 176.03 MHz   |
+| with the counts | 1,608 | 375   | 120             | 2,172      | 3,318        | 120          | 0      | 173.79, 174.86, 175.47 MHz   |
+
+    Info: Max frequency for clock   'ctrl_clk': 227.95 MHz (PASS at 167.00 MHz)
+    Info: Max frequency for clock 'solver_clk': 493.83 MHz (PASS at 167.00 MHz)
+    Info: Max frequency for clock    'dsp_clk': 173.79 MHz (PASS at 167.00 MHz)
+
+The counts add 84 LUT4, 40 CCU2C, 8 TRELLIS_DPR16X4 (the 15 totals of 32 bits) and 199 flip-flops. Most
+of the flip-flops are the four per-frame saturation counters, the three held while the pass reads them,
+and the registered read and sum of the 32-bit adder. Every operand of that adder comes from a flip-flop
+and the sum is written back to the totals from its output register, so no path of the counts has
+more logic than the LUT RAM read or one 32-bit carry chain. The dsp_clk limit of seed 1 stays in the
+time-stamp pipeline (5.75 ns, 2.25 ns logic), as in section 6. The figures were taken on a shared
+machine, and hold was not checked.
