@@ -26,6 +26,7 @@ import top_calibration  # noqa: E402
 
 MAGIC = 0x5353
 HEADER = struct.Struct(">HBBIIIIHHHH4B")
+COUNTS = struct.Struct(">15I")
 TYPE_DATA, TYPE_COMPLETE, TYPE_ABORTED, TYPE_OVERRUN = range(4)
 TYPE_NAMES = {0: "data", 1: "complete", 2: "aborted", 3: "overrun"}
 
@@ -62,6 +63,7 @@ class Packet:
     bin_count: int
     delays: tuple
     words: list
+    counts: tuple = ()
 
 
 @dataclass
@@ -155,8 +157,11 @@ def parse_packet(time, payload, bins, problems):
                                 "is not a sign-extended 54-bit sum")
                 break
     elif packet.kind in (TYPE_COMPLETE, TYPE_ABORTED, TYPE_OVERRUN):
-        if body:
-            problems.append(f"{time:.1f} ns: closing header seq {packet.sequence} followed by {len(body)} bytes")
+        if len(body) != COUNTS.size:
+            problems.append(f"{time:.1f} ns: closing header seq {packet.sequence} followed by {len(body)} bytes, "
+                            f"expected {COUNTS.size} of counts")
+            return None
+        packet.counts = COUNTS.unpack(body)
     else:
         problems.append(f"{time:.1f} ns: packet type {packet.kind}")
         return None

@@ -23,6 +23,9 @@ module readout_engine
   input  logic [31:0]                close_sequence_in,
   input  logic [31:0]                close_frames_in,
   input  logic [15:0]                close_flags_in,
+  input  logic                       close_count_valid_in,
+  input  logic [3:0]                 close_count_index_in,
+  input  logic [31:0]                close_count_in,
 
   // Science correlator, bank events registered here on arrival
   input  logic                       bank_retired_in,
@@ -47,7 +50,12 @@ module readout_engine
   // Last integrations opened before a DSP reset
   output logic                       limit_load,
   output limit_word_t                limit_value,
-  input  logic                       limit_ready
+  input  logic                       limit_ready,
+
+  // Count words of those integrations
+  output logic                       count_load,
+  output count_word_t                count_value,
+  input  logic                       count_ready
 );
 
   localparam int PACKET_BINS    = packet_bins(LOG2_BINS);
@@ -374,7 +382,7 @@ module readout_engine
   logic                  current_bank;
   logic [1:0]            current_ending;
   logic                  descriptor_committed;
-  logic [2:0]            descriptor_index;
+  logic [4:0]            descriptor_index;
   logic [PACKET_W-1:0]   packets_pushed;
   logic                  last_valid;
   logic [1:0]            last_slot;
@@ -455,6 +463,102 @@ module readout_engine
   end
 
   // --------------------------------------------------------------------------
+  // Count table, four integrations by sequence number modulo 4
+  // --------------------------------------------------------------------------
+  // The count words come before the closing record, so they belong to the
+  // integration opened last. Words of a close that never comes (a DSP reset
+  // in between) stay in a slot that is read only once that integration has
+  // closed, so they are never read and the next use of the slot overwrites
+  // them. The words go into the block RAM straight from the sequencer, as
+  // the RAM registers its write port itself.
+  localparam int COUNT_TABLE_W = 2 + COUNT_ADDRESS_W;
+
+  (* ram_style = "block", no_rw_check *) logic [31:0] count_table [1 << COUNT_TABLE_W];
+  logic [COUNT_TABLE_W-1:0]   count_read_address;
+  logic [31:0]                count_table_data;
+  logic [31:0]                count_read_data;
+  logic [1:0]                 count_wait;
+  logic                       engine_counts;
+  logic                       copy_active;
+  logic                       copy_previous;
+  logic [COUNT_ADDRESS_W-1:0] copy_address;
+
+  always_ff @(posedge dsp_clk)
+    if (close_count_valid_in) count_table[{open_sequence[1:0], close_count_index_in}] <= close_count_in;
+
+  // The copy of the reset records' counts owns the read port while it runs,
+  // and the engine otherwise. The output is registered once more in the
+  // fabric, so a word is ready two cycles after its address.
+  assign count_read_address = copy_active
+                            ? {limit[1:0] - 2'(copy_previous), copy_address}
+                            : {current_slot, descriptor_index[COUNT_ADDRESS_W-1:0] - COUNT_ADDRESS_W'(WORD_COUNT_0)};
+
+  always_ff @(posedge dsp_clk) count_table_data <= count_table[count_read_address];
+  always_ff @(posedge dsp_clk) count_read_data  <= count_table_data;
+
+  // --------------------------------------------------------------------------
+  // Counts of the reset records
+  // --------------------------------------------------------------------------
+  // After each limit has been taken, the count words of the previous and
+  // then the last integration are read from their slots and sent one at a
+  // time, then a final word with the limit itself, so the packetizer can
+  // tell which limit its copy belongs to. The words of a record that had not
+  // closed are not sent, as its header carries zero counts. A later limit
+  // starts the copy again, and no word is sent while one waits, so the limit
+  // register holds still under the copy.
+  //
+  // Each word is held in the crossing until the packetizer has taken it. The
+  // engine takes no integration while a limit or a copy is pending, and it
+  // is idle after the DSP reset that caused them, so the read port is never
+  // shared. The two slots hold still meanwhile: the integrations opened after
+  // the reset reach the previous record's slot only with the third of them,
+  // whose count words come three whole integrations after the first
+  // boundary, while the copy takes at most about 300 cycles. A simulation
+  // assertion below checks this.
+  logic       copy_last;
+  logic       copy_final;
+  logic [1:0] copy_wait;
+  logic       limit_taken;
+
+  assign limit_taken = limit_load && limit_ready;
+  assign count_load  = copy_active && count_ready && !limit_load && copy_wait == 2'd0;
+  assign count_value = '{final_word: copy_final, previous: copy_previous, address: copy_address,
+                         data: copy_final ? limit : count_read_data};
+
+  // The records' closed bits are those the limit crossing takes in the same
+  // edge.
+  always_ff @(posedge dsp_clk or posedge power_rst)
+    if (power_rst) begin
+      copy_active   <= 1'b0;
+      copy_previous <= 1'b0;
+      copy_last     <= 1'b0;
+      copy_final    <= 1'b0;
+      copy_address  <= '0;
+      copy_wait     <= '0;
+    end else begin
+      if (copy_wait != 2'd0) copy_wait <= copy_wait - 1'b1;
+
+      if (limit_taken) begin
+        copy_active   <= 1'b1;
+        copy_previous <= record_previous.valid && record_previous.closed;
+        copy_last     <= record_last.closed;
+        copy_final    <= !(record_previous.valid && record_previous.closed) && !record_last.closed;
+        copy_address  <= '0;
+        copy_wait     <= 2'd2;
+      end else if (count_load) begin
+        copy_address <= copy_address + 1'b1;
+        copy_wait    <= 2'd2;
+        if (copy_final) begin
+          copy_active <= 1'b0;
+        end else if (copy_address == COUNT_ADDRESS_W'(COUNTS - 1)) begin
+          copy_address  <= '0;
+          copy_previous <= 1'b0;
+          copy_final    <= !(copy_previous && copy_last);
+        end
+      end
+    end
+
+  // --------------------------------------------------------------------------
   // FIFO write multiplexer
   // --------------------------------------------------------------------------
   logic [63:0] word;
@@ -463,7 +567,8 @@ module readout_engine
   assign word = {{(64-ACC_W){read_data[ACC_W-1]}}, read_data};
 
   assign table_read_address = {state == E_LAST ? last_slot : current_slot,
-                               state == E_DESCRIPTOR ? descriptor_index : 3'(WORD_SEQUENCE)};
+                               state == E_DESCRIPTOR ? descriptor_index[2:0] : 3'(WORD_SEQUENCE)};
+  assign engine_counts      = state == E_DESCRIPTOR && descriptor_index >= 5'(WORD_COUNT_0);
   assign slot_usable        = state == E_LAST ? last_valid && !last_reused
                                               : current_slot_valid && !current_reused;
 
@@ -474,7 +579,7 @@ module readout_engine
 
     case (state)
       E_LAST:       fifo_data = {CLASS_CLOSE, ENDING_ABORTED, table_read_data};
-      E_DESCRIPTOR: fifo_data = {CLASS_DESCRIPTOR, 2'b00, table_read_data};
+      E_DESCRIPTOR: fifo_data = {CLASS_DESCRIPTOR, 2'b00, engine_counts ? count_read_data : table_read_data};
       E_CLOSE:      fifo_data = {CLASS_CLOSE, current_ending, table_read_data};
       default:      fifo_data = {CLASS_DATA, 2'b00, low_pending ? low_word : word[63:32]};
     endcase
@@ -489,10 +594,10 @@ module readout_engine
       E_DESCRIPTOR:
         if (!slot_usable) begin
           fifo_discard = 1'b1;
-        end else if (!fifo_reset_event
+        end else if (!fifo_reset_event && (!engine_counts || count_wait == 2'd0)
                      && (descriptor_index != '0 || room_descriptor)) begin
           fifo_write  = 1'b1;
-          fifo_commit = descriptor_index == 3'(DESCRIPTOR_WORDS - 1);
+          fifo_commit = descriptor_index == 5'(DESCRIPTOR_WORDS - 1);
         end
 
       E_READ:
@@ -507,10 +612,18 @@ module readout_engine
     endcase
   end
 
+  // Each descriptor word moves the count table address, so a count word
+  // waits two cycles for the block RAM after the word before it.
+  always_ff @(posedge dsp_clk or posedge dsp_rst)
+    if (dsp_rst)                                count_wait <= '0;
+    else if (state == E_DESCRIPTOR && fifo_write) count_wait <= 2'd2;
+    else if (count_wait != 2'd0)                count_wait <= count_wait - 1'b1;
+
   // --------------------------------------------------------------------------
   // Engine sequence
   // --------------------------------------------------------------------------
-  assign take_ready = state == E_IDLE && !reabort_last && !fifo_reset_event && ready_count != '0;
+  assign take_ready = state == E_IDLE && !reabort_last && !fifo_reset_event && ready_count != '0
+                   && !limit_load && !copy_active;
 
   // Slot reuse
   // An opening record reuses the table slot of the integration four before
@@ -560,6 +673,16 @@ module readout_engine
     if (!dsp_rst && reset_seen && issue)
       assert (read_index == read_index_issued)
         else $error("readout_engine: read index stepped in a cancelled cycle is read");
+
+  // The slots of the reset records' counts take no count word while they
+  // are copied, and the engine never reads its own count words meanwhile
+  always_ff @(posedge dsp_clk)
+    if (reset_seen && copy_active) begin
+      assert (!close_count_valid_in || (open_sequence[1:0] != limit[1:0] && open_sequence[1:0] != limit[1:0] - 2'd1))
+        else $error("readout_engine: count word written into a slot whose counts are being copied");
+      assert (state != E_DESCRIPTOR)
+        else $error("readout_engine: descriptor read while the reset records' counts are copied");
+    end
   // verilator lint_on PROCASSINIT
   // verilator lint_on SYNCASYNCNET
 `endif

@@ -22,10 +22,14 @@ module readout_packetizer
   input  logic [FIFO_LOG2_DEPTH:0]  fifo_level,
   input  logic                      fifo_reset_pending,
 
-  // Last integrations opened before a DSP reset, valid in the cycle after
-  // the strobe
+  // Last integrations opened before a DSP reset, valid from the strobe cycle
+  // until the next strobe
   input  logic                      limit_strobe,
   input  limit_word_t               limit_value,
+
+  // Count words of those integrations, valid in the strobe cycle
+  input  logic                      count_strobe,
+  input  count_word_t               count_value,
 
   // UDP transmit port, and the end of each packet's frame at the MAC
   output logic                      stream_valid,
@@ -51,8 +55,11 @@ module readout_packetizer
   localparam int PACKET_ENTRIES     = 2 * PACKET_BINS;
   localparam int DATA_BYTES         = HEADER_BYTES + 8 * PACKET_BINS;
   localparam int PACKET_W           = $clog2(PACKETS + 1);
-  localparam int POSITION_W         = $clog2(DATA_BYTES);
-  localparam int ENTRY_COUNT_W      = $clog2(PACKET_ENTRIES);
+  localparam int POSITION_W         = $clog2(DATA_BYTES > CLOSE_BYTES ? DATA_BYTES : CLOSE_BYTES);
+  localparam int ENTRY_COUNT_W      = $clog2(PACKET_ENTRIES > DESCRIPTOR_WORDS ? PACKET_ENTRIES : DESCRIPTOR_WORDS);
+  localparam int HEADER_ADDRESS_W   = 5;
+
+  typedef logic [HEADER_ADDRESS_W-1:0] header_address_t;
 
   // Header words, four bytes each
   localparam int HEADER_MAGIC    = 0;
@@ -80,18 +87,49 @@ module readout_packetizer
   logic                limit_strobe_delayed;
   reset_record_t       record_at_limit;
   reset_record_t       record_before_limit;
+  logic                at_limit_valid;
+  logic                before_limit_valid;
+
+  // The records are read where the crossing holds them, and change at the
+  // strobe. Their valid bits are taken with the limit, a cycle later, for
+  // the decisions, and a load that a strobe meets is made again.
+  assign record_at_limit     = limit_value.last;
+  assign record_before_limit = limit_value.previous;
 
   // --------------------------------------------------------------------------
   // Descriptor of the integration being sent
   // --------------------------------------------------------------------------
   // The descriptor words are kept in distributed RAM at the address of their
   // header word, so the header needs no wide multiplexer.
-  logic        descriptor_valid;
-  logic [31:0] descriptor_sequence;
-  logic [15:0] descriptor_flags;
-  logic [31:0] header_memory [8];
-  logic [2:0]  header_read_address;
-  logic [31:0] header_read_data;
+  logic                        descriptor_valid;
+  logic [31:0]                 descriptor_sequence;
+  logic [15:0]                 descriptor_flags;
+  logic [31:0]                 header_memory [1 << HEADER_ADDRESS_W];
+  header_address_t             header_read_address;
+  logic [31:0]                 header_read_data;
+
+  // --------------------------------------------------------------------------
+  // Counts of the reset records
+  // --------------------------------------------------------------------------
+  // Count words arrive after each limit, those of the previous record and
+  // then of the last, and a final word names the limit. A record is loaded
+  // only while the copy of its own limit is whole.
+  logic [31:0] record_counts [32];
+  logic        counts_valid;
+  logic [31:0] counts_limit;
+
+  always_ff @(posedge sys_clk)
+    if (count_strobe && !count_value.final_word)
+      record_counts[{count_value.previous, count_value.address}] <= count_value.data;
+
+  always_ff @(posedge sys_clk or posedge power_rst)
+    if (power_rst) begin
+      counts_valid <= 1'b0;
+      counts_limit <= '0;
+    end else if (count_strobe) begin
+      counts_valid <= count_value.final_word;
+      if (count_value.final_word) counts_limit <= count_value.data;
+    end
 
   // --------------------------------------------------------------------------
   // Packet sequence
@@ -109,7 +147,9 @@ module readout_packetizer
   packet_state_t            state;
   logic                     reading;
   logic                     popped;
-  logic [2:0]               load_index;
+  logic [4:0]               load_index;
+  header_address_t          load_address;
+  logic                     load_intact;
 
   logic                     record_valid;
   logic                     record_data;
@@ -150,6 +190,7 @@ module readout_packetizer
   logic        descriptor_match;
   logic        level_nonzero;
   logic        level_enough;
+  logic        counts_match;
   logic        compare_valid;
 
   assign target     = abort_pending ? abort_limit : record_sequence;
@@ -163,6 +204,7 @@ module readout_packetizer
       descriptor_match <= 1'b0;
       level_nonzero    <= 1'b0;
       level_enough     <= 1'b0;
+      counts_match     <= 1'b0;
     end else begin
       target_later     <= target != next_sequence && !difference[31];
       target_stale     <= difference[31];
@@ -170,6 +212,7 @@ module readout_packetizer
       descriptor_match <= descriptor_valid && descriptor_sequence == next_sequence;
       level_nonzero    <= fifo_level != '0;
       level_enough     <= fifo_level >= (FIFO_LOG2_DEPTH+1)'(remaining);
+      counts_match     <= counts_valid && counts_limit == abort_limit;
     end
 
   // --------------------------------------------------------------------------
@@ -188,8 +231,9 @@ module readout_packetizer
 
   // An aborted closing header of the last two integrations opened before a
   // DSP reset takes its fields from the records that came with the limit,
-  // unless the descriptor of that integration is held already.
-  assign load_before = abort_pending && target_next && record_before_limit.valid;
+  // unless the descriptor of that integration is held already. The load
+  // waits for the count words of that limit.
+  assign load_before = abort_pending && target_next && before_limit_valid;
 
   always_comb begin
     start_close      = 1'b0;
@@ -206,8 +250,8 @@ module readout_packetizer
       if (abort_pending) begin
         if (target_stale)
           clear_abort = 1'b1;
-        else if (!descriptor_match && (load_before || (!target_later && record_at_limit.valid)))
-          load_record = 1'b1;
+        else if (!descriptor_match && (load_before || (!target_later && at_limit_valid)))
+          load_record = counts_match;
         else
           start_close = 1'b1;
       end else if (record_valid) begin
@@ -236,22 +280,21 @@ module readout_packetizer
   // Each header word and each FIFO entry is sent as four bytes. The first
   // byte of a word is taken from the word itself and the other three from
   // the word register. The header word is prepared a cycle ahead, for the
-  // next word to start.
-  logic        transfer;
-  logic        word_start;
-  logic        in_payload;
-  logic [2:0]  header_index;
-  logic [31:0] header_word;
-  logic [31:0] staged_header;
-  logic [31:0] source_word;
-  logic [31:0] described_word;
-  logic [15:0] first_bin;
-  logic [15:0] bin_count;
+  // next word to start, from a word index that steps as each word starts.
+  logic            transfer;
+  logic            word_start;
+  logic            in_payload;
+  header_address_t header_index;
+  logic [31:0]     header_word;
+  logic [31:0]     staged_header;
+  logic [31:0]     source_word;
+  logic [31:0]     described_word;
+  logic [15:0]     first_bin;
+  logic [15:0]     bin_count;
 
   assign transfer     = stream_valid && stream_ready;
   assign word_start   = position[1:0] == 2'b00;
-  assign in_payload   = position[POSITION_W-1:5] != '0;  // header of 32 bytes
-  assign header_index = position[4:2] + 3'(position[1:0] != 2'b00);
+  assign in_payload   = !sending_close && position[POSITION_W-1:5] != '0;  // data header of 32 bytes
 
   assign first_bin = sending_close ? 16'h0000
                    : 16'(sent & PACKET_W'(PACKETS_A_SPECTRUM - 1)) * 16'(PACKET_BINS);
@@ -297,15 +340,14 @@ module readout_packetizer
   // --------------------------------------------------------------------------
   // Packet sequence registers
   // --------------------------------------------------------------------------
-  logic          done_seen;
-  logic          packet_confirmed;
-  logic          load_from_before;
-  reset_record_t load_source;
-  logic [31:0]   load_word;
-  logic [2:0]    load_address;
-  logic          load_write;
-  logic [31:0]   load_word_held;
-  logic [2:0]    load_address_held;
+  logic            done_seen;
+  logic            packet_confirmed;
+  logic            load_from_before;
+  reset_record_t   load_source;
+  logic [31:0]     load_word;
+  logic            header_write;
+  logic [31:0]     header_write_data;
+  header_address_t header_write_address;
 
   // A packet counts as sent only when the MAC reports the end of its frame,
   // so a packet cut off by a sys reset is sent again or left uncounted.
@@ -315,17 +357,38 @@ module readout_packetizer
 
   assign packet_confirmed = state == P_CONFIRM && done_seen && !local_rst;
 
-  // Record words in descriptor order, at their header word addresses
+  // Record words in descriptor order, loaded at their header word addresses.
+  // A count is read a cycle ahead of its word, and the count words are
+  // selected by a flag of their own, so the field multiplexer stays that of
+  // the five words before them.
+  logic [31:0] record_count;
+  logic        load_counts;
+
   assign load_source = load_from_before ? record_before_limit : record_at_limit;
 
+  // Header word of the next descriptor word: words 1 to 4 go to header words
+  // 2 to 5, the delays past the bin fields to 7, and the counts to 8 on.
+  header_address_t next_load_address;
+
+  assign next_load_address = load_address == HEADER_ADDRESS_W'(5) ? HEADER_ADDRESS_W'(7) : load_address + 1'b1;
+
+  always_ff @(posedge sys_clk) begin
+    record_count <= load_source.closed
+                  ? record_counts[{load_from_before, load_index[3:0] - 4'(WORD_COUNT_0 - 1)}] : 32'd0;
+    load_counts  <= state == P_LOAD && int'(load_index) >= WORD_COUNT_0 - 1;
+  end
+
   always_comb
-    case (load_index)
-      3'd0:    begin load_word = load_source.seconds;                                 load_address = 3'd2; end
-      3'd1:    begin load_word = load_source.ticks;                                   load_address = 3'd3; end
-      3'd2:    begin load_word = load_source.closed ? load_source.frames : 32'd0;    load_address = 3'd4; end
-      3'd3:    begin load_word = {load_source.set_id, 16'h0000};                      load_address = 3'd5; end
-      default: begin load_word = load_source.delays;                                  load_address = 3'd7; end
-    endcase
+    if (load_counts)
+      load_word = record_count;
+    else
+      case (load_index[2:0])
+        3'(WORD_SECONDS):   load_word = load_source.seconds;
+        3'(WORD_TICKS):     load_word = load_source.ticks;
+        3'(WORD_FRAMES):    load_word = load_source.closed ? load_source.frames : 32'd0;
+        3'(WORD_SET_FLAGS): load_word = {load_source.set_id, 16'h0000};
+        default:            load_word = load_source.delays;
+      endcase
 
   always_ff @(posedge sys_clk or posedge power_rst)
     if (power_rst) begin
@@ -333,6 +396,7 @@ module readout_packetizer
       reading            <= 1'b0;
       popped             <= 1'b0;
       load_index         <= '0;
+      load_address       <= '0;
       record_valid       <= 1'b0;
       record_data        <= 1'b0;
       record_type        <= ENDING_NONE;
@@ -344,6 +408,7 @@ module readout_packetizer
       header_flags       <= '0;
       header_described   <= 1'b0;
       position           <= '0;
+      header_index       <= '0;
       word               <= '0;
       next_word          <= '0;
       stream_valid       <= 1'b0;
@@ -373,7 +438,8 @@ module readout_packetizer
             record_valid <= 1'b0;
           end else if (load_record) begin
             state            <= P_LOAD;
-            load_index       <= '0;
+            load_index       <= 5'(WORD_SECONDS);
+            load_address     <= HEADER_ADDRESS_W'(2);
             load_from_before <= load_before;
           end else if (start_close || start_data) begin
             state            <= P_SEND;
@@ -385,11 +451,12 @@ module readout_packetizer
             if (start_close && close_type == ENDING_ABORTED) header_flags[FLAG_ABORTED] <= 1'b1;
             if (start_close && close_type == ENDING_OVERRUN) header_flags[FLAG_OVERRUN] <= 1'b1;
             position         <= POSITION_W'(1);
+            header_index     <= HEADER_ADDRESS_W'(HEADER_SEQUENCE);
             word             <= {STREAM_MAGIC[7:0], 6'd0, start_close ? close_type : 2'd0, 8'(sent)};
             stream_valid     <= 1'b1;
             stream_data      <= STREAM_MAGIC[15:8];
             stream_last      <= 1'b0;
-            stream_length    <= start_close ? 16'(HEADER_BYTES) : 16'(DATA_BYTES);
+            stream_length    <= start_close ? 16'(CLOSE_BYTES) : 16'(DATA_BYTES);
           end
 
         P_FETCH:
@@ -398,7 +465,8 @@ module readout_packetizer
             case (entry_class)
               CLASS_DESCRIPTOR: begin
                 state               <= P_DESCRIPTOR;
-                load_index          <= 3'd1;
+                load_index          <= 5'(WORD_SECONDS);
+                load_address        <= HEADER_ADDRESS_W'(2);
                 remaining           <= ENTRY_COUNT_W'(DESCRIPTOR_WORDS - 1);
                 descriptor_sequence <= entry_payload;
               end
@@ -422,7 +490,8 @@ module readout_packetizer
         P_DESCRIPTOR: begin
           if (descriptor_pop) remaining <= remaining - 1'b1;
           if (popped) begin
-            load_index <= load_index + 1'b1;
+            load_index   <= load_index + 1'b1;
+            load_address <= next_load_address;
             if (int'(load_index) == WORD_SET_FLAGS) descriptor_flags <= entry_payload[15:0];
             if (int'(load_index) == DESCRIPTOR_WORDS - 1) state <= P_IDLE;
           end
@@ -439,11 +508,12 @@ module readout_packetizer
         P_SEND:
           if (transfer) begin
             position    <= position + 1'b1;
-            stream_last <= position == (sending_close ? POSITION_W'(HEADER_BYTES - 1)
+            stream_last <= position == (sending_close ? POSITION_W'(CLOSE_BYTES - 1)
                                                       : POSITION_W'(DATA_BYTES - 1));
             if (word_start) begin
-              stream_data <= source_word[31:24];
-              word        <= source_word[23:0];
+              stream_data  <= source_word[31:24];
+              word         <= source_word[23:0];
+              header_index <= header_index + 1'b1;
             end else begin
               case (position[1:0])
                 2'd1:    stream_data <= word[23:16];
@@ -466,8 +536,9 @@ module readout_packetizer
           end
 
         P_LOAD: begin
-          load_index <= load_index + 1'b1;
-          if (load_index == 3'd4) begin
+          load_index   <= load_index + 1'b1;
+          load_address <= next_load_address;
+          if (int'(load_index) == DESCRIPTOR_WORDS - 1) begin
             state               <= P_IDLE;
             descriptor_sequence <= next_sequence;
             descriptor_flags    <= (load_source.valid && load_source.closed) ? load_source.flags : 16'h0000;
@@ -482,33 +553,28 @@ module readout_packetizer
       if (state == P_SEND && popped) next_word <= entry_payload;
     end
 
-  // Header words 2 to 7 hold the descriptor words 1 to 5, with the delays
-  // moved past the bin fields.
-  always_ff @(posedge sys_clk)
-    if (state == P_DESCRIPTOR && popped && !local_rst)
-      header_memory[int'(load_index) == WORD_DELAYS ? 3'd7 : load_index + 3'd1] <= entry_payload;
-    else if (load_write)
-      header_memory[load_address_held] <= load_word_held;
-
-  // Record words are written a cycle after they are picked, so the word
-  // multiplexer is not in front of the memory. The last write falls in the
+  // Descriptor and record words are written a cycle after they are picked,
+  // so no multiplexer is in front of the memory. The last write falls in the
   // first P_IDLE cycle, in which no decision is taken.
   always_ff @(posedge sys_clk or posedge power_rst)
-    if (power_rst) load_write <= 1'b0;
-    else           load_write <= state == P_LOAD && !local_rst;
+    if (power_rst) header_write <= 1'b0;
+    else           header_write <= ((state == P_DESCRIPTOR && popped) || state == P_LOAD) && !local_rst;
 
   always_ff @(posedge sys_clk) begin
-    load_word_held    <= load_word;
-    load_address_held <= load_address;
+    header_write_data    <= state == P_DESCRIPTOR ? entry_payload : load_word;
+    header_write_address <= load_address;
   end
+
+  always_ff @(posedge sys_clk)
+    if (header_write) header_memory[header_write_address] <= header_write_data;
 
   // --------------------------------------------------------------------------
   // Descriptor validity and closing state, kept through a sys reset
   // --------------------------------------------------------------------------
   always_ff @(posedge sys_clk or posedge power_rst)
     if (power_rst) compare_valid <= 1'b0;
-    else           compare_valid <= state == P_IDLE && !fetch && !limit_strobe_delayed && !clear_abort
-                                 && !local_rst;
+    else           compare_valid <= state == P_IDLE && !fetch && !limit_strobe_delayed && !count_strobe
+                                 && !clear_abort && !local_rst;
 
   always_ff @(posedge sys_clk or posedge power_rst)
     if (power_rst) begin
@@ -518,18 +584,26 @@ module readout_packetizer
       sent                 <= '0;
       abort_pending        <= 1'b0;
       abort_limit          <= '0;
+      load_intact          <= 1'b0;
       limit_strobe_delayed <= 1'b0;
-      record_at_limit      <= '0;
-      record_before_limit  <= '0;
+      at_limit_valid       <= 1'b0;
+      before_limit_valid   <= 1'b0;
     end else begin
       if (state == P_FETCH && popped && entry_class == CLASS_DESCRIPTOR && !local_rst)
         descriptor_valid <= 1'b0;
-      else if (state == P_LOAD && load_index == 3'd0 && !local_rst)
+      else if (load_record && !local_rst)
         descriptor_valid <= 1'b0;
       else if (state == P_DESCRIPTOR && popped && int'(load_index) == DESCRIPTOR_WORDS - 1 && !local_rst)
         descriptor_valid <= 1'b1;
-      else if (state == P_LOAD && load_index == 3'd4 && !local_rst)
-        descriptor_valid <= 1'b1;
+      else if (state == P_LOAD && int'(load_index) == DESCRIPTOR_WORDS - 1 && !local_rst)
+        descriptor_valid <= load_intact && !count_strobe && !limit_strobe;
+
+      // A new limit or count word during a load tears the loaded record, so
+      // the load is not taken and is made again.
+      if (load_record)
+        load_intact <= !limit_strobe;
+      else if (state == P_LOAD && (count_strobe || limit_strobe))
+        load_intact <= 1'b0;
 
       // The next number is kept one ahead in its own register, which the
       // comparison with the abort limit uses as well.
@@ -547,8 +621,8 @@ module readout_packetizer
       if (limit_strobe_delayed) begin
         abort_pending       <= limit_value.limit_valid;
         abort_limit         <= limit_value.limit;
-        record_at_limit     <= limit_value.last;
-        record_before_limit <= limit_value.previous;
+        at_limit_valid      <= limit_value.last.valid;
+        before_limit_valid  <= limit_value.previous.valid;
       end else if (clear_abort) begin
         abort_pending <= 1'b0;
       end

@@ -21,14 +21,19 @@ package readout_pkg;
   localparam logic [1:0] ENDING_OVERRUN  = 2'd3;
 
   // Descriptor words, in the order they are pushed. Word 4 holds the set ID
-  // in its upper half and the flags in its lower half.
+  // in its upper half and the flags in its lower half. Words 6 to 20 hold
+  // the saturation and frame flag counts, count k in word WORD_COUNT_0 + k.
   localparam int WORD_SEQUENCE    = 0;
   localparam int WORD_SECONDS     = 1;
   localparam int WORD_TICKS       = 2;
   localparam int WORD_FRAMES      = 3;
   localparam int WORD_SET_FLAGS   = 4;
   localparam int WORD_DELAYS      = 5;
-  localparam int DESCRIPTOR_WORDS = 6;
+  localparam int WORD_COUNT_0     = 6;
+  localparam int COUNTS           = 15;
+  localparam int DESCRIPTOR_WORDS = WORD_COUNT_0 + COUNTS;
+
+  localparam int COUNT_ADDRESS_W  = 4;
 
   // Record of an integration kept in the power-up domain for the aborted
   // closing headers of a DSP reset. Frames and flags are known only once the
@@ -56,11 +61,23 @@ package readout_pkg;
 
   localparam int LIMIT_W = $bits(limit_word_t);
 
+  // Count words of the reset records, sent one at a time after each limit.
+  // A final word carries the limit that the words belong to.
+  typedef struct packed {
+    logic                       final_word;
+    logic                       previous;
+    logic [COUNT_ADDRESS_W-1:0] address;
+    logic [31:0]                data;
+  } count_word_t;
+
+  localparam int COUNT_WORD_W = $bits(count_word_t);
+
   // --------------------------------------------------------------------------
   // Stream packets
   // --------------------------------------------------------------------------
   localparam logic [15:0] STREAM_MAGIC = 16'h5353;
   localparam int          HEADER_BYTES = 32;
+  localparam int          CLOSE_BYTES  = HEADER_BYTES + 4 * COUNTS;
   localparam int          MAX_PACKET_BINS = 128;
 
   function automatic int packet_bins(input int log2_bins);

@@ -25,6 +25,9 @@ module readout_unit
   input  logic [31:0]        close_sequence,
   input  logic [31:0]        close_frames,
   input  logic [15:0]        close_flags,
+  input  logic               close_count_valid,
+  input  logic [3:0]         close_count_index,
+  input  logic [31:0]        close_count,
 
   input  logic               bank_retired,
   input  logic               bank_retired_bank,
@@ -75,6 +78,9 @@ module readout_unit
   logic                     limit_load;
   limit_word_t              limit_value;
   logic                     limit_ready;
+  logic                     count_load;
+  count_word_t              count_value;
+  logic                     count_ready;
 
   readout_engine #(.LOG2_BINS(LOG2_BINS)) u_engine (
     .dsp_clk               (dsp_clk),
@@ -90,6 +96,9 @@ module readout_unit
     .close_sequence_in     (close_sequence),
     .close_frames_in       (close_frames),
     .close_flags_in        (close_flags),
+    .close_count_valid_in  (close_count_valid),
+    .close_count_index_in  (close_count_index),
+    .close_count_in        (close_count),
     .bank_retired_in       (bank_retired),
     .bank_retired_bank_in  (bank_retired_bank),
     .bank_write_start_in   (bank_write_start),
@@ -108,7 +117,10 @@ module readout_unit
     .fifo_in_reset         (fifo_wr_in_reset),
     .limit_load            (limit_load),
     .limit_value           (limit_value),
-    .limit_ready           (limit_ready)
+    .limit_ready           (limit_ready),
+    .count_load            (count_load),
+    .count_value           (count_value),
+    .count_ready           (count_ready)
   );
 
   // --------------------------------------------------------------------------
@@ -121,6 +133,8 @@ module readout_unit
   logic                     fifo_reset_pending;
   logic                     limit_strobe;
   limit_word_t              limit_data;
+  logic                     count_strobe;
+  count_word_t              count_data;
 
   readout_fifo #(
     .WIDTH      (ENTRY_W),
@@ -157,6 +171,19 @@ module readout_unit
     .dst_data   (limit_data)
   );
 
+  // The reset records' count words follow the limit in the same domains
+  cdc_word #(.WIDTH(COUNT_WORD_W)) u_counts (
+    .src_clk    (dsp_clk),
+    .src_rst    (dsp_power_rst),
+    .src_load   (count_load),
+    .src_data   (count_value),
+    .src_ready  (count_ready),
+    .dst_clk    (sys_clk),
+    .dst_rst    (sys_power_rst),
+    .dst_strobe (count_strobe),
+    .dst_data   (count_data)
+  );
+
   // --------------------------------------------------------------------------
   // Packetizer
   // --------------------------------------------------------------------------
@@ -171,6 +198,8 @@ module readout_unit
     .fifo_reset_pending (fifo_reset_pending),
     .limit_strobe       (limit_strobe),
     .limit_value        (limit_data),
+    .count_strobe       (count_strobe),
+    .count_value        (count_data),
     .stream_valid       (stream_valid),
     .stream_data        (stream_data),
     .stream_last        (stream_last),

@@ -284,7 +284,15 @@ module ssb_top
   logic [31:0] close_sequence;
   logic [31:0] close_frames;
   logic [15:0] close_flags;
+  logic        close_count_valid;
+  logic [3:0]  close_count_index;
+  logic [31:0] close_count;
   logic [31:0] next_sequence;
+
+  // Count words of the closing record, not yet produced by the sequencer
+  assign close_count_valid = 1'b0;
+  assign close_count_index = '0;
+  assign close_count       = '0;
 
   logic        cal_point_strobe;
   logic [BIN_W+11:0] cal_point;
@@ -566,6 +574,9 @@ module ssb_top
     .close_sequence        (close_sequence),
     .close_frames          (close_frames),
     .close_flags           (close_flags),
+    .close_count_valid     (close_count_valid),
+    .close_count_index     (close_count_index),
+    .close_count           (close_count),
     .bank_retired          (bank_retired),
     .bank_retired_bank     (bank_retired_bank),
     .bank_write_start      (bank_write_start),

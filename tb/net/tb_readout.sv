@@ -54,6 +54,9 @@ module tb_readout;
   logic [31:0]        close_sequence    = '0;
   logic [31:0]        close_frames      = '0;
   logic [15:0]        close_flags       = '0;
+  logic               close_count_valid = 1'b0;
+  logic [3:0]         close_count_index = '0;
+  logic [31:0]        close_count       = '0;
   logic               bank_retired          = 1'b0;
   logic               bank_retired_bank     = 1'b0;
   logic               bank_write_start      = 1'b0;
@@ -108,6 +111,8 @@ module tb_readout;
   function automatic logic [15:0] flags_of(int k);    return 16'((k * 37 + 5) & 11'h7FF);    endfunction
   function automatic logic [31:0] delays_of(int k);   return {8'(k + 13), 8'(k + 12), 8'(k + 11), 8'(k + 10)};
   endfunction
+  function automatic logic [31:0] count_of(int k, int index);  return 32'(32'h5A00_0000 + 4096 * k + index);
+  endfunction
 
   function automatic logic [ACC_W-1:0] sum_of(int k, int spectrum, int bin);
     logic [ACC_W-1:0] value;
@@ -137,8 +142,16 @@ module tb_readout;
     repeat (count) @(negedge dsp_clk);
   endtask
 
+  // The count words come one a cycle just before the closing record
   task automatic close_integration(int k);
+    for (int index = 0; index < COUNTS; index++) begin
+      @(negedge dsp_clk);
+      close_count_valid = 1'b1;
+      close_count_index = 4'(index);
+      close_count       = count_of(k, index);
+    end
     @(negedge dsp_clk);
+    close_count_valid = 1'b0;
     integration_close = 1'b1;
     close_sequence    = 32'(k);
     close_frames      = frames_of(k);
@@ -377,7 +390,7 @@ module tb_readout;
     end
 
     // Closing headers in order, once each, after the integration's data
-    check(data.size() == HEADER_BYTES, $sformatf("closing header of %0d bytes", data.size()));
+    check(data.size() == CLOSE_BYTES, $sformatf("closing header of %0d bytes", data.size()));
     check(k == last_closed + 1, $sformatf("closing header of %0d after that of %0d", k, last_closed));
     check(closes_sent[k] == 0, $sformatf("second closing header of %0d", k));
     closes_sent[k]++;

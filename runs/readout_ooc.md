@@ -168,3 +168,53 @@ and the FIFO's read accept into the block RAM read enable on seed 4 (5.57 ns).
 The utilization is 1,988 TRELLIS_COMB (1,986 at 798c3d8), 2,428 TRELLIS_FF, 24 TRELLIS_RAMW and 1 DP16KD.
 Yosys reports 1,516 LUT4, 125 CCU2C and 24 TRELLIS_DPR16X4. The crossing delays and hold were not read in
 this run.
+
+## 9 Saturation and flag counts
+
+The closing header grows by the 15 count fields of release 1.1. The engine writes the count words of the
+closing record into one block RAM (four integrations of 16 words of 32 bits, by sequence number modulo 4),
+straight from the sequencer, and pushes them as descriptor words 6 to 20. After each DSP reset it reads the
+count words of the two reset records from their slots and sends them one at a time through a second word
+crossing (cdc_word, dsp_clk to sys_clk), with a final word that names the limit. The packetizer keeps the
+descriptor's counts in its header memory (now 32 words of LUT RAM) and the reset records' counts in a
+32-word LUT RAM, and loads a reset record only once the copy for its own limit is whole. It now reads the
+reset records' other fields where the limit crossing holds them, instead of keeping two copies of its own.
+
+`make readout-ooc READOUT_SEEDS="1 2"` was run on 5a6ce0d and on the RTL of this change, with the settings
+of section 8. The table below gives the utilization of seed 1 from the nextpnr report.
+
+| Resource                | 5a6ce0d | Counts | Change |
+|-------------------------|---------|--------|--------|
+| TRELLIS_COMB            | 1,944   | 2,523  | +579   |
+| TRELLIS_FF              | 2,428   | 2,317  | -111   |
+| TRELLIS_RAMW            | 24      | 48     | +24    |
+| DP16KD                  | 1       | 2      | +1     |
+
+Yosys reports 1,857 LUT4, 140 CCU2C, 48 TRELLIS_DPR16X4 and 2 DP16KD (1,472, 125, 24 and 1 on 5a6ce0d).
+The 24 new LUT RAM blocks are the packetizer's second header memory block (8) and the reset records' counts
+(16). The flip-flops fall because the 324 bits of the packetizer's record copies are gone. The four readout
+EBRs of the budget are now all used, two by the host link, one by the record FIFO and one by the counts.
+
+The table below gives the maximum frequency after routing. Both seeds meet 167 MHz on both clocks.
+
+| Seed | sys_clk, 5a6ce0d | sys_clk, counts | dsp_clk, 5a6ce0d | dsp_clk, counts |
+|------|------------------|-----------------|------------------|-----------------|
+| 1    | 176.74 MHz       | 180.44 MHz      | 180.02 MHz       | 171.67 MHz      |
+| 2    | 183.45 MHz       | 170.47 MHz      | 177.59 MHz       | 174.31 MHz      |
+
+    seed 2: Max frequency for clock 'sys_clk': 170.47 MHz (PASS at 167.00 MHz)
+    seed 2: Max frequency for clock 'dsp_clk': 174.31 MHz (PASS at 167.00 MHz)
+
+The largest routed delay between the clocks is 2.30 ns from dsp_clk to sys_clk and 1.70 ns back on seed 1,
+2.70 and 1.65 ns on seed 2, against the 8.0 ns bound. Both are reset nets of the new crossing's joint reset.
+
+The first build kept the count table in LUT RAM (64 words, read by both the engine and the copy) and used
+2,757 TRELLIS_COMB and 2,629 TRELLIS_FF. It missed sys_clk at 155.8 and 157.4 MHz, on the header word index
+adder in front of the larger header memory, and dsp_clk at 163.3 MHz on seed 1, on the shared read address of
+the count table. The later builds missed sys_clk on the record word multiplexer, the header memory write
+address and the packetizer's decision. The fixes, each run through the readout testbench first, were these. The count table moved into a block RAM with its output registered
+once more in the fabric, and the engine and the copy wait two cycles after each address. The header word
+index became a register that steps as each word starts. A count is read from the record memory a cycle ahead
+and selected by a flag of its own, the header memory is written from one registered port, and the packetizer
+takes its decisions from the records' valid bits registered with the limit. Seeds 3 and 4, hold and the
+full-size design were not run on this change.
