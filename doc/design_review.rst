@@ -280,9 +280,10 @@ the interface. The findings are listed below.
      - System unit testbench (make sim-system): records with a wrong magic, seal and length, a short
        length and a changed bit refused, image writes refused before the record erase, golden REBOOT
        refused without a valid check. Boot testbench (make sim-boot): REBOOT refused with the record
-       erased and after a truncated update with a record of the whole image. Power cut in mid-update,
-       power-up into golden, REBOOT refused and a good update accepted: boot testbench case, not run
-       yet.
+       erased and after a truncated update with a record of the whole image. Run power_cut: power
+       removed while an image page programs and again while the record programs, golden at each
+       power-up with check result 2, REBOOT refused, image writes refused until the record is erased
+       again, then a complete update checked valid and REBOOT into it.
    * - C4
      - A confirm key refused in the last cycle before the watchdog expires lost its answer, because
        PROGRAMN went low at once. The host's retry then reached the golden image, which accepted the
@@ -302,8 +303,9 @@ the interface. The findings are listed below.
        (KEEPALIVE) and reloaded by every word on the ctrl_clk register bus, returns to golden by the
        watchdog's path when it expires.
      - System unit testbench (make sim-system): reload by reads, a read at the last edge, expiry at
-       exactly the time, refusal after it and PROGRAMN one delay later. Keep-alive return seen from the
-       host: boot testbench case, not run yet.
+       exactly the time, refusal after it and PROGRAMN one delay later. Boot testbench run keepalive:
+       off after configuration, held by system and flash block requests, not held by network block
+       requests, expiry seen from the host and the return to golden.
    * - C6
      - The watchdog runs inside the image it supervises, so a regression that stops ctrl_clk or
        loses the PROGRAMN constraint kills the host link and the watchdog together.
@@ -352,8 +354,10 @@ the interface. The findings are listed below.
      - Lesser
      - The JEDEC ID is read at every start. Program and erase are refused unless the manufacturer
        byte is neither 0x00 nor 0xFF and the capacity byte is 0x18 to 0x20 (16 MiB or more).
-     - System unit testbench (make sim-system): FLASH_ID and the supported bit after start-up. Small
-       flash refused: boot testbench case with the flash models' capacity setting, not run yet.
+     - System unit testbench (make sim-system): FLASH_ID and the supported bit after start-up, and
+       capacity bytes 0x17 to 0x20 and makers 0x00 and 0xFF at start-up. Boot testbench run
+       small_flash: an 8 MiB part under a valid primary, every program and erase refused, check
+       result 5 and REBOOT refused.
 
 The reviewer also worked cases that hold: tone tables at the start check's limits, the reciprocal
 bound, the interpolation end points, K = 12 at 64 bins and K = 128 at full size, the flash map's
@@ -365,7 +369,10 @@ image sizes and the PROGRAMN pulse.
 The changed sections of the Spectrometer Specification (6.3 and 6.7) and of the Interface
 Specification (2.5, 5.2, 5.5, 5.8, the flash map and the flash and system registers) were read
 against the requirements by a reviewer with no part in them, who worked cases through the text and
-the RTL. No finding below has been fixed yet, and none has a testbench case of its own.
+the RTL. No finding below has been fixed yet. S1, S10 and S11 have cases in the system unit
+testbench (make sim-system) that follow the proposed fix and fail on the current RTL: capacity
+bytes 0x19 and 0x20 refused, a JEDEC ID read by command 4 that neither refuses nor opens program and
+erase, and KEEPALIVE times of 1 and 9 ms refused with status 2.
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,7 @@ SIM_BOOT_INC     := $(wildcard $(SIM_BOOT_RTL_DIR)/*/*.svh)
 SIM_BOOT_BENCH   := tb/top/tb_top_pkg.sv tb/top/rgmii_host.sv tb/top/spi_flash_model.sv tb/boot/tb_boot.sv
 SIM_BOOT_DEPENDS := $(SIM_BOOT_BENCH) tb/boot/configuration.svh tb/boot/boot_scenarios.svh mk/sim_boot.mk
 SIM_BOOT_PARAMS  := -GLOG2_BINS=6 -GN_MIN_FRAMES=4 -GTICKS_PER_SECOND=12500 -GPOR_LOG2=10 \
-                    -GWATCHDOG_CYCLES=15000 -GDELAY_CYCLES=5000
+                    -GWATCHDOG_CYCLES=15000 -GDELAY_CYCLES=5000 -GKEEPALIVE_UNIT=500
 
 .PHONY: sim-boot
 

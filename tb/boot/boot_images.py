@@ -191,11 +191,16 @@ def images():
     # Built for the LFE5U-45F, with every CRC correct
     wrong_id = image(GOLDEN_BASE, USERCODE_PRIMARY, IDCODE_45F)
 
+    # A later build of the primary design, one frame longer, so that it
+    # differs from the first in length, contents and CRC-32
+    new = image(GOLDEN_BASE, USERCODE_PRIMARY, frames=FRAMES + 1)
+
     return {
         "golden": golden,
         "primary": primary,
         "primary_bad_crc": bytes(bad_crc),
         "primary_wrong_id": wrong_id,
+        "primary_new": new,
         "jump": jump(GOLDEN_BASE),
     }
 

@@ -13,9 +13,13 @@ localparam int SYS_SCRATCH    = 'h0010;
 localparam int SYS_RESETS     = 'h0014;
 localparam int SYS_REBOOT     = 'h0018;
 localparam int SYS_WATCHDOG   = 'h001C;
+localparam int SYS_KEEPALIVE  = 'h0020;
+localparam int SYS_ALIVE_LEFT = 'h0024;
+localparam int NET_REQUESTS   = 'h0130;
 localparam int FLASH_ADDRESS  = 'h0600;
 localparam int FLASH_COMMAND  = 'h0604;
 localparam int FLASH_STATUS   = 'h0608;
+localparam int FLASH_ID       = 'h060C;
 localparam int FLASH_CHECK    = 'h0610;
 localparam int FLASH_CRC      = 'h0614;
 localparam int FLASH_BUFFER   = 'h0680;
@@ -37,12 +41,15 @@ localparam int CHUNK_BYTES     = 128;
 
 localparam logic [31:0] RECORD_MAGIC = 32'h5353_4255;
 localparam int          CHECK_VALID  = 1;
+localparam int          CHECK_NO_RECORD   = 2;
+localparam int          CHECK_UNSUPPORTED = 5;
 
 // ----------------------------------------------------------------------------
 // Images
 // ----------------------------------------------------------------------------
 byte unsigned golden_image   [$];
 byte unsigned primary_image  [$];
+byte unsigned new_image      [$];
 byte unsigned bad_crc_image  [$];
 byte unsigned wrong_id_image [$];
 byte unsigned jump_image     [$];
@@ -68,14 +75,16 @@ endtask
 task automatic load_images();
   read_hex("golden", golden_image);
   read_hex("primary", primary_image);
+  read_hex("primary_new", new_image);
   read_hex("primary_bad_crc", bad_crc_image);
   read_hex("primary_wrong_id", wrong_id_image);
   read_hex("jump", jump_image);
 endtask
 
-// Contents written at commissioning through JTAG, before the first power-up
+// Contents written at commissioning through JTAG, before the first power-up.
+// A part smaller than the flash map holds them at its wrapped addresses.
 task automatic place(input int address, ref byte unsigned data [$]);
-  foreach (data[index]) flash.memory[address + index] = data[index];
+  foreach (data[index]) flash.memory[int'(flash.wrap(24'(address + index)))] = data[index];
 endtask
 
 // Texts are chosen with if statements here and below, because the
@@ -304,34 +313,38 @@ task automatic flash_command(input int address, input int code, input int expect
   end
 endtask
 
-// Record erase, image erase, program of the first `written` bytes, then a
-// read-back of the whole image that counts the bytes that differ. Only an
-// image read back whole gets its record and the check (specification
-// section 8.4, step 2).
-task automatic update_primary(ref byte unsigned data [$], input int written, input string what,
-                              output int differences);
+// Record erase first, then the image sectors (specification section 8.2)
+task automatic erase_for_update(input int length, input string what);
+  logic [31:0] status_word;
+  flash_wait(status_word);
+  flash_command(FLASH_RECORD, COMMAND_ERASE, 0, what);
+  for (int address = 0; address < length; address += SECTOR_BYTES)
+    flash_command(FLASH_PRIMARY + address, COMMAND_ERASE, 0, what);
+endtask
+
+// Buffer load of 128 bytes of data from offset, erased past its end
+task automatic load_buffer(ref byte unsigned data [$], input int offset, input string what);
   logic [31:0] words [64];
   logic [31:0] rdata [64];
   int          status;
-  byte unsigned expected;
-  byte unsigned got;
-  logic [31:0] status_word;
+  for (int index = 0; index < CHUNK_BYTES; index++)
+    words[index / 4][8 * (3 - index % 4) +: 8] = offset + index < data.size() ? data[offset + index] : 8'hFF;
+  bus(2, FLASH_BUFFER, 32, words, status, rdata);
+  check(status == 0, $sformatf("%s: FLASH_BUFFER write answered %0d", what, status));
+endtask
 
-  flash_wait(status_word);
-  flash_command(FLASH_RECORD, COMMAND_ERASE, 0, what);
-  for (int address = 0; address < data.size(); address += SECTOR_BYTES)
-    flash_command(FLASH_PRIMARY + address, COMMAND_ERASE, 0, what);
-
-  for (int offset = 0; offset < written; offset += CHUNK_BYTES) begin
-    for (int index = 0; index < CHUNK_BYTES; index++) begin
-      expected = offset + index < data.size() ? data[offset + index] : 8'hFF;
-      words[index / 4][8 * (3 - index % 4) +: 8] = expected;
-    end
-    bus(2, FLASH_BUFFER, 32, words, status, rdata);
-    check(status == 0, $sformatf("%s: FLASH_BUFFER write answered %0d", what, status));
+task automatic program_pages(ref byte unsigned data [$], input int first, input int last, input string what);
+  for (int offset = first; offset < last; offset += CHUNK_BYTES) begin
+    load_buffer(data, offset, what);
     flash_command(FLASH_PRIMARY + offset, COMMAND_PROGRAM, 0, what);
   end
+endtask
 
+task automatic read_back(ref byte unsigned data [$], input string what, output int differences);
+  logic [31:0]  words [64];
+  logic [31:0]  rdata [64];
+  int           status;
+  byte unsigned got;
   differences = 0;
   for (int offset = 0; offset < data.size(); offset += CHUNK_BYTES) begin
     flash_command(FLASH_PRIMARY + offset, COMMAND_READ, 0, what);
@@ -342,23 +355,33 @@ task automatic update_primary(ref byte unsigned data [$], input int written, inp
       if (got != data[offset + index]) differences++;
     end
   end
+endtask
+
+// Record erase, image erase, program of the first `written` bytes, then a
+// read-back of the whole image that counts the bytes that differ. Only an
+// image read back whole gets its record and the check (specification
+// section 8.4, step 2).
+task automatic update_primary(ref byte unsigned data [$], input int written, input string what,
+                              output int differences);
+  erase_for_update(data.size(), what);
+  program_pages(data, 0, written, what);
+  read_back(data, what, differences);
   event_line($sformatf("%s: %0d of %0d bytes written, read back with %0d bytes different", what, written,
                        data.size(), differences));
   if (differences == 0) write_record(data, CHECK_VALID, what);
 endtask
 
-// Program the record of data, run the check and expect its result
-task automatic write_record(ref byte unsigned data [$], input int expected, input string what);
-  logic [31:0]  words [64];
-  logic [31:0]  rdata [64];
-  logic [31:0]  value;
-  int           status;
+// Record of data into the buffer, the rest of the page erased
+task automatic load_record(ref byte unsigned data [$], input string what);
   byte unsigned record [$];
   record_of(data, record);
-  for (int index = 0; index < CHUNK_BYTES; index++)
-    words[index / 4][8 * (3 - index % 4) +: 8] = index < record.size() ? record[index] : 8'hFF;
-  bus(2, FLASH_BUFFER, 32, words, status, rdata);
-  check(status == 0, $sformatf("%s: FLASH_BUFFER write of the record answered %0d", what, status));
+  load_buffer(record, 0, {what, ", record"});
+endtask
+
+// Program the record of data, run the check and expect its result
+task automatic write_record(ref byte unsigned data [$], input int expected, input string what);
+  logic [31:0] value;
+  load_record(data, what);
   flash_command(FLASH_RECORD, COMMAND_PROGRAM, 0, what);
   flash_command(0, COMMAND_CHECK, 0, what);
   read(FLASH_CHECK, value);
@@ -715,6 +738,347 @@ task automatic scenario_no_jump();
 endtask
 
 // ----------------------------------------------------------------------------
+// Power cut, keep-alive, small flash and control reset
+// ----------------------------------------------------------------------------
+// Power is removed once a program has reached the flash: the page keeps its
+// first `kept` bytes, the flash comes back idle and the image is gone
+task automatic power_cut(input int page, input int programs, input int kept, input string what);
+  bit reached;
+  reached = 1'b0;
+  for (int step = 0; step < 5000 && !reached; step++) begin
+    #100.0;
+    reached = flash.programs > programs && flash.busy;
+  end
+  check(reached, $sformatf("%s: the program at %06x never reached the flash", what, page));
+  for (int index = kept; index < CHUNK_BYTES; index++) flash.memory.delete(page + index);
+  flash.busy          = 1'b0;
+  flash.write_enabled = 1'b0;
+  clear("power cut");
+  event_line($sformatf("%s: power removed while the flash programmed %06x, %0d bytes of the page kept", what, page,
+                       kept));
+  #20000.0;
+endtask
+
+// Start a program of the buffer at address and return once it is accepted
+task automatic start_program(input int address, input string what);
+  int status;
+  write(FLASH_ADDRESS, 32'(address));
+  try_write(FLASH_COMMAND, 32'(COMMAND_PROGRAM), status);
+  check(status == 0, $sformatf("%s: program at %06x answered %0d", what, address, status));
+endtask
+
+// After power returns, the golden image finds no record, and REBOOT is
+// refused and pulls no PROGRAMN
+task automatic expect_no_record(input string what);
+  logic [31:0] value;
+  int          status;
+  int          pulses;
+  pulses = programn_pulses;
+  read(FLASH_CHECK, value);
+  check(value[2:0] == CHECK_NO_RECORD && !value[8],
+        $sformatf("%s: FLASH_CHECK %08x, expected result 2 (no record) and bit 8 clear", what, value));
+  expect_read(FLASH_CRC, 32'd0, {what, ", FLASH_CRC"});
+  try_write(SYS_REBOOT, REBOOT_KEY, status);
+  check(status == 2, $sformatf("%s: REBOOT answered %0d, expected 2", what, status));
+  #(20.0 * real'(DELAY_CYCLES) + 20000.0);
+  check(programn_pulses == pulses, $sformatf("%s: PROGRAMN after a refused REBOOT", what));
+  expect_golden({what, ", a reboot delay after the refused REBOOT"});
+endtask
+
+// An update of a new primary over a valid one, cut by power loss while an
+// image page programs and again while the record programs. The golden
+// image comes back each time, refuses REBOOT, and the next complete update
+// starts the new primary.
+task automatic scenario_power_cut();
+  logic [31:0] value;
+  int          differences;
+  int          status;
+  int          programs;
+
+  commission(1'b1, 1'b0);
+  power_up_golden("power-up");
+  read(FLASH_CHECK, value);
+  check(value[2:0] == CHECK_VALID, $sformatf("power-up: FLASH_CHECK %08x with the first primary", value));
+
+  // Cut in the third of five image pages
+  erase_for_update(new_image.size(), "update cut in an image page");
+  program_pages(new_image, 0, 2 * CHUNK_BYTES, "update cut in an image page");
+  load_buffer(new_image, 2 * CHUNK_BYTES, "update cut in an image page");
+  programs = flash.programs;
+  start_program(FLASH_PRIMARY + 2 * CHUNK_BYTES, "update cut in an image page");
+  power_cut(FLASH_PRIMARY + 2 * CHUNK_BYTES, programs, 64, "update cut in an image page");
+  power_up_golden("power restored after the cut in an image page");
+  check(loads_are(DESIGN_GOLDEN, DESIGN_GOLDEN) && programn_pulses == 0 && power_ups == 2,
+        $sformatf("after the cut in an image page: loads %s, %0d PROGRAMN pulses", load_list(), programn_pulses));
+  expect_no_record("after the cut in an image page");
+
+  // The update does not resume where it stopped: the image sectors stay
+  // closed until the record sector is erased again
+  programs = flash.programs;
+  load_buffer(new_image, 2 * CHUNK_BYTES, "resumed update");
+  flash_command(FLASH_PRIMARY + 2 * CHUNK_BYTES, COMMAND_PROGRAM, 2, "program resumed after the power cut");
+  check(flash.programs == programs, "a program of the image without a record erase reached the flash");
+
+  // Cut in the record program, magic and length kept. The host's read-back
+  // before the record is left out here, since it changes nothing in the flash.
+  erase_for_update(new_image.size(), "update cut in the record");
+  program_pages(new_image, 0, new_image.size(), "update cut in the record");
+  load_record(new_image, "update cut in the record");
+  programs = flash.programs;
+  start_program(FLASH_RECORD, "update cut in the record");
+  power_cut(FLASH_RECORD, programs, 8, "update cut in the record");
+  power_up_golden("power restored after the cut in the record");
+  expect_no_record("after the cut in the record");
+
+  // A complete update, then REBOOT into it
+  update_primary(new_image, new_image.size(), "complete update", differences);
+  check(differences == 0, $sformatf("complete update: %0d bytes differ on read-back", differences));
+  expect_read(FLASH_CRC, crc32(new_image), "complete update, FLASH_CRC");
+  check(flash_holds(FLASH_PRIMARY, new_image), "the new primary is not in the flash at 300000");
+  reboot("REBOOT into the new primary");
+  expect_primary(1'b0, "REBOOT into the new primary");
+  check(loads_are(DESIGN_GOLDEN, DESIGN_GOLDEN, DESIGN_GOLDEN, DESIGN_PRIMARY) && programn_pulses == 1 &&
+        failed_loads == 0 && running_bootaddr == FLASH_GOLDEN,
+        $sformatf("after the complete update: loads %s, %0d PROGRAMN pulses, %0d failed", load_list(),
+                  programn_pulses, failed_loads));
+endtask
+
+// Keep-alive: off after configuration, held by requests to the system and
+// flash blocks, and expired by a host that only reaches the network block.
+// The expiry returns the confirmed primary to the golden image.
+localparam int  ALIVE_UNITS = 10;
+localparam real UNIT_NS     = 20.0 * real'(KEEPALIVE_UNIT);
+localparam real ALIVE_NS    = real'(ALIVE_UNITS) * UNIT_NS;
+
+task automatic scenario_keepalive();
+  logic [31:0] value;
+  int          status;
+  real         sent;
+  real         answered;
+  real         previous_sent;
+  real         previous_answered;
+  real         deadline;
+  real         earliest;
+  real         latest;
+  int          fewest;
+  int          most;
+  int          polls;
+  int          lowest;
+  bit          silent;
+  bit          ready;
+
+  commission(1'b1, 1'b0);
+  power_up_golden("power-up");
+  expect_read(SYS_KEEPALIVE, 32'd0, "golden KEEPALIVE");
+  expect_read(SYS_ALIVE_LEFT, 32'd0, "golden ALIVE_LEFT");
+  try_write(SYS_KEEPALIVE, 32'h0001_0000 | ALIVE_UNITS, status);
+  check(status == 2, $sformatf("KEEPALIVE write in the golden image answered %0d, expected 2", status));
+  expect_read(SYS_KEEPALIVE, 32'd0, "golden KEEPALIVE after the refused write");
+
+  reboot("REBOOT into the primary");
+  write(SYS_WATCHDOG, CONFIRM_KEY);
+  expect_primary(1'b1, "after CONFIRM");
+  expect_read(SYS_KEEPALIVE, 32'd0, "KEEPALIVE after configuration");
+  expect_read(SYS_ALIVE_LEFT, 32'd0, "ALIVE_LEFT with the keep-alive off");
+
+  // Off by default: silence for twice the time used below changes nothing
+  #(2.0 * ALIVE_NS);
+  expect_primary(1'b1, "silent for two keep-alive times with the keep-alive off");
+  check(loads_are(DESIGN_GOLDEN, DESIGN_PRIMARY) && programn_pulses == 1,
+        $sformatf("keep-alive off: loads %s, %0d PROGRAMN pulses", load_list(), programn_pulses));
+
+  write(SYS_KEEPALIVE, 32'h0001_0000 | ALIVE_UNITS);
+  expect_read(SYS_KEEPALIVE, 32'h0001_0000 | ALIVE_UNITS, "KEEPALIVE once enabled");
+  previous_sent = $realtime;
+  expect_read(SYS_IMAGE, 32'h0000_000A, "IMAGE with the keep-alive running");
+  previous_answered = $realtime;
+
+  // Requests 0.6 of the time apart, alternately to the flash and system
+  // blocks, for five times the time. Each ALIVE_LEFT read returns the time
+  // less the whole units since the word before it, which the host brackets
+  // by the send and answer times of the two requests.
+  deadline = $realtime + 5.0 * ALIVE_NS;
+  polls    = 0;
+  lowest   = ALIVE_UNITS;
+  while ($realtime < deadline) begin
+    #(0.6 * ALIVE_NS);
+    sent = $realtime;
+    if (polls % 2 == 0) try_read(FLASH_STATUS, value, status);
+    else                try_read(SYS_ALIVE_LEFT, value, status);
+    answered = $realtime;
+    check(status == 0, $sformatf("keep-alive running: request %0d answered %0d", polls, status));
+    if (polls % 2 == 1) begin
+      fewest = ALIVE_UNITS - int'($floor((answered - previous_sent) / UNIT_NS));
+      most   = ALIVE_UNITS - int'($floor((sent - previous_answered) / UNIT_NS));
+      check(int'(value) >= fewest && int'(value) <= most,
+            $sformatf("ALIVE_LEFT %0d, expected %0d to %0d after %0.1f us", value, fewest, most,
+                      (sent - previous_answered) / 1000.0));
+      if (int'(value) < lowest) lowest = int'(value);
+    end
+    previous_sent     = sent;
+    previous_answered = answered;
+    polls++;
+  end
+  expect_read(SYS_VERSION, {PRIMARY_MAJOR, PRIMARY_MINOR}, "five keep-alive times with requests, primary VERSION");
+  expect_read(SYS_IMAGE, 32'h0000_000A, "five keep-alive times with requests, IMAGE");
+  check(programn_pulses == 1, $sformatf("%0d PROGRAMN pulses while requests kept coming", programn_pulses));
+  event_line($sformatf("keep-alive held by %0d requests over %0.1f us, ALIVE_LEFT down to %0d of %0d", polls,
+                       5.0 * ALIVE_NS / 1000.0, lowest, ALIVE_UNITS));
+
+  // Network block only after a last SCRATCH write. The system block refuses
+  // from the expiry, and PROGRAMN follows the reboot delay later.
+  previous_sent = $realtime;
+  write(SYS_SCRATCH, 32'h00C0_FFEE);
+  previous_answered = $realtime;
+  host.response_wait   = 20000;
+  host.retry_limit     = 0;
+  host.silence_allowed = 1'b1;
+  silent = 1'b0;
+  ready  = 1'b0;
+  deadline = previous_answered + ALIVE_NS + 20.0 * real'(DELAY_CYCLES) + 200000.0;
+  while (!silent && $realtime < deadline) begin
+    #20000.0;
+    if (!ready && $realtime > previous_answered + ALIVE_NS + 10000.0 &&
+        $realtime < previous_answered + ALIVE_NS + 20.0 * real'(DELAY_CYCLES) - 30000.0) begin
+      try_read(SYS_DEVICE_ID, value, status);
+      check(status == 2, $sformatf("DEVICE_ID read after the keep-alive time answered %0d, expected 2", status));
+      ready = 1'b1;
+    end
+    try_read(NET_REQUESTS, value, status);
+    silent = status < 0;
+  end
+  host.response_wait   = 250000;
+  host.retry_limit     = 4;
+  host.silence_allowed = 1'b0;
+  check(silent && ready, $sformatf("keep-alive expiry: device silent %0d, system block read after the time %0d",
+                                   silent, ready));
+  wait_answer(3000.0, silent);
+  check(silent, "no answer after the keep-alive's reconfiguration");
+  expect_golden("keep-alive expired");
+  check(loads_are(DESIGN_GOLDEN, DESIGN_PRIMARY, DESIGN_GOLDEN) && programn_pulses == 2 && failed_loads == 0,
+        $sformatf("after the keep-alive expiry: loads %s, %0d PROGRAMN pulses", load_list(), programn_pulses));
+
+  // The SCRATCH write is sampled between its send and its answer, and
+  // PROGRAMN falls the time, the reboot delay and 2 cycles after that edge
+  earliest = previous_sent + ALIVE_NS + 20.0 * real'(DELAY_CYCLES + 2);
+  latest   = previous_answered + ALIVE_NS + 20.0 * real'(DELAY_CYCLES + 2) + 40.0;
+  check(programn_fell_at >= earliest && programn_fell_at <= latest,
+        $sformatf("keep-alive PROGRAMN at %0.3f us, expected %0.3f to %0.3f us", programn_fell_at / 1000.0,
+                  earliest / 1000.0, latest / 1000.0));
+  event_line($sformatf("keep-alive PROGRAMN %0.3f us after the last system block word was answered",
+                       (programn_fell_at - previous_answered) / 1000.0));
+endtask
+
+// An 8 MiB part (JEDEC capacity byte 0x17) under a golden image and a
+// primary with a valid record: the check ends as "flash not supported",
+// every program and erase is refused and nothing reaches the flash, so the
+// wrapped writes never land in the golden image, and REBOOT is refused
+task automatic scenario_small_flash();
+  logic [31:0] value;
+  int          status;
+  int          programs;
+  int          erases;
+  int          pulses;
+
+  flash.jedec_id      = 24'hEF_4017;
+  flash.capacity_log2 = 23;
+  commission(1'b1, 1'b0);
+  power_up_golden("power-up on an 8 MiB flash");
+  expect_read(FLASH_ID, 32'h00EF_4017, "FLASH_ID of the 8 MiB part");
+  read(FLASH_CHECK, value);
+  check(value[2:0] == CHECK_UNSUPPORTED && !value[8] && !value[9],
+        $sformatf("8 MiB part: FLASH_CHECK %08x, expected result 5 (flash not supported), bits 8 and 9 clear", value));
+  expect_read(FLASH_CRC, 32'd0, "8 MiB part, FLASH_CRC");
+
+  programs = flash.programs;
+  erases   = flash.erases;
+  load_buffer(new_image, 0, "8 MiB part");
+  flash_command(FLASH_RECORD, COMMAND_ERASE, 2, "record erase on the 8 MiB part");
+  flash_command(FLASH_PRIMARY, COMMAND_ERASE, 2, "image erase on the 8 MiB part");
+  flash_command(FLASH_PRIMARY, COMMAND_PROGRAM, 2, "image program on the 8 MiB part");
+  flash_command(FLASH_RECORD, COMMAND_PROGRAM, 2, "record program on the 8 MiB part");
+  flash_command(FLASH_USER_DATA, COMMAND_ERASE, 2, "user data erase on the 8 MiB part");
+  flash_command('h80_0000, COMMAND_ERASE, 2, "erase at 800000, 000000 on the 8 MiB part");
+  flash_command('h80_0000, COMMAND_PROGRAM, 2, "program at 800000, 000000 on the 8 MiB part");
+  check(flash.programs == programs && flash.erases == erases,
+        $sformatf("8 MiB part: %0d programs and %0d erases reached the flash", flash.programs - programs,
+                  flash.erases - erases));
+  check(flash_holds(FLASH_GOLDEN, golden_image) && flash_holds(FLASH_PRIMARY, primary_image),
+        "8 MiB part: the golden or primary image changed in the flash");
+
+  flash_command(0, COMMAND_CHECK, 0, "check on the 8 MiB part");
+  read(FLASH_CHECK, value);
+  check(value[2:0] == CHECK_UNSUPPORTED, $sformatf("8 MiB part: FLASH_CHECK %08x after a check command", value));
+
+  pulses = programn_pulses;
+  try_write(SYS_REBOOT, REBOOT_KEY, status);
+  check(status == 2, $sformatf("8 MiB part: REBOOT answered %0d, expected 2", status));
+  #(20.0 * real'(DELAY_CYCLES) + 20000.0);
+  check(programn_pulses == pulses && loads_are(DESIGN_GOLDEN),
+        $sformatf("8 MiB part: loads %s, %0d PROGRAMN pulses", load_list(), programn_pulses));
+  expect_golden("8 MiB part, after the refused REBOOT");
+endtask
+
+// A control reset while the flash erases a user data sector: FLASH_STATUS
+// bit 0 reads 1 until the flash is idle, and the erase completes. A poll
+// that reads bit 0 clear while the flash is still busy at its answer was
+// sampled while the flash was busy.
+task automatic scenario_control_reset_busy();
+  logic [31:0] value;
+  int          status;
+  int          erases;
+  int          busy_polls;
+  real         busy_ns;
+  real         acknowledged;
+  real         released;
+  bit          idle;
+
+  commission(1'b0, 1'b0);
+  flash.memory[FLASH_USER_DATA] = 8'h5A;
+  power_up_golden("power-up");
+
+  busy_ns       = flash.busy_ns;
+  flash.busy_ns = 20.0 * real'(DELAY_CYCLES) + 100000.0;
+  erases        = flash.erases;
+  write(FLASH_ADDRESS, 32'(FLASH_USER_DATA));
+  write(FLASH_COMMAND, 32'(COMMAND_ERASE));
+  write(SYS_RESETS, 32'h0000_0100);
+  acknowledged = $realtime;
+  event_line("control reset requested during an erase of user data");
+
+  @(negedge golden.ctrl_rst);
+  released = $realtime;
+  check(flash.erases == erases + 1 && flash.busy,
+        $sformatf("the erase was not running in the flash at the control reset's release at %0.1f us",
+                  released / 1000.0));
+  #(acknowledged + 22.0 * real'(DELAY_CYCLES) - $realtime);
+
+  busy_polls = 0;
+  idle       = 1'b0;
+  for (int poll = 0; poll < 200 && !idle; poll++) begin
+    read(FLASH_STATUS, value);
+    idle = !value[0];
+    if (value[0] && flash.busy) busy_polls++;
+    check(value[0] || !flash.busy, "FLASH_STATUS bit 0 clear after a control reset while the flash erases");
+    if (!idle) #5000.0;
+  end
+  check(idle, "FLASH_STATUS bit 0 still set 200 polls after the control reset");
+  check(busy_polls > 0, "no FLASH_STATUS poll fell while the flash was still busy after the control reset");
+  check(!value[1], $sformatf("FLASH_STATUS %08x after the start-up", value));
+  check(flash.erases == erases + 1 && flash.read_byte(24'(FLASH_USER_DATA)) == 8'hFF,
+        $sformatf("erase cut by the control reset: %0d erases, first byte %02x", flash.erases - erases,
+                  flash.read_byte(24'(FLASH_USER_DATA))));
+  read(FLASH_CHECK, value);
+  check(value[2:0] == CHECK_NO_RECORD, $sformatf("FLASH_CHECK %08x after the start-up", value));
+  event_line($sformatf("FLASH_STATUS bit 0 read set in %0d polls while the flash erased after the control reset",
+                       busy_polls));
+  flash.busy_ns = busy_ns;
+  expect_golden("after the control reset");
+  check(loads_are(DESIGN_GOLDEN) && programn_pulses == 0,
+        $sformatf("control reset: loads %s, %0d PROGRAMN pulses", load_list(), programn_pulses));
+endtask
+
+// ----------------------------------------------------------------------------
 // Dispatch
 // ----------------------------------------------------------------------------
 bit started = 1'b0;
@@ -739,7 +1103,12 @@ endtask
 `BOOT_SCENARIO("truncated", scenario_truncated())
 `BOOT_SCENARIO("no_jump",  scenario_no_jump())
 `BOOT_SCENARIO("reboot_busy", scenario_reboot_busy())
+`BOOT_SCENARIO("power_cut", scenario_power_cut())
+`BOOT_SCENARIO("keepalive", scenario_keepalive())
+`BOOT_SCENARIO("small_flash", scenario_small_flash())
+`BOOT_SCENARIO("control_reset_busy", scenario_control_reset_busy())
 
 function automatic bit known_scenario(input string name);
-  return name inside {"power_up", "update", "confirm", "bad_image", "truncated", "no_jump", "reboot_busy"};
+  return name inside {"power_up", "update", "confirm", "bad_image", "truncated", "no_jump", "reboot_busy",
+                      "power_cut", "keepalive", "small_flash", "control_reset_busy"};
 endfunction

@@ -22,6 +22,8 @@ import boot_images  # noqa: E402
 # with this text in its log (the planted fault), or None
 # Longest first, so that two jobs finish together
 RUNS = [
+    ("power_cut", "power_cut", 12000, [], None),
+    ("keepalive", "keepalive", 8000, [], None),
     ("bad_image", "bad_image", 8000, [], None),
     ("confirm",   "confirm",   8000, [], None),
     ("update",    "update",    8000, [], None),
@@ -31,6 +33,8 @@ RUNS = [
     ("power_up",  "power_up",  8000, [], None),
     ("no_jump",   "no_jump",   8000, ["+fallback=none"], None),
     ("reboot_busy", "reboot_busy", 8000, [], None),
+    ("control_reset_busy", "control_reset_busy", 8000, [], None),
+    ("small_flash", "small_flash", 8000, [], None),
 ]
 
 RUN_FLAGS = ["+verilator+quiet", "+verilator+rand+reset+2", "+verilator+seed+1"]
@@ -70,7 +74,7 @@ def run_one(run, args):
 
 
 def image_format_check(args):
-    """The scenario images against the Project Trellis reader: two must load, the bad-CRC one must not."""
+    """The scenario images against the Project Trellis reader: three must load, the bad-CRC one must not."""
     tool = shutil.which("ecpunpack")
     if tool is None:
         return "image format against ecpunpack", False, "-", 0.0, ["ecpunpack not found"]
@@ -81,7 +85,7 @@ def image_format_check(args):
     lines = []
     ok = True
     for name, usercode, want_ok in (("golden", "474c4431", True), ("primary", "50524d31", True),
-                                    ("primary_bad_crc", None, False)):
+                                    ("primary_new", "50524d31", True), ("primary_bad_crc", None, False)):
         path = os.path.join(folder, f"{name}.bit")
         with open(path, "wb") as handle:
             handle.write(images[name])

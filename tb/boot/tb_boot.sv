@@ -18,6 +18,7 @@ module tb_boot;
   parameter int          LOG2_PPS_WAIT    = 17;
   parameter logic [31:0] WATCHDOG_CYCLES  = 32'd15_000;
   parameter int          DELAY_CYCLES     = 5_000;
+  parameter int          KEEPALIVE_UNIT   = 500;
 
   localparam logic [15:0] GOLDEN_MAJOR  = 16'd1;
   localparam logic [15:0] GOLDEN_MINOR  = 16'd0;
@@ -187,7 +188,8 @@ module tb_boot;
     .VERSION_MAJOR    (PRIMARY_MAJOR),
     .VERSION_MINOR    (PRIMARY_MINOR),
     .WATCHDOG_CYCLES  (WATCHDOG_CYCLES),
-    .DELAY_CYCLES     (DELAY_CYCLES)
+    .DELAY_CYCLES     (DELAY_CYCLES),
+    .KEEPALIVE_UNIT   (KEEPALIVE_UNIT)
   ) primary (
     .adc_dco      (4'b0),
     .adc_data     (24'd0),
@@ -307,9 +309,9 @@ module tb_boot;
     ref_on        = !$test$plusargs("reference_absent");
     stop_at_error = $test$plusargs("stop_at_error");
     load_images();
-    event_line($sformatf("config scenario=%s watchdog_cycles=%0d delay_cycles=%0d por_log2=%0d fallback_jump=%0d plant_crc_ignored=%0d reference=%0d",
-                         scenario, WATCHDOG_CYCLES, DELAY_CYCLES, POR_LOG2, fallback_jump, plant_crc_ignored,
-                         ref_on));
+    event_line($sformatf("config scenario=%s watchdog_cycles=%0d delay_cycles=%0d keepalive_unit=%0d por_log2=%0d fallback_jump=%0d plant_crc_ignored=%0d reference=%0d",
+                         scenario, WATCHDOG_CYCLES, DELAY_CYCLES, KEEPALIVE_UNIT, POR_LOG2, fallback_jump,
+                         plant_crc_ignored, ref_on));
     start_scenario(scenario);
     #1.0;
     if (!known_scenario(scenario)) begin

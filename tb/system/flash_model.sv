@@ -41,6 +41,10 @@ module flash_model #(
   int          enables;
   int unsigned written_addresses [$];
 
+  // The ID that the part answers with, which a testbench can change to
+  // stand in for another part or for a corrupted read
+  logic [23:0] jedec_id = JEDEC_ID;
+
   // A frame cut off inside a byte is a fault unless the testbench allows it
   // around a reset. An allowed one is counted and executes nothing, as a
   // flash ignores a command whose chip select rises off a byte boundary.
@@ -69,7 +73,7 @@ module flash_model #(
   function automatic logic [7:0] response_byte(int index);
     unique case (opcode)
       8'h05:   return {6'd0, write_enable, busy()};
-      8'h9F:   return index == 0 ? JEDEC_ID[23:16] : index == 1 ? JEDEC_ID[15:8] : JEDEC_ID[7:0];
+      8'h9F:   return index == 0 ? jedec_id[23:16] : index == 1 ? jedec_id[15:8] : jedec_id[7:0];
       8'h03:   return peek(address + index);
       default: return 8'hFF;
     endcase

@@ -917,6 +917,16 @@ module tb_system;
     case_end("control reset edges");
   endtask
 
+  // Power-up of the second primary image alone
+  task automatic power_up_unconfirmed();
+    @(negedge ctrl_clk);
+    unconfirmed_power_rst = 1'b1;
+    unconfirmed_rst       = 1'b1;
+    wait_cycles(5);
+    unconfirmed_power_rst = 1'b0;
+    unconfirmed_rst       = 1'b0;
+  endtask
+
   // ==========================================================================
   // Confirm key in the last cycles before the expiry
   // ==========================================================================
@@ -939,12 +949,7 @@ module tb_system;
     what     = $sformatf("CONFIRM with %0d cycles left", cycles_left);
     confirms = cycles_left >= 2;
 
-    @(negedge ctrl_clk);
-    unconfirmed_power_rst = 1'b1;
-    unconfirmed_rst       = 1'b1;
-    wait_cycles(5);
-    unconfirmed_power_rst = 1'b0;
-    unconfirmed_rst       = 1'b0;
+    power_up_unconfirmed();
     wait (programn_low[UNCONFIRMED] === 1'b0);
     pulses = programn_pulses[UNCONFIRMED];
 
@@ -999,12 +1004,7 @@ module tb_system;
     string                what;
     what = $sformatf("DEVICE_ID read with %0d cycles left", cycles_left);
 
-    @(negedge ctrl_clk);
-    unconfirmed_power_rst = 1'b1;
-    unconfirmed_rst       = 1'b1;
-    wait_cycles(5);
-    unconfirmed_power_rst = 1'b0;
-    unconfirmed_rst       = 1'b0;
+    power_up_unconfirmed();
 
     wait_cycles(WATCHDOG_CYCLES - 200);
     unconfirmed_bus.access(1'b0, 16'h001C, '0, 64, result);
@@ -1386,9 +1386,9 @@ module tb_system;
   // ==========================================================================
   // Keep-alive
   // ==========================================================================
-  // Reads at 4 units keep the image, a read sampled in the last cycle of the
+  // Reads at 9 units keep the image, a read sampled in the last cycle of the
   // time still reloads it, and with no request it expires after exactly
-  // 5 units. From then on every request is refused and PROGRAMN follows by
+  // 10 units. From then on every request is refused and PROGRAMN follows by
   // the reboot delay.
   task automatic keepalive();
     reg_bus_pkg::result_t result;
@@ -1396,14 +1396,9 @@ module tb_system;
     int                   last;
     int                   expiry;
     int                   pulses;
-    localparam int        TIME = 5;
+    localparam int        TIME = 10;
 
-    @(negedge ctrl_clk);
-    unconfirmed_power_rst = 1'b1;
-    unconfirmed_rst       = 1'b1;
-    wait_cycles(5);
-    unconfirmed_power_rst = 1'b0;
-    unconfirmed_rst       = 1'b0;
+    power_up_unconfirmed();
     pulses = programn_pulses[UNCONFIRMED];
 
     read_ok(UNCONFIRMED, 16'h0008, value);
@@ -1459,6 +1454,153 @@ module tb_system;
   endtask
 
   // ==========================================================================
+  // JEDEC capacity rule
+  // ==========================================================================
+  // The flash answers with another ID from the next control reset on. Only
+  // a manufacturer other than 0x00 and 0xFF with capacity byte 0x18 (16 MiB)
+  // is accepted. Under any other ID program and erase are refused without
+  // reaching the flash, and a check ends as "flash not supported".
+  task automatic restart_with_id(logic [23:0] id, string what);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    bit          failed;
+    int          ack_cycle;
+    flash_wait({what, ": idle before the control reset"}, status);
+    u_chip.jedec_id = id;
+    access(PRIMARY, 1'b1, 16'h0014, 32'(1) << DOMAIN_CONTROL, rdata, failed, ack_cycle);
+    check(!failed, {what, ": control reset command answered err"});
+    wait (ctrl_rst === 1'b1);
+    @(negedge ctrl_rst);
+    wait_cycles(2);
+    flash_wait({what, ": start-up"}, status);
+  endtask
+
+  // A program or erase that must be refused. One that is taken anyway is
+  // run to its end, so that the next case starts with the updater idle.
+  task automatic flash_write_refused(logic [23:0] address, logic [2:0] code, string what);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    bit          failed;
+    int          ack_cycle;
+    int          writes;
+    writes = u_chip.written_addresses.size();
+    write_expect(FLASH, 16'h0600, 32'(address), 1'b0, {what, ": FLASH_ADDRESS write"});
+    access(FLASH, 1'b1, 16'h0604, 32'(code), rdata, failed, ack_cycle);
+    check(failed, {what, ": answered status 0, expected a refusal"});
+    flash_wait(what, status);
+    check(u_chip.written_addresses.size() == writes, {what, ": reached the flash"});
+  endtask
+
+  task automatic flash_write_taken(logic [23:0] address, logic [2:0] code, string what);
+    logic [31:0] status;
+    int          writes;
+    writes = u_chip.written_addresses.size();
+    flash_command(address, code, 1'b0, what);
+    flash_wait(what, status);
+    check(!status[1], {what, ": ended with an error"});
+    check(u_chip.written_addresses.size() == writes + 1, {what, ": did not reach the flash"});
+  endtask
+
+  task automatic capacity_rule(logic [23:0] id, bit accepted, string part);
+    logic [31:0] value;
+    logic [31:0] status;
+    string       what;
+    if (accepted) what = $sformatf("JEDEC ID %06h (%s) accepted", id, part);
+    else          what = $sformatf("JEDEC ID %06h (%s) refused", id, part);
+    restart_with_id(id, what);
+    read_ok(FLASH, 16'h060C, value);
+    check(value == {8'h00, id}, $sformatf("%s: FLASH_ID %08h after start-up", what, value));
+    read_ok(FLASH, 16'h0610, value);
+    check(value[9] == accepted, $sformatf("%s: FLASH_CHECK %08h, bit 9 expected %0b", what, value, accepted));
+    if (accepted) begin
+      flash_write_taken(24'h62_0000, COMMAND_ERASE, {what, ": erase of user data at 0x620000"});
+    end else begin
+      flash_write_refused(24'h62_0000, COMMAND_ERASE, {what, ": erase of user data at 0x620000"});
+      flash_write_refused(24'h62_0000, COMMAND_PROGRAM, {what, ": program of user data at 0x620000"});
+      flash_write_refused(24'h5F_0000, COMMAND_ERASE, {what, ": erase of the record sector"});
+      flash_command(24'h0, COMMAND_CHECK, 1'b0, {what, ": check"});
+      flash_wait({what, ": check"}, status);
+      read_ok(FLASH, 16'h0610, value);
+      check(value[2:0] == CHECK_UNSUPPORTED && !primary_valid,
+            $sformatf("%s: FLASH_CHECK %08h after a check, expected result 5", what, value));
+      read_ok(FLASH, 16'h0614, value);
+      check(value == 0, $sformatf("%s: FLASH_CRC %08h after a check, expected 0", what, value));
+    end
+    check(u_chip.faults == 0, $sformatf("%s: %0d flash protocol faults", what, u_chip.faults));
+    case_end(what);
+  endtask
+
+  // Start-up with one ID, then command 4 with the flash answering another
+  task automatic id_read_by_command(logic [23:0] start_id, logic [23:0] read_id, string what);
+    logic [31:0] value;
+    logic [31:0] status;
+    restart_with_id(start_id, what);
+    u_chip.jedec_id = read_id;
+    flash_command(24'h0, COMMAND_JEDEC, 1'b0, {what, ": command 4"});
+    flash_wait({what, ": command 4"}, status);
+    read_ok(FLASH, 16'h060C, value);
+    check(value == {8'h00, read_id}, $sformatf("%s: FLASH_ID %08h after command 4 read %06h", what, value, read_id));
+    u_chip.jedec_id = 24'hEF_4018;
+  endtask
+
+  // Command 4 reads and shows the ID, but the rule stays as the start-up
+  // decided it: a glitched read (all ones) refuses nothing, and a good read
+  // after an unsupported start-up opens nothing
+  task automatic capacity_rule_at_start_only();
+    string what;
+
+    what = "JEDEC ID read by command 4 after a supported start-up";
+    id_read_by_command(24'hEF_4018, 24'hFF_FFFF, what);
+    flash_write_taken(24'h62_0000, COMMAND_ERASE, {what, ": erase of user data at 0x620000"});
+    flash_write_taken(24'h62_0000, COMMAND_PROGRAM, {what, ": program of user data at 0x620000"});
+    case_end(what);
+
+    what = "JEDEC ID read by command 4 after an unsupported start-up";
+    id_read_by_command(24'hEF_4017, 24'hEF_4018, what);
+    flash_write_refused(24'h62_0000, COMMAND_ERASE, {what, ": erase of user data at 0x620000"});
+    case_end(what);
+
+    restart_with_id(24'hEF_4018, "JEDEC ID of the 16 MiB part again");
+    check(u_chip.faults == 0, $sformatf("%0d flash protocol faults after the capacity cases", u_chip.faults));
+  endtask
+
+  // ==========================================================================
+  // Keep-alive lower limit
+  // ==========================================================================
+  // With the enable bit set, a time below 10 ms is refused with status 2 and
+  // changes nothing, whether the keep-alive is stopped or running. 10 ms
+  // and 65,535 ms are taken, and a stop is always taken.
+  task automatic keepalive_limit();
+    logic [31:0] value;
+    string       what;
+    what = "keep-alive times below 10 ms refused";
+
+    power_up_unconfirmed();
+    write_expect(UNCONFIRMED, 16'h001C, CONFIRM_KEY, 1'b0, {what, ": CONFIRM"});
+
+    write_expect(UNCONFIRMED, 16'h0020, 32'h0001_0001, 1'b1, {what, ": 1 ms while stopped"});
+    write_expect(UNCONFIRMED, 16'h0020, 32'h0001_0009, 1'b1, {what, ": 9 ms while stopped"});
+    read_ok(UNCONFIRMED, 16'h0020, value);
+    check(value == 0, $sformatf("%s: KEEPALIVE %08h after refused writes", what, value));
+    read_ok(UNCONFIRMED, 16'h0008, value);
+    check(value[3:0] == 4'b0010, $sformatf("%s: IMAGE %04b after refused writes", what, value[3:0]));
+
+    write_expect(UNCONFIRMED, 16'h0020, 32'h0001_000A, 1'b0, {what, ": 10 ms"});
+    read_ok(UNCONFIRMED, 16'h0020, value);
+    check(value == 32'h0001_000A, $sformatf("%s: KEEPALIVE %08h after 10 ms was written", what, value));
+    write_expect(UNCONFIRMED, 16'h0020, 32'h0001_0009, 1'b1, {what, ": 9 ms while running"});
+    read_ok(UNCONFIRMED, 16'h0020, value);
+    check(value == 32'h0001_000A, $sformatf("%s: KEEPALIVE %08h after 9 ms was refused", what, value));
+    read_ok(UNCONFIRMED, 16'h0008, value);
+    check(value[3:0] == 4'b1010, $sformatf("%s: IMAGE %04b with the keep-alive running", what, value[3:0]));
+    write_expect(UNCONFIRMED, 16'h0020, 32'h0001_FFFF, 1'b0, {what, ": 65,535 ms"});
+    write_expect(UNCONFIRMED, 16'h0020, 32'h0000_0000, 1'b0, {what, ": stop"});
+    read_ok(UNCONFIRMED, 16'h0008, value);
+    check(value[3:0] == 4'b0010, $sformatf("%s: IMAGE %04b after the stop", what, value[3:0]));
+    case_end(what);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -1498,6 +1640,16 @@ module tb_system;
     expiry_while_busy(DELAY_CYCLES / 2, DELAY_CYCLES + 300);
     for (int left = 1; left < 3; left++) read_at_expiry(left);
     keepalive();
+
+    capacity_rule(24'hEF_4018, 1'b1, "16 MiB");
+    capacity_rule(24'hC2_2018, 1'b1, "16 MiB, another maker");
+    capacity_rule(24'hEF_4017, 1'b0, "8 MiB");
+    capacity_rule(24'hEF_4019, 1'b0, "32 MiB");
+    capacity_rule(24'hEF_4020, 1'b0, "4 GiB");
+    capacity_rule(24'hFF_4018, 1'b0, "maker 0xFF");
+    capacity_rule(24'h00_4018, 1'b0, "maker 0x00");
+    capacity_rule_at_start_only();
+    keepalive_limit();
 
     if (errors != 0) begin
       $display("FAIL system: %0d errors in %0d checks", errors, checks);

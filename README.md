@@ -118,6 +118,9 @@ and f8044c0 met every step but place and route and the packing that depends on i
 - Boot flow: `make sim-boot` powers up into golden, updates the primary, reboots into it, returns to
   golden by the watchdog without CONFIRM, keeps the primary with it, refuses bad-CRC and truncated
   images and a REBOOT during a flash erase, each seen from the host (run record "Boot testbench").
+  Since release 1.0 it also cuts power in the middle of an update, returns a confirmed primary to
+  golden by the keep-alive, refuses an update on an 8 MiB flash and keeps FLASH_STATUS bit 0 set
+  through a control reset while the flash erases (same run record, section 8).
 - Protocol models: four Murphi models of bank ownership, readout and closing headers, register
   replay with host restarts, and the accumulator pipelines pass, and thirteen planted protocol bugs
   are caught (run record "Murphi protocol models").
@@ -194,9 +197,11 @@ tree and is open.
    clock, which clocks only an ODDRX1F. Their budgets are in the pin plan, with assumed figures, and
    every ECP5 figure there is assumed until checked against the data sheet.
 5. The update record, keep-alive, JEDEC capacity check and busy across a control reset are built
-   (Spectrometer Specification, section 8; system bench cases), but the boot-bench cases of a power
-   cut in mid-update, a keep-alive return and a small flash are not written, and review findings S1,
-   S10 and S11 (design review, section 5) are open. The watchdog and keep-alive run inside the image
+   (Spectrometer Specification, section 8) and run in the system and boot testbenches (boot runs
+   power_cut, keepalive, small_flash and control_reset_busy). Review findings S1, S10 and S11 (design
+   review, section 5) are open. Their system testbench cases follow the proposed fixes and fail on
+   this RTL, so `make sim-units2` fails until the fixes are in: capacity bytes 0x19 and 0x20 are
+   accepted, a JEDEC ID read by command 4 re-decides the capacity rule, and KEEPALIVE takes 1 and 9 ms. The watchdog and keep-alive run inside the image
    they supervise (C6). The text below describes release 1.0. The boot path is unproven on a device. If a primary fails to configure after PROGRAMN, the
    fallback relies on the device following the jump sector. A power cut during an update leaves a
    half-written primary that a REBOOT would then try (review finding C3); a confirmed primary whose

@@ -18,6 +18,7 @@ apart by VERSION (1.0 golden, 1.1 primary). The timers were treated as follows.
 |---|---|---|---|
 | watchdog | 3,000,000,000 ctrl_clk cycles (60 s) | 15,000 cycles (300 us) | `WATCHDOG_CYCLES` of ssb_top |
 | REBOOT, RESETS and expiry delay | 50,000 cycles (1 ms) | 5,000 cycles (100 us) | `DELAY_CYCLES` of both tops |
+| keep-alive unit | 50,000 cycles (1 ms) | 500 cycles (10 us) | `KEEPALIVE_UNIT` of ssb_top |
 | power-on reset, production | 2^20 cycles (21 ms) | 2^10 cycles | `POR_LOG2` of ssb_top |
 | power-on reset, golden | 2^20 cycles | 2^10 cycles | `POR_LOG2` of ssb_golden_top |
 | PROGRAMN low | 256 cycles | 256 cycles | not scaled |
@@ -29,7 +30,8 @@ The images are written at build time by tb/boot/boot_images.py into build/boot/i
 image in the command order of the Project Trellis packer (`--spimode fast-read --freq 38.8 --bootaddr`):
 preamble, SPI mode, CRC reset, VERIFY_ID, control register 0 with the multi-boot bit, frames of the
 LFE5U-85F's 142 bytes each with its CRC-16 and a dummy byte, USERCODE with CRC-16, and DONE. Two frames are
-kept instead of 13,294, so an image is three 128-byte pages. The stand-in CRAM holds the BOOTADDR word
+kept instead of 13,294, so an image is three 128-byte pages, and a later build of the primary has three
+frames and five pages. The stand-in CRAM holds the BOOTADDR word
 (address bits 23:16) in byte 0 of frame 0, and the USERCODE names the top that the image holds.
 
 | Image | Bytes | BOOTADDR | USERCODE | Content |
@@ -38,6 +40,7 @@ kept instead of 13,294, so an image is three 128-byte pages. The stand-in CRAM h
 | primary | 379 | 0x000000 | "PRM1" | production top |
 | primary_bad_crc | 379 | 0x000000 | "PRM1" | primary with one bit of frame 1 flipped after packing |
 | primary_wrong_id | 379 | 0x000000 | "PRM1" | primary built for the LFE5U-45F (0x41112043), CRCs correct |
+| primary_new | 524 | 0x000000 | "PRM1" | a later build of the primary, one frame longer |
 | jump | 58 | | | preamble, control register write, JUMP to 0x000000 (fast-read), at 0xFFFF00 |
 
 At commissioning the bench places the golden image at 0x000000 and the jump command in the last 256 bytes
@@ -93,6 +96,10 @@ Each scenario starts at power-up from the commissioned flash. The table gives wh
 | bad_image | update with the bad-CRC image; REBOOT; update with the wrong-ID image; REBOOT | read-back equal both times, so the updater and the host's read-back cannot refuse them; configuration fails ("CRC error in frame 1", "VERIFY_ID 41112043 is not the LFE5U-85F") and golden answers after each REBOOT through the jump sector |
 | truncated | update stopped after its first page; REBOOT anyway | read-back finds 231 of 379 bytes different (the host's step 2 refuses the image); configuration fails ("CRC error in frame 0"), golden answers through the jump sector |
 | no_jump | `+fallback=none`, bad-CRC primary commissioned; REBOOT; power cycle | the device goes silent and stays so for 400 us; after the power cycle golden answers |
+| power_cut | first primary commissioned with its record; record and image erase, two of the new image's five pages programmed, power removed while the third programs (64 of its 128 bytes kept); power-up; REBOOT; program of the third page; record and image erase and all five pages programmed, power removed while the record programs (magic and length kept); power-up; REBOOT; complete update with read-back; REBOOT | check result 1 at the first power-up; after each cut golden answers with FLASH_CHECK result 2, bit 8 clear and FLASH_CRC 0, and REBOOT is answered status 2 with no PROGRAMN a reboot delay and 20 us later; the program without a new record erase is answered status 2 and does not reach the flash; the complete update checks valid with FLASH_CRC equal to its CRC-32, and REBOOT loads the primary from 0x300000, which holds the new image |
+| keepalive | golden: KEEPALIVE and ALIVE_LEFT read, KEEPALIVE 10 written; REBOOT and CONFIRM; 200 us without requests; KEEPALIVE 10 (100 us) written; FLASH_STATUS and ALIVE_LEFT read in turn every 60 us for 500 us; SCRATCH written, then only the network block's REQUESTS read every 20 us, with one DEVICE_ID read between the keep-alive time and PROGRAMN | golden reads 0 and refuses the write with status 2; after CONFIRM KEEPALIVE and ALIVE_LEFT read 0 and the image stays through the quiet time; IMAGE 0xA once enabled; every ALIVE_LEFT read lies between the bounds that the send and answer times of it and of the request before it give; no PROGRAMN while requests come; DEVICE_ID answered status 2; PROGRAMN falls between the SCRATCH write's send and answer times plus the keep-alive time, the delay and 2 cycles; golden answers after |
+| small_flash | the flash model answers JEDEC ID 0xEF4017 and wraps at 8 MiB; golden, jump and a primary with a valid record placed; power-up; erase and program of the record sector, the image, user data and 0x800000 (0x000000 in the part); check; REBOOT | FLASH_ID 0xEF4017, FLASH_CHECK result 5 with bits 8 and 9 clear, FLASH_CRC 0; every program and erase answered status 2, none reaches the flash, golden and primary unchanged; the check ends with result 5; REBOOT answered status 2, no PROGRAMN |
+| control_reset_busy | the flash's erase time set to 200 us; erase of the user data sector 0x600000, then RESETS bit 8; FLASH_STATUS polled every 5 us from 110 us after the acknowledge | the erase still runs in the flash at the control reset's release; no poll reads bit 0 clear while the flash is still busy at its answer, and at least one reads it set while the flash is busy; bit 0 then clears with bit 1 clear, the sector was erased once, and the start-up's check gives result 2 |
 | reboot_busy | primary commissioned, a byte placed at 0x600000, the flash's erase time set to 200 us; erase of the user data sector 0x600000 and REBOOT at once; the erase waited out; REBOOT | the REBOOT answered status 2 while FLASH_STATUS bit 0 still reads 1; no PROGRAMN a reboot delay and 20 us later, nor a reboot delay after the erase has ended, and golden answers both times; one erase reached the flash and the byte reads 0xFF; the REBOOT after the erase loads the primary (VERSION 1.1, IMAGE 4) |
 
 The bad-CRC, wrong-ID and truncated images are therefore refused by the device's configuration logic at
@@ -214,3 +221,95 @@ No RTL defect was found. The observations below are for the known issues.
   been run on a device.
 * The host does not hold the PHY in reset with `phy_reset_n`. Lamp 0, and lamps 2 and 3 of the primary
   image, are not checked.
+
+## 8 Boot safety runs
+
+Four runs were added for the update record, the keep-alive, the JEDEC capacity rule and the busy bit
+across a control reset (Spectrometer Specification, section 8; Interface Specification, sections 5.1 and
+5.7). Their steps and checks are in the table of section 3. The power cut is the bench's own model: once a
+program has reached the flash and set its busy bit, the page's bytes past the kept ones are erased again, the
+flash's busy bit and write enable latch are cleared, the running image is cleared without a PROGRAMN pulse,
+and power returns 20 us later. The keep-alive unit is scaled to 500 ctrl_clk cycles, so a time of 10 is
+100 us.
+
+`make sim-boot` on commit 5a6ce0d with the new runs in the working tree, two jobs, on the shared machine
+(load average 10 to 15), printed
+
+    PASS  image format against ecpunpack             30.2 s (exit -)
+    PASS  power_cut                                  63.2 s (exit 0)
+    PASS  keepalive                                  26.5 s (exit 0)
+    PASS  bad_image                                  55.2 s (exit 0)
+    PASS  confirm                                    17.4 s (exit 0)
+    PASS  update                                     33.0 s (exit 0)
+    PASS  planted: configuration ignores the CRC     24.5 s (exit 1)
+    PASS  truncated                                  16.7 s (exit 0)
+    PASS  power_up                                   10.2 s (exit 0)
+    PASS  no_jump                                    20.3 s (exit 0)
+    PASS  reboot_busy                                16.1 s (exit 0)
+    PASS  control_reset_busy                          6.2 s (exit 0)
+    PASS  small_flash                                 7.2 s (exit 0)
+    run_boot: 13 checks in 164 s of wall time, 2 jobs
+    13 passed, 0 failed
+
+The time of the target before and after the new runs, both measured on this machine under similar load, is
+given below. The build time varies with the load more than with the bench.
+
+| Tree | Checks | Runner wall time | make sim-boot with its build |
+|---|---|---|---|
+| 5a6ce0d | 9 | 109 s | 7 min 5 s |
+| with the new runs | 13 | 164 s | 11 min 38 s |
+
+The new runs simulate 4,098 us (power_cut), 1,753 us (keepalive), 324 us (small_flash) and 389 us
+(control_reset_busy). Lines from their logs:
+
+    1419.100 us: keep-alive held by 9 requests over 500.0 us, ALIVE_LEFT down to 4 of 10
+    1752.550 us: keep-alive PROGRAMN 199.291 us after the last system block word was answered
+     378.000 us: FLASH_STATUS bit 0 read set in 14 polls while the flash erased after the control reset
+
+The new checks were run against planted RTL faults in scratch copies of rtl/, built with
+`SIM_BOOT_RTL_DIR` and run with `run_boot.py` on the four new runs. One copy held the first four faults
+below together, and a second copy the last fault alone. Each run failed on the fault of its own rules,
+with the first error as listed, except for the start-up fault.
+
+| Fault | Run | Errors | First error |
+|---|---|---|---|
+| image sectors writable without a record erase | power_cut | 2 | `program resumed after the power cut: FLASH_COMMAND 2 at 300100 answered 0, expected 2` |
+| keep-alive expires one unit late | keepalive | 1 | `keep-alive PROGRAMN at 1630.491 us, expected 1619.140 to 1621.280 us` |
+| capacity byte 0x17 accepted | small_flash | 12 | `8 MiB part: FLASH_CHECK 00000201, expected result 5 (flash not supported), bits 8 and 9 clear` |
+| start-up ID read without the wait for the flash's busy bit | control_reset_busy | 0 | not caught, see below |
+| status poll of step 1 ignores the busy bit for every command | control_reset_busy | 1 | `FLASH_STATUS bit 0 clear after a control reset while the flash erases` |
+
+The start-up fault is not caught at this level because the golden image's start-up goes on to a check,
+whose own step 1 waits for the busy bit, so FLASH_STATUS bit 0 stays set until the erase ends. The system
+testbench's case "control reset during an erase" runs the updater without the start-up check and caught the
+same fault (`FLASH_STATUS bit 0 cleared at 3863110000, the erase ends at 3882890000`), so the boot run
+covers the golden image's path and the system case the production image's. With the step 1 fault, power_up and reboot_busy
+still passed, since the wait after a command's own program or erase (step 4) holds the bit there.
+
+The small_flash run with the 0x17 fault also showed the hazard of review finding C11: the refused-write
+checks failed and `the golden or primary image changed in the flash`, because an erase at 0x800000 lands on
+0x000000 of an 8 MiB part.
+
+### System testbench cases of review findings S1, S10 and S11
+
+The system testbench (`make sim-system`, part of `make sim-units2`) got cases for the capacity rule and for
+the three findings' proposed fixes (design review, section 5). On the RTL of 5a6ce0d the S1, S10 and S11
+cases fail, as they must until the fixes are in:
+
+    PASS case JEDEC ID ef4018 (16 MiB) accepted (0 errors)
+    PASS case JEDEC ID c22018 (16 MiB, another maker) accepted (0 errors)
+    PASS case JEDEC ID ef4017 (8 MiB) refused (0 errors)
+    FAIL case JEDEC ID ef4019 (32 MiB) refused (8 errors)
+    FAIL case JEDEC ID ef4020 (4 GiB) refused (8 errors)
+    PASS case JEDEC ID ff4018 (maker 0xFF) refused (0 errors)
+    PASS case JEDEC ID 004018 (maker 0x00) refused (0 errors)
+    FAIL case JEDEC ID read by command 4 after a supported start-up (4 errors)
+    FAIL case JEDEC ID read by command 4 after an unsupported start-up (2 errors)
+    FAIL case keep-alive times below 10 ms refused (6 errors)
+    FAIL system: 28 errors in 6600 checks
+
+A scratch copy of rtl/ with the capacity byte limited to 0x18, the rule taken from the start-up's ID read
+only and KEEPALIVE times below 10 refused passed all 46 cases. The cases that pass on the current RTL were
+run against single planted faults: with capacity byte 0x17 accepted the 8 MiB case failed (8 errors, first
+`FLASH_CHECK 00000200, bit 9 expected 0`), and with maker 0xFF accepted the maker 0xFF case failed (8
+errors). The existing keep-alive case now uses a time of 10 units, which the S11 limit allows.
