@@ -22,7 +22,7 @@
 # FIFOs' write sides reach it from the pins in cap_clk.
 REGIONS = [
     ("host_link", 50, 2, 112, 30),
-    ("capture_core", 44, 47, 84, 60),
+    ("capture_core", 40, 44, 88, 63),
 ]
 
 # Cell name prefixes, the first match wins

@@ -32,7 +32,7 @@ Region      Tiles (X, Y)              Units
 ==========  ========================  ==============================================================
 host_link   50 to 112, 2 to 30        host link (u_net), readout packetizer, readout FIFO block RAM,
                                       the MAC-side stream slice
-capture_    44 to 84, 47 to 60        capture aligner (u_capture.u_aligner), the four crossing
+capture_    40 to 88, 44 to 63        capture aligner (u_capture.u_aligner), the four crossing
 core                                  FIFOs of the capture inputs and the aligner head of each
 ==========  ========================  ==============================================================
 
@@ -53,10 +53,14 @@ against 1.1 ns of logic; dsp_clk 94.4 to 123.7 MHz on three seeds). Each head re
 request now sit in the capture channel beside the FIFO (u_head), and the aligner sends the head
 only registers, so the loop itself no longer passes through the aligner. Synthesis flattens the
 unit and may still share the head's request terms with the aligner's logic, so the region stays.
-It keeps the aligner, the FIFOs and the heads together in the middle of the die, where the 1,701
-LUTs, 876 flip-flops and 112 LUT RAM cells of run 13 fill 40%, 21% and 21% of its sites. The FIFOs'
-write sides reach it from the pins in cap_clk, a route of about 40 columns between registers. The
-heads have not yet been placed and routed at full size.
+It keeps the aligner, the FIFOs and the heads together in the middle of the die. The FIFOs'
+write sides reach it from the pins in cap_clk, a route of about 40 columns between registers.
+
+The region first spanned columns 44 to 84 and rows 47 to 60. With the capture change of run 17
+(1,918 LUTs and 160 LUT RAM cells in it), the static placer's strict legalisation never ended on
+seeds 1 and 3, although the region was short of no site by count. Widened to columns 40 to 88 and
+rows 44 to 63, it legalised seed 1, which then met every clock (run record "Full-size place and
+route", run 17).
 
 2.1 Multipliers by clock
 ^^^^^^^^^^^^^^^^^^^^^^^^
