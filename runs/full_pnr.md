@@ -602,3 +602,32 @@ scripts/check_timing.py passes both seeds with no error. sys_clk has lost 8 to 1
 margin of run 14 (139.9 to 147.0 MHz). Seeds 3 and 4 were not run. The capture lost-word change,
 the boot safety change and the release 1.1 counts are not in this run. The placement of seed 1 is
 in full_pnr_run16_seed1.png, with the colours of run 14.
+
+## Run 17
+
+Commit 5a6ce0d: run 16 with the capture lost-word change (capture latency 30, purge of words in
+doubt), the guard band of 19 taps and the boot safety change. `make -j4 pnr SEEDS="1 2 3 4"` on a
+machine shared with eight testbench and out-of-context jobs. Utilization: 38,357 TRELLIS_COMB
+(45%), 37,253 FF, 499 LUT RAM, 138 EBR, 108 MULT18X18D.
+
+| Seed | dsp_clk | sys_clk | Other clocks | Hold | Crossings | Multipliers |
+|---|---|---|---|---|---|---|
+| 1 | not placed | | | | | |
+| 2 | 132.73 | 128.80 | met (rgmii_rxc 168.24, solver_clk 78.51, ctrl_clk 67.19, cap_clk 153.1 to 184.6) | no violation | all within bound, largest ctrl_clk to cap_clk[0] 5.59 ns of 8.0 | every register on CLK0's clock |
+| 3 | not placed | | | | | |
+| 4 | 134.66 | 134.30 | met (rgmii_rxc 179.15, solver_clk 74.80, ctrl_clk 71.44, cap_clk 165.4 to 194.1) | no violation | all within bound, largest ctrl_clk to cap_clk[1] 5.54 ns of 8.0 | every register on CLK0's clock |
+
+scripts/check_timing.py passes seeds 2 and 4 with no error. Seeds 1 and 3 never left the static
+placer's strict legalisation: their logs end at "Strict legalising 40621 cells..." after iteration
+573 of the analytic placer, and both were stopped after 30 minutes there with no further output.
+The same two seeds stalled again at the same step on the netlist of the next capture change. With
+the capture region widened from columns 44 to 84 and rows 47 to 60 to columns 40 to 88 and rows
+44 to 63, seed 1 of that netlist passed legalisation within the usual time, so the stall is tied to
+the region's shape and not to the netlist. The region holds 1,918 of its 4,264 LUT sites and 160 of
+its 533 LUT RAM write sites, so it is not short of sites by count. The placer has no exit from this
+loop, so a stalled seed runs until PNR_TIME_LIMIT.
+
+dsp_clk is 132.7 to 134.7 MHz, down from 137.6 to 141.1 MHz in run 16, and sys_clk 128.8 to 134.3
+MHz. The slowest dsp_clk path of seed 4 runs from the sequencer's opening record through the
+science correlator's bank-write start into the readout FIFO's write accept, 7.43 ns of which 5.41
+ns is route. The placement of seed 4 is in full_pnr_run17_seed4.png, with the colours of run 14.
