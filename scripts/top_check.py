@@ -22,6 +22,7 @@ from ssbmodel.correlator import science_products  # noqa: E402
 from ssbmodel.params import ACC_MAX, ACC_MIN, I_INPUT, LSB, Q_INPUT, USB, bins_of  # noqa: E402
 from stimulus import read_coefficients  # noqa: E402
 
+import count_check  # noqa: E402
 import top_calibration  # noqa: E402
 
 MAGIC = 0x5353
@@ -90,7 +91,8 @@ class Capture:
 
 
 # Calibration probes and tone switches, kept as fields for top_calibration.py
-PROBE_RECORDS = {"F": 8, "RB": 3, "PM": 2, "PR": 2, "WR": 3, "WD": 3, "K": 5, "G": 3, "C": 3, "S": 4, "RS": 2}
+PROBE_RECORDS = {"F": 8, "RB": 3, "PM": 2, "PR": 2, "WR": 3, "WD": 3, "K": 5, "G": 3, "C": 3, "S": 4, "RS": 2,
+                 **count_check.RECORDS}
 
 
 def parse_capture(path, problems):
@@ -817,6 +819,7 @@ class Checker:
         self.check_set_ids()
         self.check_frames()
         self.check_expectations()
+        count_check.check(self)
         if self.calibration is not None:
             self.calibration.check_tone()
             self.calibration.rejection()
@@ -889,9 +892,9 @@ def main():
     if "cal" in capture.config:
         # the ADC models played the tone plan's segments, not the stimulus files
         calibration = top_calibration.Calibration(capture.config["cal"], capture, problems)
-        model = Model(definition, calibration.playback)
+        model = Model(definition, count_check.with_saturation(calibration.playback, capture))
     else:
-        model = Model(definition, Stimulus(load_stimulus(definition)))
+        model = Model(definition, count_check.with_saturation(Stimulus(load_stimulus(definition)), capture))
     checker = Checker(capture, model, definition, scenario)
     checker.failures.extend(problems)
     if calibration is not None:

@@ -35,6 +35,12 @@ module adc_driver #(
   longint slot          = 0;
   int     length        = 0;
 
+  // Full-scale codes every `saturate_period` stimulus samples, +2047 at one
+  // residue and -2048 at another; a period of zero leaves the stimulus alone
+  int     saturate_period = 0;
+  int     saturate_high   = 0;
+  int     saturate_low    = 0;
+
   logic [11:0] samples [SAMPLE_LIMIT];
 
   // Looping segments, switched at a stimulus sample index
@@ -73,6 +79,17 @@ module adc_driver #(
   endtask
 
   function automatic logic [11:0] sample_at(input longint index);
+    longint residue;
+    if (saturate_period > 0) begin
+      residue = index % saturate_period;
+      if (residue < 0) residue += saturate_period;
+      if (residue == saturate_high) return 12'h7FF;
+      if (residue == saturate_low) return 12'h800;
+    end
+    return stimulus_at(index);
+  endfunction
+
+  function automatic logic [11:0] stimulus_at(input longint index);
     longint wrapped;
     if (segment_mode) begin
       while (switch_index.size() > 0 && index >= switch_index[0]) begin

@@ -39,6 +39,11 @@ SCENARIOS = {
     "cal_full":   (400000, [], "full"),
     "lamps":      (3000, []),
     "limits":     (2000, []),
+    "counts":     (3000, []),
+    "counts_cal": (3000, [], "short"),
+    "counts_clock_loss": (2000, []),
+    "counts_p3":  (4000, []),
+    "counts_p4":  (2000, []),
 }
 # cal_full also runs at LOG2_BINS 6 with --cal-plan short, outside sim-top
 DEFAULT_SCENARIOS = [name for name in SCENARIOS if name != "cal_full"]
@@ -93,6 +98,18 @@ def run_one(name, args):
             checked = "time-out"
     check_seconds = time.monotonic() - start
     return name, simulated, checked, sim_seconds, check_seconds, folder
+
+
+def check_corrupted(args, lines, path, expected):
+    """Runs the checker on a corrupted copy of a capture: whether it refused it naming `expected`, its exit, and
+    its first failure."""
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "top_check.py"), "--stimulus",
+                             os.path.join(args.stimulus, "stimulus.json"), "--capture", path],
+                            capture_output=True, text=True)
+    first = next((line for line in result.stdout.splitlines() if "FAIL" in line), None)
+    return result.returncode != 0 and expected in result.stdout, result.returncode, first
 
 
 def tail(path, count):
@@ -157,19 +174,12 @@ def main():
         body[32 + 8 * 5 + 7] ^= 0x01
         parts[4] = body.hex()
         lines[target] = " ".join(parts)
-        with open(corrupted, "w") as handle:
-            handle.write("\n".join(lines) + "\n")
-        result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "top_check.py"), "--stimulus",
-                                 os.path.join(args.stimulus, "stimulus.json"), "--capture", corrupted],
-                                capture_output=True, text=True)
-        refused = result.returncode != 0 and "sums do not equal" in result.stdout
+        refused, code, first = check_corrupted(args, lines, corrupted, "sums do not equal")
         (passed if refused else failed).append(name)
         print(f"{'PASS' if refused else 'FAIL'}  {name}: bin 5 of one data packet changed by one, checker exit "
-              f"{result.returncode}")
-        for line in result.stdout.splitlines():
-            if "FAIL" in line:
-                print(f"      {line[:200]}")
-                break
+              f"{code}")
+        if first:
+            print(f"      {first[:200]}")
     # and a passing calibration capture with one probe record changed
     source = next((os.path.join(args.out, n, "capture.txt") for n in names if n in passed
                    and len(SCENARIOS[n]) > 2), None)
@@ -182,18 +192,32 @@ def main():
                           and change(line.split()) is not None)
             lines[target] = " ".join(change(lines[target].split()))
             corrupted = os.path.join(args.out, f"corrupted_{kind}.txt")
-            with open(corrupted, "w") as handle:
-                handle.write("\n".join(lines) + "\n")
-            result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "top_check.py"), "--stimulus",
-                                     os.path.join(args.stimulus, "stimulus.json"), "--capture", corrupted],
-                                    capture_output=True, text=True)
-            refused = result.returncode != 0 and expected in result.stdout
+            refused, code, first = check_corrupted(args, lines, corrupted, expected)
             (passed if refused else failed).append(name)
-            print(f"{'PASS' if refused else 'FAIL'}  {name}, checker exit {result.returncode}")
-            for line in result.stdout.splitlines():
-                if "FAIL" in line:
-                    print(f"      {line[:200]}")
-                    break
+            print(f"{'PASS' if refused else 'FAIL'}  {name}, checker exit {code}")
+            if first:
+                print(f"      {first[:200]}")
+    # and a passing count scenario with one closing header's count changed by one
+    source = next((os.path.join(args.out, n, "capture.txt") for n in names if n in passed
+                   and n.startswith("counts")), None)
+    if source:
+        name = "checker rejects a count changed by one"
+        with open(source) as handle:
+            lines = handle.read().splitlines()
+        target = next(i for i, line in enumerate(lines) if line.startswith("U ") and line.split()[2] == "5353"
+                      and len(line.split()[4]) == 2 * 92 and line.split()[4][4:6] != "00")
+        parts = lines[target].split()
+        body = bytearray.fromhex(parts[4])
+        body[35] ^= 0x01
+        parts[4] = body.hex()
+        lines[target] = " ".join(parts)
+        refused, code, first = check_corrupted(args, lines, os.path.join(args.out, "corrupted_counts.txt"),
+                                               "differ from the reference")
+        (passed if refused else failed).append(name)
+        print(f"{'PASS' if refused else 'FAIL'}  {name}: saturated_0 of seq {int(body[4:8].hex(), 16)}, checker exit "
+              f"{code}")
+        if first:
+            print(f"      {first[:200]}")
     print(f"{len(passed)} passed, {len(failed)} failed")
     return 1 if failed else 0
 

@@ -213,6 +213,13 @@ module tb_top;
   `include "scenarios.svh"
 `ifndef TB_NETLIST
   `include "probes.svh"
+  `include "probes_counts.svh"
+`else
+  // A netlist has no frame probe, so its count fields are checked without one
+  initial begin
+    wait (host.capture != 0);
+    event_line("count_probe none");
+  end
 `endif
 
 `ifndef TB_GOLDEN
