@@ -22,6 +22,7 @@ LANES = [
         ("timing checker",    "timing-selftest", 120),
         ("unit testbenches",  "sim-units",   1800),
         ("more unit benches", "sim-units2",  1800),
+        ("count testbenches", "sim-counts",   900),
     ],
     [
         ("top testbench",     "sim-top",     1800),

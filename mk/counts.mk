@@ -1,0 +1,65 @@
+# ============================================================================
+# counts.mk : saturation and flag count testbenches
+# ============================================================================
+
+# COUNTS_RTL names the RTL tree, so a copy with a planted fault can be run
+COUNTS         ?= $(BUILD)/counts
+COUNTS_RTL     ?= rtl
+COUNTS_JOBS    ?= 0
+COUNTS_VERILATOR := verilator --binary --timing -j $(COUNTS_JOBS) --quiet --MAKEFLAGS -s -Wno-lint -Wno-style \
+                    -Wno-ZERODLY --timescale 1ns/1ps --x-assign unique --x-initial unique
+COUNTS_RUN_FLAGS := +verilator+quiet +verilator+rand+reset+2 +verilator+seed+1
+
+.PHONY: sim-counts sim-counts-long sim-counts-sequencer sim-counts-readout
+
+sim-counts: sim-counts-sequencer sim-counts-readout ## count testbenches: sequencer at 64 and 1,024-cycle frames, readout records at DSP resets
+
+# ----------------------------------------------------------------------------
+# Integration control
+# ----------------------------------------------------------------------------
+# The short build runs 64-cycle frames down to two-frame integrations, the
+# full build 1,024-cycle frames at the specification's N range
+COUNTS_SEQUENCER_SOURCES := $(COUNTS_RTL)/common/ssb_pkg.sv \
+                            $(COUNTS_RTL)/sequencer/integration_counts.sv \
+                            $(COUNTS_RTL)/sequencer/integration_control.sv \
+                            tb/sequencer/tb_integration_counts.sv
+
+COUNTS_SHORT_PARAMETERS := -GLOG2_BINS=6 -GN_MIN_FRAMES=2
+COUNTS_FULL_PARAMETERS  := -GLOG2_BINS=10 -GN_MIN_FRAMES=122
+
+# The short run's trace is checked against the bit-exact model as well
+sim-counts-sequencer: $(COUNTS)/short/Vtb_integration_counts $(COUNTS)/full/Vtb_integration_counts scripts/counts_model_check.py
+	$(COUNTS)/short/Vtb_integration_counts $(COUNTS_RUN_FLAGS) +cases=short +trace=$(COUNTS)/short/trace.txt
+	$(PYTHON) scripts/counts_model_check.py $(COUNTS)/short/trace.txt --frame-cycles 64 --min-closes 100
+	$(COUNTS)/full/Vtb_integration_counts $(COUNTS_RUN_FLAGS) +cases=full
+
+# One integration of 1,220,703 frames of 1,024 cycles, about 1.25e9 cycles
+sim-counts-long: $(COUNTS)/full/Vtb_integration_counts ## the longest integration with one input saturated throughout (outside CI)
+	$(COUNTS)/full/Vtb_integration_counts $(COUNTS_RUN_FLAGS) +cases=long
+
+$(COUNTS)/short/Vtb_integration_counts: $(COUNTS_SEQUENCER_SOURCES) mk/counts.mk
+	mkdir -p $(@D)
+	$(COUNTS_VERILATOR) $(COUNTS_SHORT_PARAMETERS) --top-module tb_integration_counts -Mdir $(@D)/obj \
+	    -o ../Vtb_integration_counts $(COUNTS_SEQUENCER_SOURCES)
+
+$(COUNTS)/full/Vtb_integration_counts: $(COUNTS_SEQUENCER_SOURCES) mk/counts.mk
+	mkdir -p $(@D)
+	$(COUNTS_VERILATOR) $(COUNTS_FULL_PARAMETERS) --top-module tb_integration_counts -Mdir $(@D)/obj \
+	    -o ../Vtb_integration_counts $(COUNTS_SEQUENCER_SOURCES)
+
+# ----------------------------------------------------------------------------
+# Readout records at DSP resets
+# ----------------------------------------------------------------------------
+COUNTS_READOUT_SOURCES := $(COUNTS_RTL)/common/ssb_pkg.sv $(COUNTS_RTL)/common/sync_bit.sv \
+                          $(COUNTS_RTL)/common/reset_sync.sv $(COUNTS_RTL)/common/cdc_word.sv \
+                          $(addprefix $(COUNTS_RTL)/net/,readout_pkg.sv readout_fifo.sv readout_engine.sv \
+                                                         readout_packetizer.sv readout_unit.sv) \
+                          tb/net/tb_readout_counts.sv
+
+sim-counts-readout: $(COUNTS)/readout/Vtb_readout_counts
+	$(COUNTS)/readout/Vtb_readout_counts $(COUNTS_RUN_FLAGS)
+
+$(COUNTS)/readout/Vtb_readout_counts: $(COUNTS_READOUT_SOURCES) mk/counts.mk
+	mkdir -p $(@D)
+	$(COUNTS_VERILATOR) --top-module tb_readout_counts -Mdir $(@D)/obj -o ../Vtb_readout_counts \
+	    $(COUNTS_READOUT_SOURCES)

@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+# ============================================================================
+# counts_model_check.py : closing counts of a testbench trace against the model
+# ============================================================================
+
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from ssbmodel import counts  # noqa: E402
+
+INPUTS = 4
+
+
+def read_trace(path):
+    cycles = {}
+    closes = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        try:
+            values = [int(field) for field in fields[1:]]
+        except ValueError:
+            raise SystemExit(f"{path}:{number}: unparsed line: {line}")
+        if fields[0] == "C" and len(values) == 3 + 2 * INPUTS:
+            cycles.setdefault(values[0], []).append(values[1:])
+        elif fields[0] == "R" and len(values) == 3 + counts.COUNT_FIELDS:
+            closes.append(values)
+        else:
+            raise SystemExit(f"{path}:{number}: unparsed line: {line}")
+    return cycles, closes
+
+
+def model_counts(rows, frame_cycles):
+    rows = np.array(rows, dtype=np.int64)
+    valid = np.array([(rows[:, 0] >> i) & 1 for i in range(INPUTS)], dtype=bool)
+    cycle_flags = rows[:, 1]
+    even = rows[:, 2::2].T
+    odd = rows[:, 3::2].T
+    records = counts.frame_records(even, odd, valid, cycle_flags, frame_cycles)
+    return len(records), counts.integration_counts(records), counts.flags_of(records)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="compare every close of a trace with the model")
+    parser.add_argument("trace")
+    parser.add_argument("--frame-cycles", type=int, required=True)
+    parser.add_argument("--min-closes", type=int, default=1)
+    arguments = parser.parse_args()
+
+    cycles, closes = read_trace(arguments.trace)
+    failures = 0
+    for integration, frames, flags, *words in closes:
+        if integration not in cycles:
+            print(f"FAIL close of integration {integration} with no cycles in the trace")
+            failures += 1
+            continue
+        model_frames, model_words, model_flags = model_counts(cycles[integration], arguments.frame_cycles)
+        if (frames, flags, words) != (model_frames, model_flags, model_words):
+            print(f"FAIL integration {integration}: {frames} frames, flags {flags:04x}, counts {words}; "
+                  f"model {model_frames} frames, flags {model_flags:04x}, counts {model_words}")
+            failures += 1
+
+    if len(closes) < arguments.min_closes:
+        print(f"FAIL {len(closes)} closes in the trace, at least {arguments.min_closes} expected")
+        failures += 1
+    if failures:
+        print(f"FAIL counts against the model: {failures} of {len(closes)} closes differ")
+        return 1
+    print(f"PASS counts against the model: {len(closes)} closes, {sum(len(rows) for rows in cycles.values())} cycles")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
