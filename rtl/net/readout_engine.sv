@@ -465,14 +465,15 @@ module readout_engine
   // --------------------------------------------------------------------------
   // Count table, four integrations by sequence number modulo 4
   // --------------------------------------------------------------------------
-  // The count words come before the closing record and are addressed by its
-  // sequence number, which the sequencer holds from the boundary on. The
-  // opening record's number must not be used, because the next integration's
-  // opening fields are loaded while the count words still pass. Words of a
-  // close that never comes (a DSP reset in between) stay in a slot that is
-  // read only once that integration has closed, so they are never read and
-  // the next use of the slot overwrites them. The words go into the block RAM
-  // straight from the sequencer, as the RAM registers its write port itself.
+  // The count words come before the closing record, so they belong to the
+  // integration opened last and are addressed by the number its opening
+  // record brought. The sequencer's opening fields must not be used, because
+  // they already hold the next integration while the count words pass. Words
+  // of a close that never comes (a DSP reset in between) stay in a slot that
+  // is read only once that integration has closed, so they are never read
+  // and the next use of the slot overwrites them. The words go into the block
+  // RAM straight from the sequencer, as the RAM registers its write port
+  // itself.
   localparam int COUNT_TABLE_W = 2 + COUNT_ADDRESS_W;
 
   (* ram_style = "block", no_rw_check *) logic [31:0] count_table [1 << COUNT_TABLE_W];
@@ -486,7 +487,7 @@ module readout_engine
   logic [COUNT_ADDRESS_W-1:0] copy_address;
 
   always_ff @(posedge dsp_clk)
-    if (close_count_valid_in) count_table[{close_sequence_in[1:0], close_count_index_in}] <= close_count_in;
+    if (close_count_valid_in) count_table[{open_last[1:0], close_count_index_in}] <= close_count_in;
 
   // The copy of the reset records' counts owns the read port while it runs,
   // and the engine otherwise. The output is registered once more in the
