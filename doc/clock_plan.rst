@@ -160,6 +160,11 @@ X21   PLL lock to each domain  ref_locked, sys_locked                           
 X22   pin to dsp_clk           pps_in                                            2 flops                      none
 X23   pin to ctrl_clk          syn_lock                                          2 flops                      none
 X24   pin to dsp_clk           syn_miso                                          2 flops                      none
+X25   dsp_clk to sys_clk       abort limit and reset records of the readout,     toggle on 2 flops            8.0 ns
+                               held bus, power-up domains
+X26   dsp_clk to sys_clk       count words of the reset records, held bus,       toggle on 2 flops            8.0 ns
+                               power-up domains
+X27   sys_clk to dsp_clk       acknowledges of X25 and X26                       2 flops                      8.0 ns
 ====  =======================  ================================================  ===========================  ==========
 
 nextpnr reports one worst routed delay for each ordered pair of clocks, so the
@@ -183,6 +188,13 @@ flip-flops, and the source's load strobe reaches only the request bit.
 The EBR of X5 has one clock per port, so no fabric path joins the two domains
 through the memory. The ownership rules of the coefficient banks keep port A
 from reading a bank while port B writes it.
+
+X25 and X26 are built on cdc_word and are reset only at power-up, so a DSP or
+sys reset cannot cut a word off. Their pair bounds are those of X9 and X10. The
+count words of X26 are read from the readout's count table after the DSP
+reset, so X26 also has a latency bound: its 31 words, about 160 dsp_clk cycles
+with sys_clk running, must cross before the third integration opened after the
+reset closes (Spectrometer Specification, section 4.5).
 
 5 Resets
 --------

@@ -8,7 +8,7 @@ The architecture was reviewed against the customer's requirements before design 
 reviewers worked concrete cases through the plan (rates, buffer depths, clock crossings, resources and
 pins) and reported only faults that they could show with a failing case. A second reading of the
 plan added four cases (D1 to D4), and the plan of the saturation and flag counts added four more
-(P1 to P4). Every finding is listed below with its failing case, its severity,
+(P1 to P4). The text and RTL of the counts were then reviewed again (cases K1 to K7). Every finding is listed below with its failing case, its severity,
 the fix now in the design and the test or run that covers it. A cover that says a case has not
 been run names a test that is part of the test plan but does not exist in the repository yet.
 
@@ -462,8 +462,12 @@ The first plan of the saturation and flag counts kept them in a banked block RAM
 correlator, fed by one record a frame queued from the sequencer behind the FFTs. That plan was read
 against the requirements, the specification and the readout rules, and the four faults below were
 found. The counts are now kept in the sequencer beside the flags and close with the closing record
-(Spectrometer Specification, section 4.5). The covers are a unit testbench of the count logic and
-top-level scenarios that are still being written, so every cover below is open.
+(Spectrometer Specification, section 4.5). The covers are the count testbenches (make sim-counts)
+and the top-level count scenarios (make sim-top). The top-level checker compares the 15 fields of
+every closing header, aborted and overrun ones included, with sums over a frame probe at the aligner
+output, and checks that each flag count is zero exactly when its flag is clear. The readout testbench
+fails at the commit reviewed here (case K1), so the parts of the covers below that rest on it are
+not met until K1 is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -479,9 +483,14 @@ top-level scenarios that are still being written, so every cover below is open.
        records through the same pseudo-dual-port EBR, and a read in one of those cycles returns the
        field of k+1.
      - Serious
-     - No count memory is shared between integrations. The fields of k close at its boundary and
-       travel in k's closing record and descriptor.
-     - Open.
+     - No count is added to in a memory that the readout reads. The fields of k close at its
+       boundary and leave as count words, which the readout keeps in k's own slot of a count table
+       of four integrations and pushes with k's descriptor.
+     - Partly. make sim-counts: tb_integration_counts checks every count word of every close down
+       to two-frame integrations against its reference and the bit-exact model. Top-level scenario
+       counts_p4 (make sim-top) runs at the build's shortest N, 4 frames of 64 cycles, so the four
+       slots of the count table turn over every 16 frames. No case reaches a descriptor discarded because an opening record took its slot of the count
+       table, and in tb_readout_counts that discard never happens.
    * - P2
      - The short frame that ends just after a DSP reset never leaves the FFTs, so records queued in
        frame order run one frame ahead, and the last frame of every later integration is counted in
@@ -489,20 +498,125 @@ top-level scenarios that are still being written, so every cover below is open.
      - Serious
      - The counts are formed at the aligner output over exactly the frames inside an integration,
        as the flags are, and a frame outside any integration is counted nowhere.
-     - Open.
+     - make sim-counts: tb_integration_counts starts a reset in every cycle from two before a
+       boundary to past the first frame after it, with first frames of random length after the
+       release, and counts nothing outside an integration. Top-level scenario counts_p3 (make
+       sim-top) compares every closing header after three DSP resets with the frame probe.
    * - P3
      - A DSP reset 100 cycles after the boundary from k to k+1 leaves k's last frame in the FFT, so
        its record never reaches the correlator, while k's aborted header already shows that frame's
        flags. A flag raised only in that frame shows with a count of zero.
      - Serious
-     - Counts and flags close in the same cycle and travel together in the closing record, the
-       descriptor table and both reset records of the readout. Count words that no closing record
-       follows are discarded, and the aborted header then carries zero frames, flags and counts.
-     - Open.
+     - Counts and flags close in the same cycle and leave in the same boundary. The readout pushes
+       the counts with the descriptor and, after a DSP reset, copies them from its count table for
+       both reset records. Count words that no closing record follows are never read, and the
+       aborted header then carries zero frames, flags and counts.
+     - Top-level scenario counts_p3 (make sim-top): three DSP resets aimed at cycles 36, 14 and 62
+       of the first frame after a boundary (after the closing record, among the count words and late
+       in the frame), each landing up to 13 cycles early and logged. Input 0 saturates several times
+       a frame, so a lost last frame would change saturated_0. The aborted headers, with the counts
+       of a closed record or with zero, equal the frame probe. make sim-counts: tb_readout_counts starts a reset in
+       every cycle from the boundary to past the opening record, at both clock phases, and checks each
+       aborted header by its source. That testbench fails at this commit (case K1).
    * - P4
      - With the link stalled for three integrations at N = 122, the first frames of k+2 and k+3 write
        into the count banks of k and k+1 before their overrun headers are built.
      - Serious
-     - As P3. The counts are copied out at the boundary and never wait in a bank that a later
-       integration writes.
-     - Open.
+     - As P3. The counts leave the sequencer at the boundary, and k's slot of the readout's count
+       table is rewritten only by k+4, after k's descriptor has been pushed or discarded.
+     - Top-level scenario counts_p4 (make sim-top): the host stalled for three integrations at the
+       build's shortest N, where every readout is overrun, and input 2 relocked, with every closing
+       header, overrun ones included, equal to the frame probe. make sim-counts: tb_readout_counts stalls the link for four integrations and checks the
+       overrun headers' counts. That testbench fails at this commit (case K1).
+
+7 Review of the saturation and flag counts
+------------------------------------------
+
+The specification of the counts (Spectrometer Specification, sections 4.1, 4.2, 4.4, 4.5 and 5.1 to
+5.3, Interface Specification, section 3.3, and the crossings of the Clock and Reset Plan) was read
+against the requirements and the RTL of the sequencer and the readout, apart from their writing.
+Cases were worked at DSP resets in every cycle around a boundary, two DSP resets close together,
+sys resets during closing headers, overruns, N changes, the shortest and longest integrations, lost
+and relocked inputs and a stopped sys_clk. K1, K2 and K4 were confirmed in copies of the readout
+unit testbench that were run and are not part of the repository. A further copy put a second DSP
+reset in every cycle up to past the first opening record after the release of a first, and every
+closing header had the fields of the Interface Specification's table for aborted headers. The text
+of K1, K2, K5, K6 and K7 has been corrected in the documents named, and every other fix below is
+proposed and not yet made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 47
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix proposed
+   * - K1
+     - The readout files each count word under the low bits of close_sequence, which the sequencer
+       loads at the boundary. Specification section 4.2 listed the sequence number only as a field
+       of the closing record, which comes after the 15 words, and the readout unit testbench drives
+       it so. Every count word then lands in the slot of the integration closed before, and
+       make sim-counts fails at commit 5da4f3d with 637 errors in 9,131 checks, for example
+       integration 4 closing complete with the counts of integration 2. With close_sequence driven
+       from the cycle after the boundary, the same 42 cases and 9,131 checks pass.
+     - Serious
+     - Specification section 4.2 now states that the closing record's fields hold from the cycle
+       after the boundary and that the count words are filed under close_sequence. The testbench's
+       sequencer model must drive close_sequence from that cycle. Not yet made.
+   * - K2
+     - After a DSP reset the counts of the last two records are read from the readout's count table
+       and sent over the count-word handshake, one word a round trip. With sys_clk stopped, the copy
+       holds after its first word while the DSP domain runs on. The count words of the third and
+       fourth integrations opened after the reset then overwrite the two slots, and the copy sends
+       them once sys_clk returns. In a copy of the readout unit testbench, with sys_clk stopped for
+       five integrations from just before a DSP reset (limit 4), the aborted header of integration
+       3 carried its own frames, flags and count 0, but counts 1 to 14 were those of integration 7,
+       including frames_flag_2 of 13 with flag 2 clear. The readout's own assertion on the slots
+       fired 30 times. With sys_clk stopped for one integration the header was correct.
+     - Serious
+     - On taking the limit, copy the 30 words of both records from the count table into a store in
+       the power-up domain, about 32 dsp_clk cycles before any count word after the reset can
+       arrive, and send the count-word handshake from that store. Specification section 4.5 now
+       states the present limit. Not yet made.
+   * - K3
+     - The readout's assertion that no count word enters a slot under copy compares the slot of
+       open_sequence, the write address before the count table was addressed by close_sequence.
+       Words 7 to 14 of an integration see the next opening number. In the K2 run the assertion
+       fired on all 15 words of integration 7 and on words 0 to 6 of integration 8, which overwrite
+       the two slots, and on words 7 to 14 of integration 6, which go to its own slot and are a false
+       alarm. Words 7 to 14 of integration 8 overwrite the last record's slot unflagged.
+     - Lesser
+     - Compare the slot of close_sequence_in. Not yet made.
+   * - K4
+     - The complete closing header of integration 0 is on the link when a DSP reset opens the abort
+       walk (limit 1), and a sys reset then cuts the header off. After the sys reset the packetizer
+       takes the abort walk before the closing record it holds, so the header is sent again as type
+       2 with flag 11 instead of type 1, against the rule of Interface Specification section 3.3
+       that a header cut off by a sys reset is sent again with the same type and fields. The counts
+       stay those of the descriptor, so the identity with the flags still holds.
+     - Lesser
+     - Let a held closing record of the next number to close go before the abort walk. Not yet made.
+   * - K5
+     - Specification section 4.5 said that the readout stores the counts with the closing record and
+       copies them into the reset records, and that no count waits in a memory that another
+       integration could change. The RTL keeps the counts in a count table of four integrations by
+       sequence number, rewritten by the integration four later, and the reset records carry no
+       counts (K2).
+     - Lesser
+     - Specification sections 4.5 and 5.2 (rule 5) now describe the count table, the slot rule and
+       the copy after a DSP reset, and the fixes of P1 and P3 in section 6 name the count table.
+   * - K6
+     - The Clock and Reset Plan listed neither the crossing of the abort limit and reset records to
+       sys_clk (since release 1.0) nor the count-word handshake that follows it, nor their
+       acknowledges. The timing check bounds every path by its destination clock, so these paths
+       were held to 8.0 ns already, but the crossing table did not name them and the copy's latency
+       limit was not written down.
+     - Lesser
+     - Crossings X25 to X27 are added with the 8.0 ns bound of a sys_clk or dsp_clk destination,
+       and the copy's latency limit is stated under the table.
+   * - K7
+     - The aborted-header table of Interface Specification section 3.3 gave the flags of a closed
+       record as "the flags of section 3.3", its own section.
+     - Lesser
+     - The row now reads frames, flags and counts from the closing record.

@@ -468,11 +468,10 @@ Integration                                Fields of its aborted closing header
 its descriptor is held by the packetizer   every field, as in its data packets, and the
 (its readout had begun)                    counts of its closing record
 the last one opened before a DSP reset,    sequence, seconds, ticks, set_id and the four
-and the one opened before it when its      delays from its opening record. frames, the
-number is one less, without a held         flags of section 3.3 and the counts from its
-descriptor                                 closing record when it closed before the
-                                           reset, and otherwise frames zero, no flag but
-                                           11 and every count zero.
+and the one opened before it when its      delays from its opening record. frames, flags
+number is one less, without a held         and counts from its closing record when it
+descriptor                                 closed before the reset, and otherwise frames
+                                           zero, no flag but 11 and every count zero.
 any other                                  sequence, and zero in every other field and
                                            count but flag 11
 =========================================  =============================================

@@ -506,6 +506,13 @@ and only the strobes do, so a DSP reset can withhold a record but never
 change one that the readout is taking. Count words that no closing record
 follows, because a DSP reset came first, are discarded by the readout.
 
+The fields of the closing record (close_sequence, close_frames and
+close_flags) are loaded at the boundary and hold from the cycle after it
+until the next boundary. The readout files each count word under the low two
+bits of close_sequence as the word arrives (section 4.5), so close_sequence
+must name the closing integration from the first count word on, not only in
+the cycle of integration_close.
+
 4.3 Time stamps
 ^^^^^^^^^^^^^^^
 
@@ -702,35 +709,52 @@ The sequencer keeps the counts beside the flags. It adds each frame's
 saturated samples and flag vector into the 15 fields of the open integration
 and closes the fields at the boundary together with the flags. The fields
 leave as the 15 count words ahead of the closing record (section 4.2), and no
-frame of the next integration is added to them once they have closed. The
-readout stores them with the closing record, as words 6 to 20 of the
-integration's descriptor, and copies them with the frame count and the flags
-into the records of the last and previous integrations that it keeps across a
-DSP reset (section 5.2). Every closing header takes its counts from the same
-place as its frame count and flags: a complete or overrun header from the
-integration's closing record, and an aborted header by the table in the
-Interface Specification, section 3.3, which gives zero counts wherever it
-gives zero frames.
+frame of the next integration is added to them once they have closed.
 
-No count waits in a memory that another integration or a DSP reset could
-change, which rules out the failures below.
+The readout writes each count word into a count table of four integrations in
+block RAM, at the low two bits of close_sequence and the word's index. When
+the readout of an integration begins, it reads the integration's own slot and
+pushes the words as words 6 to 20 of the descriptor, after the frame count and
+the flags. A slot is rewritten only by the count words of the integration four
+later, which arrive N frames after that integration has opened, and the
+readout discards the descriptor of an integration whose slot an opening record
+has taken (section 5.2). After a DSP reset the counts of the last and previous
+integrations are copied from their slots to the packetizer after the limit
+(section 5.2, rule 5). Every closing header takes its counts from the same
+place as its frame count and flags: a complete or overrun header from the
+integration's descriptor, and an aborted header by the table in the Interface
+Specification, section 3.3, which gives zero counts wherever it gives zero
+frames.
+
+No count is read while another integration adds to it or after another
+integration has rewritten it, which rules out the failures below.
 
 * A count read while the next integration adds to it. The fields of an
-  integration close at its boundary and are copied out before the next
-  integration adds any frame, and the readout reads them only from the
-  integration's own descriptor, so no port is shared between two
-  integrations, even at N = 122.
+  integration close at its boundary and leave before the next integration
+  adds any frame, and the readout reads them only from the integration's own
+  slot of the count table, so no field is shared between two integrations,
+  even at N = 122.
 * Counts one frame out of step after a DSP reset. The counts are formed at the
   aligner output over the frames inside the integration, not from records
   queued behind the FFT, so a frame cut short by a reset is counted nowhere and
   cannot shift later frames into the next integration.
 * Counts that lag the flags at a DSP reset. Counts and flags close in the same
-  cycle from the same frames and travel in one closing record, descriptor and
-  reset record, so an aborted header can never show a flag without its count.
-* Counts overwritten before an overrun header is built. The counts of k are
-  held with k's frame count and flags in k's descriptor until k's closing
-  header is built, and the frames of k+2 and k+3 add only to their own fields
-  in the sequencer.
+  cycle from the same frames and leave in the same boundary, so an aborted
+  header that carries the flags of a closing record also carries its counts.
+* Counts overwritten before an overrun header is built. The counts of k stay
+  in k's slot until k+4 closes, and k's descriptor, with its counts, is pushed
+  whole before k+4 opens or is discarded. The frames of k+2 and k+3 add only to
+  their own fields in the sequencer.
+
+The copy after a DSP reset is the exception to the rule above. It reads the
+two slots after the reset and sends one word for each round trip of its
+handshake (two synchronizer stages each way and a cycle to take the word,
+about 5 dsp_clk cycles while sys_clk runs, so about 160 cycles for the 31
+words of both records). It is correct only if it ends before the third
+integration opened after the reset closes. While sys_clk is stopped the copy
+waits, so an outage of sys_clk of about three integrations across a DSP reset
+lets later count words into those slots, and the aborted headers then carry
+counts of later integrations (Design Review Record, section 7, case K2).
 
 5 Readout
 ---------
@@ -801,9 +825,15 @@ rules below, which the protocol models (section 10) check.
    limit crosses together with the records of the last integration opened
    before the reset and of the one opened before it, the latter only when its
    number is one less. Each record holds the opening fields and, when the
-   integration closed before the reset, its frames, flags and counts. An aborted
-   closing header of either integration takes its fields from its record
-   unless the packetizer holds the descriptor of that integration. The reset
+   integration closed before the reset, its frames and flags. The counts of a
+   closed record follow through a second handshake crossing in the same
+   power-up logic: once the limit has been taken, the read engine reads the
+   count words of the previous and then of the last record from the count
+   table (section 4.5), sends them one at a time, and ends with a word that
+   repeats the limit. A later limit starts the copy again. An aborted closing
+   header of either integration takes its fields and counts from its record
+   once the final word of the same limit has arrived, unless the packetizer
+   holds the descriptor of that integration. The reset
    waits on the read side of the FIFO until the packetizer has finished the
    record it has begun.
 6. On a record of an integration later than the oldest open one, the
