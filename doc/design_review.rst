@@ -466,8 +466,7 @@ found. The counts are now kept in the sequencer beside the flags and close with 
 and the top-level count scenarios (make sim-top). The top-level checker compares the 15 fields of
 every closing header, aborted and overrun ones included, with sums over a frame probe at the aligner
 output, and checks that each flag count is zero exactly when its flag is clear. The readout testbench
-fails at the commit reviewed here (case K1), so the parts of the covers below that rest on it are
-not met until K1 is fixed.
+failed at the commit reviewed in section 7 (case K1) and passes since the fix of K1.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +516,7 @@ not met until K1 is fixed.
        a frame, so a lost last frame would change saturated_0. The aborted headers, with the counts
        of a closed record or with zero, equal the frame probe. make sim-counts: tb_readout_counts starts a reset in
        every cycle from the boundary to past the opening record, at both clock phases, and checks each
-       aborted header by its source. That testbench fails at this commit (case K1).
+       aborted header by its source.
    * - P4
      - With the link stalled for three integrations at N = 122, the first frames of k+2 and k+3 write
        into the count banks of k and k+1 before their overrun headers are built.
@@ -527,7 +526,7 @@ not met until K1 is fixed.
      - Top-level scenario counts_p4 (make sim-top): the host stalled for three integrations at the
        build's shortest N, where every readout is overrun, and input 2 relocked, with every closing
        header, overrun ones included, equal to the frame probe. make sim-counts: tb_readout_counts stalls the link for four integrations and checks the
-       overrun headers' counts. That testbench fails at this commit (case K1).
+       overrun headers' counts.
 
 7 Review of the saturation and flag counts
 ------------------------------------------
@@ -541,8 +540,8 @@ and relocked inputs and a stopped sys_clk. K1, K2 and K4 were confirmed in copie
 unit testbench that were run and are not part of the repository. A further copy put a second DSP
 reset in every cycle up to past the first opening record after the release of a first, and every
 closing header had the fields of the Interface Specification's table for aborted headers. The text
-of K1, K2, K5, K6 and K7 has been corrected in the documents named, and every other fix below is
-proposed and not yet made.
+of K2, K5, K6 and K7 has been corrected in the documents named. K1 and K3 are fixed in the RTL, and
+K2 and K4 are proposed and not yet made.
 
 .. list-table::
    :header-rows: 1
@@ -561,9 +560,10 @@ proposed and not yet made.
        integration 4 closing complete with the counts of integration 2. With close_sequence driven
        from the cycle after the boundary, the same 42 cases and 9,131 checks pass.
      - Serious
-     - Specification section 4.2 now states that the closing record's fields hold from the cycle
-       after the boundary and that the count words are filed under close_sequence. The testbench's
-       sequencer model must drive close_sequence from that cycle. Not yet made.
+     - The readout files the count words under the number of the last opening record, which the
+       reset records already use, so it needs no closing-record field before integration_close
+       (c036b11). make sim-counts passes with the testbench unchanged, and the top-level count
+       scenarios pass.
    * - K2
      - After a DSP reset the counts of the last two records are read from the readout's count table
        and sent over the count-word handshake, one word a round trip. With sys_clk stopped, the copy
@@ -587,7 +587,8 @@ proposed and not yet made.
        the two slots, and on words 7 to 14 of integration 6, which go to its own slot and are a false
        alarm. Words 7 to 14 of integration 8 overwrite the last record's slot unflagged.
      - Lesser
-     - Compare the slot of close_sequence_in. Not yet made.
+     - The assertion compares the slot of the last opening record, the write address since the
+       fix of K1.
    * - K4
      - The complete closing header of integration 0 is on the link when a DSP reset opens the abort
        walk (limit 1), and a sys reset then cuts the header off. After the sys reset the packetizer

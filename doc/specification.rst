@@ -506,12 +506,9 @@ and only the strobes do, so a DSP reset can withhold a record but never
 change one that the readout is taking. Count words that no closing record
 follows, because a DSP reset came first, are discarded by the readout.
 
-The fields of the closing record (close_sequence, close_frames and
-close_flags) are loaded at the boundary and hold from the cycle after it
-until the next boundary. The readout files each count word under the low two
-bits of close_sequence as the word arrives (section 4.5), so close_sequence
-must name the closing integration from the first count word on, not only in
-the cycle of integration_close.
+The count words belong to the integration opened last, because the opening
+record of the next integration follows them, and the readout files them under
+the number of that opening record (section 4.5).
 
 4.3 Time stamps
 ^^^^^^^^^^^^^^^
@@ -712,10 +709,10 @@ leave as the 15 count words ahead of the closing record (section 4.2), and no
 frame of the next integration is added to them once they have closed.
 
 The readout writes each count word into a count table of four integrations in
-block RAM, at the low two bits of close_sequence and the word's index. When
-the readout of an integration begins, it reads the integration's own slot and
-pushes the words as words 6 to 20 of the descriptor, after the frame count and
-the flags. A slot is rewritten only by the count words of the integration four
+block RAM, at the low two bits of the last opening record's sequence number
+and the word's index. When the readout of an integration begins, it reads the
+integration's own slot and pushes the words as words 6 to 20 of the
+descriptor, after the frame count and the flags. A slot is rewritten only by the count words of the integration four
 later, which arrive N frames after that integration has opened, and the
 readout discards the descriptor of an integration whose slot an opening record
 has taken (section 5.2). After a DSP reset the counts of the last and previous

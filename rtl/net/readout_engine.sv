@@ -681,7 +681,7 @@ module readout_engine
   // are copied, and the engine never reads its own count words meanwhile
   always_ff @(posedge dsp_clk)
     if (reset_seen && copy_active) begin
-      assert (!close_count_valid_in || (open_sequence[1:0] != limit[1:0] && open_sequence[1:0] != limit[1:0] - 2'd1))
+      assert (!close_count_valid_in || (open_last[1:0] != limit[1:0] && open_last[1:0] != limit[1:0] - 2'd1))
         else $error("readout_engine: count word written into a slot whose counts are being copied");
       assert (state != E_DESCRIPTOR)
         else $error("readout_engine: descriptor read while the reset records' counts are copied");

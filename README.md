@@ -6,8 +6,9 @@ outputs of two polarizations) feed four real 2048-point FFTs. Two sideband combi
 double-banked coefficients form the upper and lower sidebands, and a science correlator accumulates
 XX, YY and complex XY for each sideband into 54-bit A/B sums. Two calibration correlators, a tone
 sequencer and a coefficient solver measure the receiver's I/Q imbalance and write new coefficients
-into the idle bank. Finished integrations leave over UDP on RGMII, and a golden image answers on
-Ethernet when an update fails.
+into the idle bank. Finished integrations leave over UDP on RGMII, each closed by a header that
+also counts the saturated samples of every input and the frames that raised each flag, and a
+golden image answers on Ethernet when an update fails.
 
 The design is described in these documents:
 
@@ -34,7 +35,8 @@ packing and the boot testbench, and the planted faults run last.
 | make pin-check | pin file against the Trellis package database, the bank rules and the clock frequencies |
 | make sim-units | FFT, combiner, science and calibration correlator testbenches, bit for bit against the model |
 | make sim-units2 | system, sequencer, host link, readout, capture and reset-port testbenches |
-| make sim-top | top-level self-checking testbench at LOG2_BINS 6, 18 scenarios including calibration sweeps |
+| make sim-counts | count testbenches: integration control against the model at 64- and 1,024-cycle frames, readout records with a DSP reset at every cycle around them |
+| make sim-top | top-level self-checking testbench at LOG2_BINS 6, 28 scenarios including calibration sweeps, counts checked in every closing header |
 | make synth | full-size synthesis with Yosys (read_slang, synth_ecp5) |
 | make pack | packing of the synthesized design by nextpnr-ecp5, with the pin check on the real top |
 | make sim-boot | golden and primary images on one flash, switched on PROGRAMN, seen from the host |
@@ -59,6 +61,7 @@ calibration sweep, about 100 minutes, sets its wall time.
 | make model | Murphi protocol models (Debian package rumur) |
 | make rejection | calibration sweep and per-bin sideband rejection of the model at full size |
 | make sim-top-full, sim-fft-full, sim-units-full | testbenches at LOG2_BINS 10 |
+| make sim-counts-long | count testbench over the longest integration, 1,220,703 frames with one input saturated throughout (about 24 minutes) |
 | make fft-ooc, dspback-ooc, capture-ooc, net-ooc, readout-ooc, sequencer-ooc, solver-ooc | units alone, nextpnr --out-of-context |
 
 The build folder is `build/`. Stages rerun when the content of their inputs changes, so results
@@ -151,24 +154,41 @@ and f8044c0 met every step but place and route and the packing that depends on i
 
 ### Since release 1.0
 
-On the integration commit that carries this text: receive drops counted across every reset,
-the register buffer read through a fabric register, the solver's MIN_POWER and SOLVER_STATUS with
-no swap after a refused point, the limits of every host-set timing field, the lamp hold, the
-boot safety changes (update record checked before REBOOT, keep-alive, JEDEC capacity check, busy
-kept across a control reset), the lost-word hold in the aligner with capture latency 30 and a
-19-tap guard band, and a CI self-test of scripts/check_timing.py. `make test` from a clean clone of
-d4a4c61 with an empty HOME gave 10 passed and 1 failed (model unit tests, a folder in tests/cases
-read as a file), fixed by the next commit and rerun alone (95 passed); the full CI was not rerun
-after that fix. New scenarios: word_loss, lamps, limits, cal_wrong_bin, cal_lock_loss. Full-size
-place and route of 4ec964c (run 16) meets every check on seeds 1 and 2; the capture and boot
-changes have not been placed and routed. Release 1.1 (saturation and flag counts) is not in this
-tree and is open.
+Release 1.1 adds the saturation and flag counts and the fixes of the silent failures that release
+1.0 listed in its known issues. @@RELEASE@@
+
+- Closing header of release 1.1: 92 bytes, the 32-byte header of release 1.0 with every field at
+  its offset, followed by 15 counts, 32-bit big-endian: the saturated samples of each input
+  (valid samples at +2047 or -2048) and, for each of flags 0 to 10, the frames of the integration
+  that raised it (Interface Specification, section 3.3; Spectrometer Specification, section 4.5).
+  A host tells the layouts apart by the closing header's length, 92 bytes against 32. Data packets
+  are unchanged. The link load grows by 60 bytes an integration, 576 us of each 999 us at N = 122.
+- The counts are kept in the sequencer beside the flags and leave ahead of the closing record, and
+  the readout holds them in its descriptor and in the records it keeps across a DSP reset. `make
+  sim-counts` checks them against the model, with DSP resets at every cycle around the records and
+  overruns; `make sim-counts-long` runs the longest integration with one input saturated throughout
+  (2,499,999,744); scenarios counts, counts_cal, counts_clock_loss, counts_p3 and counts_p4 compare
+  every closing header's counts with a probe of the aligner output, and every scenario's checker
+  does the same; planted fault 7 lies in the count path.
+- Silent failures fixed: the lost-word hold in the aligner (capture latency 30), a 19-tap guard band,
+  the solver's point checks with MIN_POWER per frame and SOLVER_STATUS (no swap after a refused
+  point), the update record checked before REBOOT, the keep-alive, the JEDEC capacity check (16 MiB
+  only, decided at start-up), busy kept across a control reset, receive frames counted across every
+  reset, the limits of every host-set timing field, the lamp hold, a sequence number consumed only by
+  an opening record, and record fields without reset so that a DSP reset cannot tear them. Review
+  findings S1 to S11 are fixed (design review, section 5). New scenarios: word_loss, lamps, limits,
+  cal_wrong_bin and cal_lock_loss; new boot runs: power_cut, keepalive, small_flash and
+  control_reset_busy.
+- Units alone: the host link meets 167 MHz on every clock on seeds 1 to 4 (run record "Host link
+  out-of-context timing and utilization", section 8). The cost of the counts is in the run record
+  "Cost of the saturation and flag counts".
+- CI: @@CI@@
+- Full size: run 17 (5a6ce0d) met every check on seeds 2 and 4, while seeds 1 and 3 stalled in the
+  placer's strict legalisation, which the widened capture region removed. @@RUN18@@
 
 ### Open
 
-- Nothing of release 1.0's sign-off is open. The items below and the known issues remain.
-- Units alone: capture with four inputs misses the 167 MHz aim on dsp_clk (known issue 8), and the
-  readout on dsp_clk on seeds 3 and 4 (known issue 2).
+- @@OPEN@@
 
 ## Known issues
 
@@ -178,8 +198,10 @@ tree and is open.
    aligner's read-request loop crossed the die and missed dsp_clk by up to 25% (run 13). Each input's
    head register and read request now sit beside its FIFO in the capture channel, and the aligner
    sends them only registers, but synthesis can still share the head's request terms with the
-   aligner's logic, so the region is kept; the moved heads have not been placed and routed at full
-   size. Seeds routed in 11 to 25
+   aligner's logic, so the region is kept. With the capture change of run 17 the static placer's
+   strict legalisation never ended on seeds 1 and 3 with the region of columns 44 to 84 and rows 47
+   to 60; the placer has no exit from that loop. The region now spans columns 40 to 88 and rows 44
+   to 63 (floorplan, section 2). Seeds routed in 11 to 25
    minutes on a quiet machine in runs 13 and 14 and in 55 to 180 minutes beside the release
    simulations; `make pnr` stops a seed after three hours (PNR_TIME_LIMIT), which stopped seed 2 in
    runs 11 and 12.
@@ -193,10 +215,18 @@ tree and is open.
    readout alone
    at 0627fab reaches 165.1 and 165.8 MHz on dsp_clk on seeds 3 and 4, below the aim, since the
    read index change of 2b5ad5b (176.7 to 183.5 on sys_clk, 177.6 and 180.0 on dsp_clk on seeds 1
-   and 2). Capture with four inputs misses the aim on dsp_clk, see known issue 8.
+   and 2). With the counts the readout alone reaches 164.64 and 170.27 MHz on dsp_clk on seeds 1
+   and 2 at 5da4f3d, limited by the descriptor table's write-data select into its LUT RAM, 4.77 ns
+   of 6.07 ns route (run record "Cost of the saturation and flag counts, units alone", section 5).
+   Capture with four inputs misses the aim on dsp_clk, see known issue 8.
 3. Resource estimates exceeded: capture 4,153 LUT4 for four inputs against 2,800; the sequencer
    2,079 LUT4 against 1,500, mostly the stamp pipeline, and one EBR for the tone table; host link
-   and readout about 4,990 LUT4 against 4,500.
+   and readout about 4,990 LUT4 against 4,500. The saturation and flag counts cost 885 LUTs
+   (TRELLIS_COMB), 96 flip-flops and one EBR units alone, 42.9% of the science correlator's LUTs
+   against the tenth the requirements expect; they stay under a tenth in flip-flops and block RAM.
+   The readout's LUT RAM for the held descriptor's and reset records' counts (about 160 LUTs), the
+   eight saturation compares (94 LUTs, about twice a hand-packed form) and the sequencer's serial
+   adder make most of it (same run record, section 4).
 4. nextpnr does not time the 250 MHz edge clocks inside the I/O cells or the forwarded RGMII transmit
    clock, which clocks only an ODDRX1F. Their budgets are in the pin plan, with assumed figures, and
    every ECP5 figure there is assumed until checked against the data sheet.
@@ -204,13 +234,12 @@ tree and is open.
    (Spectrometer Specification, section 8) and run in the system and boot testbenches (boot runs
    power_cut, keepalive, small_flash and control_reset_busy). The capacity rule accepts only a 16 MiB
    part and is decided at start-up only, and the keep-alive refuses a time below 10 ms (review
-   findings S1, S10 and S11), each with system testbench cases. The watchdog and keep-alive run inside the image
-   they supervise (C6). The text below describes release 1.0. The boot path is unproven on a device. If a primary fails to configure after PROGRAMN, the
-   fallback relies on the device following the jump sector. A power cut during an update leaves a
-   half-written primary that a REBOOT would then try (review finding C3); a confirmed primary whose
-   host link later fails needs a power cycle (C5); the watchdog runs inside the image it supervises
-   (C6); a smaller flash than 128 Mbit would alias user data onto the golden image (C11). A control
-   reset during a flash program or erase clears FLASH_STATUS bit 0 while the flash is still busy.
+   findings S1, S10 and S11), each with system testbench cases. The watchdog and keep-alive run
+   inside the image they supervise (C6), so a primary that hangs its own fabric is not returned by
+   them. The boot path is unproven on a device: if a primary fails to configure after PROGRAMN, the
+   fallback relies on the device following the jump sector. The boot bench models a power cut by
+   erasing the rest of the page being programmed; partly programmed bits are not modelled, and the
+   keep-alive runs only at a scaled unit of 10 us.
 6. No MDIO master is built; the PHY runs from its strap settings and is reset only at power-up.
 7. The DELAYF tap size is an assumption (25 ps). The default guard band is now 19 taps (0.475 ns),
    which covers drift, jitter and one tap with 0.05 ns margin at that tap size (capture bench case
@@ -246,16 +275,22 @@ tree and is open.
     ALIGN_STATE position outside the sample are refused. Every host-set timing field is listed with
     its limit in the Interface Specification, section 5.8. MEASURE refuses a guard band of 0 or not
     below the bit time and a bit time that leaves a valid stored position outside the sample, and
-    BASE_TAP is not checked. The new refusals have no testbench case yet.
-14. A sequence number that the sequencer consumed without opening an integration still gets zero
-    fields in its aborted header, and the readout's capture on the opening record can tear in the
-    same edge as a DSP reset.
+    BASE_TAP is not checked. The limits scenario covers SPI_HALF_PERIOD, PLACEMENT_SETTING and
+   ALIGN_STATE; the MEASURE refusals have a capture bench case written together with the RTL change,
+   and a MEASURE write during a lock decision, which is refused, has no case.
+14. Fixed at the cause: a sequence number is consumed only when its opening record leaves, and the
+    record fields carry no reset, so a DSP reset can withhold a record but not tear it (count
+    testbenches, resets at every cycle around the records). Two DSP resets about 1 to 2 us apart can
+    leave the integration closed just before the first with an aborted header of zero fields, as the
+    aborted-header table's last row allows, because the readout copies the reset records' counts
+    after each limit.
 15. The reference and data lamps are held dark for 100 ms after a fault, counted on ctrl_clk and
     dsp_clk (LAMP_HOLD_CYCLES, 16 in the top-level testbench). A PLL A unlock shorter than one
     ctrl_clk period can be missed by the reference lamp. No top-level scenario yet checks a
     one-cycle fault on a lamp.
 16. The Murphi models do not include the frame-end confirmation of sent packets, the records kept
-    across a DSP reset or the deferred sys reset of the register service.
+    across a DSP reset, the copy of their counts to sys_clk after a DSP reset or the deferred sys
+    reset of the register service.
 17. Every frame that begins on the receive pins after power-up is counted once in RX_FRAMES,
     RX_CRC_ERRORS or RX_DROPPED across receive and sys resets (Interface Specification, section
     5.2). The counting assumes a reset held longer than about six cycles; a receive reset that
