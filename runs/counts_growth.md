@@ -83,7 +83,11 @@ counts). In the sequencer the 40 new CCU2C (the 32-bit adder and the four per-fr
 take 80 LUTs and the eight LUT RAM blocks of the totals 48 LUT sites.
 The eight saturation compares are mapped to 93 LUT4, 27 PFUMX and 10 L6MUX21 by Yosys.
 
-Whole design: see run 18 of the full-size place and route record.
+In the whole design, run 18 of the full-size place and route record (9395821) takes 39,300
+TRELLIS_COMB, 37,584 FF, 531 LUT RAM and 139 EBR, against 37,095, 36,547, 451 and 138 at release
+1.0 and 38,357, 37,253, 499 and 138 in run 17 (5a6ce0d, before the counts). Between runs 17 and 18
+the capture heads, the transmitter change and review findings S1 to S11 changed as well, so the
+943 TRELLIS_COMB between them are not the counts alone.
 
 ## 5 Timing
 

@@ -631,3 +631,25 @@ dsp_clk is 132.7 to 134.7 MHz, down from 137.6 to 141.1 MHz in run 16, and sys_c
 MHz. The slowest dsp_clk path of seed 4 runs from the sequencer's opening record through the
 science correlator's bank-write start into the readout FIFO's write accept, 7.43 ns of which 5.41
 ns is route. The placement of seed 4 is in full_pnr_run17_seed4.png, with the colours of run 14.
+
+## Run 18
+
+Commit 9395821: run 17 with the capture heads beside their FIFOs, the marker period test without
+adder, the transmitter's two-step bytes, review findings S1 to S11, the saturation and flag counts,
+and the capture region widened to columns 40 to 88 and rows 44 to 63. `make -j4 pnr` on a machine
+shared with CI and the release run; seeds 3 and 4 were stopped during placement and seed 2 during
+routing to give the release run the cores, so only seed 1 finished. Utilization: 39,300
+TRELLIS_COMB (47%), 37,584 FF, 531 LUT RAM, 139 EBR, 108 MULT18X18D, against 37,095 TRELLIS_COMB,
+36,547 FF, 451 LUT RAM and 138 EBR at release 1.0.
+
+| Seed | dsp_clk | sys_clk | Other clocks | Hold | Crossings | Multipliers |
+|---|---|---|---|---|---|---|
+| 1 | 135.01 | 145.45 | met (rgmii_rxc 206.14, solver_clk 81.14, ctrl_clk 70.77, cap_clk 165.9 to 192.6) | no violation | all within bound, largest ctrl_clk to cap_clk[0] 4.35 ns of 8.0 | every register on CLK0's clock |
+
+scripts/check_timing.py passes seed 1 with no error, and the widened region legalised it. The
+slowest dsp_clk path runs from the science correlator's bank-write start through the readout's
+descriptor table into its ready-bank register, 7.41 ns of which 5.21 ns is route; sys_clk is
+limited in the host link's ARP take, 6.87 ns with 4.77 ns of route. The readout's count table was
+addressed by the closing record's number in this commit and by the last opening record's number
+from c036b11 on, a change of two address bits that this run does not cover. The placement of seed
+1 is in full_pnr_run18_seed1.png, with the colours of run 14.
