@@ -326,3 +326,11 @@ Release 1.1 adds the saturation and flag counts and the fixes of the silent fail
     DSP block of their own and scripts/check_timing.py fails any multiplier register on a clock line
     other than CLK0's; the timing figures of runs 1 to 12 did not have that check, and those of runs
     11 and 12 fail it.
+25. After a DSP reset the readout copies the counts of the last two integrations from its count
+    table to sys_clk one word a handshake, about 160 dsp_clk cycles. While sys_clk is stopped the
+    copy waits, and if it stays stopped for about three integrations the count words of the third
+    and fourth integrations after the reset overwrite those slots, so the aborted headers carry
+    later counts (design review, case K2, seen in a copy of the readout count testbench). Copying
+    both slots into a store of their own when the limit is taken would close it; not built. A
+    complete closing header cut off by a sys reset after a DSP reset's limit has arrived is sent
+    again as aborted (K4), against the rule that it is sent again with the same type.
