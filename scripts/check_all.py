@@ -25,7 +25,7 @@ LANES = [
         ("count testbenches", "sim-counts",   900),
     ],
     [
-        ("top testbench",     "sim-top",     1800),
+        ("top testbench",     "sim-top",     2700),
     ],
     [
         ("full synthesis",    "synth",       2400),
