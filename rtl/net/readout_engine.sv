@@ -146,6 +146,16 @@ module readout_engine
 
   sync_bit u_reset_seen (.clk(dsp_clk), .rst(power_rst), .d(dsp_rst), .q(dsp_reset_seen));
 
+  // Records count only once the DSP domain has been through its first reset.
+  // Before it the sequencer's strobes are those of configuration, which a
+  // simulation starts at random, and a stray opening record would make the
+  // first reset close a number that never opened.
+  logic dsp_started;
+
+  always_ff @(posedge dsp_clk or posedge power_rst)
+    if (power_rst)           dsp_started <= 1'b0;
+    else if (dsp_reset_seen) dsp_started <= 1'b1;
+
   // The records are held while a limit waits for the crossing, so the word
   // taken is the one of the reset and needs no copy of its own. The previous record is kept only when its
   // number directly precedes the last one.
@@ -163,14 +173,14 @@ module readout_engine
     end else begin
       open_following <= open_last + 1'b1;
 
-      if (integration_open && !limit_load) begin
+      if (integration_open && !limit_load && dsp_started) begin
         open_any              <= 1'b1;
         open_last             <= open_sequence;
         record_previous       <= record_last;
         record_previous.valid <= open_any && open_sequence == open_following;
         record_last           <= '{valid: 1'b1, seconds: open_seconds, ticks: open_ticks, set_id: open_set_id,
                                    delays: delays_in_header_order, closed: 1'b0, frames: '0, flags: '0};
-      end else if (integration_close && !limit_load) begin
+      end else if (integration_close && !limit_load && dsp_started) begin
         // a close always belongs to the integration opened last
         record_last.closed <= 1'b1;
         record_last.frames <= close_frames;

@@ -74,10 +74,17 @@ module integration_control
   // the integrations that a DSP reset cut off. A number is used up only by
   // an opening record that leaves, so a DSP reset between a boundary and
   // its opening record leaves the number to the next integration.
+  // An opening record counts only after the first reset, because before it
+  // the strobe holds its configuration value, which a simulation starts at
+  // random.
   logic [31:0] sequence_next = '0;
+  logic        reset_done    = 1'b0;
 
   always_ff @(posedge clk)
-    if (integration_open) sequence_next <= sequence_next + 1'b1;
+    if (rst) reset_done <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (integration_open && reset_done) sequence_next <= sequence_next + 1'b1;
 
   assign next_sequence = sequence_next;
 
