@@ -540,7 +540,7 @@ and relocked inputs and a stopped sys_clk. K1, K2 and K4 were confirmed in copie
 unit testbench that were run and are not part of the repository. A further copy put a second DSP
 reset in every cycle up to past the first opening record after the release of a first, and every
 closing header had the fields of the Interface Specification's table for aborted headers. The text
-of K2, K5, K6 and K7 has been corrected in the documents named. K1 and K3 are fixed in the RTL, and
+of K2, K5, K6 and K7 has been corrected in the documents named. K1, K3 and K8 are fixed in the RTL, and
 K2 and K4 are proposed and not yet made.
 
 .. list-table::
@@ -621,3 +621,13 @@ K2 and K4 are proposed and not yet made.
        record as "the flags of section 3.3", its own section.
      - Lesser
      - The row now reads frames, flags and counts from the closing record.
+   * - K8
+     - Found by the full-length rate run of a942fb1, not by the reading above. Before the DSP
+       domain's first reset its strobes hold their configuration value, which the simulation starts
+       at random. A stray opening record in the first dsp_clk cycle consumed sequence number 0 and
+       entered the readout's reset records, so the first reset closed number 0 as aborted with no
+       reset in the scenario, and the first integration carried number 1.
+     - Lesser
+     - The sequencer consumes a number only after a reset has been seen, and the readout's reset
+       records take records only after the DSP domain's first reset (1e36800). The top-level
+       scenarios now open number 0 first; the rate run of the release record covers the full size.

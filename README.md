@@ -155,7 +155,12 @@ and f8044c0 met every step but place and route and the packing that depends on i
 ### Since release 1.0
 
 Release 1.1 adds the saturation and flag counts and the fixes of the silent failures that release
-1.0 listed in its known issues. @@RELEASE@@
+1.0 listed in its known issues. Release 1.1 is not yet signed off: `make release` of a942fb1 met every clock on all four
+seeds, the golden image, the netlist smoke test and the packing, but failed the full-length rate
+run (sequence 0 closed as aborted with no reset, fixed in 1e36800) and the coverage step (the resets
+scenario stopped at the old 900 s limit, raised in ae594ee), and was stopped before its calibration
+sweep ended. The release run of 1e36800 was started from a clean clone and had not finished when
+this text was written (run record "Release 1.1 sign-off run").
 
 - Closing header of release 1.1: 92 bytes, the 32-byte header of release 1.0 with every field at
   its offset, followed by 15 counts, 32-bit big-endian: the saturated samples of each input
@@ -182,13 +187,26 @@ Release 1.1 adds the saturation and flag counts and the fixes of the silent fail
 - Units alone: the host link meets 167 MHz on every clock on seeds 1 to 4 (run record "Host link
   out-of-context timing and utilization", section 8). The cost of the counts is in the run record
   "Cost of the saturation and flag counts".
-- CI: @@CI@@
+- CI: `make test` from a clean clone of 087fb09 with an empty HOME, `12 passed, 0 failed` in 32.5
+minutes beside two release runs; the earlier CI runs of a942fb1 and b959e62 stopped the resets
+scenario at the 900 s limit on the same loaded machine. @@CI5@@
 - Full size: run 17 (5a6ce0d) met every check on seeds 2 and 4, while seeds 1 and 3 stalled in the
-  placer's strict legalisation, which the widened capture region removed. @@RUN18@@
+  placer's strict legalisation, which the widened capture region removed. Run 18 (9395821, the widened region) meets every check on seed 1, dsp_clk 135.01 and sys_clk
+145.45 MHz. In the release run of a942fb1 all four seeds pass scripts/check_timing.py: dsp_clk
+130.2 to 142.4 MHz, sys_clk 135.5 to 150.6 MHz, hold clean, the largest crossing 5.39 ns of 8.0
+(39,276 TRELLIS_COMB, 37,584 FF, 531 LUT RAM, 139 EBR, 108 MULT18X18D).
 
 ### Open
 
-- @@OPEN@@
+- Release 1.1 sign-off: the release run of 1e36800 (above).
+- Units alone: capture with four inputs misses the 167 MHz aim on dsp_clk (known issue 8), and the
+  readout on dsp_clk on seed 1 (known issue 2).
+- The count copy after a DSP reset with sys_clk stopped, and a closing header resent as aborted
+  after a sys reset (known issue 25).
+- BASE_TAP has no limit check, and no top-level scenario drives a one-cycle fault onto a lamp
+  (known issues 13 and 15).
+- The counts cost 42.9% of the science correlator's LUTs against the tenth expected (known issue 3).
+- sim-top-full was not run with the counts; the full-length rate run checks them.
 
 ## Known issues
 
