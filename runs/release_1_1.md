@@ -36,7 +36,8 @@ Place and route, figures in MHz (scripts/check_timing.py, no error on any seed):
 | 3 | 130.19 | 145.07 | 84.23 | 71.99 | 205.68 | 160.2 to 207.5 | no violation | 5.16 ns of 8.0 | every register on CLK0's clock |
 | 4 | 142.39 | 150.60 | 87.40 | 76.59 | 214.36 | 175.2 to 203.2 | no violation | 4.60 ns of 8.0 | every register on CLK0's clock |
 
-Utilization on seed 1: 39,276 TRELLIS_COMB, 37,584 FF, 531 LUT RAM, 139 EBR and 108 MULT18X18D,
+The placement of seed 1 is in release_1_1_seed1.png, with the colours of run 14 of the run record
+"Full-size place and route". Utilization on seed 1: 39,276 TRELLIS_COMB, 37,584 FF, 531 LUT RAM, 139 EBR and 108 MULT18X18D,
 against 37,095, 36,547, 451, 138 and 108 at release 1.0. dsp_clk has 5 to 11 MHz less margin than
 at release 1.0 (141.0 to 143.4 MHz). Seed 1 routed in about 75 minutes, three times as long as the
 other seeds on the same netlist.
