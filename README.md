@@ -321,7 +321,8 @@ scenario at the 900 s limit on the same loaded machine. @@CI5@@
 20. Testbench limits: the calibration probes reach into the design by name; at full size each tone
     segment is 16 frames, so the noise repeats within a point; crossings are tested as bare modules
     in the reset-port benches, and their release-latency bounds are the benches' own.
-21. Not mended: the unit testbenches repeat their clock and reset scaffolding (duplicates lists about
+21. Not mended: the unit testbenches repeat their clock and reset scaffolding, tb_readout_counts
+    that of tb_readout among them (duplicates lists about
     a hundred such pairs since ae6a91e; a shared clock module was tried, passed every bench and
     removed no pair, and was left out), the netlist shell repeats the top-level port list on
     purpose (it stands in for ssb_top), and six RTL files (input_aligner, fft_real,
@@ -335,7 +336,9 @@ scenario at the 900 s limit on the same loaded machine. @@CI5@@
     time-outs, solver cancels and a host-set placement (run record "Line coverage"). Branch coverage
     is not measured. The block RAM and multiplier models of the netlist run are the project's own,
     checked against RTL only.
-23. CI time depends on the load of the machine: 18.5 minutes from a clean clone of 6a64adc beside a
+23. CI time depends on the load of the machine: 15.3 minutes for 5a6ce0d beside eight helper jobs,
+    32.5 minutes for 087fb09 beside two release runs, where the resets scenario alone takes 700 to
+    900 s; 18.5 minutes from a clean clone of 6a64adc beside a
     release run (the planted faults, now six, took 2.1 minutes of it), 19.7 minutes for f8044c0, 17.7
     minutes for 798c3d8 beside two release runs, 32 minutes for 1cff609 beside five place-and-route
     runs; the aim is 20 minutes.
