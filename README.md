@@ -189,7 +189,9 @@ this text was written (run record "Release 1.1 sign-off run").
   "Cost of the saturation and flag counts".
 - CI: `make test` from a clean clone of 087fb09 with an empty HOME, `12 passed, 0 failed` in 32.5
 minutes beside two release runs; the earlier CI runs of a942fb1 and b959e62 stopped the resets
-scenario at the 900 s limit on the same loaded machine. @@CI5@@
+scenario at the 900 s limit on the same loaded machine. The same from a clean clone of 1e36800,
+  the commit of the RTL that the release run of 1.1 takes, gave `12 passed, 0 failed` in 31.1
+  minutes beside that release run. Later commits change documents and run records only.
 - Full size: run 17 (5a6ce0d) met every check on seeds 2 and 4, while seeds 1 and 3 stalled in the
   placer's strict legalisation, which the widened capture region removed. Run 18 (9395821, the widened region) meets every check on seed 1, dsp_clk 135.01 and sys_clk
 145.45 MHz. In the release run of a942fb1 all four seeds pass scripts/check_timing.py: dsp_clk
