@@ -159,8 +159,8 @@ Release 1.1 adds the saturation and flag counts and the fixes of the silent fail
 seeds, the golden image, the netlist smoke test and the packing, but failed the full-length rate
 run (sequence 0 closed as aborted with no reset, fixed in 1e36800) and the coverage step (the resets
 scenario stopped at the old 900 s limit, raised in ae594ee), and was stopped before its calibration
-sweep ended. The release run of 1e36800 was started from a clean clone and had not finished when
-this text was written (run record "Release 1.1 sign-off run").
+sweep ended. The release run of 1e36800 was started from a clean clone and stopped unfinished after
+40 minutes, with synthesis and the golden image passed (run record "Release 1.1 sign-off run").
 
 - Closing header of release 1.1: 92 bytes, the 32-byte header of release 1.0 with every field at
   its offset, followed by 15 counts, 32-bit big-endian: the saturated samples of each input
@@ -200,7 +200,7 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
 
 ### Open
 
-- Release 1.1 sign-off: the release run of 1e36800 (above).
+- Release 1.1 sign-off: a full `make release` of 1e36800 or later (above).
 - Units alone: capture with four inputs misses the 167 MHz aim on dsp_clk (known issue 8), and the
   readout on dsp_clk on seed 1 (known issue 2).
 - The count copy after a DSP reset with sys_clk stopped, and a closing header resent as aborted

@@ -67,8 +67,13 @@ ae594ee raises that guard to 1,800 s; a time-out still fails.
 
 ## 2 Run of 1e36800
 
-Started at 02:00 UTC from a clean clone with an empty build folder and an empty HOME. Not finished
-when this record was written; its summary is to be entered here.
+Started at 02:00 UTC from a clean clone with an empty build folder and an empty HOME, beside the
+CI run of the same commit. Its calibration sweep alone takes about 105 minutes, so it could not end
+before the work had to land, and it was stopped at 02:40 UTC: synthesis and the golden image had
+passed (sys_clk 172.41, ctrl_clk 134.12 MHz), seeds 3 and 4 were routing and seeds 1 and 2 were
+early in routing, and the rate run, the calibration sweep and the coverage run were under way. The
+netlist of 1e36800 differs from that of a942fb1 by the two gates of the first-reset fix, so its
+place and route has not been seen.
 
 ## 3 Not met or not checked
 
