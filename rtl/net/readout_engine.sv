@@ -124,7 +124,7 @@ module readout_engine
   // --------------------------------------------------------------------------
   // Abort limit
   // --------------------------------------------------------------------------
-  // The sequencer opens its first integration eleven cycles after a DSP reset
+  // The sequencer opens its first integration 21 cycles after a DSP reset
   // ends, and the reset lasts at least three cycles, so the sequence number
   // captured here, three or four cycles after the reset asserts, is that of
   // the last integration opened before it.
