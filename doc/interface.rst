@@ -976,18 +976,26 @@ The block answers with status 2 in the following cases:
 * a write to PLACEMENT_SETTING with a phase above 24,
 * a write to ALIGN_STATE with bit 31 set and a position (bits 7:0) of two
   bit times (MEASURE bits 14:8) or more, which lies outside the sample,
+* a write to BASE_TAP with a base tap (bits 6:0) that, added to the bit time,
+  exceeds 127, which leaves the edge measurement too few DELAYF taps,
 * a write to MEASURE with a guard band (bits 5:0) of 0 or not below the bit
   time (bits 14:8), which leaves no position at which a lock is accepted and
   kept,
 * a write to MEASURE with a bit time of which two bit times do not exceed the
   stored position of an input whose stored state is valid (ALIGN_STATE bit
   31), which would leave that position outside the sample,
+* a write to MEASURE with a bit time that, added to the BASE_TAP of any
+  input, exceeds 127,
 * a write to MEASURE in the 3 ctrl_clk cycles of a lock decision, which would
   mix the old and new settings. The host writes it again.
 * an access to offset 0x3C of input 0 or to offsets 0x30 to 0x3C of inputs 1
   to 3, which have no register.
 
-A refused access changes nothing. A COMMAND write with bit 0 set while capture
+A refused access changes nothing. The capture logic takes BASE_TAP when a lock
+sequence starts (Spectrometer Specification, section 3.2) and keeps it until
+that sequence ends, so an accepted write moves neither a measurement in
+progress nor a lock in place. The host writes COMMAND bit 0 after it to
+apply the new base tap at once. A COMMAND write with bit 0 set while capture
 is not alive is refused whole, so its bits 1 and 2 do not act either, and the
 host writes them without bit 0 to pulse the gearing reset or clear the
 counters of an input that is not alive.
@@ -1322,8 +1330,7 @@ the next start reports 2.
 Every host-set field that sets a period, a delay, a tap count, a phase, a
 frame count or a threshold is listed below with the values it accepts and the
 budget that sets the limit. A write outside the range is answered with status
-2 and changes nothing, except where the table says that the field is not
-checked.
+2 and changes nothing.
 
 ==================================  ======================  ===============================================
 Field                               Accepted                Limit set by
@@ -1340,10 +1347,14 @@ ALIGN_STATE bits 7:0 with bit 31    below 2 x bit time      the relock rule, whi
                                                             stored position inside the sample (Pin and Bank
                                                             Plan, section 7.2). Checked against the bit time
                                                             in force at the write.
-BASE_TAP                            0 to 127, not checked   the DELAYF range. A base tap above 127 less the
-                                                            bit time can leave the measurement no room, and
-                                                            such locks are refused and counted
-                                                            (COUNT_REFUSED), never taken.
+BASE_TAP                            0 to 127 less the bit   the DELAYF range of 128 taps. The edge
+                                    time                    measurement steps up to one bit time above the
+                                                            base tap and is refused at tap 127
+                                                            (Spectrometer Specification, section 3.2).
+                                                            Checked against the bit time in force at the
+                                                            write. The power-up values, a base tap of 0
+                                                            and a bit time of 80 taps, meet it, and base
+                                                            taps up to 47 are accepted at that bit time.
 MEASURE bits 5:0 (guard band)       1 to 63 taps, below     a lock window that is not empty. A guard band
                                     the bit time            of 0 accepts an edge on the sample boundary,
                                                             and one of a bit time or more leaves no
@@ -1352,10 +1363,11 @@ MEASURE bits 5:0 (guard band)       1 to 63 taps, below     a lock window that i
                                                             The value for the board follows the guard
                                                             budget (Pin and Bank Plan, section 7.2).
 MEASURE bits 14:8 (bit time)        2 to 127 taps, above    the stored positions, which must stay inside
-                                    the guard band and      the sample of two bit times, and the DELAYF
-                                    above half of every     range. The value for the board is the bit
-                                    valid stored position   period in taps (Pin and Bank Plan, section
-                                                            7.2).
+                                    the guard band, above   the sample of two bit times, and the DELAYF
+                                    half of every valid     range above every base tap, as for BASE_TAP.
+                                    stored position and     The value for the board is the bit period in
+                                    not above 127 less any  taps (Pin and Bank Plan, section 7.2).
+                                    input's BASE_TAP
 ACCUMULATE_FRAMES (M)               1 to 65,535             the calibration sums' accumulator bound
                                                             (Spectrometer Specification, section 2.6)
 SETTLE_FRAMES                       0 to 65,535             no budget. The tone flag covers every settling
@@ -1501,6 +1513,10 @@ executes one request at a time and the bus one word at a time.
      - Refused with status 2, nothing changes, and the decision ends under
        the settings it started with. A write sampled before the decision is
        taken applies to it.
+   * - Write to BASE_TAP during an edge measurement or lock decision
+     - Accepted within its limit. The sequence in progress steps, returns and
+       locks at the base tap it started with, and the new value applies from
+       the next start of a lock sequence.
    * - Write to PLACEMENT_SETTING with a new phase while inputs are placed
      - Every placed input loses its placement (cause 5) and is placed again at
        the new phase. The integrations in between are flagged.

@@ -281,7 +281,8 @@ ECLK_CENTERED mode and are not stepped. The lock sequence of an input, in
 cap_clk, is as follows.
 
 1. Load the DELAYF to tap 0 and step it to the base tap (ADC register
-   BASE_TAP).
+   BASE_TAP). The base tap is taken here and held through the sequence and
+   the lock, so a host write applies from the next sequence.
 2. Wait until the edge has been seen at the same bit in two whole marker
    periods, 25 cycles apart.
 3. Step the DELAYF one tap a period until the edge moves into the next bit.
@@ -299,7 +300,10 @@ cap_clk, is as follows.
 The decision of step 6 is made in ctrl_clk by one engine shared by the four
 inputs, lowest input first. A refused lock waits 128 marker periods (25.6 us)
 and starts again. A lock is also refused when the DELAYF reaches tap 127 or
-raises CFLAG before the edge crosses. During the measurement, an edge that is not where the current step
+raises CFLAG before the edge crosses. The host limits keep the base tap plus
+one bit time at tap 127 or below (Interface Specification, section 5.8), so a
+crossing within one bit time of the base tap always fits the DELAYF range.
+During the measurement, an edge that is not where the current step
 expects it, or no edge for 27 cycles, counts as a marker error and restarts
 the sequence. While locked, an edge outside its slot, an edge less or more than
 25 cycles after the previous one, or a missing edge ends the lock in the same

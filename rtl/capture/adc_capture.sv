@@ -157,6 +157,17 @@ module adc_capture
   // edge moves into the next bit. The tap count is sent up for the lock
   // decision, and the delay goes back to the base tap. The first edge after
   // the return is not judged.
+  //
+  // The base tap is taken when a sequence starts and held through the
+  // return, because a host write that arrived mid-sequence would measure the
+  // crossing from one tap and lock at another, or leave the tap count above
+  // its target to wrap past the end of the delay line.
+  logic [6:0] base_tap;
+
+  always_ff @(posedge clk)
+    if (state == LOAD && settings_valid && !returning)
+      base_tap <= settings.base_tap;
+
   always_comb
     unique case (state)
       OBSERVE: marker_error = missing || (edge_found && !same_position && !next_position);
@@ -199,7 +210,7 @@ module adc_capture
 
           // One MOVE pulse every other cycle up to the base tap
           STEP:
-            if (tap == settings.base_tap && !delay_move) begin
+            if (tap == base_tap && !delay_move) begin
               good_edge <= 1'b0;
               if (returning) state <= VERIFY;
               else           state <= ACQUIRE;

@@ -50,6 +50,7 @@ module capture_channel
   output logic                  stored_valid,
   output logic [7:0]            stored_position,
   output logic [1:0]            stored_label,
+  output logic [6:0]            base_tap,
   input  logic                  decide_grant,
   input  lock_decision_t        decision,
 
@@ -361,14 +362,19 @@ module capture_channel
   logic write_command;
   logic command_refused;
   logic state_refused;
+  logic base_refused;
 
   // A valid stored position outside the sample would let a relock move the
   // label without the edge having crossed a sample boundary.
   assign state_refused   = reg_wdata[31] && reg_wdata[7:0] >= sample_taps;
 
+  // The measurement may step one bit time above the base tap, and the
+  // DELAYF ends at tap 127
+  assign base_refused    = {1'b0, reg_wdata[6:0]} + {1'b0, sample_taps[7:1]} > 8'd127;
+
   // A COMMAND write refused for its relock bit does nothing at all
   assign write_state     = reg_access && reg_write && reg_index == INDEX_ALIGN_STATE && !state_refused;
-  assign write_base      = reg_access && reg_write && reg_index == INDEX_BASE_TAP;
+  assign write_base      = reg_access && reg_write && reg_index == INDEX_BASE_TAP && !base_refused;
   assign command_refused = reg_wdata[0] && !capture_alive;
   assign write_command   = reg_access && reg_write && reg_index == INDEX_COMMAND && !command_refused;
   assign counter_clear   = write_command && reg_wdata[2];
@@ -420,6 +426,8 @@ module capture_channel
         settings.relock_toggle <= ~settings.relock_toggle;
     end
 
+  assign base_tap = settings.base_tap;
+
   always_comb begin
     reg_rdata = '0;
     reg_error = reg_write;
@@ -460,7 +468,7 @@ module capture_channel
 
       INDEX_BASE_TAP: begin
         reg_rdata[6:0] = settings.base_tap;
-        reg_error      = 1'b0;
+        reg_error      = reg_write && base_refused;
       end
 
       INDEX_COMMAND:

@@ -176,6 +176,7 @@ module capture_unit
   logic [INPUTS-1:0]   stored_valid;
   logic [7:0]          stored_position   [INPUTS];
   logic [1:0]          stored_label      [INPUTS];
+  logic [6:0]          base_tap          [INPUTS];
   logic [INPUTS-1:0]   decide_grant;
   lock_decision_t      decision;
   logic [5:0][2:0]     counter_pending [INPUTS];
@@ -253,6 +254,7 @@ module capture_unit
       .stored_valid      (stored_valid[i]),
       .stored_position   (stored_position[i]),
       .stored_label      (stored_label[i]),
+      .base_tap          (base_tap[i]),
       .decide_grant      (decide_grant[i]),
       .decision          (decision),
       .counter_pending   (counter_pending[i]),
@@ -450,22 +452,28 @@ module capture_unit
   logic phase_refused;
   logic measure_refused;
   logic position_outside;
+  logic base_beyond;
 
   // MEASURE must leave a lock window, a guard band of 1 tap or more and
-  // below the bit time, and keep every stored position inside the new
-  // sample. A write during a lock decision is refused, since the decision
-  // would mix the old and new settings.
+  // below the bit time, keep every stored position inside the new sample
+  // and leave every input a bit time of DELAYF taps above its base tap. A
+  // write during a lock decision is refused, since the decision would mix
+  // the old and new settings.
   always_comb begin
     position_outside = 1'b0;
-    for (int i = 0; i < INPUTS; i++)
+    base_beyond      = 1'b0;
+    for (int i = 0; i < INPUTS; i++) begin
       if (stored_valid[i] && stored_position[i] >= {reg_request.wdata[14:8], 1'b0})
         position_outside = 1'b1;
+      if ({1'b0, base_tap[i]} + {1'b0, reg_request.wdata[14:8]} > 8'd127)
+        base_beyond = 1'b1;
+    end
   end
 
   assign phase_refused   = request_index == 4'd12 && reg_request.wdata[4:0] >= 5'(MARKER_CYCLES);
   assign measure_refused = request_index == 4'd14 &&
                            (reg_request.wdata[5:0] == '0 || {1'b0, reg_request.wdata[5:0]} >= reg_request.wdata[14:8] ||
-                            position_outside || engine != IDLE);
+                            position_outside || base_beyond || engine != IDLE);
   assign shared_write    = reg_request.req && bus_live && request_in_block && request_shared && reg_request.we &&
                            !phase_refused && !measure_refused;
 

@@ -205,8 +205,8 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
   readout on dsp_clk on seed 1 (known issue 2).
 - The count copy after a DSP reset with sys_clk stopped, and a closing header resent as aborted
   after a sys reset (known issue 25).
-- BASE_TAP has no limit check, and no top-level scenario drives a one-cycle fault onto a lamp
-  (known issues 13 and 15).
+- No top-level scenario drives a one-cycle fault onto a lamp (known issue 15), and the BASE_TAP
+  limit has no testbench case yet (known issue 13).
 - The counts cost 42.9% of the science correlator's LUTs against the tenth expected (known issue 3).
 - sim-top-full was not run with the counts; the full-length rate run checks them.
 
@@ -294,10 +294,14 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
     budget with the assumed figures (2 ns margin at 4); PLACEMENT_SETTING above 24 and an
     ALIGN_STATE position outside the sample are refused. Every host-set timing field is listed with
     its limit in the Interface Specification, section 5.8. MEASURE refuses a guard band of 0 or not
-    below the bit time and a bit time that leaves a valid stored position outside the sample, and
-    BASE_TAP is not checked. The limits scenario covers SPI_HALF_PERIOD, PLACEMENT_SETTING and
-   ALIGN_STATE; the MEASURE refusals have a capture bench case written together with the RTL change,
-   and a MEASURE write during a lock decision, which is refused, has no case.
+    below the bit time, a bit time that leaves a valid stored position outside the sample and one
+    that with any input's BASE_TAP passes tap 127. BASE_TAP refuses a base tap that with the bit
+    time in force passes tap 127, the last tap the edge measurement can reach, and the capture
+    logic takes the base tap only when a lock sequence starts, so a write during a measurement
+    cannot move the tap it returns to. The limits scenario covers SPI_HALF_PERIOD,
+    PLACEMENT_SETTING and ALIGN_STATE; the MEASURE refusals have a capture bench case written
+    together with the RTL change. A MEASURE write during a lock decision (refused), the BASE_TAP
+    limits and a BASE_TAP write during a measurement have no testbench case yet.
 14. Fixed at the cause: a sequence number is consumed only when its opening record leaves, and the
     record fields carry no reset, so a DSP reset can withhold a record but not tear it (count
     testbenches, resets at every cycle around the records). Two DSP resets about 1 to 2 us apart can
