@@ -12,7 +12,7 @@ SIM_RUN_FLAGS  := +verilator+quiet +verilator+rand+reset+2 +verilator+seed+1
 
 .PHONY: sim-units sim-units-full sim-fft sim-fft-full sim-combiner sim-science sim-calibration
 
-sim-units: sim-fft sim-combiner sim-science sim-calibration sim-solver ## every unit testbench at CI size
+sim-units: sim-fft sim-combiner sim-science sim-calibration sim-solver sim-solver-points ## every unit testbench at CI size
 
 # Full size, outside CI
 SIM_FULL_BENCHES := $(SIM_UNITS)/combiner_b10/Vtb_sideband_combiner \

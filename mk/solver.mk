@@ -13,7 +13,7 @@ SOLVER_RTL   := rtl/common/ssb_pkg.sv \
                 rtl/solver/solver_interpolate.sv \
                 rtl/solver/coefficient_solver.sv
 
-.PHONY: solver-lint solver-ooc sim-solver solver-levels
+.PHONY: solver-lint solver-ooc sim-solver sim-solver-points sim-solver-points-full solver-levels
 
 solver-levels: ## tone and noise peaks of the model in MIN_POWER units, behind its default
 	$(PYTHON) scripts/solver_levels.py
@@ -29,6 +29,24 @@ $(SIM_UNITS)/solver_b%/Vtb_coefficient_solver: $(SIM_SOLVER_SOURCES) mk/solver.m
 	mkdir -p $(@D)
 	$(SIM_VERILATOR) -GLOG2_BINS=$* --top-module tb_coefficient_solver \
 	    -Mdir $(@D)/obj -o ../Vtb_coefficient_solver $(SIM_SOLVER_SOURCES)
+
+# Point checks, refusals and the bank hand-off, with the window reader,
+# bank manager and bank state around the solver
+SIM_SOLVER_POINT_SOURCES := $(SOLVER_RTL) rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/cdc_word.sv \
+                            rtl/correlator/calibration_window_reader.sv rtl/combiner/coef_register_bridge.sv \
+                            rtl/combiner/coef_bank_manager.sv rtl/sequencer/coef_bank_state.sv \
+                            tb/common/reg_bus_driver.sv tb/solver/tb_solver_points.sv
+
+sim-solver-points: $(SIM_UNITS)/solver_points_b6/Vtb_solver_points ## solver point thresholds, refusals and bank hand-off at LOG2_BINS 6
+	$(SIM_UNITS)/solver_points_b6/Vtb_solver_points $(SIM_RUN_FLAGS)
+
+sim-solver-points-full: $(SIM_UNITS)/solver_points_b10/Vtb_solver_points ## the same at LOG2_BINS 10 (outside CI)
+	$(SIM_UNITS)/solver_points_b10/Vtb_solver_points $(SIM_RUN_FLAGS)
+
+$(SIM_UNITS)/solver_points_b%/Vtb_solver_points: $(SIM_SOLVER_POINT_SOURCES) mk/solver.mk
+	mkdir -p $(@D)
+	$(SIM_VERILATOR) --timescale 1ns/1ps -GLOG2_BINS=$* --top-module tb_solver_points \
+	    -Mdir $(@D)/obj -o ../Vtb_solver_points $(SIM_SOLVER_POINT_SOURCES)
 
 solver-lint: ## Verilator -Wall lint of the solver at short and full size
 	for bins in 6 10; do \
