@@ -10,7 +10,7 @@ COUNTS_VERILATOR := verilator --binary --timing -j $(COUNTS_JOBS) --quiet --MAKE
                     -Wno-ZERODLY --timescale 1ns/1ps --x-assign unique --x-initial unique
 COUNTS_RUN_FLAGS := +verilator+quiet +verilator+rand+reset+2 +verilator+seed+1
 
-.PHONY: sim-counts sim-counts-long sim-counts-sequencer sim-counts-readout
+.PHONY: sim-counts sim-counts-long sim-counts-sequencer sim-counts-readout sim-counts-outages
 
 sim-counts: sim-counts-sequencer sim-counts-readout ## count testbenches: sequencer at 64 and 1,024-cycle frames, readout records at DSP resets
 
@@ -58,6 +58,27 @@ COUNTS_READOUT_SOURCES := $(COUNTS_RTL)/common/ssb_pkg.sv $(COUNTS_RTL)/common/s
 
 sim-counts-readout: $(COUNTS)/readout/Vtb_readout_counts
 	$(COUNTS)/readout/Vtb_readout_counts $(COUNTS_RUN_FLAGS)
+
+# sys_clk stopped or the sys reset held across DSP resets. Each group runs
+# from power-up in a run of its own, and every group runs when one fails.
+# The RTL's assertions are counted rather than fatal, so the testbench's own
+# checks still report, and a group passes only with its PASS line and no
+# error in its log.
+COUNTS_OUTAGE_GROUPS := clock_stopped_after_limit clock_stopped_before_limit sys_reset_held closing_header_cut \
+                        second_reset
+
+sim-counts-outages: $(COUNTS)/readout/Vtb_readout_counts ## readout counts with sys_clk stopped or the sys reset held across DSP resets
+	mkdir -p $(COUNTS)/outages
+	status=0; for group in $(COUNTS_OUTAGE_GROUPS); do \
+	    log=$(COUNTS)/outages/$$group.log; \
+	    $(COUNTS)/readout/Vtb_readout_counts $(COUNTS_RUN_FLAGS) +verilator+error+limit+100000 +cases=$$group \
+	        > $$log 2>&1 || status=1; \
+	    grep -q '^PASS readout counts' $$log || status=1; \
+	    ! grep -q '%Error' $$log || status=1; \
+	    grep -v 'u_dut' $$log | grep -m 20 'ERROR'; \
+	    grep -v 'u_dut' $$log | grep 'FAIL\|PASS\|%Error'; \
+	    echo "$$(grep -c 'Assertion failed in tb_readout_counts.u_dut' $$log) RTL assertion failures in $$log"; \
+	done; exit $$status
 
 $(COUNTS)/readout/Vtb_readout_counts: $(COUNTS_READOUT_SOURCES) mk/counts.mk
 	mkdir -p $(@D)

@@ -16,6 +16,7 @@ module tb_readout_counts;
   localparam int PIPELINE      = 100;
   localparam int READ_DELAY    = 10;
   localparam int NUMBERS       = 256;
+  localparam int RESET_OFFSET  = 40;
 
   // Record timing of the sequencer, in cycles after the boundary cycle
   localparam int COUNT_CYCLE = 3;
@@ -29,11 +30,12 @@ module tb_readout_counts;
   // --------------------------------------------------------------------------
   // The resets rise just after time zero, so their asynchronous edges act
   // before the first clock edge
-  logic dsp_clk      = 1'b0;
-  logic sys_clk      = 1'b0;
-  logic power_on_rst = 1'b0;
-  logic dsp_rst      = 1'b0;
-  logic sys_rst      = 1'b0;
+  logic dsp_clk         = 1'b0;
+  logic sys_clk         = 1'b0;
+  logic power_on_rst    = 1'b0;
+  logic dsp_rst         = 1'b0;
+  logic sys_rst         = 1'b0;
+  bit   sys_clk_stopped = 1'b0;
 
   initial begin
     #0.5;
@@ -42,10 +44,11 @@ module tb_readout_counts;
     sys_rst      = 1'b1;
   end
 
+  // A stopped sys_clk ends its high phase and stays low
   always #4.000 dsp_clk = ~dsp_clk;
   initial begin
     #2.1;
-    forever #4.004 sys_clk = ~sys_clk;
+    forever #4.004 if (!sys_clk_stopped || sys_clk) sys_clk = ~sys_clk;
   end
 
   // --------------------------------------------------------------------------
@@ -104,11 +107,24 @@ module tb_readout_counts;
   int    errors;
   int    checks;
   int    cases;
+  int    case_start_errors;
   string case_name = "power-up";
 
+  // The first errors of every case are shown, so one case cannot hide another
   function automatic void error(string message);
     errors++;
-    if (errors <= 40) $display("ERROR at %0.1f ns, %s: %s", $realtime, case_name, message);
+    if (errors <= 40 || errors - case_start_errors <= 4)
+      $display("ERROR at %0.1f ns, %s: %s", $realtime, case_name, message);
+  endfunction
+
+  function automatic void start_case(string name);
+    case_name         = name;
+    case_start_errors = errors;
+  endfunction
+
+  function automatic void end_case();
+    cases++;
+    if (errors != case_start_errors) $display("FAIL case %s: %0d errors", case_name, errors - case_start_errors);
   endfunction
 
   function automatic void check(bit condition, string message);
@@ -236,7 +252,8 @@ module tb_readout_counts;
   // ==========================================================================
   // Ready a few cycles after a packet starts, a byte every cycle, and the
   // end of the frame reported a few cycles after its last byte. A stalled
-  // link starts no packet.
+  // link starts no packet. A sys reset drops the frame in hand, whose bytes
+  // are kept for comparison with the packet sent again.
   localparam int MAC_WAIT = 6;
 
   bytes_t mac_bytes;
@@ -244,10 +261,19 @@ module tb_readout_counts;
   bit     mac_busy;
   int     mac_length;
   bit     mac_stall;
+  bytes_t mac_cut;
+  int     mac_cuts;
 
   always @(posedge sys_clk) begin
     stream_done <= 1'b0;
-    if (!mac_busy && stream_valid && !sys_rst && !mac_stall) begin
+    if (sys_rst) begin
+      if (mac_busy) begin
+        mac_cut = mac_bytes;
+        mac_cuts++;
+      end
+      mac_busy = 1'b0;
+      stream_ready <= 1'b0;
+    end else if (!mac_busy && stream_valid && !mac_stall) begin
       mac_busy   = 1'b1;
       mac_wait   = MAC_WAIT;
       mac_length = int'(stream_length);
@@ -297,6 +323,8 @@ module tb_readout_counts;
   source_t    expect_source [NUMBERS];
   bit         expect_known  [NUMBERS];
   bit         overrun_allowed [NUMBERS];
+  bit         ending_free   [NUMBERS];
+  bytes_t     closing_bytes [NUMBERS];
   int         overrun_sent;
   int         data_sent     [NUMBERS];
   int         closes_sent   [NUMBERS];
@@ -307,6 +335,16 @@ module tb_readout_counts;
     expect_kind[k]   = kind;
     expect_source[k] = source;
     expect_known[k]  = 1'b1;
+  endfunction
+
+  // An integration that opened while the sys side was out may close
+  // complete, overrun or aborted. An aborted header then carries every
+  // field, when the packetizer held its descriptor, or none, when the
+  // descriptor was discarded because the integration four later took its
+  // slot (Interface Specification, section 3.3).
+  function automatic void expect_any_close(int k);
+    expect_known[k] = 1'b1;
+    ending_free[k]  = 1'b1;
   endfunction
 
   function automatic logic [31:0] word_at(bytes_t data, int at);
@@ -393,10 +431,21 @@ module tb_readout_counts;
     check(k == last_closed + 1, $sformatf("closing header of %0d after that of %0d", k, last_closed));
     check(closes_sent[k] == 0, $sformatf("second closing header of %0d", k));
     closes_sent[k]++;
-    last_closed = k;
+    last_closed      = k;
+    closing_bytes[k] = data;
+    if ($test$plusargs("headers"))
+      $display("%0.1f ns, %s: %s, counts %0d %0d .. %0d", $realtime, case_name, header_text(header),
+               word_at(data, HEADER_BYTES), word_at(data, HEADER_BYTES + 4), word_at(data, CLOSING_BYTES - 4));
     if (header.kind == 8'(ENDING_ABORTED)) aborted_sent++;
     if (header.kind == 8'(ENDING_OVERRUN)) overrun_sent++;
     if (overrun_allowed[k] && header.kind == 8'(ENDING_OVERRUN)) expect_kind[k] = ENDING_OVERRUN;
+    if (ending_free[k]) begin
+      expect_kind[k]   = 2'(header.kind);
+      expect_source[k] = header.kind == 8'(ENDING_ABORTED) && header.seconds == '0 ? FIELDS_NONE : FIELDS_ALL;
+    end
+    if (header.kind == 8'(ENDING_COMPLETE))
+      check(data_sent[k] == PACKETS, $sformatf("complete closing header of %0d after %0d data packets", k,
+                                               data_sent[k]));
     if (!expect_known[k]) begin
       error($sformatf("closing header of %0d, which the case did not plan: %s", k, header_text(header)));
       return;
@@ -438,37 +487,206 @@ module tb_readout_counts;
     check(last_closed >= k, $sformatf("closing header of %0d not sent", k));
   endtask
 
-  // One integration opened after a reset and closed complete, then the next
-  // cut by a reset at the given cycle after its closing boundary. The
-  // records seen before the reset decide each aborted header: a close that
-  // never came leaves its integration with its opening fields and zero
-  // counts, and an opening record that never came consumes no number.
-  task automatic edge_case(int reset_offset, bit late);
-    int first;
-    first = next_k;
-    expect_close(first, ENDING_COMPLETE, FIELDS_ALL);
-    boundary(first, 1'b1);
-    dsp_cycles(PERIOD - PIPELINE);
-    boundary(first + 1, 1'b0);
-    dsp_cycles(PERIOD - PIPELINE);
-
+  // Boundary opening k, closing k - 1 unless first, with a DSP reset the
+  // given cycle after it. The records seen before the reset decide each
+  // aborted header: a close that never came leaves its integration with its
+  // opening fields and zero counts, and an opening record that never came
+  // consumes no number.
+  task automatic reset_after_boundary(int k, bit first, int reset_offset, bit late = 1'b0);
     if (reset_offset <= PIPELINE) begin
-      boundary(first + 2, 1'b0, reset_offset, late);
+      boundary(k, first, reset_offset, late);
     end else begin
-      boundary(first + 2, 1'b0);
+      boundary(k, first);
       dsp_cycles(reset_offset - PIPELINE - 3);
       dsp_rst = 1'b1;
     end
-    if (reset_offset > CLOSE_CYCLE) expect_close(first + 1, ENDING_ABORTED, FIELDS_CLOSED_RECORD);
-    else                            expect_close(first + 1, ENDING_ABORTED, FIELDS_OPEN_RECORD);
-    if (reset_offset > PIPELINE) expect_close(first + 1, ENDING_ABORTED, FIELDS_ALL);
-    if (reset_offset > OPEN_CYCLE) expect_close(first + 2, ENDING_ABORTED, FIELDS_OPEN_RECORD);
-    next_k = reset_offset > OPEN_CYCLE ? first + 3 : first + 2;
+    if (!first && reset_offset > CLOSE_CYCLE) expect_close(k - 1, ENDING_ABORTED, FIELDS_CLOSED_RECORD);
+    if (!first && reset_offset <= CLOSE_CYCLE) expect_close(k - 1, ENDING_ABORTED, FIELDS_OPEN_RECORD);
+    if (reset_offset > OPEN_CYCLE) expect_close(k, ENDING_ABORTED, FIELDS_OPEN_RECORD);
+    next_k = reset_offset > OPEN_CYCLE ? k + 1 : k;
+  endtask
+
+  // Integrations a period apart from next_k on
+  task automatic integrations(int count, bit first);
+    for (int n = 0; n < count; n++) begin
+      boundary(next_k, first && n == 0);
+      next_k++;
+      dsp_cycles(PERIOD - PIPELINE);
+    end
+  endtask
+
+  // One integration opened after a reset and closed complete, then the next
+  // cut by a reset at the given cycle after its closing boundary
+  task automatic edge_case(int reset_offset, bit late);
+    expect_close(next_k, ENDING_COMPLETE, FIELDS_ALL);
+    integrations(2, 1'b1);
+    reset_after_boundary(next_k, 1'b0, reset_offset, late);
     dsp_reset_release();
-    cases++;
+    end_case();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // sys side out across a DSP reset
+  // --------------------------------------------------------------------------
+  // sys_clk stopped or the sys reset held, from the given cycle on for the
+  // given number of periods. sys_out is set from the call, so that an
+  // integration opened before the outage starts counts as opened in it.
+  typedef enum int {CLOCK_STOPPED, RESET_HELD} outage_t;
+
+  bit sys_out;
+
+  task automatic sys_outage(outage_t outage, int start, int periods);
+    sys_out = 1'b1;
+    dsp_cycles(start);
+    if (outage == CLOCK_STOPPED) sys_clk_stopped = 1'b1;
+    else                         sys_rst         = 1'b1;
+    dsp_cycles(periods * PERIOD);
+    if (outage == CLOCK_STOPPED) sys_clk_stopped = 1'b0;
+    else                         @(negedge sys_clk) sys_rst = 1'b0;
+    sys_out = 1'b0;
+  endtask
+
+  // After a DSP reset: integrations opened while the sys side is out close
+  // in any way the interface allows, and three more open once it is back,
+  // the first two closed complete. The last is cut by a DSP reset late in
+  // its period, when the one before has been read out, so that every
+  // number closes.
+  task automatic run_after_reset();
+    bit first;
+    int complete;
+    first    = 1'b1;
+    complete = 0;
+    while (complete < 3) begin
+      if (sys_out) begin
+        expect_any_close(next_k);
+      end else begin
+        expect_close(next_k, ENDING_COMPLETE, FIELDS_ALL);
+        complete++;
+      end
+      integrations(1, first);
+      first = 1'b0;
+    end
+    expect_close(next_k - 1, ENDING_ABORTED, FIELDS_OPEN_RECORD);
+    dsp_rst = 1'b1;
+    dsp_reset_release();
+    wait_closed(next_k - 1);
+  endtask
+
+  // Two integrations, then a DSP reset at reset_offset after the boundary
+  // that closes the second, with the sys side out from sys_offset after that
+  // boundary. The aborted headers of the last two integrations opened
+  // before the reset follow from their records alone.
+  task automatic outage_case(outage_t outage, int sys_offset, int periods, int reset_offset);
+    int previous;
+    expect_close(next_k, ENDING_COMPLETE, FIELDS_ALL);
+    integrations(2, 1'b1);
+    previous = next_k - 1;
+    fork
+      sys_outage(outage, sys_offset, periods);
+    join_none
+    reset_after_boundary(next_k, 1'b0, reset_offset);
+    dsp_reset_release();
+    run_after_reset();
+    if (reset_offset > PIPELINE)
+      check(data_sent[previous] > 0 && data_sent[previous] < PACKETS,
+            $sformatf("%0d data packets of %0d before the reset, the case needs a readout in progress",
+                      data_sent[previous], previous));
+    end_case();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Complete closing header cut off after a DSP reset's limit
+  // --------------------------------------------------------------------------
+  // The DSP reset comes as the MAC starts the closing header of k, and a sys
+  // reset cuts the header after the given number of its bytes, or after its
+  // last byte before the MAC reports the end of its frame (cut_bytes -1).
+  // The header is sent again complete with the bytes it had (design review,
+  // case K4).
+  task automatic sys_reset_for(int cycles);
+    @(posedge sys_clk);
+    #1.1 sys_rst = 1'b1;
+    repeat (cycles) @(posedge sys_clk);
+    #0.1 sys_rst = 1'b0;
+  endtask
+
+  task automatic cut_case(int cut_bytes);
+    realtime deadline;
+    int      k;
+    int      cuts_before;
+    k = next_k;
+    expect_close(k, ENDING_COMPLETE, FIELDS_ALL);
+    integrations(1, 1'b1);
+    expect_close(next_k, ENDING_ABORTED, FIELDS_OPEN_RECORD);
+    boundary(next_k, 1'b0);
+    next_k++;
+
+    deadline = $realtime + 100us;
+    while (!(mac_busy && mac_length == CLOSING_BYTES) && $realtime < deadline) @(negedge dsp_clk);
+    check(mac_busy && mac_length == CLOSING_BYTES, $sformatf("closing header of %0d never started", k));
+    dsp_rst     = 1'b1;
+    cuts_before = mac_cuts;
+    while (mac_busy && mac_bytes.size() != (cut_bytes < 0 ? CLOSING_BYTES : cut_bytes)) @(negedge sys_clk);
+    sys_reset_for(20);
+    check(mac_cuts == cuts_before + 1 && mac_cut.size() >= 8 && word_at(mac_cut, 4) == 32'(k),
+          $sformatf("no closing header of %0d cut by the sys reset", k));
+    dsp_reset_release();
+
+    run_after_reset();
+    check(closing_bytes[k].size() >= mac_cut.size(), $sformatf("closing header of %0d shorter than its cut", k));
+    if (closing_bytes[k].size() >= mac_cut.size())
+      foreach (mac_cut[b])
+        if (mac_cut[b] != closing_bytes[k][b]) begin
+          error($sformatf("closing header of %0d sent again differs from the one cut off at byte %0d", k, b));
+          break;
+        end
+    end_case();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Second DSP reset while sys_clk is stopped
+  // --------------------------------------------------------------------------
+  // sys_clk stops at stop_offset after the boundary before the first reset
+  // and runs again the given number of periods after the second ends. The
+  // second reset comes the given cycle after the first boundary after the
+  // first reset, or after the next one with whole set. A limit taken while
+  // the crossing still holds the one before has to wait for sys_clk.
+  task automatic second_reset_case(int stop_offset, bit whole, int reset_offset, int periods);
+    expect_close(next_k, ENDING_COMPLETE, FIELDS_ALL);
+    integrations(2, 1'b1);
+    sys_out = 1'b1;
+    fork
+      begin
+        dsp_cycles(stop_offset);
+        sys_clk_stopped = 1'b1;
+      end
+    join_none
+    reset_after_boundary(next_k, 1'b0, RESET_OFFSET);
+    dsp_reset_release();
+    if (whole) integrations(1, 1'b1);
+    reset_after_boundary(next_k, !whole, reset_offset);
+    dsp_reset_release();
+    if (periods == 0) begin
+      sys_clk_stopped = 1'b0;
+      sys_out         = 1'b0;
+    end else begin
+      fork
+        begin
+          dsp_cycles(periods * PERIOD);
+          sys_clk_stopped = 1'b0;
+          sys_out         = 1'b0;
+        end
+      join_none
+    end
+    run_after_reset();
+    end_case();
   endtask
 
   initial begin
+    string selection;
+    int    starts  [$];
+    int    lengths [$];
+    int    offsets [$];
+
     #50;
     power_on_rst = 1'b0;
     dsp_cycles(8);
@@ -476,43 +694,106 @@ module tb_readout_counts;
     @(negedge sys_clk) sys_rst = 1'b0;
     dsp_cycles(50);
     next_k = 0;
+    if (!$value$plusargs("cases=%s", selection)) selection = "edges";
 
-    // A reset in every cycle from the boundary to just past the opening
-    // record, at both phases
-    for (int offset = 1; offset <= OPEN_CYCLE + 1; offset++)
-      for (int late = 0; late < 2; late++) begin
-        case_name = $sformatf("reset %0d cycles after the boundary", offset);
-        if (late) case_name = {case_name, ", just after the edge"};
-        edge_case(offset, 1'(late));
+    if (selection == "edges") begin
+      // A reset in every cycle from the boundary to just past the opening
+      // record, at both phases
+      for (int offset = 1; offset <= OPEN_CYCLE + 1; offset++)
+        for (int late = 0; late < 2; late++) begin
+          start_case($sformatf("reset %0d cycles after the boundary%s", offset, late ? ", just after the edge" : ""));
+          edge_case(offset, 1'(late));
+        end
+
+      // A reset while the integration closed at the boundary is read out
+      start_case("reset during the readout");
+      edge_case(PIPELINE + 400, 1'b0);
+      check(data_sent[next_k - 2] > 0 && data_sent[next_k - 2] < PACKETS,
+            $sformatf("%0d data packets of %0d before the reset, the case needs a readout in progress",
+                      data_sent[next_k - 2], next_k - 2));
+
+      // The link stalled for four integrations after the last reset. A
+      // readout still waiting when the integration two later starts to write
+      // is ended as overrun, and its header carries the counts of its closing
+      // record (design review P4).
+      start_case("link stalled");
+      for (int k = next_k; k < next_k + 6; k++) begin
+        expect_close(k, ENDING_COMPLETE, FIELDS_ALL);
+        overrun_allowed[k] = 1'b1;
+      end
+      for (int k = next_k; k < next_k + 7; k++) begin
+        mac_stall = k > next_k && k < next_k + 5;
+        boundary(k, k == next_k);
+        dsp_cycles(PERIOD - PIPELINE);
+      end
+      mac_stall = 1'b0;
+      wait_closed(next_k + 5);
+      check(overrun_sent > 0, "no overrun closing header while the link was stalled");
+      end_case();
+
+    // sys_clk stopped just after the limit has been taken, while its count
+    // words cross (design review, case K2)
+    end else if (selection == "clock_stopped_after_limit") begin
+      starts  = '{12, 50};
+      lengths = '{1, 3, 5};
+      foreach (starts[i])
+        foreach (lengths[j]) begin
+          start_case($sformatf("sys_clk stopped %0d cycles after the DSP reset for %0d integrations", starts[i],
+                               lengths[j]));
+          outage_case(CLOCK_STOPPED, RESET_OFFSET + starts[i], lengths[j], RESET_OFFSET);
+        end
+
+    // sys_clk stopped before the DSP reset. The crossing takes the limit of
+    // a first reset at once, so a second reset in the middle of the next
+    // integration makes its limit wait for sys_clk.
+    end else if (selection == "clock_stopped_before_limit") begin
+      lengths = '{1, 5};
+      foreach (lengths[j]) begin
+        start_case($sformatf("sys_clk stopped before the DSP reset for %0d integrations", lengths[j]));
+        outage_case(CLOCK_STOPPED, RESET_OFFSET - 15, lengths[j], RESET_OFFSET);
+        start_case($sformatf("sys_clk stopped before two DSP resets and for %0d integrations after", lengths[j]));
+        second_reset_case(RESET_OFFSET - 15, 1'b0, 1000, lengths[j]);
       end
 
-    // A reset while the integration closed at the boundary is read out
-    case_name = "reset during the readout";
-    edge_case(PIPELINE + 400, 1'b0);
-    check(data_sent[next_k - 2] > 0 && data_sent[next_k - 2] < PACKETS,
-          $sformatf("%0d data packets of %0d before the reset, the case needs a readout in progress",
-                    data_sent[next_k - 2], next_k - 2));
+    // sys reset held across a DSP reset, before the readout of the
+    // integration closed last and during it
+    end else if (selection == "sys_reset_held") begin
+      lengths = '{1, 3};
+      foreach (lengths[j]) begin
+        start_case($sformatf("sys reset held for %0d integrations across a DSP reset", lengths[j]));
+        outage_case(RESET_HELD, RESET_OFFSET - 15, lengths[j], RESET_OFFSET);
+        start_case($sformatf("sys reset held for %0d integrations across a DSP reset during the readout",
+                             lengths[j]));
+        outage_case(RESET_HELD, PIPELINE + 500, lengths[j], PIPELINE + 600);
+      end
 
-    // The link stalled for four integrations after the last reset. A readout
-    // still waiting when the integration two later starts to write is ended
-    // as overrun, and its header carries the counts of its closing record
-    // (design review P4).
-    case_name = "link stalled";
-    for (int k = next_k; k < next_k + 6; k++) begin
-      expect_close(k, ENDING_COMPLETE, FIELDS_ALL);
-      overrun_allowed[k] = 1'b1;
-    end
-    for (int k = next_k; k < next_k + 7; k++) begin
-      mac_stall = k > next_k && k < next_k + 5;
-      boundary(k, k == next_k);
-      dsp_cycles(PERIOD - PIPELINE);
-    end
-    mac_stall = 1'b0;
-    wait_closed(next_k + 5);
-    check(overrun_sent > 0, "no overrun closing header while the link was stalled");
-    cases++;
+    end else if (selection == "closing_header_cut") begin
+      start_case("complete closing header cut in the packetizer after a DSP reset");
+      cut_case(40);
+      start_case("complete closing header cut in the MAC after a DSP reset");
+      cut_case(-1);
 
+    // Second reset before, at and after the first opening record after the
+    // first reset, in the middle of that integration, and among the count
+    // words and after the close at the boundary that ends it. sys_clk stops
+    // before the first reset or once its limit has been taken.
+    end else if (selection == "second_reset") begin
+      starts  = '{RESET_OFFSET - 15, RESET_OFFSET + 12};
+      offsets = '{OPEN_CYCLE, OPEN_CYCLE + 1, 1000, COUNT_CYCLE + 5, OPEN_CYCLE + 1};
+      foreach (starts[i])
+        foreach (offsets[j]) begin
+          start_case($sformatf("second DSP reset %0d cycles after the boundary %0d after the first, sys_clk stopped at cycle %0d",
+                               offsets[j], j >= 3 ? 2 : 1, starts[i]));
+          second_reset_case(starts[i], j >= 3, offsets[j], 0);
+        end
+
+    end else begin
+      error($sformatf("no cases named %s", selection));
+    end
+
+    // The counters step a few cycles after the MAC reports the last frame
     case_name = "end";
+    repeat (8) @(negedge sys_clk);
     for (int k = 0; k < next_k + 2; k++)
       check(!expect_known[k] || closes_sent[k] == 1, $sformatf("integration %0d closed %0d times", k,
                                                              closes_sent[k]));
@@ -520,11 +801,11 @@ module tb_readout_counts;
           $sformatf("%0d aborted and %0d overrun closing headers counted, %0d and %0d sent", aborted_events,
                     overrun_events, aborted_sent, overrun_sent));
     if (errors != 0) begin
-      $display("FAIL readout counts: %0d errors in %0d checks", errors, checks);
+      $display("FAIL readout counts, %s: %0d errors in %0d checks", selection, errors, checks);
       $fatal(1, "readout counts testbench failed");
     end
-    $display("PASS readout counts: %0d cases, %0d checks, %0d closing headers, %0d aborted, %0d overrun", cases,
-             checks, last_closed + 1, aborted_sent, overrun_sent);
+    $display("PASS readout counts, %s: %0d cases, %0d checks, %0d closing headers, %0d aborted, %0d overrun",
+             selection, cases, checks, last_closed + 1, aborted_sent, overrun_sent);
     $finish;
   end
 

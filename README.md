@@ -36,6 +36,7 @@ packing and the boot testbench, and the planted faults run last.
 | make sim-units | FFT, combiner, science and calibration correlator testbenches, bit for bit against the model |
 | make sim-units2 | system, sequencer, host link, readout, capture and reset-port testbenches |
 | make sim-counts | count testbenches: integration control against the model at 64- and 1,024-cycle frames, readout records with a DSP reset at every cycle around them |
+| make sim-counts-outages | readout count testbench with sys_clk stopped or the sys reset held across one or two DSP resets, and a complete closing header cut off after a DSP reset's limit |
 | make sim-top | top-level self-checking testbench at LOG2_BINS 6, 28 scenarios including calibration sweeps, counts checked in every closing header |
 | make synth | full-size synthesis with Yosys (read_slang, synth_ecp5) |
 | make pack | packing of the synthesized design by nextpnr-ecp5, with the pin check on the real top |
