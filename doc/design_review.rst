@@ -373,7 +373,12 @@ against the requirements by a reviewer with no part in them, who worked cases th
 the RTL. Every finding below is fixed as its last column states. S1, S10 and S11 have cases in the
 system unit testbench (make sim-system), written from the fix by another hand: capacity bytes 0x19
 and 0x20 refused, a JEDEC ID read by command 4 that neither refuses nor opens program and erase,
-and KEEPALIVE times of 1 and 9 ms refused with status 2.
+and KEEPALIVE times of 1 and 9 ms refused with status 2. S6 and S7 have cases in the solver point
+testbench (make sim-solver-points, part of make sim-units), written from the specifications by
+another hand: MIN_POWER 0 refused, the threshold at M of 1 and 65,535 and above 32 bits, points off
+their bin and below power, a window read during an accumulation that ends the sweep refused with
+no bank taken, and a good sweep swapping after a refused one. Thirteen faults planted one at a time
+in copies of the RTL were each caught by at least one case.
 
 .. list-table::
    :header-rows: 1

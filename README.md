@@ -33,7 +33,7 @@ packing and the boot testbench, and the planted faults run last.
 | make lint | Verilator -Wall lint of the production top at LOG2_BINS 6 and 10 and of the golden top |
 | make model-test | unit tests of the bit-exact Python model |
 | make pin-check | pin file against the Trellis package database, the bank rules and the clock frequencies |
-| make sim-units | FFT, combiner, science and calibration correlator testbenches, bit for bit against the model |
+| make sim-units | FFT, combiner, science and calibration correlator testbenches, bit for bit against the model, and the solver's point checks |
 | make sim-units2 | system, sequencer, host link, readout, capture and reset-port testbenches |
 | make sim-counts | count testbenches: integration control against the model at 64- and 1,024-cycle frames, readout records with a DSP reset at every cycle around them |
 | make sim-counts-outages | readout count testbench with sys_clk stopped or the sys reset held across one or two DSP resets, and a complete closing header cut off after a DSP reset's limit |
@@ -288,9 +288,11 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
     bin, and a sweep with a refused point, or with a window read during an accumulation, keeps the
     set in use (SOLVER_STATUS says which point and why). At 64 bins and M = 1 the default lies only
     0.6 dB above the model's noise peak (Spectrometer Specification, section 6.7). The per-frame
-    threshold and the refusal on a window overlap are covered by model tests and solver unit
-    testbench cases written together with the RTL change, not apart from it, and no top-level
-    scenario reads a window during an accumulation.
+    threshold and the refusal on a window overlap have model tests, solver unit testbench cases
+    written together with the RTL change, and the solver point testbench written apart from it
+    from the specifications (make sim-solver-points). That bench drives the point messages and the
+    correlator sums itself, without the tone table, sequencer or SPI, and no top-level scenario
+    reads a window during an accumulation.
 13. SPI_HALF_PERIOD accepts 4 to 255 and refuses smaller values, which break the synthesizer MISO
     budget with the assumed figures (2 ns margin at 4); PLACEMENT_SETTING above 24 and an
     ALIGN_STATE position outside the sample are refused. Every host-set timing field is listed with
