@@ -191,10 +191,11 @@ from reading a bank while port B writes it.
 
 X25 and X26 are built on cdc_word and are reset only at power-up, so a DSP or
 sys reset cannot cut a word off. Their pair bounds are those of X9 and X10. The
-count words of X26 are read from the readout's count table after the DSP
-reset, so X26 also has a latency bound: its 31 words, about 160 dsp_clk cycles
-with sys_clk running, must cross before the third integration opened after the
-reset closes (Spectrometer Specification, section 4.5).
+word of X25 is a snapshot taken at the reset edge, and the count words of X26
+are read from the readout's reset store, which is filled at the same edge and
+written by nothing else (Spectrometer Specification, section 4.5). Neither
+crossing therefore has a latency bound, and a word can wait in either of them
+for as long as sys_clk is stopped.
 
 5 Resets
 --------

@@ -507,8 +507,8 @@ failed at the commit reviewed in section 7 (case K1) and passes since the fix of
        flags. A flag raised only in that frame shows with a count of zero.
      - Serious
      - Counts and flags close in the same cycle and leave in the same boundary. The readout pushes
-       the counts with the descriptor and, after a DSP reset, copies them from its count table for
-       both reset records. Count words that no closing record follows are never read, and the
+       the counts with the descriptor and, at a DSP reset, copies them from its count table into a
+       reset store for both reset records. Count words that no closing record follows are never read, and the
        aborted header then carries zero frames, flags and counts.
      - Top-level scenario counts_p3 (make sim-top): three DSP resets aimed at cycles 36, 14 and 62
        of the first frame after a boundary (after the closing record, among the count words and late
@@ -536,12 +536,12 @@ The specification of the counts (Spectrometer Specification, sections 4.1, 4.2, 
 against the requirements and the RTL of the sequencer and the readout, apart from their writing.
 Cases were worked at DSP resets in every cycle around a boundary, two DSP resets close together,
 sys resets during closing headers, overruns, N changes, the shortest and longest integrations, lost
-and relocked inputs and a stopped sys_clk. K1, K2 and K4 were confirmed in copies of the readout
-unit testbench that were run and are not part of the repository. A further copy put a second DSP
-reset in every cycle up to past the first opening record after the release of a first, and every
-closing header had the fields of the Interface Specification's table for aborted headers. The text
-of K2, K5, K6 and K7 has been corrected in the documents named. K1, K3 and K8 are fixed in the RTL, and
-K2 and K4 are proposed and not yet made.
+and relocked inputs and a stopped sys_clk. K1, K2, K4 and K9 were confirmed in copies of the
+readout unit testbenches that were run and are not part of the repository. A further copy put a
+second DSP reset in every cycle up to past the first opening record after the release of a first,
+and every closing header had the fields of the Interface Specification's table for aborted headers.
+The text of K2, K5, K6 and K7 has been corrected in the documents named. K1 to K4, K8 and K9 are
+fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +550,7 @@ K2 and K4 are proposed and not yet made.
    * - Case
      - Failing case
      - Severity
-     - Fix proposed
+     - Fix
    * - K1
      - The readout files each count word under the low bits of close_sequence, which the sequencer
        loads at the boundary. Specification section 4.2 listed the sequence number only as a field
@@ -575,10 +575,15 @@ K2 and K4 are proposed and not yet made.
        including frames_flag_2 of 13 with flag 2 clear. The readout's own assertion on the slots
        fired 30 times. With sys_clk stopped for one integration the header was correct.
      - Serious
-     - On taking the limit, copy the 30 words of both records from the count table into a store in
-       the power-up domain, about 32 dsp_clk cycles before any count word after the reset can
-       arrive, and send the count-word handshake from that store. Specification section 4.5 now
-       states the present limit. Not yet made.
+     - At the reset edge the read engine copies both slots of the new limit into a reset store in
+       the upper half of the count table's block RAM, which count words never address, and the
+       count-word handshake is sent from the store. The fill ends 34 dsp_clk cycles after the
+       edge, and the first count word after the reset comes at least 21 cycles and N frames after
+       the release (Specification, section 4.5). In a copy of the readout count testbench with
+       sys_clk stopped from before a DSP reset for three or five integrations, the closed record's
+       aborted header carried counts of the integration four later before the fix and its own
+       counts after it. Cover: readout count testbench (make sim-counts), cases with sys_clk
+       stopped across a DSP reset.
    * - K3
      - The readout's assertion that no count word enters a slot under copy compares the slot of
        open_sequence, the write address before the count table was addressed by close_sequence.
@@ -587,8 +592,9 @@ K2 and K4 are proposed and not yet made.
        the two slots, and on words 7 to 14 of integration 6, which go to its own slot and are a false
        alarm. Words 7 to 14 of integration 8 overwrite the last record's slot unflagged.
      - Lesser
-     - The assertion compares the slot of the last opening record, the write address since the
-       fix of K1.
+     - The assertion compared the slot of the last opening record, the write address since the
+       fix of K1. Since the fix of K2 no count word can reach the reset store, and the assertion
+       checks instead that no count word arrives while the store fills.
    * - K4
      - The complete closing header of integration 0 is on the link when a DSP reset opens the abort
        walk (limit 1), and a sys reset then cuts the header off. After the sys reset the packetizer
@@ -597,7 +603,12 @@ K2 and K4 are proposed and not yet made.
        that a header cut off by a sys reset is sent again with the same type and fields. The counts
        stay those of the descriptor, so the identity with the flags still holds.
      - Lesser
-     - Let a held closing record of the next number to close go before the abort walk. Not yet made.
+     - A closing record of the next number to close that the packetizer holds together with its
+       descriptor goes before the abort walk, with its own type (Specification, section 5.2, rule
+       5). In a copy of the readout unit testbench the header of integration 0, cut by a sys reset
+       after the limit had arrived at byte 17, 49, 79 or 89 or after its last byte, went out again
+       as type 1 with the bytes it had. Cover: readout count testbench (make sim-counts), cases
+       with a sys reset after the limit.
    * - K5
      - Specification section 4.5 said that the readout stores the counts with the closing record and
        copies them into the reset records, and that no count waits in a memory that another
@@ -614,8 +625,8 @@ K2 and K4 are proposed and not yet made.
        were held to 8.0 ns already, but the crossing table did not name them and the copy's latency
        limit was not written down.
      - Lesser
-     - Crossings X25 to X27 are added with the 8.0 ns bound of a sys_clk or dsp_clk destination,
-       and the copy's latency limit is stated under the table.
+     - Crossings X25 to X27 are added with the 8.0 ns bound of a sys_clk or dsp_clk destination.
+       The copy's latency limit was stated under the table until the fix of K2 removed it.
    * - K7
      - The aborted-header table of Interface Specification section 3.3 gave the flags of a closed
        record as "the flags of section 3.3", its own section.
@@ -631,3 +642,22 @@ K2 and K4 are proposed and not yet made.
      - The sequencer consumes a number only after a reset has been seen, and the readout's reset
        records take records only after the DSP domain's first reset (1e36800). The top-level
        scenarios now open number 0 first; the rate run of the release record covers the full size.
+   * - K9
+     - The readout moved the number under which it files count words, and its reset records, only
+       while no abort limit waited for its crossing. With sys_clk stopped across two DSP resets, the
+       second limit waits behind the first, which has not been acknowledged, and the integrations
+       opened after the second reset reach neither. Their count words go into the slot of the
+       number held, their descriptors read stale words of their own slots, and a DSP reset after
+       the limit has crossed closes the last of them with zero fields instead of its opening
+       record. In a copy of the readout count testbench with two integrations between the resets
+       and three after, integration 5 closed as overrun with the counts of integration 1. A sys
+       reset does not hold the crossing, which lies in the power-up domains, and one DSP reset
+       with sys_clk stopped does not show the fault, because its limit is taken at once.
+     - Serious
+     - The count table's slot and the reset records follow every opening and closing record, and
+       the limit crosses from a snapshot of the limit and both records taken at the reset edge
+       (Specification, sections 4.5 and 5.2, rule 5). The same copy then passed 48 runs: sys_clk
+       stopped for one to six integrations after a first reset, none to four after a second one
+       within the outage, with and without a third reset once sys_clk had run for 1,500 dsp_clk
+       cycles. Cover: readout count testbench (make sim-counts), cases with sys_clk stopped across
+       a DSP reset.

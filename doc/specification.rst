@@ -710,18 +710,38 @@ frame of the next integration is added to them once they have closed.
 
 The readout writes each count word into a count table of four integrations in
 block RAM, at the low two bits of the last opening record's sequence number
-and the word's index. When the readout of an integration begins, it reads the
-integration's own slot and pushes the words as words 6 to 20 of the
-descriptor, after the frame count and the flags. A slot is rewritten only by the count words of the integration four
+and the word's index. Every opening record after the first DSP reset moves
+that number, also while an abort limit waits for its crossing. When the
+readout of an integration begins, it reads the integration's own slot and
+pushes the words as words 6 to 20 of the descriptor, after the frame count and
+the flags. A slot is rewritten only by the count words of the integration four
 later, which arrive N frames after that integration has opened, and the
 readout discards the descriptor of an integration whose slot an opening record
-has taken (section 5.2). After a DSP reset the counts of the last and previous
-integrations are copied from their slots to the packetizer after the limit
-(section 5.2, rule 5). Every closing header takes its counts from the same
-place as its frame count and flags: a complete or overrun header from the
-integration's descriptor, and an aborted header by the table in the Interface
-Specification, section 3.3, which gives zero counts wherever it gives zero
-frames.
+has taken (section 5.2).
+
+After a DSP reset the counts of the last and previous integrations are kept in
+a reset store of their own, the upper half of the same block RAM, which count
+words never address. At each reset edge the read engine reads both slots of
+the new limit whole and writes them into the store, 32 reads and two cycles of
+read latency, so the fill ends 34 dsp_clk cycles after the edge. The store is
+then sent to the packetizer over its own handshake after the limit (section
+5.2, rule 5), for as long as that takes, because nothing but a later reset
+edge writes the store.
+
+The fill has the block RAM's write port to itself. The edge comes 3 to 4
+cycles after the reset asserts, so the fill ends at most 38 cycles after it.
+The first count word after the reset belongs to the first integration opened
+after the release, which closes N frames after it opens, at least 122 x 1,024
+cycles at full size and 128 cycles in the shortest simulation build. A second
+DSP reset during the fill starts it again from the second limit. No count word
+arrives in between, because every count word that follows a reset edge is at
+least one integration later than the edge, and the words still in the fill's
+pipeline are written before those of the new fill.
+
+Every closing header takes its counts from the same place as its frame count
+and flags: a complete or overrun header from the integration's descriptor, and
+an aborted header by the table in the Interface Specification, section 3.3,
+which gives zero counts wherever it gives zero frames.
 
 No count is read while another integration adds to it or after another
 integration has rewritten it, which rules out the failures below.
@@ -742,16 +762,13 @@ integration has rewritten it, which rules out the failures below.
   in k's slot until k+4 closes, and k's descriptor, with its counts, is pushed
   whole before k+4 opens or is discarded. The frames of k+2 and k+3 add only to
   their own fields in the sequencer.
-
-The copy after a DSP reset is the exception to the rule above. It reads the
-two slots after the reset and sends one word for each round trip of its
-handshake (two synchronizer stages each way and a cycle to take the word,
-about 5 dsp_clk cycles while sys_clk runs, so about 160 cycles for the 31
-words of both records). It is correct only if it ends before the third
-integration opened after the reset closes. While sys_clk is stopped the copy
-waits, so an outage of sys_clk of about three integrations across a DSP reset
-lets later count words into those slots, and the aborted headers then carry
-counts of later integrations (Design Review Record, section 7, case K2).
+* Counts of a reset record overwritten while sys_clk is stopped. The reset
+  store is filled before any later count word can arrive and is written by
+  nothing else, so the aborted headers carry the reset records' own counts
+  after an outage of any length.
+* Counts filed under a stale number. The count table's slot follows every
+  opening record, so the integrations opened while a limit waits for its
+  crossing file their words in their own slots.
 
 5 Readout
 ---------
@@ -822,17 +839,29 @@ rules below, which the protocol models (section 10) check.
    limit crosses together with the records of the last integration opened
    before the reset and of the one opened before it, the latter only when its
    number is one less. Each record holds the opening fields and, when the
-   integration closed before the reset, its frames and flags. The counts of a
-   closed record follow through a second handshake crossing in the same
-   power-up logic: once the limit has been taken, the read engine reads the
-   count words of the previous and then of the last record from the count
-   table (section 4.5), sends them one at a time, and ends with a word that
-   repeats the limit. A later limit starts the copy again. An aborted closing
-   header of either integration takes its fields and counts from its record
-   once the final word of the same limit has arrived, unless the packetizer
-   holds the descriptor of that integration. The reset
-   waits on the read side of the FIFO until the packetizer has finished the
-   record it has begun.
+   integration closed before the reset, its frames and flags. The records
+   follow every opening and closing record, and the limit and both records
+   are copied into a snapshot at the reset edge, from which they cross. A
+   limit that waits behind an earlier one, while sys_clk is stopped, therefore
+   keeps the records of its own reset, and the integrations opened meanwhile
+   still reach the records. The counts of a closed record follow through a
+   second handshake crossing in the same power-up logic: at the reset edge the
+   read engine copies the count words of both records into its reset store
+   (section 4.5), and once the limit has been taken and the store is full it
+   sends the words of the previous and then of the last record one at a time
+   and ends with a word that repeats the limit. A later limit fills the store
+   and starts the copy again, so a DSP reset before the count words of an
+   earlier one have all crossed replaces that reset's records. Those of its
+   two integrations that are not records of the later reset are then closed
+   with the fields of the last row of the aborted-header table. An aborted closing header of either integration
+   takes its fields and counts from its record once the final word of the same
+   limit has arrived, unless the packetizer holds the descriptor of that
+   integration. A closing record of the next number to close that the
+   packetizer has already taken, with that integration's descriptor, is sent
+   before the range with its own type, so a closing header that a sys reset
+   cuts off after the limit has arrived goes out again unchanged (rule 7).
+   The reset waits on the read side of the FIFO until the packetizer has
+   finished the record it has begun.
 6. On a record of an integration later than the oldest open one, the
    packetizer first closes the older ones as aborted. A record older than the
    next number to close is stale and dropped.

@@ -133,10 +133,10 @@ module readout_engine
   logic [31:0]   open_following;
   logic          dsp_reset_seen;
   logic          dsp_reset_previous;
+  logic          reset_edge;
   reset_record_t record_last;
   reset_record_t record_previous;
-  logic          limit_valid;
-  logic [31:0]   limit;
+  limit_word_t   limit_snapshot;
 
   // The header carries input 0's delay first, so the delay bytes are stored
   // in reverse order.
@@ -145,6 +145,8 @@ module readout_engine
   assign delays_in_header_order = {open_delays[7:0], open_delays[15:8], open_delays[23:16], open_delays[31:24]};
 
   sync_bit u_reset_seen (.clk(dsp_clk), .rst(power_rst), .d(dsp_rst), .q(dsp_reset_seen));
+
+  assign reset_edge = dsp_reset_seen && !dsp_reset_previous;
 
   // Records count only once the DSP domain has been through its first reset.
   // Before it the sequencer's strobes are those of configuration, which a
@@ -156,9 +158,12 @@ module readout_engine
     if (power_rst)           dsp_started <= 1'b0;
     else if (dsp_reset_seen) dsp_started <= 1'b1;
 
-  // The records are held while a limit waits for the crossing, so the word
-  // taken is the one of the reset and needs no copy of its own. The previous record is kept only when its
-  // number directly precedes the last one.
+  // The records follow every opening and closing record, also while a limit
+  // waits for its crossing, and the limit crosses from a snapshot taken at
+  // the reset edge. A limit can wait behind an earlier one for as long as
+  // sys_clk is stopped, and the integrations opened meanwhile must still
+  // reach the records and the count table's slot register. The previous
+  // record is kept only when its number directly precedes the last one.
   always_ff @(posedge dsp_clk or posedge power_rst)
     if (power_rst) begin
       open_any           <= 1'b0;
@@ -168,19 +173,18 @@ module readout_engine
       record_previous    <= '0;
       dsp_reset_previous <= 1'b0;
       limit_load         <= 1'b0;
-      limit_valid        <= 1'b0;
-      limit              <= '0;
+      limit_snapshot     <= '0;
     end else begin
       open_following <= open_last + 1'b1;
 
-      if (integration_open && !limit_load && dsp_started) begin
+      if (integration_open && dsp_started) begin
         open_any              <= 1'b1;
         open_last             <= open_sequence;
         record_previous       <= record_last;
         record_previous.valid <= open_any && open_sequence == open_following;
         record_last           <= '{valid: 1'b1, seconds: open_seconds, ticks: open_ticks, set_id: open_set_id,
                                    delays: delays_in_header_order, closed: 1'b0, frames: '0, flags: '0};
-      end else if (integration_close && !limit_load && dsp_started) begin
+      end else if (integration_close && dsp_started) begin
         // a close always belongs to the integration opened last
         record_last.closed <= 1'b1;
         record_last.frames <= close_frames;
@@ -188,16 +192,15 @@ module readout_engine
       end
 
       dsp_reset_previous <= dsp_reset_seen;
-      if (dsp_reset_seen && !dsp_reset_previous) begin
-        limit_load  <= 1'b1;
-        limit_valid <= open_any;
-        limit       <= open_last;
+      if (reset_edge) begin
+        limit_load     <= 1'b1;
+        limit_snapshot <= '{previous: record_previous, last: record_last, limit_valid: open_any, limit: open_last};
       end else if (limit_ready) begin
-        limit_load  <= 1'b0;
+        limit_load     <= 1'b0;
       end
     end
 
-  assign limit_value = '{previous: record_previous, last: record_last, limit_valid: limit_valid, limit: limit};
+  assign limit_value = limit_snapshot;
 
   // --------------------------------------------------------------------------
   // Descriptor table, four integrations by sequence number modulo 4
@@ -210,6 +213,10 @@ module readout_engine
   logic        write_low;
   logic [4:0]  table_write_address;
   logic [31:0] table_write_data;
+  logic        staged_high;
+  logic        staged_low;
+  logic [4:0]  staged_address;
+  logic [31:0] staged_data;
   logic [4:0]  table_read_address;
   logic [31:0] table_read_data;
 
@@ -269,9 +276,26 @@ module readout_engine
       end
     end
 
+  // The selected word is staged in flip-flops and written a cycle later,
+  // because the select routed straight into the LUT RAM's write port limited
+  // dsp_clk. Nothing reads a descriptor word within a cycle of its write.
+  always_ff @(posedge dsp_clk or posedge dsp_rst)
+    if (dsp_rst) begin
+      staged_high <= 1'b0;
+      staged_low  <= 1'b0;
+    end else begin
+      staged_high <= write_high;
+      staged_low  <= write_low;
+    end
+
   always_ff @(posedge dsp_clk) begin
-    if (write_high) table_high[table_write_address] <= table_write_data[31:16];
-    if (write_low)  table_low[table_write_address]  <= table_write_data[15:0];
+    staged_address <= table_write_address;
+    staged_data    <= table_write_data;
+  end
+
+  always_ff @(posedge dsp_clk) begin
+    if (staged_high) table_high[staged_address] <= staged_data[31:16];
+    if (staged_low)  table_low[staged_address]  <= staged_data[15:0];
   end
 
   assign table_read_data = {table_high[table_read_address], table_low[table_read_address]};
@@ -473,20 +497,30 @@ module readout_engine
   end
 
   // --------------------------------------------------------------------------
-  // Count table, four integrations by sequence number modulo 4
+  // Count table and reset store
   // --------------------------------------------------------------------------
   // The count words come before the closing record, so they belong to the
-  // integration opened last and are addressed by the number its opening
-  // record brought. The sequencer's opening fields must not be used, because
-  // they already hold the next integration while the count words pass. Words
-  // of a close that never comes (a DSP reset in between) stay in a slot that
-  // is read only once that integration has closed, so they are never read
-  // and the next use of the slot overwrites them. The words go into the block
-  // RAM straight from the sequencer, as the RAM registers its write port
-  // itself.
-  localparam int COUNT_TABLE_W = 2 + COUNT_ADDRESS_W;
+  // integration opened last and are filed under the number its opening record
+  // brought, in a table of four integrations by sequence number modulo 4. The
+  // sequencer's opening fields must not be used, because they already hold
+  // the next integration while the count words pass. Words of a close that
+  // never comes (a DSP reset in between) stay in a slot that is read only
+  // once that integration has closed, so they are never read and the next
+  // use of the slot overwrites them.
+  //
+  // The upper half of the same block RAM is the reset store, which holds the
+  // words of the two reset records from each reset edge on. Count words are
+  // written only into the lower half, so no later integration reaches the
+  // store.
+  localparam int COUNT_TABLE_W = 3 + COUNT_ADDRESS_W;
 
   (* ram_style = "block", no_rw_check *) logic [31:0] count_table [1 << COUNT_TABLE_W];
+  logic                       count_word_valid;
+  logic [COUNT_ADDRESS_W-1:0] count_word_index;
+  logic [31:0]                count_word;
+  logic                       count_write;
+  logic [COUNT_TABLE_W-1:0]   count_write_address;
+  logic [31:0]                count_write_data;
   logic [COUNT_TABLE_W-1:0]   count_read_address;
   logic [31:0]                count_table_data;
   logic [31:0]                count_read_data;
@@ -496,15 +530,72 @@ module readout_engine
   logic                       copy_previous;
   logic [COUNT_ADDRESS_W-1:0] copy_address;
 
-  always_ff @(posedge dsp_clk)
-    if (close_count_valid_in) count_table[{open_last[1:0], close_count_index_in}] <= close_count_in;
+  // Count words are registered once on arrival, as the write port is shared
+  // with the store fill.
+  always_ff @(posedge dsp_clk) begin
+    count_word_valid <= close_count_valid_in;
+    count_word_index <= close_count_index_in;
+    count_word       <= close_count_in;
+  end
 
-  // The copy of the reset records' counts owns the read port while it runs,
-  // and the engine otherwise. The output is registered once more in the
-  // fabric, so a word is ready two cycles after its address.
-  assign count_read_address = copy_active
-                            ? {limit[1:0] - 2'(copy_previous), copy_address}
-                            : {current_slot, descriptor_index[COUNT_ADDRESS_W-1:0] - COUNT_ADDRESS_W'(WORD_COUNT_0)};
+  // Store fill
+  // At each reset edge both slots of the new limit are read whole, the
+  // previous record's first, and written into the store two cycles later.
+  // The fill takes 34 cycles. The first count word after the reset closes
+  // the first integration opened after it, at least 21 cycles after the
+  // release and N frames after that opening, so the fill always ends first
+  // and has the write port to itself. A later reset edge restarts the fill
+  // from the new limit, and the words still in its pipeline are written
+  // before the new ones.
+  logic                         store_filling;
+  logic [COUNT_ADDRESS_W:0]     fill_step;
+  logic [1:0]                   fill_pending;
+  logic [COUNT_ADDRESS_W:0]     fill_written [2];
+  logic                         store_busy;
+
+  always_ff @(posedge dsp_clk or posedge power_rst)
+    if (power_rst) begin
+      store_filling <= 1'b0;
+      fill_step     <= '0;
+      fill_pending  <= '0;
+    end else begin
+      fill_pending <= {fill_pending[0], store_filling};
+      if (reset_edge) begin
+        store_filling <= 1'b1;
+        fill_step     <= {1'b1, COUNT_ADDRESS_W'(0)};
+      end else if (store_filling) begin
+        fill_step <= fill_step + 1'b1;
+        if (fill_step == {1'b0, {COUNT_ADDRESS_W{1'b1}}}) store_filling <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge dsp_clk) begin
+    fill_written[0] <= fill_step;
+    fill_written[1] <= fill_written[0];
+  end
+
+  assign store_busy = store_filling || fill_pending != '0;
+
+  assign count_write         = fill_pending[1] || count_word_valid;
+  assign count_write_address = fill_pending[1] ? {2'b10, fill_written[1]}
+                                               : {1'b0, open_last[1:0], count_word_index};
+  assign count_write_data    = fill_pending[1] ? count_read_data : count_word;
+
+  always_ff @(posedge dsp_clk)
+    if (count_write) count_table[count_write_address] <= count_write_data;
+
+  // The fill owns the read port while it runs, then the copy to sys_clk, and
+  // the engine otherwise. The output is registered once more in the fabric,
+  // so a word is ready two cycles after its address.
+  always_comb
+    if (store_filling)
+      count_read_address = {1'b0, limit_snapshot.limit[1:0] - 2'(fill_step[COUNT_ADDRESS_W]),
+                            fill_step[COUNT_ADDRESS_W-1:0]};
+    else if (copy_active)
+      count_read_address = {2'b10, copy_previous, copy_address};
+    else
+      count_read_address = {1'b0, current_slot,
+                            descriptor_index[COUNT_ADDRESS_W-1:0] - COUNT_ADDRESS_W'(WORD_COUNT_0)};
 
   always_ff @(posedge dsp_clk) count_table_data <= count_table[count_read_address];
   always_ff @(posedge dsp_clk) count_read_data  <= count_table_data;
@@ -512,34 +603,30 @@ module readout_engine
   // --------------------------------------------------------------------------
   // Counts of the reset records
   // --------------------------------------------------------------------------
-  // After each limit has been taken, the count words of the previous and
-  // then the last integration are read from their slots and sent one at a
-  // time, then a final word with the limit itself, so the packetizer can
-  // tell which limit its copy belongs to. The words of a record that had not
-  // closed are not sent, as its header carries zero counts. A later limit
-  // starts the copy again, and no word is sent while one waits, so the limit
-  // register holds still under the copy.
+  // After each limit has been taken and the store filled, the count words of
+  // the previous and then the last record are read from the store and sent
+  // one at a time, then a final word with the limit itself, so the
+  // packetizer can tell which limit its copy belongs to. The words of a
+  // record that had not closed are not sent, as its header carries zero
+  // counts. A later limit starts the copy again, and no word is sent while
+  // one waits, so the snapshot holds still under the copy.
   //
-  // Each word is held in the crossing until the packetizer has taken it. The
-  // engine takes no integration while a limit or a copy is pending, and it
-  // is idle after the DSP reset that caused them, so the read port is never
-  // shared. The two slots hold still meanwhile: the integrations opened after
-  // the reset reach the previous record's slot only with the third of them,
-  // whose count words come three whole integrations after the first
-  // boundary, while the copy takes at most about 300 cycles. A simulation
-  // assertion below checks this.
+  // Each word is held in the crossing until the packetizer has taken it, for
+  // as long as sys_clk is stopped. The store holds still meanwhile, as only a
+  // reset edge writes it. The engine takes no integration while a limit or a
+  // copy is pending, so the read port is never shared.
   logic       copy_last;
   logic       copy_final;
   logic [1:0] copy_wait;
   logic       limit_taken;
 
   assign limit_taken = limit_load && limit_ready;
-  assign count_load  = copy_active && count_ready && !limit_load && copy_wait == 2'd0;
+  assign count_load  = copy_active && count_ready && !limit_load && !store_busy && copy_wait == 2'd0;
   assign count_value = '{final_word: copy_final, previous: copy_previous, address: copy_address,
-                         data: copy_final ? limit : count_read_data};
+                         data: copy_final ? limit_snapshot.limit : count_read_data};
 
-  // The records' closed bits are those the limit crossing takes in the same
-  // edge.
+  // The store's address is taken over only once the fill has ended, so the
+  // wait starts again while it runs.
   always_ff @(posedge dsp_clk or posedge power_rst)
     if (power_rst) begin
       copy_active   <= 1'b0;
@@ -549,13 +636,15 @@ module readout_engine
       copy_address  <= '0;
       copy_wait     <= '0;
     end else begin
-      if (copy_wait != 2'd0) copy_wait <= copy_wait - 1'b1;
+      if (store_busy)              copy_wait <= 2'd2;
+      else if (copy_wait != 2'd0)  copy_wait <= copy_wait - 1'b1;
 
       if (limit_taken) begin
         copy_active   <= 1'b1;
-        copy_previous <= record_previous.valid && record_previous.closed;
-        copy_last     <= record_last.closed;
-        copy_final    <= !(record_previous.valid && record_previous.closed) && !record_last.closed;
+        copy_previous <= limit_snapshot.previous.valid && limit_snapshot.previous.closed;
+        copy_last     <= limit_snapshot.last.closed;
+        copy_final    <= !(limit_snapshot.previous.valid && limit_snapshot.previous.closed)
+                         && !limit_snapshot.last.closed;
         copy_address  <= '0;
         copy_wait     <= 2'd2;
       end else if (count_load) begin
@@ -687,14 +776,14 @@ module readout_engine
       assert (read_index == read_index_issued)
         else $error("readout_engine: read index stepped in a cancelled cycle is read");
 
-  // The slots of the reset records' counts take no count word while they
-  // are copied, and the engine never reads its own count words meanwhile
+  // No count word arrives while the store fills, and the engine never reads
+  // its own count words while the store fills or is copied
   always_ff @(posedge dsp_clk)
-    if (reset_seen && copy_active) begin
-      assert (!close_count_valid_in || (open_last[1:0] != limit[1:0] && open_last[1:0] != limit[1:0] - 2'd1))
-        else $error("readout_engine: count word written into a slot whose counts are being copied");
-      assert (state != E_DESCRIPTOR)
-        else $error("readout_engine: descriptor read while the reset records' counts are copied");
+    if (reset_seen) begin
+      assert (!(store_busy && count_word_valid))
+        else $error("readout_engine: count word while the reset store fills");
+      assert (!((store_busy || copy_active) && state == E_DESCRIPTOR))
+        else $error("readout_engine: descriptor read while the reset store fills or is copied");
     end
   // verilator lint_on PROCASSINIT
   // verilator lint_on SYNCASYNCNET

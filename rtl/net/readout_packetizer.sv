@@ -191,6 +191,7 @@ module readout_packetizer
   logic        level_nonzero;
   logic        level_enough;
   logic        counts_match;
+  logic        record_next;
   logic        compare_valid;
 
   assign target     = abort_pending ? abort_limit : record_sequence;
@@ -205,6 +206,7 @@ module readout_packetizer
       level_nonzero    <= 1'b0;
       level_enough     <= 1'b0;
       counts_match     <= 1'b0;
+      record_next      <= 1'b0;
     end else begin
       target_later     <= target != next_sequence && !difference[31];
       target_stale     <= difference[31];
@@ -213,6 +215,7 @@ module readout_packetizer
       level_nonzero    <= fifo_level != '0;
       level_enough     <= fifo_level >= (FIFO_LOG2_DEPTH+1)'(remaining);
       counts_match     <= counts_valid && counts_limit == abort_limit;
+      record_next      <= record_valid && !record_data && record_sequence == next_sequence;
     end
 
   // --------------------------------------------------------------------------
@@ -235,6 +238,16 @@ module readout_packetizer
   // waits for the count words of that limit.
   assign load_before = abort_pending && target_next && before_limit_valid;
 
+  // A closing record in hand for the next number, with its descriptor, goes
+  // before the abort walk with its own type. It was taken before the limit
+  // arrived, and a header of it that a sys reset cut off must go out again
+  // unchanged.
+  logic       close_held;
+  logic [1:0] own_type;
+
+  assign close_held = record_next && descriptor_match && record_valid && !record_data;
+  assign own_type   = (record_type == ENDING_COMPLETE && sent != PACKET_W'(PACKETS)) ? ENDING_ABORTED : record_type;
+
   always_comb begin
     start_close      = 1'b0;
     start_data       = 1'b0;
@@ -247,7 +260,11 @@ module readout_packetizer
     load_record      = 1'b0;
 
     if (state == P_IDLE && compare_valid && !local_rst) begin
-      if (abort_pending) begin
+      if (close_held) begin
+        start_close      = 1'b1;
+        close_own_record = 1'b1;
+        close_type       = own_type;
+      end else if (abort_pending) begin
         if (target_stale)
           clear_abort = 1'b1;
         else if (!descriptor_match && (load_before || (!target_later && at_limit_valid)))
@@ -265,8 +282,7 @@ module readout_packetizer
         end else begin
           start_close      = 1'b1;
           close_own_record = 1'b1;
-          close_type       = (record_type == ENDING_COMPLETE && sent != PACKET_W'(PACKETS))
-                             ? ENDING_ABORTED : record_type;
+          close_type       = own_type;
         end
       end else begin
         fetch = level_nonzero && !fifo_reset_pending;
@@ -343,7 +359,9 @@ module readout_packetizer
   logic            done_seen;
   logic            packet_confirmed;
   logic            load_from_before;
-  reset_record_t   load_source;
+  logic            load_valid;
+  logic            load_closed;
+  logic [15:0]     load_flags;
   logic [31:0]     load_word;
   logic            header_write;
   logic [31:0]     header_write_data;
@@ -359,12 +377,17 @@ module readout_packetizer
 
   // Record words in descriptor order, loaded at their header word addresses.
   // A count is read a cycle ahead of its word, and the count words are
-  // selected by a flag of their own, so the field multiplexer stays that of
-  // the five words before them.
+  // selected by a flag of their own. The five field words of each record
+  // are picked by one-hot selects that shift along with load_index, so the
+  // word is an AND-OR of flip-flops rather than a decode of the index.
   logic [31:0] record_count;
   logic        load_counts;
+  logic [4:0]  load_at_field;
+  logic [4:0]  load_before_field;
 
-  assign load_source = load_from_before ? record_before_limit : record_at_limit;
+  assign load_valid  = load_from_before ? record_before_limit.valid  : record_at_limit.valid;
+  assign load_closed = load_from_before ? record_before_limit.closed : record_at_limit.closed;
+  assign load_flags  = load_from_before ? record_before_limit.flags  : record_at_limit.flags;
 
   // Header word of the next descriptor word: words 1 to 4 go to header words
   // 2 to 5, the delays past the bin fields to 7, and the counts to 8 on.
@@ -373,22 +396,25 @@ module readout_packetizer
   assign next_load_address = load_address == HEADER_ADDRESS_W'(5) ? HEADER_ADDRESS_W'(7) : load_address + 1'b1;
 
   always_ff @(posedge sys_clk) begin
-    record_count <= load_source.closed
+    record_count <= load_closed
                   ? record_counts[{load_from_before, load_index[3:0] - 4'(WORD_COUNT_0 - 1)}] : 32'd0;
     load_counts  <= state == P_LOAD && int'(load_index) >= WORD_COUNT_0 - 1;
   end
 
-  always_comb
-    if (load_counts)
-      load_word = record_count;
-    else
-      case (load_index[2:0])
-        3'(WORD_SECONDS):   load_word = load_source.seconds;
-        3'(WORD_TICKS):     load_word = load_source.ticks;
-        3'(WORD_FRAMES):    load_word = load_source.closed ? load_source.frames : 32'd0;
-        3'(WORD_SET_FLAGS): load_word = {load_source.set_id, 16'h0000};
-        default:            load_word = load_source.delays;
-      endcase
+  logic [31:0] at_word;
+  logic [31:0] before_word;
+
+  assign at_word     = ({32{load_at_field[0]}} & record_at_limit.seconds)
+                     | ({32{load_at_field[1]}} & record_at_limit.ticks)
+                     | ({32{load_at_field[2] && record_at_limit.closed}} & record_at_limit.frames)
+                     | ({32{load_at_field[3]}} & {record_at_limit.set_id, 16'h0000})
+                     | ({32{load_at_field[4]}} & record_at_limit.delays);
+  assign before_word = ({32{load_before_field[0]}} & record_before_limit.seconds)
+                     | ({32{load_before_field[1]}} & record_before_limit.ticks)
+                     | ({32{load_before_field[2] && record_before_limit.closed}} & record_before_limit.frames)
+                     | ({32{load_before_field[3]}} & {record_before_limit.set_id, 16'h0000})
+                     | ({32{load_before_field[4]}} & record_before_limit.delays);
+  assign load_word   = ({32{load_counts}} & record_count) | at_word | before_word;
 
   always_ff @(posedge sys_clk or posedge power_rst)
     if (power_rst) begin
@@ -396,6 +422,8 @@ module readout_packetizer
       reading            <= 1'b0;
       popped             <= 1'b0;
       load_index         <= '0;
+      load_at_field      <= '0;
+      load_before_field  <= '0;
       load_address       <= '0;
       record_valid       <= 1'b0;
       record_data        <= 1'b0;
@@ -438,9 +466,11 @@ module readout_packetizer
             record_valid <= 1'b0;
           end else if (load_record) begin
             state            <= P_LOAD;
-            load_index       <= 5'(WORD_SECONDS);
-            load_address     <= HEADER_ADDRESS_W'(2);
-            load_from_before <= load_before;
+            load_index        <= 5'(WORD_SECONDS);
+            load_address      <= HEADER_ADDRESS_W'(2);
+            load_from_before  <= load_before;
+            load_at_field     <= {4'b0000, !load_before};
+            load_before_field <= {4'b0000, load_before};
           end else if (start_close || start_data) begin
             state            <= P_SEND;
             sending_close    <= start_close;
@@ -536,12 +566,14 @@ module readout_packetizer
           end
 
         P_LOAD: begin
-          load_index   <= load_index + 1'b1;
-          load_address <= next_load_address;
+          load_index        <= load_index + 1'b1;
+          load_address      <= next_load_address;
+          load_at_field     <= load_at_field << 1;
+          load_before_field <= load_before_field << 1;
           if (int'(load_index) == DESCRIPTOR_WORDS - 1) begin
             state               <= P_IDLE;
             descriptor_sequence <= next_sequence;
-            descriptor_flags    <= (load_source.valid && load_source.closed) ? load_source.flags : 16'h0000;
+            descriptor_flags    <= (load_valid && load_closed) ? load_flags : 16'h0000;
           end
         end
 

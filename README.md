@@ -201,10 +201,7 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
 ### Open
 
 - Release 1.1 sign-off: a full `make release` of 1e36800 or later (above).
-- Units alone: capture with four inputs misses the 167 MHz aim on dsp_clk (known issue 8), and the
-  readout on dsp_clk on seed 1 (known issue 2).
-- The count copy after a DSP reset with sys_clk stopped, and a closing header resent as aborted
-  after a sys reset (known issue 25).
+- Units alone: capture with four inputs misses the 167 MHz aim on dsp_clk (known issue 8).
 - BASE_TAP has no limit check, and no top-level scenario drives a one-cycle fault onto a lamp
   (known issues 13 and 15).
 - The counts cost 42.9% of the science correlator's LUTs against the tenth expected (known issue 3).
@@ -238,7 +235,10 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
    and 2). With the counts the readout alone reaches 164.64 and 170.27 MHz on dsp_clk on seeds 1
    and 2 at 5da4f3d, limited by the descriptor table's write-data select into its LUT RAM, 4.77 ns
    of 6.07 ns route (run record "Cost of the saturation and flag counts, units alone", section 5).
-   Capture with four inputs misses the aim on dsp_clk, see known issue 8.
+   With that write staged in flip-flops and the reset store of known issue 25, the readout alone
+   reaches 183.76, 184.77, 180.47 and 178.54 MHz on sys_clk and 194.33, 193.69, 184.50 and 187.76
+   MHz on dsp_clk on seeds 1 to 4 (run record "Readout out-of-context timing and utilization",
+   section 10). Capture with four inputs misses the aim on dsp_clk, see known issue 8.
 3. Resource estimates exceeded: capture 4,153 LUT4 for four inputs against 2,800; the sequencer
    2,079 LUT4 against 1,500, mostly the stamp pipeline, and one EBR for the tone table; host link
    and readout about 4,990 LUT4 against 4,500. The saturation and flag counts cost 885 LUTs
@@ -246,7 +246,10 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
    against the tenth the requirements expect; they stay under a tenth in flip-flops and block RAM.
    The readout's LUT RAM for the held descriptor's and reset records' counts (about 160 LUTs), the
    eight saturation compares (94 LUTs, about twice a hand-packed form) and the sequencer's serial
-   adder make most of it (same run record, section 4).
+   adder make most of it (same run record, section 4). The reset store and the reset-edge snapshot
+   of design review cases K2 and K9 add 426 flip-flops and 8 TRELLIS_COMB to the readout and no
+   block RAM (run record "Readout out-of-context timing and utilization", section 10). Counted with
+   the counts, the flip-flops come to 522, over the tenth of the science correlator's 3,264.
 4. nextpnr does not time the 250 MHz edge clocks inside the I/O cells or the forwarded RGMII transmit
    clock, which clocks only an ODDRX1F. Their budgets are in the pin plan, with assumed figures, and
    every ECP5 figure there is assumed until checked against the data sheet.
@@ -309,8 +312,8 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
     ctrl_clk period can be missed by the reference lamp. No top-level scenario yet checks a
     one-cycle fault on a lamp.
 16. The Murphi models do not include the frame-end confirmation of sent packets, the records kept
-    across a DSP reset, the copy of their counts to sys_clk after a DSP reset or the deferred sys
-    reset of the register service.
+    across a DSP reset, the reset store and the copy of its counts to sys_clk after a DSP reset or
+    the deferred sys reset of the register service.
 17. Every frame that begins on the receive pins after power-up is counted once in RX_FRAMES,
     RX_CRC_ERRORS or RX_DROPPED across receive and sys resets (Interface Specification, section
     5.2). The counting assumes a reset held longer than about six cycles; a receive reset that
@@ -349,11 +352,17 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
     DSP block of their own and scripts/check_timing.py fails any multiplier register on a clock line
     other than CLK0's; the timing figures of runs 1 to 12 did not have that check, and those of runs
     11 and 12 fail it.
-25. After a DSP reset the readout copies the counts of the last two integrations from its count
-    table to sys_clk one word a handshake, about 160 dsp_clk cycles. While sys_clk is stopped the
-    copy waits, and if it stays stopped for about three integrations the count words of the third
-    and fourth integrations after the reset overwrite those slots, so the aborted headers carry
-    later counts (design review, case K2, seen in a copy of the readout count testbench). Copying
-    both slots into a store of their own when the limit is taken would close it; not built. A
-    complete closing header cut off by a sys reset after a DSP reset's limit has arrived is sent
-    again as aborted (K4), against the rule that it is sent again with the same type.
+25. Fixed at the cause (design review, cases K2, K4 and K9). At each reset edge the readout copies
+    the count words of the last two integrations into a reset store that no count word reaches, and
+    the limit crosses from a snapshot of its records taken at the same edge, while the records and
+    the count table's slot follow every opening record. Before, an outage of sys_clk of about three
+    integrations across a DSP reset let later count words into the reset records' slots, and with
+    two DSP resets in one outage the integrations opened after the second filed their count words
+    in a stale slot. A complete closing header cut off by a sys reset after a DSP reset's limit has
+    arrived is now sent again with its own type instead of as aborted. The fixes were seen to pass
+    in copies of the readout testbenches that are not part of the repository, and their cover is
+    the readout count testbench's cases with sys_clk stopped across a DSP reset and with a sys reset
+    after the limit. A DSP reset that comes before the count words of an earlier one have all
+    crossed, for as long as sys_clk is stopped, replaces that reset's records, and those of its two
+    integrations that are not records of the later reset are closed with zero frames, flags and
+    counts, as the last row of the aborted-header table allows.

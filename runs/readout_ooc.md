@@ -218,3 +218,63 @@ index became a register that steps as each word starts. A count is read from the
 and selected by a flag of its own, the header memory is written from one registered port, and the packetizer
 takes its decisions from the records' valid bits registered with the limit. Seeds 3 and 4, hold and the
 full-size design were not run on this change.
+
+## 10 Reset store, reset-edge snapshot and staged descriptor writes
+
+The change of this section fixes design review cases K2, K4 and K9 (design review, section 7). The engine
+files count words under a slot register that follows every opening record, and the limit crosses from a
+snapshot of the limit and both reset records taken at the reset edge. At the same edge the engine copies both
+records' count words into a reset store in the upper half of the count table's block RAM, and the count-word
+crossing is sent from there. Count words are now registered once on arrival, because the block RAM's write
+port is shared with the store fill. The packetizer sends a held closing record of the next number before the
+abort walk, and picks the reset records' field words with one-hot selects. The engine's descriptor table
+writes are staged in flip-flops one cycle before the LUT RAM.
+
+`make readout-ooc` was run with the settings of section 8 on the RTL of 65e59f6 and on this change, seeds 1
+and 2 each, then seeds 3 and 4 on the change:
+
+    make -j2 BUILD=<build folder> READOUT_SEEDS="1 2" readout-ooc
+    make -j2 BUILD=<build folder> READOUT_SEEDS="3 4" readout-ooc
+
+The table below gives the utilization of seed 1 from the nextpnr report, and the Yosys cell counts.
+
+| Resource                | 65e59f6 | Change | Difference |
+|-------------------------|---------|--------|------------|
+| TRELLIS_COMB            | 2,457   | 2,465  | +8         |
+| TRELLIS_FF              | 2,318   | 2,744  | +426       |
+| TRELLIS_RAMW            | 48      | 48     | 0          |
+| DP16KD                  | 2       | 2      | 0          |
+| Yosys LUT4              | 1,791   | 1,789  | -2         |
+| Yosys PFUMX, L6MUX21    | 191, 28 | 155, 16 | -36, -12  |
+
+The snapshot holds 357 bits (two records of 162 bits, the limit and its valid bit) in place of the 33 bits of
+the former limit register, which is most of the flip-flops added. The count word register (37), the staged descriptor write (39) and the store fill make
+the rest. The store needs no block RAM of its own, because the count table used 64 of the 512 words of its
+DP16KD. The one-hot field selects of the packetizer offset the LUTs of the store's address and write
+multiplexers.
+
+The table below gives the maximum frequency after routing. Every seed meets 167 MHz on both clocks.
+
+| Seed | sys_clk, 65e59f6 | sys_clk, change | dsp_clk, 65e59f6 | dsp_clk, change |
+|------|------------------|-----------------|------------------|-----------------|
+| 1    | 168.07 MHz       | 183.76 MHz      | 174.73 MHz       | 194.33 MHz      |
+| 2    | 172.38 MHz       | 184.77 MHz      | 176.21 MHz       | 193.69 MHz      |
+| 3    | not run          | 180.47 MHz      | not run          | 184.50 MHz      |
+| 4    | not run          | 178.54 MHz      | not run          | 187.76 MHz      |
+
+    seed 1: Max frequency for clock 'sys_clk': 183.76 MHz (PASS at 167.00 MHz)
+    seed 1: Max frequency for clock 'dsp_clk': 194.33 MHz (PASS at 167.00 MHz)
+
+The first build of the change, with the store and the snapshot but neither timing change, missed sys_clk at
+159.74 and 165.15 MHz on seeds 1 and 2 (dsp_clk 170.97 and 170.10 MHz). Its limit was the packetizer's
+record field multiplexer from load_index into the header memory's write data register (6.26 ns, 4.94 ns of
+it routing), a path the change had not touched but which the larger placement stretched. With the one-hot
+selects the second build reached 185.19 and 167.56 MHz on sys_clk and 174.89 and 168.29 MHz on dsp_clk, where
+the limit was again the descriptor table's write-data select into its LUT RAM (5.72 and 5.94 ns, 4.41 and 4.63
+ns routing). Staging that write gave the figures of the table. The dsp_clk limit is now engine control logic
+at 5.15 to 5.16 ns with 3.5 to 3.7 ns of routing, and the sys_clk limit the packetizer's read decision into
+the FIFO's block RAM clock enable (seed 1) and the FIFO's read data register (seed 2).
+
+The largest routed delay between the clocks is 2.32 ns from dsp_clk to sys_clk and 1.92 ns back on seed 1,
+2.58 and 1.53 ns on seed 2 (1.66, 1.51, 2.83 and 1.71 ns on 65e59f6), against the 8.0 ns bound. Hold was
+not read, and the full-size design was not placed with this change.
