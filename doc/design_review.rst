@@ -546,7 +546,7 @@ readout unit testbenches that were run and are not part of the repository. A fur
 second DSP reset in every cycle up to past the first opening record after the release of a first,
 and every closing header had the fields of the Interface Specification's table for aborted headers.
 The text of K2, K5, K6 and K7 has been corrected in the documents named. K1 to K4, K8 and K9 are
-fixed in the RTL.
+fixed in the RTL, and K10 is stated as a limit.
 
 .. list-table::
    :header-rows: 1
@@ -587,8 +587,9 @@ fixed in the RTL.
        the release (Specification, section 4.5). In a copy of the readout count testbench with
        sys_clk stopped from before a DSP reset for three or five integrations, the closed record's
        aborted header carried counts of the integration four later before the fix and its own
-       counts after it. Cover: readout count testbench (make sim-counts), cases with sys_clk
-       stopped across a DSP reset.
+       counts after it. Cover: readout count testbench (make sim-counts-outages, part of make
+       sim-counts), written apart from the fix, groups clock_stopped_after_limit and
+       clock_stopped_before_limit, sys_clk stopped for one, three and five integrations.
    * - K3
      - The readout's assertion that no count word enters a slot under copy compares the slot of
        open_sequence, the write address before the count table was addressed by close_sequence.
@@ -612,8 +613,9 @@ fixed in the RTL.
        descriptor goes before the abort walk, with its own type (Specification, section 5.2, rule
        5). In a copy of the readout unit testbench the header of integration 0, cut by a sys reset
        after the limit had arrived at byte 17, 49, 79 or 89 or after its last byte, went out again
-       as type 1 with the bytes it had. Cover: readout count testbench (make sim-counts), cases
-       with a sys reset after the limit.
+       as type 1 with the bytes it had. Cover: readout count testbench (make sim-counts-outages),
+       group closing_header_cut, the header cut in the packetizer and after its last byte in the
+       MAC.
    * - K5
      - Specification section 4.5 said that the readout stores the counts with the closing record and
        copies them into the reset records, and that no count waits in a memory that another
@@ -664,5 +666,21 @@ fixed in the RTL.
        (Specification, sections 4.5 and 5.2, rule 5). The same copy then passed 48 runs: sys_clk
        stopped for one to six integrations after a first reset, none to four after a second one
        within the outage, with and without a third reset once sys_clk had run for 1,500 dsp_clk
-       cycles. Cover: readout count testbench (make sim-counts), cases with sys_clk stopped across
-       a DSP reset.
+       cycles. Cover: readout count testbench (make sim-counts-second-reset), group second_reset,
+       whose integrations opened after the second reset close with their own counts, while the
+       group fails on K10.
+   * - K10
+     - Found by the readout count testbench's outage cases, written apart from the fixes of K2 and
+       K9. The readout keeps the records and reset-store counts of one DSP reset. A second DSP
+       reset before sys_clk returns replaces them, so an integration that closed before the first
+       reset, and is not a record of the second, closes aborted with zero frames, flags and counts
+       instead of those of its closing record, against the second row of the aborted-header table
+       read for each reset. make sim-counts-second-reset fails 10 of its 12 cases so. With sys_clk
+       stopped before two DSP resets 1,000 cycles apart, for example, integration 1 closed with
+       zero fields instead of frames 123 and its opening record's time stamp.
+     - Lesser
+     - Not fixed. Every sequence number still gets one closing header in order, and the fields of
+       the integrations lost are those of spectra never sent. Keeping the records of every reset in
+       an outage needs a store that grows with the number of resets; a store by sequence number
+       would move the limit to four integrations. The Interface Specification, section 3.3, states
+       the limit, and the target is listed as a known miss.

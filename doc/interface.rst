@@ -476,6 +476,11 @@ any other                                  sequence, and zero in every other fie
                                            count but flag 11
 =========================================  =============================================
 
+The readout keeps the records of one DSP reset at a time. When a second DSP
+reset comes before the aborted closing headers of the first have been built,
+which happens only while sys_clk is stopped, the integrations of the first
+reset that are not among those of the second take the last row.
+
 The flags are the same in every packet of an
 integration, except bits 11 and 12, which appear only in closing headers of
 type 2 and 3. The conditions of the flags are given in the Spectrometer

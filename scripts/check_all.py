@@ -23,7 +23,7 @@ LANES = [
         ("unit testbenches",  "sim-units",   1800),
         ("more unit benches", "sim-units2",  1800),
         ("count testbenches", "sim-counts",   900),
-        ("readout outages",   "sim-counts-outages", 600),
+        ("second DSP reset",  "sim-counts-second-reset", 600),
     ],
     [
         ("top testbench",     "sim-top",     2700),

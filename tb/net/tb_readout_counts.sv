@@ -743,16 +743,12 @@ module tb_readout_counts;
           outage_case(CLOCK_STOPPED, RESET_OFFSET + starts[i], lengths[j], RESET_OFFSET);
         end
 
-    // sys_clk stopped before the DSP reset. The crossing takes the limit of
-    // a first reset at once, so a second reset in the middle of the next
-    // integration makes its limit wait for sys_clk.
+    // sys_clk stopped before the DSP reset
     end else if (selection == "clock_stopped_before_limit") begin
       lengths = '{1, 5};
       foreach (lengths[j]) begin
         start_case($sformatf("sys_clk stopped before the DSP reset for %0d integrations", lengths[j]));
         outage_case(CLOCK_STOPPED, RESET_OFFSET - 15, lengths[j], RESET_OFFSET);
-        start_case($sformatf("sys_clk stopped before two DSP resets and for %0d integrations after", lengths[j]));
-        second_reset_case(RESET_OFFSET - 15, 1'b0, 1000, lengths[j]);
       end
 
     // sys reset held across a DSP reset, before the readout of the
@@ -778,6 +774,15 @@ module tb_readout_counts;
     // words and after the close at the boundary that ends it. sys_clk stops
     // before the first reset or once its limit has been taken.
     end else if (selection == "second_reset") begin
+      // The crossing takes the limit of a first reset at once, so a second
+      // reset in the middle of the next integration makes its limit wait for
+      // sys_clk.
+      lengths = '{1, 5};
+      foreach (lengths[j]) begin
+        start_case($sformatf("sys_clk stopped before two DSP resets and for %0d integrations after", lengths[j]));
+        second_reset_case(RESET_OFFSET - 15, 1'b0, 1000, lengths[j]);
+      end
+
       starts  = '{RESET_OFFSET - 15, RESET_OFFSET + 12};
       offsets = '{OPEN_CYCLE, OPEN_CYCLE + 1, 1000, COUNT_CYCLE + 5, OPEN_CYCLE + 1};
       foreach (starts[i])

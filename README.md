@@ -36,7 +36,8 @@ packing and the boot testbench, and the planted faults run last.
 | make sim-units | FFT, combiner, science and calibration correlator testbenches, bit for bit against the model, and the solver's point checks |
 | make sim-units2 | system, sequencer, host link, readout, capture and reset-port testbenches |
 | make sim-counts | count testbenches: integration control against the model at 64- and 1,024-cycle frames, readout records with a DSP reset at every cycle around them |
-| make sim-counts-outages | readout count testbench with sys_clk stopped or the sys reset held across one or two DSP resets, and a complete closing header cut off after a DSP reset's limit |
+| make sim-counts-outages | readout count testbench with sys_clk stopped or the sys reset held across a DSP reset, and a complete closing header cut off after a DSP reset's limit (part of sim-counts) |
+| make sim-counts-second-reset | the same with a second DSP reset before sys_clk returns, a known miss (known issue 25) |
 | make sim-top | top-level self-checking testbench at LOG2_BINS 6, 28 scenarios including calibration sweeps, counts checked in every closing header |
 | make synth | full-size synthesis with Yosys (read_slang, synth_ecp5) |
 | make pack | packing of the synthesized design by nextpnr-ecp5, with the pin check on the real top |
@@ -366,10 +367,10 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
     integrations across a DSP reset let later count words into the reset records' slots, and with
     two DSP resets in one outage the integrations opened after the second filed their count words
     in a stale slot. A complete closing header cut off by a sys reset after a DSP reset's limit has
-    arrived is now sent again with its own type instead of as aborted. The fixes were seen to pass
-    in copies of the readout testbenches that are not part of the repository, and their cover is
-    the readout count testbench's cases with sys_clk stopped across a DSP reset and with a sys reset
-    after the limit. A DSP reset that comes before the count words of an earlier one have all
-    crossed, for as long as sys_clk is stopped, replaces that reset's records, and those of its two
-    integrations that are not records of the later reset are closed with zero frames, flags and
-    counts, as the last row of the aborted-header table allows.
+    arrived is now sent again with its own type instead of as aborted. The readout count
+    testbench's outage cases, written apart from the fixes, failed on the readout before them and
+    pass now (make sim-counts-outages, in CI). Still open (K10): a DSP reset that comes before the
+    aborted headers of an earlier one have been built, while sys_clk is stopped, replaces that
+    reset's records, and those of its two integrations that are not records of the later reset
+    close with zero frames, flags and counts (Interface Specification, section 3.3). make
+    sim-counts-second-reset fails on it and is a known miss.
