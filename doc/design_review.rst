@@ -373,7 +373,11 @@ against the requirements by a reviewer with no part in them, who worked cases th
 the RTL. Every finding below is fixed as its last column states. S1, S10 and S11 have cases in the
 system unit testbench (make sim-system), written from the fix by another hand: capacity bytes 0x19
 and 0x20 refused, a JEDEC ID read by command 4 that neither refuses nor opens program and erase,
-and KEEPALIVE times of 1 and 9 ms refused with status 2.
+and KEEPALIVE times of 1 and 9 ms refused with status 2. S3 has cases in the capture testbench
+(make sim-capture), written from the Interface Specification, section 5.4, apart from the RTL: each
+MEASURE rule at its bounds, and MEASURE written in every cycle of a relock, where exactly the 3
+cycles of the lock decision are refused, a refused write changes nothing and is accepted when
+written again.
 
 .. list-table::
    :header-rows: 1

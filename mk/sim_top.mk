@@ -3,7 +3,8 @@
 # ============================================================================
 
 SIM_TOP           ?= $(BUILD)/sim_top
-SIM_TOP_VERILATOR := verilator --binary --timing -j 0 --quiet --MAKEFLAGS -s -Wno-lint -Wno-style \
+SIM_TOP_JOBS      ?= 0
+SIM_TOP_VERILATOR := verilator --binary --timing -j $(SIM_TOP_JOBS) --quiet --MAKEFLAGS -s -Wno-lint -Wno-style \
                      -Wno-MULTIDRIVEN -Wno-INITIALDLY --timescale 1ns/1ps --x-assign unique --x-initial unique \
                      --output-split 20000 -Itb/top
 SIM_TOP_RUN_FLAGS := +verilator+quiet +verilator+rand+reset+2 +verilator+seed+1

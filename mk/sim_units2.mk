@@ -105,7 +105,7 @@ SIM2_CAPTURE_SOURCES := $(SIM2_RTL)/common/ssb_pkg.sv $(SIM2_RTL)/capture/captur
                         $(addprefix sim/ecp5/,ECLKSYNCB.v CLKDIVF.v DELAYF.v DELAYG.v IDDRX2F.v) \
                         tb/common/reg_bus_driver.sv tb/capture/adc_model.sv tb/capture/tb_capture.sv
 
-sim-capture: $(SIM2)/capture/Vtb_capture ## capture: start phases, PPS phases, lock orders, dropouts and marker moves
+sim-capture: $(SIM2)/capture/Vtb_capture ## capture: start phases, PPS phases, lock orders, dropouts, marker moves and register limits
 	$(SIM2)/capture/Vtb_capture $(SIM2_RUN_FLAGS)
 
 $(SIM2)/capture/Vtb_capture: $(SIM2_CAPTURE_SOURCES) mk/sim_units2.mk

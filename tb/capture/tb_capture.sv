@@ -1028,15 +1028,20 @@ module tb_capture;
   // ==========================================================================
   // A refused write leaves MEASURE as it was. The bit time must keep every
   // valid stored position inside its sample of two bit times.
-  task automatic measure_write(logic [31:0] value, bit refused, logic [31:0] expected, string what);
+  task automatic setting_write(logic [15:0] address, string name, logic [31:0] value, bit refused,
+                               logic [31:0] expected, string what);
     logic [31:0] rdata;
     bit          failed;
-    access(1'b1, 16'h0338, value, rdata, failed);
-    check(failed == refused, $sformatf("MEASURE write %04h (%s) answered err %0b, expected %0b", value[15:0], what,
+    access(1'b1, address, value, rdata, failed);
+    check(failed == refused, $sformatf("%s write %08h (%s) answered err %0b, expected %0b", name, value, what,
                                        failed, refused));
-    read_reg(16'h0338, rdata);
-    check(rdata == expected, $sformatf("MEASURE reads %04h after the write %04h (%s), expected %04h", rdata[15:0],
-                                       value[15:0], what, expected[15:0]));
+    read_reg(address, rdata);
+    check(rdata == expected, $sformatf("%s reads %08h after the write %08h (%s), expected %08h", name, rdata,
+                                       value, what, expected));
+  endtask
+
+  task automatic measure_write(logic [31:0] value, bit refused, logic [31:0] expected, string what);
+    setting_write(16'h0338, "MEASURE", value, refused, expected, what);
   endtask
 
   function automatic logic [31:0] measure_word(int bit_time, int guard);
@@ -1067,6 +1072,230 @@ module tb_capture;
     measure_write(measure_word(bit_time, bit_time - 1), 1'b0, measure_word(bit_time, bit_time - 1),
                   $sformatf("bit time %0d, stored position %0d", bit_time, highest));
     measure_write(measure_word(127, 1), 1'b0, measure_word(127, 1), "bit time 127, guard band 1");
+    measure_write(measure, 1'b0, measure, "the setting before the case");
+    cases++;
+  endtask
+
+  // ==========================================================================
+  // MEASURE refusals
+  // ==========================================================================
+  // Each refusal rule of the ADC block is taken alone at its bounds. With
+  // every stored state made not valid, only the guard band rules apply, and
+  // one stored position is then restored to bring in the bit time rule. The
+  // stored states are put back as they were.
+  task automatic measure_refusal_case();
+    logic [31:0] measure;
+    logic [31:0] stored [INPUTS];
+    read_reg(16'h0338, measure);
+    for (int i = 0; i < INPUTS; i++) begin
+      read_reg(input_register(i, 16'h04), stored[i]);
+      setting_write(input_register(i, 16'h04), "ALIGN_STATE", stored[i] & 32'h0000_03FF, 1'b0,
+                    stored[i] & 32'h0000_03FF, "stored state made not valid");
+    end
+
+    // Guard band
+    measure_write(measure_word(80, 0), 1'b1, measure, "guard band 0");
+    measure_write(measure_word(127, 0), 1'b1, measure, "guard band 0 at the largest bit time");
+    measure_write(measure_word(80, 1), 1'b0, measure_word(80, 1), "guard band 1");
+    measure_write(measure_word(63, 63), 1'b1, measure_word(80, 1), "guard band equal to the bit time");
+    measure_write(measure_word(62, 63), 1'b1, measure_word(80, 1), "guard band above the bit time");
+    measure_write(measure_word(63, 62), 1'b0, measure_word(63, 62), "guard band one below the bit time");
+    measure_write(measure_word(2, 2), 1'b1, measure_word(63, 62), "bit time 2, guard band 2");
+    measure_write(measure_word(1, 1), 1'b1, measure_word(63, 62), "bit time 1, guard band 1");
+    measure_write(measure_word(2, 1), 1'b0, measure_word(2, 1), "bit time 2, guard band 1");
+    measure_write(measure_word(127, 63), 1'b0, measure_word(127, 63), "bit time 127, guard band 63");
+
+    // Bit time against a valid stored position of 150 taps
+    measure_write(measure_word(80, 19), 1'b0, measure_word(80, 19), "bit time 80 before the stored position");
+    setting_write(input_register(2, 16'h04), "ALIGN_STATE", 32'h8000_0096, 1'b0, 32'h8000_0096,
+                  "position 150, valid");
+    setting_write(input_register(3, 16'h04), "ALIGN_STATE", 32'h0000_00FA, 1'b0, 32'h0000_00FA,
+                  "position 250, not valid");
+    measure_write(measure_word(60, 19), 1'b1, measure_word(80, 19), "bit time 60, stored position 150");
+    measure_write(measure_word(75, 19), 1'b1, measure_word(80, 19), "bit time 75, stored position 150");
+    measure_write(measure_word(76, 19), 1'b0, measure_word(76, 19), "bit time 76, stored position 150");
+    measure_write(measure_word(75, 0), 1'b1, measure_word(76, 19), "bit time 75 and guard band 0");
+
+    // Back as before
+    measure_write(measure, 1'b0, measure, "the setting before the case");
+    for (int i = 0; i < INPUTS; i++)
+      setting_write(input_register(i, 16'h04), "ALIGN_STATE", stored[i], 1'b0, stored[i] & 32'h8000_03FF,
+                    "stored state put back");
+    cases++;
+  endtask
+
+  // ==========================================================================
+  // MEASURE during a lock decision
+  // ==========================================================================
+  // MEASURE is written in every ctrl_clk cycle of a relock of input 0, from
+  // the relock command until the input is placed again, alternating two
+  // settings that both accept its edge. The writes refused must be exactly
+  // the 3 cycles of each lock decision. A second relock writes a new setting
+  // every other cycle and reads MEASURE in between, writing a refused setting
+  // again, as the host does. Every read must show the last accepted write.
+  localparam int DECISION_CYCLES = 3;
+  localparam int RELOCK_CYCLES   = 2500;
+
+  task automatic decisions_so_far(int i, output int decisions);
+    logic [31:0] locks;
+    logic [31:0] refused;
+    read_reg(input_register(i, 16'h18), locks);
+    read_reg(input_register(i, 16'h2C), refused);
+    decisions = int'(locks[15:0]) + int'(refused[15:0]);
+  endtask
+
+  task automatic writes_every_cycle(int i);
+    logic [31:0] measure;
+    logic [31:0] settings [2];
+    logic [31:0] accepted;
+    logic [31:0] rdata;
+    int          decisions_before;
+    int          decisions_after;
+    int          run;
+    int          runs [$];
+    read_reg(16'h0338, measure);
+    settings[0] = measure_word(80, 18);
+    settings[1] = measure_word(80, 19);
+    decisions_so_far(i, decisions_before);
+    relock(i);
+    accepted = measure;
+    run      = 0;
+    @(negedge ctrl_clk);
+    for (int k = 0; k <= RELOCK_CYCLES; k++) begin
+      if (k > 0) begin
+        check(bus.response.ack, $sformatf("MEASURE write %0d of the relock not answered", k - 1));
+        if (bus.response.err) begin
+          run++;
+        end else begin
+          if (run != 0) runs.push_back(run);
+          run      = 0;
+          accepted = settings[(k - 1) % 2];
+        end
+      end
+      if (k < RELOCK_CYCLES) bus.request = '{req: 1'b1, we: 1'b1, addr: 16'h0338, wdata: settings[k % 2]};
+      else                   bus.request = '0;
+      @(negedge ctrl_clk);
+    end
+    check(run == 0, $sformatf("MEASURE writes still refused after %0d cycles of the relock", RELOCK_CYCLES));
+    wait_all_valid("writes in every cycle of a relock");
+    decisions_so_far(i, decisions_after);
+    read_reg(16'h0338, rdata);
+    check(rdata == accepted, $sformatf("MEASURE reads %04h after the relock, last accepted write %04h", rdata[15:0],
+                                       accepted[15:0]));
+    check(decisions_after > decisions_before, "no lock decision in the relock");
+    check(runs.size() == decisions_after - decisions_before,
+          $sformatf("%0d runs of refused MEASURE writes for %0d lock decisions", runs.size(),
+                    decisions_after - decisions_before));
+    foreach (runs[k])
+      check(runs[k] == DECISION_CYCLES, $sformatf("MEASURE writes refused in %0d consecutive cycles, expected %0d",
+                                                  runs[k], DECISION_CYCLES));
+    $display("MEASURE in every cycle of a relock: %0d lock decisions, refused runs of %p cycles",
+             decisions_after - decisions_before, runs);
+    measure_write(measure, 1'b0, measure, "the setting before the relock");
+  endtask
+
+  task automatic writes_every_other_cycle(int i);
+    logic [31:0] measure;
+    logic [31:0] accepted;
+    logic [31:0] setting;
+    bit          writing;
+    int          guard;
+    int          refusals;
+    int          repeats;
+    int          longest;
+    read_reg(16'h0338, measure);
+    accepted = measure;
+    guard    = 10;
+    setting  = measure_word(80, guard);
+    refusals = 0;
+    repeats  = 0;
+    longest  = 0;
+    relock(i);
+    @(negedge ctrl_clk);
+    for (int k = 0; k <= RELOCK_CYCLES; k++) begin
+      if (k > 0) begin
+        check(bus.response.ack, $sformatf("access %0d of the relock not answered", k - 1));
+        if (writing && bus.response.err) begin
+          refusals++;
+          repeats++;
+          longest = repeats > longest ? repeats : longest;
+        end else if (writing) begin
+          repeats  = 0;
+          accepted = setting;
+          guard    = guard == 29 ? 10 : guard + 1;
+          setting  = measure_word(80, guard);
+        end else begin
+          check(!bus.response.err && bus.response.rdata == accepted,
+                $sformatf("MEASURE reads %04h err %0b in cycle %0d of the relock, last accepted write %04h",
+                          bus.response.rdata[15:0], bus.response.err, k - 1, accepted[15:0]));
+        end
+      end
+      writing = k % 2 == 0;
+      if (k < RELOCK_CYCLES) bus.request = '{req: 1'b1, we: writing, addr: 16'h0338, wdata: writing ? setting : '0};
+      else                   bus.request = '0;
+      @(negedge ctrl_clk);
+    end
+    wait_all_valid("MEASURE written again after a refusal");
+    check(refusals > 0, "no MEASURE write refused in a relock");
+    check(repeats == 0, "the last MEASURE write of the relock was refused");
+    check(longest <= 2, $sformatf("%0d writes in a row refused, every other cycle, for a %0d-cycle decision", longest,
+                                  DECISION_CYCLES));
+    $display("MEASURE every other cycle of a relock: %0d writes refused, at most %0d in a row, each accepted when written again",
+             refusals, longest);
+    measure_write(measure, 1'b0, measure, "the setting before the relock");
+  endtask
+
+  task automatic measure_decision_case();
+    writes_every_cycle(0);
+    writes_every_other_cycle(0);
+    check_placement_register("MEASURE during a lock decision");
+    cases++;
+  endtask
+
+  // ==========================================================================
+  // BASE_TAP limits
+  // ==========================================================================
+  // The measurement runs from the base tap over one bit time, which must stay
+  // within the DELAYF's 127 taps. A BASE_TAP write is checked against the bit
+  // time in force, and a MEASURE write against every input's base tap.
+  task automatic base_tap_write(int i, int tap, bit refused, int expected, string what);
+    setting_write(input_register(i, 16'h0C), $sformatf("BASE_TAP of input %0d", i), 32'(tap), refused,
+                  32'(expected), what);
+  endtask
+
+  task automatic base_tap_case();
+    logic [31:0] measure;
+    int          bit_time;
+    read_reg(16'h0338, measure);
+    bit_time = int'(measure[14:8]);
+
+    // Bounds at the bit time in force
+    for (int i = 0; i < INPUTS; i++) begin
+      base_tap_write(i, 127 - bit_time, 1'b0, 127 - bit_time, $sformatf("127 less bit time %0d", bit_time));
+      base_tap_write(i, 128 - bit_time, 1'b1, 127 - bit_time, $sformatf("128 less bit time %0d", bit_time));
+      base_tap_write(i, 127, 1'b1, 127 - bit_time, "127");
+      base_tap_write(i, 0, 1'b0, 0, "0");
+    end
+
+    // A MEASURE write refused by input 2's base tap alone
+    base_tap_write(2, 47, 1'b0, 47, "47 at bit time 80");
+    measure_write(measure_word(80, 19), 1'b0, measure_word(80, 19), "bit time 80, base tap 47");
+    measure_write(measure_word(81, 19), 1'b1, measure_word(80, 19), "bit time 81, base tap 47");
+    measure_write(measure_word(127, 19), 1'b1, measure_word(80, 19), "bit time 127, base tap 47");
+
+    // The limit follows a MEASURE change
+    measure_write(measure_word(79, 19), 1'b0, measure_word(79, 19), "bit time 79, base tap 47");
+    base_tap_write(2, 48, 1'b0, 48, "48 at bit time 79");
+    base_tap_write(2, 49, 1'b1, 48, "49 at bit time 79");
+    base_tap_write(1, 49, 1'b1, 0, "49 at bit time 79");
+    measure_write(measure_word(80, 19), 1'b1, measure_word(79, 19), "bit time 80, base tap 48");
+    base_tap_write(2, 0, 1'b0, 0, "0 at bit time 79");
+    measure_write(measure_word(100, 19), 1'b0, measure_word(100, 19), "bit time 100, base taps 0");
+    base_tap_write(3, 27, 1'b0, 27, "27 at bit time 100");
+    base_tap_write(3, 28, 1'b1, 27, "28 at bit time 100");
+    measure_write(measure_word(101, 19), 1'b1, measure_word(100, 19), "bit time 101, base tap 27");
+    base_tap_write(3, 0, 1'b0, 0, "0 at bit time 100");
+
     measure_write(measure, 1'b0, measure, "the setting before the case");
     cases++;
   endtask
@@ -1104,6 +1333,12 @@ module tb_capture;
     guard_drift_case();
     next_case("MEASURE limits");
     measure_limits_case();
+    next_case("MEASURE refusals");
+    measure_refusal_case();
+    next_case("MEASURE during a lock decision");
+    measure_decision_case();
+    next_case("BASE_TAP limits");
+    base_tap_case();
     next_case("end");
 
     check(pairs_checked > 100000 && markers_checked > 1000,

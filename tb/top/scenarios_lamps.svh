@@ -87,16 +87,98 @@ task automatic lamp_dark_time(input int lamp, input string fault);
   else           wait (led[2]);
   event_line($sformatf("led[%0d] returned %0.0f ns after the %s ended", lamp, $realtime - restored, fault));
 endtask
+
+// Faults of one clock cycle on the sources of the held lamps: an input's
+// valid bit at the aligner output for led[2], PLL A lock for led[0]. Neither
+// can be made that short at the pins, so the bench forces the net across
+// one rising edge of the lamp's clock. The lamp must go dark within its
+// latency, stay dark for exactly its hold time and light again.
+task automatic force_valid_low(input int adc);
+  unique case (adc)
+    0: force dut.sample_valid = 4'b1110;
+    1: force dut.sample_valid = 4'b1101;
+    2: force dut.sample_valid = 4'b1011;
+    default: force dut.sample_valid = 4'b0111;
+  endcase
+endtask
+
+task automatic data_lamp_pulse(input int adc);
+  string name;
+  int    dark;
+  int    others;
+  name = $sformatf("input %0d not valid for one dsp_clk cycle", adc);
+  @(negedge dut.dsp_clk);
+  check(&dut.sample_valid && led[2], $sformatf("%s: valid bits %b, led[2] %b before the fault", name,
+                                               dut.sample_valid, led[2]));
+  event_line($sformatf("disturb 0x%03x %s", 1 << adc, name));
+  force_valid_low(adc);
+  @(negedge dut.dsp_clk);
+  dark = int'(!led[2]);
+
+  // The valid bits are registers, and a released register keeps the forced
+  // value until its next clock edge. They are held valid over that edge.
+  force dut.sample_valid = 4'b1111;
+  @(negedge dut.dsp_clk);
+  release dut.sample_valid;
+
+  // dark from the cycle after the fault, for the hold time
+  dark  += int'(!led[2]);
+  others = 0;
+  while (!led[2] && dark <= DATA_LAMP_HOLD + 8) begin
+    if (!(&dut.sample_valid) || dut.dsp_rst) others++;
+    @(negedge dut.dsp_clk);
+    dark += int'(!led[2]);
+  end
+  check(others == 0, $sformatf("%s: %0d other fault cycles while led[2] was dark", name, others));
+  check(dark == DATA_LAMP_HOLD, $sformatf("%s: led[2] dark for %0d dsp_clk cycles, expected %0d", name, dark,
+                                          DATA_LAMP_HOLD));
+  event_line($sformatf("led[2] dark for %0d dsp_clk cycles after %s", dark, name));
+endtask
+
+task automatic ref_lamp_pulse();
+  string name;
+  int    waited;
+  int    dark;
+  name = "PLL A unlocked for one ctrl_clk cycle";
+  @(negedge dut.ctrl_clk);
+  check(dut.ref_locked && led[0], $sformatf("%s: lock %b, led[0] %b before the fault", name, dut.ref_locked,
+                                            led[0]));
+  event_line("dsp_reset");
+  event_line($sformatf("disturb 0x200 %s", name));
+  force dut.ref_locked = 1'b0;
+  @(negedge dut.ctrl_clk);
+  release dut.ref_locked;
+
+  // the lock is seen through two flops, so the lamp follows within 3 edges
+  waited = 1;
+  while (led[0] && waited < 3) begin
+    waited++;
+    @(negedge dut.ctrl_clk);
+  end
+  check(!led[0], $sformatf("%s: led[0] still lit %0d ctrl_clk cycles after the fault", name, waited));
+  dark = 0;
+  while (!led[0] && dark <= REF_LAMP_HOLD + 8) begin
+    dark++;
+    check(dut.ref_locked, $sformatf("%s: PLL A unlocked again while led[0] was dark", name));
+    @(negedge dut.ctrl_clk);
+  end
+  check(dark == REF_LAMP_HOLD, $sformatf("%s: led[0] dark for %0d ctrl_clk cycles, expected %0d", name, dark,
+                                         REF_LAMP_HOLD));
+  event_line($sformatf("led[0] dark for %0d ctrl_clk cycles after %s, from %0d cycles after it", dark, name,
+                       waited));
+endtask
 `endif
 
 // ----------------------------------------------------------------------------
 // Scenarios
 // ----------------------------------------------------------------------------
-// A fault as short as the bench can make it on each held lamp: one missing DCO
-// period on input 3 for led[2], and the reference stopped for 300 ns, which
-// unlocks PLL A, for led[0] and again led[2] through the DSP reset.
+// Each held lamp against faults of one cycle on its sources and against the
+// shortest faults at the pins: one missing DCO period on input 3 for led[2],
+// and the reference stopped for 300 ns, which unlocks PLL A, for led[0] and
+// again led[2] through the DSP reset.
 task automatic scenario_lamps();
   int data_shows;
+  int data_returns;
   int ref_shows;
   event_line("expect matched 2");
   bring_up(ci_frames);
@@ -105,6 +187,16 @@ task automatic scenario_lamps();
   lamp_watch = 1'b1;
   #2000.0;
   check_lamps(1'b1, 1'b0, 1'b1, "before the faults");
+
+  for (int adc = 0; adc < 4; adc++) begin
+    data_shows   = data_lamp_shows;
+    data_returns = data_lamp_returns;
+    data_lamp_pulse(adc);
+    #1000.0;
+    check(data_lamp_shows == data_shows + 1 && data_lamp_returns == data_returns + 1,
+          $sformatf("input %0d: led[2] went dark %0d and lit %0d times for one fault", adc,
+                    data_lamp_shows - data_shows, data_lamp_returns - data_returns));
+  end
 
   event_line("disturb 0x408 dropout of 1 DCO period on input 3");
   data_shows = data_lamp_shows;
@@ -120,10 +212,15 @@ task automatic scenario_lamps();
   event_line("quiet 0x07FF");
   wait_clean(1);
 
-  event_line("dsp_reset");
-  event_line("disturb 0x200 reference stopped for 300 ns");
   ref_shows  = ref_lamp_shows;
   data_shows = data_lamp_shows;
+  ref_lamp_pulse();
+  check(ref_lamp_shows == ref_shows + 1, $sformatf("led[0] went dark %0d times for one fault",
+                                                   ref_lamp_shows - ref_shows));
+
+  event_line("dsp_reset");
+  event_line("disturb 0x200 reference stopped for 300 ns");
+  ref_shows = ref_lamp_shows;
   ref_on = 1'b0;
   #300.0;
   ref_on = 1'b1;
@@ -140,8 +237,8 @@ task automatic scenario_lamps();
   event_line("quiet 0x07FF");
   wait_clean(1);
 
-  check(ref_lamp_returns >= 1 && data_lamp_returns >= 2,
-        $sformatf("lamps relit %0d (led[0]) and %0d (led[2]) times, expected at least 1 and 2",
+  check(ref_lamp_returns >= 2 && data_lamp_returns >= 6,
+        $sformatf("lamps relit %0d (led[0]) and %0d (led[2]) times, expected at least 2 and 6",
                   ref_lamp_returns, data_lamp_returns));
   event_line($sformatf("lamp errors %0d (led[0]) %0d (led[2])", ref_lamp_errors, data_lamp_errors));
   lamp_watch = 1'b0;
