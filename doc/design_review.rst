@@ -676,7 +676,8 @@ fixed in the RTL, and K10 is stated as a limit.
    * - K10
      - Found by the readout count testbench's outage cases, written apart from the fixes of K2 and
        K9. The readout keeps the records and reset-store counts of one DSP reset. A second DSP
-       reset before sys_clk returns replaces them, so an integration that closed before the first
+       reset before they have crossed to sys_clk, about 2 us while sys_clk runs and for as long
+       as it is stopped, replaces them, so an integration that closed before the first
        reset, and is not a record of the second, closes aborted with zero frames, flags and counts
        instead of those of its closing record, against the second row of the aborted-header table
        read for each reset. make sim-counts-second-reset fails 10 of its 12 cases so. With sys_clk

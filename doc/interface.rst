@@ -477,9 +477,10 @@ any other                                  sequence, and zero in every other fie
 =========================================  =============================================
 
 The readout keeps the records of one DSP reset at a time. When a second DSP
-reset comes before the aborted closing headers of the first have been built,
-which happens only while sys_clk is stopped, the integrations of the first
-reset that are not among those of the second take the last row.
+reset comes before the records of the first have crossed to sys_clk, which
+takes about 2 us while sys_clk runs and lasts for as long as it is stopped,
+the integrations of the first reset that are not among those of the second
+take the last row.
 
 The flags are the same in every packet of an
 integration, except bits 11 and 12, which appear only in closing headers of

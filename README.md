@@ -204,8 +204,8 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
 
 - Release 1.1 sign-off: a full `make release` of 1e36800 or later (above).
 - Units alone: capture with four inputs misses the 167 MHz aim on dsp_clk (known issue 8).
-- No top-level scenario drives a one-cycle fault onto a lamp (known issue 15), and the BASE_TAP
-  limit has no testbench case yet (known issue 13).
+- A second DSP reset before the records of a first have crossed to sys_clk closes the first
+  reset's integrations with zero fields (known issue 25, make sim-counts-second-reset).
 - The counts cost 42.9% of the science correlator's LUTs against the tenth expected (known issue 3).
 - sim-top-full was not run with the counts; the full-length rate run checks them.
 
@@ -306,19 +306,21 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
     time in force passes tap 127, the last tap the edge measurement can reach, and the capture
     logic takes the base tap only when a lock sequence starts, so a write during a measurement
     cannot move the tap it returns to. The limits scenario covers SPI_HALF_PERIOD,
-    PLACEMENT_SETTING and ALIGN_STATE; the MEASURE refusals have a capture bench case written
-    together with the RTL change. A MEASURE write during a lock decision (refused), the BASE_TAP
-    limits and a BASE_TAP write during a measurement have no testbench case yet.
+    PLACEMENT_SETTING and ALIGN_STATE. The capture testbench has cases written apart from the RTL
+    for each MEASURE refusal, for MEASURE written in every cycle of a relock (exactly the 3 cycles
+    of the lock decision refused) and for the BASE_TAP limits on every input. A BASE_TAP write
+    during a measurement has only a case in a copy of the capture testbench written with the RTL
+    change, which is not part of the repository.
 14. Fixed at the cause: a sequence number is consumed only when its opening record leaves, and the
     record fields carry no reset, so a DSP reset can withhold a record but not tear it (count
-    testbenches, resets at every cycle around the records). Two DSP resets about 1 to 2 us apart can
-    leave the integration closed just before the first with an aborted header of zero fields, as the
-    aborted-header table's last row allows, because the readout copies the reset records' counts
-    after each limit.
+    testbenches, resets at every cycle around the records). Two DSP resets less than about 2 us
+    apart, or any two while sys_clk is stopped, can leave the integration closed just before the
+    first with an aborted header of zero fields (known issue 25).
 15. The reference and data lamps are held dark for 100 ms after a fault, counted on ctrl_clk and
     dsp_clk (LAMP_HOLD_CYCLES, 16 in the top-level testbench). A PLL A unlock shorter than one
-    ctrl_clk period can be missed by the reference lamp. No top-level scenario yet checks a
-    one-cycle fault on a lamp.
+    ctrl_clk period can be missed by the reference lamp. The lamps scenario forces a one-cycle fault
+    onto each input's valid bit and onto PLL A lock and finds each lamp dark for exactly its hold
+    time; the valid bits are forced inside the design, as neither fault can be made at the pins.
 16. The Murphi models do not include the frame-end confirmation of sent packets, the records kept
     across a DSP reset, the reset store and the copy of its counts to sys_clk after a DSP reset or
     the deferred sys reset of the register service.
@@ -370,7 +372,7 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
     arrived is now sent again with its own type instead of as aborted. The readout count
     testbench's outage cases, written apart from the fixes, failed on the readout before them and
     pass now (make sim-counts-outages, in CI). Still open (K10): a DSP reset that comes before the
-    aborted headers of an earlier one have been built, while sys_clk is stopped, replaces that
-    reset's records, and those of its two integrations that are not records of the later reset
+    records of an earlier one have crossed to sys_clk, about 2 us while sys_clk runs and for as
+    long as it is stopped, replaces that reset's records, and those of its two integrations that are not records of the later reset
     close with zero frames, flags and counts (Interface Specification, section 3.3). make
     sim-counts-second-reset fails on it and is a known miss.
