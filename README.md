@@ -203,7 +203,8 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
 ### Open
 
 - Release 1.1 sign-off: a full `make release` of 1e36800 or later (above).
-- Units alone: capture with four inputs misses the 167 MHz aim on dsp_clk (known issue 8).
+- Units alone: capture with four inputs meets 167 MHz on seeds 1 to 4 at 433450b with a small
+  margin that depends on placement (known issue 8).
 - A second DSP reset before the records of a first have crossed to sys_clk closes the first
   reset's integrations with zero fields (known issue 25, make sim-counts-second-reset).
 - The counts cost 42.9% of the science correlator's LUTs against the tenth expected (known issue 3).
@@ -274,10 +275,12 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
 8. Fixed at the cause (lost words withdraw the valid bits of every word in doubt, capture latency
    30, scenario word_loss), except that a loss of a multiple of 25 words is caught only by the level
    check. Capture alone with four inputs fell to 156.7 MHz on dsp_clk against the 167 MHz aim; with
-   the marker period tests decoded from the count and the heads beside the FIFOs it reaches 163.1
-   and 160.2 MHz on seeds 1 and 2, with every cap_clk met (run record "Capture and aligner
-   out-of-context timing", section 8). The remaining limits are the aligner's accept decision and
-   the request logic that synthesis shares between aligner and head.
+   the marker period tests decoded from the count and the heads beside the FIFOs it reached 163.1
+   and 160.2 MHz on seeds 1 and 2 (run record "Capture and aligner out-of-context timing", section
+   8). At 433450b it meets every clock on seeds 1 to 4, dsp_clk at 170.27, 175.10, 174.70 and
+   183.76 MHz (same run record, section 9), but 65e59f6 gave 161.50 MHz on seed 1 with the same
+   dsp_clk logic, so the margin depends on placement. The limits are the aligner's accept decision
+   and the request logic that synthesis shares between aligner and head.
    Before the fix, a single lost capture word was caught only by the marker check, so up to 24 wrong samples can pass
    as valid before the flag rises.
 9. Header flag 4 (reference PLL unlocked) cannot appear in a complete header, because the unlock

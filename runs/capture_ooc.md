@@ -189,3 +189,24 @@ delivery decision through the copies' next-state logic, eleven LUTs deep, and ds
 The build takes 5,084 TRELLIS_COMB (5,122 before), 3,299 TRELLIS_FF and 168 TRELLIS_RAMW, and no
 block RAM. Seeds 3 and 4 were not run, the one-input build was not rerun and the crossing delays
 were not read.
+
+## 9 Base tap held through each lock sequence
+
+4bc8aa4 adds the BASE_TAP limit check in ctrl_clk and a 7-bit register per input in cap_clk that
+takes the base tap when a lock sequence starts. No dsp_clk logic changed. `make capture-ooc` with
+CAPTURE_SEED 1 to 4 was run on 433450b, four inputs, the settings of section 8.
+
+| Clock      | Seed 1     | Seed 2     | Seed 3     | Seed 4     | Aim      |
+|------------|------------|------------|------------|------------|----------|
+| dsp_clk    | 170.27 MHz | 175.10 MHz | 174.70 MHz | 183.76 MHz | 167 MHz  |
+| cap_clk[0] | 219.01 MHz | 213.45 MHz | 209.42 MHz | 204.67 MHz | 167 MHz  |
+| cap_clk[1] | 214.87 MHz | 210.88 MHz | 203.67 MHz | 206.02 MHz | 167 MHz  |
+| cap_clk[2] | 203.87 MHz | 211.64 MHz | 214.09 MHz | 220.12 MHz | 167 MHz  |
+| cap_clk[3] | 221.63 MHz | 207.25 MHz | 226.96 MHz | 195.69 MHz | 167 MHz  |
+| ctrl_clk   | 81.43 MHz  | 82.34 MHz  | 79.87 MHz  | 82.90 MHz  | 66.7 MHz |
+
+Every clock meets its aim on all four seeds, for the first time with four inputs. The same target
+on 65e59f6, before the change, gave 161.50 MHz on dsp_clk on seed 1, so the gain comes from a
+different placement of an unchanged dsp_clk netlist and not from the change itself; the margin of
+3.3 MHz on seed 1 is small. The build takes 5,233 TRELLIS_COMB, 3,325 TRELLIS_FF and 168
+TRELLIS_RAMW on seed 1. The one-input build and the crossing delays were not read.
