@@ -1301,6 +1301,288 @@ module tb_capture;
   endtask
 
   // ==========================================================================
+  // BASE_TAP written during a lock sequence
+  // ==========================================================================
+  // A lock sequence steps, returns and locks at the base tap it started
+  // with, and a BASE_TAP write applies from the next start, whether that is
+  // a relock command or a marker error. Each input's marker DELAYF is
+  // followed at its ports as the cell counts it. A step asked for at tap 127
+  // is counted apart, because the delay line ignores it.
+  int                delay_tap     [INPUTS] = '{default: 0};
+  int                delay_loads   [INPUTS] = '{default: 0};
+  int                delay_steps   [INPUTS] = '{default: 0};
+  int                delay_blocked [INPUTS] = '{default: 0};
+  logic [INPUTS-1:0] load_previous = '1;
+  logic [INPUTS-1:0] move_previous = '0;
+
+  always @(delay_load_n or delay_move) begin
+    for (int i = 0; i < INPUTS; i++) begin
+      if (load_previous[i] && !delay_load_n[i]) begin
+        delay_tap[i] = 0;
+        delay_loads[i]++;
+      end
+      if (!move_previous[i] && delay_move[i] && delay_load_n[i]) begin
+        delay_steps[i]++;
+        if (delay_direction[i] ? delay_tap[i] == 0 : delay_tap[i] == 127) delay_blocked[i]++;
+        else delay_tap[i] += delay_direction[i] ? -1 : 1;
+      end
+    end
+    load_previous = delay_load_n;
+    move_previous = delay_move;
+  end
+
+  localparam int SAMPLE_TAPS = 160;
+
+  typedef struct {
+    int locks;
+    int clock;
+    int marker;
+    int refused;
+  } lock_counts_t;
+
+  task automatic read_lock_counts(int i, output lock_counts_t counts);
+    logic [31:0] value;
+    read_reg(input_register(i, 16'h18), value);
+    counts.locks = int'(value[15:0]);
+    read_reg(input_register(i, 16'h1C), value);
+    counts.clock = int'(value[15:0]);
+    read_reg(input_register(i, 16'h20), value);
+    counts.marker = int'(value[15:0]);
+    read_reg(input_register(i, 16'h2C), value);
+    counts.refused = int'(value[15:0]);
+  endtask
+
+  // The model's edge, delayed by the base tap, within its sample
+  function automatic int edge_position(int i, int base);
+    return wrap(POSITION[i] + marker_shift(i) + base, SAMPLE_TAPS);
+  endfunction
+
+  // Relock with the marker edge left where it is
+  task automatic relock_in_place(int i, string what);
+    lock_at(i, POSITION[i] + marker_shift(i), what);
+  endtask
+
+  // EDGE after a lock: the tap in use, the position measured from it, and
+  // the label and slot of the lock before the case
+  task automatic check_lock_at(int i, int base, logic [31:0] reference, string what);
+    logic [31:0] value;
+    int          position;
+    int          crossing;
+    position = edge_position(i, base);
+    crossing = (position < SAMPLE_TAPS / 2 ? SAMPLE_TAPS / 2 : SAMPLE_TAPS) - position;
+    read_reg(input_register(i, 16'h08), value);
+    check(int'(value[30:24]) == base && int'(value[7:0]) == position && int'(value[22:16]) == crossing,
+          $sformatf("%s: input %0d EDGE tap %0d position %0d crossing %0d, expected %0d %0d %0d", what, i,
+                    value[30:24], value[7:0], value[22:16], base, position, crossing));
+    check(value[12:8] == reference[12:8],
+          $sformatf("%s: input %0d EDGE label, slot, slip and outside %02h, %02h before the case", what, i,
+                    value[12:8], reference[12:8]));
+    check(delay_tap[i] == base, $sformatf("%s: input %0d marker DELAYF at tap %0d, base tap %0d", what, i,
+                                          delay_tap[i], base));
+  endtask
+
+  task automatic check_lock_counts(int i, lock_counts_t earlier, int locks, string what);
+    lock_counts_t later;
+    read_lock_counts(i, later);
+    check(later.locks == earlier.locks + locks && later.refused == earlier.refused,
+          $sformatf("%s: input %0d COUNT_LOCKS %0d and COUNT_REFUSED %0d, %0d and %0d before, %0d lock expected",
+                    what, i, later.locks, later.refused, earlier.locks, earlier.refused, locks));
+  endtask
+
+  // Every case starts at bit time 80 and base tap 0
+  task automatic base_tap_case_start(int i, output logic [31:0] reference);
+    logic [31:0] measure;
+    read_reg(input_register(i, 16'h08), reference);
+    read_reg(16'h0338, measure);
+    check(measure[14:8] == 7'd80, $sformatf("bit time %0d, the case needs 80 taps", measure[14:8]));
+    check(reference[30:24] == 0 && int'(reference[7:0]) == edge_position(i, 0),
+          $sformatf("input %0d EDGE %08h before the case, tap 0 and position %0d expected", i, reference,
+                    edge_position(i, 0)));
+  endtask
+
+  // The next relock takes the written tap, and the input returns to tap 0
+  task automatic relock_at_new_tap(int i, int base, logic [31:0] reference);
+    lock_counts_t earlier;
+    read_lock_counts(i, earlier);
+    relock_in_place(i, "relock at the new base tap");
+    check_lock_at(i, base, reference, "relock at the new base tap");
+    check_lock_counts(i, earlier, 1, "relock at the new base tap");
+    base_tap_write(i, 0, 1'b0, 0, "back to 0");
+    relock_in_place(i, "relock at tap 0");
+    check_lock_at(i, 0, reference, "relock at tap 0");
+  endtask
+
+  // Input 0 relocks from base tap 5, and BASE_TAP is raised to 15 once
+  // STATUS shows the crossing being measured. The lock must end at tap 5
+  // with the position measured from it, and the next relock uses tap 15.
+  task automatic base_raised_case();
+    logic [31:0]  value;
+    logic [31:0]  reference;
+    lock_counts_t earlier;
+    int           tap_at_write;
+    int           locked_tap;
+    int           loads;
+    int           polls;
+    int           old_base = 5;
+    int           new_base = 15;
+    base_tap_case_start(0, reference);
+    base_tap_write(0, old_base, 1'b0, old_base, "old base tap");
+    relock_in_place(0, "lock at the old base tap");
+    check_lock_at(0, old_base, reference, "lock at the old base tap");
+
+    // Raised while measuring
+    read_lock_counts(0, earlier);
+    loads = delay_loads[0];
+    relock(0);
+    polls = 0;
+    do begin
+      read_reg(input_register(0, 16'h00), value);
+      polls++;
+    end while (!value[4] && polls < 400);
+    check(value[4], "STATUS bit 4 not set after the relock");
+    base_tap_write(0, new_base, 1'b0, new_base, "raised during the measurement");
+    tap_at_write = delay_tap[0];
+    read_reg(input_register(0, 16'h00), value);
+    check(value[4] && !sample_valid[0] && delay_loads[0] == loads + 1 && tap_at_write > old_base &&
+          tap_at_write < old_base + SAMPLE_TAPS / 2 - edge_position(0, old_base),
+          $sformatf("BASE_TAP written outside the crossing measurement: STATUS %04h, DELAYF tap %0d, %0d loads",
+                    value[15:0], tap_at_write, delay_loads[0] - loads));
+    wait_all_valid("lock after the raised write");
+    locked_tap = delay_tap[0];
+    check_lock_at(0, old_base, reference, "lock after the raised write");
+    check_lock_counts(0, earlier, 1, "lock after the raised write");
+
+    relock_at_new_tap(0, new_base, reference);
+    $display("BASE_TAP raised from %0d to %0d at DELAYF tap %0d of the measurement, locked at tap %0d",
+             old_base, new_base, tap_at_write, locked_tap);
+    check_placement_register("BASE_TAP raised during a measurement");
+    cases++;
+  endtask
+
+  // Input 0 relocks from base tap 40, and BASE_TAP is lowered to 2 while
+  // the DELAYF is still stepping up from tap 0. Stepping to the new value
+  // from above it would pass tap 127.
+  task automatic base_lowered_case();
+    logic [31:0]  rdata;
+    logic [31:0]  reference;
+    lock_counts_t earlier;
+    bit           failed;
+    int           blocked;
+    int           tap_at_write;
+    int           locked_tap;
+    int           loads;
+    int           waited;
+    int           old_base = 40;
+    int           new_base = 2;
+    base_tap_case_start(0, reference);
+    base_tap_write(0, old_base, 1'b0, old_base, "old base tap");
+    read_lock_counts(0, earlier);
+    blocked = delay_blocked[0];
+    loads   = delay_loads[0];
+
+    // Lowered on the way up
+    relock(0);
+    waited = 0;
+    while (!(delay_loads[0] > loads && delay_tap[0] >= 8) && waited < 2000) begin
+      @(negedge ctrl_clk);
+      waited++;
+    end
+    access(1'b1, input_register(0, 16'h0C), 32'(new_base), rdata, failed);
+    tap_at_write = delay_tap[0];
+    check(!failed, "BASE_TAP lowered while stepping up refused");
+    read_reg(input_register(0, 16'h0C), rdata);
+    check(rdata == 32'(new_base), $sformatf("BASE_TAP reads %0d after the write of %0d", rdata, new_base));
+    check(delay_loads[0] == loads + 1 && tap_at_write >= 8 && tap_at_write <= old_base - 16,
+          $sformatf("BASE_TAP written at DELAYF tap %0d after %0d loads, expected on the way up to %0d",
+                    tap_at_write, delay_loads[0] - loads, old_base));
+    wait_all_valid("lock after the lowered write");
+    locked_tap = delay_tap[0];
+    check_lock_at(0, old_base, reference, "lock after the lowered write");
+    check_lock_counts(0, earlier, 1, "lock after the lowered write");
+    check(delay_blocked[0] == blocked, $sformatf("%0d DELAYF steps asked for past tap 127",
+                                                 delay_blocked[0] - blocked));
+
+    relock_at_new_tap(0, new_base, reference);
+    $display("BASE_TAP lowered from %0d to %0d at DELAYF tap %0d of the step-up, locked at tap %0d",
+             old_base, new_base, tap_at_write, locked_tap);
+    check_placement_register("BASE_TAP lowered while stepping to the old base");
+    cases++;
+  endtask
+
+  // A write while locked, then 20 marker periods without a DELAYF load or
+  // step and without a loss
+  task automatic hold_while_locked(int i, int base, string what);
+    logic [31:0]  value;
+    lock_counts_t earlier;
+    int           loads;
+    int           steps;
+    int           lost;
+    int           invalid;
+    read_lock_counts(i, earlier);
+    loads = delay_loads[i];
+    steps = delay_steps[i];
+    lost  = losses[i];
+    base_tap_write(i, base, 1'b0, base, what);
+    invalid = 0;
+    repeat (500) begin
+      @(negedge dsp_clk);
+      if (!sample_valid[i]) invalid++;
+    end
+    read_reg(input_register(i, 16'h00), value);
+    check(value[3] && !value[4] && invalid == 0 && losses[i] == lost,
+          $sformatf("%s: input %0d STATUS %04h, %0d cycles not valid, %0d losses after the write", what, i,
+                    value[15:0], invalid, losses[i] - lost));
+    check(delay_loads[i] == loads && delay_steps[i] == steps,
+          $sformatf("%s: input %0d marker DELAYF loaded %0d times and stepped %0d times while locked", what, i,
+                    delay_loads[i] - loads, delay_steps[i] - steps));
+    check_lock_counts(i, earlier, 0, what);
+  endtask
+
+  // Input 2 is locked when BASE_TAP is written. A relock command takes the
+  // first value, and a marker error (ten missing DCO periods) the second.
+  task automatic base_locked_case();
+    logic [31:0]  reference;
+    lock_counts_t earlier;
+    lock_counts_t later;
+    int           waited;
+    base_tap_case_start(2, reference);
+
+    // Relock command
+    hold_while_locked(2, 12, "written while locked");
+    check_lock_at(2, 0, reference, "written while locked");
+    read_lock_counts(2, earlier);
+    relock_in_place(2, "relock command after the write");
+    check_lock_at(2, 12, reference, "relock command after the write");
+    check_lock_counts(2, earlier, 1, "relock command after the write");
+
+    // Marker error
+    hold_while_locked(2, 4, "written again while locked");
+    check_lock_at(2, 12, reference, "written again while locked");
+    read_lock_counts(2, earlier);
+    u_adc2.dropped = 10;
+    waited = 0;
+    while (sample_valid[2] && waited < 1000) begin
+      @(negedge dsp_clk);
+      waited++;
+    end
+    check(!sample_valid[2], "input 2 stayed valid after ten missing DCO periods");
+    wait_all_valid("lock after a marker error");
+    check_lock_at(2, 4, reference, "lock after a marker error");
+    read_lock_counts(2, later);
+    check(later.locks > earlier.locks && later.marker > earlier.marker && later.clock == earlier.clock &&
+          later.refused == earlier.refused,
+          $sformatf("lock after a marker error: COUNT_LOCKS, COUNT_MARKER, COUNT_CLOCK, COUNT_REFUSED %0d %0d %0d %0d, before %0d %0d %0d %0d",
+                    later.locks, later.marker, later.clock, later.refused, earlier.locks, earlier.marker, earlier.clock,
+                    earlier.refused));
+
+    base_tap_write(2, 0, 1'b0, 0, "back to 0");
+    relock_in_place(2, "relock at tap 0");
+    check_lock_at(2, 0, reference, "relock at tap 0");
+    check_placement_register("BASE_TAP written while locked");
+    cases++;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -1339,6 +1621,12 @@ module tb_capture;
     measure_decision_case();
     next_case("BASE_TAP limits");
     base_tap_case();
+    next_case("BASE_TAP raised during a measurement");
+    base_raised_case();
+    next_case("BASE_TAP lowered while stepping to the old base");
+    base_lowered_case();
+    next_case("BASE_TAP written while locked");
+    base_locked_case();
     next_case("end");
 
     check(pairs_checked > 100000 && markers_checked > 1000,

@@ -311,9 +311,14 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
     cannot move the tap it returns to. The limits scenario covers SPI_HALF_PERIOD,
     PLACEMENT_SETTING and ALIGN_STATE. The capture testbench has cases written apart from the RTL
     for each MEASURE refusal, for MEASURE written in every cycle of a relock (exactly the 3 cycles
-    of the lock decision refused) and for the BASE_TAP limits on every input. A BASE_TAP write
-    during a measurement has only a case in a copy of the capture testbench written with the RTL
-    change, which is not part of the repository.
+    of the lock decision refused) and for the BASE_TAP limits on every input. Three more cases of
+    the capture testbench, written apart from the RTL, cover a BASE_TAP write during a lock
+    sequence ("BASE_TAP raised during a measurement", "BASE_TAP lowered while stepping to the old
+    base" and "BASE_TAP written while locked", where a relock command and then a marker error take
+    the new value). The first two fail on capture logic that compares its tap count with the
+    register instead of the held base tap, which locks at the new tap and, with the lowered value,
+    asks for steps past tap 127 and refuses a lock. The third fails on capture logic that applies
+    the write at once or takes the base tap only at a relock command.
 14. Fixed at the cause: a sequence number is consumed only when its opening record leaves, and the
     record fields carry no reset, so a DSP reset can withhold a record but not tear it (count
     testbenches, resets at every cycle around the records). Two DSP resets less than about 2 us
