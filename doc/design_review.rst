@@ -463,6 +463,19 @@ caught by at least one case.
      - Lesser
      - KEEPALIVE refuses a time below 10 ms with the enable bit set (Interface, sections 5.1 and 5.8;
        Specification, section 8.4).
+   * - S12
+     - Found while the BASE_TAP limit was built, not by the review. The lock sequence compared the
+       live BASE_TAP register with the marker tap. A write raised during an edge measurement made
+       the lock end at the new tap with a position measured from the old one, off by the change and
+       unflagged; a lower base tap written while the tap was stepping up past it let the 7-bit tap
+       count wrap while the DELAYF stopped at 127, giving a refused lock and a 25.6 us wait.
+     - Lesser
+     - The capture logic takes the base tap when a lock sequence starts and holds it through the
+       return and the lock, and BASE_TAP refuses a base tap that with the bit time passes tap 127
+       (Specification, section 3.2; Interface, sections 5.4 and 5.8). Cover: capture testbench (make
+       sim-capture), cases for BASE_TAP written during a measurement, while stepping to the old base
+       and while locked, written apart from the fix; they fail on a copy that compares the live
+       register.
 
 6 Review of the saturation and flag counts
 ------------------------------------------
