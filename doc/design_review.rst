@@ -118,7 +118,8 @@ The following table lists the findings that would give wrong or lost science dat
        every 25 cycles. A mismatch, or any FIFO empty or full, clears valid until a full relock and sets
        the alignment-lost flag.
      - Capture unit testbench (make sim-capture): a 10-period DCO dropout clears valid and raises
-       alignment lost until a new lock. Top-level scenario dropout (make sim-top).
+       alignment lost until a new lock. Top-level scenarios dropout, word_loss (one word) and
+       word_loss_25 (25 and 50 words, found only by the level check), make sim-top.
    * - D2
      - A solver reset aborts a sweep at point 37 while the synthesizer still produces the tone. The
        tone flag clears after the settling time although the tone is still present, so integrations

@@ -44,6 +44,7 @@ NEAR_HINT    = 48
 DIAGNOSE_LIMIT = 2
 RULE_STEPS     = (0, -2, 2, -1, 1, -4, 4, -3, 3)
 NEIGHBOURS = 16
+MARKER_SAMPLES = 50
 
 
 # ----------------------------------------------------------------------------
@@ -673,44 +674,108 @@ class Checker:
         self.passed += 1
 
     def check_losses(self):
-        """A lost capture word: every integration that holds a sample pair delivered from the loss up to the
-        marker check that finds it carries the input's flag (Spectrometer Specification, section 3.5)."""
+        """Lost capture words: every integration, and every frame of it, that holds a sample slot from the loss
+        up to the check that finds it carries the input's flag (Spectrometer Specification, section 3.5). A
+        loss of whole marker periods leaves every marker at the placement phase, so only the level check finds
+        it, and no slot before the first marker after the gap can hold a valid sample."""
         losses = self.events("loss")
         if not losses:
             return
-        marker = self.expected_marker % 50
+        marker = self.expected_marker % MARKER_SAMPLES
+        frame = self.model.frame
         spans = [(int(round(start / 4.0)), int(round(end / 4.0)), entry) for start, end, entry in self.spans()]
-        for t, args in losses:
+        groups, _ = count_check.frame_groups(self.capture, [])
+        if not self.capture.records.get("Q"):
+            self.fail("losses: the capture holds no frame record, so the frames of each loss were not checked")
+        placements = [(t, int(args[0], 2)) for t, args in self.events("placed")]
+        relocks = [next((p for p, bits in placements if p > t and bits >> int(args[0]) & 1), None)
+                   for t, args in losses]
+        for number, (t, args) in enumerate(losses):
             adc, first, count, place = int(args[0]), int(args[1]), int(args[2]), args[3]
-            # the next marker word arrives early by the lost words, or is itself lost
-            mark = first + (marker - first) % 50
-            found = mark - count if mark >= first + count else mark
+            periods = count % MARKER_SAMPLES == 0
+            mark = first + (marker - first) % MARKER_SAMPLES
+            if periods:
+                # the last slot before the first marker after the gap
+                last = mark + count - 1
+            else:
+                # the next marker word arrives early by the lost words, or is itself lost
+                last = mark - count if mark >= first + count else mark
             home = [(s, e, entry) for s, e, entry in spans if s <= first < e]
-            if not home or not any(s <= found < e for s, e, _ in spans):
+            if not home or not any(s <= last < e for s, e, _ in spans):
                 self.fail(f"loss on input {adc} at slot {first}: no integration with a known start holds slots "
-                          f"{first} to {found}")
+                          f"{first} to {last}")
                 continue
             start, end, entry = home[0]
-            boundary = start if place == "first" else end
-            placed = {"last": first + count <= end and end - first <= 50,
+            boundary = end if place in ("last", "across") else start
+            inner = (first - start) // frame
+            placed = {"last": first + count <= end and end - first <= MARKER_SAMPLES,
                       "across": first < end < first + count,
-                      "first": first - start < 50}.get(place)
+                      "first": first - start < MARKER_SAMPLES,
+                      "middle": 0 < inner < entry.closing.frames - 1
+                      and (first + count - 1 - start) // frame == inner}.get(place)
             if not placed:
                 self.fail(f"loss on input {adc} at slot {first} is not placed '{place}': {first - boundary:+d} "
                           f"samples from the boundary of seq {entry.sequence}")
-            if place in ("last", "across") and found < end:
-                self.fail(f"loss on input {adc} at slot {first} ({place}): the marker check at slot {found} "
+            if not periods and place in ("last", "across") and last < end:
+                self.fail(f"loss on input {adc} at slot {first} ({place}): the marker check at slot {last} "
                           f"falls inside seq {entry.sequence}, so the case does not reach the next integration")
-            held = [e for s, en, e in spans if s <= found and en > first]
-            unflagged = [e.sequence for e in held if not e.closing.flags & (1 << adc)]
+            words = f"{count // 2} word" + ("s" if count > 2 else "")
+            what = f"loss on input {adc} at slot {first} ({words}, {place}, {first - boundary:+d} samples from the " \
+                   "boundary)"
+
+            # integrations and frames in doubt
+            held = [(s, en, e) for s, en, e in spans if s <= last and en > first]
+            unflagged = [e.sequence for _, _, e in held if not e.closing.flags & (1 << adc)]
             if unflagged:
-                self.fail(f"loss on input {adc} at slot {first} ({place}, {first - boundary:+d} samples from the "
-                          f"boundary): seq {unflagged} hold slots {first} to {found}, before the marker check, "
-                          f"without flag {adc} (flags {[hex(e.closing.flags) for e in held]})")
-            self.note(f"loss on input {adc} ({place}): slots {first} to {first + count - 1}, "
-                      f"{first - boundary:+d} samples from the boundary of seq {entry.sequence}, marker check at "
-                      f"slot {found}, seq {[e.sequence for e in held]} flags "
-                      f"{[hex(e.closing.flags) for e in held]}")
+                self.fail(f"{what}: seq {unflagged} hold slots {first} to {last} without flag {adc} "
+                          f"(flags {[hex(e.closing.flags) for _, _, e in held]})")
+            frames_checked, frames_clear = 0, []
+            for s, en, e in held:
+                whole = [f for (sequence, _), f in groups.items()
+                         if sequence == e.sequence and len(f) == e.closing.frames]
+                if not whole:
+                    self.fail(f"{what}: no frame records for the {e.closing.frames} frames of seq {e.sequence}")
+                    continue
+                for j in range((max(first, s) - s) // frame, (min(last, en - 1) - s) // frame + 1):
+                    frames_checked += 1
+                    if not whole[-1][j]["vector"] >> adc & 1:
+                        frames_clear.append(f"seq {e.sequence} frame {j} (slots {s + j * frame} to "
+                                            f"{s + (j + 1) * frame - 1})")
+            if frames_clear:
+                self.fail(f"{what}: in_valid[{adc}] high in {len(frames_clear)} of {frames_checked} frames that "
+                          f"hold slots {first} to {last}: {', '.join(frames_clear[:6])}")
+
+            # the first integration after the input, and every input lost before it, is placed again
+            relocked = relocks[number]
+            while relocked is not None:
+                pending = [r for (u, _), r in zip(losses, relocks) if u < relocked and (r is None or r > t)]
+                if None in pending or max(pending) <= relocked:
+                    relocked = None if None in pending else relocked
+                    break
+                relocked = max(pending)
+            later = [int(a[1]) for u, a in losses if relocked is not None and u > relocked]
+            after = [(s, en, e) for s, en, e in spans if s * 4.0 > relocked] if relocked is not None else []
+            clean = ""
+            if relocked is None:
+                self.fail(f"{what}: no placement of input {adc}, or of an input lost before it, was seen after it")
+            elif not after or (later and after[0][1] > later[0] - 2 * frame):
+                if periods:
+                    self.fail(f"{what}: no integration starts after input {adc} was placed again and ends before "
+                              "the next loss")
+                else:
+                    clean = ", the next case follows before a whole integration"
+            else:
+                following = after[0][2]
+                if following.closing.flags & 0x7FF or not following.matched:
+                    self.fail(f"{what}: seq {following.sequence}, the first integration after input {adc} was "
+                              f"placed again, has flags {following.closing.flags:#06x} and "
+                              f"{'equals' if following.matched else 'does not equal'} the model")
+                clean = f", seq {following.sequence} after the relock clean and equal to the model"
+            self.note(f"{what}: slots {first} to {first + count - 1} lost, slots to {last} in doubt, seq "
+                      f"{[e.sequence for _, _, e in held]} flags {[hex(e.closing.flags) for _, _, e in held]}, "
+                      f"{frames_checked - len(frames_clear)} of {frames_checked} frames with in_valid[{adc}] low "
+                      f"from seq {held[0][2].sequence} frame {(max(first, held[0][0]) - held[0][0]) // frame}"
+                      + clean)
         self.passed += 1
 
     def check_set_ids(self):

@@ -6,6 +6,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 import time
@@ -36,6 +37,7 @@ SCENARIOS = {
     "cal_wrong_bin": (4000, [], "short"),
     "cal_lock_loss": (4000, [], "short"),
     "word_loss":  (3000, []),
+    "word_loss_25": (3000, []),
     "cal_full":   (400000, [], "full"),
     "lamps":      (3000, []),
     "limits":     (2000, []),
@@ -102,13 +104,14 @@ def run_one(name, args):
 
 def check_corrupted(args, lines, path, expected):
     """Runs the checker on a corrupted copy of a capture: whether it refused it naming `expected`, its exit, and
-    its first failure."""
+    the first failure that names it."""
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "top_check.py"), "--stimulus",
                              os.path.join(args.stimulus, "stimulus.json"), "--capture", path],
                             capture_output=True, text=True)
-    first = next((line for line in result.stdout.splitlines() if "FAIL" in line), None)
+    failures = [line for line in result.stdout.splitlines() if "FAIL" in line]
+    first = next((line for line in failures if expected in line), failures[0] if failures else None)
     return result.returncode != 0 and expected in result.stdout, result.returncode, first
 
 
@@ -220,8 +223,67 @@ def main():
               f"{code}")
         if first:
             print(f"      {first[:200]}")
+    # and a passing loss scenario with a frame in doubt shown valid, in its frame record or its closing header
+    source = next((n for n in names if n in passed and n.startswith("word_loss")), None)
+    if source:
+        for label, change, expected in LOSS_CORRUPTIONS:
+            name = f"checker rejects {label}"
+            with open(os.path.join(args.out, source, "capture.txt")) as handle:
+                lines = handle.read().splitlines()
+            target = _loss_target(os.path.join(args.out, source, "check.log"), lines)
+            if target is None:
+                failed.append(name)
+                print(f"FAIL  {name}: the check of {source} names no frame in doubt")
+                continue
+            adc, line = target
+            change(lines, adc, line)
+            refused, code, first = check_corrupted(args, lines, os.path.join(args.out, "corrupted_loss.txt"),
+                                                   expected)
+            (passed if refused else failed).append(name)
+            print(f"{'PASS' if refused else 'FAIL'}  {name} ({source}, input {adc}), checker exit {code}")
+            if first:
+                print(f"      {first[:200]}")
     print(f"{len(passed)} passed, {len(failed)} failed")
     return 1 if failed else 0
+
+
+def _loss_target(check_log, lines):
+    """Input and frame record line of the first frame in doubt that the check of a loss names."""
+    pattern = re.compile(r"loss on input (\d+) .* from seq (\d+) frame (\d+)")
+    with open(check_log) as handle:
+        found = next((pattern.search(line) for line in handle if pattern.search(line)), None)
+    if found is None:
+        return None
+    adc, sequence, index = (int(group) for group in found.groups())
+    frames = [i for i, line in enumerate(lines) if line.startswith("Q ") and line.split()[2] == str(sequence)
+              and line.split()[3] == "1"]
+    return (adc, frames[index]) if index < len(frames) else None
+
+
+def _frame_valid(lines, adc, frame):
+    """The frame record with the input's flag bit cleared."""
+    parts = lines[frame].split()
+    parts[9] = format(int(parts[9], 16) & ~(1 << adc), "03x")
+    lines[frame] = " ".join(parts)
+
+
+def _closing_valid(lines, adc, frame):
+    """The closing header of the frame's integration with the input's flag cleared."""
+    sequence = int(lines[frame].split()[2])
+    for i, line in enumerate(lines):
+        parts = line.split()
+        if line.startswith("U ") and parts[2] == "5353" and len(parts[4]) == 2 * 92:
+            body = bytearray.fromhex(parts[4])
+            if body[2] != 0 and int(body[4:8].hex(), 16) == sequence:
+                body[23] &= ~(1 << adc) & 0xFF
+                parts[4] = body.hex()
+                lines[i] = " ".join(parts)
+
+
+LOSS_CORRUPTIONS = [
+    ("a frame in doubt after a loss with its valid bit set", _frame_valid, "frames that hold slots"),
+    ("an integration in doubt after a loss with its flag cleared", _closing_valid, "without flag"),
+]
 
 
 def _window_word(fields):

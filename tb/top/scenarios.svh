@@ -1511,6 +1511,7 @@ endtask
 `SCENARIO("cal_wrong_bin",  scenario_cal_wrong_bin())
 `SCENARIO("cal_lock_loss",  scenario_cal_lock_loss())
 `SCENARIO("word_loss",  scenario_word_loss())
+`SCENARIO("word_loss_25", scenario_word_loss_25())
 `SCENARIO("counts",     scenario_counts())
 `SCENARIO("counts_cal", scenario_counts_cal())
 `SCENARIO("counts_clock_loss", scenario_counts_clock_loss())
@@ -1525,7 +1526,7 @@ function automatic bit known_scenario(input string name);
   return name inside {"basic", "link", "dropout", "clock_loss", "drift", "r1", "r2", "r3", "r8", "ref_absent",
                       "resets", "tb6", "tb7", "banks", "cal", "cal_max", "cal_abort",
                       "cal_full", "cal_banks", "lamps", "limits",
-                      "cal_wrong_bin", "cal_lock_loss", "word_loss", "counts", "counts_cal",
+                      "cal_wrong_bin", "cal_lock_loss", "word_loss", "word_loss_25", "counts", "counts_cal",
                       "counts_clock_loss", "counts_p3", "counts_p4"};
 `endif
 endfunction

@@ -38,7 +38,7 @@ packing and the boot testbench, and the planted faults run last.
 | make sim-counts | count testbenches: integration control against the model at 64- and 1,024-cycle frames, readout records with a DSP reset at every cycle around them |
 | make sim-counts-outages | readout count testbench with sys_clk stopped or the sys reset held across a DSP reset, and a complete closing header cut off after a DSP reset's limit (part of sim-counts) |
 | make sim-counts-second-reset | the same with a second DSP reset before sys_clk returns, a known miss (known issue 25) |
-| make sim-top | top-level self-checking testbench at LOG2_BINS 6, 28 scenarios including calibration sweeps, counts checked in every closing header |
+| make sim-top | top-level self-checking testbench at LOG2_BINS 6, 29 scenarios including calibration sweeps, counts checked in every closing header |
 | make synth | full-size synthesis with Yosys (read_slang, synth_ecp5) |
 | make pack | packing of the synthesized design by nextpnr-ecp5, with the pin check on the real top |
 | make sim-boot | golden and primary images on one flash, switched on PROGRAMN, seen from the host |
@@ -183,7 +183,7 @@ sweep ended. The release run of 1e36800 was started from a clean clone and stopp
   only, decided at start-up), busy kept across a control reset, receive frames counted across every
   reset, the limits of every host-set timing field, the lamp hold, a sequence number consumed only by
   an opening record, and record fields without reset so that a DSP reset cannot tear them. Review
-  findings S1 to S11 are fixed (design review, section 5). New scenarios: word_loss, lamps, limits,
+  findings S1 to S11 are fixed (design review, section 5). New scenarios: word_loss, word_loss_25, lamps, limits,
   cal_wrong_bin and cal_lock_loss; new boot runs: power_cut, keepalive, small_flash and
   control_reset_busy.
 - Units alone: the host link meets 167 MHz on every clock on seeds 1 to 4 (run record "Host link
@@ -273,9 +273,14 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
    short of the drift, jitter and one tap it must cover, so an input can lose lock as its edge
    drifts and stay refused inside the guard band.
 8. Fixed at the cause (lost words withdraw the valid bits of every word in doubt, capture latency
-   30, scenario word_loss), except that a loss of a multiple of 25 words is caught only by the level
-   check. Capture alone with four inputs fell to 156.7 MHz on dsp_clk against the 167 MHz aim; with
-   the marker period tests decoded from the count and the heads beside the FIFOs it reached 163.1
+   30, scenario word_loss). A loss of a multiple of 25 words leaves every marker at the placement
+   phase and is caught only by the level check. Scenario word_loss_25 drops 25 or 50 words on every
+   input, centred in a frame, across an integration boundary and from an integration's first sample,
+   and every frame that holds a slot from the gap to the next marker has its valid bit low, the loss
+   is counted with cause 3, and the next integration is clean and bit-exact (run record "Top-level
+   testbench runs", section 13). A gap of 50 words (400 ns) also trips the clock monitor, so the input
+   locks again from the edge measurement, about 50 us later. Capture alone with four inputs fell to
+   156.7 MHz on dsp_clk against the 167 MHz aim; with the marker period tests decoded from the count and the heads beside the FIFOs it reached 163.1
    and 160.2 MHz on seeds 1 and 2 (run record "Capture and aligner out-of-context timing", section
    8). At 433450b it meets every clock on seeds 1 to 4, dsp_clk at 170.27, 175.10, 174.70 and
    183.76 MHz (same run record, section 9), but 65e59f6 gave 161.50 MHz on seed 1 with the same

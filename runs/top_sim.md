@@ -339,3 +339,63 @@ in both and is counted among the 1,024 bins.
 Every polarization and sideband meets 35 dB in 95% of bins. At the 5th percentile the spectra lie 1 to 7 dB
 below the model's single-tone figures with the same set, while the share of bins at 35 dB is the same; the
 cause of that difference was not analysed.
+
+## 13 Whole marker periods lost
+
+A gap of 50 DCO periods drops 25 capture words, exactly one marker period, so every later marker still sits at
+the placement phase and only the aligner's level check can find the loss (Spectrometer Specification, section
+3.5). Scenario word_loss_25 drops 25 and 50 words with the ADC model's dropout, two inputs in each round, at
+three places of an integration of 96 frames: centred in its middle frame, across its first sample, and from
+its first sample. Each input loses words at least once.
+
+| Round | Input, words, place                      | Both placed, seen by the host's poll |
+|-------|------------------------------------------|--------------------------------------|
+| 1     | 2, 25, first sample; 3, 50, middle frame | 74 us after the first gap            |
+| 2     | 1, 50, first sample; 0, 25, middle frame | 52 us after the first gap            |
+| 3     | 0, 50, across; 1, 25, across             | 48 us after the gaps                 |
+
+For every loss the checker (scripts/top_check.py) requires the following.
+
+* Every integration and every frame that holds a slot from the start of the gap to the first marker after it
+  has the input's flag, and in_valid low in the frame record at the aligner output. No sample in that range
+  can be right, since the lost slots never arrived and the input can only be placed again at a marker.
+* The alignment-lost flag is set within the three integrations that follow the loss.
+* The first integration that starts after every input lost so far is placed again carries no flag and
+  equals the model bit for bit, as does every other unflagged integration.
+
+The testbench also requires STATUS bits 14:12 to read 3 (FIFO level step) and COUNT_MARKER to move for every
+loss. A gap of 50 words (400 ns) outlasts the clock monitor's window, so COUNT_CLOCK also counts it and that
+input locks again from the edge measurement.
+
+`make sim-top-word_loss_25` ran on the working tree of 48c36d4 (RTL unchanged) on the shared machine at a
+load of about 10, 1,130 us of device time in 223 s of simulation and a 3.6 s check:
+
+    PASS  word_loss_25 simulation  222.9 s (exit 0), check   3.6 s (exit 0)
+    top_check word_loss_25: 13 of 13 unflagged integrations equal the model bit for bit (31 closed)
+    top_check word_loss_25: loss on input 2 at slot 123832 (25 words, first, +0 samples from the boundary): slots 123832 to 123881 lost, slots to 123899 in doubt, seq [25] flags ['0x40c'], 1 of 1 frames with in_valid[2] low from seq 25 frame 0, seq 27 after the relock clean and equal to the model
+    top_check word_loss_25: loss on input 0 at slot 234374 (50 words, across, -50 samples from the boundary): slots 234374 to 234473 lost, slots to 234499 in doubt, seq [33, 34] flags ['0x403', '0x3'], 2 of 2 frames with in_valid[0] low from seq 33 frame 95, seq 35 after the relock clean and equal to the model
+    E 586220.000 loss_seen 2 cause 3 count_marker 0 to 1 count_clock 0
+    E 595970.000 loss_seen 3 cause 3 count_marker 0 to 1 count_clock 1
+
+Every loss was found by the level check, and every frame in doubt, 9 in all, had its valid bit low. The
+frame before each gap was flagged as well, with the alignment-lost flag, because the aligner withdraws the
+pairs read since the last marker check. No frame passed unflagged with shifted samples.
+
+The runner refuses three corrupted copies of the passing capture, each naming the check that caught it:
+
+| Corruption                                                     | First failure naming it |
+|----------------------------------------------------------------|-------------------------|
+| bin 5 of one data packet changed by one                         | `seq 36: sums do not equal the model within 4 samples of the slot the time-stamp rule gives` |
+| the frame record of seq 25 frame 0 with input 2's bit cleared    | `in_valid[2] high in 1 of 1 frames that hold slots 123832 to 123899: seq 25 frame 0` |
+| the closing header of seq 25 with flag 2 cleared                 | `seq [25] hold slots 123832 to 123899 without flag 2 (flags ['0x408'])` |
+
+By hand, on a copy of an earlier capture with one case a round, flag 3 set in the integration after a relock
+gave `seq 26, the first integration after input 2 was placed again, has flags 0x0008`, a missing placement
+event gave `no placement of input 2, or of an input lost before it, was seen after it`, and a middle-frame
+gap moved across a frame boundary gave `is not placed 'middle'`.
+
+The frame check applies to the one-word losses of word_loss as well, from the lost slot to the marker check
+that finds the loss. word_loss passed with it on the same tree (1,867 us of device time in 357 s): 12 of 12
+unflagged integrations bit-exact, and every frame in doubt of its 12 losses had its valid bit low. Its cases
+follow one another within an integration, so the clean integration after a relock is checked only where the
+next case leaves a whole one (3 of 12); the scenario's final clean integration covers the rest.
