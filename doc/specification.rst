@@ -431,8 +431,9 @@ placement phase clears the valid bits of the pairs in doubt that are still
 held, so no shifted sample leaves the aligner valid. The alignment-lost flag
 (10) is raised two cycles after the loss, before the first cleared pair
 leaves. A loss of exactly 25 words, or a multiple, passes the marker check and
-is caught only by the level check, after the pairs before that check have
-left.
+is caught only by the level check. That check sees the level step a few
+cycles after the loss, while the pairs read since are still held, so these
+leave with their valid bits cleared as for any other loss.
 
 A sample pair at the aligner output is valid only when it was read from a
 valid entry while the input was placed (or in the cycle in which a stalled
