@@ -154,61 +154,82 @@ and f8044c0 met every step but place and route and the packing that depends on i
 - Planted faults: six faults drawn from a fixed operator list, one of them in the pin file and one
   in the flow's output-register rewrite, each caught by its check (tests/faults.csv, `make faults`).
 
-### Since release 1.0
+### Release 1.1
 
-Release 1.1 adds the saturation and flag counts and the fixes of the silent failures that release
-1.0 listed in its known issues. Release 1.1 is not yet signed off: `make release` of a942fb1 met every clock on all four
-seeds, the golden image, the netlist smoke test and the packing, but failed the full-length rate
-run (sequence 0 closed as aborted with no reset, fixed in 1e36800) and the coverage step (the resets
-scenario stopped at the old 900 s limit, raised in ae594ee), and was stopped before its calibration
-sweep ended. The release run of 1e36800 was started from a clean clone and stopped unfinished after
-40 minutes, with synthesis and the golden image passed (run record "Release 1.1 sign-off run").
+`make release` of 65e59f6 ran from a clean clone with an empty HOME and passed all 12 of its steps
+in 227 min 46 s (run record "Release 1.1 sign-off run", section 3): place and route met every clock,
+hold, crossing and multiplier check on seeds 1, 2 and 3 (dsp_clk 125.0 to 130.8 MHz) and missed
+dsp_clk on seed 4 (118.26 MHz), which the release rule (the committed seed and one other) allows;
+the golden image; the full-length rate run with 16 back-to-back integrations of 122 frames and their
+92-byte closing headers; the full calibration sweep; line coverage (90.3%); the netlist model check
+and smoke test; the four-state run; their planted faults; and the packing. The LPF is that of
+release 1.0 (`git diff e33f56a -- constraints/spectrometer.lpf` is empty).
 
-- Closing header of release 1.1: 92 bytes, the 32-byte header of release 1.0 with every field at
-  its offset, followed by 15 counts, 32-bit big-endian: the saturated samples of each input
-  (valid samples at +2047 or -2048) and, for each of flags 0 to 10, the frames of the integration
-  that raised it (Interface Specification, section 3.3; Spectrometer Specification, section 4.5).
-  A host tells the layouts apart by the closing header's length, 92 bytes against 32. Data packets
-  are unchanged. The link load grows by 60 bytes an integration, 576 us of each 999 us at N = 122.
-- The counts are kept in the sequencer beside the flags and leave ahead of the closing record, and
-  the readout holds them in its descriptor and in the records it keeps across a DSP reset. `make
-  sim-counts` checks them against the model, with DSP resets at every cycle around the records and
-  overruns; `make sim-counts-long` runs the longest integration with one input saturated throughout
-  (2,499,999,744); scenarios counts, counts_cal, counts_clock_loss, counts_p3 and counts_p4 compare
-  every closing header's counts with a probe of the aligner output, and every scenario's checker
-  does the same; planted fault 7 lies in the count path.
+433450b adds the reset store and reset-edge snapshot of the readout, the held closing record before
+the abort walk (design review, cases K2, K4 and K9), the staged write of the readout's descriptor
+table, and the BASE_TAP limit with the base tap held through each lock sequence (S12). Its release
+run had passed synthesis, place and route on all four seeds (dsp_clk 132.0 to 139.0 MHz, sys_clk
+148.0 to 154.4 MHz, hold clean, the largest crossing 5.40 ns of 8.0), the golden image, the rate run,
+coverage (90.2%), the netlist model check and smoke test and the packing when this text was written,
+with its calibration sweep and four-state run still running (same run record, section 4). Seed 1
+uses 39,441 TRELLIS_COMB, 37,992 FF, 531 LUT RAM, 139 EBR and 108 MULT18X18D, against 37,095,
+36,547, 451, 138 and 108 at release 1.0. Later commits add testbench cases, a top-level scenario and
+documents, and change no RTL.
+
+For a host, release 1.1 changes only the closing header:
+
+- It is 92 bytes, the 32-byte header of release 1.0 with every field at its offset, followed by 15
+  counts, 32-bit big-endian: the saturated samples of each input (valid samples at +2047 or -2048)
+  and, for each of flags 0 to 10, the frames of the integration that raised it (Interface
+  Specification, section 3.3; Spectrometer Specification, section 4.5). A host tells the layouts
+  apart by the closing header's length, 92 bytes against 32. Data packets are unchanged. The link
+  load grows by 60 bytes an integration, 576 us of each 999 us at N = 122.
+- From 433450b, a closing header that a sys reset cuts off after a DSP reset is sent again with its
+  own type, as the interface has always said.
+
+Since release 1.0:
+
+- The counts are kept in the sequencer beside the flags and leave ahead of the closing record. The
+  readout holds them in a count table by sequence number and, from 433450b, copies those of the
+  reset records at each DSP reset into a store that later count words cannot reach. `make
+  sim-counts` checks them against the model, with DSP resets at every cycle around the records,
+  overruns, sys_clk stopped across a DSP reset, a sys reset held for whole integrations and a
+  closing header cut off after a limit; `make sim-counts-long` runs the longest integration with
+  one input saturated throughout (2,499,999,744); scenarios counts, counts_cal, counts_clock_loss,
+  counts_p3 and counts_p4 compare every closing header's counts with a probe of the aligner
+  output, and every scenario's checker does the same; planted fault 7 lies in the count path.
 - Silent failures fixed: the lost-word hold in the aligner (capture latency 30), a 19-tap guard band,
   the solver's point checks with MIN_POWER per frame and SOLVER_STATUS (no swap after a refused
   point), the update record checked before REBOOT, the keep-alive, the JEDEC capacity check (16 MiB
   only, decided at start-up), busy kept across a control reset, receive frames counted across every
-  reset, the limits of every host-set timing field, the lamp hold, a sequence number consumed only by
-  an opening record, and record fields without reset so that a DSP reset cannot tear them. Review
-  findings S1 to S11 are fixed (design review, section 5). New scenarios: word_loss, word_loss_25, lamps, limits,
-  cal_wrong_bin and cal_lock_loss; new boot runs: power_cut, keepalive, small_flash and
-  control_reset_busy.
+  reset, the limits of every host-set timing field with BASE_TAP among them, the base tap held
+  through each lock sequence, the lamp hold, a sequence number consumed only by an opening record,
+  and record fields without reset so that a DSP reset cannot tear them. Review findings S1 to S12
+  and K1 to K9 are fixed (design review, sections 5 and 7). New scenarios: word_loss, word_loss_25,
+  lamps (with one-cycle faults), limits, cal_wrong_bin and cal_lock_loss; new boot runs: power_cut,
+  keepalive, small_flash and control_reset_busy. Testbenches written apart from the RTL cover S3,
+  S6, S7, S12 and the readout's outage cases.
 - Units alone: the host link meets 167 MHz on every clock on seeds 1 to 4 (run record "Host link
-  out-of-context timing and utilization", section 8). The cost of the counts is in the run record
-  "Cost of the saturation and flag counts".
-- CI: `make test` from a clean clone of 087fb09 with an empty HOME, `12 passed, 0 failed` in 32.5
-minutes beside two release runs; the earlier CI runs of a942fb1 and b959e62 stopped the resets
-scenario at the 900 s limit on the same loaded machine. The same from a clean clone of 1e36800,
-  the commit of the RTL that the release run of 1.1 takes, gave `12 passed, 0 failed` in 31.1
-  minutes beside that release run. Later commits change documents and run records only.
-- Full size: run 17 (5a6ce0d) met every check on seeds 2 and 4, while seeds 1 and 3 stalled in the
-  placer's strict legalisation, which the widened capture region removed. Run 18 (9395821, the widened region) meets every check on seed 1, dsp_clk 135.01 and sys_clk
-145.45 MHz. In the release run of a942fb1 all four seeds pass scripts/check_timing.py: dsp_clk
-130.2 to 142.4 MHz, sys_clk 135.5 to 150.6 MHz, hold clean, the largest crossing 5.39 ns of 8.0
-(39,276 TRELLIS_COMB, 37,584 FF, 531 LUT RAM, 139 EBR, 108 MULT18X18D).
+  out-of-context timing and utilization", section 8), the readout on seeds 1 to 4 (run record
+  "Readout out-of-context timing and utilization", section 10) and capture with four inputs on
+  seeds 1 to 4 (run record "Capture and aligner out-of-context timing", section 9). The cost of the
+  counts is in the run record "Cost of the saturation and flag counts".
+- CI: `.ci/run` from a clean clone of e94ab24 with an empty HOME, `12 passed, 0 failed` in 29.0
+  minutes beside two release runs, with make sim-counts-second-reset run and failing as its known
+  miss lists. The same from a clean clone of 433450b gave `12 passed, 0 failed` in 36.3 minutes.
+- The release run of a942fb1 failed the rate run and coverage, and that of 1e36800 was stopped
+  unfinished (same run record, sections 1 and 2).
 
 ### Open
 
-- Release 1.1 sign-off: a full `make release` of 1e36800 or later (above).
+- The release run of 433450b had not ended when this text was written (above).
 - Units alone: capture with four inputs meets 167 MHz on seeds 1 to 4 at 433450b with a small
   margin that depends on placement (known issue 8).
 - A second DSP reset before the records of a first have crossed to sys_clk closes the first
   reset's integrations with zero fields (known issue 25, make sim-counts-second-reset).
 - The counts cost 42.9% of the science correlator's LUTs against the tenth expected (known issue 3).
-- sim-top-full was not run with the counts; the full-length rate run checks them.
+- At full size the saturation counts are checked only at zero, as the full-length rate run plays no
+  full-scale codes; sim-top-full runs the same scenario and was not run apart from it.
 
 ## Known issues
 
@@ -224,7 +245,11 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
    to 63 (floorplan, section 2). Seeds routed in 11 to 25
    minutes on a quiet machine in runs 13 and 14 and in 55 to 180 minutes beside the release
    simulations; `make pnr` stops a seed after three hours (PNR_TIME_LIMIT), which stopped seed 2 in
-   runs 11 and 12.
+   runs 11 and 12. In the release run of 65e59f6 seed 4 missed dsp_clk at 118.26 MHz on a readout
+   path of twelve LUTs (run record "Release 1.1 sign-off run", section 3), while the netlist of
+   a942fb1, two gates larger, met 142.39 MHz on the same seed; 433450b meets 132.0 to 139.0 MHz on
+   every seed, its limit on seed 1 a route of 2.66 ns from a combiner's coefficient block RAM to its
+   multiplier.
 2. Units alone below the 167 MHz aim (125 MHz is met alone): the host link reached 155.3 to 158.6
    MHz on sys_clk alone at release 1.0. Its register service buffer now has no read-during-write
    logic (a simulation assertion holds that its read and write never meet on one address; there is
@@ -364,7 +389,8 @@ scenario at the 900 s limit on the same loaded machine. The same from a clean cl
     time-outs, solver cancels and a host-set placement (run record "Line coverage"). Branch coverage
     is not measured. The block RAM and multiplier models of the netlist run are the project's own,
     checked against RTL only.
-23. CI time depends on the load of the machine: 15.3 minutes for 5a6ce0d beside eight helper jobs,
+23. CI time depends on the load of the machine: 29.0 minutes for e94ab24 and 36.3 minutes for
+    433450b beside two release runs, 15.3 minutes for 5a6ce0d beside eight other jobs,
     32.5 minutes for 087fb09 beside two release runs, where the resets scenario alone takes 700 to
     900 s; 18.5 minutes from a clean clone of 6a64adc beside a
     release run (the planted faults, now six, took 2.1 minutes of it), 19.7 minutes for f8044c0, 17.7
