@@ -375,7 +375,8 @@ Since release 1.0:
     segment is 16 frames, so the noise repeats within a point; crossings are tested as bare modules
     in the reset-port benches, and their release-latency bounds are the benches' own.
 21. Not mended: the unit testbenches repeat their clock and reset scaffolding, tb_readout_counts
-    that of tb_readout among them (duplicates lists about
+    that of tb_readout and tb_solver_points that of tb_solver_ports and the solver's instance
+    connections of ssb_top among them (duplicates lists about
     a hundred such pairs since ae6a91e; a shared clock module was tried, passed every bench and
     removed no pair, and was left out), the netlist shell repeats the top-level port list on
     purpose (it stands in for ssb_top), and six RTL files (input_aligner, fft_real,
