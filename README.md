@@ -156,25 +156,25 @@ and f8044c0 met every step but place and route and the packing that depends on i
 
 ### Release 1.1
 
-`make release` of 65e59f6 ran from a clean clone with an empty HOME and passed all 12 of its steps
-in 227 min 46 s (run record "Release 1.1 sign-off run", section 3): place and route met every clock,
-hold, crossing and multiplier check on seeds 1, 2 and 3 (dsp_clk 125.0 to 130.8 MHz) and missed
-dsp_clk on seed 4 (118.26 MHz), which the release rule (the committed seed and one other) allows;
-the golden image; the full-length rate run with 16 back-to-back integrations of 122 frames and their
-92-byte closing headers; the full calibration sweep; line coverage (90.3%); the netlist model check
-and smoke test; the four-state run; their planted faults; and the packing. The LPF is that of
-release 1.0 (`git diff e33f56a -- constraints/spectrometer.lpf` is empty).
+Release 1.1 is commit 433450b. `make release` ran from a clean clone of it with an empty HOME and
+passed all 12 of its steps in 218 min 23 s (run record "Release 1.1 sign-off run", section 4):
+place and route on four seeds, each passing scripts/check_timing.py with no error (dsp_clk 132.0 to
+139.0 MHz, sys_clk 148.0 to 154.4 MHz, hold clean, the largest crossing 5.40 ns of 8.0, every
+multiplier register on its own clock); the golden image (sys_clk 172.41, ctrl_clk 134.12 MHz); the
+full-length rate run with 16 back-to-back integrations of 122 frames and their 92-byte closing
+headers; the full calibration sweep (rejection from the science spectra at 35 dB or more in 99.8 to
+99.9% of bins); line coverage (90.2%); the netlist model check and smoke test; the four-state run;
+their planted faults; and the packing. The LPF is that of release 1.0 (`git diff e33f56a --
+constraints/spectrometer.lpf` is empty). Seed 1 uses 39,441 TRELLIS_COMB, 37,992 FF, 531 LUT RAM,
+139 EBR and 108 MULT18X18D, against 37,095, 36,547, 451, 138 and 108 at release 1.0. Later commits
+add testbench cases, a top-level scenario with a stricter loss check in the top-level checker, and
+documents, and change neither RTL nor constraints.
 
-433450b adds the reset store and reset-edge snapshot of the readout, the held closing record before
-the abort walk (design review, cases K2, K4 and K9), the staged write of the readout's descriptor
-table, and the BASE_TAP limit with the base tap held through each lock sequence (S12). Its release
-run had passed synthesis, place and route on all four seeds (dsp_clk 132.0 to 139.0 MHz, sys_clk
-148.0 to 154.4 MHz, hold clean, the largest crossing 5.40 ns of 8.0), the golden image, the rate run,
-coverage (90.2%), the netlist model check and smoke test and the packing when this text was written,
-with its calibration sweep and four-state run still running (same run record, section 4). Seed 1
-uses 39,441 TRELLIS_COMB, 37,992 FF, 531 LUT RAM, 139 EBR and 108 MULT18X18D, against 37,095,
-36,547, 451, 138 and 108 at release 1.0. Later commits add testbench cases, a top-level scenario and
-documents, and change no RTL.
+Against 65e59f6, whose release run also passed all 12 steps (same run record, section 3, dsp_clk
+met on seeds 1 to 3 and missed on seed 4 at 118.26 MHz), 433450b adds the reset store and
+reset-edge snapshot of the readout, the held closing record before the abort walk (design review,
+cases K2, K4 and K9), the staged write of the readout's descriptor table, and the BASE_TAP limit
+with the base tap held through each lock sequence (S12).
 
 For a host, release 1.1 changes only the closing header:
 
@@ -184,13 +184,13 @@ For a host, release 1.1 changes only the closing header:
   Specification, section 3.3; Spectrometer Specification, section 4.5). A host tells the layouts
   apart by the closing header's length, 92 bytes against 32. Data packets are unchanged. The link
   load grows by 60 bytes an integration, 576 us of each 999 us at N = 122.
-- From 433450b, a closing header that a sys reset cuts off after a DSP reset is sent again with its
-  own type, as the interface has always said.
+- A closing header that a sys reset cuts off after a DSP reset is sent again with its own type, as
+  the interface has always said.
 
 Since release 1.0:
 
 - The counts are kept in the sequencer beside the flags and leave ahead of the closing record. The
-  readout holds them in a count table by sequence number and, from 433450b, copies those of the
+  readout holds them in a count table by sequence number and copies those of the
   reset records at each DSP reset into a store that later count words cannot reach. `make
   sim-counts` checks them against the model, with DSP resets at every cycle around the records,
   overruns, sys_clk stopped across a DSP reset, a sys reset held for whole integrations and a
@@ -218,11 +218,10 @@ Since release 1.0:
   minutes beside two release runs, with make sim-counts-second-reset run and failing as its known
   miss lists. The same from a clean clone of 433450b gave `12 passed, 0 failed` in 36.3 minutes.
 - The release run of a942fb1 failed the rate run and coverage, and that of 1e36800 was stopped
-  unfinished (same run record, sections 1 and 2).
+  unfinished (run record "Release 1.1 sign-off run", sections 1 and 2).
 
 ### Open
 
-- The release run of 433450b had not ended when this text was written (above).
 - Units alone: capture with four inputs meets 167 MHz on seeds 1 to 4 at 433450b with a small
   margin that depends on placement (known issue 8).
 - A second DSP reset before the records of a first have crossed to sys_clk closes the first

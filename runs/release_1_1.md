@@ -114,7 +114,7 @@ of this path depends on placement. The release rule (seed 1 and one other) holds
 433450b adds to 65e59f6 the reset store and the reset-edge snapshot of the readout, the held
 closing record before the abort walk (design review, cases K2, K4 and K9), the staged write of the
 readout's descriptor table, and the BASE_TAP limit with the base tap held through each lock
-sequence (case S12). It started at 04:18 UTC from a clean clone with an empty build folder and an
+sequence (case S12). Every step passed, in 218 min 23 s, so 433450b is release 1.1. It started at 04:18 UTC from a clean clone with an empty build folder and an
 empty HOME, beside the run of section 3 and two CI runs.
 
 | Step | Result |
@@ -123,11 +123,11 @@ empty HOME, beside the run of section 3 and two CI runs.
 | pnr | PASS, 58 min 15 s; every clock met on seeds 1 to 4 |
 | golden | PASS, 4 min 17 s; sys_clk 172.41, ctrl_clk 134.12 MHz, every crossing in bound |
 | release-rate | PASS, 16 back-to-back integrations of 122 frames (seq 3 to 18), 19 closed, 0 overruns, readout 578.5 us mean and 582.9 us max, five planted faults refused, 85 min 39 s |
-| sim-top-cal-full | running when this record was written |
+| sim-top-cal-full | PASS, 218 min 23 s (11,506 s of simulation, a 90 s check); 256 windows and 128 points equal the model bit for bit, 4,096 coefficient writes equal the model's interpolation, 51 of 51 unflagged integrations equal the model, 52 closing headers whose counts equal the frame probe, rejection from the science spectra at 35 dB or more in 99.8 to 99.9% of bins (5th percentile 47.3 to 50.4 dB), four planted faults refused |
 | coverage | PASS, 90.2% of 2,696 RTL lines hit, 98.1% hit or with a reason (needs 90.0%), 28 scenarios passing their own checks |
 | netlist-models | PASS, 359,980 comparisons of the mapped block RAMs and multipliers equal the RTL |
-| netlist-smoke | PASS, 24 of 24 unflagged integrations equal the model, 35 closing headers of 92 bytes, 9 min 40 s; planted fault running when this record was written |
-| four-state | not yet run when this record was written |
+| netlist-smoke | PASS, 24 of 24 unflagged integrations equal the model, 35 closing headers of 92 bytes, 9 min 40 s; planted fault refused |
+| four-state | PASS, every control output known from 40 us to 240 us after power-up (181,819 samples), data outputs known while valid; planted missing reset caught |
 | release-pack | PASS, primary image from seed 1's routing and the golden image |
 
 Place and route, figures in MHz (scripts/check_timing.py, no error on any seed):
@@ -155,7 +155,6 @@ dsp_clk ranges from 132.0 to 139.0 MHz, against 141.0 to 143.4 MHz at release 1.
 
 ## 5 Not met or not checked
 
-- The run of 433450b had not ended when this record was written (section 4).
 - sim-top-full runs the basic scenario at full size, as the rate run does, and was not run apart
   from it. The rate run plays no full-scale codes, so at full size the saturation counts are
   checked only at zero. The calibration sweep compares every closing header's flag counts with a
