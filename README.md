@@ -226,7 +226,8 @@ Since release 1.0:
   margin that depends on placement (known issue 8).
 - A second DSP reset before the records of a first have crossed to sys_clk closes the first
   reset's integrations with zero fields (known issue 25, make sim-counts-second-reset).
-- The counts cost 42.9% of the science correlator's LUTs against the tenth expected (known issue 3).
+- The counts cost 42.9% of the science correlator's LUTs and, with the reset-edge snapshot, 16% of
+  its flip-flops, against the tenth expected (known issue 3).
 - At full size the saturation counts are checked only at zero, as the full-length rate run plays no
   full-scale codes; sim-top-full runs the same scenario and was not run apart from it.
 
