@@ -34,6 +34,33 @@ task automatic take_boundaries();
 endtask
 
 // ----------------------------------------------------------------------------
+// Dropout at a pin slot
+// ----------------------------------------------------------------------------
+// Drops the DCO periods of `samples` samples of one ADC from slot first on,
+// once the driver has been seen short of that slot.
+task automatic drop_samples_at(input int adc, input longint first, input int samples, input string what,
+                               input string place);
+  longint reached;
+
+  #(first * 4.0 - 40.0 - $realtime);
+  case (adc)
+    0: reached = g_adc[0].driver.slot;
+    1: reached = g_adc[1].driver.slot;
+    2: reached = g_adc[2].driver.slot;
+    default: reached = g_adc[3].driver.slot;
+  endcase
+  check(reached < first, $sformatf("ADC %0d already at slot %0d for a loss at %0d", adc, reached, first));
+  event_line($sformatf("disturb 0x%03x %s on input %0d, %s", 11'h400 | (1 << adc), what, adc, place));
+  event_line($sformatf("loss %0d %0d %0d %s", adc, first, samples, place));
+  case (adc)
+    0: g_adc[0].driver.dropout_at(first, samples);
+    1: g_adc[1].driver.dropout_at(first, samples);
+    2: g_adc[2].driver.dropout_at(first, samples);
+    default: g_adc[3].driver.dropout_at(first, samples);
+  endcase
+endtask
+
+// ----------------------------------------------------------------------------
 // One lost word
 // ----------------------------------------------------------------------------
 // Two missing DCO periods drop exactly one capture word and keep the word
@@ -49,7 +76,6 @@ task automatic lose_word(input int adc, input string place, input bit spread, in
   longint boundary;
   longint residue;
   longint first;
-  longint reached;
   bit     fits;
   logic [31:0] count;
   logic [31:0] value;
@@ -72,22 +98,7 @@ task automatic lose_word(input int adc, input string place, input bit spread, in
     default:  first = boundary;
   endcase
 
-  #(first * 4.0 - 40.0 - $realtime);
-  case (adc)
-    0: reached = g_adc[0].driver.slot;
-    1: reached = g_adc[1].driver.slot;
-    2: reached = g_adc[2].driver.slot;
-    default: reached = g_adc[3].driver.slot;
-  endcase
-  check(reached < first, $sformatf("ADC %0d already at slot %0d for a loss at %0d", adc, reached, first));
-  event_line($sformatf("disturb 0x%03x one word lost on input %0d, %s", 11'h400 | (1 << adc), adc, place));
-  event_line($sformatf("loss %0d %0d 2 %s", adc, first, place));
-  case (adc)
-    0: g_adc[0].driver.dropout_at(first, 2);
-    1: g_adc[1].driver.dropout_at(first, 2);
-    2: g_adc[2].driver.dropout_at(first, 2);
-    default: g_adc[3].driver.dropout_at(first, 2);
-  endcase
+  drop_samples_at(adc, first, 2, "one word lost", place);
 
   // the loss must be seen, and the input placed again
   #2000.0;
@@ -131,7 +142,6 @@ endtask
 // still, because its alignment-lost flag falls in the integration before.
 task automatic lose_periods(input int adc, input int words, input string place, input longint boundary);
   longint first;
-  longint reached;
 
   case (place)
     "middle": first = boundary + boundary_length / (4 * BINS) * 2 * BINS + BINS - words;
@@ -139,23 +149,7 @@ task automatic lose_periods(input int adc, input int words, input string place, 
     default:  first = boundary;
   endcase
 
-  #(first * 4.0 - 40.0 - $realtime);
-  case (adc)
-    0: reached = g_adc[0].driver.slot;
-    1: reached = g_adc[1].driver.slot;
-    2: reached = g_adc[2].driver.slot;
-    default: reached = g_adc[3].driver.slot;
-  endcase
-  check(reached < first, $sformatf("ADC %0d already at slot %0d for a loss at %0d", adc, reached, first));
-  event_line($sformatf("disturb 0x%03x %0d words lost on input %0d, %s", 11'h400 | (1 << adc), words, adc,
-                       place));
-  event_line($sformatf("loss %0d %0d %0d %s", adc, first, 2 * words, place));
-  case (adc)
-    0: g_adc[0].driver.dropout_at(first, 2 * words);
-    1: g_adc[1].driver.dropout_at(first, 2 * words);
-    2: g_adc[2].driver.dropout_at(first, 2 * words);
-    default: g_adc[3].driver.dropout_at(first, 2 * words);
-  endcase
+  drop_samples_at(adc, first, 2 * words, $sformatf("%0d words lost", words), place);
 endtask
 
 // The loss counted and its cause a level step
