@@ -251,12 +251,12 @@ def _loss_target(check_log, lines):
     """Input and frame record line of the first frame in doubt that the check of a loss names."""
     pattern = re.compile(r"loss on input (\d+) .* from seq (\d+) frame (\d+)")
     with open(check_log) as handle:
-        found = next((pattern.search(line) for line in handle if pattern.search(line)), None)
+        found = next(filter(None, map(pattern.search, handle)), None)
     if found is None:
         return None
     adc, sequence, index = (int(group) for group in found.groups())
-    frames = [i for i, line in enumerate(lines) if line.startswith("Q ") and line.split()[2] == str(sequence)
-              and line.split()[3] == "1"]
+    records = ((i, line.split()) for i, line in enumerate(lines) if line.startswith("Q "))
+    frames = [i for i, fields in records if fields[2] == str(sequence) and fields[3] == "1"]
     return (adc, frames[index]) if index < len(frames) else None
 
 
