@@ -47,6 +47,15 @@ plant no_overrun_at_boundary messages_readout.m \
 plant sys_reset_keeps_sending messages_readout.m \
   '/^rule "sys reset"/,/^end;/ { /read_ending := ABORTED;/d; }' \
   'readout record out of order'
+plant release_before_walk messages_readout.m \
+  's/^  held \& !limit_wait \& isundefined(abort_until)$/  held \& !limit_wait/' \
+  'reset record counts are not those of its own integration'
+plant count_slot_shared messages_readout.m \
+  's/^  return s % SLOTS;/  return s % 1;/' \
+  'count words read before the last pass or after the slot was reused'
+plant slot_closed_before_pass_ends messages_readout.m \
+  's/^  held \& limit_wait \& !pass_busy$/  held \& limit_wait/; s/^  if pass_last \& !held then$/  if false then/; s/^  pass_last := position = FRAMES - 1;$/  pass_last := position = FRAMES - 1; if pass_last then record_last := true; end;/' \
+  'reset record counts are not those of its own integration'
 
 # Register service
 plant replay_any_other_seq messages_register.m \

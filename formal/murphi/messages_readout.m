@@ -10,11 +10,13 @@ const
   DEPTH   : 2;   -- readout FIFO records
   SEQ     : 16;  -- integration sequence numbers, modulo
   LAG     : 4;   -- open integrations beyond which no reset is applied
+  SLOTS   : 4;   -- count table slots, sequence number modulo SLOTS
 
 type
   seq_t    : 0..SEQ-1;
   bank_t   : 0..1;
   packet_t : 0..PACKETS-1;
+  slot_t   : 0..SLOTS-1;
   ending_t : enum { COMPLETE, OVERRUN, ABORTED };
 
   frame_t : record
@@ -45,6 +47,28 @@ var
   bank_seq    : array[bank_t] of seq_t;
   bank_frames : array[bank_t] of 0..FRAMES;
 
+  -- Count table and its mirror, written together: integration and frames
+  -- added, by slot
+  slot_seq    : array[slot_t] of seq_t;
+  slot_frames : array[slot_t] of 0..FRAMES;
+
+  -- Count pass of the frame that ended last, run in the power-up domain
+  pass_busy   : boolean;
+  pass_seq    : seq_t;
+  pass_first  : boolean;
+  pass_last   : boolean;
+
+  -- Closed bits of the readout's records of the last two integrations
+  -- opened, kept through a DSP reset
+  record_last : boolean;
+  record_prev : boolean;
+
+  -- DSP reset held until the records of the reset have been walked
+  held        : boolean;
+  limit_wait  : boolean;
+  last_closed : boolean;
+  prev_closed : boolean;
+
   -- Read engine (dsp_clk)
   read_seq     : seq_t;
   read_next    : 0..PACKETS;
@@ -66,6 +90,7 @@ var
   host_packets : 0..PACKETS;
   quiet        : boolean;
   seen_r12     : boolean;
+  seen_second  : boolean;
 
 -- ============================================================================
 -- Helpers
@@ -79,6 +104,11 @@ end;
 function lag() : seq_t;
 begin
   return (opened + SEQ - next_seq(closed)) % SEQ;
+end;
+
+function slot(s : seq_t) : slot_t;
+begin
+  return s % SLOTS;
 end;
 
 function parity(s : seq_t) : bank_t;
@@ -126,8 +156,12 @@ begin
   undefine read_ending;
 end;
 
+-- The descriptor's count words are read from the table when the engine
+-- takes the integration.
 procedure start_engine(s : seq_t; ended : boolean);
 begin
+  assert slot_seq[slot(s)] = s & slot_frames[slot(s)] = FRAMES
+    "count words read before the last pass or after the slot was reused";
   read_seq := s;
   read_next := 0;
   if ended then
@@ -157,9 +191,20 @@ begin
   host_packets := 0;
 end;
 
--- Close the oldest open integration as aborted.
+-- Close the oldest open integration as aborted. In the walk after a DSP
+-- reset the two records of the reset that had closed take their counts
+-- from the mirror.
 procedure close_aborted();
 begin
+  if !isundefined(abort_until) then
+    alias s : next_seq(closed) do
+      if (s = (abort_until + SEQ - 1) % SEQ & last_closed)
+         | (s = (abort_until + SEQ - 2) % SEQ & prev_closed) then
+        assert slot_seq[slot(s)] = s & slot_frames[slot(s)] = FRAMES
+          "reset record counts are not those of its own integration";
+      end;
+    end;
+  end;
   host_close(next_seq(closed), ABORTED, sent);
   closed := next_seq(closed);
   sent := 0;
@@ -178,6 +223,18 @@ startstate "power-up"
   undefine bank_seq;
   bank_frames[0] := 0;
   bank_frames[1] := 0;
+  undefine slot_seq;
+  for i : slot_t do slot_frames[i] := 0; end;
+  pass_busy := false;
+  undefine pass_seq;
+  undefine pass_first;
+  undefine pass_last;
+  record_last := false;
+  record_prev := false;
+  held := false;
+  limit_wait := false;
+  undefine last_closed;
+  undefine prev_closed;
   idle_engine();
   undefine queued_seq;
   queued_ended := false;
@@ -189,6 +246,7 @@ startstate "power-up"
   host_packets := 0;
   quiet := false;
   seen_r12 := false;
+  seen_second := false;
 end;
 
 -- ============================================================================
@@ -198,16 +256,19 @@ end;
 -- At a boundary the integration two back shares the new integration's bank,
 -- so a readout of it that has not finished is ended as an overrun here,
 -- one pipeline latency ahead of the first write. The packetizer sends at
--- link pace without back-pressure, so a closing record or the abort list
--- waits a few packet times, far less than the half integration that a frame
--- stands for here.
+-- link pace without back-pressure, so a closing record waits a few packet
+-- times, far less than the half integration that a frame stands for here.
+-- A frame passes the aligner whole in this step, and its count pass starts
+-- at its end. A pass takes under a frame, so the next frame ends after it.
 rule "tag frame"
-  pipe_len < PIPE & isundefined(read_ending) & isundefined(abort_until)
+  pipe_len < PIPE & isundefined(read_ending) & !held & !pass_busy
 ==>
 begin
   if position = 0 then
     current := opened;
     opened := next_seq(opened);
+    record_prev := record_last;
+    record_last := false;
     if !isundefined(read_seq) then
       if parity(read_seq) = parity(current) & isundefined(read_ending) then
         read_ending := OVERRUN;
@@ -223,11 +284,38 @@ begin
   pipe[pipe_len].first := position = 0;
   pipe[pipe_len].last := position = FRAMES - 1;
   pipe_len := pipe_len + 1;
+  pass_busy := true;
+  pass_seq := current;
+  pass_first := position = 0;
+  pass_last := position = FRAMES - 1;
   position := (position + 1) % FRAMES;
 end;
 
+-- The pass writes the frame's fields into its integration's slot, the first
+-- frame writing instead of adding. It runs whole through a DSP reset, but
+-- the closing record after the last frame's pass leaves only while the
+-- sequencer runs.
+rule "count pass ends"
+  pass_busy
+==>
+begin
+  if pass_first then
+    slot_seq[slot(pass_seq)] := pass_seq;
+    slot_frames[slot(pass_seq)] := 1;
+  else
+    assert slot_seq[slot(pass_seq)] = pass_seq "count pass adds into another integration's slot";
+    slot_frames[slot(pass_seq)] := slot_frames[slot(pass_seq)] + 1;
+  end;
+  if pass_last & !held then
+    record_last := true;
+  end;
+  pass_busy := false;
+  undefine pass_first;
+  undefine pass_last;
+end;
+
 rule "last write of frame retires"
-  pipe_len > 0
+  pipe_len > 0 & !(pass_busy & pass_last & pass_seq = pipe[0].seq)
 ==>
 begin
   alias frame : pipe[0]; bank : parity(pipe[0].seq) do
@@ -303,6 +391,8 @@ rule "packetizer closes aborted after DSP reset"
 begin
   if next_seq(closed) = abort_until then
     undefine abort_until;
+    undefine last_closed;
+    undefine prev_closed;
   else
     close_aborted();
   end;
@@ -359,7 +449,33 @@ begin
   undefine queued_seq;
   queued_ended := false;
   clear_fifo();
+  if held then
+    seen_second := true;
+  else
+    held := true;
+    limit_wait := true;
+  end;
+end;
+
+-- The limit and the records cross once no pass is in flight, so a record
+-- counts as closed only with its last word written. They cannot change
+-- while the reset is held.
+rule "limit taken"
+  held & limit_wait & !pass_busy
+==>
+begin
   abort_until := opened;
+  last_closed := record_last;
+  prev_closed := record_prev;
+  limit_wait := false;
+end;
+
+-- The walk's acknowledgement releases the DSP reset.
+rule "DSP reset released"
+  held & !limit_wait & isundefined(abort_until)
+==>
+begin
+  held := false;
 end;
 
 -- The records of the integration being sent went with the FIFO, so the read
@@ -399,3 +515,8 @@ cover "overrun header" exists i : 0..DEPTH-1 do
 cover "integrations closed after a DSP reset inside the pipeline latency"
   seen_r12 & isundefined(abort_until) & !isundefined(current);
 cover "integration closed after a sys reset" fifo_len > 0 & fifo[0].seq != next_seq(closed);
+cover "DSP reset with a count pass in flight" held & limit_wait & pass_busy;
+cover "second DSP reset while the first is held" seen_second & held;
+cover "reset record closed with counts from the mirror"
+  !isundefined(abort_until) & !isundefined(last_closed) & last_closed
+  & next_seq(closed) = (abort_until + SEQ - 1) % SEQ;
