@@ -19,11 +19,15 @@ $(RELEASE)/b%/stimulus/stimulus.json: tb/top/stimulus.py
 # ----------------------------------------------------------------------------
 # Full-length rate run
 # ----------------------------------------------------------------------------
-# The basic scenario at LOG2_BINS 10 and N = 122 (19 to 20 ms of device
-# time). scripts/rate_check.py then requires at least ten back-to-back
-# integrations that close complete with all their data packets, no overrun,
-# and the checker's refusal of four planted faults in the capture.
-RATE_DIR := $(RELEASE)/rate
+# The counts_saturated scenario at LOG2_BINS 10 and N = 122 (19 to 20 ms of
+# device time): the basic flow with full-scale codes at a different rate on
+# every input and input 2 clipped for two integrations. The checker compares
+# every closing header's counts with the model. scripts/rate_check.py then
+# requires at least ten back-to-back integrations that close complete with all
+# their data packets, no overrun, one of them with every sample of input 2
+# saturated, and the refusal of six planted faults in the capture.
+RATE_DIR      := $(RELEASE)/rate
+RATE_SCENARIO := counts_saturated
 
 $(RATE_DIR)/Vtb_top: $(RELEASE_TOP_SOURCES) mk/release.mk
 	mkdir -p $(@D)
@@ -35,12 +39,14 @@ release-rate: $(RATE_DIR)/Vtb_top $(RELEASE)/b10/stimulus/stimulus.json ## 1 ms 
 	rm -rf $(RATE_DIR)/runs $(RATE_DIR)/record.txt
 	start=$$(date +%s); \
 	$(SIM_TOP_RUN) --binary $(RATE_DIR)/Vtb_top --stimulus $(RELEASE)/b10/stimulus --out $(RATE_DIR)/runs \
-	    --full --jobs 1 --wall-limit 7200 basic > $(RATE_DIR)/scenario.log 2>&1; \
+	    --full --jobs 1 --wall-limit 7200 $(RATE_SCENARIO) > $(RATE_DIR)/scenario.log 2>&1; \
 	scenario=$$?; \
 	wall=$$(( $$(date +%s) - start )); \
 	cat $(RATE_DIR)/scenario.log; \
-	$(PYTHON) scripts/rate_check.py --capture $(RATE_DIR)/runs/basic/capture.txt --log2-bins 10 --frames 122 \
-	    --tps 125000 --consecutive 10 --scenario-exit $$scenario --wall $$wall --record $(RATE_DIR)/record.txt
+	$(PYTHON) scripts/rate_check.py --capture $(RATE_DIR)/runs/$(RATE_SCENARIO)/capture.txt --log2-bins 10 \
+	    --frames 122 --tps 125000 --consecutive 10 --saturated-input 2 \
+	    --check-log $(RATE_DIR)/runs/$(RATE_SCENARIO)/check.log --scenario-log $(RATE_DIR)/scenario.log \
+	    --scenario-exit $$scenario --wall $$wall --record $(RATE_DIR)/record.txt
 
 # ----------------------------------------------------------------------------
 # Bitstreams

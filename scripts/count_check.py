@@ -27,24 +27,41 @@ RECORDS = {"Q": 9, "QR": 1}
 # ----------------------------------------------------------------------------
 
 class Saturated:
-    """A sample source with the full-scale codes of the scenario's 'saturate' events laid over it."""
+    """A sample source with the full-scale codes of the scenario's 'saturate' events laid over it, and its
+    'clip' windows, in which every sample is at full scale with the sign of the source."""
 
-    def __init__(self, source, patterns):
+    def __init__(self, source, patterns, clips):
         self.source = source
         self.patterns = patterns
+        self.clips = clips
         self.length = getattr(source, "length", None)
 
     def values(self, adc, indices):
-        values = np.array(self.source.values(adc, indices), dtype=np.int64)
+        indices = np.asarray(indices)
+        source = np.array(self.source.values(adc, indices), dtype=np.int64)
+        values = source.copy()
         if adc in self.patterns:
             period, high, low = self.patterns[adc]
             residue = np.mod(indices, period)
             values[residue == high] = FULL_SCALE[0]
             values[residue == low] = FULL_SCALE[1]
+        for first, last in self.clips.get(adc, []):
+            inside = (indices >= first) & (indices <= last)
+            values[inside] = np.where(source[inside] < 0, FULL_SCALE[1], FULL_SCALE[0])
         return values
 
     def __getattr__(self, name):
         return getattr(self.source, name)
+
+
+def clip_windows(capture):
+    """Input -> [(first, last)] stimulus samples of every 'clip' event."""
+    clips = {}
+    for _, name, args in capture.events:
+        if name == "clip":
+            adc, first, last = (int(a) for a in args)
+            clips.setdefault(adc, []).append((first, last))
+    return clips
 
 
 def with_saturation(source, capture):
@@ -53,7 +70,8 @@ def with_saturation(source, capture):
         if name == "saturate":
             adc, period, high, low = (int(a) for a in args)
             patterns[adc] = (period, high, low)
-    return Saturated(source, patterns) if patterns else source
+    clips = clip_windows(capture)
+    return Saturated(source, patterns, clips) if patterns or clips else source
 
 
 # ----------------------------------------------------------------------------
@@ -187,6 +205,8 @@ def check(checker):
 
     # full-scale codes of the model's samples, independent of the probe
     matched = 0
+    clips = clip_windows(capture)
+    clipped = {(adc, window): [] for adc, windows in clips.items() for window in windows}
     for entry in checker.integrations:
         counts = headers.get(entry.sequence, (None, None, None))[2]
         if counts is None or not entry.matched or entry.slot is None:
@@ -197,6 +217,27 @@ def check(checker):
             checker.fail(f"seq {entry.sequence}: saturation counts {counts[:INPUTS]}, the model's samples of the "
                          f"integration hold {expected} full-scale codes")
         matched += 1
+        length = samples.shape[1]
+        for adc, windows in clips.items():
+            first = entry.slot - checker.skews[adc]
+            for window in windows:
+                if window[0] <= first and first + length - 1 <= window[1] and counts[adc] == length:
+                    clipped[adc, window].append(entry.sequence)
+
+    # every clip window must hold a whole integration that equals the model
+    for adc, windows in clips.items():
+        for window in windows:
+            if clipped[adc, window]:
+                checker.note(f"counts: input {adc} at full scale for the whole of seq {clipped[adc, window]}, "
+                             f"{2 * bins} samples a frame, equal to the model")
+            else:
+                checker.fail(f"counts: no integration equal to the model lies wholly inside the clip window of "
+                             f"input {adc}, samples {window[0]} to {window[1]}")
+    if any(clips.values()) or any(name == "saturate" for _, name, _ in capture.events):
+        totals = [sum(headers[e.sequence][2][i] for e in checker.integrations
+                      if headers.get(e.sequence, (None, None, None))[2] is not None) for i in range(INPUTS)]
+        checker.note("counts: saturated samples of all closing headers by input: "
+                     + ", ".join(f"{i}: {totals[i]}" for i in range(INPUTS)))
 
     checker.note(f"counts: {identities} closing headers with 92 bytes and counts agreeing with their flags, "
                  f"{compared} equal to the frame probe ({probe[0]}; {outside} frames outside any integration), "

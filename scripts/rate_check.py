@@ -103,6 +103,20 @@ def check(capture, args):
         readouts = [good[s][1] for s in longest]
         figures["readout_max_us"] = max(readouts) / 1000
         figures["readout_mean_us"] = sum(readouts) / len(readouts) / 1000
+
+    # saturated samples of the run, and one input at full scale for a whole integration
+    counts = [good[s][0].counts for s in longest if good[s][0].counts is not None]
+    if counts:
+        figures["saturated"] = [(sum(c[i] for c in counts), min(c[i] for c in counts), max(c[i] for c in counts))
+                                for i in range(4)]
+    if args.saturated_input is not None:
+        samples = 2 * bins * args.frames
+        whole = [s for s in longest if good[s][0].counts is not None
+                 and good[s][0].counts[args.saturated_input] == samples]
+        figures["whole"] = whole
+        if not whole:
+            failures.append(f"no integration of the run has all {samples} samples of input {args.saturated_input} "
+                            "saturated")
     return failures, notes, figures
 
 
@@ -110,7 +124,7 @@ def check(capture, args):
 # Planted faults
 # ----------------------------------------------------------------------------
 
-def corrupted(capture, kind, bins):
+def corrupted(capture, kind, bins, frames, saturated_input=None):
     """A copy of the capture with one planted fault in the middle of the run."""
     packets = list(capture.packets)
     closings = [i for i, (t, p) in enumerate(packets) if len(p) >= 32 and p[0:2] == b"SS" and p[2] != TYPE_DATA]
@@ -132,10 +146,27 @@ def corrupted(capture, kind, bins):
     elif kind == "release 1.0 closing header":
         packets[middle] = (time, bytes(payload[:32]))
     elif kind == "readout late":
-        shift = 8.0 * 122 * bins
+        shift = 8.0 * frames * bins
         packets = [(t + shift if i >= middle else t, p) for i, (t, p) in enumerate(packets)]
+    elif kind == "whole integration short of one saturated sample":
+        field = 32 + 4 * saturated_input
+        whole = 2 * bins * frames
+        for i in closings:
+            time, payload = packets[i]
+            if len(payload) == 92 and int.from_bytes(payload[field:field + 4], "big") == whole:
+                payload = bytearray(payload)
+                payload[field:field + 4] = (whole - 1).to_bytes(4, "big")
+                packets[i] = (time, bytes(payload))
     copy = type(capture)(**{**capture.__dict__, "packets": packets})
     return copy
+
+
+def log_lines(path, wanted):
+    """Stripped lines of a log that `wanted` accepts; none when the log is missing."""
+    if not os.path.exists(path):
+        return []
+    with open(path, errors="replace") as handle:
+        return [line.strip() for line in handle if wanted(line)]
 
 
 def main():
@@ -149,6 +180,10 @@ def main():
     # drift by some microseconds around a coefficient load
     parser.add_argument("--spread", type=float, default=0.05,
                         help="allowed spread of the closing header spacing, a fraction of the integration")
+    parser.add_argument("--saturated-input", type=int, default=None,
+                        help="input that must be at full scale for the whole of one integration of the run")
+    parser.add_argument("--check-log", help="check.log of the scenario, whose count notes go into the record")
+    parser.add_argument("--scenario-log", help="output of run_scenarios.py, whose checker refusals go into the record")
     parser.add_argument("--scenario-exit", default="0", help="exit status of run_scenarios.py")
     parser.add_argument("--wall", type=int, default=None, help="wall time of the run, seconds")
     parser.add_argument("--record", required=True)
@@ -170,13 +205,29 @@ def main():
 
         # each planted fault must be refused
         if not found:
-            for kind in ("lost data packet", "frame gap", "overrun header", "release 1.0 closing header",
-                         "readout late"):
-                refused, _, _ = check(corrupted(capture, kind, 1 << args.log2_bins), args)
+            kinds = ["lost data packet", "frame gap", "overrun header", "release 1.0 closing header", "readout late"]
+            if args.saturated_input is not None:
+                kinds.append("whole integration short of one saturated sample")
+            for kind in kinds:
+                refused, _, _ = check(corrupted(capture, kind, 1 << args.log2_bins, args.frames,
+                                                args.saturated_input), args)
                 lines.append(f"planted {kind}: {'refused' if refused else 'NOT refused'}"
                              + (f" ({refused[0]})" if refused else ""))
                 if not refused:
                     failures.append(f"the check did not refuse a capture with a {kind}")
+
+    # the model's check of the counts, and the checker's refusal of a changed count
+    if args.check_log:
+        notes_found = log_lines(args.check_log, lambda line: "counts:" in line)
+        lines += notes_found
+        if not notes_found:
+            failures.append(f"{args.check_log} holds no count check")
+    if args.scenario_log:
+        refusals = log_lines(args.scenario_log, lambda line: "checker rejects" in line)
+        lines += refusals
+        if args.saturated_input is not None and not any(line.startswith("PASS") and "count changed" in line
+                                                         for line in refusals):
+            failures.append("the scenario run did not show the checker refusing a count changed by one")
 
     verdict = "FAIL" if failures else "PASS"
     summary = (f"release-rate: {verdict} {figures.get('longest', 0)} back-to-back integrations of {args.frames} "
@@ -184,6 +235,11 @@ def main():
                f"{figures.get('overruns', 0)} overruns")
     if "readout_max_us" in figures:
         summary += f", readout {figures['readout_mean_us']:.1f} us mean, {figures['readout_max_us']:.1f} us max"
+    if "saturated" in figures:
+        summary += "; saturated samples by input, total (least to most an integration): " + ", ".join(
+            f"{i}: {total:,} ({low:,} to {high:,})" for i, (total, low, high) in enumerate(figures["saturated"]))
+    if figures.get("whole"):
+        summary += f"; input {args.saturated_input} saturated throughout seq {figures['whole']}"
     if args.wall is not None:
         summary += f", wall {args.wall // 60} min {args.wall % 60} s"
     out = [summary] + [f"  {line}" for line in lines + notes] + [f"  FAIL {f}" for f in failures]

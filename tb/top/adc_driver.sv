@@ -41,6 +41,11 @@ module adc_driver #(
   int     saturate_high   = 0;
   int     saturate_low    = 0;
 
+  // Every sample from clip_first to clip_last at full scale, the stimulus
+  // sign kept, as an overdriven input clips
+  longint clip_first = -1;
+  longint clip_last  = -2;
+
   logic [11:0] samples [SAMPLE_LIMIT];
 
   // Looping segments, switched at a stimulus sample index
@@ -79,7 +84,12 @@ module adc_driver #(
   endtask
 
   function automatic logic [11:0] sample_at(input longint index);
-    longint residue;
+    longint      residue;
+    logic [11:0] value;
+    if (index >= clip_first && index <= clip_last) begin
+      value = stimulus_at(index);
+      return value[11] ? 12'h800 : 12'h7FF;
+    end
     if (saturate_period > 0) begin
       residue = index % saturate_period;
       if (residue < 0) residue += saturate_period;

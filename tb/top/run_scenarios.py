@@ -46,6 +46,7 @@ SCENARIOS = {
     "counts_clock_loss": (2000, []),
     "counts_p3":  (4000, []),
     "counts_p4":  (2000, []),
+    "counts_saturated": (3000, []),
 }
 # cal_full also runs at LOG2_BINS 6 with --cal-plan short, outside sim-top
 DEFAULT_SCENARIOS = [name for name in SCENARIOS if name != "cal_full"]

@@ -503,12 +503,9 @@ task automatic check_lamps(input logic ref_lock, input logic confirmed, input lo
         $sformatf("lamps %04b %s, expected %04b", led, where, {1'b0, all_valid, confirmed, ref_lock}));
 endtask
 
-task automatic scenario_basic();
+// Two host loads, each swapped in at a boundary
+task automatic basic_swaps();
   logic [31:0] value;
-  event_line("expect matched 5");
-  bring_up(ci_frames);
-  check_lamps(1'b1, 1'b0, 1'b1, "with every input placed");
-  wait_closed(2);
   load_set(257);
   wait_closed(2);
   host.read(COEF_BANK_STATE, value);
@@ -519,6 +516,14 @@ task automatic scenario_basic();
   host.read(COEF_BANK_STATE, value);
   check(value[0] == 1'b0 && value[1] == 1'b0, $sformatf("BANK_STATE %08x after the second swap", value));
   expect_read(COEF_SET_IDS, 32'h0101_0102);
+endtask
+
+task automatic scenario_basic();
+  event_line("expect matched 5");
+  bring_up(ci_frames);
+  check_lamps(1'b1, 1'b0, 1'b1, "with every input placed");
+  wait_closed(2);
+  basic_swaps();
 endtask
 
 task automatic scenario_link();
@@ -1517,6 +1522,7 @@ endtask
 `SCENARIO("counts_clock_loss", scenario_counts_clock_loss())
 `SCENARIO("counts_p3",  scenario_counts_p3())
 `SCENARIO("counts_p4",  scenario_counts_p4())
+`SCENARIO("counts_saturated", scenario_counts_saturated())
 `endif
 
 function automatic bit known_scenario(input string name);
@@ -1527,6 +1533,6 @@ function automatic bit known_scenario(input string name);
                       "resets", "tb6", "tb7", "banks", "cal", "cal_max", "cal_abort",
                       "cal_full", "cal_banks", "lamps", "limits",
                       "cal_wrong_bin", "cal_lock_loss", "word_loss", "word_loss_25", "counts", "counts_cal",
-                      "counts_clock_loss", "counts_p3", "counts_p4"};
+                      "counts_clock_loss", "counts_p3", "counts_p4", "counts_saturated"};
 `endif
 endfunction

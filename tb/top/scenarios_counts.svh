@@ -52,9 +52,60 @@ task automatic saturate_sparse();
   saturate_input(3, 613);
 endtask
 
+// Rates a thousand to one apart at full size, from about 8,200 codes an
+// integration of 122 frames on input 0 to about 15 on input 3
+task automatic saturate_rates();
+  saturate_input(0, 61);
+  saturate_input(1, 509);
+  saturate_input(2, 4093);
+  saturate_input(3, 32749);
+endtask
+
+// Every sample of one input at full scale for `count` stimulus samples, from
+// two frames after the sample now at its pins
+task automatic clip_input(input int adc, input longint count);
+  longint first;
+  case (adc)
+    0: begin
+      first = g_adc[0].driver.slot - g_adc[0].driver.skew + 4 * BINS;
+      g_adc[0].driver.clip_last  = first + count - 1;
+      g_adc[0].driver.clip_first = first;
+    end
+    1: begin
+      first = g_adc[1].driver.slot - g_adc[1].driver.skew + 4 * BINS;
+      g_adc[1].driver.clip_last  = first + count - 1;
+      g_adc[1].driver.clip_first = first;
+    end
+    2: begin
+      first = g_adc[2].driver.slot - g_adc[2].driver.skew + 4 * BINS;
+      g_adc[2].driver.clip_last  = first + count - 1;
+      g_adc[2].driver.clip_first = first;
+    end
+    default: begin
+      first = g_adc[3].driver.slot - g_adc[3].driver.skew + 4 * BINS;
+      g_adc[3].driver.clip_last  = first + count - 1;
+      g_adc[3].driver.clip_first = first;
+    end
+  endcase
+  event_line($sformatf("clip %0d %0d %0d", adc, first, first + count - 1));
+endtask
+
 // ----------------------------------------------------------------------------
 // Scenarios
 // ----------------------------------------------------------------------------
+// The basic flow with full-scale codes on every input, and input 2 clipped
+// for two integrations and two frames, which hold one whole integration
+// wherever the boundaries fall. make release-rate runs it at full size.
+task automatic scenario_counts_saturated();
+  event_line("expect matched 5");
+  saturate_rates();
+  bring_up(ci_frames);
+  wait_closed(1);
+  clip_input(2, longint'(2 * ci_frames + 2) * 2 * BINS);
+  wait_closed(1);
+  basic_swaps();
+endtask
+
 // Flags raised in part of an integration: an input relocked by command, a
 // short dropout, a missing PPS
 task automatic scenario_counts();
