@@ -83,6 +83,7 @@ class Calibration:
     def attach(self, checker):
         self.checker = checker
         checker.calibration = self
+        self.overlaps = [t for t, _ in checker.events("window_overlap")]
 
     def fail(self, message):
         self.checker.fail(message)
@@ -320,9 +321,12 @@ class Calibration:
                         point["value"]["tone"] == 1 and all(len(v) == points_per_sideband
                                                             for v in sweep["points"].values()):
                     refused = sum(not p.valid for v in sweep["points"].values() for p in v)
-                    if refused:
+                    overlaps = [t for t in self.overlaps if sweep["time"] < t < time]
+                    if refused or overlaps:
                         # a refused sweep writes no set, so a later write or bank-ready fails below
-                        self.note(f"sweep ending at {time:.0f} ns refused: {refused} points")
+                        self.note(f"sweep ending at {time:.0f} ns refused: {refused} points"
+                                  + (f", a window read during an accumulation at {overlaps[0]:.0f} ns"
+                                     if overlaps else ""))
                         self.refused_sweeps.append(time)
                         sweep = None
                         point = None
@@ -437,11 +441,35 @@ class Calibration:
         if self.checker.events("interpolation_cut"):
             self.note(f"interpolations cut by a reset after their first writes: {len(self.cut_sets)}")
 
+    def check_overlaps(self):
+        """A window read during an accumulation refuses its sweep: the SOLVER_STATUS read after it shows bit 21
+        and outcome 2 (refused), and no solver set becomes ready in between (Interface Specification, section
+        5.5)."""
+        statuses = [(t, int(args[0]), int(args[1], 16)) for t, args in self.checker.events("solver_status")]
+        readies = [t for t, name, _ in self.events() if name == "bank_ready"]
+        for overlap in self.overlaps:
+            after = [(t, status, value) for t, status, value in statuses if t > overlap]
+            if not after:
+                self.fail(f"window read during an accumulation at {overlap:.0f} ns: SOLVER_STATUS never read after it")
+                continue
+            t, status, value = after[0]
+            if status != 0 or not value >> 21 & 1 or value >> 28 & 3 != 2:
+                self.fail(f"window read during an accumulation at {overlap:.0f} ns: SOLVER_STATUS {value:08x} "
+                          f"(answer {status}), expected bit 21 and outcome 2")
+            early = [r for r in readies if overlap < r < t]
+            if early:
+                self.fail(f"window read during an accumulation at {overlap:.0f} ns: solver bank-ready at "
+                          f"{early[0]:.0f} ns before its sweep's status was read")
+        if self.overlaps:
+            self.note(f"window overlaps: {len(self.overlaps)} sweeps with a window read during an accumulation, "
+                      "each refused with SOLVER_STATUS bit 21")
+
     # ------------------------------------------------------------------------
     # Tone flag, tone in the data, settling and SPI words
     # ------------------------------------------------------------------------
     def check_tone(self):
         self.check_banks()
+        self.check_overlaps()
         checker = self.checker
         model = checker.model
         bins = model.bins

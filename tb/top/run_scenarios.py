@@ -36,6 +36,7 @@ SCENARIOS = {
     "cal_banks":  (4000, [], "short"),
     "cal_wrong_bin": (4000, [], "short"),
     "cal_lock_loss": (4000, [], "short"),
+    "cal_window_overlap": (4000, [], "short"),
     "word_loss":  (3000, []),
     "word_loss_25": (3000, []),
     "cal_full":   (400000, [], "full"),
@@ -244,6 +245,22 @@ def main():
             print(f"{'PASS' if refused else 'FAIL'}  {name} ({source}, input {adc}), checker exit {code}")
             if first:
                 print(f"      {first[:200]}")
+    # and the overlap scenario with its refused sweep's SOLVER_STATUS shown without bit 21
+    if "cal_window_overlap" in passed:
+        name = "checker rejects an overlapped sweep without SOLVER_STATUS bit 21"
+        with open(os.path.join(args.out, "cal_window_overlap", "capture.txt")) as handle:
+            lines = handle.read().splitlines()
+        target = next(i for i, line in enumerate(lines) if line.split()[:1] == ["E"]
+                      and line.split()[2:3] == ["solver_status"])
+        parts = lines[target].split()
+        parts[4] = format(int(parts[4], 16) & ~(1 << 21), "08x")
+        lines[target] = " ".join(parts)
+        refused, code, first = check_corrupted(args, lines, os.path.join(args.out, "corrupted_overlap.txt"),
+                                               "window read during an accumulation")
+        (passed if refused else failed).append(name)
+        print(f"{'PASS' if refused else 'FAIL'}  {name}, checker exit {code}")
+        if first:
+            print(f"      {first[:200]}")
     print(f"{len(passed)} passed, {len(failed)} failed")
     return 1 if failed else 0
 

@@ -1515,6 +1515,7 @@ endtask
 `SCENARIO("limits",     scenario_limits())
 `SCENARIO("cal_wrong_bin",  scenario_cal_wrong_bin())
 `SCENARIO("cal_lock_loss",  scenario_cal_lock_loss())
+`SCENARIO("cal_window_overlap", scenario_cal_window_overlap())
 `SCENARIO("word_loss",  scenario_word_loss())
 `SCENARIO("word_loss_25", scenario_word_loss_25())
 `SCENARIO("counts",     scenario_counts())
@@ -1532,7 +1533,7 @@ function automatic bit known_scenario(input string name);
   return name inside {"basic", "link", "dropout", "clock_loss", "drift", "r1", "r2", "r3", "r8", "ref_absent",
                       "resets", "tb6", "tb7", "banks", "cal", "cal_max", "cal_abort",
                       "cal_full", "cal_banks", "lamps", "limits",
-                      "cal_wrong_bin", "cal_lock_loss", "word_loss", "word_loss_25", "counts", "counts_cal",
+                      "cal_wrong_bin", "cal_lock_loss", "cal_window_overlap", "word_loss", "word_loss_25", "counts", "counts_cal",
                       "counts_clock_loss", "counts_p3", "counts_p4", "counts_saturated"};
 `endif
 endfunction

@@ -14,12 +14,10 @@ task automatic active_set(output logic [15:0] set_id);
   set_id = state[0] ? ids[31:16] : ids[15:0];
 endtask
 
-// Waits for the solver to finish a sweep, then checks its status
-task automatic expect_refused(input logic [1:0] reason, input logic [1:0] reason_mask, input int index,
-                              input bit sideband, input int min_count);
-  logic [31:0] value;
-  int          status;
-  real         deadline;
+// Waits for the solver to finish a sweep, then checks that it was refused
+task automatic refused_status(output logic [31:0] value);
+  int  status;
+  real deadline;
   deadline = $realtime + 200000.0;
   host.try_read(COEF_SOLVER_STATUS, value, status);
   while (status == 0 && (value[24] || value[25]) && $realtime < deadline) begin
@@ -31,6 +29,12 @@ task automatic expect_refused(input logic [1:0] reason, input logic [1:0] reason
   check(!value[24] && !value[25], $sformatf("SOLVER_STATUS %08x: solver still busy after the sweep", value));
   check(value[29:28] == 2'd2, $sformatf("SOLVER_STATUS %08x: outcome %0d, expected 2 (refused)", value,
                                          value[29:28]));
+endtask
+
+task automatic expect_refused(input logic [1:0] reason, input logic [1:0] reason_mask, input int index,
+                              input bit sideband, input int min_count);
+  logic [31:0] value;
+  refused_status(value);
   check(int'(value[9:0]) >= min_count, $sformatf("SOLVER_STATUS %08x: %0d points refused, expected at least %0d",
                                                   value, value[9:0], min_count));
   check((value[11:10] & reason_mask) == reason,
@@ -121,3 +125,42 @@ task automatic scenario_cal_lock_loss();
   expect_refused(2'b01, 2'b01, 1, 1'b0, 2);
   refused_then_good(state, ids, 1);
 endtask
+
+`ifdef TB_NETLIST
+task automatic scenario_cal_window_overlap();
+  $fatal(1, "tb_top: cal_window_overlap forces a net of the RTL hierarchy, not of a netlist");
+endtask
+`else
+// An accumulation while the solver reads a window. The hand-off never starts
+// one, so the bench forces the correlators' accumulating net high for four
+// dsp_clk cycles once the read engine has read the first bin of USB point 1's
+// first window. The sums stay those of the point, so only the overlap can
+// refuse the sweep, and the set in use must stay.
+task automatic scenario_cal_window_overlap();
+  logic [31:0] state;
+  logic [31:0] ids;
+  logic [31:0] value;
+  event_line("expect matched 4");
+  cal_bring_up();
+  cal_configure();
+  host.read(COEF_BANK_STATE, state);
+  host.read(COEF_SET_IDS, ids);
+
+  cal_tone_on();
+  cal_start(0);
+  do @(probe_point); while (dut.cal_point[11:0] != 12'h001 && dut.cal_point[11:0] != 12'h401);
+  @(probe_window);
+  @(posedge dut.dsp_clk iff dut.window_read_en != 2'b00);
+  @(posedge dut.dsp_clk iff dut.u_window_reader.started);
+  event_line("window_overlap accumulating forced for 4 dsp_clk cycles");
+  force dut.accumulating = 2'b11;
+  repeat (4) @(posedge dut.dsp_clk);
+  release dut.accumulating;
+
+  cal_wait_idle(500);
+  refused_status(value);
+  check((value & 32'h003F_FFFF) == 32'h0020_0000,
+        $sformatf("SOLVER_STATUS %08x: expected bit 21 alone of bits 21 to 0 (no point refused)", value));
+  refused_then_good(state, ids, 1);
+endtask
+`endif
