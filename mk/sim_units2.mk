@@ -11,7 +11,8 @@ SIM2_VERILATOR := verilator --binary --timing -j $(SIM2_JOBS) --quiet --MAKEFLAG
                   --timescale 1ns/1ps --x-assign unique --x-initial unique
 SIM2_RUN_FLAGS := +verilator+quiet +verilator+rand+reset+2 +verilator+seed+1
 
-SIM_UNITS2_TARGETS := sim-system sim-sequencer sim-net sim-readout sim-capture sim-crossing-resets sim-solver-ports
+SIM_UNITS2_TARGETS := sim-system sim-sequencer sim-net sim-net-reset-at-close sim-readout sim-capture \
+                      sim-crossing-resets sim-solver-ports
 
 .PHONY: sim-units2 $(SIM_UNITS2_TARGETS)
 
@@ -52,6 +53,9 @@ SIM2_NET_SOURCES := $(SIM2_RTL)/common/ssb_pkg.sv $(SIM2_RTL)/net/net_pkg.sv \
 
 sim-net: $(SIM2)/net/Vtb_net_link ## host link: ARP, replay rule, busy, dropped frames and bus time-out
 	$(SIM2)/net/Vtb_net_link $(SIM2_RUN_FLAGS)
+
+sim-net-reset-at-close: $(SIM2)/net/Vtb_net_link ## host link: receive reset at each cycle around a frame's close
+	$(SIM2)/net/Vtb_net_link $(SIM2_RUN_FLAGS) +cases=reset_at_close
 
 $(SIM2)/net/Vtb_net_link: $(SIM2_NET_SOURCES) mk/sim_units2.mk
 	mkdir -p $(@D)

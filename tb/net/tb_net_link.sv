@@ -1263,9 +1263,103 @@ module tb_net_link;
   endtask
 
   // ==========================================================================
+  // Receive reset around the cycle in which a frame closes
+  // ==========================================================================
+  // Edge 0 is the second rgmii_rxc rising edge after the last FCS symbol,
+  // one cycle after the first edge that samples RX_DV low. The receive reset
+  // asserts at edge k, in the same time step or 1.1 ns after it, and is held
+  // for 20 cycles. A request that is executed must be in RX_FRAMES alone. One
+  // that is not must be in RX_DROPPED once, and in RX_FRAMES as well only if
+  // the MAC had judged it good before the reset took it from the FIFO.
+  localparam int CLOSE_FIRST = -4;
+  localparam int CLOSE_LAST  = 6;
+
+  int close_failures;
+
+  task automatic reset_at_close(int edge_offset, bit at_edge);
+    int          start [3];
+    int          finish [3];
+    int          frames;
+    int          crc_errors;
+    int          dropped;
+    int          earlier;
+    int          symbols;
+    bit          executed;
+    bit          found;
+    bit          counted_once;
+    frame_t      frame;
+    response_t   response;
+    bytes_t      request;
+    logic [15:0] address;
+    logic [31:0] data [$];
+    string       name;
+
+    name = $sformatf("receive reset at edge %0d%s", edge_offset, at_edge ? "" : " + 1.1 ns");
+    address = 16'h0040 + 16'(4 * (edge_offset - CLOSE_FIRST));
+    data.push_back(32'h00C1_0000 | 32'(edge_offset & 16'hFFFF));
+    request = udp_frame(request_payload(seq, OP_WRITE, 1, 32'(address), data));
+    symbols = 8 + request.size() + 4;
+
+    repeat (400) @(posedge sys_clk);
+    read_rx_counts(start, {name, ": counters before"});
+    earlier = writes_to(address);
+    fork
+      send(request);
+      begin
+        @(posedge rx_ctl[0]);
+        repeat (symbols + 2 + edge_offset) @(posedge rx_clk);
+        if (!at_edge) #1.1;
+        rx_rst = 1'b1;
+        repeat (20) @(posedge rx_clk);
+        #0.1 rx_rst = 1'b0;
+      end
+    join
+
+    repeat (400) @(posedge sys_clk);
+    executed = writes_to(address) != earlier;
+    wait_frame(executed ? 8us : 3us, found, frame);
+    if (found) response = parse_response(frame);
+    if (executed) begin
+      check(found, {name, ": executed request not answered"});
+      if (found)
+        expect_response(response, seq, OP_WRITE, STATUS_OK, 1, 32'(address), {name, ": answer"});
+      seq++;
+    end else begin
+      check(!found, {name, ": a request that was not executed was answered"});
+    end
+    check(writes_to(address) - earlier <= 1, {name, ": request executed twice"});
+
+    read_rx_counts(finish, {name, ": counters after"});
+    frames     = finish[0] - start[0] - 1;
+    crc_errors = finish[1] - start[1];
+    dropped    = finish[2] - start[2];
+    counted_once = crc_errors == 0 &&
+                   (executed ? (frames == 1 && dropped == 0) : (dropped == 1 && frames inside {0, 1}));
+    $display("%s: %s, RX_FRAMES +%0d, RX_CRC_ERRORS +%0d, RX_DROPPED +%0d%s", name,
+             executed ? "executed" : "not executed", frames, crc_errors, dropped, counted_once ? "" : "  FAIL");
+    if (!counted_once) close_failures++;
+    check(counted_once, $sformatf("%s: request %s, RX_FRAMES +%0d, RX_CRC_ERRORS +%0d, RX_DROPPED +%0d", name,
+                                  executed ? "executed" : "not executed", frames, crc_errors, dropped));
+    cases++;
+  endtask
+
+  task automatic reset_at_close_cases();
+    close_failures = 0;
+    for (int edge_offset = CLOSE_FIRST; edge_offset <= CLOSE_LAST; edge_offset++) begin
+      reset_at_close(edge_offset, 1'b1);
+      reset_at_close(edge_offset, 1'b0);
+    end
+    $display("receive reset at a frame's close: %0d of %0d placements counted as the rule says",
+             2 * (CLOSE_LAST - CLOSE_FIRST + 1) - close_failures, 2 * (CLOSE_LAST - CLOSE_FIRST + 1));
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
+  // +cases=reset_at_close runs that sweep alone, from power-up
   initial begin
+    string selected;
+    if (!$value$plusargs("cases=%s", selected)) selected = "all";
     #100;
     power_on_rst = 1'b0;
     @(negedge rx_clk) rx_rst = 1'b0;
@@ -1274,21 +1368,25 @@ module tb_net_link;
     repeat (300) @(posedge sys_clk);
 
     seq = 16'd40;
-    arp_cases();
-    expect_sync(16'h1234, 1'b0, 16'h0, "SYNC before any request executed");
-    basic_cases();
-    malformed_cases();
-    replay_cases();
-    sync_cases(seq - 16'd1);
-    timeout_cases();
-    dropped_frame_cases();
-    sys_reset_case();
-    counter_case();
-    reset_edges_case(1'b1, 16'h0028);
-    reset_edges_case(1'b0, 16'h002C);
-    reset_drop_counts(expect_dropped);
-    exactly_once_cases();
-    rx_accounting_cases();
+    if (selected == "reset_at_close") begin
+      reset_at_close_cases();
+    end else begin
+      arp_cases();
+      expect_sync(16'h1234, 1'b0, 16'h0, "SYNC before any request executed");
+      basic_cases();
+      malformed_cases();
+      replay_cases();
+      sync_cases(seq - 16'd1);
+      timeout_cases();
+      dropped_frame_cases();
+      sys_reset_case();
+      counter_case();
+      reset_edges_case(1'b1, 16'h0028);
+      reset_edges_case(1'b0, 16'h002C);
+      reset_drop_counts(expect_dropped);
+      exactly_once_cases();
+      rx_accounting_cases();
+    end
 
     if (errors != 0) begin
       $display("FAIL net_link: %0d errors in %0d checks", errors, checks);
