@@ -383,7 +383,9 @@ make sim-units), written from the specifications by another hand: MIN_POWER 0 re
 threshold at M of 1 and 65,535 and above 32 bits, points off their bin and below power, a window
 read during an accumulation that ends the sweep refused with no bank taken, and a good sweep
 swapping after a refused one. Thirteen faults planted one at a time in copies of the RTL were each
-caught by at least one case.
+caught by at least one case. S7 is also covered at the top level by scenario cal_window_overlap (make
+sim-top), in which the testbench forces the calibration correlators' accumulating net during a window
+read and requires the sweep refused with SOLVER_STATUS bit 21 and the set in use kept.
 
 .. list-table::
    :header-rows: 1

@@ -38,7 +38,7 @@ packing and the boot testbench, and the planted faults run last.
 | make sim-counts | count testbenches: integration control against the model at 64- and 1,024-cycle frames, readout records with a DSP reset at every cycle around them |
 | make sim-counts-outages | readout count testbench with sys_clk stopped or the sys reset held across a DSP reset, and a complete closing header cut off after a DSP reset's limit (part of sim-counts) |
 | make sim-counts-second-reset | the same with a second DSP reset before sys_clk returns, a known miss (known issue 25) |
-| make sim-top | top-level self-checking testbench at LOG2_BINS 6, 29 scenarios including calibration sweeps, counts checked in every closing header |
+| make sim-top | top-level self-checking testbench at LOG2_BINS 6, 31 scenarios including calibration sweeps, counts checked in every closing header |
 | make synth | full-size synthesis with Yosys (read_slang, synth_ecp5) |
 | make pack | packing of the synthesized design by nextpnr-ecp5, with the pin check on the real top |
 | make sim-boot | golden and primary images on one flash, switched on PROGRAMN, seen from the host |
@@ -53,7 +53,7 @@ calibration sweep, about 100 minutes, sets its wall time.
 |---|---|
 | make pnr | nextpnr-ecp5 --placer static with the floorplan on seeds 1 to 4 side by side (SEEDS= to change); make release checks the timing and crossings of each seed with scripts/check_timing.py |
 | make golden | golden image synthesis, place and route and packing |
-| make release-rate | 1 ms integrations back to back at LOG2_BINS 10, readout on the link |
+| make release-rate | 1 ms integrations back to back at LOG2_BINS 10, readout on the link, full-scale codes on every input and input 2 saturated for a whole integration, every count against the model |
 | make sim-top-cal-full | full calibration sweep at LOG2_BINS 10 and the rejection of the RTL's own spectra |
 | make coverage | line coverage of the RTL from every sim-top scenario, at least 90% |
 | make netlist-smoke | basic top-level scenario on the synthesized netlist |
@@ -197,7 +197,12 @@ Since release 1.0:
   closing header cut off after a limit; `make sim-counts-long` runs the longest integration with
   one input saturated throughout (2,499,999,744); scenarios counts, counts_cal, counts_clock_loss,
   counts_p3 and counts_p4 compare every closing header's counts with a probe of the aligner
-  output, and every scenario's checker does the same; planted fault 7 lies in the count path.
+  output, and every scenario's checker does the same; planted fault 7 lies in the count path. At
+  full size `make release-rate` runs scenario counts_saturated, with full-scale codes at 8,192, 981 to
+  982, 122 and 15 to 16 an integration on inputs 0 to 3 and input 2 saturated in all 249,856 samples of one
+  integration: on fe377bd all 19 closing headers' counts equal the probe, the saturation counts of
+  all 18 bit-exact integrations equal the model's samples, and the rate rules hold (16 back to back,
+  readout 578.5 us mean) in 70 min 26 s (run record "Full-length rate run", section 5).
 - Silent failures fixed: the lost-word hold in the aligner (capture latency 30), a 19-tap guard band,
   the solver's point checks with MIN_POWER per frame and SOLVER_STATUS (no swap after a refused
   point), the update record checked before REBOOT, the keep-alive, the JEDEC capacity check (16 MiB
@@ -228,8 +233,9 @@ Since release 1.0:
   reset's integrations with zero fields (known issue 25, make sim-counts-second-reset).
 - The counts cost 42.9% of the science correlator's LUTs and, with the reset-edge snapshot, 16% of
   its flip-flops, against the tenth expected (known issue 3).
-- At full size the saturation counts are checked only at zero, as the full-length rate run plays no
-  full-scale codes; sim-top-full runs the same scenario and was not run apart from it.
+- At full size the flag counts are non-zero only in the flagged first integration of the rate run,
+  where they are checked against the frame probe alone. sim-top-full runs the basic scenario and was
+  not run apart from the rate run.
 
 ## Known issues
 
@@ -328,8 +334,11 @@ Since release 1.0:
     threshold and the refusal on a window overlap have model tests, solver unit testbench cases
     written together with the RTL change, and the solver point testbench written apart from it
     from the specifications (make sim-solver-points). That bench drives the point messages and the
-    correlator sums itself, without the tone table, sequencer or SPI, and no top-level scenario
-    reads a window during an accumulation.
+    correlator sums itself, without the tone table, sequencer or SPI. At the top level, scenario
+    cal_window_overlap (make sim-top) forces the calibration correlators' accumulating net high for
+    four dsp_clk cycles during a window read, since the hand-off never starts an accumulation there,
+    and finds the sweep refused with SOLVER_STATUS 0x20200000, the bank state and set IDs unchanged
+    and the next sweep swapped in as set 0x8001 (run record "Top-level testbench runs", section 14).
 13. SPI_HALF_PERIOD accepts 4 to 255 and refuses smaller values, which break the synthesizer MISO
     budget with the assumed figures (2 ns margin at 4); PLACEMENT_SETTING above 24 and an
     ALIGN_STATE position outside the sample are refused. Every host-set timing field is listed with
@@ -364,16 +373,26 @@ Since release 1.0:
     the deferred sys reset of the register service.
 17. Every frame that begins on the receive pins after power-up is counted once in RX_FRAMES,
     RX_CRC_ERRORS or RX_DROPPED across receive and sys resets (Interface Specification, section
-    5.2). The counting assumes a reset held longer than about six cycles; a receive reset that
-    asserts in the cycle in which a frame closes is sampled without a synchronizer and can count
-    that frame twice or not at all. The rule has no testbench case of its own yet.
+    5.2). The counting assumes a reset held longer than about six cycles. make
+    sim-net-reset-at-close (part of sim-units2) asserts a 20-cycle receive reset at each rgmii_rxc
+    edge from 4 before to 6 after the edge at which the MAC closes a request frame, in that edge's
+    time step and 1.1 ns after it, and all 22 placements count the frame as the rule says: up to
+    the closing cycle the MAC drops it (RX_DROPPED only), from the edge that ends the closing cycle
+    it is in RX_FRAMES and, lost from the receive FIFO, again in RX_DROPPED (run record "Reset
+    ports at the domain reset edges", section 6). The receive reset still reaches the MAC's frame
+    state without a synchronizer while the event registers take the power-up reset only, so a
+    reset that asserts within the setup window of the closing edge can leave the two disagreeing
+    and count the frame twice or not at all. A zero-delay simulation cannot show that race.
 18. The stamp is exact only while the estimate lies within 12 cycles of the true time; with no valid
     input it uses a delay of 12, which holds for a placement from the first lock only; PPS_OFFSET
     steps by two samples, so an odd-sample board offset leaves one sample.
 19. The watchdog counts from the end of the power-on reset, so the host has 60.021 s.
 20. Testbench limits: the calibration probes reach into the design by name; at full size each tone
     segment is 16 frames, so the noise repeats within a point; crossings are tested as bare modules
-    in the reset-port benches, and their release-latency bounds are the benches' own.
+    in the reset-port benches, and their release-latency bounds are the benches' own. The
+    accumulation during a window read of scenario cal_window_overlap is forced on a net inside the
+    design, and the count checks of every scenario use a frame probe that reads the sequencer's frame
+    strobes, sequence number and per-cycle flags by name.
 21. Not mended: the unit testbenches repeat their clock and reset scaffolding, tb_readout_counts
     that of tb_readout and tb_solver_points that of tb_solver_ports and the solver's instance
     connections of ssb_top among them (duplicates lists about

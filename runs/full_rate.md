@@ -69,3 +69,74 @@ changes made after the run above, in 43 min 50 s on the shared machine:
       planted frame gap: refused (longest run of back-to-back complete integrations of 122 frames is 9, at least 10 required)
       planted overrun header: refused (overrun closing headers or flags on seq [9])
       planted readout late: refused (longest run of back-to-back complete integrations of 122 frames is 9, at least 10 required)
+
+## 5 Full-scale codes in the rate run
+
+Until this run the full-size saturation counts were checked only at zero, because the stimulus holds no
+full-scale code. `make release-rate` now runs scenario counts_saturated instead of basic. It is the basic
+flow (bring-up, the time set, host sets 257 and 258 loaded and swapped in) with full-scale codes laid over
+the stimulus by the ADC models, and the same codes laid over the model's samples from the scenario's events.
+The codes were put into the rate run rather than into sim-top-full, because the rate run is already a
+step of `make release` and its 20 ms of device time cost no extra simulation, while sim-top-full is not
+part of the release and would add a simulation of the same length.
+
+| Input | Codes                                                            | Expected an integration of 122 frames |
+|-------|------------------------------------------------------------------|---------------------------------------|
+| 0     | +2047 and -2048 once each in every 61 samples                    | 8,192                                 |
+| 1     | the same in every 509 samples                                    | 981 or 982                            |
+| 2     | the same in every 4,093 samples, and every sample at full scale  | 122, and 249,856 clipped              |
+|       | from stimulus sample 907,470 to 1,411,277 (246 frames)           |                                       |
+| 3     | the same in every 32,749 samples                                 | 15 or 16                              |
+
+In the clipped window each sample of input 2 is +2047 where its stimulus is zero or positive and -2048
+where it is negative. The window starts two frames after the integration that follows the first closing
+header after the time is set and lasts two integrations and two frames, so one integration lies wholly
+inside wherever the boundaries fall.
+
+The scenario's checker (scripts/top_check.py) compares the 15 counts of every closing header with the frame
+probe's sums and the saturation counts of every bit-exact integration with the model's own samples, and
+fails when no bit-exact integration lies wholly in the clipped window. An unflagged integration has every
+flag count zero by the identity with its flags, so its 15 counts are checked against the model without the
+probe. scripts/rate_check.py adds a rule that one integration of the back-to-back run has all 249,856
+samples of input 2 saturated, and a sixth planted fault that takes one from that count. Its record copies
+the checker's count notes and the runner's refusals of corrupted captures, and fails unless the runner
+refused a count changed by one.
+
+The run was made on commit fe377bd (RTL of 1aed3fc), with `make RELEASE_JOBS=2 release-rate` from an empty
+build folder on the shared machine (load about 6 of 15 cores). The target took 4,451 s: 3.7 minutes of
+Verilator build and stimulus, 3,910 s of simulation for 19.6 ms of device time and a 41 s model check.
+
+    PASS  counts_saturated simulation 3909.9 s (exit 0), check  40.6 s (exit 0)
+    PASS  checker rejects a corrupted capture: bin 5 of one data packet changed by one, checker exit 1
+    PASS  checker rejects a count changed by one: saturated_0 of seq 0, checker exit 1
+    top_check counts_saturated: 18 of 18 unflagged integrations equal the model bit for bit (19 closed)
+    top_check counts_saturated: counts: input 2 at full scale for the whole of seq [4], 2048 samples a frame, equal to the model
+    top_check counts_saturated: counts: saturated samples of all closing headers by input: 0: 147614, 1: 17690, 2: 505762, 3: 275
+    top_check counts_saturated: counts: 19 closing headers with 92 bytes and counts agreeing with their flags, 19 equal to the frame probe (frames; 0 frames outside any integration), 18 with saturation equal to the model's samples
+    release-rate: PASS 16 back-to-back integrations of 122 frames (seq 3 to 18), 19 closed, 0 overruns, readout 578.5 us mean, 582.9 us max; saturated samples by input, total (least to most an integration): 0: 131,072 (8,192 to 8,192), 1: 15,708 (981 to 982), 2: 505,516 (122 to 249,856), 3: 244 (15 to 16); input 2 saturated throughout seq [4], wall 70 min 26 s
+      planted whole integration short of one saturated sample: refused (no integration of the run has all 249856 samples of input 2 saturated)
+
+The figures of the run are collected below. The back-to-back and link-load rules hold as in section 2.
+
+| Figure                                               | Value                                       |
+|------------------------------------------------------|---------------------------------------------|
+| Integrations closed, bit-exact                       | 19, 18 (seq 0 is flagged, time unverified)  |
+| Back to back at N = 122                              | 16 (seq 3 to 18), no overrun                |
+| Readout, first data packet to closing header         | 578.5 us mean, 582.9 us max, of 999.4 us    |
+| Closing headers whose 15 counts equal the probe      | 19 of 19                                    |
+| Saturation counts equal to the model's samples       | 18 of 18 bit-exact integrations             |
+| Saturated samples, all 19 headers, inputs 0 to 3     | 147,614, 17,690, 505,762, 275               |
+| Input 2 saturated in every sample                    | seq 4, 249,856 samples                      |
+| Planted faults refused by rate_check.py              | 6 of 6                                      |
+| Wall time (simulation and check, build excluded)     | 70 min 26 s                                 |
+
+By hand, a copy of the capture with saturated_1 of seq 10 raised from 982 to 983 was refused twice by
+top_check.py: `seq 10: counts of the complete closing header differ from the reference of 122 probed
+frames: saturated_1 983 (expected 982)` and `seq 10: saturation counts [8192, 983, 122, 16], the model's
+samples of the integration hold [8192, 982, 122, 16] full-scale codes`.
+
+Not checked: the flag counts at full size are non-zero only in the flagged seq 0 (flag 9) and are checked
+there against the probe alone. The codes enter at the ADC pins, so the count path is exercised from the
+capture on, but the ADC's own clipping behaviour is not modelled beyond the sign rule above. The frame
+probe reads the sequencer's frame strobes, sequence number and per-cycle flags by name; a rework of the
+count path must keep those names or move the probe with it.

@@ -166,3 +166,44 @@ tb_capture's capture reset case and of the SPI port case were not run on a plant
   release edge, and the bank-ready crossing and the register bus master are not tested at all here.
 * The release bounds of section 2 are the testbenches' own. The Clock and Reset Plan names a two-stage
   synchronizer, and reset_sync uses three stages, which adds a cycle to every crossing's release.
+
+## 6 Receive reset at a frame's close
+
+The Interface Specification, section 5.2, requires every frame on the receive pins to be counted once by
+the MAC, in RX_FRAMES, RX_CRC_ERRORS or RX_DROPPED, and once more in RX_DROPPED when a reset loses it after
+RX_FRAMES has counted it. tb_net_link's case "reset_at_close" (make sim-net-reset-at-close, part of
+sim-units2) sends a one-word write request and asserts the receive reset for 20 rgmii_rxc cycles at edge k,
+in the edge's own time step or 1.1 ns after it. Edge 0 is the second rising edge after the last FCS symbol,
+one cycle after the first edge that samples RX_DV low; in the RTL the MAC's closing cycle runs from edge 0
+to edge 1. The counters are read before the request and 3.2 us after the release, and the read itself is
+taken off RX_FRAMES. The rule checked is the one below.
+
+| Request            | RX_FRAMES | RX_CRC_ERRORS | RX_DROPPED |
+|--------------------|-----------|---------------|------------|
+| executed, answered | +1        | +0            | +0         |
+| not executed       | +0 or +1  | +0            | +1         |
+
+On the RTL of 1aed3fc all 22 placements pass:
+
+    receive reset at edge -4         : not executed, RX_FRAMES +0, RX_CRC_ERRORS +0, RX_DROPPED +1
+    ...
+    receive reset at edge 0 + 1.1 ns: not executed, RX_FRAMES +0, RX_CRC_ERRORS +0, RX_DROPPED +1
+    receive reset at edge 1         : not executed, RX_FRAMES +1, RX_CRC_ERRORS +0, RX_DROPPED +1
+    ...
+    receive reset at edge 6 + 1.1 ns: not executed, RX_FRAMES +1, RX_CRC_ERRORS +0, RX_DROPPED +1
+    receive reset at a frame's close: 22 of 22 placements counted as the rule says
+
+From edge -4 to edge 0 plus 1.1 ns the MAC drops the frame as cut. From edge 1 on it has judged the frame
+good, and the receive reset, which resets the receive FIFO on both sides, takes it before the parser, so it
+is counted again. No placement executes the request, because at edge 6 the frame is still in the FIFO or
+the parser, which the reset empties.
+
+On a copy of the RTL in which net_rgmii_rx clears its owed frame at the frame's last symbol instead of at
+its close, the sweep failed at edge 0 and at edge 0 plus 1.1 ns with RX_FRAMES +0, RX_CRC_ERRORS +0 and
+RX_DROPPED +0 (20 of 22 placements), as expected.
+
+The simulation has no delays, so every flip-flop sees the reset on the same side of an edge. The MAC's
+frame state takes the receive reset asynchronously and unsynchronized while its event registers take the
+power-up reset only; in the device a reset edge within the setup window of the closing edge can reach
+the two groups on different sides of it, which the sweep cannot show. Resets held for fewer than about six
+cycles were not swept.

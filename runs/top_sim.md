@@ -399,3 +399,48 @@ that finds the loss. word_loss passed with it on the same tree (1,867 us of devi
 unflagged integrations bit-exact, and every frame in doubt of its 12 losses had its valid bit low. Its cases
 follow one another within an integration, so the clean integration after a relock is checked only where the
 next case leaves a whole one (3 of 12); the scenario's final clean integration covers the rest.
+
+## 14 Full-scale codes and a window read during an accumulation
+
+Two scenarios were added to `make sim-top`. counts_saturated is the basic flow with full-scale codes on every
+input: +2047 and -2048 once each in every period of 61, 509, 4,093 and 32,749 stimulus samples on inputs 0
+to 3, and input 2 clipped (every sample at +2047 or -2048 with the sign of its stimulus) for 2N + 2 frames
+from two frames after the integration that follows the first closing header after the time is set, so that
+one whole integration lies inside wherever the boundaries fall. The checker's model plays the same codes
+from the scenario's events, compares every closing header's counts with the frame probe and the saturation
+counts of every bit-exact integration with the model's own samples, and fails when no bit-exact
+integration lies wholly inside the clipped window. `make release-rate` runs the same scenario at full size
+(run record "Full-length rate run", section 5).
+
+cal_window_overlap runs the short sweep of scenario cal, and once the read engine has read the first bin of
+the first window of USB point 1, the bench forces the calibration correlators' accumulating net high for four
+dsp_clk cycles. The hand-off never starts an accumulation while a window is read, so only a forced net can
+make the case. The window sums are unchanged, so the overlap alone must refuse the sweep. The scenario
+requires SOLVER_STATUS to read outcome 2 with bit 21 and no other of bits 21 to 0, BANK_STATE and SET_IDS
+unchanged, three more integrations under the set in use, and then a good sweep that swaps to solver set
+0x8001. The calibration checker treats a sweep with a forced overlap as refused, so any coefficient write or
+solver bank-ready before the next sweep fails, and it requires the SOLVER_STATUS read after the overlap to
+show bit 21 and outcome 2.
+
+Both ran on the working tree of fe377bd (RTL of 1aed3fc) with the runner's --jobs 2 on the shared machine:
+
+    PASS  counts_saturated simulation  298.6 s (exit 0), check   2.8 s (exit 0)
+    PASS  cal_window_overlap simulation  270.9 s (exit 0), check   2.4 s (exit 0)
+    top_check counts_saturated: 24 of 24 unflagged integrations equal the model bit for bit (35 closed)
+    top_check counts_saturated: counts: input 2 at full scale for the whole of seq [22], 128 samples a frame, equal to the model
+    top_check counts_saturated: counts: saturated samples of all closing headers by input: 0: 9684, 1: 1161, 2: 24964, 3: 18
+    top_check counts_saturated: counts: 35 closing headers with 92 bytes and counts agreeing with their flags, 35 equal to the frame probe (frames; 0 frames outside any integration), 24 with saturation equal to the model's samples
+    top_check cal_window_overlap: sweep ending at 604270 ns refused: 0 points, a window read during an accumulation at 528686 ns
+    top_check cal_window_overlap: calibration: 32 windows and 16 points of 16 handed over equal the model bit for bit, 256 coefficient writes equal the model's interpolation, solver sets ['0x8001']
+    top_check cal_window_overlap: window overlaps: 1 sweeps with a window read during an accumulation, each refused with SOLVER_STATUS bit 21
+
+The SOLVER_STATUS read after the overlap was 0x20200000. The runner refused a corrupted copy of each capture:
+
+| Corruption                                                       | First failure naming it |
+|------------------------------------------------------------------|-------------------------|
+| saturated_0 of the closing header of seq 6 changed by one         | `seq 6: counts of the overrun closing header differ from the reference of 4 probed frames: saturated_0 1 (expected 0)` |
+| the SOLVER_STATUS event after the overlap without bit 21          | `window read during an accumulation at 528686 ns: SOLVER_STATUS 20000000 (answer 0), expected bit 21 and outcome 2` |
+
+basic, whose body was split into its bring-up and a task of the two coefficient loads that
+counts_saturated shares, was run again alone on the same binary and passed (256 s of simulation, 24 of 24
+unflagged integrations bit-exact, the corrupted copy refused). The whole set of 31 scenarios was not run.
