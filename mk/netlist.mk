@@ -4,7 +4,7 @@
 
 # Both checks build the CI size of the top, with the parameters tb_top sets
 NETLIST_PARAMETERS := LOG2_BINS=6 N_MIN_FRAMES=4 TICKS_PER_SECOND=12500 POR_LOG2=10 LOG2_PPS_WAIT=17
-NETLIST_PARAMETERS += LAMP_HOLD_CYCLES=16
+NETLIST_PARAMETERS += LAMP_HOLD_CYCLES=16 PHY_RESET_CYCLES=256 PHY_WAIT_CYCLES=512 PHY_POLL_CYCLES=8192
 NETLIST_SLANG      := $(addprefix -G ,$(NETLIST_PARAMETERS))
 NETLIST_RTL_FILES  := $(wildcard rtl/*/*.sv rtl/*/*.svh)
 NETLIST_CELLS      := $$(yosys-config --datdir)/ecp5

@@ -11,7 +11,7 @@ SIM2_VERILATOR := verilator --binary --timing -j $(SIM2_JOBS) --quiet --MAKEFLAG
                   --timescale 1ns/1ps --x-assign unique --x-initial unique
 SIM2_RUN_FLAGS := +verilator+quiet +verilator+rand+reset+2 +verilator+seed+1
 
-SIM_UNITS2_TARGETS := sim-system sim-sequencer sim-net sim-readout sim-capture sim-crossing-resets sim-solver-ports
+SIM_UNITS2_TARGETS := sim-system sim-phy-management sim-sequencer sim-net sim-readout sim-capture sim-crossing-resets sim-solver-ports
 
 .PHONY: sim-units2 $(SIM_UNITS2_TARGETS)
 
@@ -39,6 +39,24 @@ sim-system: $(SIM2)/system/Vtb_system ## system block, domain resets, watchdog, 
 $(SIM2)/system/Vtb_system: $(SIM2_SYSTEM_SOURCES) mk/sim_units2.mk
 	mkdir -p $(@D)
 	$(SIM2_VERILATOR) --top-module tb_system -Mdir $(@D)/obj -o ../Vtb_system $(SIM2_SYSTEM_SOURCES)
+
+# ----------------------------------------------------------------------------
+# PHY management block against a clause 22 PHY
+# ----------------------------------------------------------------------------
+SIM2_PHY_SOURCES := $(SIM2_RTL)/common/ssb_pkg.sv $(SIM2_RTL)/system/system_pkg.sv \
+                    $(SIM2_RTL)/common/sync_bit.sv $(SIM2_RTL)/system/mdio_master.sv \
+                    $(SIM2_RTL)/system/phy_management.sv \
+                    tb/common/reg_bus_driver.sv tb/system/mdio_phy_model.sv tb/system/tb_phy_management.sv
+
+# The PHY answers at the shortest and the longest clause 22 output delay
+sim-phy-management: $(SIM2)/phy/Vtb_phy_management ## PHY management: start-up, poll, link status, host requests, PHY reset
+	$(SIM2)/phy/Vtb_phy_management $(SIM2_RUN_FLAGS) +phy_delay_ns=0
+	$(SIM2)/phy/Vtb_phy_management $(SIM2_RUN_FLAGS) +phy_delay_ns=300
+
+$(SIM2)/phy/Vtb_phy_management: $(SIM2_PHY_SOURCES) mk/sim_units2.mk
+	mkdir -p $(@D)
+	$(SIM2_VERILATOR) -Wno-MULTIDRIVEN -Wno-ZERODLY --top-module tb_phy_management -Mdir $(@D)/obj -o ../Vtb_phy_management \
+	    $(SIM2_PHY_SOURCES)
 
 # ----------------------------------------------------------------------------
 # Host link, register service and bus master

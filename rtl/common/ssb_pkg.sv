@@ -58,6 +58,7 @@ package ssb_pkg;
   localparam logic [15:0] REG_BASE_COEF        = 16'h0400;
   localparam logic [15:0] REG_BASE_CALIBRATION = 16'h0500;
   localparam logic [15:0] REG_BASE_FLASH       = 16'h0600;
+  localparam logic [15:0] REG_BASE_PHY         = 16'h0700;
 
   localparam int REG_TIMEOUT_CYCLES = 4096;
 

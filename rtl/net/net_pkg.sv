@@ -36,13 +36,14 @@ package net_pkg;
   // --------------------------------------------------------------------------
   // Register bus targets
   // --------------------------------------------------------------------------
-  localparam int REG_TARGETS        = 6;
+  localparam int REG_TARGETS        = 7;
   localparam int TARGET_SYSTEM      = 0;
   localparam int TARGET_TIMING      = 1;
   localparam int TARGET_ADC         = 2;
   localparam int TARGET_COEF        = 3;
   localparam int TARGET_CALIBRATION = 4;
   localparam int TARGET_FLASH       = 5;
+  localparam int TARGET_PHY         = 6;
 
   // Bus access results returned across the crossing
   localparam logic [1:0] BUS_OK      = 2'd0;
@@ -60,6 +61,7 @@ package net_pkg;
       REG_BASE_COEF[15:8]:        return 3'(TARGET_COEF);
       REG_BASE_CALIBRATION[15:8]: return 3'(TARGET_CALIBRATION);
       REG_BASE_FLASH[15:8]:       return 3'(TARGET_FLASH);
+      REG_BASE_PHY[15:8]:         return 3'(TARGET_PHY);
       default:                    return 3'(REG_TARGETS);
     endcase
   endfunction

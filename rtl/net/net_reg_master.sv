@@ -235,6 +235,7 @@ module net_reg_master #(
       3'd3: {target_ack, target_err, target_rdata} = {reg_response[3].ack, reg_response[3].err, reg_response[3].rdata};
       3'd4: {target_ack, target_err, target_rdata} = {reg_response[4].ack, reg_response[4].err, reg_response[4].rdata};
       3'd5: {target_ack, target_err, target_rdata} = {reg_response[5].ack, reg_response[5].err, reg_response[5].rdata};
+      3'd6: {target_ack, target_err, target_rdata} = {reg_response[6].ack, reg_response[6].err, reg_response[6].rdata};
       default: ;
     endcase
   end

@@ -87,4 +87,40 @@ package system_pkg;
   localparam logic [7:0] OPCODE_ERASE_64K    = 8'hD8;
   localparam logic [7:0] OPCODE_JEDEC_ID     = 8'h9F;
 
+  // --------------------------------------------------------------------------
+  // PHY management block, word offsets from 0x0700
+  // --------------------------------------------------------------------------
+  localparam logic [5:0] PHY_STATUS   = 6'h00;
+  localparam logic [5:0] PHY_ADDRESS  = 6'h01;
+  localparam logic [5:0] MDIO_COMMAND = 6'h02;
+  localparam logic [5:0] MDIO_RESULT  = 6'h03;
+  localparam logic [5:0] PHY_RESET    = 6'h04;
+  localparam logic [5:0] PHY_COUNTS   = 6'h05;
+
+  localparam logic [31:0] PHY_RESET_KEY = 32'h5048_5952;
+
+  // MDIO_RESULT bits 29:28
+  localparam logic [1:0] MDIO_NONE      = 2'd0;
+  localparam logic [1:0] MDIO_DONE      = 2'd1;
+  localparam logic [1:0] MDIO_NO_ANSWER = 2'd2;
+
+  // PHY_STATUS bits 3:2
+  localparam logic [1:0] SPEED_10   = 2'd0;
+  localparam logic [1:0] SPEED_100  = 2'd1;
+  localparam logic [1:0] SPEED_1000 = 2'd2;
+  localparam logic [1:0] SPEED_NONE = 2'd3;
+
+  // Clause 22 registers and the start-up writes: 1000BASE-T full duplex
+  // only, then auto-negotiation enabled and restarted
+  localparam logic [4:0]  MII_CONTROL          = 5'd0;
+  localparam logic [4:0]  MII_STATUS           = 5'd1;
+  localparam logic [4:0]  MII_ADVERTISE        = 5'd4;
+  localparam logic [4:0]  MII_PARTNER          = 5'd5;
+  localparam logic [4:0]  MII_GIGABIT_CONTROL  = 5'd9;
+  localparam logic [4:0]  MII_GIGABIT_STATUS   = 5'd10;
+
+  localparam logic [15:0] STARTUP_ADVERTISE    = 16'h0001;
+  localparam logic [15:0] STARTUP_GIGABIT      = 16'h0200;
+  localparam logic [15:0] STARTUP_CONTROL      = 16'h1340;
+
 endpackage

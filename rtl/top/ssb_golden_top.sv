@@ -10,7 +10,10 @@ module ssb_golden_top
     parameter logic [15:0] VERSION_MINOR = 16'd0,
     parameter int          POR_LOG2      = 20,
     parameter int          DELAY_CYCLES  = 50_000,
-    parameter int          LAMP_HOLD_CYCLES = 5_000_000
+    parameter int          LAMP_HOLD_CYCLES = 5_000_000,
+    parameter int          PHY_RESET_CYCLES = 500_000,
+    parameter int          PHY_WAIT_CYCLES  = 2_500_000,
+    parameter int          PHY_POLL_CYCLES  = 50_000
 ) (
     input  logic [3:0]  adc_dco,
     input  logic [23:0] adc_data,
@@ -233,8 +236,33 @@ module ssb_golden_top
         .flash_hold_n  (flash_hold_n)
     );
 
+    // ========================================================================
+    // PHY management
+    // ========================================================================
+    logic mdio_out;
+    logic mdio_oe;
+
+    phy_management #(
+        .RESET_CYCLES (PHY_RESET_CYCLES),
+        .WAIT_CYCLES  (PHY_WAIT_CYCLES),
+        .POLL_CYCLES  (PHY_POLL_CYCLES)
+    ) phy_block (
+        .clk          (ctrl_clk),
+        .rst          (power_on_rst),
+        .reg_request  (reg_request[net_pkg::TARGET_PHY]),
+        .reg_response (reg_response[net_pkg::TARGET_PHY]),
+        .phy_reset_n  (phy_reset_n),
+        .mdc          (phy_mdc),
+        .mdio_out     (mdio_out),
+        .mdio_oe      (mdio_oe),
+        .mdio_in      (phy_mdio)
+    );
+
+    assign phy_mdio = mdio_oe ? mdio_out : 1'bz;
+
     for (genvar target = 0; target < net_pkg::REG_TARGETS; target++) begin : g_absent
-        if (target != net_pkg::TARGET_SYSTEM && target != net_pkg::TARGET_FLASH) begin : g_error
+        if (target != net_pkg::TARGET_SYSTEM && target != net_pkg::TARGET_FLASH
+            && target != net_pkg::TARGET_PHY) begin : g_error
             assign reg_response[target] = '{ack: absent_ack[target], err: 1'b1, rdata: 32'd0};
         end
     end
@@ -251,12 +279,6 @@ module ssb_golden_top
     // ========================================================================
     // Idle interfaces and lamps
     // ========================================================================
-    // The PHY leaves reset with the power-on reset, 21 ms after configuration.
-    always_ff @(posedge ctrl_clk)
-        phy_reset_n <= !power_on_rst;
-
-    // phy_mdio is left undriven and held high by its pull-up.
-    assign phy_mdc  = 1'b0;
     assign syn_sclk = 1'b0;
     assign syn_mosi = 1'b0;
     assign syn_cs_n = 1'b1;

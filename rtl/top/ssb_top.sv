@@ -16,7 +16,10 @@ module ssb_top
   parameter logic [31:0] WATCHDOG_CYCLES  = 32'd3_000_000_000,
   parameter int          DELAY_CYCLES     = 50_000,
   parameter int          LAMP_HOLD_CYCLES = 5_000_000,
-  parameter int          KEEPALIVE_UNIT   = 50_000
+  parameter int          KEEPALIVE_UNIT   = 50_000,
+  parameter int          PHY_RESET_CYCLES = 500_000,
+  parameter int          PHY_WAIT_CYCLES  = 2_500_000,
+  parameter int          PHY_POLL_CYCLES  = 50_000
 ) (
   input  logic [3:0]  adc_dco,
   input  logic [23:0] adc_data,
@@ -810,12 +813,30 @@ module ssb_top
     .reg_response        (reg_response)
   );
 
-  // No MDIO master is built: the PHY runs from its strap settings. The PHY is
-  // reset only at power-up, because a sys reset pulse is shorter than the
-  // PHY's reset time.
-  assign phy_mdc     = 1'b0;
-  assign phy_mdio    = 1'bz;
-  assign phy_reset_n = !power_on_rst;
+  // ==========================================================================
+  // PHY management
+  // ==========================================================================
+  // Cleared at power-up only, and it resets nothing but the PHY
+  logic mdio_out;
+  logic mdio_oe;
+
+  phy_management #(
+    .RESET_CYCLES (PHY_RESET_CYCLES),
+    .WAIT_CYCLES  (PHY_WAIT_CYCLES),
+    .POLL_CYCLES  (PHY_POLL_CYCLES)
+  ) u_phy (
+    .clk          (ctrl_clk),
+    .rst          (power_on_rst),
+    .reg_request  (reg_request[net_pkg::TARGET_PHY]),
+    .reg_response (reg_response[net_pkg::TARGET_PHY]),
+    .phy_reset_n  (phy_reset_n),
+    .mdc          (phy_mdc),
+    .mdio_out     (mdio_out),
+    .mdio_oe      (mdio_oe),
+    .mdio_in      (phy_mdio)
+  );
+
+  assign phy_mdio = mdio_oe ? mdio_out : 1'bz;
 
   // ==========================================================================
   // System block, flash and reboot

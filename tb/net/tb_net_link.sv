@@ -585,10 +585,10 @@ module tb_net_link;
     seq++;
 
     // Addresses the service refuses itself, and a target's error
-    transact(request_payload(seq, OP_READ, 1, 32'h0000_0700), response);
+    transact(request_payload(seq, OP_READ, 1, 32'h0000_0800), response);
     expect_rx_frames++;
     expect_requests++;
-    expect_response(response, seq, OP_READ, STATUS_BAD_ADDRESS, 0, 32'h0000_0700, "read of block 0x0700");
+    expect_response(response, seq, OP_READ, STATUS_BAD_ADDRESS, 0, 32'h0000_0800, "read of block 0x0800");
     seq++;
     transact(request_payload(seq, OP_READ, 1, 32'h0000_0202), response);
     expect_rx_frames++;
@@ -1135,7 +1135,7 @@ module tb_net_link;
     reset_write_case(16'h0580, 16, 8,  1'b0, 16, STATUS_OK, "sys reset at word 8 of 16");
     reset_write_case(16'h05C0, 16, 15, 1'b0, 16, STATUS_OK, "sys reset at the last of 16 words");
     reset_write_case(16'h0380, 16, -1, 1'b0, 16, STATUS_OK, "sys reset while the response of 16 words is sent");
-    reset_write_case(16'h06F8, 4,  0,  1'b0, 2,  STATUS_BAD_ADDRESS,
+    reset_write_case(16'h07F8, 4,  0,  1'b0, 2,  STATUS_BAD_ADDRESS,
                      "sys reset at the first of 4 words, the third without a target");
 
     // A word that times out keeps the request running for 4,096 cycles

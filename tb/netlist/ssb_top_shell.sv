@@ -12,7 +12,10 @@ module ssb_top #(
   parameter int TICKS_PER_SECOND = `NETLIST_TICKS_PER_SECOND,
   parameter int POR_LOG2         = `NETLIST_POR_LOG2,
   parameter int LOG2_PPS_WAIT    = `NETLIST_LOG2_PPS_WAIT,
-  parameter int LAMP_HOLD_CYCLES = `NETLIST_LAMP_HOLD_CYCLES
+  parameter int LAMP_HOLD_CYCLES = `NETLIST_LAMP_HOLD_CYCLES,
+  parameter int PHY_RESET_CYCLES = `NETLIST_PHY_RESET_CYCLES,
+  parameter int PHY_WAIT_CYCLES  = `NETLIST_PHY_WAIT_CYCLES,
+  parameter int PHY_POLL_CYCLES  = `NETLIST_PHY_POLL_CYCLES
 ) (
   input  logic [3:0]  adc_dco,
   input  logic [23:0] adc_data,
@@ -46,7 +49,9 @@ module ssb_top #(
   initial
     if (LOG2_BINS != `NETLIST_LOG2_BINS || N_MIN_FRAMES != `NETLIST_N_MIN_FRAMES ||
         TICKS_PER_SECOND != `NETLIST_TICKS_PER_SECOND || POR_LOG2 != `NETLIST_POR_LOG2 ||
-        LOG2_PPS_WAIT != `NETLIST_LOG2_PPS_WAIT || LAMP_HOLD_CYCLES != `NETLIST_LAMP_HOLD_CYCLES)
+        LOG2_PPS_WAIT != `NETLIST_LOG2_PPS_WAIT || LAMP_HOLD_CYCLES != `NETLIST_LAMP_HOLD_CYCLES ||
+        PHY_RESET_CYCLES != `NETLIST_PHY_RESET_CYCLES || PHY_WAIT_CYCLES != `NETLIST_PHY_WAIT_CYCLES ||
+        PHY_POLL_CYCLES != `NETLIST_PHY_POLL_CYCLES)
       $fatal(1, "ssb_top_shell: tb_top parameters differ from those of the synthesized netlist");
 
   ssb_top_netlist u_netlist (.*);

@@ -160,7 +160,7 @@ task automatic link_cases();
   // Plain access, bad address
   host.write(SYS_SCRATCH, 32'hA5A5_0001);
   expect_read(SYS_SCRATCH, 32'hA5A5_0001);
-  host.read('h0700, value, 1);
+  host.read('h0800, value, 1);
   host.read('h0102, value, 1);
   expect_read(SYS_DEVICE_ID, 32'h5353_4231);
 

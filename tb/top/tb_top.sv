@@ -28,6 +28,9 @@ module tb_top;
   parameter int LOG2_PPS_WAIT    = 17;
   parameter int SEGMENT_LIMIT    = 1 << 20;
   parameter int LAMP_HOLD_CYCLES = 16;
+  parameter int PHY_RESET_CYCLES = 256;
+  parameter int PHY_WAIT_CYCLES  = 512;
+  parameter int PHY_POLL_CYCLES  = 8192;
 
   localparam int BINS       = 1 << LOG2_BINS;
   localparam int FRAME_NS   = 8 * BINS;
@@ -121,7 +124,10 @@ module tb_top;
     .TICKS_PER_SECOND (TICKS_PER_SECOND),
     .POR_LOG2         (POR_LOG2),
     .LOG2_PPS_WAIT    (LOG2_PPS_WAIT),
-    .LAMP_HOLD_CYCLES (LAMP_HOLD_CYCLES)
+    .LAMP_HOLD_CYCLES (LAMP_HOLD_CYCLES),
+    .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
+    .PHY_WAIT_CYCLES  (PHY_WAIT_CYCLES),
+    .PHY_POLL_CYCLES  (PHY_POLL_CYCLES)
   ) dut (.*);
 `endif
 

@@ -165,6 +165,7 @@ module tb_four_state;
       expect_known("rgmii_tx_ctl", rgmii_tx_ctl, 1'b0);
       expect_known("phy_mdc", phy_mdc, 1'b0);
       expect_known("phy_reset_n", phy_reset_n, 1'b0);
+      expect_known("phy_mdio", phy_mdio, 1'b1);
       expect_known("flash_cs_n", flash_cs_n, 1'b0);
       expect_known("flash_cclk", flash_cclk, 1'b0);
       expect_known("flash_wp_n", flash_wp_n, 1'b0);
@@ -188,16 +189,14 @@ module tb_four_state;
     end
   endtask
 
-  // phy_mdio is not checked: ssb_top drives the constant 1'bz, which
-  // read_slang turns into 1'bx in the netlist this bench reads.
   initial begin
-    $display("tb_four_state: note phy_mdio not checked (constant 1'bz in ssb_top.sv, 1'bx after read_slang)");
     if (!$value$plusargs("from_us=%f", check_from_ns)) check_from_ns = 40.0;
     if (!$value$plusargs("to_us=%f", check_to_ns)) check_to_ns = 240.0;
     check_from_ns = check_from_ns * 1000.0;
     check_to_ns   = check_to_ns * 1000.0;
 
-    // the power-on reset must end first, seen at phy_reset_n
+    // the power-on reset and the PHY reset pulse after it must end first,
+    // seen at phy_reset_n
     while (phy_reset_n !== 1'b1 && $realtime < check_from_ns) #10.0;
     if (phy_reset_n === 1'b1) begin
       $display("tb_four_state: note phy_reset_n rose at %0.1f ns", $realtime);
