@@ -24,6 +24,8 @@ GOLDEN_RTL := rtl/common/ssb_pkg.sv \
               rtl/system/reset_control.sv \
               rtl/system/system_registers.sv \
               rtl/system/flash_updater.sv \
+              rtl/system/mdio_master.sv \
+              rtl/system/phy_management.sv \
               rtl/top/ssb_clocks.sv \
               rtl/top/rgmii_io.sv \
               rtl/top/ssb_golden_top.sv
@@ -86,12 +88,15 @@ SYSTEM_RTL := rtl/common/ssb_pkg.sv \
               rtl/system/clock_activity.sv \
               rtl/system/reset_control.sv \
               rtl/system/system_registers.sv \
-              rtl/system/flash_updater.sv
+              rtl/system/flash_updater.sv \
+              rtl/system/mdio_master.sv \
+              rtl/system/phy_management.sv
 
 .PHONY: system-ooc
 system-ooc: $(SYSTEM_OOC)/system_registers.report.json \
             $(SYSTEM_OOC)/flash_updater.report.json \
-            $(SYSTEM_OOC)/reset_control.report.json  ## time the system units alone
+            $(SYSTEM_OOC)/reset_control.report.json \
+            $(SYSTEM_OOC)/phy_management.report.json  ## time the system units alone
 	grep -H -E 'Max frequency|TRELLIS_COMB:|TRELLIS_FF:|TRELLIS_RAMW:' $(SYSTEM_OOC)/*.nextpnr.log | sed 's/Info: //'
 
 $(SYSTEM_OOC)/%.synth.json: $(SYSTEM_RTL) mk/golden.mk

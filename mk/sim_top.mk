@@ -78,6 +78,7 @@ SIM_GOLDEN_RTL := rtl/common/ssb_pkg.sv rtl/net/net_pkg.sv rtl/system/system_pkg
                   rtl/net/net_registers.sv rtl/net/net_reset_drops.sv rtl/net/net_tx.sv \
                   rtl/net/net_link.sv rtl/system/clock_activity.sv rtl/system/reset_control.sv \
                   rtl/system/system_registers.sv rtl/system/flash_updater.sv \
+                  rtl/system/mdio_master.sv rtl/system/phy_management.sv \
                   rtl/top/ssb_clocks.sv rtl/top/rgmii_io.sv rtl/top/ssb_golden_top.sv
 
 $(SIM_TOP)/golden/Vtb_top: $(SIM_GOLDEN_RTL) $(SIM_TOP_PRIMITIVES) $(SIM_TOP_DEPENDS)

@@ -29,12 +29,13 @@ module mdio_master (
   // ==========================================================================
   // MDC is ctrl_clk / 24, low for phases 0 to 11 and high for 12 to 23. MDIO
   // changes one cycle after MDC falls. A read bit is taken by the input
-  // synchronizer at the edge that raises MDC, before the rise reaches the
-  // PHY, and is used two cycles later.
+  // synchronizer one cycle before the edge that raises MDC, which leaves
+  // 20 ns of hold against a PHY that answers with no output delay, and is
+  // used two cycles later.
   localparam int          PERIOD       = 24;
   localparam logic [4:0]  PHASE_DRIVE  = 5'd0;
   localparam logic [4:0]  PHASE_RISE   = 5'd11;
-  localparam logic [4:0]  PHASE_SAMPLE = 5'd13;
+  localparam logic [4:0]  PHASE_SAMPLE = 5'd12;
   localparam logic [4:0]  PHASE_LAST   = 5'(PERIOD - 1);
 
   // Bit positions in the frame. An idle bit with MDIO released follows
