@@ -31,7 +31,7 @@ solver_clk     62.5 MHz           PLL A CLKOS, phase-aligned with dsp_clk  coeff
 sys_clk        125 MHz            PLL B CLKOP, from osc_50m                RGMII transmit, UDP, packet arbiter
 tx_clk_90      125 MHz, +90 deg   PLL B CLKOS                              forwarded rgmii_txc only (one ODDRX1F)
 ctrl_clk       50 MHz             osc_50m through a DCCA                   register bus, flash SPI master, clock monitors,
-                                                                           flash updater
+                                                                           flash updater, PHY management (MDIO master)
 rgmii_rxc      125 MHz            PHY, on PCLKT1_0                         receive MAC, receive FIFO write side
 ref_10m        10 MHz             reference, on ULC_GPLL1T_IN              PLL A only
 =============  =================  =======================================  ==============================================
@@ -165,6 +165,7 @@ X25   dsp_clk to sys_clk       abort limit and reset records of the readout,    
 X26   dsp_clk to sys_clk       count words of the reset records, held bus,       toggle on 2 flops            8.0 ns
                                power-up domains
 X27   sys_clk to dsp_clk       acknowledges of X25 and X26                       2 flops                      8.0 ns
+X28   pin to ctrl_clk          phy_mdio, read bits of the PHY                    2 flops                      none
 ====  =======================  ================================================  ===========================  ==========
 
 nextpnr reports one worst routed delay for each ordered pair of clocks, so the
@@ -188,6 +189,14 @@ flip-flops, and the source's load strobe reaches only the request bit.
 The EBR of X5 has one clock per port, so no fabric path joins the two domains
 through the memory. The ownership rules of the coefficient banks keep port A
 from reading a bank while port B writes it.
+
+phy_mdio (X28) is sampled in ctrl_clk at a fixed point of the bit that the
+device itself clocks on phy_mdc, so its timing is a budget (Pin and Bank Plan,
+section 7.9) rather than a crossing bound. The two flops only keep a PHY that
+drives the bus at any other time from reaching the block's logic as a
+metastable value. The PHY management block sits in ctrl_clk and reaches the
+register service through the register crossings X13 and X14, as the other
+ctrl_clk blocks do.
 
 X25 and X26 are built on cdc_word and are reset only at power-up, so a DSP or
 sys reset cannot cut a word off. Their pair bounds are those of X9 and X10. The
@@ -233,8 +242,9 @@ sys            sys_clk        register command, sys_locked low              fram
 receive        rgmii_rxc      register command, loss of rgmii_rxc seen      frames in flight are dropped and counted.
                               by its monitor
 control        ctrl_clk       configuration, watchdog, host command         the register bus, flash SPI master and flash
-                                                                            updater restart. The ADC clock monitors, which
-                                                                            power-up alone clears, and the other domains run on.
+                                                                            updater restart. The ADC clock monitors and the
+                                                                            PHY management block, which power-up alone
+                                                                            clears, and the other domains run on.
 =============  =============  ============================================  ==================================================
 
 The local copies are these.

@@ -108,11 +108,13 @@ rgmii_txd[1]  out  LVCMOS25     B16   transmit data, fast slew
 rgmii_txd[2]  out  LVCMOS25     C16   transmit data, fast slew
 rgmii_txd[3]  out  LVCMOS25     A16   transmit data, fast slew
 rgmii_tx_ctl  out  LVCMOS25     A17   transmit enable and error, fast slew
-phy_mdc       out  LVCMOS25     B17   management clock, 2.5 MHz at most
-phy_mdio      io   LVCMOS25     C17   management data, pulled up
-phy_reset_n   out  LVCMOS25     D17   PHY reset, low active, low for the power-up
-                                      reset only (21 ms after configuration), also
-                                      in the golden image
+phy_mdc       out  LVCMOS25     B17   management clock, ctrl_clk / 24 (2.083 MHz)
+                                      during a frame, low between frames
+phy_mdio      io   LVCMOS25     C17   management data, pulled up, driven by the
+                                      device only during its own bits
+phy_reset_n   out  LVCMOS25     D17   PHY reset, low active, driven by the PHY
+                                      management block (section 5.9) in both
+                                      images
 ============  ===  ===========  ====  ===================================================
 
 2.4 Flash, reboot and status
@@ -279,7 +281,7 @@ Code  Name                Meaning
 ====  ==================  ==========================================================================
 0     ok                  every word completed
 1     bad address         a word's address is not a multiple of 4, is 0x10000 or above, lies in a
-                          block that does not exist (0x0700 to 0xFFFF), or is an offset of the
+                          block that does not exist (0x0800 to 0xFFFF), or is an offset of the
                           network block that has no register, or the word writes a read-only
                           network register
 2     target unavailable  the block's unit answered a word with an error: its domain is in reset or
@@ -540,14 +542,15 @@ coefficients             0x0400          solver_clk         solver reset, also a
                                                             and MIN_POWER power-up only)
 calibration              0x0500          dsp_clk            power-up only (status with the DSP reset)
 flash                    0x0600          ctrl_clk           control reset
+PHY management           0x0700          ctrl_clk           power-up only
 =======================  ==============  =================  =========================================
 
 The register service runs in sys_clk and passes each word of a request to the
-ctrl_clk register bus, which serves the system, ADC and flash blocks itself
-and passes timing, coefficient and calibration words across to their domains.
-The network block is served in sys_clk directly. The system and ADC blocks
-answer in the cycle after the word reaches the bus and the flash block two
-cycles after it. A word to the timing or calibration block takes about 12
+ctrl_clk register bus, which serves the system, ADC, flash and PHY management
+blocks itself and passes timing, coefficient and calibration words across to
+their domains. The network block is served in sys_clk directly. The system,
+ADC and PHY management blocks answer in the cycle after the word reaches the
+bus and the flash block two cycles after it. A word to the timing or calibration block takes about 12
 ctrl_clk cycles and a word to the coefficient block about 10 when the domain
 runs.
 
@@ -568,9 +571,9 @@ unless the solver reset is seen first, which answers it with an error. The
 bus answers with an error after 4,096 ctrl_clk cycles (81.92 us) without an
 answer, which no block reaches while ctrl_clk runs. The ADC block refuses
 only the registers that need a domain that is not running (section 5.4). In
-the golden image only the system, network and flash blocks exist, and a word
-to any other block is answered with status 2 in the cycle after it reaches
-the bus.
+the golden image only the system, network, flash and PHY management blocks
+exist, and a word to any other block is answered with status 2 in the cycle
+after it reaches the bus.
 
 Reset values below are those after the reset named in the table above. A
 register marked "power-up" keeps its value through every domain reset. Access
@@ -731,7 +734,8 @@ ctrl_clk cycles, and no other domain sees it. Its effects are the following.
 
 The ADC block settings (ALIGN_STATE, BASE_TAP, PLACEMENT_SETTING and MEASURE),
 the stored alignment state and lock decisions, the clock monitors, the
-capture logic, the aligner and every other domain run on, so every input stays
+capture logic, the aligner, the PHY management block with its frames and
+reset pulse, and every other domain run on, so every input stays
 locked and placed and the integrations in progress are not flagged by it.
 STATUS bit 2 and bit 8 of an ADC input read 0 for up to 64 ctrl_clk cycles
 after the release, until the next status word of the domain arrives.
@@ -1389,6 +1393,151 @@ KEEPALIVE bits 15:0 with bit 16     10 to 65,535 ms         the 1.1 ms that the 
                                                             would not outlast with room for retries
 ==================================  ======================  ===============================================
 
+5.9 PHY management block, 0x0700
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The PHY management block drives the management interface of the Ethernet
+PHY (clause 22 of IEEE 802.3) and its reset pin. After every PHY reset it
+makes the PHY advertise 1000BASE-T full duplex only and restart
+auto-negotiation, and then it polls the link every millisecond. The host can
+read and write any PHY register and pulse the PHY reset. The block is present
+in both images and is served in ctrl_clk. Its registers, its frames and its
+reset pulse are cleared at power-up only, so no domain reset, the control
+reset included, changes or cuts them. A PHY reset and a link that cannot
+carry the host link stop and reset nothing else in the device. Both are only
+reported and counted.
+
+The registers are listed below. Every reset value is that of power-up.
+
+=======  ============  =====  =====  ======  ==============================================================
+Address  Register      Bits   Reset  Access  Meaning
+=======  ============  =====  =====  ======  ==============================================================
+0x0700   PHY_STATUS    0      0      RO      link up, register 1 bit 2 at the last poll
+                       1      0      RO      auto-negotiation complete, register 1 bit 5 at the last poll
+                       3:2    3      RO      speed resolved at the last poll: 0 10 Mb/s, 1 100 Mb/s,
+                                             2 1000 Mb/s, 3 none
+                       4      0      RO      full duplex resolved at the last poll
+                       5      0      RO      link usable: bits 0 and 4 set and bits 3:2 reading 2, the only
+                                             mode in which the host link works
+                       6      0      RO      start-up writes done since the last PHY reset pulse
+                       7      1      RO      PHY reset in progress: phy_reset_n low, or the wait after it
+                       8      0      RO      no answer at the last poll: a read of the poll found the
+                                             second turnaround bit high
+0x0704   PHY_ADDRESS   4:0    0      RW      PHY address of the start-up writes and the poll
+0x0708   MDIO_COMMAND  15:0   \-     WO      data of a write
+                       20:16  \-     WO      register
+                       25:21  \-     WO      PHY address
+                       26     \-     WO      1 write, 0 read. The write starts one host frame. It is
+                                             refused while MDIO_RESULT bit 31 is set.
+0x070C   MDIO_RESULT   15:0   0      RO      data of the last host read
+                       29:28  0      RO      outcome of the last host request: 0 none (none has ended
+                                             since the last was accepted), 1 done, 2 no answer (a read
+                                             whose second turnaround bit was high)
+                       30     0      RO      the last host request waited for a frame of the block to end
+                       31     0      RO      busy: a host request waits or runs
+0x0710   PHY_RESET     31:0   \-     WO      0x50485952 ("PHYR") pulls phy_reset_n low for 10 ms, waits
+                                             50 ms and runs the start-up writes again. Any other value, and
+                                             the key while phy_reset_n is low, is refused.
+0x0714   PHY_COUNTS    15:0   0      RO      link losses: polls that found the link down after a poll that
+                                             found it up, held at 65,535
+                       31:16  0      RO      PHY resets: pulses started by PHY_RESET, held at 65,535
+=======  ============  =====  =====  ======  ==============================================================
+
+Every frame has 32 preamble ones, the start 01, the operation (01 write, 10
+read), the PHY address, the register, the turnaround and 16 data bits, each
+field most significant bit first, followed by one bit time with phy_mdio
+released. A bit lasts 24 ctrl_clk cycles (480 ns): phy_mdc is low for 12 and
+high for 12, and it stays low between frames. The device changes phy_mdio one
+cycle after phy_mdc falls and releases it for the turnaround and data of a
+read, so the PHY drives the second turnaround bit and the data. Each read bit
+is taken one cycle before the edge that raises phy_mdc. A frame lasts 1,560
+cycles (31.2 us), and the next frame can begin in the cycle after it ends.
+A read whose second turnaround bit is high has no answer, and its data are
+what the bus held, 0xFFFF with the pull-up alone.
+
+The PHY reset and the start-up run as follows, at the production times. The
+three times are parameters of both top levels (PHY_RESET_CYCLES,
+PHY_WAIT_CYCLES and PHY_POLL_CYCLES), and the top-level testbench sets them
+to 256, 512 and 8,192 cycles.
+
+==============================  ==============================================================================
+Step                            Timing
+==============================  ==============================================================================
+Reset pulse                     phy_reset_n is low from configuration until 500,000 cycles (10 ms) after the
+                                end of the power-on reset, and after an accepted key from the edge that
+                                samples the key for 500,000 cycles.
+Wait                            2,500,000 cycles (50 ms) from the rise of phy_reset_n. PHY_STATUS bit 7 is
+                                set through the pulse and the wait.
+Start-up writes                 register 4 = 0x0001 (selector field only, no 10 or 100 Mb/s ability), then
+                                register 9 = 0x0200 (1000BASE-T full duplex only), then register 0 = 0x1340
+                                (auto-negotiation enabled and restarted, 1000 Mb/s, full duplex), to
+                                PHY_ADDRESS. The first begins in the cycle after the wait, its first phy_mdc
+                                rising edge 2,500,013 cycles after phy_reset_n rises. PHY_STATUS bit 6 sets
+                                in the cycle after the last ends.
+Poll                            reads of registers 1, 5 and 10 at PHY_ADDRESS. The first poll begins 2
+                                cycles after the last start-up write ends, and each later one 50,000 cycles
+                                (1 ms) after the one before. Bits 5:0 and 8 of PHY_STATUS change in the
+                                cycle after the third read ends.
+==============================  ==============================================================================
+
+The speed and duplex are the highest mode of the following list that both
+the advertisement and the partner's abilities hold, and 3 (none) with half
+duplex when there is no such mode or auto-negotiation is not complete. The
+list follows the priority of IEEE 802.3 annex 28B.3 without 100BASE-T2.
+
+==========================  =============================  ==============================
+Mode                        Advertisement                  Partner
+==========================  =============================  ==============================
+1000 Mb/s, full duplex      register 9 bit 9               register 10 bit 11
+1000 Mb/s, half duplex      register 9 bit 8               register 10 bit 10
+100 Mb/s, full duplex       register 4 bit 8               register 5 bit 8
+100 Mb/s, half duplex (T4)  register 4 bit 9               register 5 bit 9
+100 Mb/s, half duplex       register 4 bit 7               register 5 bit 7
+10 Mb/s, full duplex        register 4 bit 6               register 5 bit 6
+10 Mb/s, half duplex        register 4 bit 5               register 5 bit 5
+==========================  =============================  ==============================
+
+The advertisement is the value last written to registers 4 and 9 of the PHY
+at PHY_ADDRESS, by the start-up or by a host write, and the start-up values
+from power-up. A host that writes its own advertisement therefore sees the
+speed that the PHY negotiates with it. A poll in which any read has no answer
+sets bit 8 and reads as link down, negotiation not complete, speed 3 and half
+duplex, since the pull-up alone reads as all ones. Such a poll counts as a
+link loss when the poll before it found the link up.
+
+Bits 5:0 and 8 of PHY_STATUS keep the values of the last whole poll through a
+PHY reset, until the first poll after the start-up writes. That poll counts a
+link loss when it finds the link down and the last poll before the reset had
+found it up.
+
+An MDIO_COMMAND write sampled while bit 31 of MDIO_RESULT is clear is
+accepted. It sets bit 31 and clears bits 30:28 at once, and bits 15:0 change
+only when a read ends. When no frame runs in the cycle after the write is
+sampled, the host frame begins in that cycle, its first phy_mdc rising edge
+13 cycles after the sample, and bit 31 clears 1,562 cycles after the sample.
+When a frame of the block runs then, a start-up write or a poll read, the
+request waits for that frame to end, bit 30 sets, and the host frame goes
+before the next frame of the block. A poll in progress continues after it.
+Requests are also served during the reset pulse and the wait, where a read
+normally has no answer because the PHY is in reset or still starting. A write
+ends with outcome 1.
+
+A PHY_RESET key sampled while phy_reset_n is high, the wait included, is
+accepted. phy_reset_n falls at the edge that samples it, bit 7 sets, bit 6
+clears and PHY_COUNTS bits 31:16 count it. A frame on the wire runs to its
+end. The result of a start-up write or poll read then on the wire is
+dropped, the poll in progress is abandoned, and a host frame ends and reports
+its outcome as usual. The start-up writes and the polls follow the pulse and
+the wait as after power-up.
+
+PHY_ADDRESS takes effect from the next frame that the block begins, so the
+start-up after power-up uses the value written in the first 60 ms. A host on
+a board whose PHY has another address than 0 writes PHY_ADDRESS and then the
+PHY_RESET key. The block answers with status 2 at offsets 0x0718 to 0x07FC,
+which have no register, for a write to PHY_STATUS, MDIO_RESULT or
+PHY_COUNTS, for a refused MDIO_COMMAND and for a refused PHY_RESET value.
+MDIO_COMMAND and PHY_RESET read as zero.
+
 6 Concurrent requests
 ---------------------
 
@@ -1593,3 +1742,34 @@ executes one request at a time and the bus one word at a time.
        cycles left is answered with status 2, as is every system block request
        from the expiry edge on, and PROGRAMN goes low 50,002 cycles after that
        edge. The answer always tells whether the key took effect.
+   * - MDIO_COMMAND written while a host request waits or runs
+     - Refused with status 2, and nothing changes.
+   * - Host request and a frame of the PHY management block, a start-up
+       write or a poll read
+     - The request waits for the frame on the wire to end and goes before
+       the block's next frame, and MDIO_RESULT bit 30 sets. A request whose
+       write is sampled in the cycle in which the block begins a frame waits
+       for that frame. A poll in progress continues after the request, so
+       its reads can fall on either side of a host write.
+   * - Host request waiting when the wait after a PHY reset ends
+     - The request goes first and the start-up writes follow it.
+   * - PHY_RESET key while phy_reset_n is low
+     - Refused with status 2. The pulse keeps its length and is not counted
+       again. A key during the wait is accepted and starts a new pulse.
+   * - PHY_RESET key while a frame is on the wire
+     - The frame runs to its end. A start-up write or poll read has its
+       result dropped and the poll is abandoned, and a host request reports
+       its outcome as usual.
+   * - PHY_ADDRESS written while the block's frames run
+     - The frame on the wire keeps its address, and the block's next frame
+       takes the new one, also within a poll.
+   * - Host write to register 4 or 9 of the PHY at PHY_ADDRESS
+     - The speed and duplex of PHY_STATUS are resolved against the written
+       advertisement from the next poll on. The PHY negotiates with it only
+       after a restart of auto-negotiation, for example a write of 0x1340 to
+       register 0.
+   * - Control reset while a host request waits or runs, or during a PHY
+       reset pulse
+     - The block carries on. An MDIO_COMMAND write answered with status 2
+       because of the reset can have been accepted, so the host reads
+       MDIO_RESULT before it sends the command again.

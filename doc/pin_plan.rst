@@ -266,7 +266,7 @@ Each external interface is budgeted below at the device pins. The ADC, PHY,
 synthesizer, flash and reference distribution are chosen by the board design,
 so their figures are assumed. The ECP5 figures are assumed as well, because
 the data sheet's switching characteristics were not read for this plan.
-Section 7.9 collects the ECP5 figures, which must be replaced by the data
+Section 7.10 collects the ECP5 figures, which must be replaced by the data
 sheet's values for speed grade 8 before sign-off. nextpnr times none of these
 paths, since the edge clocks inside the I/O cells, the forwarded transmit clock
 and the paths between pins and fabric registers are outside its model.
@@ -508,11 +508,82 @@ MISO holds until the next falling edge has reached the flash, two cycles after
 the sample, so its hold margin is 40 ns less the data path. flash_cs_n falls
 six ctrl_clk cycles (120 ns) before the first rising edge, rises three cycles
 (60 ns) after the last falling edge and stays high for at least 160 ns between
-transfers. No MDIO master is built, so phy_mdc is held low and phy_mdio is
-released, and the management interface has no budget.
+transfers.
 
-7.9 ECP5 figures used
-^^^^^^^^^^^^^^^^^^^^^
+7.9 PHY management
+^^^^^^^^^^^^^^^^^^
+
+The PHY management block (Interface Specification, section 5.9) runs the
+clause 22 interface from ctrl_clk. phy_mdc, phy_mdio and its output enable
+leave fabric registers with no logic behind them, and phy_mdio is an LVCMOS25
+tristate pin with a pull-up. A bit lasts 24 ctrl_clk cycles (480 ns, 2.083
+MHz), with phy_mdc low for the first 12 and high for the last 12. phy_mdio
+changes one cycle (20 ns) after phy_mdc falls, so at the device pins it is
+stable 220 ns before and 260 ns after each rising edge. The budget below is
+at the PHY pins for the device's bits and at the sampling register for the
+PHY's bits.
+
+==============================================================  ==============  ========
+Item                                                            Value           Source
+==============================================================  ==============  ========
+phy_mdc period, high and low time                               480, 240,       derived
+                                                                240 ns
+Clause 22 minimum period, high and low time                     400, 160,       clause 22
+                                                                160 ns
+phy_mdio change before the rising edge, 11 cycles               220.0 ns        derived
+phy_mdio change after the rising edge, 13 cycles                260.0 ns        derived
+ctrl_clk register to an LVCMOS25 output pin                     2.0 to 8.0 ns   assumed
+Output skew, phy_mdio against phy_mdc, either way               6.0 ns          derived
+Board skew, either way                                          1.0 ns          assumed
+Setup at the PHY, 220 less skews                                213.0 ns        derived
+Hold at the PHY, 260 less skews                                 253.0 ns        derived
+PHY setup (or hold) requirement                                 10.0 ns         clause 22
+Setup margin                                                    203.0 ns        derived
+Hold margin                                                     243.0 ns        derived
+==============================================================  ==============  ========
+
+The PHY drives each read bit after a rising edge of phy_mdc with an output
+delay of 0 to 300 ns, and the device takes it at the ctrl_clk edge one cycle
+before the edge that raises phy_mdc again. Both times below count from the
+ctrl_clk edge that raised phy_mdc one bit before.
+
+==============================================================  ==============  ========
+Item                                                            Value           Source
+==============================================================  ==============  ========
+ctrl_clk register to the phy_mdc pin, slowest                   8.0 ns          assumed
+Board, each way                                                 1.0 ns          assumed
+PHY clock to phy_mdio valid, slowest                            300.0 ns        clause 22
+phy_mdio pin to the sampling register, with its setup           5.0 ns          assumed
+Bit valid at the sampling register, latest                      315.0 ns        derived
+Sampling edge, 23 cycles                                        460.0 ns        derived
+Setup margin                                                    145.0 ns        derived
+ctrl_clk register to the phy_mdc pin, fastest                   2.0 ns          assumed
+Board and PHY clock to output, fastest                          0.0 ns          assumed
+Next bit at the sampling register, earliest, one bit later      482.0 ns        derived
+Hold requirement of the sampling register at the pin            1.0 ns          assumed
+Hold margin                                                     21.0 ns         derived
+==============================================================  ==============  ========
+
+The device releases phy_mdio 260 ns after the rising edge before a read's
+turnaround, and the PHY drives at the earliest just after the next rising
+edge reaches it, 482 ns after that edge, which leaves at least 213 ns between
+the two drivers with the slowest output path. After the last data bit the PHY
+releases at the latest 310 ns after the edge at the device (slowest output
+path, board and output delay, taking its release as slow as its output
+delay), while the device drives the next frame no sooner than 760 ns after
+that edge, because an idle bit follows every frame. The gap is 452 ns.
+
+phy_reset_n leaves a fabric register and is held low for 10 ms by a PHY_RESET
+key, and from configuration until 10 ms after the power-on reset (31 ms in
+all) at power-up. The first start-up write follows 50 ms after phy_reset_n
+rises. The PHY's shortest reset pulse is assumed to be 10 ms and its time
+from the end of reset to a working management interface 50 ms or less, so
+both timings meet the assumptions with no margin and must be checked against
+the PHY's data sheet. A start-up write that the PHY misses shows as
+PHY_STATUS bit 1 staying clear, and the host then writes the PHY_RESET key.
+
+7.10 ECP5 figures used
+^^^^^^^^^^^^^^^^^^^^^^
 
 The ECP5 figures taken in the budgets above are listed below. Each is assumed
 and must be replaced by the data sheet's value for speed grade 8, with the
@@ -532,6 +603,9 @@ Duty-cycle error of a PLL output, per half period              0.100 ns        7
 Fabric register to an LVCMOS33 output pin, with routing        2.0 to 8.0 ns   7.5, 7.8
 Fabric register through USRMCLK to the configuration clock     2.0 to 12.0 ns  7.8
 LVCMOS33 input pin to a fabric register, with its setup        5.0 ns          7.5, 7.8
+Fabric register to an LVCMOS25 output pin, with routing        2.0 to 8.0 ns   7.9
+LVCMOS25 input pin to a fabric register, with its setup        5.0 ns          7.9
+Hold requirement of a fabric register at an LVCMOS25 input     1.0 ns          7.9
 PLL input period jitter tolerance                              0.400 ns        7.6
 PLL input duty cycle range                                     40 to 60 %      7.6
 PLL A output phase wander against its input                    0.300 ns        7.7

@@ -49,7 +49,7 @@ Stage  Unit                                                               Count 
 7      Calibration correlator (auto and cross of I, Q)                    2      dsp_clk
 8      Coefficient solver (peak pick, complex divide, interpolation)      1      solver_clk
 9      Timing, integration and tone sequencer                             1      dsp_clk
-10     Ethernet MAC, ARP, UDP, register bus, flash updater                1      rgmii_rxc, sys_clk, ctrl_clk
+10     Ethernet MAC, ARP, UDP, register bus, flash, PHY management        1      rgmii_rxc, sys_clk, ctrl_clk
 =====  =================================================================  =====  =============================
 
 dsp_clk is locked to the 10 MHz reference, which also disciplines the ADC
@@ -1395,8 +1395,8 @@ sys             host command (1 ms after its acknowledge),   frames in flight ar
                                                              keeps its sequence number and response. The readout
                                                              FIFO is reset, the integration being sent is closed as
                                                              aborted, and a closing header cut off is sent again.
-                                                             The PHY is not reset, because phy_reset_n follows the
-                                                             power-up reset only.
+                                                             The PHY is not reset, because only power-up and a
+                                                             PHY_RESET write pulse phy_reset_n (section 11).
 receive         host command, loss of rgmii_rxc seen by      frames in flight are dropped and counted.
                 its monitor
 control         host command (1 ms after its acknowledge),   the register bus and the flash updater restart, and the
@@ -1409,8 +1409,9 @@ control         host command (1 ms after its acknowledge),   the register bus an
                                                              flash is idle. The ADC clock monitors, the ADC block
                                                              settings, the alignment state and lock decisions, the
                                                              watchdog, the keep-alive, the reboot, the delayed
-                                                             resets and the other domains run on, so no input
-                                                             loses its lock or placement.
+                                                             resets, the PHY management block and the other
+                                                             domains run on, so no input loses its lock or
+                                                             placement.
 ==============  ===========================================  =============================================================
 
 The clock monitor of an ADC divides cap_clk by 16 and samples the divided
@@ -1425,8 +1426,9 @@ settings of the timing, calibration, network and ADC blocks, the stored
 alignment state of every input with its lock decision, the ADC clock
 monitors, the sticky flags, the tone flag, the packetizer's closing state,
 the register service's kept sequence number and response, the link counters,
-and the watchdog, the confirm bit, the keep-alive and the delayed reboot and
-resets of the system block.
+the watchdog, the confirm bit, the keep-alive and the delayed reboot and
+resets of the system block, and the whole PHY management block with its
+frames and reset pulse.
 
 Every register request completes in ctrl_clk. A request to a block whose domain
 is in reset, whose PLL is unlocked or whose clock is absent is answered with an
@@ -1449,7 +1451,8 @@ absent.
 
 The configuration flash holds two images. The golden image is the same top
 level built without the DSP units. It runs the host link, the register bus,
-the system and network register blocks and the flash updater from the 50 MHz
+the system and network register blocks, the flash updater and the PHY
+management block from the 50 MHz
 oscillator alone, so it answers ARP, register requests and flash updates
 whatever the state of the reference and the ADCs. The primary image is the
 full spectrometer. The flash updater writes only the primary and user data
@@ -1958,3 +1961,29 @@ short size (64 bins, N = 4 frames unless stated).
        FIFO, then a new sweep.
      - The new window receives its own bins in order, no bin of the aborted
        one, and the tone-off word is sent.
+
+11 PHY management
+-----------------
+
+The host link works at 1000 Mb/s, full duplex only, and a PHY left to its
+straps can negotiate a slower link or stop answering, which would leave a
+remote instrument dark with no way to see why. The PHY management block
+therefore drives the PHY's clause 22 management interface and its reset pin
+in both images (Interface Specification, section 5.9).
+
+After power-up and after every PHY reset pulse the block waits 50 ms and then
+writes the PHY's advertisement (register 4) with no 10 or 100 Mb/s ability,
+its 1000BASE-T control (register 9) with full duplex only, and its control
+register (register 0) to enable and restart auto-negotiation. It then reads
+registers 1, 5 and 10 every millisecond and resolves the link, the
+negotiated speed and the duplex into PHY_STATUS, whose bit 5 tells the host
+whether the link can carry the host link. The host can read and write any
+PHY register between the block's own frames and pulse the PHY reset for
+10 ms.
+
+The block is cleared at power-up only, and it resets and stops nothing else.
+A PHY reset and a link that is down or slower than 1000 Mb/s full duplex are
+only reported in PHY_STATUS and counted in PHY_COUNTS. While the link is down
+the readout goes on and its packets are lost on the wire, as with a cable
+pulled out, and a host that sees link losses or PHY resets in PHY_COUNTS
+knows that integrations sent meanwhile may be missing.

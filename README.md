@@ -34,7 +34,7 @@ packing and the boot testbench, and the planted faults run last.
 | make model-test | unit tests of the bit-exact Python model |
 | make pin-check | pin file against the Trellis package database, the bank rules and the clock frequencies |
 | make sim-units | FFT, combiner, science and calibration correlator testbenches, bit for bit against the model, and the solver's point checks |
-| make sim-units2 | system, sequencer, host link, readout, capture and reset-port testbenches |
+| make sim-units2 | system, PHY management, sequencer, host link, readout, capture and reset-port testbenches |
 | make sim-counts | count testbenches: integration control against the model at 64- and 1,024-cycle frames, readout records with a DSP reset at every cycle around them |
 | make sim-counts-outages | readout count testbench with sys_clk stopped or the sys reset held across a DSP reset, and a complete closing header cut off after a DSP reset's limit (part of sim-counts) |
 | make sim-counts-second-reset | the same with a second DSP reset before sys_clk returns, a known miss (known issue 25) |
@@ -291,7 +291,15 @@ Since release 1.0:
    fallback relies on the device following the jump sector. The boot bench models a power cut by
    erasing the rest of the page being programmed; partly programmed bits are not modelled, and the
    keep-alive runs only at a scaled unit of 10 us.
-6. No MDIO master is built; the PHY runs from its strap settings and is reset only at power-up.
+6. The PHY management block (Interface Specification, section 5.9) is checked only by its designer's own
+   unit testbench (make sim-phy-management) against the project's PHY model, at PHY output delays of 0
+   and 300 ns. No testbench written apart from the RTL covers it yet, no top-level scenario has a PHY that
+   answers (the top-level testbench holds phy_mdio up, so every poll there has no answer), and it has not
+   met a real PHY. The PHY's reset pulse and the wait after it rest on assumed PHY figures (10 ms and
+   50 ms) with no margin (Pin and Bank Plan, section 7.9). A clause 22 write has no answer, so PHY_STATUS
+   bit 8 reports only the poll's reads, and a PHY missing at start-up shows at the first poll. The block
+   resolves the speed from registers 5 and 10 only while auto-negotiation is complete, and a PHY forced
+   to a speed by the host reads as speed 3.
 7. The DELAYF tap size is an assumption (25 ps). The default guard band is now 19 taps (0.475 ns),
    which covers drift, jitter and one tap with 0.05 ns margin at that tap size (capture bench case
    "marker drift from the guard band"); r3 runs with 12 taps by a MEASURE write. Before, the guard of 12 taps is 0.125 ns
