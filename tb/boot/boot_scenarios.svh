@@ -1109,6 +1109,9 @@ endtask
 `BOOT_SCENARIO("control_reset_busy", scenario_control_reset_busy())
 
 function automatic bit known_scenario(input string name);
+`ifdef TB_BRIDGE
+  if (name == "serve") return 1'b1;
+`endif
   return name inside {"power_up", "update", "confirm", "bad_image", "truncated", "no_jump", "reboot_busy",
                       "power_cut", "keepalive", "small_flash", "control_reset_busy"};
 endfunction

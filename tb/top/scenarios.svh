@@ -1520,6 +1520,9 @@ endtask
 `endif
 
 function automatic bit known_scenario(input string name);
+`ifdef TB_BRIDGE
+  if (name == "serve") return 1'b1;
+`endif
 `ifdef TB_GOLDEN
   return name == "link";
 `else

@@ -78,10 +78,24 @@ module tb_top;
     );
   end
 
+`ifdef TB_BRIDGE
+  // Virtual device: the bridge takes the pins and the host model idles
+  rgmii_host host (
+    .rgmii_rxc    (),
+    .rgmii_rxd    (),
+    .rgmii_rx_ctl (),
+    .rgmii_txc    (1'b0),
+    .rgmii_txd    (4'h0),
+    .rgmii_tx_ctl (1'b0)
+  );
+
+  rgmii_bridge bridge (
+`else
   rgmii_host #(
     .HOST_MAC (HOST_MAC),
     .HOST_IP  (HOST_IP)
   ) host (
+`endif
     .rgmii_rxc    (rgmii_rxc),
     .rgmii_rxd    (rgmii_rxd),
     .rgmii_rx_ctl (rgmii_rx_ctl),
@@ -211,6 +225,9 @@ module tb_top;
   end
 
   `include "scenarios.svh"
+`ifdef TB_BRIDGE
+  `include "vdev_serve.svh"
+`endif
 `ifndef TB_NETLIST
   `include "probes.svh"
   `include "probes_counts.svh"
