@@ -5,6 +5,8 @@
 VDEV        ?= $(BUILD)/vdev
 VDEV_JOBS   ?= 2
 VDEV_BRIDGE := tb/vdev/rgmii_bridge.sv tb/vdev/udp_bridge.c
+VDEV_RUN    := $(PYTHON) tb/vdev/run_vdev.py --vdev $(VDEV) --jobs $(VDEV_JOBS) --stimulus $(SIM_TOP)/b6/stimulus \
+               --images $(SIM_BOOT)/images
 
 # The testbenches' own command lines, with the job count of this file
 VDEV_TOP_VERILATOR  = $(subst -j $(SIM_TOP_JOBS) ,-j $(VDEV_JOBS) ,$(SIM_TOP_VERILATOR))
@@ -40,3 +42,18 @@ vdev-spectrometer: $(VDEV_DEVICES) ## run the virtual spectrometer until interru
 
 vdev-update: $(VDEV_DEVICES) ## run the virtual update device until interrupted (PORT=21330)
 	$(PYTHON) tb/vdev/vdev.py --vdev $(VDEV) --images $(SIM_BOOT)/images --port $(or $(PORT),21330) update
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+.PHONY: vdev-test vdev-formats vdev-registers
+
+vdev-test: vdev-formats $(VDEV_DEVICES) ## host tools against the virtual devices, with a pass/fail count
+	$(VDEV_RUN)
+
+vdev-formats: ## unit tests of the host's packet and file formats against the model's packet writer
+	$(PYTHON) -m pytest -q -p no:cacheprovider tb/vdev/test_host_formats.py
+
+# The register cases alone, for the planted faults of the host client
+vdev-registers: $(VDEV)/spectrometer/Vtb_top $(SIM_TOP)/b6/stimulus/stimulus.json
+	$(VDEV_RUN) replay restart

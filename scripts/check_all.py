@@ -33,6 +33,9 @@ LANES = [
         ("pack",              "pack",        1200),
         ("boot testbench",    "sim-boot",    1800),
     ],
+    [
+        ("virtual devices",   "vdev-test",   2400),
+    ],
 ]
 LAST = [("planted faults", "faults", 3600)]
 CHECKS = [check for lane in LANES for check in lane] + LAST
