@@ -194,18 +194,19 @@ def command_timing(args):
 # ----------------------------------------------------------------------------
 def command_receive(args):
     settings = StreamSettings(port=args.port, address=args.listen, bins=args.bins, source=args.source)
-    with StreamReceiver(settings) as receiver, IntegrationWriter(args.out, args.group) as writer:
+
+    def written(base, batch):
+        kinds = sorted({i.type_name for i in batch})
+        flagged = sum(1 for i in batch if i.flags)
+        say(f"{os.path.basename(base)}: seq {batch[0].sequence} to {batch[-1].sequence}, {', '.join(kinds)}, "
+            f"{flagged} flagged, set 0x{batch[-1].set_id:04X}")
+    with StreamReceiver(settings) as receiver, \
+            IntegrationWriter(args.out, args.group, background=True, written=written) as writer:
         if args.setup:
             with client_of(args) as client:
                 ip, mac = stream_setup(client, args.stream_ip, receiver.port, args.mac)
             warn(f"stream enabled to {ip}:{receiver.port}, {mac}")
-
-        def handler(integration):
-            writer.write(integration)
-            say(f"seq {integration.sequence} {integration.type_name}, {integration.packets_received}/"
-                f"{integration.packets_sent} packets, set 0x{integration.set_id:04X}, flags "
-                f"0x{integration.flags:04X}{' with problems' if integration.problems else ''}")
-        closed = receiver.run(handler, args.count, args.duration, report=warn)
+        closed = receiver.run(writer.write, args.count, args.duration, report=warn)
     counters = receiver.assembler.counters
     warn(" ".join(f"{name}={value}" for name, value in counters.items()))
     faults = counters["lost_packets"] + counters["lost_closing"] + counters["check_failures"] + counters["malformed"]
@@ -270,6 +271,15 @@ def command_update(args):
             return 0 if result == reg.CHECK_VALID else 1
         if args.action == "reboot":
             say(f"now running: {image_text(updater.reboot())}")
+            return 0
+        if args.action == "start":
+            result = updater.start()
+            for note in result.notes:
+                say(note)
+            if result.fallback:
+                return 1
+            say(f"running the primary image, confirmed"
+                f"{'' if result.watchdog_left is None else f' with {result.watchdog_left:.3f} s left'}")
             return 0
         if args.action == "confirm":
             left = updater.confirm()
@@ -402,7 +412,8 @@ def parser():
     sub.set_defaults(run=command_calibrate)
 
     sub = commands.add_parser("update", help="primary image update")
-    sub.add_argument("action", choices=("run", "write", "status", "check", "reboot", "confirm", "watch"))
+    sub.add_argument("action", choices=("run", "write", "status", "check", "start", "reboot", "confirm",
+                                           "watch"))
     sub.add_argument("image", nargs="?", help="bitstream of the primary image (run, write)")
     sub.add_argument("--no-confirm", action="store_true", help="run: leave the new image unconfirmed")
     sub.add_argument("--wait-fallback", action="store_true", help="run --no-confirm: wait for the golden image")

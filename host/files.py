@@ -4,6 +4,8 @@
 
 import json
 import os
+import queue
+import threading
 import time
 
 import numpy as np
@@ -56,26 +58,43 @@ class IntegrationWriter:
     """Writes integrations in files of `group` integrations each.
 
     Every file pair is written under a temporary name and renamed, so a
-    reader never sees a file half written.
+    reader never sees a file half written. With background set, a thread
+    writes the files, so a receiver is not held up by the disk, and
+    written(base, batch) is then called from that thread.
     """
 
-    def __init__(self, folder, group=1, prefix="ssb"):
+    def __init__(self, folder, group=1, prefix="ssb", background=False, written=None):
         if group < 1:
             raise ValueError("group must be at least 1")
         self.folder = folder
         self.group = group
         self.prefix = prefix
         self.pending = []
-        self.written = []
+        self.files = 0
+        self.last = None
+        self.on_written = written
+        self.failure = None
+        self.queue = None
         os.makedirs(folder, exist_ok=True)
+        if background:
+            self.queue = queue.Queue()
+            self.thread = threading.Thread(target=self._drain, daemon=True)
+            self.thread.start()
 
     def write(self, integration):
+        if self.failure:
+            raise self.failure
         self.pending.append(integration)
         if len(self.pending) >= self.group:
-            self.flush()
+            self._hand_over()
 
     def close(self):
-        self.flush()
+        self._hand_over()
+        if self.queue:
+            self.queue.put(None)
+            self.thread.join()
+        if self.failure:
+            raise self.failure
 
     def __enter__(self):
         return self
@@ -83,10 +102,33 @@ class IntegrationWriter:
     def __exit__(self, *exception):
         self.close()
 
-    def flush(self):
+    def _hand_over(self):
         if not self.pending:
-            return None
+            return
         batch, self.pending = self.pending, []
+        if self.queue:
+            self.queue.put(batch)
+        else:
+            self._written(self._file(batch), batch)
+
+    def _drain(self):
+        while True:
+            batch = self.queue.get()
+            if batch is None:
+                return
+            try:
+                self._written(self._file(batch), batch)
+            except OSError as error:
+                self.failure = error
+                return
+
+    def _written(self, base, batch):
+        self.files += 1
+        self.last = base
+        if self.on_written:
+            self.on_written(base, batch)
+
+    def _file(self, batch):
         stamp = time.strftime("%Y%m%dT%H%M%S", time.gmtime(batch[0].received_time))
         base = os.path.join(self.folder, f"{self.prefix}_{stamp}_{batch[0].sequence:010d}")
         suffix = 0
@@ -105,8 +147,8 @@ class IntegrationWriter:
             else:
                 values = [getattr(i, name) for i in batch]
             arrays[name] = np.asarray(values, dtype=dtype)
-        arrays["spectra"] = np.stack([i.spectra for i in batch]).astype(np.int64)
-        arrays["bin_received"] = np.stack([i.bin_received for i in batch]).astype(np.bool_)
+        arrays["spectra"] = np.stack([i.spectra for i in batch])
+        arrays["bin_received"] = np.stack([i.bin_received for i in batch])
 
         side = {
             "format": FORMAT_NAME,
@@ -116,16 +158,17 @@ class IntegrationWriter:
             "spectra": list(SPECTRUM_NAMES),
             "count_fields": list(COUNT_NAMES),
             "types": list(TYPE_NAMES),
-            "integrations": [_record(i) for i in batch],
         }
         with open(base + ".npz.part", "wb") as handle:
             np.savez(handle, **arrays)
+
+        # one line an integration; the indented encoder is several times slower
         with open(base + ".json.part", "w") as handle:
-            json.dump(side, handle, indent=1)
-            handle.write("\n")
+            handle.write(json.dumps(side)[:-1] + ', "integrations": [\n')
+            handle.write(",\n".join(json.dumps(_record(i)) for i in batch))
+            handle.write("\n]}\n")
         os.replace(base + ".npz.part", base + ".npz")
         os.replace(base + ".json.part", base + ".json")
-        self.written.append(base)
         return base
 
 

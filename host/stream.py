@@ -2,6 +2,7 @@
 # stream.py : spectrum stream packets rebuilt into integrations
 # ============================================================================
 
+import select
 import socket
 import struct
 import time
@@ -38,9 +39,17 @@ FIELD_FLAGS  = (1 << COUNTED_FLAGS) - 1
 SUM_LIMIT = 1 << 53
 SPECTRUM_NAMES = ("USB XX", "USB YY", "USB XY re", "USB XY im", "LSB XX", "LSB YY", "LSB XY re", "LSB XY im")
 
+LEAD         = struct.Struct(">HBBI")
+PLACE        = struct.Struct(">HH")
+FLAGS_OFFSET = 22
+
 HEADER_FIELDS = ("magic", "type", "index", "sequence", "seconds", "ticks", "frames", "set_id", "flags",
                  "first_bin", "bin_count")
 SHARED_FIELDS = ("seconds", "ticks", "frames", "set_id", "delays")
+
+
+def _shared(payload):
+    return payload[8:24] + payload[28:32]
 
 
 def parse_header(payload):
@@ -93,16 +102,28 @@ class Report:
 
 
 class Partial:
-    """Data packets of one integration gathered before its closing header."""
+    """Data packets of one integration gathered before its closing header.
 
-    def __init__(self, sequence, header, layout):
+    The bodies are kept as received and converted once, at the closing
+    header, to keep the work per packet small.
+    """
+
+    def __init__(self, sequence, header, packets):
         self.sequence = sequence
         self.header = header
-        packets, bins = layout
-        self.spectra = np.zeros((SPECTRA, bins), dtype=np.int64)
-        self.received = np.zeros(packets, dtype=bool)
+        self.bodies = [None] * packets
         self.highest = -1
         self.problems = []
+        self.shared = b""
+
+    @property
+    def received(self):
+        return np.array([body is not None for body in self.bodies], dtype=bool)
+
+    def spectra(self, bins):
+        empty = bytes(WORD_BYTES * bins * SPECTRA // len(self.bodies))
+        data = b"".join(empty if body is None else body for body in self.bodies)
+        return np.frombuffer(data, dtype=">i8").astype(np.int64).reshape(SPECTRA, bins)
 
 
 class Assembler:
@@ -132,15 +153,15 @@ class Assembler:
         self.counters["packets"] += 1
         if len(payload) < HEADER_BYTES:
             return self._malformed(None, f"{len(payload)}-byte packet")
-        header = parse_header(payload)
-        if header["magic"] != STREAM_MAGIC:
-            return self._malformed(None, f"magic 0x{header['magic']:04X}")
-        if header["type"] == TYPE_DATA:
-            self._data(header, payload)
+        magic, kind, index, sequence = LEAD.unpack_from(payload)
+        if magic != STREAM_MAGIC:
+            return self._malformed(None, f"magic 0x{magic:04X}")
+        if kind == TYPE_DATA:
+            self._data(payload, index, sequence)
             return []
-        if header["type"] in (TYPE_COMPLETE, TYPE_ABORTED, TYPE_OVERRUN):
-            return self._closing(header, payload, time.time() if arrival is None else arrival)
-        return self._malformed(header["sequence"], f"packet type {header['type']}")
+        if kind in (TYPE_COMPLETE, TYPE_ABORTED, TYPE_OVERRUN):
+            return self._closing(parse_header(payload), payload, time.time() if arrival is None else arrival)
+        return self._malformed(sequence, f"packet type {kind}")
 
     def finish(self):
         """Ends the stream: integrations still open are reported and dropped."""
@@ -152,14 +173,14 @@ class Assembler:
     # ------------------------------------------------------------------------
     # Data packets
     # ------------------------------------------------------------------------
-    def _data(self, header, payload):
-        sequence, index = header["sequence"], header["index"]
+    def _data(self, payload, index, sequence):
         self.counters["data"] += 1
+        first_bin, bin_count = PLACE.unpack_from(payload, 24)
         first = self.per_packet * (index % self.per_spectrum)
-        if index >= self.packets or header["first_bin"] != first or header["bin_count"] != self.per_packet \
+        if index >= self.packets or first_bin != first or bin_count != self.per_packet \
                 or len(payload) != HEADER_BYTES + WORD_BYTES * self.per_packet:
-            self._malformed(sequence, f"data packet index {index}, first_bin {header['first_bin']}, bin_count "
-                                      f"{header['bin_count']}, {len(payload)} bytes (build of {self.bins} bins)")
+            self._malformed(sequence, f"data packet index {index}, first_bin {first_bin}, bin_count {bin_count}, "
+                                      f"{len(payload)} bytes (build of {self.bins} bins)")
             return
         if self.last_closed is not None and _before_or_at(sequence, self.last_closed):
             self.counters["late"] += 1
@@ -167,8 +188,9 @@ class Assembler:
             return
         partial = self.open.get(sequence)
         if partial is None:
-            partial = self.open[sequence] = Partial(sequence, header, (self.packets, self.bins))
-        if partial.received[index]:
+            partial = self.open[sequence] = Partial(sequence, parse_header(payload), self.packets)
+            partial.shared = _shared(payload)
+        if partial.bodies[index] is not None:
             self.counters["duplicate"] += 1
             self._report("duplicate", sequence, f"data packet {index} received twice")
             return
@@ -177,20 +199,16 @@ class Assembler:
             self._report("late", sequence, f"data packet {index} after packet {partial.highest}")
         partial.highest = max(partial.highest, index)
 
-        differing = [name for name in SHARED_FIELDS if header[name] != partial.header[name]]
-        if header["flags"] != partial.header["flags"]:
-            differing.append("flags")
-        if differing:
+        # the header bytes other than type, index and place are the same in every data packet
+        if _shared(payload) != partial.shared:
+            header = parse_header(payload)
+            differing = [name for name in SHARED_FIELDS + ("flags",) if header[name] != partial.header[name]]
             partial.problems.append(f"data packet {index} differs from packet {partial.header['index']} in "
                                     f"{', '.join(differing)}")
-        if header["flags"] & ~FIELD_FLAGS:
-            partial.problems.append(f"data packet {index} carries flags 0x{header['flags']:04X}")
-
-        words = np.frombuffer(payload, dtype=">i8", offset=HEADER_BYTES).astype(np.int64)
-        if words.size and (words.min() < -SUM_LIMIT or words.max() >= SUM_LIMIT):
-            partial.problems.append(f"data packet {index} holds a word outside the 54-bit range")
-        partial.spectra[index // self.per_spectrum, first:first + self.per_packet] = words
-        partial.received[index] = True
+        if payload[FLAGS_OFFSET] >> 3:
+            partial.problems.append(f"data packet {index} carries flag bits 15:11 "
+                                    f"(0x{payload[FLAGS_OFFSET]:02X}xx)")
+        partial.bodies[index] = memoryview(payload)[HEADER_BYTES:]
 
     # ------------------------------------------------------------------------
     # Closing headers
@@ -221,20 +239,22 @@ class Assembler:
         counts = None
         if len(payload) == CLOSING_HEADER_BYTES:
             counts = list(struct.unpack_from(f">{COUNT_FIELDS}I", payload, HEADER_BYTES))
-        partial = self.open.pop(sequence, None) or Partial(sequence, header, (self.packets, self.bins))
-        integration = self._integration(header, counts, partial, arrival)
-        lost = integration.packets_sent - int(partial.received[:integration.packets_sent].sum())
+        partial = self.open.pop(sequence, None) or Partial(sequence, header, self.packets)
+        received = partial.received
+        sent = min(header["index"], self.packets)
+        missing = [p for p in range(sent) if not received[p]]
 
         # the receive can start in the middle of an integration
-        if first and lost:
-            self._report("partial", sequence, f"{lost} data packets sent before the receive started, dropped")
+        if first and missing:
+            self._report("partial", sequence, f"{len(missing)} data packets sent before the receive started, "
+                                              f"dropped")
             return []
 
+        integration = self._integration(header, counts, partial, received, arrival)
         self.counters[integration.type_name] += 1
-        if lost:
-            self.counters["lost_packets"] += lost
-            missing = [p for p in range(integration.packets_sent) if not partial.received[p]]
-            self._report("lost", sequence, f"{lost} of {integration.packets_sent} data packets sent not "
+        if missing:
+            self.counters["lost_packets"] += len(missing)
+            self._report("lost", sequence, f"{len(missing)} of {header['index']} data packets sent not "
                                            f"received: {_ranges(missing)}")
         if integration.problems:
             self.counters["check_failures"] += 1
@@ -242,27 +262,31 @@ class Assembler:
                 self._report("check", sequence, problem)
         return [integration]
 
-    def _integration(self, header, counts, partial, arrival):
+    def _integration(self, header, counts, partial, received, arrival):
         sent = header["index"]
         problems = list(partial.problems)
         problems.extend(self._closing_problems(header, counts))
-        extra = [p for p in range(min(sent, self.packets), self.packets) if partial.received[p]]
+        extra = [p for p in range(min(sent, self.packets), self.packets) if received[p]]
         if extra:
             problems.append(f"data packets {_ranges(extra)} received beyond the {sent} sent")
-        if partial.received.any():
+
+        spectra = partial.spectra(self.bins)
+        bin_received = np.repeat(received, self.per_packet).reshape(SPECTRA, self.bins)
+        if received.any():
             first = partial.header
             differing = [name for name in SHARED_FIELDS if first[name] != header[name]]
             if first["flags"] != header["flags"] & FIELD_FLAGS:
                 differing.append("flags")
             if differing:
                 problems.append(f"closing header differs from the data packets in {', '.join(differing)}")
-
-        received = np.repeat(partial.received, self.per_packet).reshape(SPECTRA, self.bins)
+            words = spectra[bin_received]
+            if words.min() < -SUM_LIMIT or words.max() >= SUM_LIMIT:
+                problems.append("a data word lies outside the 54-bit signed range")
         return Integration(
             sequence=header["sequence"], type=header["type"], seconds=header["seconds"], ticks=header["ticks"],
             frames=header["frames"], set_id=header["set_id"], flags=header["flags"], delays=header["delays"],
-            counts=counts, packets_sent=sent, packets_received=int(partial.received.sum()),
-            spectra=partial.spectra, bin_received=received, problems=problems, received_time=arrival)
+            counts=counts, packets_sent=sent, packets_received=int(received.sum()), spectra=spectra,
+            bin_received=bin_received, problems=problems, received_time=arrival)
 
     def _closing_problems(self, header, counts):
         kind, flags, sent = header["type"], header["flags"], header["index"]
@@ -341,30 +365,35 @@ class StreamReceiver(UdpEndpoint):
 
     def run(self, handler, count=None, duration=None, report=None):
         """Receives until count integrations have closed or duration seconds have passed."""
-        buffer = bytearray(2048)
-        view = memoryview(buffer)
         closed = 0
         end = None if duration is None else time.monotonic() + duration
         reported = len(self.assembler.reports)
+        waiting = select.poll()
+        waiting.register(self.socket, select.POLLIN)
+
+        # non-blocking reads drain the socket, and poll waits only when it is empty
+        self.socket.setblocking(False)
         while count is None or closed < count:
-            left = self.settings.poll if end is None else min(self.settings.poll, end - time.monotonic())
-            if left <= 0:
-                break
-            self.socket.settimeout(left)
             try:
-                size, source = self.socket.recvfrom_into(buffer)
-            except socket.timeout:
+                payload, source = self.socket.recvfrom(2048)
+            except BlockingIOError:
+                left = self.settings.poll if end is None else min(self.settings.poll, end - time.monotonic())
+                if left <= 0:
+                    break
+                waiting.poll(1000 * left)
                 continue
             if self.source and source[0] != self.source:
                 self.foreign += 1
                 continue
-            for integration in self.assembler.feed(bytes(view[:size])):
+            for integration in self.assembler.feed(payload):
                 handler(integration)
                 closed += 1
-            if report:
+            if end is not None and not self.assembler.counters["packets"] % 256 and time.monotonic() > end:
+                break
+            if report and len(self.assembler.reports) > reported:
                 for line in self.assembler.reports[reported:]:
                     report(line)
-            reported = len(self.assembler.reports)
+                reported = len(self.assembler.reports)
         self.assembler.finish()
         if report:
             for line in self.assembler.reports[reported:]:

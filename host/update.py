@@ -297,6 +297,28 @@ class Updater:
             time.sleep(max(self.settings.poll_interval, 0.05))
         raise UpdateError(f"the golden image did not answer within {self.settings.fallback_timeout:g} s")
 
+    def _into_primary(self, result):
+        result.image = self.reboot()
+        if result.image & reg.IMAGE_GOLDEN:
+            result.fallback = True
+            result.notes.append("the golden image answered after the REBOOT: the primary image did not "
+                                "configure and the device fell back")
+            return False
+        return True
+
+    def start(self):
+        """Boots the primary image already in flash from the golden image and confirms it."""
+        result = UpdateResult()
+        result.image = self.image()
+        if result.image & reg.IMAGE_GOLDEN:
+            self.wait_flash()
+            if not self._into_primary(result):
+                return result
+        result.watchdog_left = self.confirm()
+        result.confirmed = True
+        result.image = self.image()
+        return result
+
     def update(self, image, confirm=True, progress=None):
         """Writes the image, boots it and confirms it, or reports the fallback to golden."""
         result = UpdateResult(length=len(image), crc=image_crc(image))
@@ -311,11 +333,7 @@ class Updater:
             if result_code != reg.CHECK_VALID:
                 raise UpdateError(f"the golden image's start-up check found the primary image "
                                   f"'{reg.CHECK_RESULTS[result_code] if result_code < 6 else result_code}'")
-        result.image = self.reboot()
-        if result.image & reg.IMAGE_GOLDEN:
-            result.fallback = True
-            result.notes.append("the golden image answered after the REBOOT: the primary image did not "
-                                "configure and the device fell back")
+        if not self._into_primary(result):
             return result
         if confirm:
             result.watchdog_left = self.confirm()
