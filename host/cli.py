@@ -432,7 +432,7 @@ def parser():
     sub.add_argument("--phy", type=number, help="PHY address (default PHY_ADDRESS)")
     sub.add_argument("--no-wait", action="store_true", help="reset: do not wait for the start-up writes")
     sub.add_argument("--command-timeout", type=float, default=0.5, help="s (%(default)s)")
-    sub.add_argument("--reset-timeout", type=float, default=1.0, help="s (%(default)s)")
+    sub.add_argument("--reset-timeout", type=float, default=10.0, help="s (%(default)s)")
     sub.set_defaults(run=command_phy)
     return top
 

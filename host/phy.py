@@ -6,7 +6,7 @@ import time
 from dataclasses import dataclass
 
 from . import registers as reg
-from .client import STATUS_UNAVAILABLE, RegisterError
+from .client import STATUS_UNAVAILABLE, NoResponse, RegisterError
 from .registers import bits
 
 SPEEDS = ("10 Mb/s", "100 Mb/s", "1000 Mb/s", "none")
@@ -58,7 +58,7 @@ class PhyStatus:
 class PhySettings:
     poll_interval: float = 0.002
     command_timeout: float = 0.5
-    reset_timeout: float = 1.0
+    reset_timeout: float = 10.0
 
 
 class PhyTool:
@@ -115,7 +115,12 @@ class PhyTool:
         self._mdio(1, register, value, phy)
 
     def reset(self, wait=True):
-        """Pulses the PHY reset; with wait, returns the status after the start-up writes."""
+        """Pulses the PHY reset; with wait, returns the status once the start-up writes are done.
+
+        The pulse takes the link down until the PHY has negotiated again, so
+        the answer to the write can be lost and the status reads can go
+        unanswered meanwhile. The reset count tells whether the pulse ran.
+        """
         resets = self.counts()[1]
         try:
             self.client.write(reg.PHY_RESET, reg.PHY_RESET_KEY)
@@ -123,13 +128,18 @@ class PhyTool:
             if error.status != STATUS_UNAVAILABLE:
                 raise
             raise PhyError("PHY reset refused: a pulse is already in progress") from None
+        except NoResponse:
+            pass
         if not wait:
             return None
         deadline = time.monotonic() + self.settings.reset_timeout
         while True:
-            status = self.status()
-            if not status.in_reset and status.started:
-                break
+            try:
+                status = self.status()
+                if not status.in_reset and status.started:
+                    break
+            except NoResponse:
+                status = "no answer"
             if time.monotonic() > deadline:
                 raise PhyError(f"PHY not started within {self.settings.reset_timeout:g} s ({status})")
             time.sleep(max(self.settings.poll_interval, 0.01))
