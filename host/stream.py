@@ -39,7 +39,7 @@ FIELD_FLAGS  = (1 << COUNTED_FLAGS) - 1
 SUM_LIMIT = 1 << 53
 SPECTRUM_NAMES = ("USB XX", "USB YY", "USB XY re", "USB XY im", "LSB XX", "LSB YY", "LSB XY re", "LSB XY im")
 
-LEAD         = struct.Struct(">HBBI")
+HEADER_START = struct.Struct(">HBBI")
 PLACE        = struct.Struct(">HH")
 FLAGS_OFFSET = 22
 
@@ -153,7 +153,7 @@ class Assembler:
         self.counters["packets"] += 1
         if len(payload) < HEADER_BYTES:
             return self._malformed(None, f"{len(payload)}-byte packet")
-        magic, kind, index, sequence = LEAD.unpack_from(payload)
+        magic, kind, index, sequence = HEADER_START.unpack_from(payload)
         if magic != STREAM_MAGIC:
             return self._malformed(None, f"magic 0x{magic:04X}")
         if kind == TYPE_DATA:

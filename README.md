@@ -20,6 +20,7 @@ The design is described in these documents:
 | doc/clock_plan.rst | clocks and PLL settings, clock crossings with their bounds, resets per domain |
 | doc/floorplan.rst | placement regions and why |
 | doc/design_review.rst | review findings, their fixes and the test or run that covers each |
+| doc/host_guide.rst | host software (python -m host): network settings, first start, integrations and their file format, calibration, image update, PHY management |
 | runs/ | run records of every run that decided something |
 
 ## Building and testing
