@@ -259,23 +259,34 @@ class CalibrationDriver:
         before_state = self.client.read_word(reg.BANK_STATE)
         before_active = bits(before_ids, 31, 16) if before_state & 1 else bits(before_ids, 15, 0)
         before_counts = self.client.read_word(reg.SWEEP_COUNTS)
+
+        # a DSP reset clears SWEEP_COUNTS and SOLVER_STATUS, so it shows only in STICKY_FLAGS bit 17
+        reset_visible = not self.client.read_word(reg.STICKY_FLAGS) >> 17 & 1
         self.start()
         self.report(f"sweep started, {plan.points} points a sideband, M = {plan.accumulate}, "
                     f"settle {plan.settle} frames")
 
         def ended():
             control = self.client.read_word(reg.SWEEP_CONTROL)
-            counts = self.client.read_word(reg.SWEEP_COUNTS)
-            if not control >> 3 & 1 or control >> 6 & 1 or counts == before_counts:
+            if not control >> 3 & 1 or control >> 6 & 1:
                 return None
+            counts = self.client.read_word(reg.SWEEP_COUNTS)
             status = self.client.read_word(reg.SOLVER_STATUS)
-            return None if status >> 24 & 3 else (status, counts)
-        status, counts = self._wait(ended, self.sweep_timeout(plan), "end of the sweep")
+            if status >> 24 & 3:
+                return None
+            if counts != before_counts:
+                return status, counts, False
+            if reset_visible and self.client.read_word(reg.STICKY_FLAGS) >> 17 & 1:
+                return status, counts, True
+            return None
+        status, counts, reset = self._wait(ended, self.sweep_timeout(plan), "end of the sweep")
 
         outcome = OUTCOMES[bits(status, 29, 28)]
         result = SweepResult(outcome=outcome, solver_status=status, sweep_counts=counts)
         if bits(counts, 15, 8) != bits(before_counts, 15, 8):
             result.notes.append("the sweep engine counted an abort")
+        if reset:
+            result.notes.append("a DSP reset came during the sweep (STICKY_FLAGS bit 17)")
         if outcome == "none":
             result.outcome = "ended early"
             result.notes.append("SOLVER_STATUS was cleared by a solver or DSP reset during the sweep")

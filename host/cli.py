@@ -418,7 +418,7 @@ def parser():
     sub.add_argument("--no-confirm", action="store_true", help="run: leave the new image unconfirmed")
     sub.add_argument("--wait-fallback", action="store_true", help="run --no-confirm: wait for the golden image")
     sub.add_argument("--any-data", action="store_true", help="write a file without an ECP5 preamble")
-    sub.add_argument("--poll", type=float, default=0.005, help="poll interval, s (%(default)s)")
+    sub.add_argument("--poll", type=float, default=0.001, help="poll interval, s (%(default)s)")
     sub.add_argument("--command-timeout", type=float, default=11.0, help="s (%(default)s)")
     sub.add_argument("--reboot-wait", type=float, default=1.0, help="s before the first SYNC (%(default)s)")
     sub.add_argument("--boot-timeout", type=float, default=30.0, help="s (%(default)s)")

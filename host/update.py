@@ -68,7 +68,7 @@ def image_text(value):
 
 @dataclass
 class UpdateSettings:
-    poll_interval: float = 0.005
+    poll_interval: float = 0.001
     command_timeout: float = 11.0
     reboot_wait: float = 1.0
     boot_timeout: float = 30.0
@@ -235,8 +235,7 @@ class Updater:
     def reboot(self):
         """REBOOT written once, then the image that comes up."""
         before = self.image()
-        if before & reg.IMAGE_GOLDEN:
-            self.wait_flash()
+        self.wait_flash()
         try:
             self.client.write(reg.REBOOT, reg.REBOOT_KEY, attempts=1)
         except RegisterError as error:
