@@ -432,6 +432,12 @@ def case_update(session):
         check = client.read_word(FLASH_CHECK) & 7
     require(check == 1, f"the golden image's check of the unconfirmed image reads {check}, not valid")
 
+    # the daily start-up boots the image left in flash and confirms it
+    session.tool("update", "start", *UPDATE_TIMES)
+    image, version = image_state(session)
+    session.note(f"start-up from golden: IMAGE 0x{image:X}, VERSION 0x{version:08X}")
+    require(image == 0x2 and version == PRIMARY_VERSION, "update start did not leave the primary image confirmed")
+
 
 # ----------------------------------------------------------------------------
 # Lanes

@@ -285,15 +285,17 @@ ARRAY_TYPES = {"spectra": ("int64", 3), "bin_received": ("bool", 3), "sequence":
                "received_time": ("float64", 1)}
 
 
-def test_files_read_without_the_host_package(tmp_path):
+@pytest.mark.parametrize("background", [False, True])
+def test_files_read_without_the_host_package(tmp_path, background):
     assembler = Assembler(64)
     models = [integration(s) for s in (70, 71, 72)]
     closed = feed(assembler, [p for m in models for p in m[3]])
-    with IntegrationWriter(str(tmp_path), group=2) as writer:
+    bases = []
+    with IntegrationWriter(str(tmp_path), group=2, background=background,
+                           written=lambda base, batch: bases.append(base)) as writer:
         for item in closed:
             writer.write(item)
-    bases = writer.written
-    assert len(bases) == 2
+    assert len(bases) == 2 and writer.files == 2 and writer.last == bases[-1]
 
     # plain NumPy and JSON, as a user without the package reads them
     rows = []
@@ -337,7 +339,7 @@ def test_files_keep_lost_bins_as_zero(tmp_path):
     closed = feed(assembler, payloads)
     with IntegrationWriter(str(tmp_path)) as writer:
         writer.write(closed[0])
-    with np.load(writer.written[0] + ".npz") as data:
+    with np.load(writer.last + ".npz") as data:
         assert not data["bin_received"][0, 2].any() and (data["spectra"][0, 2] == 0).all()
         assert np.array_equal(data["spectra"][0, 3], sums[3])
         assert int(data["packets_received"][0]) == 7 and int(data["packets_sent"][0]) == 8

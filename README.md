@@ -21,6 +21,7 @@ The design is described in these documents:
 | doc/floorplan.rst | placement regions and why |
 | doc/design_review.rst | review findings, their fixes and the test or run that covers each |
 | doc/host_guide.rst | host software (python -m host): network settings, first start, integrations and their file format, calibration, image update, PHY management |
+| doc/virtual_devices.rst | simulated spectrometer and update devices on local UDP sockets, and the host tools' tests against them |
 | runs/ | run records of every run that decided something |
 
 ## Building and testing
@@ -43,6 +44,7 @@ packing and the boot testbench, and the planted faults run last.
 | make synth | full-size synthesis with Yosys (read_slang, synth_ecp5) |
 | make pack | packing of the synthesized design by nextpnr-ecp5, with the pin check on the real top |
 | make sim-boot | golden and primary images on one flash, switched on PROGRAMN, seen from the host |
+| make vdev-test | host tools, unchanged, against the virtual spectrometer and update devices, and unit tests of the host's packet and file formats against the model |
 | make faults | planted faults of tests/faults.csv, each of which must be caught |
 
 Full-size and long runs are outside CI. `make release` runs every full-size sign-off step in five
@@ -61,6 +63,7 @@ calibration sweep, about 100 minutes, sets its wall time.
 | make four-state | Icarus run of Yosys-written Verilog, no unknown on a control output after reset |
 | make release-pack | production bitstream from the committed seed's routing, and the golden bitstream |
 | make skeleton | I/O skeleton place and route of the pin plan |
+| make vdev-spectrometer, vdev-update | one virtual device on 127.0.0.1 port 21330 until interrupted, for the host tools |
 | make model | Murphi protocol models (Debian package rumur) |
 | make rejection | calibration sweep and per-bin sideband rejection of the model at full size |
 | make sim-top-full, sim-fft-full, sim-units-full | testbenches at LOG2_BINS 10 |
@@ -417,3 +420,12 @@ Since release 1.0:
     long as it is stopped, replaces that reset's records, and those of its two integrations that are not records of the later reset
     close with zero frames, flags and counts (Interface Specification, section 3.3). make
     sim-counts-second-reset fails on it and is a known miss.
+26. The virtual devices run 5 to 11 us (spectrometer) and about 70 us (update device) of device time
+    a wall-clock second on the shared build machine, so make vdev-test sets every time-out of the
+    host tools in seconds and takes about 4 minutes (236 s and 240 s in two runs) after 4 to 13 minutes of building the two
+    devices. The bridge delivers the stream only to 127.0.0.1 and 02:00:00:00:00:01, does not
+    follow a DEVICE_IP change and follows a DEVICE_MAC change only after an unanswered request
+    (Virtual Devices, section 5). The spectra after a sweep are checked for their set ID only, and
+    the PHY tool has no case, since this tree has no PHY management block. The bridge and the idle host
+    model beside it are instantiated under TB_BRIDGE in both the top-level and the boot testbench,
+    and duplicates lists the two blocks as a pair.
