@@ -146,8 +146,10 @@ request writer, and the client runs against the model's register service on a
 local socket for a lost response, busy answers to its limit and beyond, and a
 new host after an old one.
 
-Two runs of all six cases took 236 s and 240 s of wall-clock time on the shared build
-machine, after 4 to 13 minutes of building the two devices.
+Three runs of all six cases took 236 s, 240 s and 242 s of wall-clock time on
+the shared build machine. From a clean clone of cc79239 with an empty HOME,
+make vdev-test took 19.5 minutes, of which building the two devices at two
+jobs took about 15.
 
 5 Limits
 --------
