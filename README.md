@@ -422,11 +422,12 @@ Since release 1.0:
     sim-counts-second-reset fails on it and is a known miss.
 26. The virtual devices run 5 to 11 us (spectrometer) and about 70 us (update device) of device time
     a wall-clock second on the shared build machine, so make vdev-test sets every time-out of the
-    host tools in seconds and takes about 4 minutes (236 s, 240 s and 242 s in three runs) after building the two
-    devices; from a clean clone of cc79239 with an empty HOME, make vdev-test took 19.5 minutes, 15 of
-    them building at two jobs, which is most of the CI aim of 20 minutes. The bridge delivers the stream only to 127.0.0.1 and 02:00:00:00:00:01, does not
-    follow a DEVICE_IP change and follows a DEVICE_MAC change only after an unanswered request
-    (Virtual Devices, section 5). The spectra after a sweep are checked for their set ID only, and
-    the PHY tool has no case, since this tree has no PHY management block. The bridge and the idle host
-    model beside it are instantiated under TB_BRIDGE in both the top-level and the boot testbench,
-    and duplicates lists the two blocks as a pair.
+    host tools in seconds and takes about 4 minutes (236 s, 240 s and 242 s in three runs) after
+    building the two devices; from a clean clone of cc79239 with an empty HOME, make vdev-test took
+    19.5 minutes, 15 of them building at two jobs, which is most of the CI aim of 20 minutes. The
+    bridge delivers the stream only to 127.0.0.1 and 02:00:00:00:00:01, does not follow a DEVICE_IP
+    change and follows a DEVICE_MAC change only after an unanswered request (Virtual Devices,
+    section 5). The spectra after a sweep are checked for their set ID only, and the PHY tool has no
+    case, since this tree has no PHY management block. The bridge and the idle host model beside it
+    are instantiated under TB_BRIDGE in both the top-level and the boot testbench, and duplicates
+    lists the two blocks as a pair.
