@@ -502,7 +502,7 @@ none after every attempt      raises NoResponse. Whether the request ran is unkn
 
 A request of more than 64 words is split into requests of 64. A status 2 can
 leave a written value in place in the cases of the Interface Specification,
-section 3.2, and the tools read such registers back.
+section 3.2, so a script reads such a register back after it.
 
 10.2 Restart procedure
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -362,24 +362,40 @@ class StreamReceiver(UdpEndpoint):
         self.assembler = Assembler(self.settings.bins)
         self.source = socket.gethostbyname(self.settings.source) if self.settings.source else None
         self.foreign = 0
+        self.closed = 0
+        self.reported = 0
 
     def run(self, handler, count=None, duration=None, report=None):
-        """Receives until count integrations have closed or duration seconds have passed."""
-        closed = 0
-        end = None if duration is None else time.monotonic() + duration
-        reported = len(self.assembler.reports)
+        """Integrations closed, receiving until count or duration or an interrupt."""
+        self.closed = 0
+        self.reported = len(self.assembler.reports)
+        try:
+            self._receive(handler, count, None if duration is None else time.monotonic() + duration, report)
+        except KeyboardInterrupt:
+            pass
+        self.assembler.finish()
+        self._pass_reports(report)
+        return self.closed
+
+    def _pass_reports(self, report):
+        if report:
+            for line in self.assembler.reports[self.reported:]:
+                report(line)
+        self.reported = len(self.assembler.reports)
+
+    def _receive(self, handler, count, end, report):
         waiting = select.poll()
         waiting.register(self.socket, select.POLLIN)
 
         # non-blocking reads drain the socket, and poll waits only when it is empty
         self.socket.setblocking(False)
-        while count is None or closed < count:
+        while count is None or self.closed < count:
             try:
                 payload, source = self.socket.recvfrom(2048)
             except BlockingIOError:
                 left = self.settings.poll if end is None else min(self.settings.poll, end - time.monotonic())
                 if left <= 0:
-                    break
+                    return
                 waiting.poll(1000 * left)
                 continue
             if self.source and source[0] != self.source:
@@ -387,15 +403,8 @@ class StreamReceiver(UdpEndpoint):
                 continue
             for integration in self.assembler.feed(payload):
                 handler(integration)
-                closed += 1
+                self.closed += 1
             if end is not None and not self.assembler.counters["packets"] % 256 and time.monotonic() > end:
-                break
-            if report and len(self.assembler.reports) > reported:
-                for line in self.assembler.reports[reported:]:
-                    report(line)
-                reported = len(self.assembler.reports)
-        self.assembler.finish()
-        if report:
-            for line in self.assembler.reports[reported:]:
-                report(line)
-        return closed
+                return
+            if len(self.assembler.reports) > self.reported:
+                self._pass_reports(report)
