@@ -72,8 +72,8 @@ route to the device. That lookup reads the Linux interface list, and on other
 systems the MAC address is given with ``--mac``. A host firewall must let UDP
 datagrams in from port 21330 and to the stream port.
 
-The largest frame is a data packet of 1,098 bytes, so the usual MTU of 1,500
-bytes needs no change. An integration of N = 122 frames sends 65 packets every
+The largest IPv4 packet is a data packet of 1,084 bytes, so the usual MTU of
+1,500 bytes needs no change. An integration of N = 122 frames sends 65 packets every
 999 us. The receiver asks for a socket buffer of 32 MiB, and Linux caps it at
 ``net.core.rmem_max``, so that limit is raised first to keep a short stall of
 the host from losing packets:
