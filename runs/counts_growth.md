@@ -120,3 +120,88 @@ Seeds 3 and 4, hold and the full-size design were not run here. The readout of 8
 the readout files are the same as at 5a6ce0d. The saturation detect was placed only as an extract whose
 inputs are ports, so it has no register-to-register path and no frequency figure, and the full design can
 map those compares with the aligner's output logic differently. The machine was shared with other jobs.
+
+## 7 Release 1.2 budget
+
+The release 1.2 count path keeps the totals of every open integration in a 512 x 32 block RAM of the
+sequencer, adds each 16-cycle saturation window and each frame's flag vector into it with one 32-bit
+adder, and copies every write into a count mirror that the packetizer reads for the reset records.
+The readout takes its count words from the table through a read port of the engine, the closing
+header memory moves to block RAM, and the readout holds the DSP reset until the packetizer has
+walked a reset's limit. The budget below was written part by part before the RTL was committed, from
+each part synthesized alone with Yosys 0.69 and the unit targets' `synth_ecp5` (no `-nowidelut`).
+
+Every figure counts TRELLIS_COMB as LUT4 plus two for each CCU2C plus six for each TRELLIS_DPR16X4.
+`nextpnr-ecp5 --pack-only --out-of-context` on the pieces shows one more cost that the Yosys
+counts do not: the packer adds two CCU2C to every carry chain. A 32-bit adder of 16 CCU2C packs to
+36 TRELLIS_COMB and a 6-bit counter of 3 CCU2C to 10 (the two constant cells of each run left
+out). The parts with carry chains below include it.
+
+### 7.1 Sequencer and saturation detect
+
+The following table gives the parts on the dsp_clk side.
+
+| Part                                   | Form                                                              | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|----------------------------------------|-------------------------------------------------------------------|--------------|------------|--------|
+| Saturation detect, 8 samples           | four kept groups of four inputs and their AND, 5 LUT4 a sample   | 40           | 8          | 0      |
+| Window counters, 4 x 6 bits            | 4 chains of 3 CCU2C, cleared by the flip-flops' synchronous reset | 40           | 24         | 0      |
+| Operand select and frame flags         | held totals shifting one place a field (20 LUT4, 30 FF), flag vector shifting into the carry (13, 12), frame flag OR of flags 4 to 10 (7, 7) | 40 | 49 | 0 |
+| Adder                                  | 32-bit total plus 6-bit operand and carry-in, 16 CCU2C            | 36           | 0          | 0      |
+| Pass control, table and read port      | window phase, pass registers, read register and read port strobe, write pipeline, address select, records after the pass | 31 | 79 | 1 |
+| Sequencer and detect                   |                                                                   | 187          | 160        | 1      |
+
+The saturation detect written as one compare per sample, as in release 1.1, maps to 93 LUT4 with 27
+PFUMX and 10 L6MUX21. Without the kept groups the four-group form maps to 64 LUT4, because the wide
+LUT mapping of the unit flow joins the groups into LUT5 and LUT6 (two and four LUT4 each). The same
+mapping makes a 6-bit 4:1 select of the held totals 24 LUT4 against 12 for LUT4 and PFUMX pairs,
+so the totals shift through their own flip-flops (three inputs a bit) and the operand and carry
+registers give zero outside their fields through their synchronous resets. Holding the totals at the
+common window end is cheaper than delaying input i by i cycles: the delayed form saves 9
+flip-flops but its select from the running totals costs 37 LUT4 against 20. The pass control line
+is the rest of the sequencer measured whole: `synth_ecp5` of the drafted sequencer against that
+of 8b6d83f, packed, gives +147 TRELLIS_COMB, +152 TRELLIS_FF and one DP16KD, of which the four
+lines above take 116 and 73.
+
+### 7.2 Readout
+
+The following table gives the parts on the readout side, each the change of the module synthesized
+alone against release 1.0 (5a6ce0d), packed.
+
+| Part                                   | Contents                                                          | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|----------------------------------------|-------------------------------------------------------------------|--------------|------------|--------|
+| readout_engine                         | engine read port and count words, limit after the pass, records_hold, walk acknowledgement | +48 | +53 | 0 |
+| readout_packetizer                     | header memory from LUT RAM (8 TRELLIS_DPR16X4, -48) to block RAM, 92-byte header, 20-word record load with mirror counts, held closing record before the walk, walk toggle | +53 | -226 | +1 |
+| readout_unit, rest                     | count mirror (arrival registers, block RAM), joins between the modules | +20 | +40 | +1 |
+| Readout                                |                                                                   | +121         | -133       | +2     |
+
+The engine's count words cost no select in front of the readout FIFO: the arrival register is
+cleared unless a count word is taken, and the count steps read descriptor table words 6 and 7,
+which are never written and stay zero, so the word joins by an OR inside the existing LUT. The
+packetizer reads the mirror at the slot of next_sequence, which is always the record being loaded,
+so no subtractor forms the slot, and its header word counters are written as logic, as a 5-bit
+carry chain packs to 10 TRELLIS_COMB. The packetizer's flip-flops fall because it reads the reset
+records where the limit crossing holds them, as release 1.1 does, instead of copying them. Most of
+its LUTs beyond 1.0 come with the closing header of 92 bytes and the rules of release 1.1 that
+stay (the held closing record before the walk alone measures 16 LUT4). A variant that only moves the
+engine's descriptor table (16 TRELLIS_DPR16X4) to a fourth block RAM packs to 91 TRELLIS_COMB
+fewer, without the wait that its synchronous read would need.
+
+### 7.3 Sum against the bars
+
+The following table sets the sum against the tenth of the science correlator.
+
+| Sum                         | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|-----------------------------|--------------|------------|--------|
+| Sequencer and detect        | +187         | +160       | +1     |
+| Readout                     | +121         | -133       | +2     |
+| Release 1.2 budget          | +308         | +27        | +3     |
+| Bar                         | under 206    | under 326  | 4      |
+
+The budget meets the flip-flop and block RAM bars and misses the LUT bar by 103 TRELLIS_COMB. The
+carry chains of the new datapath alone (window counters and adder) take 76 and the saturation
+detect 40, which leaves 90 for the pass control and every readout change. The readout's share,
++121, is the largest single miss. Moving the descriptor table to block RAM (about -91 before its
+read wait) and the four window counters into one chain (-4) are the changes that would bring the
+sum nearest the bar; they fall outside the design fixed for this release and are left for a later
+attempt. The figures were taken on a shared machine from the drafts of the RTL committed after this
+section, and the RTL figures of section 8 replace them.
