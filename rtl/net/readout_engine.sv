@@ -23,9 +23,13 @@ module readout_engine
   input  logic [31:0]                close_sequence_in,
   input  logic [31:0]                close_frames_in,
   input  logic [15:0]                close_flags_in,
-  input  logic                       close_count_valid_in,
-  input  logic [3:0]                 close_count_index_in,
-  input  logic [31:0]                close_count_in,
+
+  // Sequencer's totals table, read between its passes
+  output logic [8:0]                 count_read_address,
+  input  logic [31:0]                count_read_data_in,
+  input  logic                       count_read_valid_in,
+  input  logic                       pass_busy_in,
+  input  logic                       mirror_pending,
 
   // Science correlator, bank events registered here on arrival
   input  logic                       bank_retired_in,
@@ -52,10 +56,9 @@ module readout_engine
   output limit_word_t                limit_value,
   input  logic                       limit_ready,
 
-  // Count words of those integrations
-  output logic                       count_load,
-  output count_word_t                count_value,
-  input  logic                       count_ready
+  // DSP reset held until the packetizer has walked the limit
+  output logic                       records_hold,
+  input  logic                       walk_done
 );
 
   localparam int PACKET_BINS    = packet_bins(LOG2_BINS);
@@ -122,7 +125,7 @@ module readout_engine
     end
 
   // --------------------------------------------------------------------------
-  // Abort limit
+  // Abort limit and DSP reset hold
   // --------------------------------------------------------------------------
   // The sequencer opens its first integration 21 cycles after a DSP reset
   // ends, and the reset lasts at least three cycles, so the sequence number
@@ -136,7 +139,6 @@ module readout_engine
   logic          reset_edge;
   reset_record_t record_last;
   reset_record_t record_previous;
-  limit_word_t   limit_snapshot;
 
   // The header carries input 0's delay first, so the delay bytes are stored
   // in reverse order.
@@ -158,22 +160,17 @@ module readout_engine
     if (power_rst)           dsp_started <= 1'b0;
     else if (dsp_reset_seen) dsp_started <= 1'b1;
 
-  // The records follow every opening and closing record, also while a limit
-  // waits for its crossing, and the limit crosses from a snapshot taken at
-  // the reset edge. A limit can wait behind an earlier one for as long as
-  // sys_clk is stopped, and the integrations opened meanwhile must still
-  // reach the records and the count table's slot register. The previous
-  // record is kept only when its number directly precedes the last one.
+  // The records follow every opening and closing record. The previous record
+  // is kept only when its number directly precedes the last one. From a
+  // reset edge until the limit has been walked the DSP domain is held in
+  // reset, so the records hold still under the limit.
   always_ff @(posedge dsp_clk or posedge power_rst)
     if (power_rst) begin
-      open_any           <= 1'b0;
-      open_last          <= '0;
-      open_following     <= 32'd1;
-      record_last        <= '0;
-      record_previous    <= '0;
-      dsp_reset_previous <= 1'b0;
-      limit_load         <= 1'b0;
-      limit_snapshot     <= '0;
+      open_any        <= 1'b0;
+      open_last       <= '0;
+      open_following  <= 32'd1;
+      record_last     <= '0;
+      record_previous <= '0;
     end else begin
       open_following <= open_last + 1'b1;
 
@@ -190,17 +187,49 @@ module readout_engine
         record_last.frames <= close_frames;
         record_last.flags  <= close_flags;
       end
-
-      dsp_reset_previous <= dsp_reset_seen;
-      if (reset_edge) begin
-        limit_load     <= 1'b1;
-        limit_snapshot <= '{previous: record_previous, last: record_last, limit_valid: open_any, limit: open_last};
-      end else if (limit_ready) begin
-        limit_load     <= 1'b0;
-      end
     end
 
-  assign limit_value = limit_snapshot;
+  assign limit_value = '{previous: record_previous, last: record_last, limit_valid: open_any, limit: open_last};
+
+  // The limit is loaded once the sequencer's pass in flight has written its
+  // last field and the mirror holds it, so the packetizer reads finished
+  // counts. records_hold is set at every reset edge and at power-up, and
+  // keeps the DSP reset asserted until the packetizer reports the walk of
+  // the limit, so a later reset merges into this one.
+  logic limit_waiting;
+  logic pass_busy;
+  logic walk_done_seen;
+  logic walk_done_previous;
+
+  sync_bit u_walk_done (.clk(dsp_clk), .rst(power_rst), .d(walk_done), .q(walk_done_seen));
+
+  always_ff @(posedge dsp_clk or posedge power_rst)
+    if (power_rst) begin
+      dsp_reset_previous <= 1'b0;
+      pass_busy          <= 1'b0;
+      limit_waiting      <= 1'b0;
+      limit_load         <= 1'b0;
+      walk_done_previous <= 1'b0;
+      records_hold       <= 1'b1;
+    end else begin
+      dsp_reset_previous <= dsp_reset_seen;
+      pass_busy          <= pass_busy_in;
+      walk_done_previous <= walk_done_seen;
+
+      if (reset_edge) begin
+        limit_waiting <= 1'b1;
+      end else if (limit_waiting && !pass_busy && !mirror_pending) begin
+        limit_waiting <= 1'b0;
+        limit_load    <= 1'b1;
+      end else if (limit_ready) begin
+        limit_load    <= 1'b0;
+      end
+
+      if (reset_edge)
+        records_hold <= 1'b1;
+      else if (walk_done_seen != walk_done_previous && !limit_waiting && !limit_load)
+        records_hold <= 1'b0;
+    end
 
   // --------------------------------------------------------------------------
   // Descriptor table, four integrations by sequence number modulo 4
@@ -292,6 +321,13 @@ module readout_engine
     staged_address <= table_write_address;
     staged_data    <= table_write_data;
   end
+
+  // Words 6 and 7 of every slot are never written and stay zero
+  initial
+    for (int address = 0; address < 32; address++) begin
+      table_high[address] = '0;
+      table_low[address]  = '0;
+    end
 
   always_ff @(posedge dsp_clk) begin
     if (staged_high) table_high[staged_address] <= staged_data[31:16];
@@ -497,180 +533,27 @@ module readout_engine
   end
 
   // --------------------------------------------------------------------------
-  // Count table and reset store
-  // --------------------------------------------------------------------------
-  // The count words come before the closing record, so they belong to the
-  // integration opened last and are filed under the number its opening record
-  // brought, in a table of four integrations by sequence number modulo 4. The
-  // sequencer's opening fields must not be used, because they already hold
-  // the next integration while the count words pass. Words of a close that
-  // never comes (a DSP reset in between) stay in a slot that is read only
-  // once that integration has closed, so they are never read and the next
-  // use of the slot overwrites them.
-  //
-  // The upper half of the same block RAM is the reset store, which holds the
-  // words of the two reset records from each reset edge on. Count words are
-  // written only into the lower half, so no later integration reaches the
-  // store.
-  localparam int COUNT_TABLE_W = 3 + COUNT_ADDRESS_W;
-
-  (* ram_style = "block", no_rw_check *) logic [31:0] count_table [1 << COUNT_TABLE_W];
-  logic                       count_word_valid;
-  logic [COUNT_ADDRESS_W-1:0] count_word_index;
-  logic [31:0]                count_word;
-  logic                       count_write;
-  logic [COUNT_TABLE_W-1:0]   count_write_address;
-  logic [31:0]                count_write_data;
-  logic [COUNT_TABLE_W-1:0]   count_read_address;
-  logic [31:0]                count_table_data;
-  logic [31:0]                count_read_data;
-  logic [1:0]                 count_wait;
-  logic                       engine_counts;
-  logic                       copy_active;
-  logic                       copy_previous;
-  logic [COUNT_ADDRESS_W-1:0] copy_address;
-
-  // Count words are registered once on arrival, as the write port is shared
-  // with the store fill.
-  always_ff @(posedge dsp_clk) begin
-    count_word_valid <= close_count_valid_in;
-    count_word_index <= close_count_index_in;
-    count_word       <= close_count_in;
-  end
-
-  // Store fill
-  // At each reset edge both slots of the new limit are read whole, the
-  // previous record's first, and written into the store two cycles later.
-  // The fill takes 34 cycles. The first count word after the reset closes
-  // the first integration opened after it, at least 21 cycles after the
-  // release and N frames after that opening, so the fill always ends first
-  // and has the write port to itself. A later reset edge restarts the fill
-  // from the new limit, and the words still in its pipeline are written
-  // before the new ones.
-  logic                         store_filling;
-  logic [COUNT_ADDRESS_W:0]     fill_step;
-  logic [1:0]                   fill_pending;
-  logic [COUNT_ADDRESS_W:0]     fill_written [2];
-  logic                         store_busy;
-
-  always_ff @(posedge dsp_clk or posedge power_rst)
-    if (power_rst) begin
-      store_filling <= 1'b0;
-      fill_step     <= '0;
-      fill_pending  <= '0;
-    end else begin
-      fill_pending <= {fill_pending[0], store_filling};
-      if (reset_edge) begin
-        store_filling <= 1'b1;
-        fill_step     <= {1'b1, COUNT_ADDRESS_W'(0)};
-      end else if (store_filling) begin
-        fill_step <= fill_step + 1'b1;
-        if (fill_step == {1'b0, {COUNT_ADDRESS_W{1'b1}}}) store_filling <= 1'b0;
-      end
-    end
-
-  always_ff @(posedge dsp_clk) begin
-    fill_written[0] <= fill_step;
-    fill_written[1] <= fill_written[0];
-  end
-
-  assign store_busy = store_filling || fill_pending != '0;
-
-  assign count_write         = fill_pending[1] || count_word_valid;
-  assign count_write_address = fill_pending[1] ? {2'b10, fill_written[1]}
-                                               : {1'b0, open_last[1:0], count_word_index};
-  assign count_write_data    = fill_pending[1] ? count_read_data : count_word;
-
-  always_ff @(posedge dsp_clk)
-    if (count_write) count_table[count_write_address] <= count_write_data;
-
-  // The fill owns the read port while it runs, then the copy to sys_clk, and
-  // the engine otherwise. The output is registered once more in the fabric,
-  // so a word is ready two cycles after its address.
-  always_comb
-    if (store_filling)
-      count_read_address = {1'b0, limit_snapshot.limit[1:0] - 2'(fill_step[COUNT_ADDRESS_W]),
-                            fill_step[COUNT_ADDRESS_W-1:0]};
-    else if (copy_active)
-      count_read_address = {2'b10, copy_previous, copy_address};
-    else
-      count_read_address = {1'b0, current_slot,
-                            descriptor_index[COUNT_ADDRESS_W-1:0] - COUNT_ADDRESS_W'(WORD_COUNT_0)};
-
-  always_ff @(posedge dsp_clk) count_table_data <= count_table[count_read_address];
-  always_ff @(posedge dsp_clk) count_read_data  <= count_table_data;
-
-  // --------------------------------------------------------------------------
-  // Counts of the reset records
-  // --------------------------------------------------------------------------
-  // After each limit has been taken and the store filled, the count words of
-  // the previous and then the last record are read from the store and sent
-  // one at a time, then a final word with the limit itself, so the
-  // packetizer can tell which limit its copy belongs to. The words of a
-  // record that had not closed are not sent, as its header carries zero
-  // counts. A later limit starts the copy again, and no word is sent while
-  // one waits, so the snapshot holds still under the copy.
-  //
-  // Each word is held in the crossing until the packetizer has taken it, for
-  // as long as sys_clk is stopped. The store holds still meanwhile, as only a
-  // reset edge writes it. The engine takes no integration while a limit or a
-  // copy is pending, so the read port is never shared.
-  logic       copy_last;
-  logic       copy_final;
-  logic [1:0] copy_wait;
-  logic       limit_taken;
-
-  assign limit_taken = limit_load && limit_ready;
-  assign count_load  = copy_active && count_ready && !limit_load && !store_busy && copy_wait == 2'd0;
-  assign count_value = '{final_word: copy_final, previous: copy_previous, address: copy_address,
-                         data: copy_final ? limit_snapshot.limit : count_read_data};
-
-  // The store's address is taken over only once the fill has ended, so the
-  // wait starts again while it runs.
-  always_ff @(posedge dsp_clk or posedge power_rst)
-    if (power_rst) begin
-      copy_active   <= 1'b0;
-      copy_previous <= 1'b0;
-      copy_last     <= 1'b0;
-      copy_final    <= 1'b0;
-      copy_address  <= '0;
-      copy_wait     <= '0;
-    end else begin
-      if (store_busy)              copy_wait <= 2'd2;
-      else if (copy_wait != 2'd0)  copy_wait <= copy_wait - 1'b1;
-
-      if (limit_taken) begin
-        copy_active   <= 1'b1;
-        copy_previous <= limit_snapshot.previous.valid && limit_snapshot.previous.closed;
-        copy_last     <= limit_snapshot.last.closed;
-        copy_final    <= !(limit_snapshot.previous.valid && limit_snapshot.previous.closed)
-                         && !limit_snapshot.last.closed;
-        copy_address  <= '0;
-        copy_wait     <= 2'd2;
-      end else if (count_load) begin
-        copy_address <= copy_address + 1'b1;
-        copy_wait    <= 2'd2;
-        if (copy_final) begin
-          copy_active <= 1'b0;
-        end else if (copy_address == COUNT_ADDRESS_W'(COUNTS - 1)) begin
-          copy_address  <= '0;
-          copy_previous <= 1'b0;
-          copy_final    <= !(copy_previous && copy_last);
-        end
-      end
-    end
-
-  // --------------------------------------------------------------------------
   // FIFO write multiplexer
   // --------------------------------------------------------------------------
   logic [63:0] word;
   logic        slot_usable;
+  logic        engine_counts;
+  logic [31:0] count_word;
+  logic        count_word_valid;
 
   assign word = {{(64-ACC_W){read_data[ACC_W-1]}}, read_data};
 
+  // Descriptor table words 6 and 7 are never written and read zero, so the
+  // count words take them while they pass.
+  logic [2:0]  descriptor_word;
+  logic [31:0] descriptor_data;
+
+  assign descriptor_word    = {descriptor_index[2] | descriptor_index[3] | descriptor_index[4],
+                               descriptor_index[1] | descriptor_index[3] | descriptor_index[4], descriptor_index[0]};
   assign table_read_address = {state == E_LAST ? last_slot : current_slot,
-                               state == E_DESCRIPTOR ? descriptor_index[2:0] : 3'(WORD_SEQUENCE)};
+                               state == E_DESCRIPTOR ? descriptor_word : 3'(WORD_SEQUENCE)};
   assign engine_counts      = state == E_DESCRIPTOR && descriptor_index >= 5'(WORD_COUNT_0);
+  assign descriptor_data    = table_read_data | count_word;
   assign slot_usable        = state == E_LAST ? last_valid && !last_reused
                                               : current_slot_valid && !current_reused;
 
@@ -680,9 +563,9 @@ module readout_engine
     fifo_discard = 1'b0;
 
     case (state)
-      E_LAST:       fifo_data = {CLASS_CLOSE, ENDING_ABORTED, table_read_data};
-      E_DESCRIPTOR: fifo_data = {CLASS_DESCRIPTOR, 2'b00, engine_counts ? count_read_data : table_read_data};
-      E_CLOSE:      fifo_data = {CLASS_CLOSE, current_ending, table_read_data};
+      E_LAST:       fifo_data = {CLASS_CLOSE, ENDING_ABORTED, descriptor_data};
+      E_DESCRIPTOR: fifo_data = {CLASS_DESCRIPTOR, 2'b00, descriptor_data};
+      E_CLOSE:      fifo_data = {CLASS_CLOSE, current_ending, descriptor_data};
       default:      fifo_data = {CLASS_DATA, 2'b00, low_pending ? low_word : word[63:32]};
     endcase
 
@@ -696,7 +579,7 @@ module readout_engine
       E_DESCRIPTOR:
         if (!slot_usable) begin
           fifo_discard = 1'b1;
-        end else if (!fifo_reset_event && (!engine_counts || count_wait == 2'd0)
+        end else if (!fifo_reset_event && (!engine_counts || count_word_valid)
                      && (descriptor_index != '0 || room_descriptor)) begin
           fifo_write  = 1'b1;
           fifo_commit = descriptor_index == 5'(DESCRIPTOR_WORDS - 1);
@@ -714,8 +597,36 @@ module readout_engine
     endcase
   end
 
-  // Each descriptor word moves the count table address, so a count word
-  // waits two cycles for the block RAM after the word before it.
+  // --------------------------------------------------------------------------
+  // Count words from the sequencer's totals table
+  // --------------------------------------------------------------------------
+  // Count word k of an integration is field k of its slot, the low five bits
+  // of its sequence number, in the sequencer's table. The table reads the
+  // address in every cycle in which no pass reads and returns the word two
+  // cycles later with count_read_valid_in, so the address is held until a
+  // word has come back for it: a word counts only when read from the third
+  // cycle after the address moved. It is registered on arrival and is zero
+  // unless it is to be taken, so it joins the descriptor words by an OR.
+  logic [2:0]  count_slot_high;
+  logic [1:0]  count_wait;
+  logic        count_wanted;
+
+  assign count_read_address = {count_slot_high, current_slot,
+                               descriptor_index[COUNT_ADDRESS_W-1:0] - COUNT_ADDRESS_W'(WORD_COUNT_0)};
+  assign count_wanted       = count_read_valid_in && engine_counts && count_wait == 2'd0 && !count_word_valid
+                           && slot_usable && !fifo_reset_event;
+
+  always_ff @(posedge dsp_clk) begin
+    count_word       <= count_wanted ? count_read_data_in : '0;
+    count_word_valid <= count_wanted;
+  end
+
+  // Each descriptor word moves the count address, and the word of the new
+  // address is read from two cycles on. The slot's upper bits come with the
+  // sequence number, descriptor word 0.
+  always_ff @(posedge dsp_clk)
+    if (state == E_DESCRIPTOR && fifo_write && descriptor_index == '0) count_slot_high <= table_read_data[4:2];
+
   always_ff @(posedge dsp_clk or posedge dsp_rst)
     if (dsp_rst)                                count_wait <= '0;
     else if (state == E_DESCRIPTOR && fifo_write) count_wait <= 2'd2;
@@ -724,8 +635,7 @@ module readout_engine
   // --------------------------------------------------------------------------
   // Engine sequence
   // --------------------------------------------------------------------------
-  assign take_ready = state == E_IDLE && !reabort_last && !fifo_reset_event && ready_count != '0
-                   && !limit_load && !copy_active;
+  assign take_ready = state == E_IDLE && !reabort_last && !fifo_reset_event && ready_count != '0;
 
   // Slot reuse
   // An opening record reuses the table slot of the integration four before
@@ -776,15 +686,11 @@ module readout_engine
       assert (read_index == read_index_issued)
         else $error("readout_engine: read index stepped in a cancelled cycle is read");
 
-  // No count word arrives while the store fills, and the engine never reads
-  // its own count words while the store fills or is copied
+  // A count word is nonzero only while it is to be taken
   always_ff @(posedge dsp_clk)
-    if (reset_seen) begin
-      assert (!(store_busy && count_word_valid))
-        else $error("readout_engine: count word while the reset store fills");
-      assert (!((store_busy || copy_active) && state == E_DESCRIPTOR))
-        else $error("readout_engine: descriptor read while the reset store fills or is copied");
-    end
+    if (!dsp_rst && reset_seen)
+      assert (count_word == '0 || (count_word_valid && engine_counts))
+        else $error("readout_engine: count word outside its descriptor step");
   // verilator lint_on PROCASSINIT
   // verilator lint_on SYNCASYNCNET
 `endif

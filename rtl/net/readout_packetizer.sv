@@ -27,9 +27,12 @@ module readout_packetizer
   input  logic                      limit_strobe,
   input  limit_word_t               limit_value,
 
-  // Count words of those integrations, valid in the strobe cycle
-  input  logic                      count_strobe,
-  input  count_word_t               count_value,
+  // Count mirror, read by a register cleared outside the reads, and the
+  // toggle that reports each limit walked
+  output logic                      mirror_read,
+  output logic [8:0]                mirror_read_address,
+  input  logic [31:0]               mirror_read_data,
+  output logic                      walk_done,
 
   // UDP transmit port, and the end of each packet's frame at the MAC
   output logic                      stream_valid,
@@ -60,6 +63,12 @@ module readout_packetizer
   localparam int HEADER_ADDRESS_W   = 5;
 
   typedef logic [HEADER_ADDRESS_W-1:0] header_address_t;
+
+  // Increments of the header word index are written out as logic, because a
+  // five-bit carry chain costs more than the few LUTs here.
+  function automatic header_address_t header_increment(header_address_t a);
+    return a ^ {&a[3:0], &a[2:0], &a[1:0], a[0], 1'b1};
+  endfunction
 
   // Header words, four bytes each
   localparam int HEADER_MAGIC    = 0;
@@ -99,37 +108,15 @@ module readout_packetizer
   // --------------------------------------------------------------------------
   // Descriptor of the integration being sent
   // --------------------------------------------------------------------------
-  // The descriptor words are kept in distributed RAM at the address of their
-  // header word, so the header needs no wide multiplexer.
+  // The descriptor words are kept in block RAM at the address of their
+  // header word, so the header needs no wide multiplexer. The memory is
+  // read a word ahead of the byte stream.
   logic                        descriptor_valid;
   logic [31:0]                 descriptor_sequence;
   logic [15:0]                 descriptor_flags;
-  logic [31:0]                 header_memory [1 << HEADER_ADDRESS_W];
+  (* ram_style = "block" *) logic [31:0] header_memory [1 << HEADER_ADDRESS_W];
   header_address_t             header_read_address;
   logic [31:0]                 header_read_data;
-
-  // --------------------------------------------------------------------------
-  // Counts of the reset records
-  // --------------------------------------------------------------------------
-  // Count words arrive after each limit, those of the previous record and
-  // then of the last, and a final word names the limit. A record is loaded
-  // only while the copy of its own limit is whole.
-  logic [31:0] record_counts [32];
-  logic        counts_valid;
-  logic [31:0] counts_limit;
-
-  always_ff @(posedge sys_clk)
-    if (count_strobe && !count_value.final_word)
-      record_counts[{count_value.previous, count_value.address}] <= count_value.data;
-
-  always_ff @(posedge sys_clk or posedge power_rst)
-    if (power_rst) begin
-      counts_valid <= 1'b0;
-      counts_limit <= '0;
-    end else if (count_strobe) begin
-      counts_valid <= count_value.final_word;
-      if (count_value.final_word) counts_limit <= count_value.data;
-    end
 
   // --------------------------------------------------------------------------
   // Packet sequence
@@ -147,8 +134,8 @@ module readout_packetizer
   packet_state_t            state;
   logic                     reading;
   logic                     popped;
-  logic [4:0]               load_index;
   header_address_t          load_address;
+  logic [3:0]               load_field;
   logic                     load_intact;
 
   logic                     record_valid;
@@ -190,7 +177,6 @@ module readout_packetizer
   logic        descriptor_match;
   logic        level_nonzero;
   logic        level_enough;
-  logic        counts_match;
   logic        record_next;
   logic        compare_valid;
 
@@ -205,7 +191,6 @@ module readout_packetizer
       descriptor_match <= 1'b0;
       level_nonzero    <= 1'b0;
       level_enough     <= 1'b0;
-      counts_match     <= 1'b0;
       record_next      <= 1'b0;
     end else begin
       target_later     <= target != next_sequence && !difference[31];
@@ -214,7 +199,6 @@ module readout_packetizer
       descriptor_match <= descriptor_valid && descriptor_sequence == next_sequence;
       level_nonzero    <= fifo_level != '0;
       level_enough     <= fifo_level >= (FIFO_LOG2_DEPTH+1)'(remaining);
-      counts_match     <= counts_valid && counts_limit == abort_limit;
       record_next      <= record_valid && !record_data && record_sequence == next_sequence;
     end
 
@@ -234,8 +218,7 @@ module readout_packetizer
 
   // An aborted closing header of the last two integrations opened before a
   // DSP reset takes its fields from the records that came with the limit,
-  // unless the descriptor of that integration is held already. The load
-  // waits for the count words of that limit.
+  // unless the descriptor of that integration is held already.
   assign load_before = abort_pending && target_next && before_limit_valid;
 
   // A closing record in hand for the next number, with its descriptor, goes
@@ -268,7 +251,7 @@ module readout_packetizer
         if (target_stale)
           clear_abort = 1'b1;
         else if (!descriptor_match && (load_before || (!target_later && at_limit_valid)))
-          load_record = counts_match;
+          load_record = 1'b1;
         else
           start_close = 1'b1;
       end else if (record_valid) begin
@@ -317,7 +300,8 @@ module readout_packetizer
   assign bin_count = sending_close ? 16'h0000 : 16'(PACKET_BINS);
 
   assign header_read_address = header_index;
-  assign header_read_data    = header_memory[header_read_address];
+
+  always_ff @(posedge sys_clk) header_read_data <= header_memory[header_read_address];
   assign described_word      = header_described ? header_read_data : 32'h0000_0000;
 
   // Fields not recorded for a closed integration are sent as zero
@@ -376,12 +360,11 @@ module readout_packetizer
   assign packet_confirmed = state == P_CONFIRM && done_seen && !local_rst;
 
   // Record words in descriptor order, loaded at their header word addresses.
-  // A count is read a cycle ahead of its word, and the count words are
-  // selected by a flag of their own. The five field words of each record
-  // are picked by one-hot selects that shift along with load_index, so the
-  // word is an AND-OR of flip-flops rather than a decode of the index.
-  logic [31:0] record_count;
-  logic        load_counts;
+  // A count is read from the mirror a cycle ahead of its word, at the
+  // record's slot, and reads zero when the record had not closed. The five
+  // field words of each record are picked by one-hot selects that shift
+  // along with load_address, so the word is an AND-OR of flip-flops rather
+  // than a decode of the index.
   logic [4:0]  load_at_field;
   logic [4:0]  load_before_field;
 
@@ -389,17 +372,25 @@ module readout_packetizer
   assign load_closed = load_from_before ? record_before_limit.closed : record_at_limit.closed;
   assign load_flags  = load_from_before ? record_before_limit.flags  : record_at_limit.flags;
 
-  // Header word of the next descriptor word: words 1 to 4 go to header words
-  // 2 to 5, the delays past the bin fields to 7, and the counts to 8 on.
+  // Each descriptor word is loaded at its header word: words 1 to 4 at
+  // header words 2 to 5, the delays past the bin fields at 7, and the counts
+  // at 8 on. The load ends at the last count, header word 22.
+  localparam header_address_t ADDRESS_SET_FLAGS = HEADER_ADDRESS_W'(WORD_SET_FLAGS + 1);
+  localparam header_address_t ADDRESS_DELAYS    = HEADER_ADDRESS_W'(7);
+  localparam header_address_t ADDRESS_LAST      = HEADER_ADDRESS_W'(DESCRIPTOR_WORDS + 1);
+
   header_address_t next_load_address;
+  logic            load_last;
 
-  assign next_load_address = load_address == HEADER_ADDRESS_W'(5) ? HEADER_ADDRESS_W'(7) : load_address + 1'b1;
+  assign next_load_address = load_address == HEADER_ADDRESS_W'(WORD_DELAYS) ? ADDRESS_DELAYS
+                                                                          : header_increment(load_address);
+  assign load_last         = load_address == ADDRESS_LAST;
 
-  always_ff @(posedge sys_clk) begin
-    record_count <= load_closed
-                  ? record_counts[{load_from_before, load_index[3:0] - 4'(WORD_COUNT_0 - 1)}] : 32'd0;
-    load_counts  <= state == P_LOAD && int'(load_index) >= WORD_COUNT_0 - 1;
-  end
+  // The record being loaded is always the next to close, so its slot is
+  // that of next_sequence. load_field reaches 0 on the word before the
+  // first count.
+  assign mirror_read         = state == P_LOAD && load_address >= ADDRESS_DELAYS && load_closed;
+  assign mirror_read_address = {next_sequence[4:0], load_field};
 
   logic [31:0] at_word;
   logic [31:0] before_word;
@@ -414,14 +405,14 @@ module readout_packetizer
                      | ({32{load_before_field[2] && record_before_limit.closed}} & record_before_limit.frames)
                      | ({32{load_before_field[3]}} & {record_before_limit.set_id, 16'h0000})
                      | ({32{load_before_field[4]}} & record_before_limit.delays);
-  assign load_word   = ({32{load_counts}} & record_count) | at_word | before_word;
+  assign load_word   = mirror_read_data | at_word | before_word;
 
   always_ff @(posedge sys_clk or posedge power_rst)
     if (power_rst) begin
       state              <= P_IDLE;
       reading            <= 1'b0;
       popped             <= 1'b0;
-      load_index         <= '0;
+      load_field         <= '0;
       load_at_field      <= '0;
       load_before_field  <= '0;
       load_address       <= '0;
@@ -466,8 +457,8 @@ module readout_packetizer
             record_valid <= 1'b0;
           end else if (load_record) begin
             state            <= P_LOAD;
-            load_index        <= 5'(WORD_SECONDS);
             load_address      <= HEADER_ADDRESS_W'(2);
+            load_field        <= 4'(WORD_SECONDS - WORD_DELAYS);
             load_from_before  <= load_before;
             load_at_field     <= {4'b0000, !load_before};
             load_before_field <= {4'b0000, load_before};
@@ -495,7 +486,6 @@ module readout_packetizer
             case (entry_class)
               CLASS_DESCRIPTOR: begin
                 state               <= P_DESCRIPTOR;
-                load_index          <= 5'(WORD_SECONDS);
                 load_address        <= HEADER_ADDRESS_W'(2);
                 remaining           <= ENTRY_COUNT_W'(DESCRIPTOR_WORDS - 1);
                 descriptor_sequence <= entry_payload;
@@ -520,10 +510,9 @@ module readout_packetizer
         P_DESCRIPTOR: begin
           if (descriptor_pop) remaining <= remaining - 1'b1;
           if (popped) begin
-            load_index   <= load_index + 1'b1;
             load_address <= next_load_address;
-            if (int'(load_index) == WORD_SET_FLAGS) descriptor_flags <= entry_payload[15:0];
-            if (int'(load_index) == DESCRIPTOR_WORDS - 1) state <= P_IDLE;
+            if (load_address == ADDRESS_SET_FLAGS) descriptor_flags <= entry_payload[15:0];
+            if (load_last) state <= P_IDLE;
           end
         end
 
@@ -543,7 +532,7 @@ module readout_packetizer
             if (word_start) begin
               stream_data  <= source_word[31:24];
               word         <= source_word[23:0];
-              header_index <= header_index + 1'b1;
+              header_index <= header_increment(header_index);
             end else begin
               case (position[1:0])
                 2'd1:    stream_data <= word[23:16];
@@ -566,11 +555,11 @@ module readout_packetizer
           end
 
         P_LOAD: begin
-          load_index        <= load_index + 1'b1;
           load_address      <= next_load_address;
+          load_field        <= load_field + 1'b1;
           load_at_field     <= load_at_field << 1;
           load_before_field <= load_before_field << 1;
-          if (int'(load_index) == DESCRIPTOR_WORDS - 1) begin
+          if (load_last) begin
             state               <= P_IDLE;
             descriptor_sequence <= next_sequence;
             descriptor_flags    <= (load_valid && load_closed) ? load_flags : 16'h0000;
@@ -603,10 +592,16 @@ module readout_packetizer
   // --------------------------------------------------------------------------
   // Descriptor validity and closing state, kept through a sys reset
   // --------------------------------------------------------------------------
+  // walk_done toggles once for every limit: when its abort walk ends, or as
+  // it arrives when it needs none.
+  logic walk_finished;
+
+  assign walk_finished = clear_abort || (limit_strobe_delayed && !limit_value.limit_valid);
+
   always_ff @(posedge sys_clk or posedge power_rst)
     if (power_rst) compare_valid <= 1'b0;
-    else           compare_valid <= state == P_IDLE && !fetch && !limit_strobe_delayed && !count_strobe
-                                 && !clear_abort && !local_rst;
+    else           compare_valid <= state == P_IDLE && !fetch && !limit_strobe_delayed && !clear_abort
+                                 && !local_rst;
 
   always_ff @(posedge sys_clk or posedge power_rst)
     if (power_rst) begin
@@ -618,6 +613,7 @@ module readout_packetizer
       abort_limit          <= '0;
       load_intact          <= 1'b0;
       limit_strobe_delayed <= 1'b0;
+      walk_done            <= 1'b0;
       at_limit_valid       <= 1'b0;
       before_limit_valid   <= 1'b0;
     end else begin
@@ -625,16 +621,16 @@ module readout_packetizer
         descriptor_valid <= 1'b0;
       else if (load_record && !local_rst)
         descriptor_valid <= 1'b0;
-      else if (state == P_DESCRIPTOR && popped && int'(load_index) == DESCRIPTOR_WORDS - 1 && !local_rst)
+      else if (state == P_DESCRIPTOR && popped && load_last && !local_rst)
         descriptor_valid <= 1'b1;
-      else if (state == P_LOAD && int'(load_index) == DESCRIPTOR_WORDS - 1 && !local_rst)
-        descriptor_valid <= load_intact && !count_strobe && !limit_strobe;
+      else if (state == P_LOAD && load_last && !local_rst)
+        descriptor_valid <= load_intact && !limit_strobe;
 
-      // A new limit or count word during a load tears the loaded record, so
-      // the load is not taken and is made again.
+      // A new limit during a load tears the loaded record, so the load is not
+      // taken and is made again.
       if (load_record)
         load_intact <= !limit_strobe;
-      else if (state == P_LOAD && (count_strobe || limit_strobe))
+      else if (state == P_LOAD && limit_strobe)
         load_intact <= 1'b0;
 
       // The next number is kept one ahead in its own register, which the
@@ -650,6 +646,7 @@ module readout_packetizer
       end
 
       limit_strobe_delayed <= limit_strobe;
+      if (walk_finished) walk_done <= !walk_done;
       if (limit_strobe_delayed) begin
         abort_pending       <= limit_value.limit_valid;
         abort_limit         <= limit_value.limit;

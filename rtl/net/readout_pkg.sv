@@ -61,17 +61,6 @@ package readout_pkg;
 
   localparam int LIMIT_W = $bits(limit_word_t);
 
-  // Count words of the reset records, sent one at a time after each limit.
-  // A final word carries the limit that the words belong to.
-  typedef struct packed {
-    logic                       final_word;
-    logic                       previous;
-    logic [COUNT_ADDRESS_W-1:0] address;
-    logic [31:0]                data;
-  } count_word_t;
-
-  localparam int COUNT_WORD_W = $bits(count_word_t);
-
   // --------------------------------------------------------------------------
   // Stream packets
   // --------------------------------------------------------------------------

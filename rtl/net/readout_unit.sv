@@ -25,9 +25,15 @@ module readout_unit
   input  logic [31:0]        close_sequence,
   input  logic [31:0]        close_frames,
   input  logic [15:0]        close_flags,
-  input  logic               close_count_valid,
-  input  logic [3:0]         close_count_index,
-  input  logic [31:0]        close_count,
+
+  output logic [8:0]         count_read_address,
+  input  logic [31:0]        count_read_data,
+  input  logic               count_read_valid,
+  input  logic               mirror_write,
+  input  logic [8:0]         mirror_address,
+  input  logic [31:0]        mirror_data,
+  input  logic               pass_busy,
+  output logic               records_hold,
 
   input  logic               bank_retired,
   input  logic               bank_retired_bank,
@@ -78,9 +84,8 @@ module readout_unit
   logic                     limit_load;
   limit_word_t              limit_value;
   logic                     limit_ready;
-  logic                     count_load;
-  count_word_t              count_value;
-  logic                     count_ready;
+  logic                     mirror_pending;
+  logic                     walk_done;
 
   readout_engine #(.LOG2_BINS(LOG2_BINS)) u_engine (
     .dsp_clk               (dsp_clk),
@@ -96,9 +101,11 @@ module readout_unit
     .close_sequence_in     (close_sequence),
     .close_frames_in       (close_frames),
     .close_flags_in        (close_flags),
-    .close_count_valid_in  (close_count_valid),
-    .close_count_index_in  (close_count_index),
-    .close_count_in        (close_count),
+    .count_read_address    (count_read_address),
+    .count_read_data_in    (count_read_data),
+    .count_read_valid_in   (count_read_valid),
+    .pass_busy_in          (pass_busy),
+    .mirror_pending        (mirror_pending),
     .bank_retired_in       (bank_retired),
     .bank_retired_bank_in  (bank_retired_bank),
     .bank_write_start_in   (bank_write_start),
@@ -118,9 +125,8 @@ module readout_unit
     .limit_load            (limit_load),
     .limit_value           (limit_value),
     .limit_ready           (limit_ready),
-    .count_load            (count_load),
-    .count_value           (count_value),
-    .count_ready           (count_ready)
+    .records_hold          (records_hold),
+    .walk_done             (walk_done)
   );
 
   // --------------------------------------------------------------------------
@@ -133,8 +139,6 @@ module readout_unit
   logic                     fifo_reset_pending;
   logic                     limit_strobe;
   limit_word_t              limit_data;
-  logic                     count_strobe;
-  count_word_t              count_data;
 
   readout_fifo #(
     .WIDTH      (ENTRY_W),
@@ -171,18 +175,45 @@ module readout_unit
     .dst_data   (limit_data)
   );
 
-  // The reset records' count words follow the limit in the same domains
-  cdc_word #(.WIDTH(COUNT_WORD_W)) u_counts (
-    .src_clk    (dsp_clk),
-    .src_rst    (dsp_power_rst),
-    .src_load   (count_load),
-    .src_data   (count_value),
-    .src_ready  (count_ready),
-    .dst_clk    (sys_clk),
-    .dst_rst    (sys_power_rst),
-    .dst_strobe (count_strobe),
-    .dst_data   (count_data)
-  );
+  // --------------------------------------------------------------------------
+  // Count mirror
+  // --------------------------------------------------------------------------
+  // A copy of the sequencer's totals table, written with every totals write
+  // and read by the packetizer only for the counts of the reset records. It
+  // reads only while walking a limit, and the DSP domain is then held in
+  // reset with no pass in flight, so no write meets a read.
+  (* ram_style = "block", no_rw_check *) logic [31:0] mirror [512];
+
+  logic        mirror_write_held;
+  logic [8:0]  mirror_address_held;
+  logic [31:0] mirror_data_held;
+  logic        mirror_read;
+  logic [8:0]  mirror_read_address;
+  logic [31:0] mirror_read_data;
+
+  // Registered once on arrival, as the sequencer sits apart from the readout
+  always_ff @(posedge dsp_clk) begin
+    mirror_write_held   <= mirror_write;
+    mirror_address_held <= mirror_address;
+    mirror_data_held    <= mirror_data;
+  end
+
+  always_ff @(posedge dsp_clk)
+    if (mirror_write_held) mirror[mirror_address_held] <= mirror_data_held;
+
+  always_ff @(posedge sys_clk)
+    if (!mirror_read) mirror_read_data <= '0;
+    else              mirror_read_data <= mirror[mirror_read_address];
+
+  assign mirror_pending = mirror_write_held;
+
+`ifndef SYNTHESIS
+  // A mirror read only while the DSP reset is held and no write is pending
+  always_ff @(posedge sys_clk)
+    if (!sys_power_rst && mirror_read)
+      assert (records_hold && !mirror_write_held)
+        else $error("readout_unit: mirror read while the DSP domain runs or a mirror write is pending");
+`endif
 
   // --------------------------------------------------------------------------
   // Packetizer
@@ -198,8 +229,10 @@ module readout_unit
     .fifo_reset_pending (fifo_reset_pending),
     .limit_strobe       (limit_strobe),
     .limit_value        (limit_data),
-    .count_strobe       (count_strobe),
-    .count_value        (count_data),
+    .mirror_read        (mirror_read),
+    .mirror_read_address (mirror_read_address),
+    .mirror_read_data   (mirror_read_data),
+    .walk_done          (walk_done),
     .stream_valid       (stream_valid),
     .stream_data        (stream_data),
     .stream_last        (stream_last),

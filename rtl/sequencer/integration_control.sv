@@ -56,9 +56,14 @@ module integration_control
   output logic [31:0]       close_sequence,
   output logic [31:0]       close_frames,
   output logic [15:0]       close_flags,
-  output logic              close_count_valid,
-  output logic [3:0]        close_count_index,
-  output logic [31:0]       close_count,
+
+  input  logic [8:0]        count_read_address,
+  output logic [31:0]       count_read_data,
+  output logic              count_read_valid,
+  output logic              mirror_write,
+  output logic [8:0]        mirror_address,
+  output logic [31:0]       mirror_data,
+  output logic              pass_busy,
 
   output logic              integrating,
   output logic [31:0]       current_sequence,
@@ -165,20 +170,24 @@ module integration_control
     .LOG2_BINS    (LOG2_BINS),
     .N_MAX_FRAMES (N_MAX_FRAMES)
   ) u_counts (
-    .clk              (clk),
-    .rst              (rst),
-    .frame_end        (frame_end),
-    .frame_start      (frame_start),
-    .frame_counted    (integrating),
-    .frame_first      (current_first),
-    .frame_closes     (next_first),
-    .cycle_flags      (cycle_flags[10:0]),
-    .frame_flags      (frame_flags[10:0]),
-    .sample_saturated (sample_saturated),
-    .count_valid      (close_count_valid),
-    .count_index      (close_count_index),
-    .count            (close_count),
-    .counts_done      (counts_done)
+    .clk                (clk),
+    .rst                (rst),
+    .frame_end          (frame_end),
+    .frame_start        (frame_start),
+    .frame_counted      (integrating),
+    .frame_first        (current_first),
+    .frame_slot         (current_sequence[4:0]),
+    .cycle_flags        (cycle_flags[10:0]),
+    .frame_flags        (frame_flags[10:0]),
+    .sample_saturated   (sample_saturated),
+    .count_read_address (count_read_address),
+    .count_read_data    (count_read_data),
+    .count_read_valid   (count_read_valid),
+    .mirror_write       (mirror_write),
+    .mirror_address     (mirror_address),
+    .mirror_data        (mirror_data),
+    .pass_busy          (pass_busy),
+    .counts_done        (counts_done)
   );
 
   // Records of a boundary

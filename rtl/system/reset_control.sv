@@ -19,6 +19,9 @@ module reset_control
   input  logic                         ref_locked,
   input  logic                         sys_locked,
 
+  // Readout's hold of the DSP reset, dsp_clk register
+  input  logic                         records_hold,
+
   // Commands, ctrl_clk pulses in the bit order of RESETS
   input  logic [DOMAINS-1:0]           command,
 
@@ -138,8 +141,11 @@ module reset_control
   reset_sync u_ctrl_reset (
     .clk(ctrl_clk), .rst_in(hold[DOMAIN_CONTROL]), .rst_out(ctrl_rst)
   );
-  reset_sync u_dsp_reset (
-    .clk(dsp_clk), .rst_in(hold[DOMAIN_DSP] | !ref_locked), .rst_out(dsp_rst)
+  // The readout sets records_hold three or four cycles after the DSP reset
+  // asserts, so five stages keep the reset asserted without a gap however
+  // short its other sources were.
+  reset_sync #(.STAGES(5)) u_dsp_reset (
+    .clk(dsp_clk), .rst_in(hold[DOMAIN_DSP] | !ref_locked | records_hold), .rst_out(dsp_rst)
   );
   reset_sync u_solver_reset (
     .clk(solver_clk), .rst_in(hold[DOMAIN_SOLVER] | !ref_locked | dsp_rst), .rst_out(solver_rst)

@@ -92,6 +92,7 @@ module ssb_golden_top
         .cap_clk         ('0),
         .ref_locked      (1'b1),
         .sys_locked      (sys_locked),
+        .records_hold    (1'b0),
         .command         (reset_command),
         .power_on_rst    (power_on_rst),
         .ctrl_rst        (ctrl_rst),

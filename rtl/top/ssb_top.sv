@@ -88,6 +88,7 @@ module ssb_top
   logic [system_pkg::DOMAINS-1:0]  in_reset;
   logic [system_pkg::DOMAINS-1:0]  clock_present;
   logic [system_pkg::DOMAINS-1:0]  reset_command;
+  logic                            records_hold;
 
   reset_control #(
     .POR_LOG2 (POR_LOG2)
@@ -100,6 +101,7 @@ module ssb_top
     .cap_clk         (cap_clk),
     .ref_locked      (ref_locked),
     .sys_locked      (sys_locked),
+    .records_hold    (records_hold),
     .command         (reset_command),
     .power_on_rst    (power_on_rst),
     .ctrl_rst        (ctrl_rst),
@@ -259,14 +261,26 @@ module ssb_top
 
   // Saturated samples
   // A valid sample at +2047 or -2048, registered once beside the aligner.
-  // The sequencer takes them one cycle after sample_valid.
+  // The sequencer takes them one cycle after sample_valid. Each sample is
+  // tested in four groups of four inputs that share bit 10, and the groups
+  // are kept apart so that each maps to one LUT4.
   logic [2*INPUTS-1:0] sample_saturated;
 
-  always_ff @(posedge dsp_clk)
-    for (int i = 0; i < INPUTS; i++) begin
-      sample_saturated[2*i]   <= sample_valid[i] && sample_even[i][10:0] == {11{!sample_even[i][11]}};
-      sample_saturated[2*i+1] <= sample_valid[i] && sample_odd[i][10:0]  == {11{!sample_odd[i][11]}};
-    end
+  for (genvar s = 0; s < 2 * INPUTS; s++) begin : g_saturated
+    logic [SAMPLE_W-1:0] code;
+    (* keep *) logic top_bits;
+    (* keep *) logic upper_bits;
+    (* keep *) logic lower_bits;
+    (* keep *) logic bottom_bits;
+
+    assign code        = s[0] ? sample_odd[s/2] : sample_even[s/2];
+    assign top_bits    = (code[11] ^ code[10]) && code[10] == code[9] && code[10] == code[8];
+    assign upper_bits  = code[10] == code[7] && code[10] == code[6] && code[10] == code[5];
+    assign lower_bits  = code[10] == code[4] && code[10] == code[3] && code[10] == code[2];
+    assign bottom_bits = sample_valid[s/2] && code[10] == code[1] && code[10] == code[0];
+
+    always_ff @(posedge dsp_clk) sample_saturated[s] <= top_bits && upper_bits && lower_bits && bottom_bits;
+  end
 
   // ==========================================================================
   // Sequencer
@@ -295,9 +309,13 @@ module ssb_top
   logic [31:0] close_sequence;
   logic [31:0] close_frames;
   logic [15:0] close_flags;
-  logic        close_count_valid;
-  logic [3:0]  close_count_index;
-  logic [31:0] close_count;
+  logic [8:0]  count_read_address;
+  logic [31:0] count_read_data;
+  logic        count_read_valid;
+  logic        mirror_write;
+  logic [8:0]  mirror_address;
+  logic [31:0] mirror_data;
+  logic        pass_busy;
   logic [31:0] next_sequence;
 
   logic        cal_point_strobe;
@@ -345,9 +363,13 @@ module ssb_top
     .close_sequence          (close_sequence),
     .close_frames            (close_frames),
     .close_flags             (close_flags),
-    .close_count_valid       (close_count_valid),
-    .close_count_index       (close_count_index),
-    .close_count             (close_count),
+    .count_read_address      (count_read_address),
+    .count_read_data         (count_read_data),
+    .count_read_valid        (count_read_valid),
+    .mirror_write            (mirror_write),
+    .mirror_address          (mirror_address),
+    .mirror_data             (mirror_data),
+    .pass_busy               (pass_busy),
     .time_unverified         (time_unverified),
     .next_sequence           (next_sequence),
     .syn_sclk                (syn_sclk),
@@ -584,9 +606,14 @@ module ssb_top
     .close_sequence        (close_sequence),
     .close_frames          (close_frames),
     .close_flags           (close_flags),
-    .close_count_valid     (close_count_valid),
-    .close_count_index     (close_count_index),
-    .close_count           (close_count),
+    .count_read_address    (count_read_address),
+    .count_read_data       (count_read_data),
+    .count_read_valid      (count_read_valid),
+    .mirror_write          (mirror_write),
+    .mirror_address        (mirror_address),
+    .mirror_data           (mirror_data),
+    .pass_busy             (pass_busy),
+    .records_hold          (records_hold),
     .bank_retired          (bank_retired),
     .bank_retired_bank     (bank_retired_bank),
     .bank_write_start      (bank_write_start),

@@ -23,15 +23,16 @@ module tb_readout;
   logic dsp_clk      = 1'b0;
   logic sys_clk      = 1'b0;
   logic power_on_rst = 1'b0;
-  logic dsp_rst      = 1'b0;
+  logic dsp_rst_command = 1'b0;
+  logic dsp_rst;
   logic sys_rst      = 1'b0;
 
   // The resets rise just after time zero, so their asynchronous edges act
   // before the first clock edge
   initial begin
     #0.5;
-    power_on_rst = 1'b1;
-    dsp_rst      = 1'b1;
+    power_on_rst    = 1'b1;
+    dsp_rst_command = 1'b1;
     sys_rst      = 1'b1;
   end
 
@@ -54,9 +55,14 @@ module tb_readout;
   logic [31:0]        close_sequence    = '0;
   logic [31:0]        close_frames      = '0;
   logic [15:0]        close_flags       = '0;
-  logic               close_count_valid = 1'b0;
-  logic [3:0]         close_count_index = '0;
-  logic [31:0]        close_count       = '0;
+  logic [8:0]         count_read_address;
+  logic [31:0]        count_read_data   = '0;
+  logic               count_read_valid  = 1'b0;
+  logic               mirror_write      = 1'b0;
+  logic [8:0]         mirror_address    = '0;
+  logic [31:0]        mirror_data       = '0;
+  logic               pass_busy         = 1'b0;
+  logic               records_hold;
   logic               bank_retired          = 1'b0;
   logic               bank_retired_bank     = 1'b0;
   logic               bank_write_start      = 1'b0;
@@ -80,6 +86,16 @@ module tb_readout;
   logic               event_dropped;
 
   readout_unit #(.LOG2_BINS(LOG2_BINS)) u_dut (.*);
+
+  // DSP reset as reset_control forms it: the command or the readout's hold,
+  // through a five-stage synchronizer
+  logic [4:0] dsp_reset_chain;
+
+  always_ff @(posedge dsp_clk or posedge dsp_rst_command or posedge records_hold)
+    if (dsp_rst_command || records_hold) dsp_reset_chain <= '1;
+    else                                 dsp_reset_chain <= {dsp_reset_chain[3:0], 1'b0};
+
+  assign dsp_rst = dsp_reset_chain[4];
 
   // --------------------------------------------------------------------------
   // Checks
@@ -142,16 +158,39 @@ module tb_readout;
     repeat (count) @(negedge dsp_clk);
   endtask
 
-  // The count words come one a cycle just before the closing record
+  // Sequencer's totals table: the last pass of an integration writes its
+  // fields, copied to the mirror, and the closing record follows it. The
+  // table returns a read two cycles later in every cycle without a pass.
+  logic [31:0] totals [512];
+  logic [8:0]  table_address_held [2];
+  logic [1:0]  table_read_held;
+  logic        pass_reading = 1'b0;
+
+  always @(posedge dsp_clk) begin
+    table_address_held[0] <= count_read_address;
+    table_address_held[1] <= table_address_held[0];
+    table_read_held       <= {table_read_held[0], !pass_reading};
+    count_read_data       <= totals[table_address_held[0]];
+    count_read_valid      <= table_read_held[0];
+  end
+
+  initial for (int address = 0; address < 512; address++) totals[address] = '0;
+
   task automatic close_integration(int k);
+    @(negedge dsp_clk);
+    pass_busy    = 1'b1;
+    pass_reading = 1'b1;
     for (int index = 0; index < COUNTS; index++) begin
       @(negedge dsp_clk);
-      close_count_valid = 1'b1;
-      close_count_index = 4'(index);
-      close_count       = count_of(k, index);
+      mirror_write   = 1'b1;
+      mirror_address = {5'(k), 4'(index)};
+      mirror_data    = count_of(k, index);
+      totals[{5'(k), 4'(index)}] = count_of(k, index);
     end
     @(negedge dsp_clk);
-    close_count_valid = 1'b0;
+    mirror_write      = 1'b0;
+    pass_busy         = 1'b0;
+    pass_reading      = 1'b0;
     integration_close = 1'b1;
     close_sequence    = 32'(k);
     close_frames      = frames_of(k);
@@ -404,6 +443,18 @@ module tb_readout;
     expected = expected_header(k, 8'(expect_type[k]), data_sent[k], expect_fields[k]);
     check(header == expected, $sformatf("closing header: %s, expected %s", header_text(header),
                                         header_text(expected)));
+
+    // Counts from the closing record, zero where the record is not closed
+    if (data.size() == CLOSE_BYTES)
+      for (int index = 0; index < COUNTS; index++) begin
+        logic [31:0] count;
+        logic [31:0] count_expected;
+        count          = get32(data, HEADER_BYTES + 4 * index);
+        count_expected = (expect_fields[k] == FIELDS_ALL || expect_fields[k] == FIELDS_CLOSED_RECORD)
+                         ? count_of(k, index) : 32'd0;
+        check(count == count_expected, $sformatf("closing header of %0d, count %0d: %08h, expected %08h", k,
+                                                 index, count, count_expected));
+      end
   endtask
 
   // Counter events
@@ -454,11 +505,13 @@ module tb_readout;
     check(packets_cut.size() == cut_before + 1, {what, ": no packet cut by the reset"});
   endtask
 
+  // The reset lasts until the readout releases its hold
   task automatic dsp_reset_pulse();
     @(negedge dsp_clk);
-    dsp_rst = 1'b1;
+    dsp_rst_command = 1'b1;
     dsp_cycles(16);
-    dsp_rst = 1'b0;
+    dsp_rst_command = 1'b0;
+    while (dsp_rst) @(negedge dsp_clk);
   endtask
 
   // A cut closing header must come again whole, with the bytes it had
@@ -526,8 +579,9 @@ module tb_readout;
     #50;
     power_on_rst = 1'b0;
     dsp_cycles(8);
-    dsp_rst = 1'b0;
+    dsp_rst_command = 1'b0;
     @(negedge sys_clk) sys_rst = 1'b0;
+    while (dsp_rst) @(negedge dsp_clk);
     dsp_cycles(50);
     next_k = 0;
 

@@ -85,9 +85,12 @@ module tb_sequencer;
   logic [31:0]       close_sequence;
   logic [31:0]       close_frames;
   logic [15:0]       close_flags;
-  logic              close_count_valid;
-  logic [3:0]        close_count_index;
-  logic [31:0]       close_count;
+  logic [31:0]       count_read_data;
+  logic              count_read_valid;
+  logic              mirror_write;
+  logic [8:0]        mirror_address;
+  logic [31:0]       mirror_data;
+  logic              pass_busy;
   logic [31:0]       next_sequence;
   logic              syn_sclk;
   logic              syn_mosi;
@@ -136,9 +139,13 @@ module tb_sequencer;
     .close_sequence          (close_sequence),
     .close_frames            (close_frames),
     .close_flags             (close_flags),
-    .close_count_valid       (close_count_valid),
-    .close_count_index       (close_count_index),
-    .close_count             (close_count),
+    .count_read_address      (9'd0),
+    .count_read_data         (count_read_data),
+    .count_read_valid        (count_read_valid),
+    .mirror_write            (mirror_write),
+    .mirror_address          (mirror_address),
+    .mirror_data             (mirror_data),
+    .pass_busy               (pass_busy),
     .next_sequence           (next_sequence),
     .syn_sclk                (syn_sclk),
     .syn_mosi                (syn_mosi),
@@ -258,11 +265,12 @@ module tb_sequencer;
   // ==========================================================================
   // Every frame start is recorded. An integration is opened by a frame with
   // tag.first and closed by integration_close, whose fields are checked
-  // against the frames seen. The records of a boundary leave after the 15
-  // count words: the closing record in the 18th cycle after the boundary and
-  // the opening record in the 19th.
-  localparam int CLOSE_AFTER_BOUNDARY = 18;
-  localparam int OPEN_AFTER_BOUNDARY  = 19;
+  // against the frames seen. The records of a boundary leave after the last
+  // write of the frame's pass over the totals, which starts at the next
+  // frame_start: the closing record in the 19th cycle after the boundary and
+  // the opening record in the 20th.
+  localparam int CLOSE_AFTER_BOUNDARY = 19;
+  localparam int OPEN_AFTER_BOUNDARY  = 20;
 
   typedef struct {
     int          open_cycle;

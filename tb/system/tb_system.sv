@@ -31,6 +31,7 @@ module tb_system;
   logic [INPUTS-1:0] cap_run    = '1;
   logic              ref_locked = 1'b1;
   logic              sys_locked = 1'b1;
+  logic              records_hold = 1'b0;
 
   always #10.000 ctrl_clk   = ~ctrl_clk;
   always #4.000  dsp_clk    = ~dsp_clk;
@@ -84,6 +85,7 @@ module tb_system;
     .cap_clk         (cap_clk),
     .ref_locked      (ref_locked),
     .sys_locked      (sys_locked),
+    .records_hold    (records_hold),
     .command         (reset_command),
     .power_on_rst    (power_on_rst),
     .ctrl_rst        (ctrl_rst),
@@ -670,6 +672,44 @@ module tb_system;
     check(reset_seen === (DOMAINS'(1) << DOMAIN_DSP | DOMAINS'(1) << DOMAIN_SOLVER),
           $sformatf("reference unlock asserted resets %b", reset_seen));
     case_end("reference unlock");
+  endtask
+
+  // The readout holds the DSP reset with records_hold, set on the fourth
+  // dsp_clk edge after the reset asserts at the latest. A one-cycle reference unlock must give one
+  // unbroken reset until the hold clears, and the reset ends five dsp_clk
+  // cycles after it.
+  bit watch_dsp_reset = 1'b0;
+  int dsp_reset_drops;
+
+  always @(negedge dsp_rst) if (watch_dsp_reset) dsp_reset_drops++;
+
+  task automatic records_hold_case();
+    int release_cycles;
+    check(resets === '0, "resets asserted before the held DSP reset");
+    dsp_reset_drops = 0;
+    @(negedge dsp_clk);
+    watch_dsp_reset = 1'b1;
+    ref_locked      = 1'b0;
+    @(negedge dsp_clk);
+    ref_locked = 1'b1;
+    repeat (3) @(posedge dsp_clk);
+    #0.5 records_hold = 1'b1;
+    repeat (200) @(posedge dsp_clk);
+    watch_dsp_reset = 1'b0;
+    check(dsp_reset_drops == 0, $sformatf("DSP reset fell %0d times before the readout released it", dsp_reset_drops));
+    check(dsp_rst === 1'b1, "DSP reset low while the readout held it");
+    @(posedge dsp_clk);
+    #0.5 records_hold = 1'b0;
+    release_cycles = 0;
+    while (dsp_rst === 1'b1 && release_cycles < 20) begin
+      @(posedge dsp_clk);
+      #0.1 release_cycles++;
+    end
+    check(release_cycles == 5, $sformatf("DSP reset released %0d dsp_clk cycles after the hold, not 5",
+                                         release_cycles));
+    wait_cycles(20);
+    check(resets === '0, $sformatf("resets %b after the held DSP reset", resets));
+    case_end("DSP reset held by the readout");
   endtask
 
   // ==========================================================================
@@ -1615,6 +1655,7 @@ module tb_system;
     domain_reset(DOMAIN_RECEIVE);
     capture_reset_without_clock(2);
     reference_unlock();
+    records_hold_case();
 
     flash_tests();
     primary_check();
