@@ -69,7 +69,7 @@ $(NETLIST_MODELS)/Vtb_models: $(NETLIST_MODELS)/mapped.v tb/netlist/DP16KD.v tb/
 NETLIST_OUTREG_EXPECT := --rewrite 'dual_clock\..*=1' --rewrite 'dual_narrow\..*=1' --rewrite 'both_ports\..*=2' \
                          --rewrite 'read_enabled\..*=1' --keep 'held\..*' --keep 'tapped\..*' --keep 'checked\..*' \
                          --keep 'crossed\..*' --keep 'cleared\..*' --keep 'preset\..*' --keep 'ram_reset\..*' \
-                         --keep 'falling\..*' --keep 'wide_registered\..*' --keep 'wide\..*' --keep 'middle\..*' \
+                         --keep 'falling\..*' --keep 'wide_registered\..*' --keep 'wide\..*' --keep 'wide_cleared\..*' --keep 'middle\..*' \
                          --keep 'narrow\..*'
 
 .PHONY: netlist-models

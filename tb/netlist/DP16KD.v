@@ -231,9 +231,14 @@ module DP16KD (
     end
   endtask
 
+  // A synchronous reset acts only at a clock edge, so only the asynchronous
+  // mode puts the reset in the sensitivity lists.
+  wire reset_async_a = RSTA && RESETMODE == "ASYNC";
+  wire reset_async_b = RSTB && RESETMODE == "ASYNC";
+
   // Port A, the write port of the pseudo dual-port RAM
-  always @(posedge clock_a or posedge RSTA)
-    if (RSTA && RESETMODE == "ASYNC") begin
+  always @(posedge clock_a or posedge reset_async_a)
+    if (reset_async_a) begin
       if (!PSEUDO) out_a <= 18'd0;
     end else if (CEA && select_a) begin
       if (PSEUDO) begin
@@ -254,8 +259,8 @@ module DP16KD (
     end
 
   // Port B, the read port of the pseudo dual-port RAM
-  always @(posedge clock_b or posedge RSTB)
-    if (RSTB && RESETMODE == "ASYNC") begin
+  always @(posedge clock_b or posedge reset_async_b)
+    if (reset_async_b) begin
       out_a_pseudo <= 18'd0;
       out_b        <= 18'd0;
     end else if (CEB && select_b) begin
@@ -276,9 +281,6 @@ module DP16KD (
   // Output registers, true dual-port mode only
   reg [17:0] registered_a = 18'd0;
   reg [17:0] registered_b = 18'd0;
-
-  wire reset_async_a = RSTA && RESETMODE == "ASYNC";
-  wire reset_async_b = RSTB && RESETMODE == "ASYNC";
 
   always @(posedge clock_a or posedge reset_async_a)
     if (RSTA) registered_a <= 18'd0;

@@ -46,6 +46,7 @@ module model_memories (
   output logic [17:0] q_ram_reset,
   output logic [17:0] q_falling,
   output logic [35:0] q_wide,
+  output logic [35:0] q_wide_cleared,
   input  logic        we_narrow,
   input  logic [10:0] wa_narrow,
   input  logic [8:0]  wd_narrow,
@@ -60,6 +61,14 @@ module model_memories (
   always_ff @(posedge clk_r or posedge rst)
     if (rst) rd36 <= '0;
     else     rd36 <= wide[ra36];
+
+  // Pseudo dual port, 512 x 36, read register cleared synchronously (RSTB)
+  logic [35:0] wide_cleared [512];
+  initial for (int i = 0; i < 512; i++) wide_cleared[i] = {4'(i + 7), 32'(i * 32'h7F4A7C15)};
+  always_ff @(posedge clk_w) if (we36) wide_cleared[wa36] <= ~wd36;
+  always_ff @(posedge clk_r)
+    if (clear) q_wide_cleared <= '0;
+    else       q_wide_cleared <= wide_cleared[ra36];
 
   // One port, 1,024 x 18, read before write
   logic [17:0] middle [1024];
@@ -247,7 +256,7 @@ module tb_models;
   wire                parity_rtl, parity_net;
   wire  [17:0]        q_cleared_rtl, q_cleared_net, q_preset_rtl, q_preset_net;
   wire  [17:0]        q_ram_reset_rtl, q_ram_reset_net, q_falling_rtl, q_falling_net;
-  wire  [35:0]        q_wide_rtl, q_wide_net;
+  wire  [35:0]        q_wide_rtl, q_wide_net, q_wide_cleared_rtl, q_wide_cleared_net;
   wire  [8:0]         q_narrow_rtl, q_narrow_net;
 
   model_memories rtl_memories (.clk_w, .clk_r, .rst, .we36, .wa36, .wd36, .ra36, .rd36(rd36_rtl),
@@ -259,6 +268,7 @@ module tb_models;
                                .q_parity(q_parity_rtl), .parity(parity_rtl), .q_crossed(q_crossed_rtl),
                                .q_cleared(q_cleared_rtl), .q_preset(q_preset_rtl),
                                .q_ram_reset(q_ram_reset_rtl), .q_falling(q_falling_rtl), .q_wide(q_wide_rtl),
+                               .q_wide_cleared(q_wide_cleared_rtl),
                                .we_narrow, .wa_narrow, .wd_narrow, .ra_narrow, .q_narrow(q_narrow_rtl));
   model_memories_net net_memories (.clk_w, .clk_r, .rst, .we36, .wa36, .wd36, .ra36, .rd36(rd36_net),
                                    .we18, .a18, .d18, .q18(q18_net), .we9, .a9, .d9, .q9(q9_net),
@@ -269,6 +279,7 @@ module tb_models;
                                    .q_parity(q_parity_net), .parity(parity_net), .q_crossed(q_crossed_net),
                                    .q_cleared(q_cleared_net), .q_preset(q_preset_net),
                                    .q_ram_reset(q_ram_reset_net), .q_falling(q_falling_net), .q_wide(q_wide_net),
+                                   .q_wide_cleared(q_wide_cleared_net),
                                    .we_narrow, .wa_narrow, .wd_narrow, .ra_narrow, .q_narrow(q_narrow_net));
   model_multipliers rtl_multipliers (.clk(clk_w), .a, .b, .c, .p18(p18_rtl), .p17(p17_rtl));
   model_multipliers_net net_multipliers (.clk(clk_w), .a, .b, .c, .p18(p18_net), .p17(p17_net));
@@ -289,6 +300,7 @@ module tb_models;
 
   always @(negedge clk_r) if (!rst) begin
     compare("36-bit read", rd36_rtl, rd36_net);
+    compare("36-bit read, cleared", q_wide_cleared_rtl, q_wide_cleared_net);
     compare("9-bit read", 36'(q9_rtl), 36'(q9_net));
   end
 
