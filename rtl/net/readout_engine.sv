@@ -127,10 +127,8 @@ module readout_engine
   // --------------------------------------------------------------------------
   // Abort limit and DSP reset hold
   // --------------------------------------------------------------------------
-  // The sequencer opens its first integration 21 cycles after a DSP reset
-  // ends, and the reset lasts at least three cycles, so the sequence number
-  // captured here, three or four cycles after the reset asserts, is that of
-  // the last integration opened before it.
+  // The limit is loaded while the DSP domain is held in reset, so its number
+  // is that of the last integration opened before the reset.
   logic          open_any;
   logic [31:0]   open_last;
   logic [31:0]   open_following;
