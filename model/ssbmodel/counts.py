@@ -10,6 +10,7 @@ SATURATION_CODES = (SAMPLE_MAX, SAMPLE_MIN)
 FLAG_COUNT_BITS  = 11
 COUNT_FIELDS     = INPUTS + FLAG_COUNT_BITS
 COUNT_LIMIT      = (1 << 32) - 1
+WINDOW_CYCLES    = 16
 
 INPUT_FLAGS = (1 << INPUTS) - 1
 CYCLE_FLAGS = ((1 << FLAG_COUNT_BITS) - 1) & ~INPUT_FLAGS
@@ -98,3 +99,44 @@ def flags_of(records):
     """Integration flag bits 0 to 10: the OR of the frames' vectors."""
     _, vectors = _check_records(list(records))
     return int(np.bitwise_or.reduce(vectors)) if vectors.size else 0
+
+
+def table_writes(even, odd, valid, cycle_flags, frame_cycles):
+    """Totals table writes of one integration, pass by pass.
+
+    The arguments hold the integration's cycles from its first on, as for
+    frame_records, and may end inside a frame when a DSP reset cut it. Every
+    whole window of WINDOW_CYCLES cycles, aligned to the frame, gives one pass
+    that writes the running saturation totals (fields 0 to 3). A window that
+    ends a frame also writes the running flag counts (fields 4 to 14). Each
+    pass is a list of (field, value) in write order, and the last pass of a
+    closed integration holds its 15 counts.
+    """
+    if frame_cycles < WINDOW_CYCLES or frame_cycles % WINDOW_CYCLES:
+        raise ValueError(f"frames of {frame_cycles} cycles are not whole windows of {WINDOW_CYCLES}")
+    valid = np.asarray(valid)
+    if valid.ndim != 2 or valid.shape[0] != INPUTS:
+        raise ValueError(f"valid must have shape ({INPUTS}, cycles)")
+    even, odd, cycle_flags = np.asarray(even), np.asarray(odd), np.asarray(cycle_flags)
+
+    saturated = [0] * INPUTS
+    flag_counts = [0] * FLAG_COUNT_BITS
+    passes = []
+    windows = valid.shape[1] // WINDOW_CYCLES
+    for window in range(windows):
+        start = window * WINDOW_CYCLES
+        part = slice(start, start + WINDOW_CYCLES)
+        window_saturated, _ = frame_record(even[:, part], odd[:, part], valid[:, part], cycle_flags[part])
+        saturated = [total + n for total, n in zip(saturated, window_saturated)]
+        writes = list(enumerate(saturated))
+        frame_end = start + WINDOW_CYCLES
+        if frame_end % frame_cycles == 0:
+            frame = slice(frame_end - frame_cycles, frame_end)
+            _, vector = frame_record(even[:, frame], odd[:, frame], valid[:, frame], cycle_flags[frame])
+            flag_counts = [total + (vector >> j & 1) for j, total in enumerate(flag_counts)]
+            writes += [(INPUTS + j, value) for j, value in enumerate(flag_counts)]
+        for field, value in writes:
+            if value > COUNT_LIMIT:
+                raise OverflowError(f"count field {field} reaches {value}, beyond 32 bits")
+        passes.append(writes)
+    return passes

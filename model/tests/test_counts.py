@@ -160,3 +160,48 @@ def test_count_beyond_32_bits_refused():
     assert counts.integration_counts([record] * (frames - 1))[0] == (1 << 32) - 2048
     with pytest.raises(OverflowError):
         counts.integration_counts([record] * frames)
+
+
+# ----------------------------------------------------------------------------
+# Totals table writes
+# ----------------------------------------------------------------------------
+
+def test_table_writes_end_with_the_counts(rng):
+    frames = [random_frame(rng, 64, saturation=0.1, invalid=0.005, flag=0.01) for _ in range(6)]
+    stream = [np.concatenate(parts, axis=-1) for parts in zip(*frames)]
+    passes = counts.table_writes(*stream, 64)
+    assert len(passes) == 6 * 64 // counts.WINDOW_CYCLES
+    for number, writes in enumerate(passes):
+        frame_end = (number + 1) % (64 // counts.WINDOW_CYCLES) == 0
+        assert [field for field, _ in writes] == list(range(15 if frame_end else 4))
+    assert [value for _, value in passes[-1]] == counts.integration_counts(counts.frame_records(*stream, 64))
+
+
+def test_table_writes_by_hand():
+    even, odd, valid, cycle_flags = quiet_frame(64)
+    even[0, 3] = 2047
+    even[0, 20], odd[0, 20] = -2048, 2047
+    odd[3, 63] = 2047
+    valid[1, 40] = False
+    cycle_flags[17] = 1 << 8
+    passes = counts.table_writes(even, odd, valid, cycle_flags, 32)
+    assert passes[0] == [(0, 1), (1, 0), (2, 0), (3, 0)]
+    assert passes[1] == [(0, 3), (1, 0), (2, 0), (3, 0)] + [(4 + j, int(j == 8)) for j in range(11)]
+    assert passes[2] == [(0, 3), (1, 0), (2, 0), (3, 0)]
+    assert passes[3][:4] == [(0, 3), (1, 0), (2, 0), (3, 1)]
+    assert [value for _, value in passes[3][4:]] == [0, 1, 0, 0, 0, 0, 0, 0, 1, 0, 0]
+
+
+def test_table_writes_of_a_cut_integration(rng):
+    even, odd, valid, cycle_flags = random_frame(rng, 200, saturation=0.2)
+    whole = counts.table_writes(even, odd, valid, cycle_flags, 64)
+    cut = counts.table_writes(even[:, :150], odd[:, :150], valid[:, :150], cycle_flags[:150], 64)
+    assert len(cut) == 150 // counts.WINDOW_CYCLES
+    assert cut == whole[:len(cut)]
+
+
+def test_table_writes_refuse_frames_of_part_windows():
+    with pytest.raises(ValueError):
+        counts.table_writes(*quiet_frame(96), 24)
+    with pytest.raises(ValueError):
+        counts.table_writes(*quiet_frame(16), 8)
