@@ -8,9 +8,11 @@ COUNTS_RTL     ?= rtl
 COUNTS_JOBS    ?= 0
 COUNTS_VERILATOR := verilator --binary --timing -j $(COUNTS_JOBS) --quiet --MAKEFLAGS -s -Wno-lint -Wno-style \
                     -Wno-ZERODLY --timescale 1ns/1ps --x-assign unique --x-initial unique
-COUNTS_RUN_FLAGS := +verilator+quiet +verilator+rand+reset+2 +verilator+seed+1
+COUNTS_RUN_EXTRA ?=
+COUNTS_RUN_FLAGS := +verilator+quiet +verilator+rand+reset+2 +verilator+seed+1 $(COUNTS_RUN_EXTRA)
 
-.PHONY: sim-counts sim-counts-long sim-counts-sequencer sim-counts-readout sim-counts-outages sim-counts-second-reset
+.PHONY: sim-counts sim-counts-long sim-counts-sequencer sim-counts-readout sim-counts-outages sim-counts-second-reset \
+        sim-counts-plants
 
 sim-counts: sim-counts-sequencer sim-counts-readout sim-counts-outages ## count testbenches: sequencer at 64 and 1,024-cycle frames, readout records at DSP resets and outages
 
@@ -56,28 +58,27 @@ COUNTS_READOUT_SOURCES := $(COUNTS_RTL)/common/ssb_pkg.sv $(COUNTS_RTL)/common/s
                                                          readout_packetizer.sv readout_unit.sv) \
                           tb/net/tb_readout_counts.sv
 
-sim-counts-readout: $(COUNTS)/readout/Vtb_readout_counts
-	$(COUNTS)/readout/Vtb_readout_counts $(COUNTS_RUN_FLAGS)
+# Each group runs from power-up in a run of its own, and every group runs
+# when one fails. The RTL's assertions are counted rather than fatal, so the
+# testbench's own checks still report, and a group passes only with its PASS
+# line and no error in its log.
+sim-counts-readout: COUNTS_GROUPS = edges slot_reuse
+sim-counts-readout: $(COUNTS)/readout/Vtb_readout_counts ## readout counts at DSP resets around the records and with the table's slots reused
 
-# sys_clk stopped or the sys reset held across DSP resets. Each group runs
-# from power-up in a run of its own, and every group runs when one fails.
-# The RTL's assertions are counted rather than fatal, so the testbench's own
-# checks still report, and a group passes only with its PASS line and no
-# error in its log.
+# sys_clk stopped or the sys reset held across DSP resets
 COUNTS_OUTAGE_GROUPS := clock_stopped_after_limit clock_stopped_before_limit sys_reset_held closing_header_cut
 
 sim-counts-outages: COUNTS_GROUPS = $(COUNTS_OUTAGE_GROUPS)
 sim-counts-outages: $(COUNTS)/readout/Vtb_readout_counts ## readout counts with sys_clk stopped or the sys reset held across a DSP reset
 
-# Two DSP resets within one sys_clk outage. The readout keeps the records of
-# one reset, so this target is a known miss (tests/known_misses.txt).
+# A second DSP reset while the first is held or before its records crossed
 sim-counts-second-reset: COUNTS_GROUPS = second_reset
 sim-counts-second-reset: $(COUNTS)/readout/Vtb_readout_counts ## readout counts with a second DSP reset before sys_clk returns
 
-sim-counts-outages sim-counts-second-reset:
-	mkdir -p $(COUNTS)/outages
+sim-counts-readout sim-counts-outages sim-counts-second-reset:
+	mkdir -p $(COUNTS)/groups
 	status=0; for group in $(COUNTS_GROUPS); do \
-	    log=$(COUNTS)/outages/$$group.log; \
+	    log=$(COUNTS)/groups/$$group.log; \
 	    $(COUNTS)/readout/Vtb_readout_counts $(COUNTS_RUN_FLAGS) +verilator+error+limit+100000 +cases=$$group \
 	        > $$log 2>&1 || status=1; \
 	    grep -q '^PASS readout counts' $$log || status=1; \
@@ -91,3 +92,11 @@ $(COUNTS)/readout/Vtb_readout_counts: $(COUNTS_READOUT_SOURCES) mk/counts.mk
 	mkdir -p $(@D)
 	$(COUNTS_VERILATOR) --top-module tb_readout_counts -Mdir $(@D)/obj -o ../Vtb_readout_counts \
 	    $(COUNTS_READOUT_SOURCES)
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# Each row of tests/cases/counts_plants.csv is planted in a copy of rtl/ and
+# run through COUNTS_RTL, and must fail its target on the expected check
+sim-counts-plants: ## count testbenches on the faults of design review Q1 to Q3, each of which must be caught (outside CI)
+	$(PYTHON) scripts/counts_plants.py

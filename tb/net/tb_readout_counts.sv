@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_readout_counts.sv : closing-header counts at DSP resets on record edges
+// tb_readout_counts.sv : closing-header counts at DSP resets and outages
 // ============================================================================
 
 module tb_readout_counts;
@@ -12,16 +12,25 @@ module tb_readout_counts;
   localparam int DATA_BYTES    = HEADER_BYTES + 8 * packet_bins(LOG2_BINS);
   localparam int FIELDS        = 15;
   localparam int CLOSING_BYTES = HEADER_BYTES + 4 * FIELDS;
-  localparam int PERIOD        = 3000;
   localparam int PIPELINE      = 100;
   localparam int READ_DELAY    = 10;
   localparam int NUMBERS       = 256;
   localparam int RESET_OFFSET  = 40;
 
-  // Record timing of the sequencer, in cycles after the boundary cycle
-  localparam int COUNT_CYCLE = 3;
-  localparam int CLOSE_CYCLE = 18;
-  localparam int OPEN_CYCLE  = 19;
+  // Sequencer timing. Windows of 16 cycles and frames of 64 follow each
+  // boundary, and every period is whole frames, so the closing pass of a
+  // boundary is the pass of its window. A pass reads one field a cycle from
+  // the cycle after it starts and writes each PASS_DELAY cycles after its
+  // read. The closing record follows the last write of the closing pass, and
+  // the opening record follows it.
+  localparam int WINDOW      = 16;
+  localparam int FRAME       = 64;
+  localparam int PERIOD      = 47 * FRAME;
+  localparam int SLOTS       = 32;
+  parameter  int PASS_DELAY  = 3;
+  parameter  int READ_LATENCY = 1;
+  localparam int CLOSE_CYCLE = FIELDS + PASS_DELAY + 2;
+  localparam int OPEN_CYCLE  = CLOSE_CYCLE + 2;
 
   typedef byte unsigned bytes_t [$];
 
@@ -33,14 +42,14 @@ module tb_readout_counts;
   logic dsp_clk         = 1'b0;
   logic sys_clk         = 1'b0;
   logic power_on_rst    = 1'b0;
-  logic dsp_rst         = 1'b0;
+  logic dsp_request     = 1'b0;
   logic sys_rst         = 1'b0;
   bit   sys_clk_stopped = 1'b0;
 
   initial begin
     #0.5;
     power_on_rst = 1'b1;
-    dsp_rst      = 1'b1;
+    dsp_request  = 1'b1;
     sys_rst      = 1'b1;
   end
 
@@ -51,6 +60,13 @@ module tb_readout_counts;
     forever #4.004 if (!sys_clk_stopped || sys_clk) sys_clk = ~sys_clk;
   end
 
+  // The DSP reset synchronizer of reset_control, whose input also takes the
+  // readout's records_hold
+  logic dsp_rst;
+  logic records_hold;
+
+  reset_sync u_dsp_reset (.clk(dsp_clk), .rst_in(dsp_request || records_hold === 1'b1), .rst_out(dsp_rst));
+
   // --------------------------------------------------------------------------
   // Device under test
   // --------------------------------------------------------------------------
@@ -58,10 +74,8 @@ module tb_readout_counts;
   // and the record data have no reset
   logic               open_strobe  = 1'b0;
   logic               close_strobe = 1'b0;
-  logic               count_strobe = 1'b0;
   logic               integration_open;
   logic               integration_close;
-  logic               close_count_valid;
   logic [31:0]        open_sequence     = '0;
   logic [31:0]        open_seconds      = '0;
   logic [31:0]        open_ticks        = '0;
@@ -70,12 +84,17 @@ module tb_readout_counts;
   logic [31:0]        close_sequence    = '0;
   logic [31:0]        close_frames      = '0;
   logic [15:0]        close_flags       = '0;
-  logic [3:0]         close_count_index = '0;
-  logic [31:0]        close_count       = '0;
 
   assign integration_open  = open_strobe && !dsp_rst;
   assign integration_close = close_strobe && !dsp_rst;
-  assign close_count_valid = count_strobe && !dsp_rst;
+
+  logic [8:0]         count_read_address;
+  logic [31:0]        count_read_data  = '0;
+  logic               count_read_valid = 1'b0;
+  logic               mirror_write     = 1'b0;
+  logic [8:0]         mirror_address   = '0;
+  logic [31:0]        mirror_data      = '0;
+  logic               pass_busy        = 1'b0;
 
   logic               bank_retired          = 1'b0;
   logic               bank_retired_bank     = 1'b0;
@@ -108,6 +127,7 @@ module tb_readout_counts;
   int    checks;
   int    cases;
   int    case_start_errors;
+  int    case_start_checks;
   string case_name = "power-up";
 
   // The first errors of every case are shown, so one case cannot hide another
@@ -120,11 +140,13 @@ module tb_readout_counts;
   function automatic void start_case(string name);
     case_name         = name;
     case_start_errors = errors;
+    case_start_checks = checks;
   endfunction
 
   function automatic void end_case();
     cases++;
-    if (errors != case_start_errors) $display("FAIL case %s: %0d errors", case_name, errors - case_start_errors);
+    $display("%s %s: %0d checks, %0d errors", errors == case_start_errors ? "case" : "FAIL case", case_name,
+             checks - case_start_checks, errors - case_start_errors);
   endfunction
 
   function automatic void check(bit condition, string message);
@@ -152,37 +174,137 @@ module tb_readout_counts;
     return 32'(k * 100_003 + field * 7 + 1);
   endfunction
 
+  // Running totals before the closing pass, which no header may carry. The
+  // top nibble is above every count_of value.
+  function automatic logic [31:0] partial_of(int k, int field, int window);
+    return {4'hF, 8'(k), 4'(field), 16'(window)};
+  endfunction
+
   function automatic logic [ACC_W-1:0] sum_of(int k, int spectrum, int bin);
     return ACC_W'(k * 65_537 + spectrum * 257 + bin);
   endfunction
 
   // --------------------------------------------------------------------------
-  // Sequencer, dsp_clk
+  // Sequencer, dsp_clk: totals table, passes and engine read port
   // --------------------------------------------------------------------------
-  // A boundary is followed by the 15 count words of the integration it
-  // closes, the closing record and the opening record of the next. A reset
-  // can start in any of those cycles, in the first half of the cycle or just
-  // after the rising edge that ends the cycle before.
+  // The model runs at the rising edge and drives the cycle after it, as
+  // flip-flops would. A boundary, asked for during a cycle, starts the
+  // closing pass at that cycle's edge unless the DSP reset is asserted, and
+  // every 16 cycles after it a window pass of the open integration starts,
+  // every fourth with the flag fields. A pass runs whole through a DSP
+  // reset, and none starts in one. Every table write is copied to the mirror
+  // port, and the engine reads the table in every cycle in which no pass
+  // reads it.
+  typedef struct {
+    int          address;
+    logic [31:0] data;
+    bit          closing;
+    int          due;
+  } table_step_t;
+
+  logic [31:0] totals [SLOTS * 16];
+  table_step_t pass_reads  [$];
+  table_step_t pass_writes [$];
+  int          dsp_cycle;
+  bit          pass_reading;
+
+  bit          boundary_asked;
+  int          boundary_k;
+  bit          boundary_first;
+  bit          seq_open;
+  int          seq_k;
+  int          seq_since;
+  bit          closing_written;
+  bit          stray_writes;
+  realtime     last_mirror_write = -1000.0;
+
+  logic [31:0] read_stage_data  [READ_LATENCY];
+  bit          read_stage_valid [READ_LATENCY];
+
+  initial stray_writes = $test$plusargs("stray_mirror_writes");
+
+  function automatic void start_pass(int k, int fields, bit final_pass, int window);
+    for (int field = 0; field < fields; field++)
+      pass_reads.push_back('{address: (k % SLOTS) * 16 + field,
+                             data: final_pass ? count_of(k, field) : partial_of(k, field, window),
+                             closing: final_pass && field == fields - 1, due: 0});
+  endfunction
+
+  always @(posedge dsp_clk) begin
+    table_step_t step;
+    dsp_cycle++;
+
+    // Passes
+    if (dsp_rst) seq_open = 1'b0;
+    if (boundary_asked) begin
+      boundary_asked = 1'b0;
+      if (!dsp_rst) begin
+        if (!boundary_first) start_pass(boundary_k - 1, FIELDS, 1'b1, 0);
+        seq_open  = 1'b1;
+        seq_k     = boundary_k;
+        seq_since = 0;
+      end
+    end else if (seq_open) begin
+      seq_since++;
+      if (seq_since % WINDOW == 0)
+        start_pass(seq_k, seq_since % FRAME == 0 ? FIELDS : INPUTS, 1'b0, seq_since / WINDOW);
+    end
+
+    pass_reading = pass_reads.size() != 0;
+    if (pass_reading) begin
+      step     = pass_reads.pop_front();
+      step.due = dsp_cycle + PASS_DELAY;
+      pass_writes.push_back(step);
+    end
+
+    mirror_write <= 1'b0;
+    if (pass_writes.size() != 0 && pass_writes[0].due == dsp_cycle + 1) begin
+      step = pass_writes.pop_front();
+      totals[step.address] = step.data;
+      mirror_write   <= 1'b1;
+      mirror_address <= 9'(step.address);
+      mirror_data    <= step.data;
+      last_mirror_write = $realtime + 8.0;
+      if (step.closing) closing_written = 1'b1;
+    end else if (stray_writes && records_hold) begin
+      mirror_write   <= 1'b1;
+      mirror_address <= 9'h1FF;
+      mirror_data    <= 32'hDEAD_0000 | 32'(dsp_cycle);
+      last_mirror_write = $realtime + 8.0;
+    end
+    pass_busy <= pass_reading || pass_writes.size() != 0;
+
+    // Engine port: the address of this edge, returned READ_LATENCY edges
+    // later with its strobe when no pass read the table in the cycle
+    read_stage_valid[0] = !pass_reading;
+    read_stage_data[0]  = totals[count_read_address];
+    for (int stage = READ_LATENCY - 1; stage > 0; stage--) begin
+      read_stage_valid[stage] = read_stage_valid[stage - 1];
+      read_stage_data[stage]  = read_stage_data[stage - 1];
+    end
+    count_read_valid <= read_stage_valid[READ_LATENCY - 1];
+    count_read_data  <= read_stage_valid[READ_LATENCY - 1] ? read_stage_data[READ_LATENCY - 1]
+                                                           : 32'hBAD0_0000 | 32'(dsp_cycle % 65536);
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequencer records
+  // --------------------------------------------------------------------------
+  // A boundary is followed by the closing pass of the integration it closes,
+  // the closing record after the pass's last write and the opening record of
+  // the next. A reset can start in any of those cycles, in the first half of
+  // the cycle or just after the rising edge that ends the cycle before.
   int bank_holds [2];
 
   task automatic dsp_cycles(int count);
     repeat (count) @(negedge dsp_clk);
   endtask
 
-  // Count data are junk outside their strobe, so a word taken in the wrong
-  // cycle shows
   task automatic drive_record(int k, bit closes, int offset);
-    open_strobe       = 1'b0;
-    close_strobe      = 1'b0;
-    count_strobe      = 1'b0;
-    close_count_index = 4'(offset);
-    close_count       = 32'hBAD0_0000 | 32'(offset);
-    if (closes && offset >= COUNT_CYCLE && offset < COUNT_CYCLE + FIELDS) begin
-      count_strobe      = 1'b1;
-      close_count_index = 4'(offset - COUNT_CYCLE);
-      close_count       = count_of(k - 1, offset - COUNT_CYCLE);
-    end
+    open_strobe  = 1'b0;
+    close_strobe = 1'b0;
     if (closes && offset == CLOSE_CYCLE) begin
+      if (!closing_written) error("testbench: a closing record before the last write of its pass");
       close_strobe   = 1'b1;
       close_sequence = 32'(k - 1);
       close_frames   = frames_of(k - 1);
@@ -212,22 +334,25 @@ module tb_readout_counts;
 
   // Boundary opening k, closing k - 1 unless first. With reset_offset set, a
   // DSP reset starts in that cycle after the boundary, early or late, and
-  // stays when the task ends.
+  // stays when the task ends. The boundary cycle is the one before offset 1.
   task automatic boundary(int k, bit first, int reset_offset = -1, bit late = 1'b0);
+    boundary_asked  = 1'b1;
+    boundary_k      = k;
+    boundary_first  = first;
+    closing_written = 1'b0;
     for (int offset = 1; offset <= PIPELINE; offset++) begin
       if (offset == reset_offset && late) begin
         @(posedge dsp_clk);
-        #0.1 dsp_rst = 1'b1;
+        #0.1 dsp_request = 1'b1;
       end
       @(negedge dsp_clk);
-      if (offset == reset_offset) dsp_rst = 1'b1;
+      if (offset == reset_offset) dsp_request = 1'b1;
       drive_record(k, !first, offset);
-      if (dsp_rst) break;
+      if (dsp_request) break;
     end
     open_strobe  = 1'b0;
     close_strobe = 1'b0;
-    count_strobe = 1'b0;
-    if (!dsp_rst) bank_events(k, !first);
+    if (!dsp_request) bank_events(k, !first);
   endtask
 
   // Bank read port, a fixed latency
@@ -263,6 +388,7 @@ module tb_readout_counts;
   bit     mac_stall;
   bytes_t mac_cut;
   int     mac_cuts;
+  int     closing_begun = -1;
 
   always @(posedge sys_clk) begin
     stream_done <= 1'b0;
@@ -283,6 +409,8 @@ module tb_readout_counts;
     end else if (mac_busy && stream_ready) begin
       if (stream_valid) begin
         mac_bytes.push_back(stream_data);
+        if (mac_length == CLOSING_BYTES && mac_bytes.size() == 8 && int'(word_at(mac_bytes, 4)) > closing_begun)
+          closing_begun = int'(word_at(mac_bytes, 4));
         if (stream_last) begin
           stream_ready <= 1'b0;
           mac_wait = MAC_WAIT;
@@ -470,13 +598,74 @@ module tb_readout_counts;
   end
 
   // ==========================================================================
+  // DSP reset hold and mirror reads
+  // ==========================================================================
+  // records_hold rises within three cycles of the DSP reset and keeps the
+  // reset asserted until the packetizer has walked the limit, so when it
+  // falls the closing header of every integration opened before the reset
+  // has begun. The mirror is read only while records_hold is set and no
+  // mirror write is pending, and the limit is taken only with no pass in
+  // flight (design review Q3).
+  int  last_opened = -1;
+  int  hold_limit;
+  int  reset_rise_cycle;
+  bit  dsp_rst_previous;
+  bit  hold_previous;
+  int  holds_seen;
+  int  hold_longest;
+  int  hold_start;
+  int  mirror_reads;
+  int  limits_taken;
+
+  always @(posedge dsp_clk) if (!power_on_rst) begin
+    if (integration_open) last_opened = int'(open_sequence);
+
+    if (dsp_rst && !dsp_rst_previous) begin
+      reset_rise_cycle = dsp_cycle;
+      hold_limit       = last_opened;
+    end
+    if (dsp_rst && dsp_cycle == reset_rise_cycle + 3)
+      check(records_hold === 1'b1, "records_hold not set three cycles after the DSP reset asserted");
+
+    if (records_hold === 1'b1 && !hold_previous) hold_start = dsp_cycle;
+    if (records_hold === 1'b0 && hold_previous) begin
+      holds_seen++;
+      if (dsp_cycle - hold_start > hold_longest) hold_longest = dsp_cycle - hold_start;
+      check(hold_limit < 0 || closing_begun >= hold_limit || last_closed >= hold_limit,
+            $sformatf("records_hold cleared before the closing header of %0d began (last begun %0d)", hold_limit,
+                      closing_begun));
+    end
+    if (!dsp_rst && dsp_rst_previous)
+      check(records_hold === 1'b0, "the DSP reset ended while records_hold was set");
+
+    dsp_rst_previous = dsp_rst;
+    hold_previous    = records_hold === 1'b1;
+  end
+
+  // The packetizer's mirror read strobe, seen in sys_clk. A write counts as
+  // pending from the pass's start until two dsp_clk cycles after the edge
+  // that takes it, as the readout registers it once on arrival.
+  always @(posedge sys_clk) if (!power_on_rst && u_dut.u_packetizer.mirror_read === 1'b1) begin
+    mirror_reads++;
+    check(records_hold === 1'b1, "mirror read while records_hold is clear");
+    check(!pass_busy && pass_reads.size() == 0 && pass_writes.size() == 0 && $realtime > last_mirror_write + 16.0,
+          "mirror read while a mirror write is pending");
+  end
+
+  // ==========================================================================
   // Cases
   // ==========================================================================
   int next_k;
 
+  // The DSP reset ends once the request has fallen and the readout has let
+  // go of records_hold, which waits for sys_clk
   task automatic dsp_reset_release();
+    realtime deadline;
     dsp_cycles(16);
-    dsp_rst = 1'b0;
+    dsp_request = 1'b0;
+    deadline    = $realtime + 2ms;
+    while (dsp_rst && $realtime < deadline) @(negedge dsp_clk);
+    check(!dsp_rst, "the DSP reset is still held 2 ms after its request ended");
     dsp_cycles(2);
   endtask
 
@@ -498,7 +687,7 @@ module tb_readout_counts;
     end else begin
       boundary(k, first);
       dsp_cycles(reset_offset - PIPELINE - 3);
-      dsp_rst = 1'b1;
+      dsp_request = 1'b1;
     end
     if (!first && reset_offset > CLOSE_CYCLE) expect_close(k - 1, ENDING_ABORTED, FIELDS_CLOSED_RECORD);
     if (!first && reset_offset <= CLOSE_CYCLE) expect_close(k - 1, ENDING_ABORTED, FIELDS_OPEN_RECORD);
@@ -507,11 +696,11 @@ module tb_readout_counts;
   endtask
 
   // Integrations a period apart from next_k on
-  task automatic integrations(int count, bit first);
+  task automatic integrations(int count, bit first, int period = PERIOD);
     for (int n = 0; n < count; n++) begin
       boundary(next_k, first && n == 0);
       next_k++;
-      dsp_cycles(PERIOD - PIPELINE);
+      dsp_cycles(period - PIPELINE - 2);
     end
   endtask
 
@@ -567,7 +756,7 @@ module tb_readout_counts;
       first = 1'b0;
     end
     expect_close(next_k - 1, ENDING_ABORTED, FIELDS_OPEN_RECORD);
-    dsp_rst = 1'b1;
+    dsp_request = 1'b1;
     dsp_reset_release();
     wait_closed(next_k - 1);
   endtask
@@ -623,7 +812,7 @@ module tb_readout_counts;
     deadline = $realtime + 100us;
     while (!(mac_busy && mac_length == CLOSING_BYTES) && $realtime < deadline) @(negedge dsp_clk);
     check(mac_busy && mac_length == CLOSING_BYTES, $sformatf("closing header of %0d never started", k));
-    dsp_rst     = 1'b1;
+    dsp_request = 1'b1;
     cuts_before = mac_cuts;
     while (mac_busy && mac_bytes.size() != (cut_bytes < 0 ? CLOSING_BYTES : cut_bytes)) @(negedge sys_clk);
     sys_reset_for(20);
@@ -643,40 +832,141 @@ module tb_readout_counts;
   endtask
 
   // --------------------------------------------------------------------------
-  // Second DSP reset while sys_clk is stopped
+  // Second DSP reset
   // --------------------------------------------------------------------------
-  // sys_clk stops at stop_offset after the boundary before the first reset
-  // and runs again the given number of periods after the second ends. The
-  // second reset comes the given cycle after the first boundary after the
-  // first reset, or after the next one with whole set. A limit taken while
-  // the crossing still holds the one before has to wait for sys_clk.
-  task automatic second_reset_case(int stop_offset, bit whole, int reset_offset, int periods);
+  // Two integrations, then a first DSP reset RESET_OFFSET cycles after the
+  // boundary that closes the second, and a second reset of one of the kinds
+  // below. With stop_offset set, sys_clk stops that many cycles after the
+  // boundary and runs again the given number of periods later, so the first
+  // reset is held for as long. Every integration of the first reset closes
+  // by the records of that reset, and the second adds its own.
+  typedef enum int {
+    SECOND_IN_HOLD,      // second_offset cycles after the first request ends, the DSP reset still held
+    SECOND_AFTER_RELEASE, // second_offset cycles after the first reset has ended, before any opening record
+    SECOND_AT_BOUNDARY   // second_offset cycles after the first boundary after the first reset
+  } second_t;
+
+  task automatic second_reset_case(int stop_offset, int periods, second_t kind, int second_offset);
     expect_close(next_k, ENDING_COMPLETE, FIELDS_ALL);
     integrations(2, 1'b1);
-    sys_out = 1'b1;
-    fork
-      begin
-        dsp_cycles(stop_offset);
-        sys_clk_stopped = 1'b1;
-      end
-    join_none
-    reset_after_boundary(next_k, 1'b0, RESET_OFFSET);
-    dsp_reset_release();
-    if (whole) integrations(1, 1'b1);
-    reset_after_boundary(next_k, !whole, reset_offset);
-    dsp_reset_release();
-    if (periods == 0) begin
-      sys_clk_stopped = 1'b0;
-      sys_out         = 1'b0;
-    end else begin
+    if (stop_offset >= 0)
       fork
         begin
+          sys_out = 1'b1;
+          dsp_cycles(stop_offset);
+          sys_clk_stopped = 1'b1;
           dsp_cycles(periods * PERIOD);
           sys_clk_stopped = 1'b0;
           sys_out         = 1'b0;
         end
       join_none
+    reset_after_boundary(next_k, 1'b0, RESET_OFFSET);
+
+    case (kind)
+      SECOND_IN_HOLD: begin
+        dsp_cycles(16);
+        dsp_request = 1'b0;
+        dsp_cycles(second_offset);
+        check(dsp_rst, "the DSP reset ended before its records were walked");
+        dsp_request = 1'b1;
+      end
+      SECOND_AFTER_RELEASE: begin
+        dsp_reset_release();
+        dsp_cycles(second_offset - 2);
+        dsp_request = 1'b1;
+      end
+      default: begin
+        dsp_reset_release();
+        reset_after_boundary(next_k, 1'b1, second_offset);
+      end
+    endcase
+    dsp_reset_release();
+    run_after_reset();
+    end_case();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slot reuse
+  // --------------------------------------------------------------------------
+  // Integrations of 640 cycles, shorter than one readout, so that every one
+  // is overrun and the table's 32 slots turn over while the readout works,
+  // then the link stalled for 40 of them, so that the readout falls far
+  // behind. Every closing header that carries counts must carry its own
+  // (design review Q1).
+  task automatic slot_reuse_case();
+    int first_k;
+    first_k = next_k;
+    for (int n = 0; n < 3 * SLOTS; n++) begin
+      if (n < SLOTS + 4) begin
+        expect_close(first_k + n, ENDING_COMPLETE, FIELDS_ALL);
+        overrun_allowed[first_k + n] = 1'b1;
+      end else begin
+        expect_any_close(first_k + n);
+      end
     end
+    integrations(SLOTS + 8, 1'b1, 10 * FRAME);
+    mac_stall = 1'b1;
+    integrations(40, 1'b0, 10 * FRAME);
+    mac_stall = 1'b0;
+    integrations(3 * SLOTS - SLOTS - 48, 1'b0, 10 * FRAME);
+    expect_close(next_k - 1, ENDING_ABORTED, FIELDS_OPEN_RECORD);
+    dsp_request = 1'b1;
+    dsp_reset_release();
+    wait_closed(next_k - 1);
+    check(overrun_sent > SLOTS, $sformatf("%0d overrun closing headers, the case needs the slots turned over",
+                                         overrun_sent));
+    end_case();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Shortest DSP reset
+  // --------------------------------------------------------------------------
+  // A reset request shorter than a dsp_clk cycle, as a short PLL A unlock
+  // gives, at the given time after a rising edge, in the middle of an
+  // integration. The DSP reset asserts and ends exactly once, with the hold
+  // taking over from the synchronizer.
+  int dsp_rst_rises;
+  int dsp_rst_falls;
+
+  always @(posedge dsp_rst) dsp_rst_rises++;
+  always @(negedge dsp_rst) dsp_rst_falls++;
+
+  task automatic short_reset_case(realtime phase);
+    int rises;
+    int falls;
+    expect_close(next_k, ENDING_COMPLETE, FIELDS_ALL);
+    integrations(2, 1'b1);
+    expect_close(next_k - 1, ENDING_ABORTED, FIELDS_OPEN_RECORD);
+    rises = dsp_rst_rises;
+    falls = dsp_rst_falls;
+    @(posedge dsp_clk);
+    #(phase) dsp_request = 1'b1;
+    #0.6 dsp_request = 1'b0;
+    dsp_reset_release();
+    dsp_cycles(100);
+    check(dsp_rst_rises == rises + 1 && dsp_rst_falls == falls + 1,
+          $sformatf("a DSP reset request of 0.6 ns gave %0d rising and %0d falling edges of the DSP reset",
+                    dsp_rst_rises - rises, dsp_rst_falls - falls));
+    wait_closed(next_k - 1);
+    end_case();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Hold while the link is stalled
+  // --------------------------------------------------------------------------
+  // A DSP reset with the link stalled for three periods: the walk cannot
+  // end, so the DSP reset stays asserted until the link runs again.
+  task automatic stalled_walk_case();
+    expect_close(next_k, ENDING_COMPLETE, FIELDS_ALL);
+    integrations(2, 1'b1);
+    mac_stall = 1'b1;
+    reset_after_boundary(next_k, 1'b0, PIPELINE + 20);
+    dsp_cycles(16);
+    dsp_request = 1'b0;
+    dsp_cycles(3 * PERIOD);
+    check(dsp_rst === 1'b1 && records_hold === 1'b1, "the DSP reset ended while the link was stalled");
+    mac_stall = 1'b0;
+    dsp_reset_release();
     run_after_reset();
     end_case();
   endtask
@@ -686,24 +976,37 @@ module tb_readout_counts;
     int    starts  [$];
     int    lengths [$];
     int    offsets [$];
+    realtime phases [$] = '{0.2, 2.0, 3.6, 4.1, 7.5};
 
     #50;
     power_on_rst = 1'b0;
     dsp_cycles(8);
-    dsp_rst = 1'b0;
+    dsp_request = 1'b0;
     @(negedge sys_clk) sys_rst = 1'b0;
     dsp_cycles(50);
+    check(!dsp_rst, "the DSP reset did not end after power-up");
     next_k = 0;
     if (!$value$plusargs("cases=%s", selection)) selection = "edges";
 
     if (selection == "edges") begin
       // A reset in every cycle from the boundary to just past the opening
-      // record, at both phases
+      // record, at both phases, so also in every cycle of the closing pass
       for (int offset = 1; offset <= OPEN_CYCLE + 1; offset++)
         for (int late = 0; late < 2; late++) begin
           start_case($sformatf("reset %0d cycles after the boundary%s", offset, late ? ", just after the edge" : ""));
           edge_case(offset, 1'(late));
         end
+
+      // A reset in every cycle of the first window pass and the first frame
+      // pass after the boundary
+      for (int offset = WINDOW + 1; offset <= WINDOW + 8; offset++) begin
+        start_case($sformatf("reset %0d cycles after the boundary, in a window pass", offset));
+        edge_case(offset, 1'b0);
+      end
+      for (int offset = FRAME + 1; offset <= FRAME + FIELDS + PASS_DELAY + 1; offset += 3) begin
+        start_case($sformatf("reset %0d cycles after the boundary, in a frame pass", offset));
+        edge_case(offset, 1'b0);
+      end
 
       // A reset while the integration closed at the boundary is read out
       start_case("reset during the readout");
@@ -724,12 +1027,30 @@ module tb_readout_counts;
       for (int k = next_k; k < next_k + 7; k++) begin
         mac_stall = k > next_k && k < next_k + 5;
         boundary(k, k == next_k);
-        dsp_cycles(PERIOD - PIPELINE);
+        dsp_cycles(PERIOD - PIPELINE - 2);
       end
+      next_k += 7;
       mac_stall = 1'b0;
-      wait_closed(next_k + 5);
+      wait_closed(next_k - 2);
       check(overrun_sent > 0, "no overrun closing header while the link was stalled");
+      expect_close(next_k - 1, ENDING_ABORTED, FIELDS_OPEN_RECORD);
+      dsp_request = 1'b1;
+      dsp_reset_release();
+      wait_closed(next_k - 1);
       end_case();
+
+      start_case("DSP reset held while the link is stalled");
+      stalled_walk_case();
+
+      foreach (phases[j]) begin
+        start_case($sformatf("DSP reset request of 0.6 ns, %0.1f ns after a dsp_clk edge", phases[j]));
+        short_reset_case(phases[j]);
+      end
+
+    // Slots of the table reused while the readout falls behind
+    end else if (selection == "slot_reuse") begin
+      start_case("slot reuse");
+      slot_reuse_case();
 
     // sys_clk stopped just after the limit has been taken, while its count
     // words cross (design review, case K2)
@@ -769,27 +1090,40 @@ module tb_readout_counts;
       start_case("complete closing header cut in the MAC after a DSP reset");
       cut_case(-1);
 
-    // Second reset before, at and after the first opening record after the
-    // first reset, in the middle of that integration, and among the count
-    // words and after the close at the boundary that ends it. sys_clk stops
-    // before the first reset or once its limit has been taken.
+    // A second DSP reset while the first is held with sys_clk stopped, at
+    // once and long after, and with sys_clk running before the first's
+    // records have crossed. Then a second reset just after the release of
+    // the first, and in the first integration after it: before, at and
+    // after its opening record and in its closing pass.
     end else if (selection == "second_reset") begin
-      // The crossing takes the limit of a first reset at once, so a second
-      // reset in the middle of the next integration makes its limit wait for
-      // sys_clk.
       lengths = '{1, 5};
       foreach (lengths[j]) begin
-        start_case($sformatf("sys_clk stopped before two DSP resets and for %0d integrations after", lengths[j]));
-        second_reset_case(RESET_OFFSET - 15, 1'b0, 1000, lengths[j]);
+        start_case($sformatf("sys_clk stopped before two DSP resets and for %0d integrations", lengths[j]));
+        second_reset_case(RESET_OFFSET - 15, lengths[j], SECOND_IN_HOLD, 1000);
+      end
+      start_case("sys_clk stopped after the first limit, second DSP reset while it is stopped");
+      second_reset_case(RESET_OFFSET + 12, 2, SECOND_IN_HOLD, 200);
+
+      offsets = '{0, 3, 10, 40, 120};
+      foreach (offsets[j]) begin
+        start_case($sformatf("second DSP reset %0d cycles after the first ends its request, sys_clk running",
+                             offsets[j]));
+        second_reset_case(-1, 0, SECOND_IN_HOLD, offsets[j]);
       end
 
-      starts  = '{RESET_OFFSET - 15, RESET_OFFSET + 12};
-      offsets = '{OPEN_CYCLE, OPEN_CYCLE + 1, 1000, COUNT_CYCLE + 5, OPEN_CYCLE + 1};
+      offsets = '{2, 3, 6};
+      foreach (offsets[j]) begin
+        start_case($sformatf("second DSP reset %0d cycles after the first has ended", offsets[j]));
+        second_reset_case(-1, 0, SECOND_AFTER_RELEASE, offsets[j]);
+      end
+
+      starts  = '{-1, RESET_OFFSET - 15};
+      offsets = '{OPEN_CYCLE - 1, OPEN_CYCLE, OPEN_CYCLE + 1, 1000};
       foreach (starts[i])
         foreach (offsets[j]) begin
-          start_case($sformatf("second DSP reset %0d cycles after the boundary %0d after the first, sys_clk stopped at cycle %0d",
-                               offsets[j], j >= 3 ? 2 : 1, starts[i]));
-          second_reset_case(starts[i], j >= 3, offsets[j], 0);
+          start_case($sformatf("second DSP reset %0d cycles after the first boundary after the first%s", offsets[j],
+                               starts[i] < 0 ? "" : ", sys_clk stopped before the first"));
+          second_reset_case(starts[i], 1, SECOND_AT_BOUNDARY, offsets[j]);
         end
 
     end else begin
@@ -797,7 +1131,7 @@ module tb_readout_counts;
     end
 
     // The counters step a few cycles after the MAC reports the last frame
-    case_name = "end";
+    start_case("end");
     repeat (8) @(negedge sys_clk);
     for (int k = 0; k < next_k + 2; k++)
       check(!expect_known[k] || closes_sent[k] == 1, $sformatf("integration %0d closed %0d times", k,
@@ -805,10 +1139,14 @@ module tb_readout_counts;
     check(aborted_events == aborted_sent && overrun_events == overrun_sent,
           $sformatf("%0d aborted and %0d overrun closing headers counted, %0d and %0d sent", aborted_events,
                     overrun_events, aborted_sent, overrun_sent));
+    check(holds_seen > 0, "records_hold never fell");
+    end_case();
     if (errors != 0) begin
       $display("FAIL readout counts, %s: %0d errors in %0d checks", selection, errors, checks);
       $fatal(1, "readout counts testbench failed");
     end
+    $display("DSP reset held by records_hold %0d times, longest %0d dsp_clk cycles; %0d mirror reads, %0d limits taken",
+             holds_seen, hold_longest, mirror_reads, limits_taken);
     $display("PASS readout counts, %s: %0d cases, %0d checks, %0d closing headers, %0d aborted, %0d overrun",
              selection, cases, checks, last_closed + 1, aborted_sent, overrun_sent);
     $finish;
