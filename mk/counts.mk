@@ -54,6 +54,7 @@ $(COUNTS)/full/Vtb_integration_counts: $(COUNTS_SEQUENCER_SOURCES) mk/counts.mk
 # ----------------------------------------------------------------------------
 COUNTS_READOUT_SOURCES := $(COUNTS_RTL)/common/ssb_pkg.sv $(COUNTS_RTL)/common/sync_bit.sv \
                           $(COUNTS_RTL)/common/reset_sync.sv $(COUNTS_RTL)/common/cdc_word.sv \
+                          $(addprefix $(COUNTS_RTL)/system/,system_pkg.sv clock_activity.sv reset_control.sv) \
                           $(addprefix $(COUNTS_RTL)/net/,readout_pkg.sv readout_fifo.sv readout_engine.sv \
                                                          readout_packetizer.sv readout_unit.sv) \
                           tb/net/tb_readout_counts.sv

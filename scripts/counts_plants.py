@@ -15,23 +15,28 @@ ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "cases" / "counts_plants.csv"
 
 
-def plant(row, tree):
-    if not row["file"]:
-        return
-    path = tree / row["file"]
-    text = path.read_text()
-    hits = text.count(row["find"])
-    if hits != 1:
-        raise SystemExit(f"plant {row['name']}: the text to replace is found {hits} times in {row['file']}")
-    path.write_text(text.replace(row["find"], row["replace"]))
+# A plant may take several rows of one name, each replacing one text that
+# must occur exactly once. A row with no file plants nothing in the RTL and
+# runs the testbench with its flags alone.
+def plant(rows, tree):
+    for row in rows:
+        if not row["file"]:
+            continue
+        path = tree / row["file"]
+        text = path.read_text()
+        hits = text.count(row["find"])
+        if hits != 1:
+            raise SystemExit(f"plant {row['name']}: the text to replace is found {hits} times in {row['file']}")
+        path.write_text(text.replace(row["find"], row["replace"]))
 
 
-def run(row, work, timeout):
+def run(rows, source, work, timeout):
+    row = rows[0]
     tree = work / row["name"]
     if tree.exists():
         shutil.rmtree(tree)
-    shutil.copytree(ROOT / "rtl", tree / "rtl")
-    plant(row, tree)
+    shutil.copytree(source, tree / "rtl")
+    plant(rows, tree)
     command = ["make", "-C", str(ROOT), row["target"], f"COUNTS_RTL={tree / 'rtl'}", f"COUNTS={tree / 'build'}",
                "COUNTS_JOBS=2", f"COUNTS_RUN_EXTRA={row['flags']}"]
     log = tree / "check.log"
@@ -64,20 +69,23 @@ def main():
     parser = argparse.ArgumentParser(description="run the count testbenches on planted faults")
     parser.add_argument("names", nargs="*", help="plants to run, all when none")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL tree to plant in")
     arguments = parser.parse_args()
 
+    plants = {}
     with TABLE.open(newline="") as handle:
-        rows = [row for row in csv.DictReader(handle) if not row["name"].startswith("#")]
-    unknown = set(arguments.names) - {row["name"] for row in rows}
+        for row in csv.DictReader(handle):
+            plants.setdefault(row["name"], []).append(row)
+    unknown = set(arguments.names) - set(plants)
     if unknown:
         raise SystemExit(f"no plants named {', '.join(sorted(unknown))}")
-    selected = [row for row in rows if not arguments.names or row["name"] in arguments.names]
+    selected = [rows for name, rows in plants.items() if not arguments.names or name in arguments.names]
     if not selected:
         raise SystemExit("no plant to run")
 
     work = ROOT / "build" / "counts" / "plants"
     work.mkdir(parents=True, exist_ok=True)
-    caught = sum(run(row, work, arguments.timeout) for row in selected)
+    caught = sum(run(rows, arguments.rtl.resolve(), work, arguments.timeout) for rows in selected)
     print(f"{caught} passed, {len(selected) - caught} failed")
     return 0 if caught == len(selected) else 1
 

@@ -41,31 +41,65 @@ module tb_readout_counts;
   // before the first clock edge
   logic dsp_clk         = 1'b0;
   logic sys_clk         = 1'b0;
-  logic power_on_rst    = 1'b0;
+  logic ctrl_clk        = 1'b0;
   logic dsp_request     = 1'b0;
   logic sys_rst         = 1'b0;
   bit   sys_clk_stopped = 1'b0;
 
   initial begin
     #0.5;
-    power_on_rst = 1'b1;
-    dsp_request  = 1'b1;
-    sys_rst      = 1'b1;
+    dsp_request = 1'b1;
+    sys_rst     = 1'b1;
   end
 
   // A stopped sys_clk ends its high phase and stays low
   always #4.000 dsp_clk = ~dsp_clk;
+  always #10.000 ctrl_clk = ~ctrl_clk;
   initial begin
     #2.1;
     forever #4.004 if (!sys_clk_stopped || sys_clk) sys_clk = ~sys_clk;
   end
 
-  // The DSP reset synchronizer of reset_control, whose input also takes the
-  // readout's records_hold
-  logic dsp_rst;
-  logic records_hold;
+  // reset_control gives the power-on reset and the DSP reset, whose
+  // synchronizer also takes the readout's records_hold. A DSP reset request
+  // acts through the PLL A lock input, which reaches the synchronizer
+  // without a stretch, so a request can start and end at any time.
+  logic                          power_on_rst;
+  logic                          dsp_rst;
+  logic                          records_hold;
+  logic                          unused_ctrl_rst;
+  logic                          unused_solver_rst;
+  logic                          unused_sys_rst;
+  logic                          unused_rx_rst;
+  logic [INPUTS-1:0]             unused_cap_rst;
+  logic [INPUTS-1:0]             unused_capture_request;
+  logic                          unused_window_end;
+  logic [system_pkg::DOMAINS-1:0] unused_in_reset;
+  logic [system_pkg::DOMAINS-1:0] unused_clock_present;
 
-  reset_sync u_dsp_reset (.clk(dsp_clk), .rst_in(dsp_request || records_hold === 1'b1), .rst_out(dsp_rst));
+  reset_control #(.POR_LOG2(4)) u_reset_control (
+    .ctrl_clk        (ctrl_clk),
+    .dsp_clk         (dsp_clk),
+    .solver_clk      (dsp_clk),
+    .sys_clk         (sys_clk),
+    .rx_clk          (sys_clk),
+    .cap_clk         ({INPUTS{dsp_clk}}),
+    .ref_locked      (!dsp_request),
+    .sys_locked      (1'b1),
+    .records_hold    (records_hold === 1'b1),
+    .command         ('0),
+    .power_on_rst    (power_on_rst),
+    .ctrl_rst        (unused_ctrl_rst),
+    .dsp_rst         (dsp_rst),
+    .solver_rst      (unused_solver_rst),
+    .sys_rst         (unused_sys_rst),
+    .rx_rst          (unused_rx_rst),
+    .cap_rst         (unused_cap_rst),
+    .capture_request (unused_capture_request),
+    .window_end      (unused_window_end),
+    .in_reset        (unused_in_reset),
+    .clock_present   (unused_clock_present)
+  );
 
   // --------------------------------------------------------------------------
   // Device under test
@@ -144,9 +178,12 @@ module tb_readout_counts;
   endfunction
 
   function automatic void end_case();
+    string verdict;
     cases++;
-    $display("%s %s: %0d checks, %0d errors", errors == case_start_errors ? "case" : "FAIL case", case_name,
-             checks - case_start_checks, errors - case_start_errors);
+    verdict = "case";
+    if (errors != case_start_errors) verdict = "FAIL case";
+    $display("%s %s: %0d checks, %0d errors", verdict, case_name, checks - case_start_checks,
+             errors - case_start_errors);
   endfunction
 
   function automatic void check(bit condition, string message);
@@ -221,7 +258,14 @@ module tb_readout_counts;
   logic [31:0] read_stage_data  [READ_LATENCY];
   bit          read_stage_valid [READ_LATENCY];
 
+  // +stray_mirror_writes writes an unused mirror word in every cycle of a
+  // walk once its first mirror read has been seen, to show that the check
+  // on mirror reads fails
+  bit stray_armed;
+
   initial stray_writes = $test$plusargs("stray_mirror_writes");
+
+  always @(posedge sys_clk) stray_armed <= stray_writes && records_hold === 1'b1 && (stray_armed || u_dut.mirror_read === 1'b1);
 
   function automatic void start_pass(int k, int fields, bit final_pass, int window);
     for (int field = 0; field < fields; field++)
@@ -266,7 +310,7 @@ module tb_readout_counts;
       mirror_data    <= step.data;
       last_mirror_write = $realtime + 8.0;
       if (step.closing) closing_written = 1'b1;
-    end else if (stray_writes && records_hold) begin
+    end else if (stray_armed && records_hold) begin
       mirror_write   <= 1'b1;
       mirror_address <= 9'h1FF;
       mirror_data    <= 32'hDEAD_0000 | 32'(dsp_cycle);
@@ -463,6 +507,7 @@ module tb_readout_counts;
     expect_kind[k]   = kind;
     expect_source[k] = source;
     expect_known[k]  = 1'b1;
+    ending_free[k]   = 1'b0;
   endfunction
 
   // An integration that opened while the sys side was out may close
@@ -616,6 +661,7 @@ module tb_readout_counts;
   int  hold_start;
   int  mirror_reads;
   int  limits_taken;
+  bit  limit_previous;
 
   always @(posedge dsp_clk) if (!power_on_rst) begin
     if (integration_open) last_opened = int'(open_sequence);
@@ -638,6 +684,14 @@ module tb_readout_counts;
     if (!dsp_rst && dsp_rst_previous)
       check(records_hold === 1'b0, "the DSP reset ended while records_hold was set");
 
+    // The limit, seen as it is loaded into its crossing
+    if (u_dut.limit_load === 1'b1 && !limit_previous) begin
+      limits_taken++;
+      check(pass_reads.size() == 0 && pass_writes.size() == 0 && $realtime >= last_mirror_write + 16.0,
+            "limit taken while a pass is in flight or its last write is pending");
+    end
+    limit_previous = u_dut.limit_load === 1'b1;
+
     dsp_rst_previous = dsp_rst;
     hold_previous    = records_hold === 1'b1;
   end
@@ -645,7 +699,7 @@ module tb_readout_counts;
   // The packetizer's mirror read strobe, seen in sys_clk. A write counts as
   // pending from the pass's start until two dsp_clk cycles after the edge
   // that takes it, as the readout registers it once on arrival.
-  always @(posedge sys_clk) if (!power_on_rst && u_dut.u_packetizer.mirror_read === 1'b1) begin
+  always @(posedge sys_clk) if (!power_on_rst && u_dut.mirror_read === 1'b1) begin
     mirror_reads++;
     check(records_hold === 1'b1, "mirror read while records_hold is clear");
     check(!pass_busy && pass_reads.size() == 0 && pass_writes.size() == 0 && $realtime > last_mirror_write + 16.0,
@@ -977,9 +1031,10 @@ module tb_readout_counts;
     int    lengths [$];
     int    offsets [$];
     realtime phases [$] = '{0.2, 2.0, 3.6, 4.1, 7.5};
+    string   phase_text [2] = '{"", ", just after the edge"};
+    string   stop_text  [2] = '{"", ", sys_clk stopped before the first"};
 
-    #50;
-    power_on_rst = 1'b0;
+    wait (power_on_rst === 1'b0);
     dsp_cycles(8);
     dsp_request = 1'b0;
     @(negedge sys_clk) sys_rst = 1'b0;
@@ -993,7 +1048,7 @@ module tb_readout_counts;
       // record, at both phases, so also in every cycle of the closing pass
       for (int offset = 1; offset <= OPEN_CYCLE + 1; offset++)
         for (int late = 0; late < 2; late++) begin
-          start_case($sformatf("reset %0d cycles after the boundary%s", offset, late ? ", just after the edge" : ""));
+          start_case($sformatf("reset %0d cycles after the boundary%s", offset, phase_text[late]));
           edge_case(offset, 1'(late));
         end
 
@@ -1122,7 +1177,7 @@ module tb_readout_counts;
       foreach (starts[i])
         foreach (offsets[j]) begin
           start_case($sformatf("second DSP reset %0d cycles after the first boundary after the first%s", offsets[j],
-                               starts[i] < 0 ? "" : ", sys_clk stopped before the first"));
+                               stop_text[starts[i] >= 0]));
           second_reset_case(starts[i], 1, SECOND_AT_BOUNDARY, offsets[j]);
         end
 

@@ -14,11 +14,13 @@ module tb_integration_counts;
   parameter int RECORD_WINDOW = 40;
 
   // Table port timing: the first rising edge after the one that takes an
-  // engine address at which its strobe may come, the longest wait for it,
-  // and the cycles from a window's end to the last write of its pass
-  parameter int READ_LATENCY = 1;
-  parameter int READ_WAIT    = 24;
-  parameter int PASS_SPAN    = 24;
+  // engine address at which its strobe may come, and the longest wait for
+  // it behind a frame pass. A pass writes its last field at most PASS_SPAN
+  // cycles after its window ends: 15 reads within the 16-cycle window and
+  // the write two cycles after its read.
+  parameter int READ_LATENCY = 2;
+  parameter int READ_WAIT    = 18;
+  parameter int PASS_SPAN    = 17;
 
   localparam int N_W         = $clog2(N_MAX_FRAMES + 1);
   localparam int FLAG_COUNTS = 11;
@@ -32,17 +34,15 @@ module tb_integration_counts;
   localparam logic [SAMPLE_W-1:0] CODE_MIN = 12'h800;
 
   // --------------------------------------------------------------------------
-  // Clock and resets
+  // Clock and reset
   // --------------------------------------------------------------------------
-  // Both resets rise just after time zero, so they act before the first edge
-  logic clk       = 1'b0;
-  logic rst       = 1'b0;
-  logic power_rst = 1'b0;
+  // The reset rises just after time zero, so it acts before the first edge
+  logic clk = 1'b0;
+  logic rst = 1'b0;
 
   initial begin
     #0.5;
-    power_rst = 1'b1;
-    rst       = 1'b1;
+    rst = 1'b1;
   end
 
   always #4 clk = ~clk;
@@ -97,7 +97,6 @@ module tb_integration_counts;
   ) u_dut (
     .clk                (clk),
     .rst                (rst),
-    .power_rst          (power_rst),
     .frame_end          (frame_end),
     .frame_start        (frame_start),
     .sample_valid       (sample_valid),
@@ -184,9 +183,11 @@ module tb_integration_counts;
   endfunction
 
   function automatic void end_case();
+    string verdict;
     cases++;
-    $display("%s %s: %0d checks, %0d errors", errors == case_errors ? "case" : "FAIL case", case_name,
-             checks - case_checks, errors - case_errors);
+    verdict = "case";
+    if (errors != case_errors) verdict = "FAIL case";
+    $display("%s %s: %0d checks, %0d errors", verdict, case_name, checks - case_checks, errors - case_errors);
   endfunction
 
   function automatic bit full_scale(logic [SAMPLE_W-1:0] code);
@@ -328,7 +329,12 @@ module tb_integration_counts;
   end
 
   // Every input changes at the falling edge, so the values of cycle c are
-  // those the design samples at the rising edge that ends it
+  // those the design samples at the rising edge that ends it. The readout
+  // holds the DSP reset until the limit has been walked, which is never
+  // before the pass in flight has ended, so a reset lasts at least that long
+  // here.
+  int resets_stretched;
+
   always @(negedge clk) begin
     if (rst_request && !rst) begin
       held       = record_data();
@@ -336,7 +342,8 @@ module tb_integration_counts;
       reset_edges++;
       if (held.close_frames != 0 && held.close_sequence != 0) reset_edges_nonzero++;
     end
-    rst = rst_request;
+    if (rst && !rst_request && pass_busy === 1'b1) resets_stretched++;
+    rst = rst_request || (rst && pass_busy === 1'b1);
     drive();
   end
 
@@ -867,9 +874,7 @@ module tb_integration_counts;
     profile_quiet();
     @(posedge clk);
     #1;
-    step(4);
-    power_rst = 1'b0;
-    step(4);
+    step(8);
     rst_request = 1'b0;
     n_request   = N_W'(N_MIN_FRAMES);
   endtask
