@@ -12,7 +12,7 @@ COUNTS_RUN_EXTRA ?=
 COUNTS_RUN_FLAGS := +verilator+quiet +verilator+rand+reset+2 +verilator+seed+1 $(COUNTS_RUN_EXTRA)
 
 .PHONY: sim-counts sim-counts-long sim-counts-sequencer sim-counts-readout sim-counts-outages sim-counts-second-reset \
-        sim-counts-plants
+        sim-counts-first-frame sim-counts-plants
 
 sim-counts: sim-counts-sequencer sim-counts-readout sim-counts-outages ## count testbenches: sequencer at 64 and 1,024-cycle frames, readout records at DSP resets and outages
 
@@ -34,6 +34,11 @@ sim-counts-sequencer: $(COUNTS)/short/Vtb_integration_counts $(COUNTS)/full/Vtb_
 	$(COUNTS)/short/Vtb_integration_counts $(COUNTS_RUN_FLAGS) +cases=short +trace=$(COUNTS)/short/trace.txt
 	$(PYTHON) scripts/counts_model_check.py $(COUNTS)/short/trace.txt --frame-cycles 64 --min-closes 100
 	$(COUNTS)/full/Vtb_integration_counts $(COUNTS_RUN_FLAGS) +cases=full
+
+# The first frame after a DSP reset of any length up to a whole frame,
+# where frame_timing gives two cycles (tests/known_misses.txt)
+sim-counts-first-frame: $(COUNTS)/short/Vtb_integration_counts ## integration counts with first frames after a reset of random length
+	$(COUNTS)/short/Vtb_integration_counts $(COUNTS_RUN_FLAGS) +cases=first_frame
 
 # One integration of 1,220,703 frames of 1,024 cycles, about 1.25e9 cycles
 sim-counts-long: $(COUNTS)/full/Vtb_integration_counts ## the longest integration with one input saturated throughout (outside CI)

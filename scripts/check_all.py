@@ -24,6 +24,7 @@ LANES = [
         ("more unit benches", "sim-units2",  1800),
         ("count testbenches", "sim-counts",   900),
         ("second DSP reset",  "sim-counts-second-reset", 600),
+        ("long first frame",  "sim-counts-first-frame",  600),
     ],
     [
         ("top testbench",     "sim-top",     2700),

@@ -879,10 +879,13 @@ module tb_integration_counts;
     n_request   = N_W'(N_MIN_FRAMES);
   endtask
 
-  // Random traffic, N changing at random cycles, resets at random points
-  // and some with a longer first frame after the release
-  task automatic random_case(int integrations, int reset_rate);
-    start_case("random traffic");
+  // Random traffic, N changing at random cycles and resets at random points.
+  // frame_timing ends its first frame two cycles after a release. With
+  // long_first set, one reset in four is followed by a first frame of any
+  // length up to a whole frame.
+  task automatic random_case(int integrations, int reset_rate, bit long_first);
+    if (long_first) start_case("random traffic, longer first frames");
+    else            start_case("random traffic");
     for (int n = 0; n < integrations; n++) begin
       profile_random();
       wait_boundary(0);
@@ -892,7 +895,7 @@ module tb_integration_counts;
       end
       if ($urandom_range(99) < reset_rate) begin
         step($urandom_range(L * N_MIN_FRAMES - 1));
-        pre_frame = $urandom_range(3) == 0 ? $urandom_range(2, L - 1) : 2;
+        pre_frame = long_first && $urandom_range(3) == 0 ? $urandom_range(2, L - 1) : 2;
         reset_pulse($urandom_range(1, 20));
       end
     end
@@ -1056,12 +1059,14 @@ module tb_integration_counts;
     power_up();
 
     if (selection == "short") begin
-      random_case(300, 25);
+      random_case(300, 25, 1'b0);
       reset_sweep_case();
       length_change_case();
       identity_case();
       slot_reuse_case();
       sweep_case();
+    end else if (selection == "first_frame") begin
+      random_case(300, 25, 1'b1);
     end else if (selection == "full") begin
       full_size_case();
       sweep_case();

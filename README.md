@@ -35,9 +35,10 @@ packing and the boot testbench, and the planted faults run last.
 | make pin-check | pin file against the Trellis package database, the bank rules and the clock frequencies |
 | make sim-units | FFT, combiner, science and calibration correlator testbenches, bit for bit against the model, and the solver's point checks |
 | make sim-units2 | system, sequencer, host link, readout, capture and reset-port testbenches |
-| make sim-counts | count testbenches: integration control against the model at 64- and 1,024-cycle frames, readout records with a DSP reset at every cycle around them |
+| make sim-counts | count testbenches: integration control and its totals table against the model at 64- and 1,024-cycle frames, every table write and engine read checked; readout with a model of the table, passes and mirror, a DSP reset at every cycle around the records and passes, and the table's slots reused |
 | make sim-counts-outages | readout count testbench with sys_clk stopped or the sys reset held across a DSP reset, and a complete closing header cut off after a DSP reset's limit (part of sim-counts) |
-| make sim-counts-second-reset | the same with a second DSP reset before sys_clk returns, a known miss (known issue 25) |
+| make sim-counts-second-reset | the same with a second DSP reset while the first is held or before its records have crossed |
+| make sim-counts-first-frame | integration counts with first frames of random length after a DSP reset, a known miss (known issue 26) |
 | make sim-top | top-level self-checking testbench at LOG2_BINS 6, 29 scenarios including calibration sweeps, counts checked in every closing header |
 | make synth | full-size synthesis with Yosys (read_slang, synth_ecp5) |
 | make pack | packing of the synthesized design by nextpnr-ecp5, with the pin check on the real top |
@@ -63,7 +64,8 @@ calibration sweep, about 100 minutes, sets its wall time.
 | make model | Murphi protocol models (Debian package rumur) |
 | make rejection | calibration sweep and per-bin sideband rejection of the model at full size |
 | make sim-top-full, sim-fft-full, sim-units-full | testbenches at LOG2_BINS 10 |
-| make sim-counts-long | count testbench over the longest integration, 1,220,703 frames with one input saturated throughout (about 24 minutes) |
+| make sim-counts-long | count testbench over the longest integration, 1,220,703 frames with one input saturated throughout (about 26 minutes) |
+| make sim-counts-plants | the count testbenches on the planted faults of tests/cases/counts_plants.csv (design review Q1 to Q3 and the mirror read check), each of which must be caught |
 | make fft-ooc, dspback-ooc, capture-ooc, net-ooc, readout-ooc, sequencer-ooc, solver-ooc | units alone, nextpnr --out-of-context |
 
 The build folder is `build/`. Stages rerun when the content of their inputs changes, so results
@@ -402,17 +404,21 @@ Since release 1.0:
     DSP block of their own and scripts/check_timing.py fails any multiplier register on a clock line
     other than CLK0's; the timing figures of runs 1 to 12 did not have that check, and those of runs
     11 and 12 fail it.
-25. Fixed at the cause (design review, cases K2, K4 and K9). At each reset edge the readout copies
-    the count words of the last two integrations into a reset store that no count word reaches, and
-    the limit crosses from a snapshot of its records taken at the same edge, while the records and
-    the count table's slot follow every opening record. Before, an outage of sys_clk of about three
-    integrations across a DSP reset let later count words into the reset records' slots, and with
-    two DSP resets in one outage the integrations opened after the second filed their count words
-    in a stale slot. A complete closing header cut off by a sys reset after a DSP reset's limit has
-    arrived is now sent again with its own type instead of as aborted. The readout count
-    testbench's outage cases, written apart from the fixes, failed on the readout before them and
-    pass now (make sim-counts-outages, in CI). Still open (K10): a DSP reset that comes before the
-    records of an earlier one have crossed to sys_clk, about 2 us while sys_clk runs and for as
-    long as it is stopped, replaces that reset's records, and those of its two integrations that are not records of the later reset
-    close with zero frames, flags and counts (Interface Specification, section 3.3). make
-    sim-counts-second-reset fails on it and is a known miss.
+25. Fixed at the cause (design review, cases K2, K4, K9 and K10). The reset records' counts are
+    read from a block RAM mirror of the sequencer's totals table, the limit is taken only after the
+    pass in flight has written its last word, and the readout holds the DSP reset until the
+    packetizer has walked the limit, so a second DSP reset, or any number while sys_clk is stopped,
+    merges into the first. The readout count testbench models the sequencer's table and passes and
+    drives its DSP reset through reset_control. Its outage groups (make sim-counts-outages) and the
+    second-reset group (make sim-counts-second-reset, 20 cases, a known miss before) pass on
+    f9cd92f. A DSP reset now lasts for as long as the walk takes, and for as long as sys_clk is
+    stopped, the sys reset held or the link stalled. In those runs records_hold lasted up to
+    15,313 dsp_clk cycles with sys_clk stopped for five integrations, and 363 cycles at most in
+    the closing-header cut group, where sys_clk runs.
+26. After a DSP reset the sequencer starts a window pass 15 cycles after the release whatever the
+    frame position, also in the uncounted first frame. frame_timing ends that frame two cycles
+    after the release, so no window end falls in it. When the first frame is longer and not whole
+    windows, its frame_start pass starts while that window pass still reads, the assertion on
+    overlapping passes fires, and the engine port waits 19 cycles against 17. No write is wrong,
+    because uncounted passes write nothing. make sim-counts-first-frame (first frames of random
+    length, kept from the release 1.1 bench) fails on it and is a known miss.
