@@ -162,9 +162,9 @@ X23   pin to ctrl_clk          syn_lock                                         
 X24   pin to dsp_clk           syn_miso                                          2 flops                      none
 X25   dsp_clk to sys_clk       abort limit and reset records of the readout,     toggle on 2 flops            8.0 ns
                                held bus, power-up domains
-X26   dsp_clk to sys_clk       count words of the reset records, held bus,       toggle on 2 flops            8.0 ns
-                               power-up domains
-X27   sys_clk to dsp_clk       acknowledges of X25 and X26                       2 flops                      8.0 ns
+X26   dsp_clk to sys_clk       count mirror, block RAM written on dsp_clk and    read only while the DSP      8.0 ns
+                               read on sys_clk                                   reset is held
+X27   sys_clk to dsp_clk       acknowledge of X25 and walk acknowledgement       2 flops                      8.0 ns
 X28   pin to ctrl_clk          phy_mdio, read bits of the PHY                    2 flops                      none
 ====  =======================  ================================================  ===========================  ==========
 
@@ -198,13 +198,18 @@ metastable value. The PHY management block sits in ctrl_clk and reaches the
 register service through the register crossings X13 and X14, as the other
 ctrl_clk blocks do.
 
-X25 and X26 are built on cdc_word and are reset only at power-up, so a DSP or
-sys reset cannot cut a word off. Their pair bounds are those of X9 and X10. The
-word of X25 is a snapshot taken at the reset edge, and the count words of X26
-are read from the readout's reset store, which is filled at the same edge and
-written by nothing else (Spectrometer Specification, section 4.5). Neither
-crossing therefore has a latency bound, and a word can wait in either of them
-for as long as sys_clk is stopped.
+X25 is built on cdc_word and is reset only at power-up, so a DSP or sys reset
+cannot cut its word off. Its pair bounds are those of X9 and X10. The limit is
+loaded once no count pass is in flight, and the DSP reset is held until the
+packetizer's walk acknowledgement has crossed back (X27), so the records under
+the held bus cannot change and the crossing has no latency bound: a word can
+wait in it for as long as sys_clk is stopped.
+
+The count mirror (X26) is one block RAM with its write port on dsp_clk and its
+read port on sys_clk, so no fabric path joins the domains through it. The
+packetizer reads it only while the DSP reset is held for the records it walks,
+after the last write of the pass in flight, and a simulation assertion in
+readout_unit holds that no read meets a pending write.
 
 5 Resets
 --------
@@ -230,9 +235,9 @@ capture i      cap_clk[i]     register command, loss of adc_dco[i] seen     gear
                               by its monitor                                until it runs. The valid bit of input i clears and
                                                                             the input relocks by its marker. The other inputs
                                                                             run on.
-dsp            dsp_clk        register command, ref_locked low              every DSP unit and the solver are reset. Aborted
-                                                                            headers are sent for every integration whose
-                                                                            readout had not completed. The coefficient bank
+dsp            dsp_clk        register command, ref_locked low, held by     every DSP unit and the solver are reset. Aborted
+                              the readout's records_hold until the walk     headers are sent for every integration whose
+                              of its aborted headers is acknowledged        readout had not completed. The coefficient bank
                                                                             state is kept. Alignment restarts.
 solver         solver_clk     register command, dsp reset, ref_locked low   a running sweep is aborted and the idle bank is
                                                                             discarded.

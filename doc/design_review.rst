@@ -8,7 +8,8 @@ The architecture was reviewed against the customer's requirements before design 
 reviewers worked concrete cases through the plan (rates, buffer depths, clock crossings, resources and
 pins) and reported only faults that they could show with a failing case. A second reading of the
 plan added four cases (D1 to D4), and the plan of the saturation and flag counts added four more
-(P1 to P4). The text and RTL of the counts were then reviewed again (cases K1 to K7). Every finding is listed below with its failing case, its severity,
+(P1 to P4). The text and RTL of the counts were then reviewed again (cases K1 to K10), and the
+plan that moves the counts into block RAM was read twice (cases Q1 to Q5 and C1 to C5). Every finding is listed below with its failing case, its severity,
 the fix now in the design and the test or run that covers it. A cover that says a case has not
 been run names a test that is part of the test plan but does not exist in the repository yet.
 
@@ -700,8 +701,95 @@ fixed in the RTL, and K10 is stated as a limit.
        stopped before two DSP resets 1,000 cycles apart, for example, integration 1 closed with
        zero fields instead of frames 123 and its opening record's time stamp.
      - Lesser
-     - Not fixed. Every sequence number still gets one closing header in order, and the fields of
-       the integrations lost are those of spectra never sent. Keeping the records of every reset in
-       an outage needs a store that grows with the number of resets; a store by sequence number
-       would move the limit to four integrations. The Interface Specification, section 3.3, states
-       the limit, and the target is listed as a known miss.
+     - Not fixed in release 1.1, where the target was a known miss. Fixed by the count path of
+       section 8: the DSP reset is held until the packetizer has walked the records of that reset,
+       so later resets merge into it. make sim-counts-second-reset (20 cases) passes and has left
+       the known misses.
+
+
+8 Review of the count path in block RAM
+---------------------------------------
+
+The plan that keeps the count totals in block RAM was read once against the built specification
+and readout (cases Q1 to Q5, before the design), and the design that followed was read again by a
+reviewer who had no part in it, who worked cases step by step and synthesized and placed an extract
+of the sequencer part (cases C1 to C5). The design was changed as each fix says before or while its
+RTL was written. Q5 belongs to the host software and its virtual devices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 47
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix and cover
+   * - Q1
+     - A count table read by the packetizer from a sys_clk port while the header leaves: in an
+       overrun at LOG2_BINS 6 and N = 4 the readout FIFO drains 20 to 25 integrations behind, so a
+       slot is rewritten before its overrun header reads it.
+     - Serious
+     - The read engine reads the closed slot into the descriptor when the integration's readout
+       begins, and the words cross in the readout FIFO and wait in the packetizer's header memory,
+       both block RAM. Cover: readout count testbench, group slot_reuse (45 overrun headers with
+       slots reused), and its planted faults with the engine's count slot taken modulo 4 and the
+       table slot modulo 4, each caught (make sim-counts-plants); Murphi readout model with a
+       planted shared slot caught.
+   * - Q2
+     - A read-modify-write pass through an 18-bit true dual-port port takes about 69 cycles against
+       64-cycle frames.
+     - Serious
+     - A 36-bit pseudo dual-port table, one read and one write a cycle, 15 reads a frame pass in a
+       16-cycle window, checked at elaboration. Cover: integration count testbench (every table write
+       checked for its field and time, last write at most 17 cycles after the window end) and its
+       planted pass at two cycles a field, caught.
+   * - Q3
+     - A slot closed, and an abort limit taken, while the last pass still writes, so an aborted
+       header reads frames with the last frame and counts without it.
+     - Serious
+     - The closing record follows the last write of the closing pass, and the limit is taken only
+       with no pass in flight. Cover: readout count testbench (limit never taken with a pass in
+       flight, DSP resets inside window and frame passes) and two planted faults (the limit without
+       the wait, the close before the last write), each caught; Murphi readout model with the slot
+       closed before the pass ends, caught.
+   * - Q4
+     - Reset records cut to sequence numbers lose the opening fields of the aborted headers.
+     - Serious
+     - Reset records keep the fields of release 1.0, and the DSP reset is held until their walk is
+       acknowledged. Cover: readout count testbench, groups edges and second_reset.
+   * - Q5
+     - The update tool has nothing to update on the spectrometer top alone.
+     - Lesser
+     - A second virtual device on the boot testbench's tops with the flash model. Cover: make
+       vdev-test, case update.
+   * - C1
+     - The reset hold set from the reset edge came after a three-stage synchronizer's release for a
+       DSP reset request shorter than one dsp_clk cycle, so one request gave two DSP reset edges and
+       two limits.
+     - Serious
+     - The DSP reset synchronizer has five stages, so records_hold, set three or four cycles after
+       the assertion, always comes first. Cover: readout count testbench, sub-cycle resets (one edge
+       each); with three stages the bench flags two edges.
+   * - C2
+     - The budget of the count path was not written before the design, and an extract of the
+       sequencer part alone placed at about the LUT bar.
+     - Serious
+     - The budget was written part by part before the RTL (run record "Cost of the saturation and
+       flag counts, units alone", section 7). It misses the LUT bar, which stays a known miss.
+   * - C3
+     - The table read into the adder through the block RAM's clock-to-output misses the 167 MHz
+       unit aim (148.5 MHz in the extract), and the output-register rewrite leaves 36-bit pseudo
+       dual-port memories as mapped.
+     - Lesser
+     - The read is registered again in fabric before the adder. Cover: sequencer alone, out of
+       context.
+   * - C4
+     - Without no_rw_check Yosys adds collision logic to the table (+34 LUT4, +33 FF).
+     - Lesser
+     - The table carries no_rw_check; reads and writes of a pass never meet one address.
+   * - C5
+     - The DSP reset now lasts as long as the walk of aborted headers, and without limit while
+       sys_clk is stopped or the sys reset is held, against the 1.3 to 1.6 us of the RESETS text.
+     - Lesser
+     - Stated in the Interface Specification, section 5.1, and the Clock and Reset Plan.
+       Testbenches take the release from dsp_rst.

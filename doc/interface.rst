@@ -478,11 +478,9 @@ any other                                  sequence, and zero in every other fie
                                            count but flag 11
 =========================================  =============================================
 
-The readout keeps the records of one DSP reset at a time. When a second DSP
-reset comes before the records of the first have crossed to sys_clk, which
-takes about 2 us while sys_clk runs and lasts for as long as it is stopped,
-the integrations of the first reset that are not among those of the second
-take the last row.
+The DSP reset is held until the packetizer has walked the range of the
+records of that reset, so every later DSP reset, also while sys_clk is stopped,
+merges into it and no record is replaced or lost.
 
 The flags are the same in every packet of an
 integration, except bits 11 and 12, which appear only in closing headers of
@@ -654,6 +652,12 @@ Address  Register       Bits     Reset           Access  Meaning
 
 A written 1 in RESETS holds its domain in reset for 64 to 80 ctrl_clk cycles
 (1.3 to 1.6 us), and several bits in one write reset their domains together.
+The DSP reset lasts longer: it is released only once the readout has sent the
+aborted closing headers of the integrations it cut off (Spectrometer
+Specification, section 5.2, rule 5), which takes microseconds while the link
+runs and lasts for as long as sys_clk is stopped or the sys reset is held.
+While it lasts, the timing and calibration blocks answer with status 2 and
+the solver is held.
 A domain reads as in reset while its command is held, while its own reset is
 seen in ctrl_clk and while its clock is absent. The sys and control resets
 and the reboot wait 1 ms (50,000 ctrl_clk cycles) so that the response to
@@ -1640,10 +1644,10 @@ executes one request at a time and the bus one word at a time.
        being read included, gets an aborted closing header in sequence order,
        with the count of its data packets already sent.
    * - DSP reset between a boundary and the closing record of the integration
-       it ends, the count words included
-     - The closing record never leaves, and the count words already sent are
-       discarded. The integration's aborted closing header has frames zero, no
-       flag but 11 and every count zero. The next sequence number is not used
+       it ends, while its last count pass runs
+     - The pass finishes, but the closing record never leaves. The
+       integration's aborted closing header has frames zero, no flag but 11
+       and every count zero. The next sequence number is not used
        up, so the first integration after the reset carries it.
    * - sys reset during a readout
      - The readout FIFO is reset and the integration being sent is closed as

@@ -497,23 +497,19 @@ set ID, the four input delays and the accumulator bank. The records of a
 boundary leave the sequencer in the order below, each in a later cycle than
 the one before.
 
-1. The 15 count words of the closing integration, one a cycle in index order
-   0 to 14 (close_count_valid with close_count_index and close_count).
-2. The closing record (integration_close with the sequence number, the frame
-   count and flag bits 0 to 10, bits 11 to 15 zero).
-3. The opening record of the next integration (integration_open), which also
+1. The closing record (integration_close with the sequence number, the frame
+   count and flag bits 0 to 10, bits 11 to 15 zero), one cycle after the last
+   count pass of the closing frame has written its last field (section 4.5).
+2. The opening record of the next integration (integration_open), which also
    waits until its time stamp has been formed eight cycles after the first
    sample pair.
 
-The first opening record after a DSP reset follows no closing record. Every record passes one register on its way to the
-readout, so the readout sees the same order. The record fields carry no reset
-and only the strobes do, so a DSP reset can withhold a record but never
-change one that the readout is taking. Count words that no closing record
-follows, because a DSP reset came first, are discarded by the readout.
-
-The count words belong to the integration opened last, because the opening
-record of the next integration follows them, and the readout files them under
-the number of that opening record (section 4.5).
+The first opening record after a DSP reset follows no closing record. Every
+record passes one register on its way to the readout, so the readout sees the
+same order. The record fields carry no reset and only the strobes do, so a DSP
+reset can withhold a record but never change one that the readout is taking.
+The counts do not travel with the records: they stay in the sequencer's count
+table, where the readout reads them (section 4.5).
 
 4.3 Time stamps
 ^^^^^^^^^^^^^^^
@@ -707,41 +703,45 @@ below 2^32 = 4,294,967,296, so every field is 32 bits unsigned and never
 wraps. The bit-exact model computes the counts from the same samples and
 flags (model/ssbmodel/counts.py), and refuses a count beyond 32 bits.
 
-The sequencer keeps the counts beside the flags. It adds each frame's
-saturated samples and flag vector into the 15 fields of the open integration
-and closes the fields at the boundary together with the flags. The fields
-leave as the 15 count words ahead of the closing record (section 4.2), and no
-frame of the next integration is added to them once they have closed.
+The sequencer keeps the totals of every open integration in a count table, a
+512 x 32 block RAM on dsp_clk with a read and a write port, addressed by the
+integration's slot (its sequence number modulo 32) and the field index k. The
+saturations are counted in windows of 16 cycles, which tile every frame
+because every frame length is a multiple of 16 cycles. A window counter per
+input adds the saturated samples of each cycle, at most 32 in a window, so it
+has 6 bits. At the end of every window a pass reads, adds and writes back
+fields 0 to 3 of the slot, one field a cycle. At the end of a frame the same
+pass goes on with fields 4 to 14 and adds each bit of the frame's flag vector
+through the adder's carry-in. One 32-bit adder serves every field. The first
+window of an integration and the flag fields of its first frame are written
+instead of added: the read register of the table is cleared for those steps.
+A pass reads at most 15 fields in a 16-cycle window, so the reads of one pass
+end before those of the next begin, and its writes trail its reads by the
+pipeline, two cycles. The RTL checks at elaboration that a frame has at least
+64 cycles (LOG2_BINS 6 or more), so it is also a multiple of 16.
 
-The readout writes each count word into a count table of four integrations in
-block RAM, at the low two bits of the last opening record's sequence number
-and the word's index. Every opening record after the first DSP reset moves
-that number, also while an abort limit waits for its crossing. When the
-readout of an integration begins, it reads the integration's own slot and
-pushes the words as words 6 to 20 of the descriptor, after the frame count and
-the flags. A slot is rewritten only by the count words of the integration four
-later, which arrive N frames after that integration has opened, and the
-readout discards the descriptor of an integration whose slot an opening record
-has taken (section 5.2).
+A pass runs in logic that only power-up clears. It takes its slot, its first
+bits and the window totals at the window end (the frame's slot and flag vector
+at its frame_end), starts in the next cycle, and once started it always
+finishes. No pass starts while the DSP reset is asserted. A DSP reset therefore leaves every field either with or
+without the whole of a window. The closing record of an integration leaves
+only after the last write of its last frame's pass (section 4.2), so an
+integration counts as closed only once its counts are final.
 
-After a DSP reset the counts of the last and previous integrations are kept in
-a reset store of their own, the upper half of the same block RAM, which count
-words never address. At each reset edge the read engine reads both slots of
-the new limit whole and writes them into the store, 32 reads and two cycles of
-read latency, so the fill ends 34 dsp_clk cycles after the edge. The store is
-then sent to the packetizer over its own handshake after the limit (section
-5.2, rule 5), for as long as that takes, because nothing but a later reset
-edge writes the store.
+The count words reach sys_clk only through block RAM. When the readout of an
+integration begins, the read engine reads the integration's 15 fields through
+the table's read port, in the cycles that no pass uses, and pushes them as
+words 6 to 20 of the descriptor into the readout FIFO. The packetizer keeps the
+descriptor, counts included, in its header memory, a block RAM, until the
+closing header has left. The engine takes an integration at most two
+retirements after its close and gives it up when the integration four later
+opens (section 5.2), long before the integration 32 later rewrites the slot.
 
-The fill has the block RAM's write port to itself. The edge comes 3 to 4
-cycles after the reset asserts, so the fill ends at most 38 cycles after it.
-The first count word after the reset belongs to the first integration opened
-after the release, which closes N frames after it opens, at least 122 x 1,024
-cycles at full size and 128 cycles in the shortest simulation build. A second
-DSP reset during the fill starts it again from the second limit. No count word
-arrives in between, because every count word that follows a reset edge is at
-least one integration later than the edge, and the words still in the fill's
-pipeline are written before those of the new fill.
+Every write to the count table is also made to a mirror, a second block RAM
+with its write port on dsp_clk and its read port on sys_clk. The packetizer
+reads the counts of the two reset records (section 5.2, rule 5) from the
+mirror. It reads only while the DSP reset is held for those records, after
+the pass in flight has written its last word, so no write meets the read.
 
 Every closing header takes its counts from the same place as its frame count
 and flags: a complete or overrun header from the integration's descriptor, and
@@ -751,29 +751,24 @@ which gives zero counts wherever it gives zero frames.
 No count is read while another integration adds to it or after another
 integration has rewritten it, which rules out the failures below.
 
-* A count read while the next integration adds to it. The fields of an
-  integration close at its boundary and leave before the next integration
-  adds any frame, and the readout reads them only from the integration's own
-  slot of the count table, so no field is shared between two integrations,
-  even at N = 122.
+* A count read while the next integration adds to it. Each integration adds
+  only to its own slot, and the readout reads a slot only after the
+  integration's closing record, which follows its last write.
 * Counts one frame out of step after a DSP reset. The counts are formed at the
   aligner output over the frames inside the integration, not from records
-  queued behind the FFT, so a frame cut short by a reset is counted nowhere and
-  cannot shift later frames into the next integration.
-* Counts that lag the flags at a DSP reset. Counts and flags close in the same
-  cycle from the same frames and leave in the same boundary, so an aborted
-  header that carries the flags of a closing record also carries its counts.
-* Counts overwritten before an overrun header is built. The counts of k stay
-  in k's slot until k+4 closes, and k's descriptor, with its counts, is pushed
-  whole before k+4 opens or is discarded. The frames of k+2 and k+3 add only to
-  their own fields in the sequencer.
-* Counts of a reset record overwritten while sys_clk is stopped. The reset
-  store is filled before any later count word can arrive and is written by
-  nothing else, so the aborted headers carry the reset records' own counts
-  after an outage of any length.
-* Counts filed under a stale number. The count table's slot follows every
-  opening record, so the integrations opened while a limit waits for its
-  crossing file their words in their own slots.
+  queued behind the FFT, so a frame cut short by a reset is counted nowhere.
+* A slot reused before its header is built (design review, case Q1). The
+  count words are read into the descriptor when the readout of the
+  integration begins and travel with it through block RAM, so an overrun
+  backlog in the readout FIFO never reads the table.
+* A pass that does not fit a frame (case Q2). A frame pass reads 15 fields in
+  a 16-cycle window, checked at elaboration.
+* A reset record read before its last word (case Q3). The closing record
+  follows the last write, and the abort limit is taken only once no pass is in
+  flight.
+* Reset records replaced by a later DSP reset (case K10). The DSP reset is
+  held until the packetizer has walked the limit of its records (section 5.2,
+  rule 5), so later resets merge into it.
 
 5 Readout
 ---------
@@ -836,35 +831,26 @@ rules below, which the protocol models (section 10) check.
    flag 11) every integration from the last closed one up to the last one
    opened before the reset, before it takes any new record. This range
    includes an integration whose last frame was still in the pipeline. The
-   sequencer uses up no number without opening it (section 4.1). The limit of the
-   range is taken 3 to 4 dsp_clk cycles after the reset is asserted and
-   crosses to sys_clk in logic that only power-up clears. The first
-   integration after the reset opens no earlier than 4 cycles after the
-   release, so the limit never covers a number opened after the reset. The
-   limit crosses together with the records of the last integration opened
-   before the reset and of the one opened before it, the latter only when its
-   number is one less. Each record holds the opening fields and, when the
-   integration closed before the reset, its frames and flags. The records
-   follow every opening and closing record, and the limit and both records
-   are copied into a snapshot at the reset edge, from which they cross. A
-   limit that waits behind an earlier one, while sys_clk is stopped, therefore
-   keeps the records of its own reset, and the integrations opened meanwhile
-   still reach the records. The counts of a closed record follow through a
-   second handshake crossing in the same power-up logic: at the reset edge the
-   read engine copies the count words of both records into its reset store
-   (section 4.5), and once the limit has been taken and the store is full it
-   sends the words of the previous and then of the last record one at a time
-   and ends with a word that repeats the limit. A later limit fills the store
-   and starts the copy again, so a DSP reset before the count words of an
-   earlier one have all crossed replaces that reset's records. Those of its
-   two integrations that are not records of the later reset are then closed
-   with the fields of the last row of the aborted-header table. An aborted closing header of either integration
-   takes its fields and counts from its record once the final word of the same
-   limit has arrived, unless the packetizer holds the descriptor of that
-   integration. A closing record of the next number to close that the
-   packetizer has already taken, with that integration's descriptor, is sent
-   before the range with its own type, so a closing header that a sys reset
-   cuts off after the limit has arrived goes out again unchanged (rule 7).
+   sequencer uses up no number without opening it (section 4.1). The limit of
+   the range is the last number opened before the reset. It crosses to
+   sys_clk in logic that only power-up clears, together with the records of
+   the last integration opened before the reset and of the one opened before
+   it, the latter only when its number is one less. Each record holds the
+   opening fields and, when the integration closed before the reset, its
+   frames and flags. The read engine takes the limit once the reset has been
+   seen and no count pass is in flight, so a record counts as closed only
+   with its counts final (section 4.5). The DSP reset is held (the read engine's
+   records_hold at reset_control's synchronizer) from its assertion until the packetizer has walked the
+   range and its acknowledgement has crossed back, so nothing opens while the
+   limit waits, the records hold still without a copy, and a second DSP reset,
+   or any number while sys_clk is stopped, merges into the first. An aborted
+   closing header of either record takes its fields from the record and its
+   counts from the count mirror (section 4.5), unless the packetizer holds
+   the descriptor of that integration. A closing record of the next number
+   to close that the packetizer has already taken, with that integration's
+   descriptor, is sent before the range with its own type, so a closing
+   header that a sys reset cuts off after the limit has arrived goes out
+   again unchanged (rule 7).
    The reset waits on the read side of the FIFO until the packetizer has
    finished the record it has begun.
 6. On a record of an integration later than the oldest open one, the
@@ -1841,8 +1827,11 @@ out are as follows.
      - 2 frames an integration, 2 frames in flight, 2 data packets, a readout
        FIFO of 2 records, sequence numbers modulo 16
      - time (two rules stand for the rates), header contents other than type,
-       sequence number and data packet count (the saturation and flag counts
-       among them), the packet bytes and the register traffic on the link. Resets apply while at most 4 integrations are open.
+       sequence number and data packet count, the packet bytes and the register
+       traffic on the link. The counts are one token a slot (the integration and
+       its frames added), read by the engine when it takes an integration and
+       from the mirror for the reset records. Count slots are taken modulo 4
+       (32 in the design). Resets apply while at most 4 integrations are open.
    * - messages_register
      - sequence numbers modulo 4, 2 packets held each way by a network that
        loses, duplicates and reorders them
