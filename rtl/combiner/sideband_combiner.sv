@@ -38,8 +38,7 @@ module sideband_combiner
   output logic                   coef_rd_valid
 );
 
-  localparam int LATENCY           = 8;
-  localparam int COEF_READ_LATENCY = 2;
+  localparam int LATENCY = 8;
 
   // --------------------------------------------------------------------------
   // Valid and tag pipeline
@@ -85,14 +84,18 @@ module sideband_combiner
   // --------------------------------------------------------------------------
   // Coefficient RAM
   // --------------------------------------------------------------------------
+  // The RAM is addressed from the input tag, a cycle ahead of the data, and
+  // its read is registered twice, in the EBR output register and in fabric
+  // by the multipliers. With one register the route from the RAM to the
+  // pre-adders, across the die, limited dsp_clk at full size.
   logic [33:0] coef_raw [2];
   logic [33:0] port_read_usb;
   logic [33:0] port_read_lsb;
 
   coef_bank_ram #(.LOG2_BINS(LOG2_BINS)) u_ram (
     .read_clk        (dsp_clk),
-    .read_bank       (tag[1].coef_bank),
-    .read_bin        (tag[1].bin[LOG2_BINS-1:0]),
+    .read_bank       (in_tag.coef_bank),
+    .read_bin        (in_tag.bin[LOG2_BINS-1:0]),
     .read_usb        (coef_raw[0]),
     .read_lsb        (coef_raw[1]),
     .port_clk        (solver_clk),
@@ -109,8 +112,8 @@ module sideband_combiner
     if (dsp_rst) begin
       coef_bank_reading       <= 1'b0;
       coef_bank_reading_valid <= 1'b0;
-    end else if (valid[1]) begin
-      coef_bank_reading       <= tag[1].coef_bank;
+    end else if (in_valid) begin
+      coef_bank_reading       <= in_tag.coef_bank;
       coef_bank_reading_valid <= 1'b1;
     end
 
@@ -149,6 +152,7 @@ module sideband_combiner
   logic signed [15:0] result_im [2];
 
   for (genvar sideband = 0; sideband < 2; sideband++) begin : side
+    logic        [33:0] coef_2;
     logic        [33:0] coef_3;
     logic signed [16:0] coef_re_3;
     logic signed [16:0] coef_im_3;
@@ -162,7 +166,10 @@ module sideband_combiner
     logic signed [20:0] total_re_7;
     logic signed [20:0] total_im_7;
 
-    always_ff @(posedge dsp_clk) coef_3 <= coef_raw[sideband];
+    always_ff @(posedge dsp_clk) begin
+      coef_2 <= coef_raw[sideband];
+      coef_3 <= coef_2;
+    end
 
     assign coef_re_3   = coef_3[33:17];
     assign coef_im_3   = coef_3[16:0];
