@@ -207,6 +207,12 @@ Each domain has its own reset, asserted asynchronously and released
 synchronously by a three-stage synchronizer clocked by the domain. A domain whose
 clock is absent stays in reset until the clock returns.
 
+Logic that a domain reset leaves running must not sample registers that the
+reset clears between two clock edges. The receive MAC's frame counters are
+cleared at power-up only and judge every frame from the MAC's frame state, so
+that state takes the receive reset through a further two-stage synchronizer
+and resets at an rgmii_rxc edge (section 5.2).
+
 In the dsp, solver and sys domains every unit takes its reset from a register
 of its own, which asserts with the domain reset and releases one cycle after
 it. The domain reset therefore drives one flip-flop per unit instead of a net
@@ -270,22 +276,36 @@ other's pointer, and the FIFO leaves reset empty on both sides.
 The receive MAC takes the receive reset only. While a sys reset holds the
 write side of the receive FIFO (X11), the FIFO reports itself full, and the
 hold ends at most 4 rgmii_rxc cycles after the host link's sys reset is
-released. A frame is dropped, and counted in RX_DROPPED, exactly when one of
-its bytes reaches the write side during the hold or a hold begins between its
-first stored byte and its commit. The MAC stores the first byte of a frame 14
-rgmii_rxc cycles after the frame's first preamble symbol is sampled (7 cycles
+released. A frame is dropped, and counted in RX_DROPPED, when one of its
+bytes reaches the write side during the hold or a hold begins between its
+first stored byte and its commit. The MAC stores the first byte of a frame 16
+rgmii_rxc cycles after the frame's first preamble symbol is sampled (9 cycles
 when the frame begins with its SFD), so every frame whose first symbol is
 sampled after the sys reset is released is received whole. A frame received
 whole and waiting in the FIFO when a hold begins is lost, and it is counted
 in RX_DROPPED after the reset by the rule of the Interface Specification,
 section 5.2.
 
-After a receive reset the MAC takes every frame whose first preamble symbol
-is sampled in the first rgmii_rxc cycle after the release or later. A frame
+A hold begins between two rgmii_rxc edges, as either reset asserts, and the
+full flag then rises at once. The MAC registers the flag once as a frame
+closes and counts the frame from that register, so the frame is counted once
+even when the hold begins in its closing cycle. Such a frame is lost with the
+FIFO's contents, and if the register missed the hold, the frame is counted in
+RX_FRAMES and again in RX_DROPPED, as a frame lost from the FIFO.
+
+The MAC's frame state takes the receive reset through a two-stage
+synchronizer and resets at an rgmii_rxc edge. The MAC sees the line through
+two more register stages, so the release keeps its place on the line. After
+a receive reset the MAC takes every frame whose first preamble symbol is
+sampled in the first rgmii_rxc cycle after the release or later. A frame
 whose first symbol was sampled while the reset was asserted is ignored up to
 its end and counted in RX_DROPPED, as is a frame in flight as the reset
-asserted. The write side of the FIFO leaves reset 3 cycles after
-the release, long before that first byte.
+asserted. The synchronizer's first stage takes the reset at the first or the
+second rgmii_rxc edge after it asserts. If that edge is E, a frame whose
+first sample with RX_DV low after the frame is taken at E - 2 or earlier is
+judged and counted as usual, and a frame that has not reached that sample by
+E - 2 is cut and counted in RX_DROPPED. The write side of the FIFO leaves
+reset 3 cycles after the release, long before that first byte.
 
 A register request to a domain in reset or with its clock absent is answered
 with an error within 4,096 ctrl_clk cycles (81.92 us), never left waiting. The

@@ -809,11 +809,13 @@ power-up reset, a run of rgmii_rxc cycles with RX_DV sampled high, exactly
 once, in one of RX_FRAMES, RX_CRC_ERRORS and RX_DROPPED, whatever receive and
 sys resets occur. A frame that a receive reset cuts before the MAC has judged
 it, and a frame whose first symbol is sampled while the receive reset is
-asserted, are counted in RX_DROPPED. A frame that the MAC has counted in
-RX_FRAMES can still be lost to a receive or sys reset that asserts before the
-parser is done with it, that is while it waits in or is read from the receive
-FIFO, or while its request waits for the register service or its ARP reply
-for the transmitter. RX_DROPPED then counts it a second time, so the three
+asserted, are counted in RX_DROPPED. The MAC takes the receive reset through a
+synchronizer, so a frame that closes as the reset asserts is either judged or
+cut, never both (Clock and Reset Plan, section 5.2). A frame that the MAC has
+counted in RX_FRAMES can still be lost to a receive or sys reset that asserts
+before the parser is done with it, that is while it is committed to, waits in
+or is read from the receive FIFO, or while its request waits for the register
+service or its ARP reply for the transmitter. RX_DROPPED then counts it a second time, so the three
 counters together exceed the frames received by the frames lost in this way.
 Such frames are added to RX_DROPPED one every 8 sys_clk cycles after the reset
 ends, so all of them appear within 3 us of the release. Offsets 0x0168 to 0x01FC have no register. An

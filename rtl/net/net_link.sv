@@ -174,6 +174,7 @@ module net_link #(
   // last byte can leave the FIFO, so the held count never goes below zero.
   logic             parse_rst;
   logic             parse_done;
+  logic             parse_finished;
   logic             parse_reset_seen;
   logic             lost_window;
   logic [2:0]       arrived;
@@ -190,21 +191,25 @@ module net_link #(
   // counter's pending count holds 15 between two of its visits
   assign lost_drain = !lost_window && (frames_lost != '0) && (lost_phase == '0);
 
+  // parse_done can fall between two sys_clk edges as the parser's reset
+  // asserts, so it is registered once before it enters the held count
   always_ff @(posedge sys_clk or posedge sys_power_rst)
     if (sys_power_rst) begin
-      lost_window <= 1'b0;
-      arrived     <= '0;
-      held_change <= '0;
-      frames_held <= '0;
-      frames_lost <= '0;
-      lost_phase  <= '0;
-      lost_drop   <= 1'b0;
+      lost_window    <= 1'b0;
+      parse_finished <= 1'b0;
+      arrived        <= '0;
+      held_change    <= '0;
+      frames_held    <= '0;
+      frames_lost    <= '0;
+      lost_phase     <= '0;
+      lost_drop      <= 1'b0;
     end else begin
-      lost_window <= parse_reset_seen;
-      arrived     <= rx_increments[0];
-      held_change <= 4'(rx_increments[0]) - 4'(parse_done);
-      lost_phase  <= lost_phase + 1'b1;
-      lost_drop   <= lost_drain;
+      lost_window    <= parse_reset_seen;
+      parse_finished <= parse_done;
+      arrived        <= rx_increments[0];
+      held_change    <= 4'(rx_increments[0]) - 4'(parse_finished);
+      lost_phase     <= lost_phase + 1'b1;
+      lost_drop      <= lost_drain;
 
       if (lost_window) begin
         frames_held <= 6'(arrived);

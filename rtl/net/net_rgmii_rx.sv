@@ -28,19 +28,41 @@ module net_rgmii_rx (
   import net_pkg::*;
 
   // --------------------------------------------------------------------------
-  // Input register
+  // Receive reset
   // --------------------------------------------------------------------------
-  // No reset here, on purpose. In the first cycle after the release dv_in
-  // holds rx_ctl of the release edge, so WAIT_IDLE skips a frame that began
-  // in reset and takes one whose first symbol follows the release.
+  // The frame state takes the receive reset through a two-stage synchronizer
+  // and resets synchronously, so the event registers below, which only
+  // power-up clears, never see it change between two rgmii_rxc edges.
+  localparam int RESET_STAGES = 2;
+
+  logic frame_rst;
+
+  sync_bit #(.STAGES(RESET_STAGES), .RESET_VALUE(1'b1)) u_reset_sync (
+    .clk (rx_clk),
+    .rst (power_rst),
+    .d   (rx_rst),
+    .q   (frame_rst)
+  );
+
+  // --------------------------------------------------------------------------
+  // Input registers
+  // --------------------------------------------------------------------------
+  // No reset here, on purpose. The line is delayed by the synchronizer's
+  // stages, so in the first cycle after the frame state's release dv_in
+  // holds rx_ctl of the receive reset's release edge. WAIT_IDLE then skips
+  // a frame that began in reset and takes one whose first symbol follows
+  // the release.
   logic [7:0] byte_in;
   logic       dv_in;
   logic       er_in;
+  logic [9:0] line [RESET_STAGES];
 
   always_ff @(posedge rx_clk) begin
-    byte_in <= rx_data;
-    dv_in   <= rx_ctl[0];
-    er_in   <= rx_ctl[0] ^ rx_ctl[1];
+    line[0] <= {rx_data, rx_ctl};
+    for (int stage = 1; stage < RESET_STAGES; stage++) line[stage] <= line[stage-1];
+    byte_in <= line[RESET_STAGES-1][9:2];
+    dv_in   <= line[RESET_STAGES-1][0];
+    er_in   <= line[RESET_STAGES-1][0] ^ line[RESET_STAGES-1][1];
   end
 
   // --------------------------------------------------------------------------
@@ -81,8 +103,8 @@ module net_rgmii_rx (
   assign frame_ok     = !error && !overflow && length_ok && crc_ok && pending_valid && !fifo_full;
   assign push_pending = (state == DATA) && dv_in && (delay_fill == 3'd4) && pending_valid && !overflow;
 
-  always_ff @(posedge rx_clk or posedge rx_rst)
-    if (rx_rst) begin
+  always_ff @(posedge rx_clk)
+    if (frame_rst) begin
       state         <= WAIT_IDLE;
       crc           <= '1;
       length        <= '0;
@@ -171,15 +193,23 @@ module net_rgmii_rx (
   // --------------------------------------------------------------------------
   // Every frame gives exactly one event, also across a receive reset, so the
   // event registers take the power-up reset only. A frame is a run of RX_DV
-  // high. One that the MAC has taken and not closed when the reset asserts
-  // is counted as dropped, and so is one whose RX_DV rises while the MAC is
-  // held in reset or waits for the line to go idle after it.
+  // high. One that the MAC has taken and not closed when the frame state
+  // enters reset is counted as dropped, and so is one whose RX_DV rises while
+  // the frame state is held in reset or waits for the line to go idle after
+  // it.
+  //
+  // fifo_full rises between clock edges when a reset of either side of the
+  // FIFO asserts, so a closing frame's outcome is registered once in
+  // closed_ok and the events are judged from that register a cycle later.
   logic preamble_fault;
   logic frame_taken;
   logic frame_owed;
   logic dv_previous;
   logic frame_cut;
   logic frame_skipped;
+  logic closed;
+  logic closed_ok;
+  logic closed_crc_error;
   logic closed_dropped;
   logic [1:0] drop_backlog;
   logic [2:0] drop_total;
@@ -192,22 +222,31 @@ module net_rgmii_rx (
   assign frame_taken    = (state == IDLE) && dv_in && !preamble_fault;
   assign frame_cut      = frame_owed && (state == WAIT_IDLE);
   assign frame_skipped  = dv_in && !dv_previous && (state == WAIT_IDLE);
-  assign closed_dropped = (closing && !frame_ok && (error || !length_ok || crc_ok)) || preamble_fault;
-  assign drop_total     = 3'(drop_backlog) + 3'(closed_dropped) + 3'(frame_cut) + 3'(frame_skipped);
+  assign closed_dropped = closed && !closed_ok && !closed_crc_error;
+  assign drop_total     = 3'(drop_backlog) + 3'(closed_dropped) + 3'(preamble_fault) + 3'(frame_cut)
+                        + 3'(frame_skipped);
 
   // Drops leave one a cycle for the gray-coded count. Two sources meet in
-  // one cycle only around a reset, so two bits of backlog are enough.
+  // one cycle only around a reset or on a line that breaks frames up, and
+  // two bits of backlog cover both.
   always_ff @(posedge rx_clk or posedge power_rst)
     if (power_rst) begin
-      frame_good      <= 1'b0;
-      frame_crc_error <= 1'b0;
-      frame_dropped   <= 1'b0;
-      frame_owed      <= 1'b0;
-      dv_previous     <= 1'b1;
-      drop_backlog    <= '0;
+      closed           <= 1'b0;
+      closed_ok        <= 1'b0;
+      closed_crc_error <= 1'b0;
+      frame_good       <= 1'b0;
+      frame_crc_error  <= 1'b0;
+      frame_dropped    <= 1'b0;
+      frame_owed       <= 1'b0;
+      dv_previous      <= 1'b1;
+      drop_backlog     <= '0;
     end else begin
-      frame_good      <= closing && frame_ok;
-      frame_crc_error <= closing && !error && length_ok && !crc_ok;
+      closed           <= closing;
+      closed_ok        <= frame_ok;
+      closed_crc_error <= !error && length_ok && !crc_ok;
+
+      frame_good      <= closed && closed_ok;
+      frame_crc_error <= closed && closed_crc_error;
       frame_dropped   <= drop_total != '0;
       dv_previous     <= dv_in;
       drop_backlog    <= (drop_total == '0) ? 2'd0 : (drop_total > 3'd3) ? 2'd3 : 2'(drop_total - 1'b1);

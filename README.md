@@ -362,11 +362,18 @@ Since release 1.0:
 16. The Murphi models do not include the frame-end confirmation of sent packets, the records kept
     across a DSP reset, the reset store and the copy of its counts to sys_clk after a DSP reset or
     the deferred sys reset of the register service.
-17. Every frame that begins on the receive pins after power-up is counted once in RX_FRAMES,
-    RX_CRC_ERRORS or RX_DROPPED across receive and sys resets (Interface Specification, section
-    5.2). The counting assumes a reset held longer than about six cycles; a receive reset that
-    asserts in the cycle in which a frame closes is sampled without a synchronizer and can count
-    that frame twice or not at all. The rule has no testbench case of its own yet.
+17. Fixed at the cause. Every frame that begins on the receive pins after power-up is counted
+    once in RX_FRAMES, RX_CRC_ERRORS or RX_DROPPED across receive and sys resets (Interface
+    Specification, section 5.2). Before, the receive reset cleared the MAC's frame state between
+    two rgmii_rxc edges while the event registers, which only power-up clears, sampled that state,
+    so a reset asserted in the cycle in which a frame closed could count the frame twice or not at
+    all. A hold of the receive FIFO by either reset did the same through the FIFO's full flag. The
+    frame state now takes the receive reset through a two-stage synchronizer, the line is delayed
+    by the same two cycles, and a closing frame's outcome is registered once before it is counted
+    (Clock and Reset Plan, section 5.2). The lost-frame count registers the parser's frame-done
+    pulse once for the same reason. A two-state simulation cannot show a register sampling an
+    input that changes at its edge, so a testbench can only check the counts for a reset asserted
+    in each cycle around a frame's close. The rule has no testbench case of its own yet.
 18. The stamp is exact only while the estimate lies within 12 cycles of the true time; with no valid
     input it uses a delay of 12, which holds for a placement from the first lock only; PPS_OFFSET
     steps by two samples, so an odd-sample board offset leaves one sample.
