@@ -201,6 +201,13 @@ the coefficient side, six per combiner. The combiner reads the bank named in
 the bin's coef_bank field and reports the bank of the bin it is reading, with
 a valid bit, to the bank arbiter (section 6.5).
 
+The coefficient RAM is addressed from the tag at the combiner's input, a
+cycle ahead of the data, and its read is registered twice, in the EBR's
+output register and again in fabric before the pre-adders. The coefficient
+RAMs and the multiplier rows lie apart on the die, and the second register
+gives the route between them a cycle of its own. The combiner's latency is
+8 cycles from input to output.
+
 2.5 Correlators
 ^^^^^^^^^^^^^^^
 
