@@ -385,18 +385,20 @@ Since release 1.0:
 16. The Murphi models do not include the frame-end confirmation of sent packets, the records kept
     across a DSP reset, the reset store and the copy of its counts to sys_clk after a DSP reset or
     the deferred sys reset of the register service.
-17. Every frame that begins on the receive pins after power-up is counted once in RX_FRAMES,
-    RX_CRC_ERRORS or RX_DROPPED across receive and sys resets (Interface Specification, section
-    5.2). The counting assumes a reset held longer than about six cycles. make
-    sim-net-reset-at-close (part of sim-units2) asserts a 20-cycle receive reset at each rgmii_rxc
-    edge from 4 before to 6 after the edge at which the MAC closes a request frame, in that edge's
-    time step and 1.1 ns after it, and all 22 placements count the frame as the rule says: up to
-    the closing cycle the MAC drops it (RX_DROPPED only), from the edge that ends the closing cycle
-    it is in RX_FRAMES and, lost from the receive FIFO, again in RX_DROPPED (run record "Reset
-    ports at the domain reset edges", section 6). The receive reset still reaches the MAC's frame
-    state without a synchronizer while the event registers take the power-up reset only, so a
-    reset that asserts within the setup window of the closing edge can leave the two disagreeing
-    and count the frame twice or not at all. A zero-delay simulation cannot show that race.
+17. Fixed at the cause. Every frame that begins on the receive pins after power-up is counted
+    once in RX_FRAMES, RX_CRC_ERRORS or RX_DROPPED across receive and sys resets (Interface
+    Specification, section 5.2). Before, the receive reset cleared the MAC's frame state between
+    two rgmii_rxc edges while the event registers, which only power-up clears, sampled that state,
+    so a reset asserted in the cycle in which a frame closed could count the frame twice or not at
+    all. The frame state now takes the receive reset through a two-stage synchronizer, the line is
+    delayed by the same two cycles, and a closing frame's outcome is registered once before it is
+    counted (Clock and Reset Plan, section 5.2). make sim-net-reset-at-close (part of sim-units2),
+    written apart from the fix, asserts a 20-cycle receive reset at each rgmii_rxc edge from 4
+    before to 6 after the edge at which the MAC closes a request frame, in that edge's time step
+    and 1.1 ns after it, and checks that each frame is counted as the rule says. A zero-delay
+    simulation cannot show a register sampling an input that changes at its own edge, so the case
+    checks the counts around the close but not the race itself, which the synchronizer removes by
+    construction.
 18. The stamp is exact only while the estimate lies within 12 cycles of the true time; with no valid
     input it uses a delay of 12, which holds for a placement from the first lock only; PPS_OFFSET
     steps by two samples, so an odd-sample board offset leaves one sample.
