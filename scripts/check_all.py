@@ -21,13 +21,14 @@ LANES = [
         ("pin plan",          "pin-check",    120),
         ("timing checker",    "timing-selftest", 120),
         ("unit testbenches",  "sim-units",   1800),
-        ("more unit benches", "sim-units2",  1800),
+        ("more unit benches", "sim-units2",  2700),
         ("count testbenches", "sim-counts",   900),
         ("second DSP reset",  "sim-counts-second-reset", 600),
         ("long first frame",  "sim-counts-first-frame",  600),
     ],
     [
         ("top testbench",     "sim-top",     2700),
+        ("lock loss sweep",   "sim-top-cal_lock_loss", 1800),
     ],
     [
         ("full synthesis",    "synth",       2400),

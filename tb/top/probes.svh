@@ -25,11 +25,16 @@ task automatic frame_record(input bit cut);
             frame_first, frame_cal_acc, frame_cal_first, frame_tone, cut);
 endtask
 
+// Frames count only once the DSP domain has been in reset, because before
+// it the aligner's strobes hold their random initial values.
+bit frame_reset_seen = 1'b0;
+
 always @(negedge dut.dsp_clk) if (cal_mode && host.capture != 0) begin
   if (dut.dsp_rst) begin
     if (frame_open) frame_record(1'b1);
-    frame_open = 1'b0;
-  end else begin
+    frame_open       = 1'b0;
+    frame_reset_seen = 1'b1;
+  end else if (frame_reset_seen) begin
     if (dut.in_sof) begin
       if (frame_open) frame_record(1'b0);
       frame_open      = 1'b1;

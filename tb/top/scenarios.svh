@@ -897,12 +897,15 @@ task automatic scenario_tb7();
   // capture latency of 30 cycles and the input delay, since the stamp is the
   // time at the ADC pins counted from the PPS edge. PLL A
   // drops its lock two reference periods after the last reference edge, so
-  // the last edge is placed 0 to 100 ns before the boundary and the reset
-  // comes 19 to 31 cycles after it, while the FFT still holds the last frame.
+  // the last edge is placed 0 to 100 ns after the boundary and the reset
+  // comes 31 to 43 cycles after it, while the FFT still holds the last frame.
+  // The closing record leaves 18 cycles after the boundary, once the last
+  // count pass has written its last field, and the next opening record a
+  // cycle or two later, so both integrations are open when the reset comes.
   second   = host.closing_seconds * SECOND_NS;
   boundary = second + 8.0 * (host.closing_ticks + 30 + host.closing_delay_0 + host.closing_frames * BINS);
   while (boundary < $realtime + 5000.0) boundary += 8.0 * ci_frames * BINS;
-  #($ceil((boundary - 50.0) / 100.0) * 100.0 + 1.0 - $realtime);
+  #($ceil((boundary + 50.0) / 100.0) * 100.0 + 1.0 - $realtime);
   event_line("dsp_reset");
   event_line("disturb 0x200 reference stopped at a boundary");
   event_line("expect aborted 2");
