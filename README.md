@@ -41,7 +41,7 @@ packing and the boot testbench, and the planted faults run last.
 | make sim-counts-outages | readout count testbench with sys_clk stopped or the sys reset held across a DSP reset, and a complete closing header cut off after a DSP reset's limit (part of sim-counts) |
 | make sim-counts-second-reset | the same with a second DSP reset while the first is held or before its records have crossed |
 | make sim-counts-first-frame | integration counts with first frames of random length after a DSP reset, a known miss (known issue 26) |
-| make sim-top | top-level self-checking testbench at LOG2_BINS 6, 31 scenarios including calibration sweeps, counts checked in every closing header |
+| make sim-top | top-level self-checking testbench at LOG2_BINS 6, 30 scenarios including calibration sweeps (cal_lock_loss runs apart as make sim-top-cal_lock_loss, a known miss), counts checked in every closing header |
 | make synth | full-size synthesis with Yosys (read_slang, synth_ecp5) |
 | make pack | packing of the synthesized design by nextpnr-ecp5, with the pin check on the real top |
 | make sim-boot | golden and primary images on one flash, switched on PROGRAMN, seen from the host |
@@ -231,17 +231,52 @@ Since release 1.0:
 - The release run of a942fb1 failed the rate run and coverage, and that of 1e36800 was stopped
   unfinished (run record "Release 1.1 sign-off run", sections 1 and 2).
 
+### Since release 1.1 (not yet a release)
+
+Release 1.2 has no sign-off run yet. The commits after 1aed3fc change the RTL as listed below, and
+the figures below name their runs. A host sees no change in the stream packets or the 92-byte
+closing header.
+
+- Counts in block RAM (Spectrometer Specification, section 4.5). The sequencer keeps the 15 totals
+  of every open integration in a 512 x 32 block RAM and adds each 16-cycle saturation window and
+  each frame's flag vector into it with one adder. The read engine reads a closed integration's
+  fields into its descriptor, the packetizer's header memory is a block RAM, and the reset
+  records' counts come from a block RAM mirror of the table. The DSP reset is held until the
+  packetizer has walked the records of that reset, which closes K10: a second DSP reset, or any
+  number while sys_clk is stopped, merges into the first (design review, section 8).
+  make sim-counts-second-reset (20 cases) now passes. The counts still miss the tenth of the
+  science correlator in LUTs (known issue 3).
+- PHY management in both images (Interface Specification, section 5.9): a clause 22 MDIO master at
+  2.083 MHz with the start-up writes for 1000BASE-T full duplex only, a 1 ms poll, host access to
+  any PHY register, a host PHY reset and counts of link losses and resets. Units alone: 482
+  TRELLIS_COMB, 265 FF, 234.19 MHz against the 66.7 MHz aim (run record "PHY management block").
+- The combiner's coefficient read is addressed from the input tag and registered again in fabric,
+  the path that limited dsp_clk at release 1.1 (run record "Combiner and correlator out-of-context
+  timing").
+- The receive MAC takes the receive reset through a synchronizer (known issue 17).
+- Host software in host/ (register client, stream receiver and file writer, calibration, update and
+  PHY tools, user guide doc/host_guide.rst), tested against two virtual devices built on the
+  top-level and boot testbenches (doc/virtual_devices.rst, make vdev-test, in CI).
+- New tests: the full-length rate run plays full-scale codes on every input with input 2 saturated
+  for a whole integration, and all 19 closing headers' counts equal the probe and the model's
+  samples (run record "Full-length rate run", on fe377bd, before the count path change); top-level
+  scenarios counts_saturated and cal_window_overlap; the receive reset swept around a frame's close
+  (make sim-net-reset-at-close); count testbenches for the new path with planted faults for design
+  review cases Q1 to Q3 (make sim-counts-plants, outside CI); the Murphi readout model with count
+  slots, the pass and the held DSP reset, and three more planted protocol bugs caught.
+
 ### Open
 
+- Release 1.2 sign-off: no release run, no full-size place and route with checked timing and no
+  coverage, netlist or four-state run of the RTL after 1aed3fc is recorded yet.
+- The counts miss the LUT bar of a tenth of the science correlator (known issue 3).
+- The lock-loss sweep scenario fails with the new count path (known issue 28).
 - Units alone: capture with four inputs meets 167 MHz on seeds 1 to 4 at 433450b with a small
   margin that depends on placement (known issue 8).
-- A second DSP reset before the records of a first have crossed to sys_clk closes the first
-  reset's integrations with zero fields (known issue 25, make sim-counts-second-reset).
-- The counts cost 42.9% of the science correlator's LUTs and, with the reset-edge snapshot, 16% of
-  its flip-flops, against the tenth expected (known issue 3).
 - At full size the flag counts are non-zero only in the flagged first integration of the rate run,
-  where they are checked against the frame probe alone. sim-top-full runs the basic scenario and was
-  not run apart from the rate run.
+  where they are checked against the frame probe alone.
+- The PHY management block has met no real PHY, and the top-level tests of it written apart from
+  its design are not part of this tree yet (known issue 6).
 
 ## Known issues
 
@@ -281,15 +316,19 @@ Since release 1.0:
    section 10). Capture with four inputs misses the aim on dsp_clk, see known issue 8.
 3. Resource estimates exceeded: capture 4,153 LUT4 for four inputs against 2,800; the sequencer
    2,079 LUT4 against 1,500, mostly the stamp pipeline, and one EBR for the tone table; host link
-   and readout about 4,990 LUT4 against 4,500. The saturation and flag counts cost 885 LUTs
-   (TRELLIS_COMB), 96 flip-flops and one EBR units alone, 42.9% of the science correlator's LUTs
-   against the tenth the requirements expect; they stay under a tenth in flip-flops and block RAM.
-   The readout's LUT RAM for the held descriptor's and reset records' counts (about 160 LUTs), the
-   eight saturation compares (94 LUTs, about twice a hand-packed form) and the sequencer's serial
-   adder make most of it (same run record, section 4). The reset store and the reset-edge snapshot
-   of design review cases K2 and K9 add 426 flip-flops and 8 TRELLIS_COMB to the readout and no
-   block RAM (run record "Readout out-of-context timing and utilization", section 10). Counted with
-   the counts, the flip-flops come to 522, over the tenth of the science correlator's 3,264.
+   and readout about 4,990 LUT4 against 4,500. The saturation and flag counts of release 1.1 cost 885
+   TRELLIS_COMB and, with the reset-edge snapshot, 522 flip-flops units alone, against a tenth of
+   the science correlator alone (206 TRELLIS_COMB, 326 FF, 4.8 EBR). The count path in block RAM is
+   the second attempt. Its budget, written part by part from pieces synthesized alone before the
+   RTL, comes to +308 TRELLIS_COMB, +27 FF and +3 EBR against release 1.0's units, so it meets the
+   flip-flop and block RAM bars and misses the LUT bar by 103 (run record "Cost of the saturation
+   and flag counts, units alone", section 7). The carry chains of the window counters and the adder
+   take 76, the saturation detect 40 (five LUT4 a sample, kept groups), and the readout +121, of
+   which the engine's count words and hold logic take 48 and the packetizer's 92-byte header and
+   record load 53. A third attempt would move the engine's descriptor table (16 TRELLIS_DPR16X4)
+   into a fourth block RAM, about -91 TRELLIS_COMB before the wait its synchronous read needs, and
+   join the four window counters into one carry chain. The measured figures of the built RTL are
+   not yet recorded.
 4. nextpnr does not time the 250 MHz edge clocks inside the I/O cells or the forwarded RGMII transmit
    clock, which clocks only an ODDRX1F. Their budgets are in the pin plan, with assumed figures, and
    every ECP5 figure there is assumed until checked against the data sheet.
@@ -382,9 +421,11 @@ Since release 1.0:
     ctrl_clk period can be missed by the reference lamp. The lamps scenario forces a one-cycle fault
     onto each input's valid bit and onto PLL A lock and finds each lamp dark for exactly its hold
     time; the valid bits are forced inside the design, as neither fault can be made at the pins.
-16. The Murphi models do not include the frame-end confirmation of sent packets, the records kept
-    across a DSP reset, the reset store and the copy of its counts to sys_clk after a DSP reset or
-    the deferred sys reset of the register service.
+16. The Murphi models do not include the frame-end confirmation of sent packets or the deferred
+    sys reset of the register service. The readout model holds the count slots (modulo 4, 32 in the
+    design), the pass run through a DSP reset, the reset records counted from the mirror and the
+    DSP reset held until the walk, each with a planted bug caught (make model-selftest); it models
+    a count as one token a slot, not its value.
 17. Fixed at the cause. Every frame that begins on the receive pins after power-up is counted
     once in RX_FRAMES, RX_CRC_ERRORS or RX_DROPPED across receive and sys resets (Interface
     Specification, section 5.2). Before, the receive reset cleared the MAC's frame state between
@@ -463,6 +504,33 @@ Since release 1.0:
     bridge delivers the stream only to 127.0.0.1 and 02:00:00:00:00:01, does not follow a DEVICE_IP
     change and follows a DEVICE_MAC change only after an unanswered request (Virtual Devices,
     section 5). The spectra after a sweep are checked for their set ID only, and the PHY tool has no
-    case, since this tree has no PHY management block. The bridge and the idle host model beside it
+    case: the virtual device's top has no PHY model on its MDIO pins. The bridge and the idle host model beside it
     are instantiated under TB_BRIDGE in both the top-level and the boot testbench, and duplicates
     lists the two blocks as a pair.
+28. With the count path in block RAM the scenario cal_lock_loss fails: the synthesizer loses its lock
+    across points 1 and 2 of a sweep, no point is refused (SOLVER_STATUS 0x10000000, outcome 1) and
+    the sweep's set is swapped in. On 1aed3fc with the PHY block added it passes, refusing two
+    points. The lock loss starts about 500 ns later against the sweep than before, because the
+    DSP reset at power-up now lasts until the readout's walk is acknowledged, and the points
+    release 5 ns and 617 ns from the lock's edges instead of 393 and 45 ns. The cause of the
+    missing refusal was not found, so an RTL fault is not ruled out. The scenario runs as its own
+    check, make sim-top-cal_lock_loss, listed as a known miss. The scenario tb7 placed its DSP reset
+    19 to 31 cycles after a boundary, which is now before the next integration's opening record
+    (the closing record waits for the last count pass); its reset now comes one reference period
+    later, as the intent of design review case R12 needs both integrations open.
+29. The count pass samples the slot and first bits from flip-flops that the DSP reset clears
+    asynchronously. A DSP reset that asserts within the setup window of a window end could start a
+    pass with a mixed slot and add its window into another slot, possibly a reset record's (design
+    review, section 8, remark of the second reading; not built or simulated). A fix takes the
+    operands into power-up flip-flops at the window end and starts the pass only after the
+    synchronized reset has been seen clear.
+30. A DSP reset now lasts until the readout has walked its aborted headers: microseconds while the
+    link runs (up to 15,313 dsp_clk cycles in the count testbench with sys_clk stopped for five
+    integrations), and without limit while sys_clk is stopped, the sys reset is held or the link is
+    stalled. Meanwhile the timing and calibration blocks answer with status 2 and the solver is
+    held (Interface Specification, section 5.1).
+31. Host software limits: the stream receiver, in Python, lost 7 to 13% of the data packets of 1 ms
+    integrations replayed on the loopback of the loaded build machine and none at 2 and 5 ms (run
+    record "Host receiver rate"); it reports every loss. None of the host tools has run against a
+    device, the PHY tool only against a stand-in for the register service, and the tools do not
+    store coefficient sets or alignment states.

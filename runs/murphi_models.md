@@ -205,3 +205,29 @@ by the time the swap committed. With one FFT register added, the register-driven
 variant splits a frame at the swap. At 2 bins and depth 2 the accumulator reads
 a bin one cycle before its previous write lands. The design has no bypass, so
 every frame must hold more bins than the read-to-write depth.
+
+## 6 Readout model with the count path in block RAM
+
+The readout model gained the count table of the design in block RAM: count slots taken modulo 4
+(`SLOTS`, 32 in the design), a count pass per frame that runs whole through a DSP reset and closes
+the integration only after its last write, the read engine taking an integration's counts from its
+slot, the abort walk taking the closed reset records' counts from the mirror, and the DSP reset
+held until the limit has been taken with no pass in flight and the walk is done. A second DSP
+reset during the hold merges into the first. Each count is one token a slot, the integration and
+its frames added, not a value. The model was written and run before the RTL of the change, on
+branch work of this release, with the command of section 1:
+
+    PASS messages_readout: 717136 states, 2442036 rules fired in 6s.
+
+Every cover was reached, among them a DSP reset with a count pass in flight, a second DSP reset
+while the first is held, and a reset record closed with counts from the mirror. Three planted
+bugs were added to `make model-selftest`, and each was caught by the run of `scripts/murphi_run.sh`
+on its copy, one verifier thread:
+
+| Plant | Error |
+|---|---|
+| release_before_walk: the DSP reset released before the walk ends | reset record counts are not those of its own integration (24,577 states) |
+| count_slot_shared: one count slot for every integration | count words read before the last pass or after the slot was reused (85 states) |
+| slot_closed_before_pass_ends: the closing record at the pass's start and the limit without the wait | reset record counts are not those of its own integration (63 states) |
+
+The other models were not run again for this section.
