@@ -214,8 +214,8 @@ the integration only after its last write, the read engine taking an integration
 slot, the abort walk taking the closed reset records' counts from the mirror, and the DSP reset
 held until the limit has been taken with no pass in flight and the walk is done. A second DSP
 reset during the hold merges into the first. Each count is one token a slot, the integration and
-its frames added, not a value. The model was written and run before the RTL of the change, on
-branch work of this release, with the command of section 1:
+its frames added, not a value. The model was written and run while the RTL of the change was
+being written, before its first commit, with the command of section 1:
 
     PASS messages_readout: 717136 states, 2442036 rules fired in 6s.
 
