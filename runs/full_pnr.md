@@ -653,3 +653,27 @@ limited in the host link's ARP take, 6.87 ns with 4.77 ns of route. The readout'
 addressed by the closing record's number in this commit and by the last opening record's number
 from c036b11 on, a change of two address bits that this run does not cover. The placement of seed
 1 is in full_pnr_run18_seed1.png, with the colours of run 14.
+
+## Run 19
+
+Commit 6527394: release 1.1 with the count path in block RAM, the PHY management block, the
+combiner's coefficient read registered in fabric and the receive MAC's reset synchronizer.
+`make -j4 pnr` on a machine shared with CI and seven other jobs (load about 25), all four seeds to
+the end. Utilization of seed 1: 39,403 TRELLIS_COMB (47%), 37,971 FF, 491 LUT RAM, 141 EBR, 108
+MULT18X18D, against 39,441, 37,992, 531, 139 and 108 at release 1.1.
+
+| Seed | dsp_clk | sys_clk | Other clocks | Hold | Largest crossing | Multipliers |
+|---|---|---|---|---|---|---|
+| 1 | 134.34 | 139.49 | met (rgmii_rxc 186.36, solver_clk 82.37, ctrl_clk 76.33, cap_clk 149.0 to 211.4) | no violation | 4.93 ns of 8.0 | every register on CLK0's clock |
+| 2 | 129.58 | 132.19 | met (rgmii_rxc 173.52, solver_clk 87.94, ctrl_clk 73.71, cap_clk 169.7 to 212.8) | no violation | 4.88 ns of 8.0 | every register on CLK0's clock |
+| 3 | 127.02 | 130.96 | met (rgmii_rxc 157.46, solver_clk 83.62, ctrl_clk 76.05, cap_clk 167.1 to 207.4) | no violation | 4.88 ns of 8.0 | every register on CLK0's clock |
+| 4 | 139.96 | 129.75 | met (rgmii_rxc 196.54, solver_clk 83.51, ctrl_clk 70.59, cap_clk 157.4 to 214.2) | no violation | 5.29 ns of 8.0 | every register on CLK0's clock |
+
+scripts/check_timing.py passes every seed with no error. The combiner's coefficient route no
+longer limits dsp_clk. On seeds 1 and 3 dsp_clk is limited by the sequencer's opening-record strobe
+into the readout engine's slot-reuse and descriptor-table logic, 7.45 ns with 5.07 ns of route on
+seed 1, and on seed 4 sys_clk by the count mirror's read (4.10 ns clock-to-output, REGMODE NOREG)
+into the packetizer's record load, 7.71 ns with 2.71 ns of route. Both are paths of the new count
+path and leave less margin than release 1.1 (dsp_clk 132.0 to 139.0, sys_clk 148.0 to 154.4 MHz).
+The placement of seed 1 is in full_pnr_run19_seed1.png, with the colours of run 14. The golden
+image, coverage, the netlist checks and the release steps were not run on this commit.
