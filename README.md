@@ -267,8 +267,13 @@ closing header.
 
 ### Open
 
-- Release 1.2 sign-off: no release run, no full-size place and route with checked timing and no
-  coverage, netlist or four-state run of the RTL after 1aed3fc is recorded yet.
+- Release 1.2 sign-off: no release run, and no golden image, coverage, netlist or four-state run
+  of the RTL after 1aed3fc is recorded yet.
+- Full-size timing on 6527394 (run 19 of the run record "Full-size place and route"): every check
+  passes on seeds 1 to 4, dsp_clk 127.0 to 140.0 MHz and sys_clk 129.8 to 139.5 MHz, less margin
+  than release 1.1 on sys_clk. The new count path sets both limits (the opening-record strobe into
+  the read engine's slot logic, and the count mirror's unregistered block RAM read into the
+  packetizer's record load).
 - The counts miss the LUT bar of a tenth of the science correlator (known issue 3).
 - The lock-loss sweep scenario fails with the new count path (known issue 28).
 - Units alone: capture with four inputs meets 167 MHz on seeds 1 to 4 at 433450b with a small
