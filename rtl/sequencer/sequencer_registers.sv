@@ -128,7 +128,6 @@ module sequencer_registers #(
   logic                 points_ok;
   logic                 short_ok;
   logic                 half_ok;
-  logic                 upper_zero;
   logic                 offset_ok;
 
   // Written bit by bit, so a compare with a constant folds into a few LUTs
@@ -149,20 +148,21 @@ module sequencer_registers #(
       points_ok  <= 1'b0;
       short_ok   <= 1'b0;
       half_ok    <= 1'b0;
-      upper_zero <= 1'b0;
       offset_ok  <= 1'b0;
     end else begin
       for (int i = 0; i < REGISTERS; i++)
         select[i] <= i < TIMING_COUNT ? !request_block && request_offset == 6'(i)
                                       :  request_block && request_offset == 6'(i - TIMING_COUNT);
       strobe     <= request_strobe;
-      frames_ok  <= !below(request_data, N_MIN_FRAMES) && !below(N_MAX_FRAMES, request_data);
-      points_ok  <= request_data[31:8] == '0 && request_data[7:0] > 8'd1 &&
-                    !(request_data[7] && request_data[6:0] != '0);
-      short_ok   <= request_data[31:16] == '0 && request_data[15:0] != '0;
+
+      // Range checks look at the listed field alone, as unlisted bits are
+      // ignored on a write.
+      frames_ok  <= !below(32'(request_data[20:0]), N_MIN_FRAMES) &&
+                    !below(N_MAX_FRAMES, 32'(request_data[20:0]));
+      points_ok  <= request_data[7:0] > 8'd1 && !(request_data[7] && request_data[6:0] != '0);
+      short_ok   <= request_data[15:0] != '0;
       // A half period below SPI_HALF_MIN is shorter than the MISO round trip
-      half_ok    <= request_data[31:8] == '0 && !below(request_data, SPI_HALF_MIN);
-      upper_zero <= request_data[31:16] == '0;
+      half_ok    <= !below(32'(request_data[7:0]), SPI_HALF_MIN);
       offset_ok  <= request_data[31:4] == '0 && !below(12, 32'(request_data[3:0])) ||
                     request_data[31:4] == '1 && request_data[3:2] != 2'b00;
     end
@@ -183,7 +183,6 @@ module sequencer_registers #(
                          select[SWEEP_CONTROL]      && data[0] && !sweep_idle ||
                          select[POINTS]             && !points_ok ||
                          select[ACCUMULATE_FRAMES]  && !short_ok ||
-                         select[SETTLE_FRAMES]      && !upper_zero ||
                          select[SPI_HALF_PERIOD]    && !half_ok ||
                          select[TICKS] || select[TIMING_STATUS] || select[PPS_COUNTS] ||
                          select[SEQUENCE] || select[SWEEP_COUNTS];

@@ -168,11 +168,18 @@ module ssb_top
   logic pps_seen;
   logic pps_pulse;
 
-  sync_bit u_pps_sync (.clk(dsp_clk), .rst(dsp_rst_local[DSP_TOP]), .d(pps_in), .q(pps_level));
+  // Both flops reset to high, so a PPS that is already high when a DSP
+  // reset ends is not taken as an edge. The phasing edge is the next one.
+  sync_bit #(.RESET_VALUE(1'b1)) u_pps_sync (
+    .clk (dsp_clk),
+    .rst (dsp_rst_local[DSP_TOP]),
+    .d   (pps_in),
+    .q   (pps_level)
+  );
 
   always_ff @(posedge dsp_clk or posedge dsp_rst_local[DSP_TOP])
-    if (dsp_rst_local[DSP_TOP]) pps_seen <= 1'b0;
-    else         pps_seen <= pps_level;
+    if (dsp_rst_local[DSP_TOP]) pps_seen <= 1'b1;
+    else                        pps_seen <= pps_level;
 
   assign pps_pulse = pps_level && !pps_seen;
 
