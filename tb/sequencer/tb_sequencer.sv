@@ -1121,9 +1121,14 @@ module tb_sequencer;
     write_reg(INTEGRATION_FRAMES, 32'(N_MIN_FRAMES - 1), 1'b1);
     write_reg(INTEGRATION_FRAMES, 32'd0, 1'b1);
     write_reg(INTEGRATION_FRAMES, 32'(N_MAX_FRAMES + 1), 1'b1);
-    write_reg(INTEGRATION_FRAMES, 32'h8000_0004, 1'b1);
     read_reg(INTEGRATION_FRAMES, value);
     check(value == 4, $sformatf("INTEGRATION_FRAMES %0d after refused writes", value));
+
+    // Bits above the field are ignored, so only bits 20:0 are range checked
+    write_reg(INTEGRATION_FRAMES, 32'h8000_0004);
+    write_reg(INTEGRATION_FRAMES, 32'h8000_0000 | 32'(N_MIN_FRAMES - 1), 1'b1);
+    read_reg(INTEGRATION_FRAMES, value);
+    check(value == 4, $sformatf("INTEGRATION_FRAMES %08h after writing 0x80000004", value));
 
     // The longest length is taken, then withdrawn before any boundary
     wait_boundary_start();
