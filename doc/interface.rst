@@ -782,15 +782,22 @@ Address  Register             Bits   Reset       Access  Meaning
                                                          received with a bad FCS
 0x0128   RX_DROPPED           31:0   0           RO      frames dropped: receive error, bad length, preamble
                                                          fault, receive FIFO full or cut off by a receive or
-                                                         sys reset
+                                                         sys reset. The MAC takes any number of 0x55 bytes,
+                                                         none included, before the SFD 0xD5. Another byte, a
+                                                         receive error or RX_DV low before the SFD is a
+                                                         preamble fault.
 0x012C   ARP_REPLIES          31:0   0           RO      ARP replies sent
-0x0130   REQUESTS             31:0   0           RO      register requests accepted, of any outcome
+0x0130   REQUESTS             31:0   0           RO      register requests that reach the register service,
+                                                         malformed, busy, SYNC, replayed and stale ones
+                                                         included
 0x0134   REPLAYS              31:0   0           RO      requests answered with the kept response
 0x0138   BUSY                 31:0   0           RO      requests answered busy
 0x013C   MALFORMED            31:0   0           RO      requests answered malformed
 0x0140   BUS_ERRORS           31:0   0           RO      words answered with status 2
 0x0144   TX_FRAMES            31:0   0           RO      frames sent, of every kind
-0x0148   STREAM_PACKETS       31:0   0           RO      stream packets sent
+0x0148   STREAM_PACKETS       31:0   0           RO      stream packets put on the RGMII pins. A packet
+                                                         discarded while the stream is disabled is not
+                                                         counted here (section 3.3).
 0x014C   STREAM_UNDERRUNS     31:0   0           RO      stream packets ended with an error code
 0x0150   TX_DROPPED           31:0   0           RO      frames in flight lost to a sys reset
 0x0154   READOUT_PACKETS      31:0   0           RO      stream data packets counted as sent (section 3.3)
@@ -841,7 +848,9 @@ Address  Register            Bits   Reset      Access  Meaning
 =======  ==================  =====  =========  ======  ==========================================================
 0x0200   INTEGRATION_FRAMES  20:0   122        RW      N, frames per integration, from the next integration that
                                     power-up           starts after the write. A value outside 122 to 1,220,703
-                                                       is refused.
+                                                       is refused. A build with N_MIN_FRAMES below 122 powers
+                                                       up with N = N_MIN_FRAMES and accepts N_MIN_FRAMES to
+                                                       1,220,703.
 0x0204   SECONDS             31:0   0          RW      read: the seconds now, and the ticks of the same cycle are
                                                        kept for TICKS. Write: the seconds of the next second,
                                                        taken at the next wrap of the ticks.
@@ -1060,7 +1069,8 @@ Address    Register        Bits   Reset     Access  Meaning
                                                     000 does nothing, and any other value is refused.
 0x040C     LOAD_SET_ID     15:0   0         RW      set ID sent with the host's bank-ready
 0x0410     POINTER         0      0         RW      part: 0 real, 1 imaginary
-                           10:1   0         RW      bin
+                           10:1   0         RW      bin. With B below 1,024 bins the field holds log2 B bits
+                                                    from bit 1, and the bits above read zero.
                            11     0         RW      sideband, 0 USB, 1 LSB
                            12     0         RW      combiner, 0 pol A, 1 pol B
                            16     0         RW      bank for reads
