@@ -333,20 +333,21 @@ also replaces the stored state with its own position and label, so slow drift
 is followed from lock to lock.
 
 At a lock with a valid stored state, the drift is the new position less the
-stored one. When the drift exceeds one bit time either way, the edge has crossed the
-sample boundary since the stored lock, so the drift is unwrapped by one sample
-(two bit times) and the label moves by one, keeping the marker on the same
-sample. The lock is outside the stored alignment when the unwrapped movement
-plus the guard band reaches one bit time, since a movement of a bit time or
-more could be an alias of a smaller one the other way, or when the label would
-leave the range -1 to +1. A lock whose label would leave the range takes
-label 0, and a lock that is outside for its movement keeps the label it
-computed. An outside lock sets the input's suspect bit and marks every entry
-it writes as outside, which sets flag 8 in every integration (section 4.4)
-until the host writes the alignment state again. Without a valid stored state
-the label is 0 and the lock is never outside. The label and the slot together
-decide the slip and whether the marker sample is taken from the current word
-or the word before.
+stored one. When the drift exceeds one bit time either way, the edge has
+crossed the sample boundary since the stored lock, so the drift is unwrapped
+by one sample (two bit times) and the label moves by one, keeping the marker
+on the same sample. An edge that drifts later across the sample boundary
+lowers the label by one, and one that drifts earlier raises it. The lock is
+outside the stored alignment when the unwrapped movement plus the guard band
+reaches one bit time, since a movement of a bit time or more could be an alias
+of a smaller one the other way, or when the label would leave the range
+-1 to +1. A lock whose label would leave the range takes label 0, and a lock
+that is outside for its movement keeps the label it computed. An outside lock
+sets the input's suspect bit and marks every entry it writes as outside, which
+sets flag 8 in every integration (section 4.4) until the host writes the
+alignment state again. Without a valid stored state the label is 0 and the
+lock is never outside. The label and the slot together decide the slip and
+whether the marker sample is taken from the current word or the word before.
 
 3.4 Placement in dsp_clk
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -525,9 +526,11 @@ Time is counted in dsp_clk cycles. Ticks count 0 to 124,999,999 and the
 seconds count up by one at each wrap, exactly every 125,000,000 cycles,
 because dsp_clk is locked to the reference. The first PPS edge after a DSP
 reset sets the tick phase, so the cycle in which it is detected is tick 0.
-The edge is detected after the top level's synchronizer and edge detector and
-a second two-stage synchronizer in the time base, a fixed delay. Every later
-PPS edge only checks the count:
+This phasing edge sets the ticks only and is no wrap, so the seconds keep
+their count and a written SECONDS value still waits for the next wrap. The
+edge is detected after the top level's synchronizer and edge detector and a
+second two-stage synchronizer in the time base, a fixed delay. Every later PPS
+edge only checks the count:
 
 * an edge at tick 124,999,999, 0 or 1 is on time (one dsp_clk cycle either
   way),
@@ -604,16 +607,17 @@ edge nearest a PPS edge whose second the time base counts as s, and let R = M
 is then sample R + 2 x (125,000,000 x (seconds - s) + ticks) of that input,
 exactly. With PPS_OFFSET set to the board's delay, R is the sample at the PPS
 edge, and the pin sample index of the integration's first sample counted from
-that PPS edge is 2 x ticks. The rule holds whenever the estimate E lies within
-12 cycles of the sample's time counted from the PPS edge, for every
-PPS_OFFSET from -12 to +12. For an input valid in the first
-sample pair, E misses by the variation of the capture latency, the detection
-of the PPS edge within one cycle and the phase of dsp_clk against the ADC
-clocks, a few cycles in all. The run record "Top-level testbench runs" found
-the capture latency at 6 cycles, and at 7 after a PLL A relock, before the
-aligner's output delay of 24 cycles (section 3.5) was added, so the nominal
-figure is now 30 cycles. The rule
-therefore holds for every integration whose first sample pair has a valid
+that PPS edge is 2 x ticks. The rule holds while PPS_OFFSET less the board's
+delay lies within 12 cycles of the error of E, which is E less the sample's
+time counted from the PPS edge. Otherwise the stamp is off by 25 cycles, as
+with a board delay of 9 and a PPS_OFFSET of -11. For an input valid in the
+first sample pair, E misses by the variation of the capture latency, the
+detection of the PPS edge within one cycle and the phase of dsp_clk against
+the ADC clocks, a few cycles in all. The run record "Top-level testbench runs"
+found the capture latency at 6 cycles, and at 7 after a PLL A relock, before
+the aligner's output delay of 24 cycles (section 3.5) was added, so the
+nominal figure is 30 cycles. With PPS_OFFSET set to the board's delay, the
+rule therefore holds for every integration whose first sample pair has a valid
 input, which every integration with one of flags 0 to 3 clear has. Two such
 integrations with no DSP reset, no new tick phase, no change of placement and
 no PPS_OFFSET write between their starts therefore have stamps that differ by
