@@ -36,10 +36,10 @@ rgmii_rxc      125 MHz            PHY, on PCLKT1_0                         recei
 ref_10m        10 MHz             reference, on ULC_GPLL1T_IN              PLL A only
 =============  =================  =======================================  ==============================================
 
-The flash clock (through USRMCLK), syn_sclk and phy_mdc are outputs of
-ctrl_clk registers and are not clocks inside the device. All ports of the
-solver carry solver_clk itself. No path relies on the phase relation between
-solver_clk and dsp_clk.
+The flash clock (through USRMCLK) and phy_mdc are outputs of ctrl_clk
+registers, and syn_sclk is an output of dsp_clk registers. None of them is a
+clock inside the device. All ports of the solver carry solver_clk itself. No
+path relies on the phase relation between solver_clk and dsp_clk.
 
 ctrl_clk is taken from the oscillator through an explicit DCCA, because the
 global promoter of nextpnr would otherwise move the PLL B input onto the global
@@ -127,16 +127,19 @@ Every crossing is listed below with its synchronizer and its routed-delay
 bound. The bound applies to every fabric path of the crossing, from the last
 register in the source domain to the first register in the destination domain,
 including a data bus qualified by a handshake or a FIFO pointer. A word that
-crosses through a gray-pointer FIFO or a handshake must arrive within one
-destination clock period, so the bound is that period unless stated otherwise.
+crosses through a gray-pointer FIFO, a gray count or a handshake must arrive
+within one destination clock period, so the bound is that period unless
+stated otherwise.
 
 ====  =======================  ================================================  ===========================  ==========
 No.   Crossing                 Mechanism                                         Synchronizer                 Bound
 ====  =======================  ================================================  ===========================  ==========
 X1    cap_clk[i] to dsp_clk    input FIFO, 64 entries, LUT RAM, gray pointers    2 flops on each pointer      8.0 ns
 X2    dsp_clk to cap_clk[i]    read pointer of the X1 FIFO                       2 flops                      8.0 ns
-X3    dsp_clk to solver_clk    calibration bins into a small FIFO, ack           2 flops, gray pointers       16.0 ns
-X4    solver_clk to dsp_clk    window request, req of the X3 handshake           2 flops on the req toggle    8.0 ns
+X3    dsp_clk to solver_clk    calibration window words, request toggle with a   toggle on 2 flops            16.0 ns
+                               held word, written into a 4-entry FIFO that lies
+                               wholly in solver_clk. Acknowledge of X4
+X4    solver_clk to dsp_clk    window request, held word. Acknowledge of X3      toggle on 2 flops            8.0 ns
 X5    solver_clk to dsp_clk    coefficient RAM, port B (write) against port A    none in the data path, bank  8.0 ns
                                (read); bank-ready and bank-owner levels          levels on 2 flops
 X6    dsp_clk to solver_clk    bank-free report of the combiner                  2 flops                      16.0 ns
@@ -166,6 +169,8 @@ X26   dsp_clk to sys_clk       count mirror, block RAM written on dsp_clk and   
                                read on sys_clk                                   reset is held
 X27   sys_clk to dsp_clk       acknowledge of X25 and walk acknowledgement       2 flops                      8.0 ns
 X28   pin to ctrl_clk          phy_mdio, read bits of the PHY                    2 flops                      none
+X29   rgmii_rxc to sys_clk     receive event counts (frames good, CRC errors,    2 flops on each count        8.0 ns
+                               dropped), 3-bit gray code each
 ====  =======================  ================================================  ===========================  ==========
 
 nextpnr reports one worst routed delay for each ordered pair of clocks, so the
@@ -174,17 +179,27 @@ pair bounds are therefore 8.0 ns into dsp_clk, sys_clk, rgmii_rxc and
 cap_clk[i], 16.0 ns into solver_clk and 20.0 ns into ctrl_clk. Paths that end
 on an asynchronous reset pin (X20) appear in the report as paths into cap_clk[i]
 and are held to the same 8.0 ns, which they meet easily. The gear_reset pulse
-lasts one ctrl_clk period (20 ns).
+lasts 7 ctrl_clk cycles (140 ns).
 
-A toggle crossing built on cdc_word (the crossings above synchronized by a
-toggle on 2 flops, and the window request of X4) holds its bus in the source
-domain. The held bus follows the source word in every cycle in which the
-crossing is ready and stays still from the cycle in which the request
-toggles until the acknowledge returns. The destination takes the bus once,
-at the edge where the synchronized toggle first differs from its last value,
-and toggles its acknowledge at that same edge, so the bus can change only
-after it has been taken. The enable of the held bus is the ready flag alone, formed from
-flip-flops, and the source's load strobe reaches only the request bit.
+A toggle crossing built on cdc_word (every crossing above synchronized by a
+toggle on 2 flops, but for the window words of X3 and their acknowledge) holds
+its bus in the source domain. The held bus follows the source word in every
+cycle in which the crossing is ready and stays still from the cycle in which
+the request toggles until the acknowledge returns. The destination takes the
+bus once, at the edge where the synchronized toggle first differs from its
+last value, and toggles its acknowledge at that same edge, so the bus can
+change only after it has been taken. The enable of the held bus is the ready
+flag alone, formed from flip-flops, and the source's load strobe reaches only
+the request bit.
+
+X3 is a handshake of its own, not built on cdc_word. The read engine loads
+the held word and toggles the request in one dsp_clk cycle, and only once the
+acknowledge of the previous word has returned. The solver side writes the
+held word into its FIFO at the first solver_clk edge at which the
+synchronized request differs from its acknowledge and the FIFO has room, and
+toggles the acknowledge at that edge. The write comes two solver_clk edges
+after the first edge that samples the request at the earliest, so a held word
+within the 16.0 ns bound has settled when it is written.
 
 The EBR of X5 has one clock per port, so no fabric path joins the two domains
 through the memory. The ownership rules of the coefficient banks keep port A
