@@ -341,13 +341,12 @@ lowers the label by one, and one that drifts earlier raises it. The lock is
 outside the stored alignment when the unwrapped movement plus the guard band
 reaches one bit time, since a movement of a bit time or more could be an alias
 of a smaller one the other way, or when the label would leave the range
--1 to +1. A lock whose label would leave the range takes label 0, and a lock
-that is outside for its movement keeps the label it computed. An outside lock
-sets the input's suspect bit and marks every entry it writes as outside, which
-sets flag 8 in every integration (section 4.4) until the host writes the
-alignment state again. Without a valid stored state the label is 0 and the
-lock is never outside. The label and the slot together decide the slip and
-whether the marker sample is taken from the current word or the word before.
+-1 to +1. An outside lock takes label 0, sets the input's suspect bit and
+marks every entry it writes as outside, which sets flag 8 in every integration
+(section 4.4) until the host writes the alignment state again. Without a valid
+stored state the label is 0 and the lock is never outside. The label and the
+slot together decide the slip and whether the marker sample is taken from the
+current word or the word before.
 
 3.4 Placement in dsp_clk
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1370,7 +1369,7 @@ effect of each reset alone is given below.
 ==============  ===========================================  =============================================================
 Domain          Reset by                                     Effect
 ==============  ===========================================  =============================================================
-capture i       host command, loss of adc_dco[i] seen by     the gearing reset is pulsed for 8 ctrl_clk cycles, and the
+capture i       host command, loss of adc_dco[i] seen by     the gearing reset is pulsed for 7 ctrl_clk cycles, and the
                 the ctrl_clk monitor                         capture is released once the clock has run 512 ctrl_clk
                                                              cycles (10.24 us) without a stop. A clock still absent
                                                              then gets another pulse. The crossing FIFO is reset as a
