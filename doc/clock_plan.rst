@@ -161,7 +161,8 @@ X19   monitored clock to       clock monitors of cap_clk[i], dsp_clk,           
 X20   ctrl_clk to cap_clk[i]   gear_reset pulse to CLKDIVF and IDDRX2F           asynchronous reset           none
 X21   PLL lock to each domain  ref_locked, sys_locked                            2 flops per domain           none
 X22   pin to dsp_clk           pps_in                                            2 flops                      none
-X23   pin to ctrl_clk          syn_lock                                          2 flops                      none
+X23   pin to ctrl_clk and      syn_lock                                          2 flops in each domain       none
+      dsp_clk
 X24   pin to dsp_clk           syn_miso                                          2 flops                      none
 X25   dsp_clk to sys_clk       abort limit and reset records of the readout,     toggle on 2 flops            8.0 ns
                                held bus, power-up domains
@@ -171,6 +172,8 @@ X27   sys_clk to dsp_clk       acknowledge of X25 and walk acknowledgement      
 X28   pin to ctrl_clk          phy_mdio, read bits of the PHY                    2 flops                      none
 X29   rgmii_rxc to sys_clk     receive event counts (frames good, CRC errors,    2 flops on each count        8.0 ns
                                dropped), 3-bit gray code each
+X30   dsp_clk to ctrl_clk      system STATUS (0x000C) levels: time unverified,   2 flops on each bit          20.0 ns
+                               capture placed per input, each read alone
 ====  =======================  ================================================  ===========================  ==========
 
 nextpnr reports one worst routed delay for each ordered pair of clocks, so the
