@@ -872,8 +872,8 @@ Address  Register            Bits   Reset      Access  Meaning
                              23:16  0          RO      seconds whose window held no PPS edge
                              31:24  0          RO      PPS edges early or late
 0x0218   PPS_OFFSET          31:0   0          RW      board delay from the PPS edge to the nearest marker edge,
-                                    power-up           dsp_clk cycles, two's complement, -12 to +12, added to
-                                                       the time stamp. Another value is refused.
+                                    power-up           dsp_clk cycles, two's complement, -12 to +12, taken
+                                                       into the time-stamp snap. Another value is refused.
 0x021C   SEQUENCE            31:0   0          RO      sequence number of the integration in progress
 =======  ==================  =====  =========  ======  ==========================================================
 
