@@ -36,9 +36,19 @@ sim-counts-sequencer: $(COUNTS)/short/Vtb_integration_counts $(COUNTS)/full/Vtb_
 	$(COUNTS)/full/Vtb_integration_counts $(COUNTS_RUN_FLAGS) +cases=full
 
 # The first frame after a DSP reset of any length up to a whole frame,
-# where frame_timing gives two cycles (tests/known_misses.txt)
+# where frame_timing gives two cycles (tests/known_misses.txt). The RTL's
+# assertions are counted rather than fatal, as in the readout groups, so the
+# run reaches the table-write checks, and every testbench error is shown.
+COUNTS_FIRST_FRAME_LOG := $(COUNTS)/groups/first_frame.log
+
 sim-counts-first-frame: $(COUNTS)/short/Vtb_integration_counts ## integration counts with first frames after a reset of random length
-	$(COUNTS)/short/Vtb_integration_counts $(COUNTS_RUN_FLAGS) +cases=first_frame
+	mkdir -p $(COUNTS)/groups
+	$(COUNTS)/short/Vtb_integration_counts $(COUNTS_RUN_FLAGS) +verilator+error+limit+100000 +shown_errors=100000 \
+	    +cases=first_frame > $(COUNTS_FIRST_FRAME_LOG) 2>&1; status=$$?; \
+	cat $(COUNTS_FIRST_FRAME_LOG); \
+	echo "$$(grep -c 'Assertion failed in tb_integration_counts.u_dut' $(COUNTS_FIRST_FRAME_LOG)) RTL assertion failures in $(COUNTS_FIRST_FRAME_LOG)"; \
+	[ $$status -eq 0 ] && grep -q '^PASS integration counts' $(COUNTS_FIRST_FRAME_LOG) && \
+	    ! grep -q '%Error' $(COUNTS_FIRST_FRAME_LOG)
 
 # One integration of 1,220,703 frames of 1,024 cycles, about 1.25e9 cycles
 sim-counts-long: $(COUNTS)/full/Vtb_integration_counts ## the longest integration with one input saturated throughout (outside CI)
