@@ -9,6 +9,8 @@ import threading
 import time
 from pathlib import Path
 
+import known_misses
+
 ROOT = Path(__file__).resolve().parent.parent
 
 # Checks: name, make target, time limit in seconds. The lanes run side by
@@ -43,29 +45,26 @@ LAST = [("planted faults", "faults", 3600)]
 CHECKS = [check for lane in LANES for check in lane] + LAST
 
 
-# A check listed here still runs. Its failure is reported as a known miss
-# with its reason and does not fail the run; a pass is reported too, so the
-# entry can be removed.
-KNOWN_MISSES = ROOT / "tests" / "known_misses.txt"
-
-
-def known_misses():
-    misses = {}
-    if KNOWN_MISSES.exists():
-        for line in KNOWN_MISSES.read_text().splitlines():
-            line = line.strip()
-            if line and not line.startswith("#"):
-                target, _, reason = line.partition(":")
-                misses[target.strip()] = reason.strip()
-    return misses
+# A check listed in tests/known_misses.txt still runs. It is reported as a
+# known miss, and does not fail the run, only when its log shows the named
+# failure and no other failure line (scripts/known_misses.py). A pass is
+# reported too, so the entry can be removed.
+KNOWN_MISSES = known_misses.LIST
 
 
 def main():
     selected = sys.argv[1:]
-    misses = known_misses()
+    misses, problems = known_misses.read_list()
+    problems += [f"{KNOWN_MISSES.name}: {target} is no CI check" for target in misses
+                 if target not in {check[1] for check in CHECKS}]
     log_folder = ROOT / "build" / "checks"
     log_folder.mkdir(parents=True, exist_ok=True)
     passed, failed, missed = [], [], []
+    if problems:
+        failed.append("known-miss list")
+        print(f"FAIL  known-miss list: {len(problems)} problems in {KNOWN_MISSES.relative_to(ROOT)}", flush=True)
+        for problem in problems:
+            print(f"      {problem}")
     lock = threading.Lock()
 
     def run(name, target, limit):
@@ -78,21 +77,31 @@ def main():
                                         timeout=limit).returncode
         except subprocess.TimeoutExpired:
             status = "time-out"
+        except OSError as error:
+            status = "not run"
+            log.write_text(f"make: {error}\n")
         seconds = time.monotonic() - start
+        text = log.read_text(errors="replace")
+        verdict, reasons = ("PASS", []) if status == 0 else ("FAIL", [])
+        if target in misses:
+            verdict, reasons = known_misses.judge(misses[target], status, text)
         with lock:
-            if status == 0:
+            if verdict == "PASS":
                 passed.append(name)
                 note = "  (listed as a known miss, now passing)" if target in misses else ""
                 print(f"PASS  {name:<18} {seconds:7.1f} s{note}", flush=True)
-            elif target in misses:
+            elif verdict == "MISS":
                 missed.append(name)
-                print(f"MISS  {name:<18} {seconds:7.1f} s  known miss: {misses[target]}", flush=True)
-                print(f"      log: {log}", flush=True)
+                print(f"MISS  {name:<18} {seconds:7.1f} s  known miss: {misses[target].reason}", flush=True)
+                print(f"      log: {log}, the named failure and no other failure line", flush=True)
             else:
                 failed.append(name)
-                print(f"FAIL  {name:<18} {seconds:7.1f} s  (exit {status}); last lines of {log}:", flush=True)
-                lines = log.read_text(errors="replace").splitlines()
-                for line in lines[-25:]:
+                listed = ", listed as a known miss but not failing as named" if target in misses else ""
+                print(f"FAIL  {name:<18} {seconds:7.1f} s  (exit {status}{listed}); last lines of {log}:",
+                      flush=True)
+                for reason in reasons[:20]:
+                    print(f"      {reason}")
+                for line in text.splitlines()[-25:]:
                     print(f"      {line}")
 
     def run_lane(lane):
