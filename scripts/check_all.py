@@ -23,6 +23,7 @@ LANES = [
         ("pin plan",          "pin-check",    120),
         ("timing checker",    "timing-selftest", 120),
         ("known-miss match",  "known-misses-selftest", 120),
+        ("coverage gate",     "coverage-selftest", 120),
         ("unit testbenches",  "sim-units",   1800),
         ("more unit benches", "sim-units2",  2700),
         ("count testbenches", "sim-counts",   900),

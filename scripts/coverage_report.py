@@ -185,6 +185,24 @@ def source_lines(root, source):
         return []
 
 
+def waivers_of_hit_lines(waivers, status, source_root):
+    """Waivers of kind waive whose selector names lines that are hit, with those lines."""
+    found = []
+    for waiver in waivers:
+        if waiver.kind != "waive":
+            continue
+        lines = []
+        for source in sorted(status):
+            if waiver.file is not None and waiver.file != source:
+                continue
+            text = source_lines(source_root, source)
+            lines += [f"{source}:{n}" for n, hit in sorted(status[source].items())
+                      if hit and 0 < n <= len(text) and waiver.matches(source, n, text)]
+        if lines:
+            found.append((waiver, lines))
+    return found
+
+
 def scenario_results(path):
     if not path or not os.path.exists(path):
         return [], []
@@ -268,6 +286,11 @@ def report(args):
     if stale:
         out += ["", "Waivers that matched no line not hit (left over, or the lines are now hit)"]
         out += [f"  {args.waivers}:{w.number}: {w.selector}" for w in stale]
+    covering = waivers_of_hit_lines(waivers, status, source_root)
+    if covering:
+        out += ["", "Waivers that also name lines that are hit"]
+        out += [f"  {args.waivers}:{w.number}: {w.selector}  {len(lines)} lines hit, first {lines[0]}"
+                for w, lines in covering]
     for problem in problems:
         out.append(f"PROBLEM {problem}")
     with open(args.table, "w") as handle:
@@ -279,18 +302,23 @@ def report(args):
             kinds[reason.reason.split(":", 1)[0]] += 1
     passed_runs, failed_runs = scenario_results(args.scenarios_log)
     failures = list(problems)
+    if args.scenarios_log and not os.path.exists(args.scenarios_log):
+        failures.append(f"no scenarios log {args.scenarios_log}")
     if measured == 0:
         failures.append("no line points of rtl/ in the data")
-    if effective < args.minimum:
-        failures.append(f"{effective:.1f}% of lines hit or given a reason, below {args.minimum}%")
+
+    # Only lines hit count towards the minimum. The reasons explain the rest.
+    if raw < args.minimum:
+        failures.append(f"{raw:.1f}% of lines hit, below {args.minimum}%")
     verdict = "FAIL" if failures else "PASS"
-    record = [f"coverage: {verdict} {raw:.1f}% of {measured} RTL lines hit, {effective:.1f}% hit or with a reason "
-              f"(needs {args.minimum}%), {len(unexplained)} lines without a reason, {excluded} lines of tables "
-              "and constant functions not counted",
+    record = [f"coverage: {verdict} {raw:.1f}% of {measured} RTL lines hit (needs {args.minimum}%), "
+              f"{effective:.1f}% hit or with a reason, {len(unexplained)} lines without a reason, {excluded} lines "
+              "of tables and constant functions not counted",
               f"  scenarios run: {len(passed_runs) + len(failed_runs)}, failing their own checks: "
               f"{' '.join(failed_runs) or 'none'}",
               f"  lines not hit by reason: " + (", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
                                                  or "none"),
+              f"  waivers matching no line not hit: {len(stale)}, waivers that also name lines hit: {len(covering)}",
               f"  per-unit table and every line not hit: {args.table}"]
     record += [f"  FAIL {f}" for f in failures]
     with open(args.record, "w") as handle:
@@ -310,7 +338,7 @@ def main():
     two.add_argument("--data", required=True)
     two.add_argument("--source", default=ROOT, help="folder holding the rtl/ tree the data was built from")
     two.add_argument("--waivers", required=True)
-    two.add_argument("--minimum", type=float, required=True, help="percent of lines hit or with a reason")
+    two.add_argument("--minimum", type=float, required=True, help="percent of lines hit")
     two.add_argument("--scenarios-log")
     two.add_argument("--table", required=True)
     two.add_argument("--record", required=True)
