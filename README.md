@@ -28,19 +28,24 @@ The design is described in these documents:
 
 The test command is `make test`. It runs every CI check and ends with a line `N passed, M failed`.
 `.ci/run` installs what the checks need and calls it. The simulation checks run beside synthesis,
-packing and the boot testbench, and the planted faults run last.
+packing and the boot testbench, and the planted faults run last. A check listed in
+tests/known_misses.txt still runs, and is reported as a known miss only when its log shows every
+failure line of its entry and no other failure line. A time-out, a crash or any other failure
+fails it, and a listed check that passes is reported as passing.
 
 | Target | What it runs |
 |---|---|
 | make lint | Verilator -Wall lint of the production top at LOG2_BINS 6 and 10 and of the golden top |
 | make model-test | unit tests of the bit-exact Python model |
 | make pin-check | pin file against the Trellis package database, the bank rules and the clock frequencies |
+| make known-misses-selftest | the known-miss match on crafted logs and exit statuses, each of which must give its verdict |
+| make coverage-selftest | the coverage gate on crafted coverage data, which must fail at 89% of lines hit with 99% hit or with a reason and pass at 90% |
 | make sim-units | FFT, combiner, science and calibration correlator testbenches, bit for bit against the model, and the solver's point checks |
 | make sim-units2 | system, PHY management, sequencer, host link, readout, capture and reset-port testbenches |
 | make sim-counts | count testbenches: integration control and its totals table against the model at 64- and 1,024-cycle frames, every table write and engine read checked; readout with a model of the table, passes and mirror, a DSP reset at every cycle around the records and passes, and the table's slots reused |
 | make sim-counts-outages | readout count testbench with sys_clk stopped or the sys reset held across a DSP reset, and a complete closing header cut off after a DSP reset's limit (part of sim-counts) |
 | make sim-counts-second-reset | the same with a second DSP reset while the first is held or before its records have crossed |
-| make sim-counts-first-frame | integration counts with first frames of random length after a DSP reset, a known miss (known issue 26) |
+| make sim-counts-first-frame | integration counts with first frames of random length after a DSP reset, the RTL's assertions counted so that the run reaches its table-write checks, a known miss (known issue 26) |
 | make sim-top | top-level self-checking testbench at LOG2_BINS 6, 30 scenarios including calibration sweeps (cal_lock_loss runs apart as make sim-top-cal_lock_loss, a known miss), counts checked in every closing header |
 | make synth | full-size synthesis with Yosys (read_slang, synth_ecp5) |
 | make pack | packing of the synthesized design by nextpnr-ecp5, with the pin check on the real top |
@@ -59,7 +64,7 @@ calibration sweep, about 100 minutes, sets its wall time.
 | make golden | golden image synthesis, place and route and packing |
 | make release-rate | 1 ms integrations back to back at LOG2_BINS 10, readout on the link, full-scale codes on every input and input 2 saturated for a whole integration, every count against the model |
 | make sim-top-cal-full | full calibration sweep at LOG2_BINS 10 and the rejection of the RTL's own spectra |
-| make coverage | line coverage of the RTL from every sim-top scenario, at least 90% |
+| make coverage | line coverage of the RTL from every sim-top scenario, at least 90% of lines hit, with the reasons of tb/coverage/waivers.txt for the lines not hit reported beside it |
 | make netlist-smoke | basic top-level scenario on the synthesized netlist |
 | make four-state | Icarus run of Yosys-written Verilog, no unknown on a control output after reset |
 | make release-pack | production bitstream from the committed seed's routing, and the golden bitstream |
