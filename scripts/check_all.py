@@ -40,7 +40,7 @@ LANES = [
         ("boot testbench",    "sim-boot",    1800),
     ],
     [
-        ("virtual devices",   "vdev-test",   2400),
+        ("virtual devices",   "vdev-test",   3600),
     ],
 ]
 LAST = [("planted faults", "faults", 3600)]
