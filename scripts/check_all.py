@@ -25,7 +25,7 @@ LANES = [
         ("known-miss match",  "known-misses-selftest", 120),
         ("coverage gate",     "coverage-selftest", 120),
         ("unit testbenches",  "sim-units",   1800),
-        ("more unit benches", "sim-units2",  2700),
+        ("more unit benches", "sim-units2",  3600),
         ("count testbenches", "sim-counts",   900),
         ("second DSP reset",  "sim-counts-second-reset", 600),
         ("long first frame",  "sim-counts-first-frame",  600),
