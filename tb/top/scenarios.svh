@@ -1467,6 +1467,7 @@ endtask
 `include "scenarios_lamps.svh"
 `include "scenarios_capture.svh"
 `include "scenarios_counts.svh"
+`include "scenarios_pps.svh"
 
 // ----------------------------------------------------------------------------
 // Scenario dispatch
@@ -1527,6 +1528,7 @@ endtask
 `SCENARIO("counts_p3",  scenario_counts_p3())
 `SCENARIO("counts_p4",  scenario_counts_p4())
 `SCENARIO("counts_saturated", scenario_counts_saturated())
+`SCENARIO("pps_at_reset_release", scenario_pps_at_reset_release())
 `endif
 
 function automatic bit known_scenario(input string name);
@@ -1540,6 +1542,6 @@ function automatic bit known_scenario(input string name);
                       "resets", "tb6", "tb7", "banks", "cal", "cal_max", "cal_abort",
                       "cal_full", "cal_banks", "lamps", "limits",
                       "cal_wrong_bin", "cal_lock_loss", "cal_window_overlap", "word_loss", "word_loss_25", "counts", "counts_cal",
-                      "counts_clock_loss", "counts_p3", "counts_p4", "counts_saturated"};
+                      "counts_clock_loss", "counts_p3", "counts_p4", "counts_saturated", "pps_at_reset_release"};
 `endif
 endfunction
