@@ -13,6 +13,9 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+
+from top_check import DATA_FLAGS  # noqa: E402
 
 # Scenario, simulated time limit (us), extra plusargs, calibration tone plan
 SCENARIOS = {
@@ -49,6 +52,7 @@ SCENARIOS = {
     "counts_p4":  (2000, []),
     "counts_saturated": (3000, []),
     "pps_at_reset_release": (2000, []),
+    "unlisted_bits": (3000, []),
 }
 # cal_full also runs at LOG2_BINS 6 with --cal-plan short, outside sim-top.
 # cal_lock_loss runs as its own check, make sim-top-cal_lock_loss, a known
@@ -174,10 +178,11 @@ def main():
         corrupted = os.path.join(args.out, "corrupted_capture.txt")
         with open(source) as handle:
             lines = handle.read().splitlines()
-        # a data packet of an unflagged integration that closed complete
+        # a data packet of an integration that closed complete without a
+        # data flag, which the checker compares, time unverified or not
         stream = [(i, bytes.fromhex(line.split()[4])) for i, line in enumerate(lines)
                   if line.startswith("U ") and line.split()[2] == "5353"]
-        complete = {p[4:8] for _, p in stream if p[2] == 1 and p[22:24] == b"\0\0"}
+        complete = {p[4:8] for _, p in stream if p[2] == 1 and not int.from_bytes(p[22:24], "big") & DATA_FLAGS}
         target = [i for i, p in stream if p[2] == 0 and p[4:8] in complete][-1]
         parts = lines[target].split()
         body = bytearray.fromhex(parts[4])

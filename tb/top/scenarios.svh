@@ -1529,6 +1529,7 @@ endtask
 `SCENARIO("counts_p4",  scenario_counts_p4())
 `SCENARIO("counts_saturated", scenario_counts_saturated())
 `SCENARIO("pps_at_reset_release", scenario_pps_at_reset_release())
+`SCENARIO("unlisted_bits", scenario_unlisted_bits())
 `endif
 
 function automatic bit known_scenario(input string name);
@@ -1542,6 +1543,7 @@ function automatic bit known_scenario(input string name);
                       "resets", "tb6", "tb7", "banks", "cal", "cal_max", "cal_abort",
                       "cal_full", "cal_banks", "lamps", "limits",
                       "cal_wrong_bin", "cal_lock_loss", "cal_window_overlap", "word_loss", "word_loss_25", "counts", "counts_cal",
-                      "counts_clock_loss", "counts_p3", "counts_p4", "counts_saturated", "pps_at_reset_release"};
+                      "counts_clock_loss", "counts_p3", "counts_p4", "counts_saturated", "pps_at_reset_release",
+                      "unlisted_bits"};
 `endif
 endfunction

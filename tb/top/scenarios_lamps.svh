@@ -1,5 +1,5 @@
 // ============================================================================
-// scenarios_lamps.svh : fault lamp hold times and refused settings
+// scenarios_lamps.svh : lamp hold times, refused settings, unlisted bits
 // ============================================================================
 
 `ifndef TB_GOLDEN
@@ -312,5 +312,218 @@ task automatic scenario_limits();
   expect_write_refused(ADC_ALIGN_STATE, 32'h8000_0078, 32'h8000_03FF, "ALIGN_STATE at a bit time of 60");
   expect_write_accepted(ADC_ALIGN_STATE, 32'h8000_0077, 32'h8000_03FF, "ALIGN_STATE at a bit time of 60");
   host.write(ADC_MEASURE, measure);
+endtask
+
+// ----------------------------------------------------------------------------
+// Unlisted bits
+// ----------------------------------------------------------------------------
+localparam int SYS_KEEPALIVE       = 'h0020;
+localparam int NET_DEVICE_MAC_HIGH = 'h0100;
+localparam int ADC_BASE_TAP        = 'h030C;
+localparam int ADC_COUNT_LOCKS     = 'h0318;
+localparam int PHY_ADDRESS         = 'h0704;
+localparam int MDIO_COMMAND        = 'h0708;
+localparam int MDIO_RESULT         = 'h070C;
+
+// Answered 0, and read back as the listed bits alone
+task automatic expect_listed_taken(input int address, input logic [31:0] value, input logic [31:0] listed,
+                                   input string name);
+  logic [31:0] current;
+  int          status;
+  host.try_write(address, value, status);
+  host.read(address, current);
+  check(status == 0, $sformatf("%s write %08x answered %0d, expected 0", name, value, status));
+  check(current == (value & listed), $sformatf("%s reads %08x after a write of %08x, expected %08x", name, current,
+                                               value, value & listed));
+endtask
+
+// Answered 2, and the register still reads `kept`
+task automatic expect_refused_keeps(input int address, input logic [31:0] value, input logic [31:0] kept,
+                                    input string name);
+  logic [31:0] current;
+  int          status;
+  host.try_write(address, value, status);
+  host.read(address, current);
+  check(status == 2, $sformatf("%s write %08x answered %0d, expected 2", name, value, status));
+  check(current == kept, $sformatf("%s reads %08x after a refused write of %08x, expected %08x", name, current,
+                                   value, kept));
+endtask
+
+task automatic expect_command_taken(input int address, input logic [31:0] value, input string name,
+                                    input int expected = 0);
+  int status;
+  host.try_write(address, value, status);
+  check(status == expected, $sformatf("%s write %08x answered %0d, expected %0d", name, value, status, expected));
+endtask
+
+// Waits for the synthesizer to latch one more word and compares it
+task automatic expect_synthesizer_word(input int latched, input logic [23:0] expected, input string name);
+  real deadline;
+  deadline = $realtime + 20000.0;
+  while (synthesizer.words.size() <= latched && $realtime < deadline) #500.0;
+  check(synthesizer.words.size() == latched + 1 && synthesizer.words[latched] == expected,
+        $sformatf("%s: the synthesizer latched %0d words, the last %06x, expected one more, %06x", name,
+                  synthesizer.words.size() - latched, synthesizer.words.size() > 0 ? synthesizer.words[$] : 24'h0,
+                  expected));
+endtask
+
+// Interface Specification, section 4: bits not listed in a register's table
+// read as zero and are ignored when written. Every writable register that
+// has unlisted bits is written with them set, the range checks included, in
+// every block of the primary image. Writes that act are kept harmless: a
+// JEDEC ID read, an MDIO read of the absent PHY, a raw synthesizer word and
+// the tone-off word, the idle bank taken and released, and a solver reset,
+// which the stream does not see. Integrations of N = 300 keep the link
+// mostly idle, so responses seldom wait behind a data packet.
+task automatic scenario_unlisted_bits();
+  logic [31:0] value;
+  logic [31:0] saved;
+  logic        idle_bank;
+  int          words;
+  real         deadline;
+  real         sent;
+
+  event_line("expect matched 1");
+  wait_device();
+  setup_stream();
+
+  // timing block
+  sent = $realtime;
+  expect_listed_taken(TIM_FRAMES, 32'h8000_012C, 32'h001F_FFFF, "INTEGRATION_FRAMES");
+  event_line($sformatf("frames 300 %0.3f", sent));
+  expect_refused_keeps(TIM_FRAMES, 32'h8000_0000, 32'd300, "INTEGRATION_FRAMES");
+  expect_refused_keeps(TIM_FRAMES, 32'hFFFF_FFFF, 32'd300, "INTEGRATION_FRAMES");
+  host.read(TIM_STICKY, saved);
+  expect_command_taken(TIM_STICKY, 32'hFFFC_F800, "STICKY_FLAGS");
+  host.read(TIM_STICKY, value);
+  check((saved & ~value) == 0 && (value & 32'hFFFC_F800) == 0,
+        $sformatf("STICKY_FLAGS reads %08x after a write of its unlisted bits, %08x before", value, saved));
+
+  // calibration block settings
+  expect_command_taken(CAL_SWEEP_CONTROL, 32'hFFFF_FFFC, "SWEEP_CONTROL");
+  host.read(CAL_SWEEP_CONTROL, value);
+  check(value[3] && value[2:0] == 3'd1 && value[15:11] == '0,
+        $sformatf("SWEEP_CONTROL %08x after a write of its unlisted bits", value));
+  expect_listed_taken(CAL_POINTS, 32'hFFFF_FF0C, 32'h0000_00FF, "POINTS");
+  expect_refused_keeps(CAL_POINTS, 32'hFFFF_FF01, 32'h0000_000C, "POINTS");
+  expect_listed_taken(CAL_ACCUMULATE, 32'hFFFF_0309, 32'h0000_FFFF, "ACCUMULATE_FRAMES");
+  expect_refused_keeps(CAL_ACCUMULATE, 32'hFFFF_0000, 32'h0000_0309, "ACCUMULATE_FRAMES");
+  expect_listed_taken(CAL_SETTLE, 32'hFFFF_0000, 32'h0000_FFFF, "SETTLE_FRAMES");
+  expect_listed_taken(CAL_SPI_HALF_PERIOD, 32'hFFFF_FF09, 32'h0000_00FF, "SPI_HALF_PERIOD");
+  expect_refused_keeps(CAL_SPI_HALF_PERIOD, 32'hFFFF_FF03, 32'h0000_0009, "SPI_HALF_PERIOD");
+  expect_listed_taken(CAL_TABLE_ADDRESS, 32'hFFFF_FF85, 32'h0000_00FF, "TABLE_ADDRESS");
+  expect_command_taken(CAL_TABLE_DATA, 32'hFC0C_BEEF, "TABLE_DATA");
+  host.write(CAL_TABLE_ADDRESS, 32'h85);
+  expect_read(CAL_TABLE_DATA, 32'h000C_BEEF);
+  expect_command_taken(CAL_POINT_PREFIX, 32'hFF01_FFFF, "POINT_PREFIX");
+  expect_command_taken(CAL_TONE_OFF_WORD, 32'hFF02_0000, "TONE_OFF_WORD");
+
+  // system block, the keep-alive started and stopped
+  expect_listed_taken(SYS_KEEPALIVE, 32'hFFFF_0064, 32'h0001_FFFF, "KEEPALIVE");
+  expect_refused_keeps(SYS_KEEPALIVE, 32'hFFFF_0005, 32'h0001_0064, "KEEPALIVE");
+  expect_listed_taken(SYS_KEEPALIVE, 32'hFFFE_0064, 32'h0001_FFFF, "KEEPALIVE");
+
+  // network block
+  expect_listed_taken(NET_DEVICE_MAC_HIGH, {16'hFFFF, host.device_mac[47:32]}, 32'h0000_FFFF, "DEVICE_MAC_HIGH");
+  expect_listed_taken(NET_STREAM_MAC_HIGH, {16'hFFFF, HOST_MAC[47:32]}, 32'h0000_FFFF, "STREAM_MAC_HIGH");
+  expect_listed_taken(NET_STREAM_PORT, 32'hFFFF_5353, 32'h0000_FFFF, "STREAM_PORT");
+  expect_listed_taken(NET_STREAM_ENABLE, 32'hFFFF_FFFF, 32'h0000_0001, "STREAM_ENABLE");
+
+  // coefficient block, a part of each sign written into the idle bank
+  expect_listed_taken(COEF_LOAD_SET_ID, 32'hFFFF_0123, 32'h0000_FFFF, "LOAD_SET_ID");
+  expect_listed_taken(COEF_POINTER, 32'hFFFF_F80B, 32'h0001_1FFF, "POINTER");
+  expect_command_taken(COEF_CONTROL, 32'hFFFF_FFF8, "CONTROL");
+  expect_command_taken(COEF_CONTROL, 32'hFFFF_FFFB, "CONTROL", 2);
+  host.read(COEF_BANK_STATE, value);
+  check(value[11] && value[9:8] == 2'd0, $sformatf("BANK_STATE %08x: idle bank not free before the take", value));
+  idle_bank = !value[0];
+  expect_command_taken(COEF_CONTROL, 32'hFFFF_FFF9, "CONTROL");
+  host.write(COEF_POINTER, 32'(idle_bank) << 16);
+  expect_command_taken(COEF_DATA, 32'hFFFE_0005, "DATA");
+  expect_command_taken(COEF_DATA, 32'h0001_FFFB, "DATA");
+  host.write(COEF_POINTER, 32'(idle_bank) << 16);
+  expect_read(COEF_DATA, 32'h0000_0005);
+  expect_read(COEF_DATA, 32'hFFFF_FFFB);
+  expect_command_taken(COEF_CONTROL, 32'hFFFF_FFFC, "CONTROL");
+  host.read(COEF_BANK_STATE, value);
+  check(value[9:8] == 2'd0, $sformatf("BANK_STATE %08x after the take and release with the unlisted bits set", value));
+
+  // flash block, a JEDEC ID read
+  expect_listed_taken(FLASH_ADDRESS, 32'hFF00_0080, 32'h00FF_FFFF, "FLASH_ADDRESS");
+  host.read(FLASH_ID, saved);
+  expect_command_taken(FLASH_COMMAND, 32'hFFFF_FFF8, "FLASH_COMMAND", 2);
+  expect_command_taken(FLASH_COMMAND, 32'hFFFF_FFFC, "FLASH_COMMAND");
+  deadline = $realtime + 50000.0;
+  do begin
+    #2000.0;
+    host.read(FLASH_STATUS, value);
+  end while (value[0] && $realtime < deadline);
+  check(value[1:0] == 2'b00, $sformatf("FLASH_STATUS %08x after a JEDEC ID read with the unlisted bits set", value));
+  expect_read(FLASH_ID, saved);
+
+  // PHY management block, a read of register 2 of the absent PHY, which can
+  // wait one frame of the poll
+  host.read(PHY_ADDRESS, saved);
+  expect_listed_taken(PHY_ADDRESS, 32'hFFFF_FFE5, 32'h0000_001F, "PHY_ADDRESS");
+  expect_listed_taken(PHY_ADDRESS, saved | 32'hFFFF_FFE0, 32'h0000_001F, "PHY_ADDRESS");
+  expect_command_taken(MDIO_COMMAND, 32'hF802_0000 | 32'(saved[4:0]) << 21, "MDIO_COMMAND");
+  #30000.0;
+  deadline = $realtime + 70000.0;
+  do begin
+    #4000.0;
+    host.read(MDIO_RESULT, value);
+  end while (value[31] && $realtime < deadline);
+  check(value inside {32'h2000_FFFF, 32'h6000_FFFF},
+        $sformatf("MDIO_RESULT %08x after a read with the unlisted bits set, expected no answer", value));
+
+  // calibration block, the raw word and the tone-off word at the
+  // synthesizer. The tone flag must fall in an integration that began after
+  // the first PPS edge set the tick phase, or the checker cannot place it.
+  while ($realtime < SECOND_NS + 300.0 * FRAME_NS + 10000.0) #1000.0;
+  event_line("disturb 0x080 raw synthesizer word");
+  words = synthesizer.words.size();
+  expect_command_taken(CAL_SPI_WORD, 32'hFF03_ABCD, "SPI_WORD");
+  expect_synthesizer_word(words, 24'h03_ABCD, "SPI_WORD");
+  cal_wait_idle(200);
+  host.read(CAL_SPI_WORD, value);
+  check(value[31:24] == '0, $sformatf("SPI_WORD reads %08x", value));
+  expect_command_taken(CAL_SWEEP_CONTROL, 32'hFFFF_FFFE, "SWEEP_CONTROL");
+  expect_synthesizer_word(words + 1, 24'h02_0000, "tone-off word");
+
+  // ADC block, the first and last input, then the shared registers
+  wait_placed(4'hF);
+  event_line("quiet 0x05FF");
+  for (int adc = 0; adc < 4; adc += 3) begin
+    host.read(adc_register(adc, ADC_ALIGN_STATE), saved);
+    expect_listed_taken(adc_register(adc, ADC_ALIGN_STATE), saved | 32'h7FFF_FC00, 32'h8000_03FF,
+                        $sformatf("ALIGN_STATE of input %0d", adc));
+    host.read(adc_register(adc, ADC_BASE_TAP), saved);
+    expect_listed_taken(adc_register(adc, ADC_BASE_TAP), saved | 32'hFFFF_FF80, 32'h0000_007F,
+                        $sformatf("BASE_TAP of input %0d", adc));
+    expect_refused_keeps(adc_register(adc, ADC_BASE_TAP), 32'hFFFF_FFFF, saved,
+                         $sformatf("BASE_TAP of input %0d", adc));
+    host.read(adc_register(adc, ADC_COUNT_LOCKS), saved);
+    expect_command_taken(adc_register(adc, ADC_COMMAND), 32'hFFFF_FFF8, $sformatf("COMMAND of input %0d", adc));
+    #2000.0;
+    expect_read(adc_register(adc, ADC_COUNT_LOCKS), saved);
+    host.read(adc_register(adc, ADC_STATUS), value);
+    check(value[9], $sformatf("input %0d not placed after a COMMAND write of the unlisted bits (STATUS %08x)", adc,
+                              value));
+  end
+  expect_listed_taken(ADC_PLACEMENT_SETTING, 32'hFFFF_FEF8, 32'h0000_011F, "PLACEMENT_SETTING");
+  expect_refused_keeps(ADC_PLACEMENT_SETTING, 32'hFFFF_FEF9, 32'h0000_0018, "PLACEMENT_SETTING");
+  expect_listed_taken(ADC_PLACEMENT_SETTING, 32'hFFFF_FEE0, 32'h0000_011F, "PLACEMENT_SETTING");
+  host.read(ADC_MEASURE, saved);
+  expect_listed_taken(ADC_MEASURE, saved | 32'hFFFF_80C0, 32'h0000_7F3F, "MEASURE");
+  expect_refused_keeps(ADC_MEASURE, saved & ~32'h3F | 32'hFFFF_80C0, saved, "MEASURE");
+
+  // system block, a solver reset, which returns POINTER and LOAD_SET_ID to 0
+  expect_command_taken(SYS_RESETS, 32'hFFFF_FE20, "RESETS");
+  host.read(SYS_RESETS, value);
+  check(value[31:9] == '0, $sformatf("RESETS reads %08x", value));
+  first_access(COEF_POINTER);
+  expect_read(COEF_POINTER, 32'd0);
+  expect_read(COEF_LOAD_SET_ID, 32'd0);
+  wait_closed(1);
 endtask
 `endif
