@@ -11,12 +11,13 @@ SIM_TOP_RUN_FLAGS := +verilator+quiet +verilator+rand+reset+2 +verilator+seed+1
 
 SIM_TOP_PRIMITIVES := $(sort $(wildcard sim/ecp5/*.v))
 SIM_TOP_BENCH      := tb/top/tb_top_pkg.sv tb/top/adc_driver.sv tb/top/rgmii_host.sv tb/top/spi_flash_model.sv \
-                      tb/top/synthesizer_model.sv tb/top/tb_top.sv
+                      tb/top/synthesizer_model.sv tb/system/mdio_phy_model.sv tb/top/tb_top.sv
 SIM_TOP_DEPENDS    := $(SIM_TOP_BENCH) tb/top/scenarios.svh tb/top/probes.svh mk/sim_top.mk \
                       tb/top/scenarios_lamps.svh \
                       tb/top/scenarios_solver.svh \
                       tb/top/scenarios_capture.svh \
                       tb/top/scenarios_counts.svh tb/top/probes_counts.svh
+SIM_TOP_DEPENDS    += tb/top/scenarios_phy.svh
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -45,6 +46,7 @@ SIM_TOP_SCENARIOS := basic link resets clock_loss dropout drift r1 r2 r3 r8 ref_
                      cal_abort cal_banks lamps limits \
                      cal_wrong_bin cal_lock_loss cal_window_overlap word_loss word_loss_25 \
                      counts counts_cal counts_clock_loss counts_p3 counts_p4 counts_saturated
+SIM_TOP_SCENARIOS += phy
 SIM_TOP_RUN       := $(PYTHON) tb/top/run_scenarios.py
 SIM_TOP_B6        := $(SIM_TOP)/b6/Vtb_top $(SIM_TOP)/b6/stimulus/stimulus.json
 

@@ -1529,9 +1529,14 @@ endtask
 `SCENARIO("counts_saturated", scenario_counts_saturated())
 `endif
 
+`include "scenarios_phy.svh"
+
 function automatic bit known_scenario(input string name);
 `ifdef TB_BRIDGE
   if (name == "serve") return 1'b1;
+`endif
+`ifndef TB_GOLDEN
+  if (name == "phy") return 1'b1;
 `endif
 `ifdef TB_GOLDEN
   return name == "link";

@@ -46,7 +46,7 @@ fails it, and a listed check that passes is reported as passing.
 | make sim-counts-outages | readout count testbench with sys_clk stopped or the sys reset held across a DSP reset, and a complete closing header cut off after a DSP reset's limit (part of sim-counts) |
 | make sim-counts-second-reset | the same with a second DSP reset while the first is held or before its records have crossed |
 | make sim-counts-first-frame | integration counts with first frames of random length after a DSP reset, the RTL's assertions counted so that the run reaches its table-write checks, a known miss (known issue 26) |
-| make sim-top | top-level self-checking testbench at LOG2_BINS 6, 30 scenarios including calibration sweeps (cal_lock_loss runs apart as make sim-top-cal_lock_loss, a known miss), counts checked in every closing header |
+| make sim-top | top-level self-checking testbench at LOG2_BINS 6, 31 scenarios including calibration sweeps (cal_lock_loss runs apart as make sim-top-cal_lock_loss, a known miss), counts checked in every closing header |
 | make synth | full-size synthesis with Yosys (read_slang, synth_ecp5) |
 | make pack | packing of the synthesized design by nextpnr-ecp5, with the pin check on the real top |
 | make sim-boot | golden and primary images on one flash, switched on PROGRAMN, seen from the host |
