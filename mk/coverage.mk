@@ -5,7 +5,7 @@
 COVERAGE_DIR     := $(BUILD)/release/coverage
 COVERAGE_MIN     := 90
 COVERAGE_WAIVERS := tb/coverage/waivers.txt
-COVERAGE_SOURCES := $(wildcard rtl/*/*.sv rtl/*/*.svh sim/ecp5/*.v tb/top/*.sv tb/top/*.svh) mk/sim_top.mk
+COVERAGE_SOURCES := $(wildcard rtl/*/*.sv rtl/*/*.svh sim/ecp5/*.v tb/top/*.sv tb/top/*.svh) tb/system/mdio_phy_model.sv mk/sim_top.mk
 
 # Same bench, parameters and scenarios as sim-top, in a build of its own,
 # with a main loop of its own in place of the one --binary generates. The

@@ -53,6 +53,7 @@ SCENARIOS = {
     "counts_saturated": (3000, []),
     "pps_at_reset_release": (2000, []),
     "unlisted_bits": (3000, []),
+    "phy":        (4000, []),
 }
 # cal_full also runs at LOG2_BINS 6 with --cal-plan short, outside sim-top.
 # cal_lock_loss runs as its own check, make sim-top-cal_lock_loss, a known

@@ -1532,9 +1532,14 @@ endtask
 `SCENARIO("unlisted_bits", scenario_unlisted_bits())
 `endif
 
+`include "scenarios_phy.svh"
+
 function automatic bit known_scenario(input string name);
 `ifdef TB_BRIDGE
   if (name == "serve") return 1'b1;
+`endif
+`ifndef TB_GOLDEN
+  if (name == "phy") return 1'b1;
 `endif
 `ifdef TB_GOLDEN
   return name == "link";
