@@ -7,7 +7,7 @@ RELEASE_JOBS := 3
 
 # mk/sim_top.mk is read after this file, so its lists are used only in
 # recipes and recursive variables, and the prerequisites name the folders.
-RELEASE_TOP_SOURCES := $(wildcard rtl/*/*.sv rtl/*/*.svh sim/ecp5/*.v tb/top/*.sv tb/top/*.svh) mk/sim_top.mk
+RELEASE_TOP_SOURCES := $(wildcard rtl/*/*.sv rtl/*/*.svh sim/ecp5/*.v tb/top/*.sv tb/top/*.svh) tb/system/mdio_phy_model.sv mk/sim_top.mk
 
 # The sim-top builds use every core (-j 0), the release builds three jobs
 # because they share the machine with place and route.
