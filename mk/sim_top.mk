@@ -16,7 +16,8 @@ SIM_TOP_DEPENDS    := $(SIM_TOP_BENCH) tb/top/scenarios.svh tb/top/probes.svh mk
                       tb/top/scenarios_lamps.svh \
                       tb/top/scenarios_solver.svh \
                       tb/top/scenarios_capture.svh \
-                      tb/top/scenarios_counts.svh tb/top/probes_counts.svh
+                      tb/top/scenarios_counts.svh tb/top/probes_counts.svh \
+                      tb/top/scenarios_flash.svh
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -44,7 +45,8 @@ $(SIM_TOP)/b10/Vtb_top: $(SIM_TOP_RTL) $(SIM_TOP_INC) $(SIM_TOP_PRIMITIVES) $(SI
 SIM_TOP_SCENARIOS := basic link resets clock_loss dropout drift r1 r2 r3 r8 ref_absent tb6 tb7 banks cal cal_max \
                      cal_abort cal_banks lamps limits \
                      cal_wrong_bin cal_lock_loss cal_window_overlap word_loss word_loss_25 \
-                     counts counts_cal counts_clock_loss counts_p3 counts_p4 counts_saturated
+                     counts counts_cal counts_clock_loss counts_p3 counts_p4 counts_saturated \
+                     flash_check flash_unsupported
 SIM_TOP_RUN       := $(PYTHON) tb/top/run_scenarios.py
 SIM_TOP_B6        := $(SIM_TOP)/b6/Vtb_top $(SIM_TOP)/b6/stimulus/stimulus.json
 

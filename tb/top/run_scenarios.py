@@ -48,6 +48,8 @@ SCENARIOS = {
     "counts_p3":  (4000, []),
     "counts_p4":  (2000, []),
     "counts_saturated": (3000, []),
+    "flash_check": (3000, []),
+    "flash_unsupported": (2000, []),
 }
 # cal_full also runs at LOG2_BINS 6 with --cal-plan short, outside sim-top.
 # cal_lock_loss runs as its own check, make sim-top-cal_lock_loss, a known

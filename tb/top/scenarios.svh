@@ -1467,6 +1467,7 @@ endtask
 `include "scenarios_lamps.svh"
 `include "scenarios_capture.svh"
 `include "scenarios_counts.svh"
+`include "scenarios_flash.svh"
 
 // ----------------------------------------------------------------------------
 // Scenario dispatch
@@ -1527,6 +1528,8 @@ endtask
 `SCENARIO("counts_p3",  scenario_counts_p3())
 `SCENARIO("counts_p4",  scenario_counts_p4())
 `SCENARIO("counts_saturated", scenario_counts_saturated())
+`SCENARIO("flash_check", scenario_flash_check())
+`SCENARIO("flash_unsupported", scenario_flash_unsupported())
 `endif
 
 function automatic bit known_scenario(input string name);
@@ -1536,6 +1539,7 @@ function automatic bit known_scenario(input string name);
 `ifdef TB_GOLDEN
   return name == "link";
 `else
+  if (name inside {"flash_check", "flash_unsupported"}) return 1'b1;
   return name inside {"basic", "link", "dropout", "clock_loss", "drift", "r1", "r2", "r3", "r8", "ref_absent",
                       "resets", "tb6", "tb7", "banks", "cal", "cal_max", "cal_abort",
                       "cal_full", "cal_banks", "lamps", "limits",
