@@ -54,6 +54,8 @@ SCENARIOS = {
     "pps_at_reset_release": (2000, []),
     "unlisted_bits": (3000, []),
     "phy":        (4000, []),
+    "flash_check": (3000, []),
+    "flash_unsupported": (2000, []),
 }
 # cal_full also runs at LOG2_BINS 6 with --cal-plan short, outside sim-top.
 # cal_lock_loss runs as its own check, make sim-top-cal_lock_loss, a known

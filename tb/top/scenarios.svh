@@ -1468,6 +1468,7 @@ endtask
 `include "scenarios_capture.svh"
 `include "scenarios_counts.svh"
 `include "scenarios_pps.svh"
+`include "scenarios_flash.svh"
 
 // ----------------------------------------------------------------------------
 // Scenario dispatch
@@ -1530,6 +1531,8 @@ endtask
 `SCENARIO("counts_saturated", scenario_counts_saturated())
 `SCENARIO("pps_at_reset_release", scenario_pps_at_reset_release())
 `SCENARIO("unlisted_bits", scenario_unlisted_bits())
+`SCENARIO("flash_check", scenario_flash_check())
+`SCENARIO("flash_unsupported", scenario_flash_unsupported())
 `endif
 
 `include "scenarios_phy.svh"
@@ -1544,6 +1547,7 @@ function automatic bit known_scenario(input string name);
 `ifdef TB_GOLDEN
   return name == "link";
 `else
+  if (name inside {"flash_check", "flash_unsupported"}) return 1'b1;
   return name inside {"basic", "link", "dropout", "clock_loss", "drift", "r1", "r2", "r3", "r8", "ref_absent",
                       "resets", "tb6", "tb7", "banks", "cal", "cal_max", "cal_abort",
                       "cal_full", "cal_banks", "lamps", "limits",

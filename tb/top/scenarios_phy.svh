@@ -8,9 +8,6 @@
 // PHY
 // ----------------------------------------------------------------------------
 localparam int PHY_STATUS   = 'h0700;
-localparam int PHY_ADDRESS  = 'h0704;
-localparam int MDIO_COMMAND = 'h0708;
-localparam int MDIO_RESULT  = 'h070C;
 localparam int PHY_RESET    = 'h0710;
 localparam int PHY_COUNTS   = 'h0714;
 
