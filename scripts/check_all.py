@@ -31,7 +31,7 @@ LANES = [
         ("long first frame",  "sim-counts-first-frame",  600),
     ],
     [
-        ("top testbench",     "sim-top",     2700),
+        ("top testbench",     "sim-top",     3600),
         ("lock loss sweep",   "sim-top-cal_lock_loss", 1800),
     ],
     [

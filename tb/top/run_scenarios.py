@@ -141,9 +141,10 @@ def main():
     parser.add_argument("--stimulus", required=True, help="folder of stimulus.json")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=min(12, os.cpu_count() or 1))
-    # The resets scenario takes 700 to 900 s beside place and route, so the
-    # limit, a guard against a hung simulation, is twice that
-    parser.add_argument("--wall-limit", type=int, default=1800, help="seconds for each simulation and each check")
+    # The resets scenario takes 700 to 900 s beside place and route and ran
+    # past 1,800 s at a load of 25 to 30 on 15 cores, so the limit, a guard
+    # against a hung simulation, is three times the quiet figure
+    parser.add_argument("--wall-limit", type=int, default=2700, help="seconds for each simulation and each check")
     parser.add_argument("--full", action="store_true", help="full size: a longer limit")
     parser.add_argument("--cal-plan", help="tone plan for every calibration scenario (tb/top/tone_segments.py)")
     parser.add_argument("scenarios", nargs="*")
