@@ -54,6 +54,7 @@ NET_REPLAYS    = 0x0134
 NET_STALE      = 0x0164
 TABLE_ADDRESS  = 0x0510
 TABLE_DATA     = 0x0514
+SEQUENCE       = 0x021C
 BANK_STATE     = 0x0400
 SET_IDS        = 0x0404
 SOLVER_STATUS  = 0x0418
@@ -139,6 +140,20 @@ def wait_placed(session, limit=600.0):
                 return
             time.sleep(1.0)
     raise CaseFailure(f"inputs not placed within {limit:g} s")
+
+
+# The integration open when the last input is placed holds frames from
+# before it and is flagged, and its packets may still leave when the stream
+# is set up, so the stream case starts two integrations later
+def wait_integrations(session, count=2, limit=600.0):
+    with session.client() as client:
+        first = client.read_word(SEQUENCE)
+        deadline = time.monotonic() + limit
+        while time.monotonic() < deadline:
+            if (client.read_word(SEQUENCE) - first) & 0xFFFF_FFFF >= count:
+                return
+            time.sleep(1.0)
+    raise CaseFailure(f"fewer than {count} integrations began within {limit:g} s")
 
 
 # ----------------------------------------------------------------------------
@@ -298,6 +313,7 @@ def case_stream(session):
     out = os.path.join(session.folder, "integrations")
     session.tool("timing", "--frames", FRAMES)
     wait_placed(session)
+    wait_integrations(session)
     session.tool("receive", "--out", out, "--count", 5, "--bins", BINS, "--port", free_port(), "--duration", 600,
                  "--setup", "--stream-ip", HOST_IP, "--mac", HOST_MAC)
     rows = read_files(out)
