@@ -238,11 +238,19 @@ Since release 1.0:
 
 ### Since release 1.1 (not yet a release)
 
-The commits after 1aed3fc change the RTL as listed below, and the figures below name their runs.
-A host sees no change in the stream packets or the 92-byte closing header. The RTL was last changed
-in 352a87c, which `make release` ran from a clean clone with an empty HOME (run record "Release 1.2
-sign-off run", section 2): STEPS_SUMMARY Release 1.2 is not declared while the counts miss their LUT
-bar after two attempts (known issue 3).
+The commits after 1aed3fc change the RTL as listed below, and the figures below name their runs. A
+host sees no change in the stream packets or the 92-byte closing header. The RTL was last changed in
+352a87c, which `make release` ran from a clean clone with an empty HOME (run record "Release 1.2
+sign-off run", section 2): synthesis, place and route on four seeds with every clock met (dsp_clk
+132.96 to 144.74 MHz, sys_clk 130.50 to 138.62 MHz, hold clean, the largest crossing 5.43 ns of 8.0,
+every multiplier register on its own clock), the golden image (sys_clk 165.40, ctrl_clk 128.44 MHz),
+the full-length rate run (16 back-to-back integrations of 122 frames, 19 closing headers' counts
+equal to the probe), the netlist model check and smoke test (24 of 24 integrations bit for bit), the
+four-state run, their planted faults and the packing pass; CAL_SWEEP The release run's coverage lane
+ran the gate of that commit and found 89.3% of lines hit. With three more top-level scenarios and
+the gate on lines hit, `make coverage` from a clean clone of 8a38dbf passes at 92.6% (same run
+record, section 3). Release 1.2 is not declared while the counts miss their LUT bar after two
+attempts (known issue 3).
 
 - Two faults mended in 352a87c (run record "Release 1.2 sign-off run", section 1, and known issues
   32 and 33). A PPS already high when a DSP reset ends is no longer taken as the phasing edge, and
@@ -270,6 +278,12 @@ bar after two attempts (known issue 3).
 - Host software in host/ (register client, stream receiver and file writer, calibration, update and
   PHY tools, user guide doc/host_guide.rst), tested against two virtual devices built on the
   top-level and boot testbenches (doc/virtual_devices.rst, make vdev-test, in CI).
+- Checks made stricter: a known miss passes CI only when its log shows exactly the failure lines
+  that tests/known_misses.txt lists for it, and a time-out or crash always fails; the coverage gate
+  fails below 90% of lines hit. Each has a self-test in CI that fails on a bad input. New top-level
+  scenarios phy, flash_check and flash_unsupported, written apart from the RTL, run the PHY
+  management block against a clause 22 PHY model and the flash update record check in each of its
+  outcomes.
 - New tests: the full-length rate run plays full-scale codes on every input with input 2 saturated
   for a whole integration, and all 19 closing headers' counts equal the probe and the model's
   samples (run record "Full-length rate run", on fe377bd, before the count path change); top-level
@@ -285,7 +299,6 @@ bar after two attempts (known issue 3).
 - Full-size timing on 352a87c: every check passes on seeds 1 to 4, sys_clk at 130.5 to 138.6 MHz
   with 4.4% margin on seed 1, less than release 1.1 (148.0 to 154.4 MHz). The count mirror's
   unregistered block RAM read into the packetizer's header write sets the sys_clk limit.
-- COVERAGE_OPEN
 - The lock-loss sweep scenario fails with the new count path (known issue 28).
 - Units alone: capture with four inputs meets 167 MHz on seeds 1 to 4 at 433450b with a small
   margin that depends on placement (known issue 8).
@@ -480,11 +493,13 @@ bar after two attempts (known issue 3).
     that hold their simulation assertions back until a reset has been seen; one shared check module
     would serve them all, at the cost of adding it to every testbench's source list. The memories of
     the block RAM model check (tb/netlist/model_check.sv) repeat one shape on purpose, each breaking
-    one condition of the output-register rewrite.
-22. Coverage gaps: 126 lines are not exercised by any top-level scenario and 30 only by unit or boot
-    testbenches, among them watchdog confirm and expiry, reboot, flash read and erase, bridge and bus
-    time-outs, solver cancels and a host-set placement (run record "Line coverage"). Branch coverage
-    is not measured. The block RAM and multiplier models of the netlist run are the project's own,
+    one condition of the output-register rewrite. The coverage gate's self-test repeats the report loop of the timing checker's self-test.
+22. Coverage gaps: at 8a38dbf the 35 top-level scenarios hit 92.6% of 2,789 RTL lines; 112 are not
+    exercised by any top-level scenario and 20 only by unit or boot testbenches, among them
+    watchdog confirm and expiry, reboot, flash read, bridge and bus time-outs, solver cancels and a
+    host-set placement, and 10 have no reason (run record "Release 1.2 sign-off run", section 3).
+    Of the waivers, 10 match no missed line and 20 also name lines that are hit. Branch coverage is not
+    measured. The block RAM and multiplier models of the netlist run are the project's own,
     checked against RTL only.
 23. CI time depends on the load of the machine: 29.0 minutes for e94ab24 and 36.3 minutes for
     433450b beside two release runs, 15.3 minutes for 5a6ce0d beside eight other jobs,
@@ -526,7 +541,7 @@ bar after two attempts (known issue 3).
     19.5 minutes, 15 of them building at two jobs, which is most of the CI aim of 20 minutes. The
     bridge delivers the stream only to 127.0.0.1 and 02:00:00:00:00:01, does not follow a DEVICE_IP
     change and follows a DEVICE_MAC change only after an unanswered request (Virtual Devices,
-    section 5). The spectra after a sweep are checked for their set ID only, and the PHY tool has no
+    section 5). The stream case starts two integrations after the last input is placed, since the integration open at placement is flagged. The spectra after a sweep are checked for their set ID only, and the PHY tool has no
     case: the virtual device's top has no PHY model on its MDIO pins. The bridge and the idle host model beside it
     are instantiated under TB_BRIDGE in both the top-level and the boot testbench, and duplicates
     lists the two blocks as a pair.
