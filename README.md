@@ -246,11 +246,12 @@ sign-off run", section 2): synthesis, place and route on four seeds with every c
 every multiplier register on its own clock), the golden image (sys_clk 165.40, ctrl_clk 128.44 MHz),
 the full-length rate run (16 back-to-back integrations of 122 frames, 19 closing headers' counts
 equal to the probe), the netlist model check and smoke test (24 of 24 integrations bit for bit), the
-four-state run, their planted faults and the packing pass; CAL_SWEEP The release run's coverage lane
-ran the gate of that commit and found 89.3% of lines hit. With three more top-level scenarios and
-the gate on lines hit, `make coverage` from a clean clone of 8a38dbf passes at 92.6% (same run
-record, section 3). Release 1.2 is not declared while the counts miss their LUT bar after two
-attempts (known issue 3).
+four-state run, their planted faults, the packing and the full calibration sweep (rejection from the
+science spectra at 35 dB or more in 99.9% of bins, 5th percentile 47.3 to 50.4 dB) pass, `12 passed,
+0 failed` in 4 h 52 min. The release run's coverage lane ran the gate of that commit and found 89.3%
+of lines hit. With three more top-level scenarios and the gate on lines hit, `make coverage` from a
+clean clone of 8a38dbf passes at 92.6% (same run record, section 3). Release 1.2 is not declared
+while the counts miss their LUT bar after two attempts (known issue 3).
 
 - Two faults mended in 352a87c (run record "Release 1.2 sign-off run", section 1, and known issues
   32 and 33). A PPS already high when a DSP reset ends is no longer taken as the phasing edge, and

@@ -53,7 +53,9 @@ it. Both pass on 352a87c (7 of 7 unflagged integrations bit for bit in the first
 ## 2 Run of 352a87c
 
 The run started at 15:03 UTC from a clean clone with an empty build folder and an empty HOME, on
-a machine shared with two CI runs and test development (load average 8 to 30).
+a machine shared with four CI runs, a coverage run and test development (load average 5 to 30).
+The summary reads `12 passed, 0 failed` after 17,501 s (4 h 52 min). The calibration sweep set the
+wall time: its simulation took 16,329 s, against 7,293 s in the run record "Top-level testbench runs".
 
 | Step | Result |
 |---|---|
@@ -61,7 +63,7 @@ a machine shared with two CI runs and test development (load average 8 to 30).
 | pnr | PASS, 84 min 50 s; every clock met on seeds 1 to 4 |
 | golden | PASS, 2 min 27 s; sys_clk 165.40, ctrl_clk 128.44, rgmii_rxc 210.17 MHz, every crossing in bound |
 | release-rate | PASS, 109 min 9 s (below) |
-| sim-top-cal-full | SWEEP |
+| sim-top-cal-full | PASS, 291 min 41 s; 256 windows, 128 points and 4,096 coefficient writes equal the model, 51 of 51 unflagged integrations bit for bit, rejection from the science spectra at 35 dB or more in 99.9% of bins for every polarization and sideband (5th percentile 47.3 to 50.4 dB) |
 | coverage | PASS under the gate of 352a87c, 89.3% of 2,789 lines hit and 96.9% hit or with a reason; below 90% hit, so it fails the gate of section 3 |
 | netlist-models | PASS, 375,979 comparisons of the mapped block RAMs and multipliers equal the RTL |
 | netlist-smoke | PASS, 14 min 10 s; basic scenario on the synthesized netlist, 24 of 24 unflagged integrations equal the model bit for bit |
