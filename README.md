@@ -279,6 +279,9 @@ while the counts miss their LUT bar after two attempts (known issue 3).
 - Host software in host/ (register client, stream receiver and file writer, calibration, update and
   PHY tools, user guide doc/host_guide.rst), tested against two virtual devices built on the
   top-level and boot testbenches (doc/virtual_devices.rst, make vdev-test, in CI).
+- CI: `.ci/run` from a clean clone of f48b0b3 with an empty HOME, `16 passed, 0 failed` in 46.6
+  minutes, sim-top-cal_lock_loss and sim-counts-first-frame failing exactly as their known-miss
+  entries list.
 - Checks made stricter: a known miss passes CI only when its log shows exactly the failure lines
   that tests/known_misses.txt lists for it, and a time-out or crash always fails; the coverage gate
   fails below 90% of lines hit. Each has a self-test in CI that fails on a bad input. New top-level
@@ -502,7 +505,7 @@ while the counts miss their LUT bar after two attempts (known issue 3).
     Of the waivers, 10 match no missed line and 20 also name lines that are hit. Branch coverage is not
     measured. The block RAM and multiplier models of the netlist run are the project's own,
     checked against RTL only.
-23. CI time depends on the load of the machine: 29.0 minutes for e94ab24 and 36.3 minutes for
+23. CI time depends on the load of the machine: 46.6 minutes for f48b0b3 from a clean clone with an empty HOME, `16 passed, 0 failed` with the two known misses, beside coverage and release runs at a load of 15 to 30 (the resets scenario passed 1,800 s twice in earlier runs at that load, so the scenario limit is 2,700 s); 29.0 minutes for e94ab24 and 36.3 minutes for
     433450b beside two release runs, 15.3 minutes for 5a6ce0d beside eight other jobs,
     32.5 minutes for 087fb09 beside two release runs, where the resets scenario alone takes 700 to
     900 s; 18.5 minutes from a clean clone of 6a64adc beside a
