@@ -131,15 +131,20 @@ def bridge_requests(device, op=None):
     return [r for r in found if op is None or r[2] == op]
 
 
+def wait_until(client, condition, limit, failure):
+    deadline = time.monotonic() + limit
+    while time.monotonic() < deadline:
+        if condition(client):
+            return
+        time.sleep(1.0)
+    raise CaseFailure(failure)
+
+
 def wait_placed(session, limit=600.0):
     with session.client() as client:
-        deadline = time.monotonic() + limit
-        while time.monotonic() < deadline:
-            if all(client.read_word(adc_status(adc)) >> 9 & 1 for adc in range(4)):
-                session.note("every input placed")
-                return
-            time.sleep(1.0)
-    raise CaseFailure(f"inputs not placed within {limit:g} s")
+        wait_until(client, lambda c: all(c.read_word(adc_status(adc)) >> 9 & 1 for adc in range(4)), limit,
+                   f"inputs not placed within {limit:g} s")
+    session.note("every input placed")
 
 
 # The integration open when the last input is placed holds frames from
@@ -148,12 +153,8 @@ def wait_placed(session, limit=600.0):
 def wait_integrations(session, count=2, limit=600.0):
     with session.client() as client:
         first = client.read_word(SEQUENCE)
-        deadline = time.monotonic() + limit
-        while time.monotonic() < deadline:
-            if (client.read_word(SEQUENCE) - first) & 0xFFFF_FFFF >= count:
-                return
-            time.sleep(1.0)
-    raise CaseFailure(f"fewer than {count} integrations began within {limit:g} s")
+        wait_until(client, lambda c: (c.read_word(SEQUENCE) - first) & 0xFFFF_FFFF >= count, limit,
+                   f"fewer than {count} integrations began within {limit:g} s")
 
 
 # ----------------------------------------------------------------------------
