@@ -849,17 +849,24 @@ task automatic scenario_resets();
   wait_closed(2);
 endtask
 
+// A read sent every 200 ns while the block answers 2 for a reset that is
+// just ending
+task automatic read_answered(input int address, input int attempts, input string reset_name,
+                             output logic [31:0] value);
+  int status;
+  status = -1;
+  for (int attempt = 0; attempt < attempts && status != 0; attempt++) begin
+    host.try_read(address, value, status);
+    if (status != 0) #200.0;
+  end
+  check(status == 0, $sformatf("register %04x still refused after the %s", address, reset_name));
+endtask
+
 // A request as soon as the domain has left reset; the probe reports how many
 // cycles after the release it reached the domain
 task automatic first_access(input int address);
   logic [31:0] value;
-  int          status;
-  status = -1;
-  for (int attempt = 0; attempt < 400 && status != 0; attempt++) begin
-    host.try_read(address, value, status);
-    if (status != 0) #200.0;
-  end
-  check(status == 0, $sformatf("register %04x still refused after the reset", address));
+  read_answered(address, 400, "reset", value);
   event_line($sformatf("first access %04x after reset answered", address));
 endtask
 
@@ -1541,18 +1548,14 @@ function automatic bit known_scenario(input string name);
 `ifdef TB_BRIDGE
   if (name == "serve") return 1'b1;
 `endif
-`ifndef TB_GOLDEN
-  if (name == "phy") return 1'b1;
-`endif
 `ifdef TB_GOLDEN
   return name == "link";
 `else
-  if (name inside {"flash_check", "flash_unsupported"}) return 1'b1;
   return name inside {"basic", "link", "dropout", "clock_loss", "drift", "r1", "r2", "r3", "r8", "ref_absent",
                       "resets", "tb6", "tb7", "banks", "cal", "cal_max", "cal_abort",
                       "cal_full", "cal_banks", "lamps", "limits",
                       "cal_wrong_bin", "cal_lock_loss", "cal_window_overlap", "word_loss", "word_loss_25", "counts", "counts_cal",
                       "counts_clock_loss", "counts_p3", "counts_p4", "counts_saturated", "pps_at_reset_release",
-                      "unlisted_bits"};
+                      "unlisted_bits", "phy", "flash_check", "flash_unsupported"};
 `endif
 endfunction

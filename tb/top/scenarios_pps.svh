@@ -18,17 +18,6 @@ function automatic real pps_edge_ns(input longint index);
   return index * SECOND_NS + pps_offset_ns;
 endfunction
 
-// Retried while the block answers 2 for a DSP reset that is just ending
-task automatic read_after_reset(input int address, output logic [31:0] value);
-  int status;
-  status = -1;
-  for (int attempt = 0; attempt < 100 && status != 0; attempt++) begin
-    host.try_read(address, value, status);
-    if (status != 0) #200.0;
-  end
-  check(status == 0, $sformatf("register %04x still refused after the DSP reset", address));
-endtask
-
 // ----------------------------------------------------------------------------
 // Tick phase
 // ----------------------------------------------------------------------------
@@ -142,9 +131,9 @@ task automatic scenario_pps_at_reset_release();
   if (!made) return;
 
   // nothing has started before the next edge
-  read_after_reset(TIM_STATUS, value);
+  read_answered(TIM_STATUS, 100, "DSP reset", value);
   check(!value[1], $sformatf("TIMING_STATUS %08x: tick phase set by the PPS that was high at the release", value));
-  read_after_reset(ADC_PLACEMENT_STATUS, value);
+  read_answered(ADC_PLACEMENT_STATUS, 100, "DSP reset", value);
   check(!value[9], $sformatf("PLACEMENT_STATUS %08x: mod-25 counter started by the PPS high at the release",
                              value));
   check($realtime < pps_edge_ns(phasing + 1), "status after the release read only after the next PPS edge");
@@ -170,7 +159,7 @@ task automatic scenario_pps_at_reset_release();
   check(value == 32'(pps_last - phasing + 1),
         $sformatf("PPS_COUNTS %08x, expected %0d edges on time and none missing, early or late", value,
                   pps_last - phasing + 1));
-  read_after_reset(ADC_PLACEMENT_STATUS, value);
+  read_answered(ADC_PLACEMENT_STATUS, 100, "DSP reset", value);
   check(value[9] && !value[10] && !value[11],
         $sformatf("PLACEMENT_STATUS %08x, expected the counter running from a PPS edge with no edge off its phase",
                   value));
