@@ -969,8 +969,10 @@ Offset     Register         Bits   Reset    Access  Meaning
 =========  ===============  =====  =======  ======  ===========================================================
 
 The counters are 16 bits, wrap, and clear with the control reset or COMMAND
-bit 2. They read as zero while a clear is in progress, one sweep of 32
-ctrl_clk cycles. A marker refused only because its FIFO holds too large a
+bit 2. They read as zero while a clear is in progress. A clear ends once the
+counter sweep has passed all eight slots of the input in order, which takes
+at most 40 ctrl_clk cycles plus one cycle for every counter read in that
+time. A marker refused only because its FIFO holds too large a
 backlog is not counted, since the FIFO is emptied and the next marker is
 taken. The shared registers are the following.
 

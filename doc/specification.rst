@@ -528,8 +528,11 @@ reset sets the tick phase, so the cycle in which it is detected is tick 0.
 This phasing edge sets the ticks only and is no wrap, so the seconds keep
 their count and a written SECONDS value still waits for the next wrap. The
 edge is detected after the top level's synchronizer and edge detector and a
-second two-stage synchronizer in the time base, a fixed delay. Every later PPS
-edge only checks the count:
+second two-stage synchronizer in the time base, a fixed delay. The
+synchronizers are outside the DSP reset, so an edge in the first cycle after
+the reset ends is detected with this delay, and a PPS whose synchronized level
+is already high when the reset ends is no edge. Every later PPS edge only
+checks the count:
 
 * an edge at tick 124,999,999, 0 or 1 is on time (one dsp_clk cycle either
   way),

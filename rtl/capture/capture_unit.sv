@@ -301,23 +301,33 @@ module capture_unit
     if (!count_read)
       counts[sweep] <= clearing[sweep_input] ? 16'd0 : count_value + 16'(sweep_pending);
 
-  // A clear, and the reset, last one whole sweep
+  // A clear, and the reset, end when the sweep leaves the last slot of a
+  // pass over the input that began at its first slot. A clear can arrive
+  // with the sweep inside the input's slots, and the slots already passed
+  // must not keep their counts.
+  logic [INPUTS-1:0] clear_entered;
+  logic [INPUTS-1:0] entering;
   logic [INPUTS-1:0] cleared;
 
   always_comb begin
-    cleared = '0;
+    entering = '0;
+    cleared  = '0;
+    if (!count_read && sweep_counter == 3'd0)
+      entering[sweep_input] = 1'b1;
     if (!count_read && sweep_counter == 3'd7)
-      cleared[sweep_input] = 1'b1;
+      cleared[sweep_input] = clear_entered[sweep_input];
   end
 
   always_ff @(posedge ctrl_clk or posedge ctrl_rst)
     if (ctrl_rst) begin
-      sweep    <= '0;
-      clearing <= '1;
+      sweep         <= '0;
+      clearing      <= '1;
+      clear_entered <= '0;
     end else begin
       if (!count_read)
         sweep <= sweep + 1'b1;
-      clearing <= (clearing & ~cleared) | counter_clear;
+      clearing      <= (clearing & ~cleared) | counter_clear;
+      clear_entered <= (clear_entered | (clearing & entering)) & ~cleared;
     end
 
   always_comb

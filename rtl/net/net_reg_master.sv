@@ -82,9 +82,11 @@ module net_reg_master #(
     .clk(sys_clk), .rst(sys_rst), .d(ctrl_reset_async), .q(ctrl_reset_seen)
   );
 
+  // The level synchronizer is left out of the control reset, so a sys reset
+  // that begins in the first cycle after the release is still an edge
   reset_sync u_sys_reset_stretch (.clk(ctrl_clk), .rst_in(sys_rst), .rst_out(sys_reset_async));
-  sync_bit #(.RESET_VALUE(1'b1)) u_sys_reset_level (
-    .clk(ctrl_clk), .rst(ctrl_rst), .d(sys_reset_async), .q(sys_reset_seen)
+  sync_bit u_sys_reset_level (
+    .clk(ctrl_clk), .rst(1'b0), .d(sys_reset_async), .q(sys_reset_seen)
   );
 
   // --------------------------------------------------------------------------

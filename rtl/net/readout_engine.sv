@@ -428,8 +428,10 @@ module readout_engine
   logic fifo_reset_previous;
   logic fifo_reset_event;
 
-  sync_bit #(.RESET_VALUE(1'b1)) u_fifo_reset (
-    .clk (dsp_clk), .rst (dsp_rst), .d (fifo_in_reset), .q (fifo_reset_seen)
+  // The synchronizer is left out of the DSP reset, so a FIFO reset that
+  // begins in the first cycle after the release is still an event
+  sync_bit u_fifo_reset (
+    .clk (dsp_clk), .rst (1'b0), .d (fifo_in_reset), .q (fifo_reset_seen)
   );
 
   always_ff @(posedge dsp_clk or posedge dsp_rst)

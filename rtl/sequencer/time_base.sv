@@ -41,8 +41,10 @@ module time_base #(
   logic pps_sync_last;
   logic pps_edge;
 
-  // A PPS already high when reset ends must not count as an edge.
-  sync_bit #(.RESET_VALUE(1'b1)) u_pps_sync (.clk(clk), .rst(rst), .d(pps), .q(pps_sync));
+  // The synchronizer is left out of the reset so that a PPS rising in the
+  // first cycle after the release is seen. A PPS already high at the
+  // release is no edge, because the last level resets to high.
+  sync_bit u_pps_sync (.clk(clk), .rst(1'b0), .d(pps), .q(pps_sync));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) pps_sync_last <= 1'b1;

@@ -168,11 +168,12 @@ module ssb_top
   logic pps_seen;
   logic pps_pulse;
 
-  // Both flops reset to high, so a PPS that is already high when a DSP
-  // reset ends is not taken as an edge. The phasing edge is the next one.
-  sync_bit #(.RESET_VALUE(1'b1)) u_pps_sync (
+  // The synchronizer is left out of the DSP reset, so it holds the pin's
+  // level at the release and an edge in the next cycle is seen. The last
+  // level resets to high, so a PPS already high at the release is no edge.
+  sync_bit u_pps_sync (
     .clk (dsp_clk),
-    .rst (dsp_rst_local[DSP_TOP]),
+    .rst (1'b0),
     .d   (pps_in),
     .q   (pps_level)
   );
