@@ -56,6 +56,7 @@ SCENARIOS = {
     "phy":        (4000, []),
     "flash_check": (3000, []),
     "flash_unsupported": (2000, []),
+    "counter_clear": (3000, []),
 }
 # cal_full also runs at LOG2_BINS 6 with --cal-plan short, outside sim-top.
 # cal_lock_loss runs as its own check, make sim-top-cal_lock_loss, a known

@@ -1476,6 +1476,7 @@ endtask
 `include "scenarios_counts.svh"
 `include "scenarios_pps.svh"
 `include "scenarios_flash.svh"
+`include "scenarios_clear.svh"
 
 // ----------------------------------------------------------------------------
 // Scenario dispatch
@@ -1540,6 +1541,7 @@ endtask
 `SCENARIO("unlisted_bits", scenario_unlisted_bits())
 `SCENARIO("flash_check", scenario_flash_check())
 `SCENARIO("flash_unsupported", scenario_flash_unsupported())
+`SCENARIO("counter_clear", scenario_counter_clear())
 `endif
 
 `include "scenarios_phy.svh"
@@ -1556,6 +1558,6 @@ function automatic bit known_scenario(input string name);
                       "cal_full", "cal_banks", "lamps", "limits",
                       "cal_wrong_bin", "cal_lock_loss", "cal_window_overlap", "word_loss", "word_loss_25", "counts", "counts_cal",
                       "counts_clock_loss", "counts_p3", "counts_p4", "counts_saturated", "pps_at_reset_release",
-                      "unlisted_bits", "phy", "flash_check", "flash_unsupported"};
+                      "unlisted_bits", "phy", "flash_check", "flash_unsupported", "counter_clear"};
 `endif
 endfunction
