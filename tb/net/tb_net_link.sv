@@ -1354,6 +1354,97 @@ module tb_net_link;
   endtask
 
   // ==========================================================================
+  // sys reset at the release of a control reset
+  // ==========================================================================
+  // The bus master drops a request waiting in ctrl_clk at the rising edge
+  // of its ctrl_clk copy of the sys reset. The service holds a sys reset
+  // back while a request executes, so no request can wait there when the
+  // reset reaches the master and no port shows that edge. It is watched
+  // here instead: a sys reset that reaches the master after a control
+  // reset has ended must be seen as an edge within four ctrl_clk cycles.
+  int      master_reset_wait = -1;
+  realtime master_reset_rise;
+
+  always @(posedge u_dut.u_master.sys_rst) begin
+    master_reset_rise = $realtime;
+    if (!ctrl_rst && !power_on_rst) master_reset_wait = 0;
+  end
+
+  always @(posedge ctrl_clk)
+    if (ctrl_rst) begin
+      master_reset_wait = -1;
+    end else if (u_dut.u_master.sys_reset_seen && !u_dut.u_master.sys_reset_previous) begin
+      master_reset_wait = -1;
+    end else if (master_reset_wait >= 0) begin
+      master_reset_wait++;
+      if (master_reset_wait > 4) begin
+        error("a sys reset of the bus master was not seen as an edge in ctrl_clk");
+        master_reset_wait = -1;
+      end
+    end
+
+  // The sys reset is moved in sys_clk steps across the end of a control
+  // reset, so that it reaches the master from about two ctrl_clk cycles
+  // before the release to two after it, with a write frame on the line.
+  // The frame is cut by the sys reset and never executed, and its retry
+  // after both resets is executed once and answered.
+  task automatic control_release_case();
+    localparam logic [15:0] ADDRESS = 16'h0038;
+    response_t response;
+    bit        found;
+    frame_t    frame;
+    string     rises;
+    int        first_cycle;
+    rises       = "";
+    first_cycle = 0;
+    for (int step = -8; step <= 2; step++) begin
+      logic [31:0] data [$];
+      int          earlier;
+      realtime     release_at;
+      data.push_back(32'h00D0_0000 + 32'(step + 8));
+      earlier = writes_to(ADDRESS);
+
+      @(posedge ctrl_clk);
+      release_at = $realtime + 12 * 20.0 + 0.1;
+      fork
+        begin
+          #1.0 ctrl_rst = 1'b1;
+          repeat (12) @(posedge ctrl_clk);
+          #0.1 ctrl_rst = 1'b0;
+        end
+        begin
+          repeat (4) @(posedge rx_clk);
+          send(udp_frame(request_payload(seq, OP_WRITE, 1, 32'(ADDRESS), data)));
+        end
+        begin
+          #176.1;
+          repeat (step + 8) #8.0;
+          sys_rst = 1'b1;
+          repeat (20) @(posedge sys_clk);
+          #0.1 sys_rst = 1'b0;
+        end
+      join
+      rises = {rises, $sformatf(" %0.0f", master_reset_rise - release_at)};
+      if (master_reset_rise > release_at && master_reset_rise < release_at + 20.0) first_cycle++;
+      wait_frame(8us, found, frame);
+      check(!found, $sformatf("sys reset %0d ns from a control reset release: the cut request was answered",
+                              8 * step));
+      check(writes_to(ADDRESS) == earlier,
+            $sformatf("sys reset %0d ns from a control reset release: the cut request was executed", 8 * step));
+
+      transact(request_payload(seq, OP_WRITE, 1, 32'(ADDRESS), data), response);
+      expect_response(response, seq, OP_WRITE, STATUS_OK, 1, 32'(ADDRESS),
+                      $sformatf("retry after a sys reset %0d ns from a control reset release", 8 * step));
+      check(writes_to(ADDRESS) == earlier + 1 && memory[0][ADDRESS[7:2]] == data[0],
+            $sformatf("sys reset %0d ns from a control reset release: retry not written once", 8 * step));
+      seq++;
+    end
+    check(first_cycle > 0, "no sys reset reached the bus master in the first ctrl_clk cycle after the release");
+    $display("control reset release: the bus master's sys reset rose at%s ns from it", rises);
+    cases++;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   // +cases=reset_at_close runs that sweep alone, from power-up
@@ -1386,6 +1477,7 @@ module tb_net_link;
       reset_drop_counts(expect_dropped);
       exactly_once_cases();
       rx_accounting_cases();
+      control_release_case();
     end
 
     if (errors != 0) begin

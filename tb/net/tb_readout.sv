@@ -552,6 +552,79 @@ module tb_readout;
   endfunction
 
   // ==========================================================================
+  // sys reset at the release of a DSP reset
+  // ==========================================================================
+  // The engine takes a readout FIFO reset as the rising edge of its dsp_clk
+  // copy of the FIFO's reset level. Every FIFO reset that begins while the
+  // DSP domain runs must be seen as an event within three dsp_clk cycles.
+  int  fifo_reset_wait = -1;
+  int  fifo_reset_rises;
+  bit  fifo_reset_level;
+  bit  dsp_reset_level;
+
+  always @(posedge dsp_clk) begin
+    if (!dsp_rst && !dsp_reset_level && u_dut.fifo_wr_in_reset && !fifo_reset_level) begin
+      fifo_reset_wait = 0;
+      fifo_reset_rises++;
+    end
+    if (dsp_rst) begin
+      fifo_reset_wait = -1;
+    end else if (u_dut.u_engine.fifo_reset_event) begin
+      fifo_reset_wait = -1;
+    end else if (fifo_reset_wait >= 0) begin
+      fifo_reset_wait++;
+      if (fifo_reset_wait > 3) begin
+        error("a readout FIFO reset was not taken by the engine");
+        fifo_reset_wait = -1;
+      end
+    end
+    fifo_reset_level = u_dut.fifo_wr_in_reset;
+    dsp_reset_level  = dsp_rst;
+  end
+
+  // A sys reset begins a given number of dsp_clk cycles after the first
+  // cycle out of a DSP reset, which comes six cycles after the readout's
+  // hold drops. The DSP reset comes between the boundary of k and the
+  // retirement of k - 1, so both are closed as aborted from their records,
+  // and the next integration is read out whole.
+  task automatic dsp_release_case(int offset);
+    int k;
+    int rises_before;
+    k = next_k;
+    expect_close(k - 1, ENDING_ABORTED, FIELDS_CLOSED_RECORD);
+    expect_close(k, ENDING_ABORTED, FIELDS_OPEN_RECORD);
+    expect_close(k + 1, ENDING_COMPLETE, FIELDS_ALL);
+    close_integration(k - 1);
+    dsp_cycles(6);
+    open_integration(k);
+    dsp_cycles(30);
+
+    @(negedge dsp_clk);
+    dsp_rst_command = 1'b1;
+    dsp_cycles(16);
+    dsp_rst_command = 1'b0;
+    while (records_hold) @(negedge dsp_clk);
+    rises_before = fifo_reset_rises;
+    dsp_cycles(4 + offset);
+    #5.1 sys_rst = 1'b1;
+    check(offset < 0 ? dsp_rst : !dsp_rst, $sformatf("bench: sys reset at %0d cycles from the release", offset));
+    repeat (20) @(posedge sys_clk);
+    #0.1 sys_rst = 1'b0;
+    while (dsp_rst) @(negedge dsp_clk);
+    next_k++;
+
+    dsp_cycles(10);
+    run_integrations(2, 1'b1);
+    wait_closed(k + 1, case_name);
+    check(data_sent[k + 1] == PACKETS,
+          $sformatf("sys reset %0d cycles after a DSP reset release: %0d data packets of %0d", offset,
+                    data_sent[k + 1], k + 1));
+    release_rises = {release_rises, $sformatf(" %0d", fifo_reset_rises - rises_before)};
+  endtask
+
+  string release_rises = "";
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   int next_k;
@@ -642,6 +715,14 @@ module tb_readout;
     check(data_sent[read_k] > 0 && data_sent[read_k] < PACKETS,
           $sformatf("%0d data packets of %0d before the DSP reset, the case needs a readout in progress",
                     data_sent[read_k], read_k));
+    cases++;
+
+    case_name = "sys reset at a DSP reset release";
+    for (int offset = -2; offset <= 3; offset++) dsp_release_case(offset);
+    dsp_release_case(12);
+    dsp_release_case(16);
+    $display("sys reset -2 to 3, 12 and 16 cycles after a DSP reset release: new readout FIFO resets%s",
+             release_rises);
     cases++;
 
     case_name = "end";

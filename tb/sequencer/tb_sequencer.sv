@@ -202,8 +202,9 @@ module tb_sequencer;
   always @(posedge dsp_clk) begin
     cycle++;
     if (dsp_rst) begin
-      phase_cycle   = -1;
-      seconds_taken = 1'b0;
+      phase_cycle          = -1;
+      seconds_before_phase = 0;
+      seconds_taken        = 1'b0;
       epoch++;
     end
     observe_frames();
@@ -518,6 +519,10 @@ module tb_sequencer;
     return 1'b0;
   endfunction
 
+  // Pulses are 40 cycles wide, or one cycle, as the top level's edge
+  // detector gives, while pps_width is 1
+  int pps_width = 40;
+
   task automatic pps_pulse(int at);
     while (cycle < at) @(negedge dsp_clk);
     pps = 1'b1;
@@ -526,7 +531,7 @@ module tb_sequencer;
       phase_index = floor_div(phase_cycle - edge_origin + T / 2, T);
       epoch++;
     end
-    dsp_cycles(40);
+    dsp_cycles(pps_width);
     pps = 1'b0;
   endtask
 
@@ -583,6 +588,7 @@ module tb_sequencer;
   int          latency_shift;
   int          phase_cycle = -1;
   int          phase_index;
+  int          seconds_before_phase;
   int          epoch;
 
   int          unverified_since;
@@ -620,7 +626,7 @@ module tb_sequencer;
   // Seconds that the time base counts in PPS second k
   function automatic logic [31:0] count_in_second(int k);
     if (seconds_taken && k >= seconds_set_index) return seconds_written + 32'(k - seconds_set_index);
-    return 32'(k - phase_index);
+    return 32'(k - phase_index + seconds_before_phase);
   endfunction
 
   // PPS_OFFSET
@@ -1432,6 +1438,12 @@ module tb_sequencer;
   task automatic pulse_dsp_reset(int hold);
     while (pps || (cycle - pps_origin) % T > T - hold - 120 || (cycle - pps_origin) % T < 60) @(negedge dsp_clk);
     @(negedge dsp_clk);
+    hold_dsp_reset(hold);
+  endtask
+
+  // From a falling edge, released just after the rising edge that ends the
+  // hold's last cycle
+  task automatic hold_dsp_reset(int hold);
     dsp_rst       = 1'b1;
     solver_rst    = 1'b1;
     expect_level(9, cycle + 1, 1 << 30, 3, "time unverified after a DSP reset");
@@ -2167,6 +2179,72 @@ module tb_sequencer;
   endtask
 
   // ==========================================================================
+  // PPS edge at the release of a DSP reset
+  // ==========================================================================
+  // The release is moved against a one-cycle PPS pulse, lead being the
+  // pulse's cycle less the first cycle out of reset. The time base's
+  // synchronizer runs through the reset, so a pulse sampled from the last
+  // cycle of the reset on phases the ticks with the usual detection delay.
+  // One sampled two cycles before the release is high at the synchronizer's
+  // output as the reset ends, so it is no edge and the next second's pulse
+  // phases the ticks.
+  task automatic pps_at_release_case();
+    string delays;
+    delays    = "";
+    pps_width = 1;
+    for (int lead = -2; lead <= 2; lead++) begin
+      int pulse_at;
+      int release_at;
+      int phased_at;
+      int expected_at;
+      int checked_before;
+      bit edge_expected;
+      pulse_at       = grid_cycle(floor_div(cycle - edge_origin, T) + 2);
+      release_at     = pulse_at - lead;
+      edge_expected  = lead >= -1;
+      checked_before = time_checks;
+
+      // Released just after the rising edge that ends cycle release_at - 1,
+      // so that the pulse's model sees the release first
+      while (cycle < release_at - 22) @(negedge dsp_clk);
+      hold_dsp_reset(20);
+
+      // The pulse's model stops at the reset, so a pulse in its last cycle
+      // is entered here. Without an edge the ticks run unphased from the
+      // release, and a wrap before the next second's edge counts a second.
+      if (lead == -1) begin
+        phase_cycle = pulse_at;
+        phase_index = floor_div(pulse_at - edge_origin, T);
+        epoch++;
+      end
+      if (!edge_expected) begin
+        seconds_before_phase = floor_div(pulse_at + T + DETECT_MIN - release_at, T);
+        if (floor_div(pulse_at + T + DETECT_MAX - release_at, T) != seconds_before_phase)
+          error("bench: seconds before the phasing edge undecided");
+      end
+
+      phased_at = -1;
+      while (cycle < pulse_at + T + 2 * DETECT_MAX) begin
+        @(negedge dsp_clk);
+        if (time_phased && phased_at < 0) phased_at = cycle;
+      end
+      expected_at = (edge_expected ? pulse_at : pulse_at + T) + DETECT_MAX;
+      check(phased_at >= expected_at - (DETECT_MAX - DETECT_MIN) && phased_at <= expected_at,
+            $sformatf("PPS pulse %0d cycles after the first cycle out of a DSP reset: ticks phased %s, expected %0d to %0d",
+                      lead, phased_at < 0 ? "never" : $sformatf("%0d cycles after it", phased_at - pulse_at),
+                      expected_at - (DETECT_MAX - DETECT_MIN) - pulse_at, expected_at - pulse_at));
+      delays = {delays, $sformatf(" %0d", phased_at - pulse_at)};
+      wait_closes(3);
+      check(time_checks - checked_before >= 2,
+            $sformatf("PPS pulse %0d cycles after the release: only %0d stamps checked", lead,
+                      time_checks - checked_before));
+    end
+    pps_width = 40;
+    $display("PPS pulse at leads -2 to 2 from a DSP reset release: ticks phased%s cycles after it", delays);
+    cases++;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -2188,6 +2266,7 @@ module tb_sequencer;
     phase_shift_case();
     input_delay_case();
     forward_second_case();
+    pps_at_release_case();
     wait_closes(3);
 
     tone_expectations();
