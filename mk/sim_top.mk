@@ -47,7 +47,7 @@ SIM_TOP_SCENARIOS := basic link resets clock_loss dropout drift r1 r2 r3 r8 ref_
                      cal_abort cal_banks lamps limits \
                      cal_wrong_bin cal_lock_loss cal_window_overlap word_loss word_loss_25 \
                      counts counts_cal counts_clock_loss counts_p3 counts_p4 counts_saturated \
-                     pps_at_reset_release unlisted_bits phy \
+                     pps_at_reset_release pps_after_reset_release unlisted_bits phy \
                      flash_check flash_unsupported
 SIM_TOP_RUN       := $(PYTHON) tb/top/run_scenarios.py
 SIM_TOP_B6        := $(SIM_TOP)/b6/Vtb_top $(SIM_TOP)/b6/stimulus/stimulus.json

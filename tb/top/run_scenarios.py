@@ -52,6 +52,7 @@ SCENARIOS = {
     "counts_p4":  (2000, []),
     "counts_saturated": (3000, []),
     "pps_at_reset_release": (2000, []),
+    "pps_after_reset_release": (3000, []),
     "unlisted_bits": (3000, []),
     "phy":        (4000, []),
     "flash_check": (3000, []),

@@ -1537,6 +1537,7 @@ endtask
 `SCENARIO("counts_p4",  scenario_counts_p4())
 `SCENARIO("counts_saturated", scenario_counts_saturated())
 `SCENARIO("pps_at_reset_release", scenario_pps_at_reset_release())
+`SCENARIO("pps_after_reset_release", scenario_pps_after_reset_release())
 `SCENARIO("unlisted_bits", scenario_unlisted_bits())
 `SCENARIO("flash_check", scenario_flash_check())
 `SCENARIO("flash_unsupported", scenario_flash_unsupported())
@@ -1556,6 +1557,7 @@ function automatic bit known_scenario(input string name);
                       "cal_full", "cal_banks", "lamps", "limits",
                       "cal_wrong_bin", "cal_lock_loss", "cal_window_overlap", "word_loss", "word_loss_25", "counts", "counts_cal",
                       "counts_clock_loss", "counts_p3", "counts_p4", "counts_saturated", "pps_at_reset_release",
+                      "pps_after_reset_release",
                       "unlisted_bits", "phy", "flash_check", "flash_unsupported"};
 `endif
 endfunction
