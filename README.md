@@ -46,7 +46,7 @@ fails it, and a listed check that passes is reported as passing.
 | make sim-counts-outages | readout count testbench with sys_clk stopped or the sys reset held across a DSP reset, and a complete closing header cut off after a DSP reset's limit (part of sim-counts) |
 | make sim-counts-second-reset | the same with a second DSP reset while the first is held or before its records have crossed |
 | make sim-counts-first-frame | integration counts with first frames of random length after a DSP reset, the RTL's assertions counted so that the run reaches its table-write checks, a known miss (known issue 26) |
-| make sim-top | top-level self-checking testbench at LOG2_BINS 6, 35 scenarios including calibration sweeps (cal_lock_loss runs apart as make sim-top-cal_lock_loss, a known miss), counts checked in every closing header |
+| make sim-top | top-level self-checking testbench at LOG2_BINS 6, 37 scenarios including calibration sweeps (cal_lock_loss runs apart as make sim-top-cal_lock_loss, a known miss), counts checked in every closing header |
 | make synth | full-size synthesis with Yosys (read_slang, synth_ecp5) |
 | make pack | packing of the synthesized design by nextpnr-ecp5, with the pin check on the real top |
 | make sim-boot | golden and primary images on one flash, switched on PROGRAMN, seen from the host |
@@ -309,8 +309,6 @@ while the counts miss their LUT bar after two attempts (known issue 3).
 - At full size the flag counts are non-zero only in the flagged first integration of the rate run,
   where they are checked against the frame probe alone.
 - The PHY management block has met no real PHY (known issue 6).
-- An ADC block COMMAND that clears an input's counters can leave some of them uncleared (known
-  issue 34).
 
 ## Known issues
 
@@ -580,25 +578,27 @@ while the counts miss their LUT bar after two attempts (known issue 3).
     record "Host receiver rate"); it reports every loss. None of the host tools has run against a
     device, the PHY tool only against a stand-in for the register service, and the tools do not
     store coefficient sets or alignment states.
-32. Fixed at the cause in 352a87c. The PPS synchronizer and edge detector of the top level reset
-    to low, so a PPS already high when a DSP reset ended read as a rising edge two cycles after the
-    release and set the tick phase and the aligner's counter some 30 cycles late; every stamp was
-    then off and every later edge counted as early or late until the next DSP reset. They now
-    reset to high. A PPS that rises within the two cycles after the release is taken as already
-    high, and the tick phase then waits for the next second. Scenario pps_at_reset_release
-    releases a DSP reset 387 ns after an edge that arrived during it. The other level-to-edge
-    detectors behind synchronizers were read for the same pattern (run record "Release 1.2
-    sign-off run", section 1).
+32. A PPS whose synchronized level is already high when a DSP reset ends is no edge, so a PPS
+    edge during the reset, up to one dsp_clk cycle before it ends, leaves the tick phase and the
+    aligner's counter waiting for the next second, with inputs unplaced and integrations flagged
+    until then. An edge in any cycle after the release is taken with the fixed detection delay
+    (Spectrometer Specification, section 4.3). The PPS synchronizers are outside the DSP reset and
+    the edge detectors' last level resets to high, and the sys reset level in net_reg_master and the
+    readout FIFO reset level in readout_engine are taken the same way. Scenarios
+    pps_at_reset_release and pps_after_reset_release cover a PPS edge during the reset and in the
+    first dsp_clk cycle after it. The unit cases of run record "Events at the release of a domain
+    reset" cover the other two, where no port can show a missed edge and bench monitors watch the
+    detectors.
 33. Fixed at the cause in 352a87c. The range checks of INTEGRATION_FRAMES, POINTS,
     ACCUMULATE_FRAMES, SETTLE_FRAMES and SPI_HALF_PERIOD compared the whole word, so a write with
     bits outside the register's table was refused. They compare the listed field alone. Scenario
     unlisted_bits writes every writable register with unlisted bits set, in every block.
-34. Not mended: an ADC block COMMAND write that clears an input's counters can leave part of them
-    uncleared. In scenario unlisted_bits, input 2's COUNT_LOCKS read 1 after a clear answered with
-    status 0: the clear arrived while the 32-slot counter sweep was inside input 2's slots 16 to
-    23 and ended with the sweep, so the slots already passed kept their values. The Interface
-    Specification, section 5.4, says a clear takes one whole sweep. The scenario's COMMAND write
-    was then changed to one that clears nothing, so no committed test shows the fault.
+34. A counter clear by ADC COMMAND bit 2 ends once the counter sweep has passed the input's eight
+    slots in order, at most 40 ctrl_clk cycles plus one for every counter read meanwhile (Interface
+    Specification, section 5.4), and all six counters then read zero whatever the cycle of the
+    write. Scenario counter_clear clears every input at 16 offsets from its first slot, all 32
+    slots between them. After the first round only COUNT_LOCKS holds a count before each clear, so
+    for the other five counters the later clears show no write of zero.
 35. When a CI check passes its time limit, scripts/check_all.py stops make, but a simulator that
     make started can keep running until it ends. Known misses: a failure line that is not one of
     the listed kinds (scripts/known_misses.py) fails the check only through the counts and exit
