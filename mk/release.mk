@@ -29,6 +29,10 @@ $(RELEASE)/b%/stimulus/stimulus.json: tb/top/stimulus.py
 RATE_DIR      := $(RELEASE)/rate
 RATE_SCENARIO := counts_saturated
 
+# The wall limit only ends a hung run. The scenario has taken 109 minutes
+# and more than 120 beside the other release lanes.
+RATE_WALL_LIMIT := 14400
+
 $(RATE_DIR)/Vtb_top: $(RELEASE_TOP_SOURCES) mk/release.mk
 	mkdir -p $(@D)
 	$(RELEASE_VERILATOR) -Irtl/fft $(SIM_TOP_FULL_PARAMS) --top-module tb_top -Mdir $(@D)/obj -o ../Vtb_top \
@@ -39,7 +43,7 @@ release-rate: $(RATE_DIR)/Vtb_top $(RELEASE)/b10/stimulus/stimulus.json ## 1 ms 
 	rm -rf $(RATE_DIR)/runs $(RATE_DIR)/record.txt
 	start=$$(date +%s); \
 	$(SIM_TOP_RUN) --binary $(RATE_DIR)/Vtb_top --stimulus $(RELEASE)/b10/stimulus --out $(RATE_DIR)/runs \
-	    --full --jobs 1 --wall-limit 7200 $(RATE_SCENARIO) > $(RATE_DIR)/scenario.log 2>&1; \
+	    --full --jobs 1 --wall-limit $(RATE_WALL_LIMIT) $(RATE_SCENARIO) > $(RATE_DIR)/scenario.log 2>&1; \
 	scenario=$$?; \
 	wall=$$(( $$(date +%s) - start )); \
 	cat $(RATE_DIR)/scenario.log; \
