@@ -240,19 +240,26 @@ Since release 1.0:
 
 The commits after 1aed3fc change the RTL as listed below, and the figures below name their runs. A
 host sees no change in the stream packets or the 92-byte closing header. The RTL was last changed in
-352a87c, which `make release` ran from a clean clone with an empty HOME (run record "Release 1.2
-sign-off run", section 2): synthesis, place and route on four seeds with every clock met (dsp_clk
-132.96 to 144.74 MHz, sys_clk 130.50 to 138.62 MHz, hold clean, the largest crossing 5.43 ns of 8.0,
-every multiplier register on its own clock), the golden image (sys_clk 165.40, ctrl_clk 128.44 MHz),
-the full-length rate run (16 back-to-back integrations of 122 frames, 19 closing headers' counts
-equal to the probe), the netlist model check and smoke test (24 of 24 integrations bit for bit), the
-four-state run, their planted faults, the packing and the full calibration sweep (rejection from the
-science spectra at 35 dB or more in 99.9% of bins, 5th percentile 47.3 to 50.4 dB) pass, `12 passed,
-0 failed` in 4 h 52 min. The release run's coverage lane ran the gate of that commit and found 89.3%
-of lines hit. With three more top-level scenarios and the gate on lines hit, `make coverage` from a
-clean clone of 8a38dbf passes at 92.6% (same run record, section 3). Release 1.2 is not declared
-while the counts miss their LUT bar after two attempts (known issue 3).
+55d4061, which `make release` ran from a clean clone with an empty HOME (run record "Release 1.2
+sign-off run", section 4): synthesis, place and route on four seeds with every clock met (dsp_clk
+130.09 to 137.17 MHz, sys_clk 135.28 to 143.99 MHz, hold clean, the largest crossing 5.52 ns of 8.0,
+every multiplier register on its own clock), the golden image (sys_clk 165.48, ctrl_clk 137.42 MHz),
+line coverage (92.6% of 2,790 lines hit by the 35 scenarios of that commit), the netlist model check
+and smoke test (24 of 24 integrations bit for bit), the four-state run, their planted faults, the packing pass, 11 of its 12 steps. The full calibration sweep was still running when this
+text was written. The rate run of that release run stopped at its 7,200 s wall limit with every check
+holding up to there. With the limit raised in c6ceaf7, `make release-rate` from a clean clone of
+that commit (same RTL) passed: 16 back-to-back integrations of 122 frames, 18 of 18 unflagged
+integrations bit for bit and 19 closing headers' counts equal to the probe, in 7,174 s of
+simulation. Release 1.2 is not declared while the counts miss their LUT bar after
+two attempts (known issue 3).
 
+- Two faults mended in 55d4061 (run record "Release 1.2 sign-off run", section 4, and known issues
+  32 and 34). A counter clear by ADC COMMAND bit 2 now clears all six counters whatever the cycle in
+  which it arrives, and a PPS edge in the first dsp_clk cycle after a DSP reset sets the tick phase
+  with the fixed delay. Two more synchronizers that fed an edge detector from another reset domain
+  were taken out of their domain's reset in the same way. Scenarios counter_clear and
+  pps_after_reset_release and three unit cases, written apart from the mend, fail on the RTL
+  before it and pass after.
 - Two faults mended in 352a87c (run record "Release 1.2 sign-off run", section 1, and known issues
   32 and 33). A PPS already high when a DSP reset ends is no longer taken as the phasing edge, and
   a setting written with bits outside its table is taken with its listed field instead of being
@@ -279,7 +286,7 @@ while the counts miss their LUT bar after two attempts (known issue 3).
 - Host software in host/ (register client, stream receiver and file writer, calibration, update and
   PHY tools, user guide doc/host_guide.rst), tested against two virtual devices built on the
   top-level and boot testbenches (doc/virtual_devices.rst, make vdev-test, in CI).
-- CI: `.ci/run` from a clean clone of f48b0b3 with an empty HOME, `16 passed, 0 failed` in 46.6
+- CI: `.ci/run` from a clean clone of c6ceaf7 with an empty HOME, `16 passed, 0 failed` in 56.8
   minutes, sim-top-cal_lock_loss and sim-counts-first-frame failing exactly as their known-miss
   entries list.
 - Checks made stricter: a known miss passes CI only when its log shows exactly the failure lines
@@ -300,9 +307,11 @@ while the counts miss their LUT bar after two attempts (known issue 3).
 
 - Release 1.2 is not declared: the counts miss the LUT bar of a tenth of the science correlator
   after two attempts (known issue 3).
-- Full-size timing on 352a87c: every check passes on seeds 1 to 4, sys_clk at 130.5 to 138.6 MHz
-  with 4.4% margin on seed 1, less than release 1.1 (148.0 to 154.4 MHz). The count mirror's
-  unregistered block RAM read into the packetizer's header write sets the sys_clk limit.
+- Full-size timing on 55d4061: every check passes on seeds 1 to 4. dsp_clk has 4.1% margin on
+  seed 1 (130.09 MHz, a path from the read engine's issue flop into the readout FIFO's write enable
+  with 5.49 ns of its 7.68 ns in route), and sys_clk 135.3 to 144.0 MHz is less than at release 1.1
+  (148.0 to 154.4 MHz), limited by the count mirror's unregistered block RAM read into the
+  packetizer's header write.
 - The lock-loss sweep scenario fails with the new count path (known issue 28).
 - Units alone: capture with four inputs meets 167 MHz on seeds 1 to 4 at 433450b with a small
   margin that depends on placement (known issue 8).
@@ -503,7 +512,7 @@ while the counts miss their LUT bar after two attempts (known issue 3).
     Of the waivers, 10 match no missed line and 20 also name lines that are hit. Branch coverage is not
     measured. The block RAM and multiplier models of the netlist run are the project's own,
     checked against RTL only.
-23. CI time depends on the load of the machine: 46.6 minutes for f48b0b3 from a clean clone with an empty HOME, `16 passed, 0 failed` with the two known misses, beside coverage and release runs at a load of 15 to 30 (the resets scenario passed 1,800 s twice in earlier runs at that load, so the scenario limit is 2,700 s); 29.0 minutes for e94ab24 and 36.3 minutes for
+23. CI time depends on the load of the machine: 56.8 minutes for c6ceaf7 from a clean clone with an empty HOME beside a release run at a load of 4 to 28, sim-top taking 2,811 s of its 3,600 s limit; 46.6 minutes for f48b0b3 from a clean clone with an empty HOME, `16 passed, 0 failed` with the two known misses, beside coverage and release runs at a load of 15 to 30 (the resets scenario passed 1,800 s twice in earlier runs at that load, so the scenario limit is 2,700 s); 29.0 minutes for e94ab24 and 36.3 minutes for
     433450b beside two release runs, 15.3 minutes for 5a6ce0d beside eight other jobs,
     32.5 minutes for 087fb09 beside two release runs, where the resets scenario alone takes 700 to
     900 s; 18.5 minutes from a clean clone of 6a64adc beside a

@@ -4,7 +4,8 @@
 as for releases 1.0 and 1.1 (their run records stay as they were). The RTL of release 1.2 keeps the
 counts in block RAM, adds the PHY management block and registers the combiner's coefficient read,
 as listed in the README. The LPF is that of release 1.0: `git diff e33f56a --
-constraints/spectrometer.lpf` is empty.
+constraints/spectrometer.lpf` is empty. Section 2 is the run of 352a87c and section 4 the run of
+55d4061, after two more faults were mended.
 
 ## 1 Faults mended before the run
 
@@ -127,3 +128,94 @@ The 10 lines without a reason are the four rarer speed results of phy_management
 engine's state default and the packetizer's branch that closes its own record after a limit. Of the
 waivers, 10 match no missed line and 20 also name lines that are hit. They were left in the file,
 and the report lists them.
+
+## 4 Run of 55d4061
+
+Two more RTL faults were mended in 55d4061, on top of da743a8.
+
+A counter clear by ADC COMMAND bit 2 set the input's clearing flag, and the counter sweep dropped it
+at the input's last slot of whatever pass it was in. A clear that reached the capture unit with the
+sweep at offsets 0 to 6 of the input's eight slots therefore ended in that pass, and the slots
+already passed kept their counts. The flag now ends only at the last slot of a pass that entered
+the input's first slot with the clear pending. The other sweeps that carry a clear were read: the
+host link's counter RAM is cleared only by its reset, which starts the visit at slot 0, and the
+count passes of integration_counts always start at field 0.
+
+A PPS edge in the first dsp_clk cycle after a DSP reset was missed, because the synchronizer's
+reset value of 1 stood for the pin in that cycle. The PPS synchronizers of ssb_top and the time
+base are now outside the DSP reset, and only the edge detectors' last level resets to 1. Every
+sync_bit and hand-made chain was read again for a synchronizer cleared by a domain reset that
+feeds an edge or toggle detector whose input can change in the first cycle after the release. Two
+more were found and mended the same way, the ctrl_clk copy of the sys reset level in
+net_reg_master and the dsp_clk copy of the readout FIFO reset in readout_engine. The others feed
+levels only, are cleared at power-up only, or carry toggles whose reset value equals the source's
+level at a joint reset.
+
+Each mend has a test written apart from it, seen to fail on the RTL of da743a8:
+
+| Test | RTL of da743a8 | RTL of 55d4061 |
+|---|---|---|
+| scenario counter_clear, 64 clears at all 32 sweep slots | FAIL, 28 clears at offsets 0 to 6 keep COUNT_LOCKS (and COUNT_FULL in the first round) | PASS, 26 integrations checked |
+| scenario pps_after_reset_release, edges 1, 4 and 7 ns after the release, 12 ns as a control | FAIL, 22 errors, each first-cycle edge missed and phasing one second late | PASS, 23 of 23 unflagged integrations bit for bit |
+| tb_sequencer, PPS pulse -2 to 2 cycles from the release | FAIL, 8 errors | PASS |
+| tb_net_link and tb_readout monitors | net_link monitor FAIL (2 errors), readout unchanged at the ports | PASS |
+
+The run record "Events at the release of a domain reset" explains why no port of net_link or
+readout_unit shows the two extra detectors' old miss.
+
+`make release` ran from a clean clone of 55d4061 with an empty build folder and an empty HOME,
+started at 22:31 UTC beside a CI run and test development (load average 5 to 36).
+
+| Step | Result |
+|---|---|
+| synth | PASS, 17 min 32 s; 18,433 LUT4, 39,830 FF, 141 DP16KD, 108 MULT18X18D |
+| pnr | PASS, 84 min 53 s; every clock met on seeds 1 to 4 |
+| golden | PASS, 6 min 13 s; sys_clk 165.48, ctrl_clk 137.42, rgmii_rxc 192.20 MHz, every crossing in bound |
+| release-rate | FAIL at the scenario's 7,200 s wall limit (below) |
+| sim-top-cal-full | still running when this record was written, 47 of 52 ms of device time simulated after 5 h |
+| coverage | PASS, 92.6% of 2,790 RTL lines hit, 99.6% hit or with a reason, 35 scenarios, none failing its own checks |
+| netlist-models | PASS, 375,979 comparisons of the mapped block RAMs and multipliers equal the RTL |
+| netlist-smoke | PASS, 13 min 43 s; basic scenario on the synthesized netlist, 24 of 24 unflagged integrations equal the model bit for bit |
+| four-state | PASS, every control output known from 40 us to 240 us after power-up (181,819 samples), data outputs known while valid |
+| netlist-smoke-fault, four-state-fault | PASS, each planted fault refused |
+| release-pack | PASS, primary image from seed 1's routing and the golden image |
+
+Place and route, figures in MHz (scripts/check_timing.py, no error on any seed):
+
+| Seed | dsp_clk | sys_clk | solver_clk | ctrl_clk | rgmii_rxc | cap_clk | Hold | Crossings, largest | Multipliers |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 130.09 | 138.41 | 82.40 | 75.27 | 170.04 | 141.6 to 210.4 | no violation | 5.52 ns of 8.0 | every register on CLK0's clock |
+| 2 | 137.17 | 135.28 | 78.26 | 73.10 | 200.48 | 146.8 to 209.2 | no violation | 5.29 ns of 8.0 | every register on CLK0's clock |
+| 3 | 136.65 | 143.99 | 84.50 | 71.83 | 190.77 | 148.7 to 199.0 | no violation | 4.95 ns of 8.0 | every register on CLK0's clock |
+| 4 | 132.49 | 135.50 | 84.64 | 72.79 | 189.65 | 164.3 to 201.4 | no violation | 5.39 ns of 8.0 | every register on CLK0's clock |
+
+Utilization on seed 1: 39,375 TRELLIS_COMB, 37,974 FF, 491 LUT RAM, 141 EBR and 108 MULT18X18D.
+The placement is in release_1_2_run2_seed1.png. dsp_clk has the least margin, 4.1% on seed 1,
+against 14.1% on seed 1 of 352a87c. Its path runs from the read engine's issue flop through the
+science correlator's read valid into the readout FIFO's write enable, 7.68 ns with 5.49 ns of
+route. The RTL change touched none of these blocks, so the drop is placement. sys_clk on seed 1 is
+limited by the count mirror's read into the packetizer's header write, 7.23 ns, as before.
+
+The rate run stopped at its wall limit of 7,200 s, with 14 integrations closed:
+
+```
+FAIL  counts_saturated simulation 7200.0 s (exit time-out), check  83.2 s (exit 1)
+      top_check counts_saturated: 13 of 13 unflagged integrations equal the model bit for bit (14 closed)
+      top_check counts_saturated: counts: 14 closing headers with 92 bytes and counts agreeing with their flags, 14 equal to the frame probe
+release-rate: FAIL 11 back-to-back integrations of 122 frames (seq 3 to 13), 14 closed, 0 overruns
+```
+
+Every check up to the time-out held. The release of 352a87c took 109 minutes for the same
+scenario. The limit only ends a hung run, so c6ceaf7 raised it to 14,400 s, and `make release-rate`
+ran again from a clean clone of c6ceaf7 (RTL of 55d4061) with an empty HOME:
+
+```
+PASS  counts_saturated simulation 7174.2 s (exit 0), check  44.6 s (exit 0)
+  top_check counts_saturated: 18 of 18 unflagged integrations equal the model bit for bit (19 closed)
+  top_check counts_saturated: counts: 19 closing headers with 92 bytes and counts agreeing with their flags, 19 equal to the frame probe
+release-rate: PASS 16 back-to-back integrations of 122 frames (seq 3 to 18), 19 closed, 0 overruns,
+              readout 578.5 us mean, 582.9 us max; input 2 saturated throughout seq [4], wall 126 min 35 s
+```
+
+Each of the six planted faults was refused. The simulation took 7,174 s at a load of 3 to 28, so
+the old limit would have stopped this run as well.
