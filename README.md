@@ -245,8 +245,9 @@ sign-off run", section 4): synthesis, place and route on four seeds with every c
 130.09 to 137.17 MHz, sys_clk 135.28 to 143.99 MHz, hold clean, the largest crossing 5.52 ns of 8.0,
 every multiplier register on its own clock), the golden image (sys_clk 165.48, ctrl_clk 137.42 MHz),
 line coverage (92.6% of 2,790 lines hit by the 35 scenarios of that commit), the netlist model check
-and smoke test (24 of 24 integrations bit for bit), the four-state run, their planted faults, the packing pass, 11 of its 12 steps. The full calibration sweep was still running when this
-text was written. The rate run of that release run stopped at its 7,200 s wall limit with every check
+and smoke test (24 of 24 integrations bit for bit), the four-state run, their planted faults and
+the packing pass, 10 of its 12 steps. The full calibration sweep was still running when this text
+was written. The rate run of that release run stopped at its 7,200 s wall limit with every check
 holding up to there. With the limit raised in c6ceaf7, `make release-rate` from a clean clone of
 that commit (same RTL) passed: 16 back-to-back integrations of 122 frames, 18 of 18 unflagged
 integrations bit for bit and 19 closing headers' counts equal to the probe, in 7,174 s of
