@@ -172,7 +172,7 @@ started at 22:31 UTC beside a CI run and test development (load average 5 to 36)
 | pnr | PASS, 84 min 53 s; every clock met on seeds 1 to 4 |
 | golden | PASS, 6 min 13 s; sys_clk 165.48, ctrl_clk 137.42, rgmii_rxc 192.20 MHz, every crossing in bound |
 | release-rate | FAIL at the scenario's 7,200 s wall limit (below) |
-| sim-top-cal-full | still running when this record was written, 47 of 52 ms of device time simulated after 5 h |
+| sim-top-cal-full | not finished: all 256 windows of the sweep captured, and 48.6 of about 52 ms of device time simulated after 5 h 6 min, when this record was written |
 | coverage | PASS, 92.6% of 2,790 RTL lines hit, 99.6% hit or with a reason, 35 scenarios, none failing its own checks |
 | netlist-models | PASS, 375,979 comparisons of the mapped block RAMs and multipliers equal the RTL |
 | netlist-smoke | PASS, 13 min 43 s; basic scenario on the synthesized netlist, 24 of 24 unflagged integrations equal the model bit for bit |
