@@ -313,6 +313,9 @@ two attempts (known issue 3).
   with 5.49 ns of its 7.68 ns in route), and sys_clk 135.3 to 144.0 MHz is less than at release 1.1
   (148.0 to 154.4 MHz), limited by the count mirror's unregistered block RAM read into the
   packetizer's header write.
+- The full calibration sweep of the sign-off run of 55d4061 had not finished when this text was
+  written, so that run has no calibration result. It passed on 352a87c, whose calibration path
+  is the same.
 - The lock-loss sweep scenario fails with the new count path (known issue 28).
 - Units alone: capture with four inputs meets 167 MHz on seeds 1 to 4 at 433450b with a small
   margin that depends on placement (known issue 8).
