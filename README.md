@@ -56,7 +56,8 @@ fails it, and a listed check that passes is reported as passing.
 Full-size and long runs are outside CI. `make release` runs every full-size sign-off step in five
 lanes side by side (place and route with packing, the golden image, the rate run, the calibration
 sweep, and the coverage, netlist and four-state checks) and writes build/release/summary.txt. The
-calibration sweep, about 100 minutes, sets its wall time.
+calibration sweep sets its wall time: run by itself on a nearly idle machine, it took 5 h 2 min
+on the RTL of 55d4061 (run record "Release 1.2 sign-off run", section 4).
 
 | Target | What it runs |
 |---|---|
@@ -246,10 +247,14 @@ sign-off run", section 4): synthesis, place and route on four seeds with every c
 every multiplier register on its own clock), the golden image (sys_clk 165.48, ctrl_clk 137.42 MHz),
 line coverage (92.6% of 2,790 lines hit by the 35 scenarios of that commit), the netlist model check
 and smoke test (24 of 24 integrations bit for bit), the four-state run, their planted faults and
-the packing pass, 10 of its 12 steps. The full calibration sweep was still running when this text
-was written. The rate run of that release run stopped at its 7,200 s wall limit with every check
-holding up to there. With the limit raised in c6ceaf7, `make release-rate` from a clean clone of
-that commit (same RTL) passed: 16 back-to-back integrations of 122 frames, 18 of 18 unflagged
+the packing pass, 10 of its 12 steps. The full calibration sweep of that run was stopped
+unfinished; `make sim-top-cal-full` then ran to its end on the same RTL from a clean clone of
+d8790be with an empty HOME and passed: all 256 windows, 128 points and 4,096 coefficient writes
+equal the model bit for bit, 51 of 51 unflagged integrations are bit-exact, and the rejection from
+the science spectra after the sweep is 35 dB or more in 99.9% of bins for every polarization and
+sideband (5th percentile 47.3 to 50.4 dB). The rate run of that release run stopped at its
+7,200 s wall limit with every check holding up to there. With the limit raised in c6ceaf7,
+`make release-rate` from a clean clone of that commit (same RTL) passed: 16 back-to-back integrations of 122 frames, 18 of 18 unflagged
 integrations bit for bit and 19 closing headers' counts equal to the probe, in 7,174 s of
 simulation. Release 1.2 is not declared while the counts miss their LUT bar after
 two attempts (known issue 3).
@@ -313,9 +318,6 @@ two attempts (known issue 3).
   with 5.49 ns of its 7.68 ns in route), and sys_clk 135.3 to 144.0 MHz is less than at release 1.1
   (148.0 to 154.4 MHz), limited by the count mirror's unregistered block RAM read into the
   packetizer's header write.
-- The full calibration sweep of the sign-off run of 55d4061 had not finished when this text was
-  written, so that run has no calibration result. It passed on 352a87c, whose calibration path
-  is the same.
 - The lock-loss sweep scenario fails with the new count path (known issue 28).
 - Units alone: capture with four inputs meets 167 MHz on seeds 1 to 4 at 433450b with a small
   margin that depends on placement (known issue 8).

@@ -172,7 +172,7 @@ started at 22:31 UTC beside a CI run and test development (load average 5 to 36)
 | pnr | PASS, 84 min 53 s; every clock met on seeds 1 to 4 |
 | golden | PASS, 6 min 13 s; sys_clk 165.48, ctrl_clk 137.42, rgmii_rxc 192.20 MHz, every crossing in bound |
 | release-rate | FAIL at the scenario's 7,200 s wall limit (below) |
-| sim-top-cal-full | not finished: all 256 windows of the sweep captured, and 48.6 of about 52 ms of device time simulated after 5 h 6 min, when this record was written |
+| sim-top-cal-full | stopped unfinished at 48.6 of about 52 ms of device time; run again to its end and passed (below) |
 | coverage | PASS, 92.6% of 2,790 RTL lines hit, 99.6% hit or with a reason, 35 scenarios, none failing its own checks |
 | netlist-models | PASS, 375,979 comparisons of the mapped block RAMs and multipliers equal the RTL |
 | netlist-smoke | PASS, 13 min 43 s; basic scenario on the synthesized netlist, 24 of 24 unflagged integrations equal the model bit for bit |
@@ -219,3 +219,29 @@ release-rate: PASS 16 back-to-back integrations of 122 frames (seq 3 to 18), 19 
 
 Each of the six planted faults was refused. The simulation took 7,174 s at a load of 3 to 28, so
 the old limit would have stopped this run as well.
+
+The calibration sweep of this run was stopped after 5 h 6 min, with all 256 windows captured and
+48.6 of about 52 ms of device time simulated, and gave no result. `make sim-top-cal-full` then ran
+to its end from a clean clone of d8790be (RTL of 55d4061, which no later commit changes) with an
+empty build folder and an empty HOME, at a load of about 1, from 05:46 to 10:48 UTC:
+
+```
+PASS  cal_full    simulation 16990.5 s (exit 0), check  99.4 s (exit 0)
+  top_check cal_full: calibration: 256 windows and 128 points of 128 handed over equal the model bit for bit, 4096 coefficient writes equal the model's interpolation, solver sets ['0x8001']
+  top_check cal_full: 51 of 51 unflagged integrations equal the model bit for bit (52 closed)
+  top_check cal_full: rejection pol A USB from the science spectra (seq 44, set 0x8001): worst 0.0 dB at bin 0, 5th percentile 50.4 dB, median 56.2 dB, 99.9% of bins at 35 dB or more
+  top_check cal_full: rejection pol A LSB from the science spectra (seq 48, set 0x8001): worst 0.0 dB at bin 0, 5th percentile 50.4 dB, median 55.9 dB, 99.9% of bins at 35 dB or more
+  top_check cal_full: rejection pol B USB from the science spectra (seq 44, set 0x8001): worst 0.0 dB at bin 0, 5th percentile 47.7 dB, median 54.2 dB, 99.9% of bins at 35 dB or more
+  top_check cal_full: rejection pol B LSB from the science spectra (seq 48, set 0x8001): worst 0.0 dB at bin 0, 5th percentile 47.3 dB, median 53.7 dB, 99.9% of bins at 35 dB or more
+  top_check cal_full: 52 integrations, 0 failures
+6 passed, 0 failed
+```
+
+The 52 closing headers' counts equal the frame probe, the tone flag is set on exactly the sweep and
+settling frames (36 integrations carry flag 7), and no combiner read the solver's bank during its
+grant. The four planted faults of the checker (a spectrum bin, a window word and a coefficient
+write each changed by one, and a tone flag cleared) were each refused. The worst bin of each
+spectrum is bin 0, at 0.0 dB. The 5th percentiles, 47.3 to 50.4 dB, span the same range as the
+sweep on 352a87c in section 2. The wall time was 18,116 s (5 h 2 min), of which
+the simulation took 16,990 s, more than twice the 7,293 s of the run record "Top-level testbench
+runs" although the machine was nearly idle. The cause of the difference was not looked into.
