@@ -254,9 +254,9 @@ equal the model bit for bit, 51 of 51 unflagged integrations are bit-exact, and 
 the science spectra after the sweep is 35 dB or more in 99.9% of bins for every polarization and
 sideband (5th percentile 47.3 to 50.4 dB). The rate run of that release run stopped at its
 7,200 s wall limit with every check holding up to there. With the limit raised in c6ceaf7,
-`make release-rate` from a clean clone of that commit (same RTL) passed: 16 back-to-back integrations of 122 frames, 18 of 18 unflagged
-integrations bit for bit and 19 closing headers' counts equal to the probe, in 7,174 s of
-simulation. Release 1.2 is not declared while the counts miss their LUT bar after
+`make release-rate` from a clean clone of that commit (same RTL) passed: 16 back-to-back
+integrations of 122 frames, 18 of 18 unflagged integrations bit for bit and 19 closing headers'
+counts equal to the probe, in 7,174 s of simulation. Release 1.2 is not declared while the counts miss their LUT bar after
 two attempts (known issue 3).
 
 - Two faults mended in 55d4061 (run record "Release 1.2 sign-off run", section 4, and known issues

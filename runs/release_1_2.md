@@ -223,7 +223,8 @@ the old limit would have stopped this run as well.
 The calibration sweep of this run was stopped after 5 h 6 min, with all 256 windows captured and
 48.6 of about 52 ms of device time simulated, and gave no result. `make sim-top-cal-full` then ran
 to its end from a clean clone of d8790be (RTL of 55d4061, which no later commit changes) with an
-empty build folder and an empty HOME, at a load of about 1, from 05:46 to 10:48 UTC:
+empty build folder and an empty HOME, at a load of about 1, from 05:46 to 10:48 UTC. Its result
+line and summary, with the checker's lines from the scenario's check.log between them:
 
 ```
 PASS  cal_full    simulation 16990.5 s (exit 0), check  99.4 s (exit 0)
@@ -242,6 +243,6 @@ settling frames (36 integrations carry flag 7), and no combiner read the solver'
 grant. The four planted faults of the checker (a spectrum bin, a window word and a coefficient
 write each changed by one, and a tone flag cleared) were each refused. The worst bin of each
 spectrum is bin 0, at 0.0 dB. The 5th percentiles, 47.3 to 50.4 dB, span the same range as the
-sweep on 352a87c in section 2. The wall time was 18,116 s (5 h 2 min), of which
-the simulation took 16,990 s, more than twice the 7,293 s of the run record "Top-level testbench
-runs" although the machine was nearly idle. The cause of the difference was not looked into.
+sweep on 352a87c in section 2. The wall time was 18,116 s (5 h 2 min), of which the simulation
+took 16,990 s, more than twice the 7,293 s of the run record "Top-level testbench runs" although
+the machine was nearly idle. The cause of the difference was not looked into.
